@@ -1,0 +1,478 @@
+Bioko-ULTX specification
+========================
+
+Bioko-ULTX is the NR uplink shared-channel transmit chain of an FR2 fixed-wireless
+modem. It takes the codeword bits of one 400 MHz CP-OFDM carrier at 120 kHz
+subcarrier spacing on a 64-bit AXI4-Stream and sends four antenna streams of
+491.52 Msps time-domain samples on four source-synchronous lanes. It is built in
+ASAP7 as one top level, ``ultx_top``, that holds four copies of a hardened channel
+partition, ``ultx_chan`` (instances ``u_chan0`` to ``u_chan3``). The ports and
+registers are given in the interface description. This document gives the
+function of every unit exactly enough for the reference model in ``model/`` to be
+bit-exact with the RTL.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - planned cells
+     - macros
+   * - top
+     - ``ultx_top``
+     - 1
+     - 16,000
+     - 8 x ``fakeram7_2048x39``
+   * - channel
+     - ``ultx_chan``
+     - 4
+     - 26,000
+     - 4 x ``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``,
+       2 x ``fakeregfile_64x64``, 2 x ``fakeregfile_32x46``
+
+The planned sizes are corrected from the first synthesis in the run records.
+
+Rates
+-----
+
+The carrier has 264 resource blocks, or 3,168 subcarriers, and the IFFT has 4,096
+points at 491.52 Msps. A symbol has 4,096 + 288 = 4,384 samples. Symbol 0 of every
+slot whose number is a multiple of 4 has a 544-sample prefix and 4,640 samples
+(TS 38.211, section 5.3.1, with 16 kappa samples of extra prefix every 0.5 ms).
+A slot has 14 symbols and a frame 80 slots.
+
+A 4,384-sample symbol lasts 8.919 us, which is 9,477 ``core_clk`` cycles. The top
+precodes one subcarrier every two cycles (M = 8 complex multipliers), so it writes
+one symbol of 3,168 subcarriers in 6,336 cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 0.941 ns
+     - register block, sequencer, stream input, mapping, precoder, grid, readers,
+       channel input buffer, rotator, IFFT, prefix replay, FIFO write side
+   * - ``smp_clk``
+     - 2.034 ns
+     - strobe control (top), FIFO read side and lane transmitter (channel)
+   * - ``fwd_clk0`` to ``fwd_clk3``
+     - 2.034 ns
+     - ``smp_clk`` inverted, one output per lane
+   * - ``scan_clk``
+     - 5.0 ns
+     - every scan flop in shift mode
+
+``core_clk`` and ``smp_clk`` are asynchronous. Every signal that passes between them
+goes through a two-stage synchronizer (``ultx_sync``) or through the crossing FIFO.
+
+Modes
+-----
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1.
+A clock mux at each clock root in ``ultx_top`` then passes ``scan_clk`` to the
+``core_clk`` and ``smp_clk`` trees of the top and of every channel, and each
+``fwd_clk`` output is held low. The channel's own shift-mode constraints define
+``scan_clk`` on its ``core_clk`` and ``smp_clk`` ports.
+
+Resets
+------
+
+``core_rst_n`` and ``smp_rst_n`` are active low and asynchronous. Each level has
+one reset synchronizer (``ultx_reset_sync``, two flops with asynchronous clear)
+for each domain, so the reset is asserted at once and released on the second
+rising edge of the domain's clock. Every other flop has a synchronous reset or
+none. Datapath registers whose contents are never used before a valid flag
+reaches them have no reset.
+
+The internal reset of each domain is the OR of its own reset and the other
+domain's reset seen through a synchronizer, for the logic that touches a crossing.
+The table gives what each reset clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``core_rst_n`` alone
+     - every register, the sequencer, the writer, the readers, the channel input
+       buffers, the IFFT framing, the prefix replay, both sides of each crossing
+       FIFO, every lane transmitter and the strobe control
+     - nothing
+   * - ``smp_rst_n`` alone
+     - the strobe control, every lane transmitter and both sides of each
+       crossing FIFO
+     - registers, counters, sequencer, grid and IFFT state
+
+After ``smp_rst_n`` alone, each channel's core side discards its output samples
+up to the next symbol boundary, so the FIFO restarts with a whole symbol. The top
+then treats the lanes as unlocked (see strobe control), so the readers wait for
+the writer until the next accepted strobe.
+
+Each reset must be held low for at least 41 ns, which is 20 ``smp_clk`` cycles and
+43 ``core_clk`` cycles. That covers the two-stage synchronizers of both domains,
+the other domain's synchronized copy and one more edge of every synchronous
+reset. While a domain is in reset its ready and acknowledge outputs are low
+(``s_axis_tready``, ``reg_ack``, ``gin_credit``), because each is gated by that
+domain's asynchronously asserted reset, and no port accepts a transfer. A strobe
+is not accepted while the ``smp_clk`` domain of the top or of a channel is in
+reset. After a core reset the host must write ``CTRL`` again.
+
+Top level
+---------
+
+Register block
+~~~~~~~~~~~~~~
+
+The register port is a four-phase handshake without a clock. ``reg_req`` passes a
+two-stage synchronizer. On the first ``core_clk`` edge at which the synchronized
+request is seen high while the previous one was low, the block takes
+``reg_addr``, ``reg_wr`` and ``reg_wdata`` into capture registers, which the host
+has held stable for at least 1 ns before ``reg_req`` rose. The access takes place
+in the next cycle. ``reg_rdata`` is registered one cycle after the access and
+``reg_ack`` rises one cycle after that, so read data is stable at least one
+``core_clk`` cycle before the acknowledge. ``reg_ack`` falls one cycle after the
+synchronized request is seen low. Every access is acknowledged in bounded time,
+at most seven ``core_clk`` cycles after ``reg_req`` rises at the pin.
+
+A request that is high when the core reset ends is served as a new request.
+The synchronizer's previous-value flop resets to 0 for that reason.
+
+The per-slot settings (modulation, layers, identities, allocation, DMRS map and
+the 16 precoder coefficients) are written to a shadow copy. Writing 1 to
+``COMMIT`` arms a swap. At the next slot boundary of the sequencer the shadow copy
+is copied to the active copy and the slot is armed, and ``COMMIT`` then reads 0.
+A shadow write while the swap is armed, including in the cycle of the swap, is
+acknowledged, discarded and sets ``STATUS.shadow_dropped``. A ``COMMIT`` write in
+the cycle of the swap arms the swap again, for the following slot.
+
+Symbol sequencer
+~~~~~~~~~~~~~~~~
+
+Writing 1 to ``CTRL.enable`` starts the sequencer at slot 0, symbol 0. The enable
+stays set until the next core reset, and writing 0 has no effect. Once started
+the sequencer issues one symbol after another without a gap. Each symbol has a
+running count ``s`` (from 0 at the start), a slot number ``n_s`` (0 to 79), a
+symbol index ``l`` (0 to 13) and these flags:
+
+- long prefix, when ``n_s mod 4 = 0`` and ``l = 0``;
+- armed, when the swap took place at the boundary of its slot;
+- DMRS, when its slot is armed and bit ``l`` of the active ``DMRS_MAP`` is set;
+- data, when its slot is armed, it is not a DMRS symbol and the allocation has at
+  least one resource block.
+
+The slot boundary is the moment at which the writer takes symbol 0 of a slot.
+A symbol of a slot that is not armed is idle, and all its subcarriers are zero.
+Its prefix length still follows ``n_s`` and ``l``.
+
+Stream input and scrambling
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each armed slot takes its codeword from the stream. The codeword has
+``N_bits = N_data x 12 x n_rb x L x Q_m`` bits, where ``N_data`` is the number of
+data symbols of the slot, ``n_rb`` the allocated resource blocks, ``L`` the layers
+and ``Q_m`` the bits per symbol. Bit ``t`` of beat ``j`` of the slot is codeword
+bit ``b(64 j + t)``. The slot takes ``ceil(N_bits / 64)`` beats, the last with
+``s_axis_tlast`` set, and the bits of the last beat beyond ``N_bits`` are
+ignored. A beat whose ``s_axis_tlast`` differs from that rule sets
+``STATUS.framing`` and is otherwise used as if it followed the rule. The stream
+is taken only while a data symbol is being written or dropped, so
+``s_axis_tready`` is low otherwise.
+
+The scrambled bits are ``b~(i) = b(i) XOR c(i)`` with the Gold sequence ``c`` of
+TS 38.211, section 5.2.1, initialized at the first bit of each slot with
+``c_init = n_RNTI x 2^15 + n_ID`` (section 6.3.1.1, one codeword, no UCI).
+
+Modulation and layer mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Symbol ``d(i)`` takes bits ``b~(Q_m i)`` to ``b~(Q_m i + Q_m - 1)`` as ``b0`` to
+``b(Q_m-1)`` in the formulas of TS 38.211, section 5.1 (QPSK, 16QAM, 64QAM and
+256QAM). Each formula gives an odd integer level ``a`` on each axis, with the
+normalization ``sqrt(2)``, ``sqrt(10)``, ``sqrt(42)`` or ``sqrt(170)``. The 16-bit
+value on each axis is ``sign(a) x floor(|a| x 16384 / norm + 0.5)``.
+
+Layer ``l`` of data resource element ``i`` carries ``d(L i + l)``, as in section
+6.3.1.3. Layers ``L`` to 3 are zero.
+
+Resource mapping and DMRS
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocation is ``n_rb`` resource blocks from ``rb_start``, so subcarriers ``k``
+from ``12 rb_start`` to ``12 (rb_start + n_rb) - 1``. The carrier's subcarrier 0 is
+subcarrier 0 of common resource block 0. Data resource elements are counted in
+increasing ``k`` within a symbol and in increasing ``l`` across the slot, as in
+section 6.3.1.6. Subcarriers outside the allocation are zero.
+
+A DMRS symbol carries no data, because two CDM groups without data are assumed.
+DMRS is configuration type 1, single symbol, ports 0 to ``L - 1`` (section
+6.4.1.1). Layer ``l`` uses port ``l`` with CDM group ``lambda = l / 2`` (integer
+division), offset ``Delta = lambda`` and ``w_f(k') = (-1)^(k' l)``, with
+``w_t = 1``. On an allocated subcarrier ``k`` with ``k mod 2 = Delta``, layer ``l``
+carries ``w_f(k') x beta x r(m)``, where ``m = floor(k / 2)`` and
+``k' = m mod 2``. Every other layer value of a DMRS symbol is zero. ``r(m)`` is
+``((1 - 2 c(2m)) + j (1 - 2 c(2m + 1))) / sqrt(2)`` with the Gold sequence
+initialized for each DMRS symbol with
+``c_init = (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31``
+(section 6.4.1.1.1 as in the first release of TS 38.211, one sequence for both
+CDM groups). ``beta`` is ``sqrt(2)``, the 3 dB boost for two CDM groups without
+data (TS 38.214, section 6.2.2), so each axis of a DMRS value is +16384 or
+-16384.
+
+Precoder
+~~~~~~~~
+
+The precoder computes the value of antenna ``p`` from the four layer values
+``x_l`` and the active coefficients ``W[p][l]`` (16-bit real and imaginary parts,
+1.0 = 16384)::
+
+   re = sum over l of (W_re x_re - W_im x_im)
+   im = sum over l of (W_re x_im + W_im x_re)
+   y_re = sat16((re + 8192) >> 14)
+   y_im = sat16((im + 8192) >> 14)
+
+``>>`` is an arithmetic shift, which rounds towards minus infinity, and ``sat16``
+limits to -32768 to 32767. The sums are exact. A codebook precoder and a
+non-codebook precoder are both written as coefficients. The precoder has M = 8
+complex multipliers and takes two cycles a subcarrier (antennas 0 and 1, then 2
+and 3). M is a parameter of ``ultx_top`` and only 8 is built, because the top is
+over its planned size at M = 8.
+
+Grid buffers, writer and readers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is stored at the centred index ``c = k + 464``, so ``c`` runs from 464 to
+3631. Each antenna has two ``fakeram7_2048x39`` macros that hold one symbol of
+4,096 words, with I in bits 15:0, Q in bits 31:16 and bits 38:32 at 0. Word
+address ``a`` (12 bits) is in bank ``a[0] XOR a[11]`` at row ``a[11:1]``.
+
+Symbols alternate address maps by the parity of their count ``s``. An even symbol
+stores ``c`` at address ``c``, and its reader reads position ``p`` at address
+``bitrev12(p)``. An odd symbol stores ``c`` at ``bitrev12(c)``, and its reader
+reads position ``p`` at address ``p``. Either way the reader sends
+``c = bitrev12(p)`` at position ``p``, and the word that it frees at position
+``p`` is the one that the next symbol's writer needs for ``c = p``.
+
+The writer writes every ``c`` from 464 to 3631 of a symbol in increasing order, with
+zero outside the allocation. It writes ``c`` of symbol ``w`` only when every reader
+is on symbol ``w - 1`` beyond position ``c``, or on a later symbol. An idle symbol is
+finished at once and writes nothing. A reader has priority on its bank, and the
+writer holds two words for each antenna.
+
+Each reader sends the 4,096 positions of a symbol in order, one a cycle while it
+has credit. It sends zero for every ``c`` outside 464 to 3631, and for every
+position of an idle or late symbol, without a macro access.
+
+When the first reader reaches position 0 of symbol ``w``:
+
+- if the writer has finished ``w``, every reader sends it;
+- if it has not and the lanes are locked, ``w`` is late. Every reader sends it as
+  zeros, ``LATE_COUNT`` counts it, ``STATUS.late`` is set, and the writer drops
+  the rest of it, taking its remaining stream bits without writing them;
+- if it has not and the lanes are unlocked, every reader waits for the writer.
+
+The lanes are unlocked after a reset, after the start and after every skip,
+until a strobe is accepted. Waiting keeps the second symbol after a start, when
+nothing yet slows the readers, and the symbols around a skip.
+
+Strobe control
+~~~~~~~~~~~~~~
+
+``ultx_strobe`` in the top's ``smp_clk`` domain makes one decision for all four
+lanes at each strobe. Edge ``E`` samples ``sym_strobe`` at the pin. In the next
+cycle the decision uses each channel's ``lane_busy`` and ``lane_ready``:
+
+- if any lane is busy the strobe is early. It is ignored, counted in
+  ``EARLY_COUNT``, sets ``STATUS.early`` and skips one symbol;
+- otherwise, if every lane is ready, the strobe is accepted. Edge ``E + 1`` sends
+  ``sym_strobe`` to every channel and the lanes are locked;
+- otherwise the strobe finds no symbol and the lanes stay idle. After the first
+  accepted strobe since a reset, it is counted in ``UNDERRUN_COUNT``, sets
+  ``STATUS.underrun`` and skips one symbol. Before it, nothing is counted.
+
+A skip sends ``sym_skip`` to every channel on edge ``E + 1`` and unlocks the lanes.
+Each channel then drops the next symbol whose first word reaches the head of its
+FIFO after the current symbol. The first accepted strobe after the start carries
+slot 0, symbol 0. From there, strobe ``n`` sends symbol ``n`` or is idle, because
+every early or empty strobe drops exactly one symbol.
+
+Channel
+-------
+
+The channel processes one symbol of 4,096 input words, in bit-reversed order of
+``c``, into 4,096 + Ncp output samples. It is stalled by a full crossing FIFO, an
+empty input buffer or the prefix replay.
+
+Input buffer
+~~~~~~~~~~~~
+
+Each word on the read bus (``gin_valid``) goes into an eight-word buffer. The
+channel returns one ``gin_credit`` pulse for each word that the rotator takes, and
+the reader starts with eight credits after reset.
+
+Rotator
+~~~~~~~
+
+The rotator multiplies the word of index ``c`` by ``exp(-j 2 pi c Ncp / 4096)``,
+with ``Ncp`` of its symbol (288 or 544, from ``gin_long_cp``). The phase index
+``q = (c x Ncp) mod 4096`` is a multiple of 32. The coefficient is::
+
+   w_re = floor(cos(2 pi q / 4096) x 16384 + 0.5)
+   w_im = floor(-sin(2 pi q / 4096) x 16384 + 0.5)
+
+and the product is the complex multiply of the precoder for one term, with the
+same rounding and saturation. This delays the IFFT output by Ncp samples, so the
+prefix comes out first. Using ``c`` in place of the IFFT bin ``c + 2048`` changes
+the phase by ``pi x Ncp``, which is a whole number of turns.
+
+IFFT
+~~~~
+
+The IFFT is a 4,096-point radix-2 squared single-path delay-feedback pipeline,
+decimation in time, with bit-reversed input and natural-order output. It computes
+``x[n] = sum over c of X[c] exp(+j 2 pi c n / 4096)`` scaled by 1/4096, in 12
+butterfly stages grouped in six pairs ``t = 1`` to 6. Let ``A[p]`` be the input at
+position ``p``. Pair ``t`` works on blocks of ``4 Q`` consecutive positions with
+``Q = 4^(t - 1)``. In each block the position ``u Q + i`` (``u`` in 0 to 3, ``i``
+in 0 to Q - 1) holds ``v0``, ``v1``, ``v2`` or ``v3`` for ``u`` = 0, 1, 2 or 3.
+
+1. Twiddle (pairs 2 to 6). ``v1``, ``v2`` and ``v3`` are replaced by their products
+   with ``W^(2i)``, ``W^i`` and ``W^(3i)``, where ``W^e = exp(+j 2 pi e / (4 Q))``.
+   The coefficient is ``floor(cos x 16384 + 0.5)`` and ``floor(sin x 16384 + 0.5)``,
+   and the product has the precoder's rounding and saturation. ``v0`` is not
+   multiplied. Pair 1 has no multiplier.
+2. First butterfly, span Q: ``s0 = (v0 + v1) >> 1``, ``s1 = (v0 - v1) >> 1``,
+   ``s2 = (v2 + v3) >> 1``, ``s3 = (v2 - v3) >> 1``.
+3. Second butterfly, span 2Q: position ``i`` takes ``(s0 + s2) >> 1``, position
+   ``2Q + i`` takes ``(s0 - s2) >> 1``, position ``Q + i`` takes ``(s1 + j s3) >> 1``
+   and position ``3Q + i`` takes ``(s1 - j s3) >> 1``, where ``s1 + j s3`` is
+   ``(s1_re - s3_im) + j (s1_im + s3_re)``.
+
+The results go back to the same positions, and ``x[n]`` is at position ``n`` after
+pair 6. Every ``>> 1`` is arithmetic on the exact 17-bit sum, so no stage can
+overflow. The delay lines are 1, 2, 4 and so on to 2048 samples, with 16-bit I
+and Q in each.
+
+The channel output sample ``m`` (0 to 4095) is the IFFT output at position ``m``
+of the rotated input, negated on both axes when ``m`` is odd. Negation of -32768
+gives 32767. The negation undoes the centred index, since
+``exp(j 2 pi (c + 2048) n / 4096) = (-1)^n exp(j 2 pi c n / 4096)``.
+
+Prefix replay
+~~~~~~~~~~~~~
+
+The replay stores output samples 0 to Ncp - 1 of each symbol in a
+``fakeram_256x128`` and sends them again after sample 4095, while the IFFT holds.
+So each symbol leaves the channel as samples 0 to 4095 and then 0 to Ncp - 1,
+which is its prefix and then its whole body.
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+A ``fakeregfile_32x46`` written on ``core_clk`` and read on ``smp_clk`` carries each
+sample (bits 31:0, I low), a first-word bit (32) and the long-prefix bit (33).
+Gray-coded pointers cross through synchronizers. The IFFT is stalled when the
+write side's count is within four words of full. Either reset clears both
+pointers. After a skip (see lane transmitter) or a ``smp_clk`` reset, the core side
+discards the rest of the symbol that it is writing.
+
+Lane transmitter
+~~~~~~~~~~~~~~~~
+
+The transmitter sends one whole symbol per accepted strobe. The channel's
+``sym_strobe`` input is driven by edge ``E + 1`` of the top's strobe control. The
+first prefix sample leaves on edge ``E + 6``, six ``smp_clk`` rising edges after the
+edge that sampled the strobe at the top's pin, with ``lane_frame`` high for that
+sample only. The other samples follow on each edge. Between symbols
+``lane_data`` and ``lane_frame`` are 0.
+
+``lane_busy`` is high at edge ``E`` when the current symbol's last sample leaves
+after edge ``E + 5``. ``lane_ready`` is high at edge ``E`` when ``lane_busy`` is low
+and the next symbol's first word can leave on edge ``E + 6``. So strobes one symbol
+length ``L`` apart give back-to-back symbols, a strobe ``L + 1`` after the last one
+leaves one idle sample between them, and one ``L - 1`` after it is early.
+
+While no symbol is being sent, a word at the head of the FIFO that is not a first
+word is discarded. A ``sym_skip`` input adds one to a count of symbols to drop.
+When the first word of a symbol reaches the head after the current symbol and the
+count is not zero, the count falls by one, the symbol is discarded and the core
+side is told to discard its rest. If the FIFO runs empty during a symbol, the
+missing samples are sent as zero, and later words of that symbol are discarded.
+
+``fwd_clk`` is ``smp_clk`` inverted, taken from the same leaf as the lane flops,
+through a fixed delay and a NOR gate with ``test_mode``. Data therefore changes at
+the ``fwd_clk`` falling edge and is captured on its rising edge.
+
+Stall control
+~~~~~~~~~~~~~
+
+The IFFT, the rotator and the replay move one sample for each enabled cycle. The
+enable is computed from registered flags only (FIFO count, input buffer not empty,
+replay state, discard state) and registered again in one copy for each IFFT
+stage, placed by the stage, which drives that stage's clock gates and macro
+enables. No macro is accessed while its stage is stalled. A single-port delay line
+reads and writes a wide word on alternate accesses, so it moves one sample for
+every enabled cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - use
+     - word
+   * - ``fakeram7_2048x39``
+     - 8 (top)
+     - grid buffer, two per antenna
+     - one sample
+   * - ``fakeram_256x128``
+     - 2
+     - IFFT delay 2048
+     - 4 samples, 512 words over both
+   * - ``fakeram_256x128``
+     - 1
+     - IFFT delay 1024
+     - 4 samples
+   * - ``fakeram_256x128``
+     - 1
+     - prefix store, up to 544 samples
+     - 4 samples, 136 words used
+   * - ``fakeram_256x64``
+     - 1
+     - IFFT delay 512
+     - 2 samples
+   * - ``fakeram7_128x64``
+     - 1
+     - IFFT delay 256
+     - 2 samples
+   * - ``fakeregfile_64x64``
+     - 2
+     - IFFT delays 128 (2 samples a word) and 64 (1 sample)
+     -
+   * - ``fakeregfile_32x46``
+     - 1
+     - IFFT delay 32
+     - 1 sample
+   * - ``fakeregfile_32x46``
+     - 1
+     - crossing FIFO
+     - sample, first word, long prefix
+
+Delay lines of 16 samples and fewer are flip-flops. Every macro sits behind a
+wrapper, which is the only file that names its pins. The project's own simulation
+models of ``fakeregfile_64x64``, ``fakeregfile_32x46`` and ``fakeram7_128x64`` are in
+``rtl/models``. The fakeram views are typical only, so every SRAM timing figure is
+an estimate and carries a 10% derate.
