@@ -1,0 +1,70 @@
+module ultx_strobe (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       strobe_in,
+  input  logic [3:0] lane_busy,
+  input  logic [3:0] lane_ready,
+
+  output logic [3:0] channel_strobe,
+  output logic [3:0] channel_skip,
+  output logic       locked,
+  output logic       early_toggle,
+  output logic       underrun_toggle
+);
+
+  logic strobe_sampled;
+  logic accepted_once;
+  logic early;
+  logic accept;
+  logic empty;
+  logic underrun;
+  logic skip;
+  logic accepted_late;
+  logic starting;
+
+  // edge E samples the pin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_sampled <= 1'b0;
+    end else begin
+      strobe_sampled <= strobe_in;
+    end
+  end
+
+  // a channel's busy flop shows an accepted strobe only from edge E + 3, so
+  // the two strobes after an accepted one count as early here
+  assign starting = channel_strobe[0] | accepted_late;
+
+  // decision in the cycle after E, from the lane flops
+  assign early = strobe_sampled & ((|lane_busy) | starting);
+  assign accept = strobe_sampled & ~(|lane_busy) & ~starting & (&lane_ready);
+  assign empty = strobe_sampled & ~(|lane_busy) & ~starting & ~(&lane_ready);
+  assign underrun = empty & accepted_once;
+  assign skip = early | underrun;
+
+  // edge E + 1, one flop for each channel
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_strobe <= 4'd0;
+      accepted_late <= 1'b0;
+      channel_skip <= 4'd0;
+      locked <= 1'b0;
+      accepted_once <= 1'b0;
+      early_toggle <= 1'b0;
+      underrun_toggle <= 1'b0;
+    end else begin
+      channel_strobe <= {4{accept}};
+      accepted_late <= channel_strobe[0];
+      channel_skip <= {4{skip}};
+      if (accept) begin
+        locked <= 1'b1;
+        accepted_once <= 1'b1;
+      end else if (skip) begin
+        locked <= 1'b0;
+      end
+      early_toggle <= early_toggle ^ early;
+      underrun_toggle <= underrun_toggle ^ underrun;
+    end
+  end
+
+endmodule
