@@ -198,9 +198,10 @@ Modulation and layer mapping
 
 Symbol ``d(i)`` takes bits ``b~(Q_m i)`` to ``b~(Q_m i + Q_m - 1)`` as ``b0`` to
 ``b(Q_m-1)`` in the formulas of TS 38.211, section 5.1 (QPSK, 16QAM, 64QAM and
-256QAM). Each formula gives an odd integer level ``a`` on each axis, with the
-normalization ``sqrt(2)``, ``sqrt(10)``, ``sqrt(42)`` or ``sqrt(170)``. The 16-bit
-value on each axis is ``sign(a) x floor(|a| x 16384 / norm + 0.5)``.
+256QAM). Each formula gives an odd integer level ``a`` on each axis (at most 15 in
+magnitude) and a normalization ``sqrt(2)``, ``sqrt(10)``, ``sqrt(42)`` or
+``sqrt(170)``. The mapper passes the levels on, and the precoder applies the
+normalization once, after its sums.
 
 Layer ``l`` of data resource element ``i`` carries ``d(L i + l)``, as in section
 6.3.1.3. Layers ``L`` to 3 are zero.
@@ -219,33 +220,40 @@ DMRS is configuration type 1, single symbol, ports 0 to ``L - 1`` (section
 6.4.1.1). Layer ``l`` uses port ``l`` with CDM group ``lambda = l / 2`` (integer
 division), offset ``Delta = lambda`` and ``w_f(k') = (-1)^(k' l)``, with
 ``w_t = 1``. On an allocated subcarrier ``k`` with ``k mod 2 = Delta``, layer ``l``
-carries ``w_f(k') x beta x r(m)``, where ``m = floor(k / 2)`` and
-``k' = m mod 2``. Every other layer value of a DMRS symbol is zero. ``r(m)`` is
-``((1 - 2 c(2m)) + j (1 - 2 c(2m + 1))) / sqrt(2)`` with the Gold sequence
-initialized for each DMRS symbol with
+carries the levels ``w_f(k') x (1 - 2 c(2m))`` and ``w_f(k') x (1 - 2 c(2m + 1))``,
+where ``m = floor(k / 2)`` and
+``k' = m mod 2``. Every other layer value of a DMRS symbol is zero. This is
+``beta x r(m)`` with ``r(m) = ((1 - 2 c(2m)) + j (1 - 2 c(2m + 1))) / sqrt(2)``, and
+the Gold sequence is initialized for each DMRS symbol with
 ``c_init = (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31``
 (section 6.4.1.1.1 as in the first release of TS 38.211, one sequence for both
 CDM groups). ``beta`` is ``sqrt(2)``, the 3 dB boost for two CDM groups without
-data (TS 38.214, section 6.2.2), so each axis of a DMRS value is +16384 or
--16384.
+data (TS 38.214, section 6.2.2), so a DMRS value has level 1 or -1 on each axis
+and needs no normalization.
 
 Precoder
 ~~~~~~~~
 
-The precoder computes the value of antenna ``p`` from the four layer values
+The precoder computes the value of antenna ``p`` from the four layer levels
 ``x_l`` and the active coefficients ``W[p][l]`` (16-bit real and imaginary parts,
 1.0 = 16384)::
 
    re = sum over l of (W_re x_re - W_im x_im)
    im = sum over l of (W_re x_im + W_im x_re)
-   y_re = sat16((re + 8192) >> 14)
-   y_im = sat16((im + 8192) >> 14)
+   y_re = sat16((re x S + 32768) >> 16)
+   y_im = sat16((im x S + 32768) >> 16)
+
+The scale ``S`` is 65536 divided by the normalization and rounded to the nearest
+integer for a data symbol, so 46341, 20724,
+10112 or 5026 from QPSK to 256QAM, and 65536 for a DMRS symbol. Applying it after
+the sums keeps the per-subcarrier products to a 16-bit coefficient times a 5-bit
+level, and one full multiplication remains for each output axis.
 
 ``>>`` is an arithmetic shift, which rounds towards minus infinity, and ``sat16``
 limits to -32768 to 32767. The sums are exact. A codebook precoder and a
 non-codebook precoder are both written as coefficients. The precoder has M = 8
-complex multipliers and takes two cycles a subcarrier (antennas 0 and 1, then 2
-and 3). M is a parameter of ``ultx_top`` and only 8 is built, because the top is
+complex multipliers of coefficient by level and takes two cycles a subcarrier
+(antennas 0 and 1, then 2 and 3). M is a parameter of ``ultx_top`` and only 8 is built, because the top is
 over its planned size at M = 8.
 
 Grid buffers, writer and readers

@@ -74,10 +74,8 @@ def formula_symbol(bits, modulation):
         value = complex(s[0] * (8 - s[2] * (4 - s[4] * (2 - s[6]))),
                         s[1] * (8 - s[3] * (4 - s[5] * (2 - s[7])))) / math.sqrt(170)
 
-    def level(axis):
-        return int(math.copysign(math.floor(abs(axis) * model.ONE + 0.5), axis))
-
-    return level(value.real), level(value.imag)
+    root = math.sqrt(model.NORMALIZATION[modulation])
+    return round(value.real * root), round(value.imag * root)
 
 
 def test_modulation_tables():
@@ -87,7 +85,8 @@ def test_modulation_tables():
         mapped = model.map_symbols(np.array(patterns).reshape(-1), modulation)
         for pattern, value in zip(patterns, mapped):
             assert tuple(value) == formula_symbol(pattern, modulation)
-    assert model.LEVELS[0].tolist() == [11585, -11585]
+    assert model.LEVELS[0].tolist() == [1, -1]
+    assert model.SCALE == (46341, 20724, 10112, 5026)
 
 
 # ifft
@@ -172,7 +171,7 @@ def test_dmrs_positions():
     k_prime = (k // 2) % 2
     for layer in range(4):
         used = (k % 2) == layer // 2
-        assert np.all(np.abs(values[layer][used]) == model.ONE)
+        assert np.all(np.abs(values[layer][used]) == 1)
         assert np.all(values[layer][~used] == 0)
 
     sign = np.where(k_prime == 1, -1, 1)[:, None]
@@ -184,8 +183,8 @@ def test_dmrs_positions():
     c_init = (2**17 * (14 * 3 + 2 + 1) * (2 * 0x1234 + 1) + 2 * 0x1234 + 1) % 2**31
     sequence = plain_gold(c_init, 2 * ((12 * (rb_start + n_rb) - 1) // 2) + 2)
     m = k[0] // 2
-    assert values[0][0][0] == model.ONE * (1 - 2 * sequence[2 * m])
-    assert values[0][0][1] == model.ONE * (1 - 2 * sequence[2 * m + 1])
+    assert values[0][0][0] == 1 - 2 * sequence[2 * m]
+    assert values[0][0][1] == 1 - 2 * sequence[2 * m + 1]
 
     fewer = model.dmrs_values(3, 2, 0x1234, 1, rb_start, n_rb, 2)
     assert np.all(fewer[2:] == 0)
@@ -194,9 +193,12 @@ def test_dmrs_positions():
 
 def test_precoder_identity():
     rng = np.random.default_rng(5)
-    x = rng.integers(-32768, 32768, (4, 100, 2))
+    x = rng.integers(-15, 16, (4, 100, 2))
     identity = [[(model.ONE, 0) if p == l else (0, 0) for l in range(4)] for p in range(4)]
-    assert np.array_equal(model.precode(x, identity), x)
+    signs = np.sign(x)
+    assert np.array_equal(model.precode(signs, identity, model.DMRS_SCALE), signs * model.ONE)
+    scaled = model.precode(x, identity, model.SCALE[3])
+    assert np.array_equal(scaled, (x * model.ONE * model.SCALE[3] + 32768) >> 16)
 
 
 if __name__ == "__main__":

@@ -15,6 +15,9 @@ LONG_CP = 544
 ONE = 16384
 BITS_PER_SYMBOL = (2, 4, 6, 8)
 NORMALIZATION = (2, 10, 42, 170)
+# precoder scale, round(65536 / sqrt(normalization)); dmrs values are already scaled
+SCALE = tuple(math.floor(65536 / math.sqrt(norm) + 0.5) for norm in NORMALIZATION)
+DMRS_SCALE = 65536
 
 # shadow register map
 REG_MODULATION = 0x010
@@ -115,7 +118,6 @@ def scramble(bits, rnti, data_id):
 
 def level_table(modulation):
     half = BITS_PER_SYMBOL[modulation] // 2
-    root = math.sqrt(NORMALIZATION[modulation])
     table = []
     for pattern in range(1 << half):
         signs = [1 - 2 * ((pattern >> j) & 1) for j in range(half)]
@@ -123,8 +125,7 @@ def level_table(modulation):
         for j in range(half - 1, 0, -1):
             level = 2 ** (half - j) - signs[j] * level
         level *= signs[0]
-        magnitude = math.floor(abs(level) * ONE / root + 0.5)
-        table.append(magnitude if level > 0 else -magnitude)
+        table.append(level)
     return np.array(table, dtype=np.int64)
 
 
@@ -160,7 +161,7 @@ def dmrs_values(n_s, l, dmrs_id, n_scid, rb_start, n_rb, layers):
         return values
     m = k // 2
     sequence = gold(c_init, 2 * int(m[-1]) + 2).astype(np.int64)
-    reference = np.stack([1 - 2 * sequence[2 * m], 1 - 2 * sequence[2 * m + 1]], axis=-1) * ONE
+    reference = np.stack([1 - 2 * sequence[2 * m], 1 - 2 * sequence[2 * m + 1]], axis=-1)
     k_prime = m % 2
 
     for layer in range(layers):
@@ -173,7 +174,7 @@ def dmrs_values(n_s, l, dmrs_id, n_scid, rb_start, n_rb, layers):
 
 # precoder
 
-def precode(x, weights):
+def precode(x, weights, scale):
     x = np.asarray(x, dtype=np.int64)
     weights = np.asarray(weights, dtype=np.int64)
     y = np.zeros((4,) + x.shape[1:], dtype=np.int64)
@@ -184,8 +185,8 @@ def precode(x, weights):
             w_re, w_im = weights[antenna, layer]
             re += w_re * x[layer, :, 0] - w_im * x[layer, :, 1]
             im += w_re * x[layer, :, 1] + w_im * x[layer, :, 0]
-        y[antenna, :, 0] = sat16((re + 8192) >> 14)
-        y[antenna, :, 1] = sat16((im + 8192) >> 14)
+        y[antenna, :, 0] = sat16((re * scale + 32768) >> 16)
+        y[antenna, :, 1] = sat16((im * scale + 32768) >> 16)
     return y
 
 
@@ -275,13 +276,15 @@ def grid_symbol(settings, n_s, l, bits_iterator):
     if settings.is_dmrs(l):
         layer_values = dmrs_values(n_s, l, settings.dmrs_id, settings.n_scid,
                                    settings.rb_start, settings.n_rb, settings.layers)
+        scale = DMRS_SCALE
     else:
         count = 12 * settings.n_rb * settings.layers * BITS_PER_SYMBOL[settings.modulation]
         bits = np.fromiter(itertools.islice(bits_iterator, count), dtype=np.int64, count=count)
         layer_values = layer_map(map_symbols(bits, settings.modulation), settings.layers)
+        scale = SCALE[settings.modulation]
 
     first = CENTRE_OFFSET + 12 * settings.rb_start
-    grid[:, first:first + 12 * settings.n_rb] = precode(layer_values, settings.precoder)
+    grid[:, first:first + 12 * settings.n_rb] = precode(layer_values, settings.precoder, scale)
     return grid
 
 
