@@ -1,0 +1,1444 @@
+`timescale 1ns/1ps
+
+module ultx_tb;
+
+  localparam int LANES = 4;
+  localparam int MAX_SAMPLES = 131072;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_SYMBOLS = 64;
+  localparam int MAX_ENTRIES = 256;
+  localparam int PROBE_GAP = 16;
+
+  localparam logic [11:0] ADDR_CTRL = 12'h000;
+  localparam logic [11:0] ADDR_COMMIT = 12'h001;
+  localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_LATE = 12'h003;
+  localparam logic [11:0] ADDR_EARLY = 12'h004;
+  localparam logic [11:0] ADDR_UNDERRUN = 12'h005;
+  localparam logic [11:0] ADDR_POSITION = 12'h006;
+  localparam logic [11:0] ADDR_LAYERS = 12'h011;
+  localparam logic [11:0] END_OF_BLOCK = 12'hFFF;
+
+  // pins
+  logic core_clk;
+  logic smp_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic smp_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [19:0] scan_in;
+  wire [19:0] scan_out;
+
+  logic [63:0] s_axis_tdata;
+  logic s_axis_tvalid;
+  logic s_axis_tlast;
+  wire s_axis_tready;
+
+  logic reg_req;
+  logic reg_wr;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire [31:0] reg_rdata;
+  wire reg_ack;
+
+  logic sym_strobe;
+  wire [LANES-1:0][31:0] lane_data;
+  wire [LANES-1:0] lane_frame;
+  wire [LANES-1:0] fwd_clk;
+
+  ultx_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .smp_clk       (smp_clk),
+    .smp_rst_n     (smp_rst_n),
+    .scan_clk      (scan_clk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .reg_req       (reg_req),
+    .reg_wr        (reg_wr),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .reg_ack       (reg_ack),
+    .sym_strobe    (sym_strobe),
+    .lane0_data    (lane_data[0]),
+    .lane0_frame   (lane_frame[0]),
+    .fwd_clk0      (fwd_clk[0]),
+    .lane1_data    (lane_data[1]),
+    .lane1_frame   (lane_frame[1]),
+    .fwd_clk1      (fwd_clk[1]),
+    .lane2_data    (lane_data[2]),
+    .lane2_frame   (lane_frame[2]),
+    .fwd_clk2      (fwd_clk[2]),
+    .lane3_data    (lane_data[3]),
+    .lane3_frame   (lane_frame[3]),
+    .fwd_clk3      (fwd_clk[3])
+  );
+
+  // case files
+  logic [31:0] info [0:3];
+  logic [43:0] reg_entries [0:MAX_ENTRIES-1];
+  logic [64:0] stream_beats [0:MAX_BEATS-1];
+  logic [31:0] symbol_info [0:MAX_SYMBOLS-1];
+  logic [31:0] lane0_expected [0:MAX_SAMPLES-1];
+  logic [31:0] lane1_expected [0:MAX_SAMPLES-1];
+  logic [31:0] lane2_expected [0:MAX_SAMPLES-1];
+  logic [31:0] lane3_expected [0:MAX_SAMPLES-1];
+
+  string test_name;
+  string case_folder;
+  int beat_count;
+  int symbol_count;
+  int entry_count;
+  int block_count;
+  int symbol_offset [0:MAX_SYMBOLS-1];
+  int symbol_length [0:MAX_SYMBOLS-1];
+  bit symbol_zero [0:MAX_SYMBOLS-1];
+
+  real core_period;
+  real smp_period;
+  real scan_period;
+
+  // only the first failure is printed, since the time step runs on after $finish
+  bit failed = 1'b0;
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s (at %0.3f ns, test %s)", reason, $realtime, test_name);
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  // clocks
+
+  int core_edge;
+  int smp_edge;
+
+  initial begin
+    core_clk = 1'b0;
+    smp_clk = 1'b0;
+    scan_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.941;
+    end
+    smp_period = 2.034;
+    scan_period = 5.0;
+    core_edge = 0;
+    smp_edge = 0;
+  end
+
+  initial begin
+    int total_ps;
+    int high_ps;
+    #0.001;
+    total_ps = $rtoi(core_period * 1000.0 + 0.5);
+    high_ps = total_ps / 2;
+    forever begin
+      #(high_ps / 1000.0);
+      core_edge = core_edge + 1;
+      core_clk = 1'b1;
+      #((total_ps - high_ps) / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.001;
+    #0.5;
+    forever begin
+      #(smp_period / 2.0);
+      smp_edge = smp_edge + 1;
+      smp_clk = 1'b1;
+      #(smp_period / 2.0);
+      smp_clk = 1'b0;
+    end
+  end
+
+  // scan_clk runs, but test_mode keeps it off the trees
+  initial begin
+    #0.001;
+    #0.3;
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  task automatic wait_smp(input int edge_number);
+    while (smp_edge < edge_number) begin
+      @(posedge smp_clk);
+    end
+  endtask
+
+  task automatic wait_core(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // resets and what the bench expects of the registers
+
+  bit core_judged = 1'b0;
+  bit lanes_judged = 1'b0;
+  real core_release_time;
+  int lane_grace_until;
+
+  logic [31:0] shadow_model [0:47];
+  bit enabled_model;
+  bit armed_model;
+  bit locked_model;
+  logic [4:0] sticky_model;
+  int late_model;
+  int early_model;
+  int underrun_model;
+
+  function automatic logic [31:0] shadow_mask(input logic [11:0] address);
+    case (address)
+      12'h010: return 32'h0000_0003;
+      12'h011: return 32'h0000_0007;
+      12'h012: return 32'h0000_FFFF;
+      12'h013: return 32'h0000_03FF;
+      12'h014: return 32'h0001_FFFF;
+      12'h015: return 32'h01FF_01FF;
+      12'h016: return 32'h0000_3FFF;
+      default: return (address >= 12'h020 && address <= 12'h02F) ? 32'hFFFF_FFFF : 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_shadow(input logic [11:0] address);
+    return (address >= 12'h010 && address <= 12'h016) || (address >= 12'h020 && address <= 12'h02F);
+  endfunction
+
+  function automatic logic [31:0] status_model();
+    logic [31:0] value;
+    value = 32'h0;
+    value[4:0] = sticky_model;
+    value[8] = locked_model;
+    value[9] = enabled_model;
+    return value;
+  endfunction
+
+  // value that a read returns, where the bench knows it exactly
+  function automatic logic [31:0] register_model(input logic [11:0] address);
+    if (is_shadow(address)) begin
+      return shadow_model[address - 12'h010];
+    end
+    case (address)
+      ADDR_CTRL: return {31'h0, enabled_model};
+      ADDR_COMMIT: return {31'h0, armed_model};
+      ADDR_STATUS: return status_model();
+      ADDR_LATE: return late_model;
+      ADDR_EARLY: return early_model;
+      ADDR_UNDERRUN: return underrun_model;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic clear_core_model();
+    for (int index = 0; index < 48; index++) begin
+      shadow_model[index] = 32'h0;
+    end
+    shadow_model[12'h011 - 12'h010] = 32'h1;
+    enabled_model = 1'b0;
+    armed_model = 1'b0;
+    locked_model = 1'b0;
+    sticky_model = 5'h0;
+    late_model = 0;
+    early_model = 0;
+    underrun_model = 0;
+  endtask
+
+  // stream source
+
+  int beat_index;
+  bit stream_open;
+  bit stream_restart;
+  int pause_sixteenths;
+  int gap_beat;
+  bit gap_released;
+  int misframed_beat;
+  logic [15:0] stream_lfsr;
+
+  initial begin
+    bit taken;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 64'h0;
+    s_axis_tlast = 1'b0;
+    beat_index = 0;
+    stream_open = 1'b0;
+    stream_restart = 1'b0;
+    pause_sixteenths = 0;
+    gap_beat = -1;
+    gap_released = 1'b0;
+    misframed_beat = -1;
+    stream_lfsr = 16'hACE1;
+    forever begin
+      @(posedge core_clk);
+      taken = (s_axis_tvalid === 1'b1) && (s_axis_tready === 1'b1);
+      if (core_judged && taken) begin
+        if (!stream_open) begin
+          fail($sformatf("stream beat %0d taken while no data symbol can be written", beat_index));
+        end
+        if (beat_index >= beat_count) begin
+          fail($sformatf("stream beat taken beyond the %0d beats of the case", beat_count));
+        end
+        beat_index = beat_index + 1;
+      end
+      #(0.3);
+      stream_lfsr = {stream_lfsr[14:0], stream_lfsr[15] ^ stream_lfsr[13] ^ stream_lfsr[12] ^ stream_lfsr[10]};
+      if (stream_restart) begin
+        stream_restart = 1'b0;
+        beat_index = 0;
+        drive_beat(beat_index);
+      end else if (s_axis_tvalid && !taken) begin
+        // a beat on offer stays until it is taken
+      end else if (beat_index == gap_beat && !gap_released) begin
+        s_axis_tvalid = 1'b0;
+      end else if (int'(stream_lfsr[3:0]) < pause_sixteenths) begin
+        s_axis_tvalid = 1'b0;
+      end else begin
+        drive_beat(beat_index);
+      end
+    end
+  end
+
+  // past the last beat the source keeps offering filler, which must never be taken
+  task automatic drive_beat(input int index);
+    s_axis_tvalid = 1'b1;
+    if (index < beat_count) begin
+      s_axis_tdata = stream_beats[index][63:0];
+      s_axis_tlast = stream_beats[index][64] ^ (index == misframed_beat);
+    end else begin
+      s_axis_tdata = {stream_lfsr, ~stream_lfsr, stream_lfsr, 16'h5A5A};
+      s_axis_tlast = stream_lfsr[0];
+    end
+  endtask
+
+  // register port host
+
+  bit request_open;
+  bit request_read;
+  real request_time;
+  real request_fall_time;
+  int ack_rises;
+  real setup_time;
+
+  initial begin
+    reg_req = 1'b0;
+    reg_wr = 1'b0;
+    reg_addr = 12'h0;
+    reg_wdata = 32'h0;
+    request_open = 1'b0;
+    request_read = 1'b0;
+    request_time = 0.0;
+    request_fall_time = 0.0;
+    ack_rises = 0;
+    setup_time = 0.0;
+  end
+
+  task automatic reg_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
+    if (reg_ack !== 1'b0) begin
+      wait (reg_ack === 1'b0);
+    end
+    reg_wr = write;
+    reg_addr = address;
+    reg_wdata = data;
+    setup_time = $realtime;
+  endtask
+
+  task automatic reg_handshake(output logic [31:0] result, output logic [31:0] expected);
+    if ($realtime < setup_time + 1.0) begin
+      #(setup_time + 1.0 - $realtime);
+    end
+    request_read = !reg_wr;
+    request_time = $realtime;
+    ack_rises = 0;
+    request_open = 1'b1;
+    reg_req = 1'b1;
+    wait (reg_ack === 1'b1);
+    result = reg_rdata;
+    expected = register_model(reg_addr);
+    request_open = 1'b0;
+    #(0.3);
+    reg_req = 1'b0;
+    request_fall_time = $realtime;
+
+    // the block captured address and data, so they may change now
+    reg_addr = ~reg_addr;
+    reg_wdata = ~reg_wdata;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output logic [31:0] expected);
+    reg_setup(write, address, data);
+    reg_handshake(result, expected);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] result);
+    logic [31:0] expected;
+    reg_access(1'b0, address, 32'h0, result, expected);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] result;
+    reg_read(address, result);
+    if (result !== value) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, result, value));
+    end
+  endtask
+
+  task automatic reg_check(input logic [11:0] address, input string what);
+    logic [31:0] result;
+    logic [31:0] expected;
+    reg_access(1'b0, address, 32'h0, result, expected);
+    if (result !== expected) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, result, expected));
+    end
+  endtask
+
+  // a write updates the model as the block must, and a shadow write while armed is dropped
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    logic [31:0] expected;
+    reg_access(1'b1, address, data, result, expected);
+    if (is_shadow(address)) begin
+      if (armed_model) begin
+        sticky_model[0] = 1'b1;
+      end else begin
+        shadow_model[address - 12'h010] = data & shadow_mask(address);
+      end
+    end else if (address == ADDR_CTRL && data[0]) begin
+      enabled_model = 1'b1;
+    end else if (address == ADDR_COMMIT && data[0]) begin
+      armed_model = 1'b1;
+    end else if (address == ADDR_STATUS) begin
+      sticky_model = sticky_model & ~data[4:0];
+    end
+  endtask
+
+  // register port and stream monitors, sampled just before each core_clk edge
+
+  logic ack_previous;
+  logic [31:0] rdata_previous;
+
+  initial begin
+    ack_previous = 1'b0;
+    rdata_previous = 32'h0;
+    forever begin
+      @(posedge core_clk);
+      if (core_judged) begin
+        check_core_sample();
+      end
+      ack_previous = reg_ack;
+      rdata_previous = reg_rdata;
+    end
+  end
+
+  task automatic check_core_sample();
+    real now;
+    real start;
+    bit reset_window;
+    now = $realtime;
+    reset_window = (core_rst_n !== 1'b1) || (now - core_release_time < 4.0 * core_period);
+
+    if (core_rst_n !== 1'b1) begin
+      if (reg_ack !== 1'b0) fail("reg_ack high during a core reset");
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready high during a core reset");
+    end
+
+    start = request_time > core_release_time ? request_time : core_release_time;
+    if (reg_req && request_open && core_rst_n === 1'b1 && reg_ack !== 1'b1 && now > start + 7.0 * core_period) begin
+      fail($sformatf("no reg_ack within seven core_clk cycles of the request to 0x%03h", reg_addr));
+    end
+    if (!reg_req && reg_ack === 1'b1 && now > request_fall_time + 4.0 * core_period) begin
+      fail("reg_ack still high four core_clk cycles after reg_req fell");
+    end
+
+    if (reg_ack === 1'b1 && ack_previous !== 1'b1 && request_read && reg_rdata !== rdata_previous) begin
+      fail("reg_rdata changed less than one core_clk cycle before reg_ack rose");
+    end
+    if (reg_rdata !== rdata_previous && !reset_window && !(request_read && request_open)) begin
+      fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h outside a read", rdata_previous, reg_rdata));
+    end
+  endtask
+
+  always @(posedge reg_ack) begin
+    if (core_judged && core_rst_n === 1'b1) begin
+      if (reg_req !== 1'b1) begin
+        fail("reg_ack rose without a request");
+      end
+      ack_rises = ack_rises + 1;
+      if (ack_rises > 1) begin
+        fail("reg_ack rose twice for one request");
+      end
+    end
+  end
+
+  always @(negedge reg_ack) begin
+    if (core_judged && core_rst_n === 1'b1 && reg_req === 1'b1) begin
+      fail("reg_ack fell while reg_req was still high");
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    #(0.05);
+    if (core_judged) begin
+      if (reg_ack !== 1'b0) fail("reg_ack did not fall with the core reset pin");
+      if (s_axis_tready !== 1'b0) fail("s_axis_tready did not fall with the core reset pin");
+    end
+  end
+
+  // strobe source and the schedule of symbols the lanes must send
+
+  localparam int KIND_SYMBOL = 0;
+  localparam int KIND_PROBE = 1;
+
+  int pending_edge [$];
+  int pending_kind [$];
+  int pending_number [$];
+  int pending_ident [$];
+
+  int strobe_number;
+  bit probe_hit;
+  int probe_hit_edge;
+
+  initial begin
+    sym_strobe = 1'b0;
+    strobe_number = 0;
+    probe_hit = 1'b0;
+    probe_hit_edge = 0;
+  end
+
+  // sampled by the block at edge_number, with the front end's 0.9 ns input delay
+  task automatic strobe_at(input int edge_number);
+    if (smp_edge >= edge_number - 1) begin
+      fail($sformatf("bench: strobe for edge %0d asked at edge %0d", edge_number, smp_edge));
+    end
+    wait_smp(edge_number - 1);
+    #(0.9);
+    sym_strobe = 1'b1;
+    wait_smp(edge_number);
+    #(0.9);
+    sym_strobe = 1'b0;
+  endtask
+
+  task automatic schedule(input int edge_number, input int kind, input int number, input int ident);
+    pending_edge.push_back(edge_number + 6);
+    pending_kind.push_back(kind);
+    pending_number.push_back(number);
+    pending_ident.push_back(ident);
+  endtask
+
+  // strobe n carries symbol n once the lanes run
+  task automatic strobe_accepted(input int edge_number);
+    schedule(edge_number, KIND_SYMBOL, strobe_number, -1);
+    strobe_number = strobe_number + 1;
+    locked_model = 1'b1;
+    strobe_at(edge_number);
+  endtask
+
+  task automatic strobe_early(input int edge_number);
+    strobe_number = strobe_number + 1;
+    early_model = early_model + 1;
+    sticky_model[2] = 1'b1;
+    locked_model = 1'b0;
+    strobe_at(edge_number);
+  endtask
+
+  task automatic strobe_empty(input int edge_number);
+    strobe_number = strobe_number + 1;
+    underrun_model = underrun_model + 1;
+    sticky_model[3] = 1'b1;
+    locked_model = 1'b0;
+    strobe_at(edge_number);
+  endtask
+
+  // until a symbol is ready a strobe finds nothing and counts nothing, so probe
+  task automatic probe(input int ident_low, input real timeout_us, output int accepted_edge);
+    int edge_number;
+    real limit;
+    limit = $realtime + timeout_us * 1000.0;
+    probe_hit = 1'b0;
+    strobe_number = 0;
+    while (!probe_hit) begin
+      if ($realtime > limit) begin
+        fail($sformatf("no strobe accepted within %0.1f us", timeout_us));
+      end
+      edge_number = smp_edge + PROBE_GAP;
+      schedule(edge_number, KIND_PROBE, 0, ident_low);
+      strobe_at(edge_number);
+      wait_smp(edge_number + 7);
+    end
+    accepted_edge = probe_hit_edge;
+    strobe_number = 1;
+    locked_model = 1'b1;
+  endtask
+
+  // lane checker, sampling each lane shortly after the smp_clk edge that launches it
+
+  bit tx_active;
+  int tx_position;
+  int tx_length;
+  int tx_number;
+  int tx_strobe_edge;
+  bit tx_ident;
+  bit tx_prefix_check;
+  logic [MAX_SYMBOLS-1:0] tx_candidates;
+  logic [31:0] prefix_store [0:LANES-1][0:543];
+  bit base_known;
+  int symbol_base;
+  int last_symbol;
+  int latency_worst;
+  int good_samples [0:LANES-1];
+  int measured_samples;
+  bit measuring;
+
+  function automatic logic [31:0] expected_sample(input int lane, input int index);
+    case (lane)
+      0: return lane0_expected[index];
+      1: return lane1_expected[index];
+      2: return lane2_expected[index];
+      default: return lane3_expected[index];
+    endcase
+  endfunction
+
+  function automatic int length_of(input int symbol);
+    if (symbol >= 0 && symbol < symbol_count) begin
+      return symbol_length[symbol];
+    end
+    return ((symbol % 14) == 0 && ((symbol / 14) % 4) == 0) ? 4640 : 4384;
+  endfunction
+
+  function automatic int lowest(input logic [MAX_SYMBOLS-1:0] mask);
+    for (int index = 0; index < MAX_SYMBOLS; index++) begin
+      if (mask[index]) return index;
+    end
+    return -1;
+  endfunction
+
+  task automatic lanes_reset_event();
+    pending_edge.delete();
+    pending_kind.delete();
+    pending_number.delete();
+    pending_ident.delete();
+    tx_active = 1'b0;
+    lane_grace_until = smp_edge + 8;
+  endtask
+
+  initial begin
+    tx_active = 1'b0;
+    base_known = 1'b1;
+    symbol_base = 0;
+    last_symbol = -1;
+    latency_worst = 0;
+    measured_samples = 0;
+    measuring = 1'b0;
+    lane_grace_until = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      good_samples[lane] = 0;
+    end
+    forever begin
+      @(posedge smp_clk);
+      #(0.3);
+      if (lanes_judged) begin
+        check_lanes(smp_edge);
+      end
+    end
+  end
+
+  always @(negedge smp_clk) begin
+    #(0.3);
+    if (lanes_judged && fwd_clk !== {LANES{1'b1}}) begin
+      fail($sformatf("fwd_clk 0x%0h is not the inverted smp_clk while smp_clk is low", fwd_clk));
+    end
+  end
+
+  task automatic start_symbol(input int edge_number, input int number, input int ident);
+    int symbol;
+    if (tx_active) begin
+      fail("bench: a symbol was scheduled while another is still being sent");
+    end
+    tx_active = 1'b1;
+    tx_position = 0;
+    tx_number = number;
+    tx_strobe_edge = edge_number - 6;
+    tx_ident = ident >= 0;
+    tx_candidates = '0;
+    if (tx_ident) begin
+      for (int index = ident; index < symbol_count; index++) begin
+        if (symbol_length[index] == length_of(ident)) tx_candidates[index] = 1'b1;
+      end
+      symbol = ident;
+    end else begin
+      symbol = symbol_base + number;
+      if (base_known && symbol < symbol_count) tx_candidates[symbol] = 1'b1;
+    end
+    tx_prefix_check = tx_candidates == '0;
+    tx_length = length_of(symbol);
+  endtask
+
+  task automatic check_lanes(input int edge_number);
+    bit frame_seen;
+    bit in_grace;
+    logic [MAX_SYMBOLS-1:0] remaining;
+    string which;
+    int first;
+    int kind;
+    int number;
+    int ident;
+
+    if (fwd_clk !== {LANES{1'b0}}) begin
+      fail($sformatf("fwd_clk 0x%0h is not the inverted smp_clk while smp_clk is high", fwd_clk));
+    end
+
+    in_grace = edge_number <= lane_grace_until;
+    frame_seen = lane_frame !== {LANES{1'b0}};
+
+    // symbol starts
+    while (pending_edge.size() > 0 && pending_edge[0] < edge_number) begin
+      fail("bench: a scheduled symbol start was passed");
+    end
+    if (pending_edge.size() > 0 && pending_edge[0] == edge_number) begin
+      kind = pending_kind.pop_front();
+      number = pending_number.pop_front();
+      ident = pending_ident.pop_front();
+      void'(pending_edge.pop_front());
+      if (kind == KIND_SYMBOL) begin
+        start_symbol(edge_number, number, -1);
+      end else if (frame_seen) begin
+        probe_hit = 1'b1;
+        probe_hit_edge = edge_number - 6;
+        if (ident >= 0) begin
+          start_symbol(edge_number, 0, ident);
+        end else begin
+          symbol_base = 0;
+          base_known = 1'b1;
+          start_symbol(edge_number, 0, -1);
+        end
+      end
+    end
+
+    if (in_grace && !tx_active) begin
+      return;
+    end
+
+    if (!tx_active) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_data[lane] !== 32'h0 || lane_frame[lane] !== 1'b0) begin
+          fail($sformatf("lane %0d sends data 0x%08h frame %b between symbols (last symbol %0d)",
+                         lane, lane_data[lane], lane_frame[lane], last_symbol));
+        end
+      end
+      return;
+    end
+
+    // frame with the first sample only
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_frame[lane] !== (tx_position == 0)) begin
+        fail($sformatf("lane %0d frame is %b at sample %0d of a symbol (strobe at edge %0d)",
+                       lane, lane_frame[lane], tx_position, tx_strobe_edge));
+      end
+    end
+    if (tx_position == 0) begin
+      if (edge_number - tx_strobe_edge > latency_worst) latency_worst = edge_number - tx_strobe_edge;
+    end
+
+    if (tx_prefix_check) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (tx_position < tx_length - 4096) begin
+          prefix_store[lane][tx_position] = lane_data[lane];
+        end else if (tx_position >= 4096 && lane_data[lane] !== prefix_store[lane][tx_position - 4096]) begin
+          fail($sformatf("lane %0d sample %0d differs from prefix sample %0d, so it is no whole symbol",
+                         lane, tx_position, tx_position - 4096));
+        end
+      end
+    end else begin
+      remaining = tx_candidates;
+      for (int symbol = 0; symbol < symbol_count; symbol++) begin
+        if (tx_candidates[symbol]) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_data[lane] !== (symbol_zero[symbol] ? 32'h0 : expected_sample(lane, symbol_offset[symbol] + tx_position))) begin
+              remaining[symbol] = 1'b0;
+            end
+          end
+        end
+      end
+      if (remaining == '0) begin
+        first = lowest(tx_candidates);
+        which = tx_ident ? " (or a later one)" : "";
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane_data[lane] !== (symbol_zero[first] ? 32'h0 : expected_sample(lane, symbol_offset[first] + tx_position))) begin
+            fail($sformatf("lane %0d sample %0d of symbol %0d%s is 0x%08h, expected 0x%08h",
+                           lane, tx_position, first, which, lane_data[lane],
+                           symbol_zero[first] ? 32'h0 : expected_sample(lane, symbol_offset[first] + tx_position)));
+          end
+        end
+      end
+      tx_candidates = remaining;
+      if (measuring && !tx_ident) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          good_samples[lane] = good_samples[lane] + 1;
+        end
+        measured_samples = measured_samples + 1;
+      end
+    end
+
+    tx_position = tx_position + 1;
+    if (tx_position == tx_length) begin
+      tx_active = 1'b0;
+      if (tx_prefix_check) begin
+        base_known = 1'b0;
+      end else begin
+        first = lowest(tx_candidates);
+        if (tx_ident) begin
+          symbol_base = first - tx_number;
+          base_known = 1'b1;
+        end
+        last_symbol = first;
+      end
+    end
+  endtask
+
+  // the symbol that the lanes are sending now, or -1
+  function automatic int current_symbol();
+    if (!tx_active || tx_prefix_check) return -1;
+    return lowest(tx_candidates);
+  endfunction
+
+  // resets
+
+  task automatic reset_pulse(input bit core, input bit smp);
+    if (core) begin
+      core_rst_n = 1'b0;
+      ack_rises = 0;
+      clear_core_model();
+      stream_open = 1'b0;
+      stream_restart = 1'b1;
+      base_known = 1'b1;
+      symbol_base = 0;
+    end
+    if (smp) begin
+      smp_rst_n = 1'b0;
+      locked_model = 1'b0;
+      if (!core) base_known = 1'b0;
+    end
+    lanes_reset_event();
+    #(41.0);
+    if (core) begin
+      core_rst_n = 1'b1;
+      core_release_time = $realtime;
+    end
+    if (smp) begin
+      smp_rst_n = 1'b1;
+    end
+  endtask
+
+  // both resets together from the start, at the minimum length
+  task automatic power_up();
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    #(1.0);
+    core_judged = 1'b1;
+    reset_pulse(1'b1, 1'b1);
+    lanes_judged = 1'b1;
+  endtask
+
+  // settings
+
+  int block_start [0:7];
+
+  task automatic write_block(input int block);
+    int index;
+    index = block_start[block];
+    while (reg_entries[index][43:32] != END_OF_BLOCK) begin
+      reg_write(reg_entries[index][43:32], reg_entries[index][31:0]);
+      index = index + 1;
+    end
+  endtask
+
+  task automatic check_block_readback(input string what);
+    for (int address = 12'h010; address <= 12'h02F; address++) begin
+      if (is_shadow(address)) reg_check(address, what);
+    end
+  endtask
+
+  // block 0, COMMIT, then CTRL, and the swap clears COMMIT at the first slot boundary. a layer
+  // count of 0 or of 5 to 7 may stand in for block 0's 1 or 4, with the same lanes.
+  task automatic start_traffic(input int layers_written = -1);
+    logic [31:0] result;
+    int polls;
+    write_block(0);
+    if (layers_written >= 0) reg_write(ADDR_LAYERS, layers_written);
+    check_block_readback("settings read back");
+    reg_write(ADDR_COMMIT, 32'h1);
+    reg_check(ADDR_COMMIT, "COMMIT after the commit write");
+    stream_open = 1'b1;
+    reg_write(ADDR_CTRL, 32'h1);
+    polls = 0;
+    reg_read(ADDR_COMMIT, result);
+    while (result[0]) begin
+      polls = polls + 1;
+      if (polls > 200) fail("COMMIT still reads 1 long after CTRL.enable");
+      reg_read(ADDR_COMMIT, result);
+    end
+    if (result !== 32'h0) fail($sformatf("COMMIT reads 0x%08h after the swap", result));
+    armed_model = 1'b0;
+    reg_check(ADDR_CTRL, "CTRL after the enable write");
+  endtask
+
+  task automatic load_case(input string name);
+    int position;
+    int index;
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = "tests/cases";
+    end
+    case_folder = {case_folder, "/", name};
+    $readmemh({case_folder, "/info.hex"}, info);
+    beat_count = info[0];
+    symbol_count = info[1];
+    entry_count = info[2];
+    block_count = info[3];
+    $readmemh({case_folder, "/regs.hex"}, reg_entries);
+    $readmemh({case_folder, "/stream.hex"}, stream_beats);
+    $readmemh({case_folder, "/symbols.hex"}, symbol_info);
+    $readmemh({case_folder, "/lane0.hex"}, lane0_expected);
+    $readmemh({case_folder, "/lane1.hex"}, lane1_expected);
+    $readmemh({case_folder, "/lane2.hex"}, lane2_expected);
+    $readmemh({case_folder, "/lane3.hex"}, lane3_expected);
+    if (symbol_count < 1 || symbol_count > MAX_SYMBOLS || beat_count > MAX_BEATS || entry_count > MAX_ENTRIES) begin
+      fail($sformatf("case %s has sizes the bench cannot hold", name));
+    end
+    position = 0;
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      symbol_offset[symbol] = position;
+      symbol_length[symbol] = int'(symbol_info[symbol][15:0]);
+      symbol_zero[symbol] = 1'b0;
+      position = position + symbol_length[symbol];
+    end
+    if (position > MAX_SAMPLES) fail("bench: lane files too long");
+    index = 0;
+    for (int block = 0; block < block_count; block++) begin
+      block_start[block] = index;
+      while (reg_entries[index][43:32] != END_OF_BLOCK) index = index + 1;
+      index = index + 1;
+    end
+  endtask
+
+  function automatic logic [31:0] block_value(input int block, input logic [11:0] address);
+    int index;
+    index = block_start[block];
+    while (reg_entries[index][43:32] != END_OF_BLOCK) begin
+      if (reg_entries[index][43:32] == address) return reg_entries[index][31:0];
+      index = index + 1;
+    end
+    return 32'h0;
+  endfunction
+
+  // end of run
+
+  task automatic wait_lanes_idle();
+    while (tx_active || pending_edge.size() > 0) begin
+      @(posedge smp_clk);
+    end
+    wait_smp(smp_edge + 16);
+  endtask
+
+  task automatic final_checks(input int highest_sent, input bit position_upper);
+    logic [31:0] result;
+    int count;
+    wait_lanes_idle();
+    reg_check(ADDR_LATE, "LATE_COUNT");
+    reg_check(ADDR_EARLY, "EARLY_COUNT");
+    reg_check(ADDR_UNDERRUN, "UNDERRUN_COUNT");
+    reg_check(ADDR_STATUS, "STATUS");
+    reg_check(ADDR_CTRL, "CTRL");
+    reg_check(ADDR_COMMIT, "COMMIT");
+
+    reg_read(ADDR_POSITION, result);
+    count = int'(result[6:0]) * 14 + int'(result[11:8]);
+    if ((result & ~32'h0000_0F7F) != 0 || result[11:8] > 13 || result[6:0] > 79) begin
+      fail($sformatf("POSITION reads 0x%08h, which is no slot and symbol", result));
+    end
+    if (count < highest_sent + 1 || (position_upper && count > highest_sent + 5)) begin
+      fail($sformatf("POSITION reads slot %0d symbol %0d after symbol %0d left", result[6:0], result[11:8], highest_sent));
+    end
+
+    // sticky bits clear by writing 1, counters stay
+    reg_write(ADDR_STATUS, 32'h0000_031F);
+    reg_check(ADDR_STATUS, "STATUS after clearing");
+    reg_check(ADDR_LATE, "LATE_COUNT after clearing STATUS");
+    reg_check(ADDR_EARLY, "EARLY_COUNT after clearing STATUS");
+    reg_check(ADDR_UNDERRUN, "UNDERRUN_COUNT after clearing STATUS");
+  endtask
+
+  task automatic pass();
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  // strobes one symbol length apart from the first accepted one
+  task automatic run_back_to_back(input int count);
+    int edge_number;
+    probe(-1, 40.0, edge_number);
+    for (int symbol = 1; symbol < count; symbol++) begin
+      edge_number = edge_number + length_of(symbol - 1);
+      strobe_accepted(edge_number);
+    end
+  endtask
+
+  task automatic test_symbols(input int count, input int pause, input int misframed, input int layers_written);
+    pause_sixteenths = pause;
+    misframed_beat = misframed;
+    sticky_model[4] = misframed >= 0;
+    start_traffic(layers_written);
+    measuring = 1'b1;
+    run_back_to_back(count);
+    wait_lanes_idle();
+    measuring = 1'b0;
+    final_checks(count - 1, 1'b1);
+  endtask
+
+  task automatic test_workload();
+    real msps;
+    int worst;
+    test_symbols(symbol_count, 1, -1, -1);
+    worst = good_samples[0];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (good_samples[lane] < worst) worst = good_samples[lane];
+    end
+    msps = (measured_samples == 0) ? 0.0 : worst * 1000.0 / (measured_samples * smp_period);
+    $display("FIGURE lane_msps %0.2f", msps);
+    $display("FIGURE prefix_latency_cycles %0d", latency_worst);
+    if (latency_worst != 6) fail($sformatf("prefix latency %0d cycles", latency_worst));
+  endtask
+
+  // L-1 after a long symbol, then L+1 and L, L-1 after a normal one and an empty strobe
+  task automatic test_strobes();
+    int edge_number;
+    start_traffic();
+    probe(-1, 40.0, edge_number);
+    edge_number = edge_number + length_of(0) - 1;
+    strobe_early(edge_number);
+    edge_number = edge_number + length_of(1);
+    strobe_accepted(edge_number);
+    edge_number = edge_number + length_of(2) + 1;
+    strobe_accepted(edge_number);
+    edge_number = edge_number + length_of(3);
+    strobe_accepted(edge_number);
+    edge_number = edge_number + length_of(4) - 1;
+    strobe_early(edge_number);
+
+    // symbol 5 is being dropped and 6 is still far back in the channel. the lanes are unlocked
+    // from here, so each symbol waits for its writer and the next strobe allows three lengths.
+    edge_number = edge_number + 800;
+    strobe_empty(edge_number);
+    edge_number = edge_number + 3 * length_of(6);
+    strobe_accepted(edge_number);
+    final_checks(7, 1'b1);
+  endtask
+
+  // one slot with a stream gap, then idle symbols of slot 1
+  task automatic test_burst();
+    int first_edge;
+    int edge_number;
+    int release_edge;
+    int data_before;
+    int late_symbol;
+    longint bits_per_symbol;
+    late_symbol = 6;
+    data_before = 0;
+    for (int symbol = 0; symbol < late_symbol; symbol++) begin
+      if (symbol_info[symbol][19]) data_before = data_before + 1;
+    end
+    bits_per_symbol = longint'(12) * longint'(block_value(0, 12'h015) >> 16 & 32'h1FF) * layer_count(block_value(0, 12'h011))
+                      * (2 * (longint'(block_value(0, 12'h010) & 32'h3) + 1));
+    gap_beat = int'((data_before * bits_per_symbol + 63) / 64);
+    gap_released = 1'b0;
+    symbol_zero[late_symbol] = 1'b1;
+    pause_sixteenths = 2;
+    start_traffic();
+    probe(-1, 40.0, first_edge);
+
+    // the readers reach symbol 6 before the lanes start symbol 5, because the crossing FIFO holds
+    // only 32 samples, so holding the stream until 20 cycles into symbol 5 makes 6 late. the
+    // writer then still has about one symbol time for symbol 7.
+    release_edge = first_edge;
+    for (int symbol = 0; symbol < late_symbol - 1; symbol++) begin
+      release_edge = release_edge + length_of(symbol);
+    end
+    release_edge = release_edge + 6 + 20;
+    fork
+      begin
+        wait_smp(release_edge);
+        if (beat_index != gap_beat) begin
+          fail($sformatf("the writer took %0d beats, not the %0d before the gap", beat_index, gap_beat));
+        end
+        gap_released = 1'b1;
+      end
+    join_none
+    edge_number = first_edge;
+    for (int symbol = 1; symbol < symbol_count; symbol++) begin
+      edge_number = edge_number + length_of(symbol - 1);
+      strobe_accepted(edge_number);
+    end
+    late_model = 1;
+    sticky_model[1] = 1'b1;
+    final_checks(symbol_count - 1, 1'b0);
+    if (beat_index != beat_count) begin
+      fail($sformatf("the slot took %0d of its %0d beats", beat_index, beat_count));
+    end
+  endtask
+
+  function automatic int layer_count(input logic [31:0] value);
+    if (value[2:0] == 0) return 1;
+    if (value[2:0] > 4) return 4;
+    return int'(value[2:0]);
+  endfunction
+
+  task automatic test_registers();
+    logic [31:0] result;
+    logic [31:0] expected;
+    logic [11:0] unused [0:9];
+    logic [11:0] address;
+    logic [31:0] value;
+    int polls;
+
+    // reset values and unused addresses
+    for (int address_index = 12'h000; address_index <= 12'h006; address_index++) begin
+      reg_check(address_index, "reset value");
+    end
+    check_block_readback("reset value");
+    unused = '{12'h007, 12'h00F, 12'h017, 12'h01F, 12'h030, 12'h0FF, 12'h100, 12'h400, 12'h810, 12'hFFF};
+    for (int index = 0; index < 10; index++) begin
+      reg_expect(unused[index], 32'h0, "unused address");
+      reg_write(unused[index], 32'hFFFF_FFFF);
+      reg_expect(unused[index], 32'h0, "unused address after a write");
+    end
+
+    // read-back with every bit written, unused bits reading 0
+    for (int address_index = 12'h010; address_index <= 12'h02F; address_index++) begin
+      address = address_index;
+      if (is_shadow(address)) begin
+        value = (address == ADDR_LAYERS) ? 32'hFFFF_FFFC : 32'hFFFF_FFFF;
+        reg_write(address, value);
+        reg_check(address, "shadow read-back of ones");
+        reg_write(address, 32'h5A5A_A5A3 ^ address);
+        reg_check(address, "shadow read-back of a pattern");
+      end
+    end
+
+    // read-only registers and the ignored CTRL write of 0
+    for (int address_index = 12'h003; address_index <= 12'h006; address_index++) begin
+      reg_write(address_index, 32'hFFFF_FFFF);
+      reg_check(address_index, "read-only register after a write");
+    end
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_check(ADDR_STATUS, "STATUS after clearing nothing");
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_check(ADDR_CTRL, "CTRL after writing 0");
+
+    // a core reset during an acknowledged read
+    reg_setup(1'b0, ADDR_LAYERS, 32'h0);
+    #(1.0);
+    reg_req = 1'b1;
+    request_read = 1'b1;
+    request_time = $realtime;
+    ack_rises = 0;
+    request_open = 1'b1;
+    wait (reg_ack === 1'b1);
+    if (reg_rdata !== shadow_model[1]) fail("LAYERS read before the core reset");
+    #(0.2);
+    ack_rises = 0;
+    reset_pulse(1'b1, 1'b0);
+    request_time = $realtime;
+    wait (reg_ack === 1'b1);
+    request_open = 1'b0;
+    if (reg_rdata !== 32'h1) fail($sformatf("request held across a core reset reads 0x%08h, not LAYERS' reset value", reg_rdata));
+    #(0.3);
+    reg_req = 1'b0;
+    request_fall_time = $realtime;
+    check_block_readback("reset value after a core reset");
+
+    // shadow writes while armed, then writes at several offsets after CTRL.enable
+    for (int offset = 0; offset < 6; offset++) begin
+      if (offset > 0) begin
+        reset_pulse(1'b1, 1'b0);
+        wait_core(1);
+      end
+      write_block(0);
+      reg_write(ADDR_COMMIT, 32'h1);
+      reg_check(ADDR_COMMIT, "COMMIT while armed");
+      write_block(1);
+      reg_check(ADDR_STATUS, "STATUS after dropped writes");
+      check_block_readback("shadow after dropped writes");
+      reg_write(ADDR_STATUS, 32'h1);
+      reg_check(ADDR_STATUS, "STATUS after clearing shadow_dropped");
+      reg_write(ADDR_COMMIT, 32'h1);
+      reg_check(ADDR_COMMIT, "COMMIT written while armed");
+      stream_open = 1'b1;
+      reg_write(ADDR_CTRL, 32'h1);
+      #(offset * 0.37 * core_period);
+      address = 12'h020 + offset;
+      value = block_value(1, address);
+      reg_access(1'b1, address, value, result, expected);
+      reg_read(address, result);
+      if (result === value) begin
+        reg_expect(ADDR_STATUS, 32'h0000_0200, "STATUS after a shadow write after the swap");
+        shadow_model[address - 12'h010] = value;
+      end else if (result === shadow_model[address - 12'h010]) begin
+        reg_expect(ADDR_STATUS, 32'h0000_0201, "STATUS after a shadow write dropped at the swap");
+        reg_write(ADDR_STATUS, 32'h1);
+      end else begin
+        fail($sformatf("shadow 0x%03h reads 0x%08h after a write at the swap", address, result));
+      end
+      polls = 0;
+      reg_read(ADDR_COMMIT, result);
+      while (result[0]) begin
+        polls = polls + 1;
+        if (polls > 200) fail("COMMIT still reads 1 long after CTRL.enable");
+        reg_read(ADDR_COMMIT, result);
+      end
+      armed_model = 1'b0;
+    end
+
+    // the lanes carry block 0
+    measuring = 1'b0;
+    run_back_to_back(symbol_count);
+    final_checks(symbol_count - 1, 1'b1);
+  endtask
+
+  // the read that is in flight when a reset hits
+  task automatic read_in_flight(input logic [11:0] address, input string what);
+    logic [31:0] result;
+    logic [31:0] expected;
+    reg_access(1'b0, address, 32'h0, result, expected);
+    if (result !== expected) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, address, result, expected));
+    end
+  endtask
+
+  // a read whose request rises in the first core_clk cycle after the reset ends
+  task automatic reset_with_first_access(input bit core, input bit smp);
+    logic [31:0] result;
+    logic [31:0] expected;
+    reg_setup(1'b0, ADDR_LAYERS, 32'h0);
+    reset_pulse(core, smp);
+    #(0.3);
+    reg_handshake(result, expected);
+    if (result !== expected) fail($sformatf("read after the reset gives 0x%08h, expected 0x%08h", result, expected));
+  endtask
+
+  // mid-symbol, preferably while a beat is taken, with a read in flight. a core reset holds that
+  // request until it is served after the release. an smp reset leaves it alone, and a second read
+  // starts in the first cycle after the release.
+  task automatic reset_mid_traffic(input bit core, input bit smp, input int latest_edge);
+    logic [31:0] result;
+    logic [31:0] expected;
+    while (!(s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) && smp_edge < latest_edge) begin
+      @(posedge core_clk);
+    end
+    #(0.2);
+    if (core) begin
+      fork
+        read_in_flight(ADDR_LAYERS, "read held across the reset");
+        begin
+          #(1.0 + 1.5 * core_period);
+          reset_pulse(core, smp);
+        end
+      join
+    end else begin
+      fork
+        begin
+          read_in_flight(ADDR_LAYERS, "read during an smp reset");
+          reg_setup(1'b0, ADDR_LAYERS, 32'h0);
+          wait (smp_rst_n === 1'b0);
+          wait (smp_rst_n === 1'b1);
+          #(0.3);
+          reg_handshake(result, expected);
+          if (result !== expected) fail($sformatf("read after the smp reset gives 0x%08h", result));
+        end
+        begin
+          #(1.0 + 1.5 * core_period);
+          fork
+            reset_pulse(core, smp);
+            strobe_at(smp_edge + 6);
+          join
+        end
+      join
+    end
+  endtask
+
+  // after a core reset, alone or with the smp reset, the host starts again and symbol 0 comes first
+  task automatic test_reset_core(input bit smp_too);
+    int edge_number;
+    pause_sixteenths = 0;
+    start_traffic();
+    probe(-1, 40.0, edge_number);
+    wait_smp(edge_number + 1000);
+    if (smp_too) begin
+      while (!(s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1) && smp_edge < edge_number + length_of(0) - 500) begin
+        @(posedge core_clk);
+      end
+      #(0.2);
+      reset_with_first_access(1'b1, 1'b1);
+    end else begin
+      reset_mid_traffic(1'b1, 1'b0, edge_number + length_of(0) - 500);
+    end
+    for (int count = 0; count < 3; count++) begin
+      strobe_at(smp_edge + 40);
+    end
+    start_traffic(smp_too ? 7 : 5);
+    run_back_to_back(2);
+    final_checks(1, 1'b1);
+  endtask
+
+  // after an smp reset alone the lanes restart on a whole symbol and then follow in order
+  task automatic test_reset_smp();
+    int edge_number;
+    int symbol;
+    int interrupted;
+    pause_sixteenths = 0;
+    start_traffic();
+    probe(-1, 40.0, edge_number);
+    wait_smp(edge_number + 1000);
+    interrupted = current_symbol();
+    reset_mid_traffic(1'b0, 1'b1, edge_number + length_of(0) - 500);
+    probe(interrupted + 1, 40.0, edge_number);
+    wait_smp(edge_number + 200);
+    symbol = current_symbol();
+    if (symbol < 0 || symbol + 1 >= symbol_count) fail("the lanes restarted on no expected symbol");
+    edge_number = edge_number + length_of(symbol);
+    strobe_accepted(edge_number);
+    final_checks(symbol + 1, 1'b1);
+  endtask
+
+  // resets stepped across a register handshake and across a strobe
+  task automatic test_reset_sweep();
+    int edge_number;
+    int strobe_edge;
+    int next_symbol;
+    real offset;
+    pause_sixteenths = 0;
+
+    // core resets at each half cycle of a read, then smp resets
+    for (int step = 0; step < 18; step++) begin
+      bit core;
+      core = step < 14;
+      reg_write(ADDR_LAYERS, 32'h3);
+      offset = core ? (step - 1) * 0.5 * core_period : (step - 14) * 0.25 * smp_period;
+      fork
+        read_in_flight(ADDR_LAYERS, "read with a reset stepped across it");
+        begin
+          #(1.0 + offset);
+          reset_pulse(core, !core);
+        end
+      join
+      reg_check(ADDR_LAYERS, "LAYERS after the reset");
+    end
+
+    // smp resets stepped across one smp_clk period around a strobe
+    start_traffic();
+    probe(-1, 40.0, edge_number);
+    next_symbol = 1;
+    for (int step = 0; step < 5; step++) begin
+      strobe_edge = edge_number + 600;
+      offset = (step * 0.22 - 0.45) * smp_period;
+      fork
+        strobe_at(strobe_edge);
+        begin
+          if (offset < 0.0) begin
+            wait_smp(strobe_edge - 1);
+            #(smp_period + offset);
+          end else begin
+            wait_smp(strobe_edge);
+            #(offset);
+          end
+          reset_pulse(1'b0, 1'b1);
+        end
+      join
+      reg_check(ADDR_LAYERS, "read after an smp reset at a strobe");
+      probe(next_symbol, 40.0, edge_number);
+      wait_smp(edge_number + 100);
+      if (current_symbol() >= 0) next_symbol = current_symbol() + 1;
+    end
+    reg_check(ADDR_EARLY, "EARLY_COUNT after smp resets at strobes");
+    reg_check(ADDR_UNDERRUN, "UNDERRUN_COUNT after smp resets at strobes");
+    reg_check(ADDR_STATUS, "STATUS after smp resets at strobes");
+
+    // core resets stepped across one core_clk period around a strobe
+    for (int step = 0; step < 4; step++) begin
+      strobe_edge = smp_edge + 300;
+      offset = (step - 1.5) * 0.25 * core_period;
+      fork
+        strobe_at(strobe_edge);
+        begin
+          wait_smp(strobe_edge - 1);
+          #(smp_period + offset);
+          reset_with_first_access(1'b1, 1'b0);
+        end
+      join
+      for (int probe_count = 0; probe_count < 6; probe_count++) begin
+        strobe_at(smp_edge + 40);
+      end
+    end
+    final_checks(-1, 1'b1);
+  endtask
+
+  // main
+
+  initial begin
+    real watchdog_us;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 20'h0;
+    core_rst_n = 1'b1;
+    smp_rst_n = 1'b1;
+    core_release_time = 0.0;
+    clear_core_model();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "reset_core", "reset_smp", "reset_both", "reset_sweep": load_case("resets");
+      default: load_case(test_name);
+    endcase
+    watchdog_us = 400.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run not finished after %0.0f us", watchdog_us));
+      end
+    join_none
+
+    #(0.001);
+    power_up();
+    wait_core(1);
+
+    case (test_name)
+      "workload": test_workload();
+      "qpsk": test_symbols(symbol_count, 4, -1, 0);
+      "qam16": test_symbols(symbol_count, 4, 2, -1);
+      "qam64": test_symbols(symbol_count, 4, -1, -1);
+      "strobes": test_strobes();
+      "burst": test_burst();
+      "registers": test_registers();
+      "reset_core": test_reset_core(1'b0);
+      "reset_both": test_reset_core(1'b1);
+      "reset_smp": test_reset_smp();
+      "reset_sweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    pass();
+  end
+
+endmodule
