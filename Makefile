@@ -1,0 +1,2 @@
+include flow/ci.mk
+include flow/flow.mk

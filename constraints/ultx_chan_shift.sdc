@@ -1,0 +1,44 @@
+# scan_clk
+# the top's clock muxes pass scan_clk to both clock pins in shift mode, so one
+# clock stands on both and every chain shifts on it
+create_clock -name scan_clk -period 5000 [get_ports {core_clk smp_clk}]
+set_clock_uncertainty -setup 25 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# shift mode
+# test_mode high holds fwd_clk low
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high makes every flop take its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the memory views are typical only, so they carry 10%
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128x64
+  */fakeregfile_64x64 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports {lane_data[*] lane_frame fwd_clk}]
+
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# every other pin, with fwd_clk held low
+set inputs [get_ports {gin_data[*] gin_first gin_long_cp gin_valid sym_strobe sym_skip scan_in[*]}]
+set outputs [get_ports {gin_credit lane_* fwd_clk scan_out[*]}]
+set_input_delay {*}$scan -max 1500 $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max 1500 $outputs
+set_output_delay {*}$scan -min 0 $outputs
+
+# resets
+set resets [get_ports {core_rst_n smp_rst_n}]
+# both resets are asynchronous, so they are bounded from the pin instead of timed
+# against a clock
+set_max_delay 800 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

@@ -1,0 +1,51 @@
+# scan_clk
+create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+set_clock_uncertainty -setup 25 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# shift mode
+# test_mode high passes scan_clk onto both trees at the clock muxes and holds every
+# fwd_clk low
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high makes every flop take its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the grid macro's view is typical only, so it carries 10%
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [get_ports {lane*_data[*] lane*_frame fwd_clk*}]
+
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# chains, stream, strobe and lanes, with fwd_clk held low
+set inputs [get_ports {scan_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast sym_strobe}]
+set outputs [get_ports {scan_out[*] s_axis_tready lane*_data[*] lane*_frame fwd_clk*}]
+set_input_delay {*}$scan -max 1500 $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max 1500 $outputs
+set_output_delay {*}$scan -min 0 $outputs
+
+# register port
+set register_in [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]
+set register_out [get_ports {reg_rdata[*] reg_ack}]
+# the handshake has no clock in either mode, so each pin is bounded to its
+# capture flop instead
+set_max_delay 800 -ignore_clock_latency -from $register_in
+set_false_path -hold -from $register_in
+# read data and acknowledge are bounded from their flops
+set_max_delay 800 -ignore_clock_latency -to $register_out
+
+# resets
+set resets [get_ports {core_rst_n smp_rst_n}]
+# both resets are asynchronous, so they are bounded from the pin instead of timed
+# against a clock
+set_max_delay 800 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

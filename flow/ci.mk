@@ -1,0 +1,44 @@
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CI_OUT ?= build/signoff
+
+# the bench passes on the RTL, so mutants are in, and CI_MUTANTS=0 leaves them out
+CI_MUTANTS ?= 1
+CI_CHECKS = lock,design,bench
+ifeq ($(CI_MUTANTS),1)
+CI_CHECKS := $(CI_CHECKS),mutants
+endif
+
+CI_WORK ?= build/ci
+CHAN_PLACED = $(FLOW_BUILD)/ultx_chan/results/3_3_place_gp.odb
+TOP_SYNTH = $(FLOW_BUILD)/ultx_top/results/1_synth.v
+FLOORPLAN_CHECK = openroad -exit -no_init -threads $(SIGNOFF_JOBS) scripts/check_floorplan.tcl
+
+.PHONY: ci ci-lock ci-design early check-floorplan check-floorplan-selftest
+
+ci: ci-lock ci-design early check-floorplan check-floorplan-selftest
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-design:
+	$(SIGNOFF) run signoff/ultx_top.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/ci_top
+	$(SIGNOFF) run signoff/ultx_chan.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(CI_OUT)/ci_chan
+
+early: chan-place top-synth
+	$(SIGNOFF) run signoff/ultx_chan.toml -j $(SIGNOFF_JOBS) --early $(CHAN_PLACED)
+	$(SIGNOFF) run signoff/ultx_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_SYNTH)
+
+check-floorplan: chan-place
+	ULTX_LEVEL=ultx_chan ULTX_CONFIG=flow/ultx_chan/config.mk ULTX_ODB=$(CHAN_PLACED) \
+	  $(FLOORPLAN_CHECK)
+	ULTX_LEVEL=ultx_top ULTX_CONFIG=flow/ultx_top/config.mk $(FLOORPLAN_CHECK)
+
+# the check must fail on a channel whose flow would route on M7
+check-floorplan-selftest: chan-place
+	mkdir -p $(CI_WORK)
+	sed 's/^\(export *MAX_ROUTING_LAYER *?*= *\).*/\1M7/' flow/ultx_chan/config.mk \
+	  > $(CI_WORK)/wrong_layer.mk
+	! ULTX_LEVEL=ultx_chan ULTX_CONFIG=$(CI_WORK)/wrong_layer.mk ULTX_ODB=$(CHAN_PLACED) \
+	  $(FLOORPLAN_CHECK) > $(CI_WORK)/wrong_layer.log 2>&1
+	grep -q "FAIL layers" $(CI_WORK)/wrong_layer.log

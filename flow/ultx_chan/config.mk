@@ -1,0 +1,66 @@
+ULTX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ULTX_FLOW := $(ULTX_ROOT)/flow
+ULTX_KIT  := $(FLOW_HOME)/platforms/asap7
+export ULTX_FLOW
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = ultx_chan
+export DESIGN_NICKNAME = ultx_chan
+
+# design
+export ULTX_RTL ?= $(sort $(wildcard $(ULTX_ROOT)/rtl/common/*.sv)) \
+                   $(sort $(wildcard $(ULTX_ROOT)/rtl/chan/*.sv))
+export VERILOG_FILES = $(ULTX_RTL)
+export ULTX_SDC ?= $(ULTX_ROOT)/constraints/ultx_chan_func.sdc
+export SDC_FILE = $(ULTX_SDC)
+
+ULTX_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_128x64 \
+              fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(foreach m,$(ULTX_MACROS),$(ULTX_KIT)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(ULTX_MACROS),$(ULTX_KIT)/lib/NLDM/$(m).lib)
+
+# synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(ULTX_FLOW)/common/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ASAP7_USE_VT            = LVT RVT
+export CORNER                  = WC
+
+# corners for placement and repair
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# outline and gaps are derived in doc/floorplan.rst
+export DIE_AREA  ?= 0 0 203.04 156.60
+export CORE_AREA ?= 1.08 1.08 201.96 155.52
+export FOOTPRINT_TCL       = $(ULTX_FLOW)/ultx_chan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ULTX_FLOW)/ultx_chan/floorplan.tcl
+export ULTX_MACRO_GAP     ?= 6.5
+export ULTX_MACRO_ORDER ?= *g_pair?3?*u_second* *g_pair?4?*u_first* *g_pair?4?*u_second* \
+                           *g_pair?5?*u_first* *g_pair?5?*u_second* *g_pair?6?*u_first* \
+                           *g_pair?6?*u_ram_lower* *g_pair?6?*u_ram_upper* \
+                           *u_replay* *u_fifo*
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(ULTX_FLOW)/ultx_chan/pdn.tcl
+export MAX_ROUTING_LAYER   = M6
+
+# scan: chains by clock as {clock count first_index}
+export ULTX_SCAN_CHAINS  = {core_clk 3 0} {smp_clk 1 3}
+export ULTX_SCAN_EXCLUDE ?= *stage1*
+export ULTX_SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
+export POST_FLOORPLAN_TCL    = $(ULTX_FLOW)/common/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(ULTX_FLOW)/common/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(ULTX_FLOW)/common/post_detail_place.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+include $(ULTX_FLOW)/common/rules.mk

@@ -1,0 +1,68 @@
+ULTX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+ULTX_FLOW := $(ULTX_ROOT)/flow
+ULTX_KIT  := $(FLOW_HOME)/platforms/asap7
+ULTX_CHAN  = $(ULTX_BUILD)/ultx_chan/results
+export ULTX_FLOW
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = ultx_top
+export DESIGN_NICKNAME = ultx_top
+
+# design, with the channel as a black box of its own placed views
+export ULTX_RTL ?= $(sort $(wildcard $(ULTX_ROOT)/rtl/common/*.sv)) \
+                   $(sort $(wildcard $(ULTX_ROOT)/rtl/chan/*.sv)) \
+                   $(sort $(wildcard $(ULTX_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES = $(ULTX_RTL)
+export SYNTH_BLACKBOXES = ultx_chan
+export ULTX_SDC ?= $(ULTX_ROOT)/constraints/ultx_top_func.sdc
+export SDC_FILE = $(ULTX_SDC)
+
+# The channel's own macros are listed for synthesis only, which reads the
+# channel's RTL to learn its ports and then keeps it as a black box.
+ULTX_CHAN_MACROS = fakeram_256x128 fakeram_256x64 fakeram7_128x64 \
+                   fakeregfile_64x64 fakeregfile_32x46
+export ADDITIONAL_LEFS = $(ULTX_KIT)/lef/fakeram7_2048x39.lef $(ULTX_CHAN)/ultx_chan.lef
+export ADDITIONAL_LIBS = $(ULTX_KIT)/lib/NLDM/fakeram7_2048x39.lib \
+                         $(foreach m,$(ULTX_CHAN_MACROS),$(ULTX_KIT)/lib/NLDM/$(m).lib)
+
+# synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(ULTX_FLOW)/common/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ASAP7_USE_VT            = LVT RVT
+export CORNER                  = WC
+
+# corners for placement and repair, the channel by its own view of each
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ULTX_CHAN)/ultx_chan_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ULTX_CHAN)/ultx_chan_fast.lib
+
+# floorplan
+# outline and corridor are derived in doc/floorplan.rst
+export DIE_AREA  ?= 0 0 517.59 393.12
+export CORE_AREA ?= 1.08 1.08 516.51 392.04
+export FOOTPRINT_TCL       = $(ULTX_FLOW)/ultx_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ULTX_FLOW)/ultx_top/floorplan.tcl
+export ULTX_GRID_GAP      ?= 6.5
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export PDN_TCL             = $(ULTX_FLOW)/ultx_top/pdn.tcl
+export MAX_ROUTING_LAYER   = M7
+
+# scan: chains by clock as {clock count first_index}
+export ULTX_SCAN_CHAINS  = {core_clk 3 16} {smp_clk 1 19}
+export ULTX_SCAN_EXCLUDE ?= *stage1*
+export ULTX_SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
+export POST_FLOORPLAN_TCL    = $(ULTX_FLOW)/common/post_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(ULTX_FLOW)/common/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(ULTX_FLOW)/common/post_detail_place.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+include $(ULTX_FLOW)/common/rules.mk

@@ -1,0 +1,67 @@
+# channels as a 2 x 2 array at the east, grid macros in two rows of four at the west
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_east [expr {[$core xMax] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
+set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+
+proc master_size { name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 941 "macro $name not found"
+  }
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc on_site { x site } {
+  return [expr {round($x / $site) * $site}]
+}
+
+# Channels: the north pair R0 and the south pair MX, so that every
+# channel's pins face the corridor. place_macro puts each copy's pins on
+# the top's tracks, so the north row starts one track lower to stay inside.
+lassign [master_size u_chan0] chan_width chan_height
+set chan_gap 2.0
+set east_column [on_site [expr {$core_east - $chan_width - 0.1}] $site]
+set west_column [on_site [expr {$east_column - $chan_gap - $chan_width}] $site]
+set north_row [expr {$core_north - $chan_height - 0.05}]
+place_macro -macro_name u_chan0 -location [list $west_column $north_row] -orientation R0
+place_macro -macro_name u_chan1 -location [list $east_column $north_row] -orientation R0
+place_macro -macro_name u_chan2 -location [list $west_column [expr {$core_south + 0.05}]] -orientation MX
+place_macro -macro_name u_chan3 -location [list $east_column [expr {$core_south + 0.05}]] -orientation MX
+
+# Grid macros are mirrored (MY) so that their pins face east, towards the
+# readers and the writer at the corridor's west end. Antennas 0 and 1 sit
+# north beside their channels, 2 and 3 south. Paths are matched without the
+# escapes of their generate indices.
+set gap $::env(ULTX_GRID_GAP)
+foreach {row antennas} {north {0 1} south {2 3}} {
+  set x $core_west
+  foreach antenna $antennas {
+    foreach bank {0 1} {
+      set pattern "*g_antenna?$antenna?*g_bank?$bank?*"
+      set found {}
+      foreach inst [$block getInsts] {
+        set path [string map {\\ ""} [$inst getName]]
+        if { [[$inst getMaster] getName] == "fakeram7_2048x39" && [string match $pattern $path] } {
+          lappend found [$inst getName]
+        }
+      }
+      if { [llength $found] != 1 } {
+        utl::error FLW 942 "grid pattern $pattern matches [llength $found] macros"
+      }
+      set name [lindex $found 0]
+      lassign [master_size $name] width height
+      set y [expr {$row == "north" ? $core_north - $height - 0.05 : $core_south + 0.05}]
+      place_macro -macro_name $name -location [list [on_site $x $site] $y] -orientation MY
+      set x [expr {$x + $width + $gap}]
+    }
+  }
+}
+utl::info FLW 943 "grid macros end at [format %.2f $x] um, channels start at [format %.2f $west_column] um"

@@ -1,0 +1,132 @@
+include = "signoff/ultx_chan.limits.toml"
+design = "designs/ultx_chan.json"
+
+[files]
+synth = "build/flow/ultx_chan/results/1_synth.v"
+odb = "build/flow/ultx_chan/results/6_final.odb"
+gds = "build/flow/ultx_chan/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ultx_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ultx_chan_shift.sdc"]
+
+# port budgets of the channel's own pins
+# a path between the levels has 700 ps of logic and wire, of which the channel
+# takes 200 ps and the top 500 ps, so each port delay is the top's 500 ps plus
+# 40 ps of clock-to-output or setup and 20 ps of skew between the levels
+[[timing.port]]
+name = "gin_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "sym_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lane_busy"
+modes = ["func"]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "lane_ready"
+modes = ["func"]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# the top allows 70 ps either side of fwd_clk falling at its pins and the channel
+# keeps 60 ps at its own, so the top's lane route may add 10 ps each way
+[[timing.port]]
+name = "lane_data*"
+modes = ["func"]
+output_ns = [0.06, -0.06]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "lane_frame"
+modes = ["func"]
+output_ns = [0.06, -0.06]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# the kit ships only an empty stub of this one and wrong ports on the register files
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+# the grid macros of the top, which the shared bench also simulates
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en"]
+stage = "layout"
+reason = "flops are swapped for scan flops after floorplan and stitched after global placement"
+
+# crossing FIFO
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_binary[5]"]
+reason = "Gray-coded pointers, one bit changing per write or read, and the read pointer's top bit, which synthesis shares with its binary count"
+
+# discard request and resets seen by the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_tx.drop_toggle"]
+reason = "one toggle per dropped symbol, far slower than core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_sync_n", "u_smp_reset.rst_sync_n"]
+reason = "each domain's synchronized reset, seen by the other domain's logic at the crossing"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "smp_rst_n"]
+reason = "asynchronous resets, asserted at once and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "smp_rst_n"]
+reason = "the tester holds both resets high while the chains shift"

@@ -1,0 +1,88 @@
+include = "signoff/ultx_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/ultx_top/results/1_synth.v"
+odb = "build/flow/ultx_top/results/6_final.odb"
+gds = "build/flow/ultx_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ultx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ultx_top_shift.sdc"]
+
+# the hardened channel, four copies
+[[macro]]
+name = "ultx_chan"
+lef = "build/flow/ultx_chan/results/ultx_chan.lef"
+gds = "build/flow/ultx_chan/results/6_final.gds"
+lib = { slow = "build/flow/ultx_chan/results/ultx_chan_slow.lib", typical = "build/flow/ultx_chan/results/ultx_chan_typical.lib", fast = "build/flow/ultx_chan/results/ultx_chan_fast.lib" }
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+# the channel's memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# the kit ships only an empty stub of this one and wrong ports on the register files
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en"]
+stage = "layout"
+reason = "flops are swapped for scan flops after floorplan and stitched after global placement"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "the host's four-phase request has no clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_wr", "reg_addr", "reg_wdata"]
+reason = "held by the host from 1 ns before the request until the acknowledge, and captured on the synchronized request's rising edge"
+
+# strobe control to the register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_strobe.locked", "u_strobe.early_toggle", "u_strobe.underrun_toggle"]
+reason = "lock state and event toggles of the smp_clk domain, read by the core_clk registers"
+
+# resets
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "smp_rst_n"]
+to = ["u_chan*.core_rst_n", "u_chan*.smp_rst_n"]
+reason = "each channel takes the raw resets into reset synchronizers of its own, which the channel's run checks"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "smp_rst_n"]
+reason = "asynchronous resets, asserted at once and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "smp_rst_n"]
+reason = "the tester holds both resets high while the chains shift"
