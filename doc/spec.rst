@@ -432,6 +432,63 @@ enables. No macro is accessed while its stage is stalled. A single-port delay li
 reads and writes a wide word on alternate accesses, so it moves one sample for
 every enabled cycle.
 
+Clock trees and power
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - limit
+     - plan
+   * - ``core_clk`` insertion, top pin to every leaf of both levels
+     - 600 ps
+     - 450 ps (top 200, channel 250)
+   * - ``core_clk`` skew, flat across both levels
+     - 100 ps
+     - 35 ps inside a channel, 20 ps between top and channel, the rest for 5% OCV
+       on the unshared tree
+   * - ``smp_clk`` insertion, top pin to every leaf
+     - 600 ps
+     - 400 ps to the lane leaves
+   * - ``smp_clk`` skew in each channel
+     - 80 ps
+     -
+   * - ``fwd_clk0`` to ``fwd_clk3`` at the pins
+     - 150 ps apart
+     - balanced at the pins
+
+The 5% derate on 450 ps of insertion costs about 45 ps between an early and a
+late copy of the same path, so skew and derate together stay under the 100 ps
+limit only if the two levels' trees share their first 200 ps. A stage inside one
+level then has 941 - 25 - 85 - 35 - 35 = about 760 ps for logic and wire, and a
+path between the top and a channel about 700 ps.
+
+The top balances ``core_clk`` to each channel's clock pin with the channel's own
+insertion from its timing view. It balances ``smp_clk`` at the four ``fwd_clk``
+pins, not at the channel pins, so the east pair's branch carries the delay of the
+west pair's corridor route. SRAM clock pins are taken off the macro tree and
+joined to the register tree after the tree is built.
+
+The lane flops of a channel sit on one leaf of the ``smp_clk`` tree beside the
+lane pins. The ``fwd_clk`` gate (``ultx_clock_forward``) takes its clock from that
+same leaf through a fixed delay of about one clock-to-output plus 25 ps, so that
+at the slow corner data changes about 25 ps before the ``fwd_clk`` falling edge,
+and less at the fast corner. The window at the pins is -62 to +10 ps, because the
+requirement's 70 ps is reduced by the 60 ps setup and 8 ps hold uncertainty of
+``smp_clk``. The channel holds its lane to -60 to +60 ps at its own pins and the
+top routes each lane's 34 nets as one bundle on one layer with identical
+repeaters. Flops and the clock trees use LVT, other logic RVT or LVT, and SLVT
+only where repair needs it, at most 32% of the cells.
+
+The channel's grid has M1 and M2 rails, M5 straps over the rows and macros (whose
+supply pins are on M4) and M6 straps, with its supply pins on M6. The top adds M7
+straps over the whole die, which meet the channels' M6 pins, and its supply pins
+are on M7. The static drop limit of 3% per rail is shared as 1.5% for each level.
+SRAM power at full rate is 4 mW (2048x39), 2.5 mW (256x128), 1.5 mW (256x64),
+1.0 mW (128x64) and 0.6 mW (two-port). The outlines, macro places and pins of
+both levels are derived in the floorplan document.
+
 Memories
 --------
 

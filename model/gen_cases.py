@@ -79,8 +79,9 @@ def strobes(rng):
 
 
 def burst(rng):
-    block = settings(rng, QAM64, 2, 30, 100, (3,), random_precoder(rng))
-    return [block], [block]
+    first = settings(rng, QAM64, 2, 30, 98, (3,), random_precoder(rng))
+    second = settings(rng, QAM16, 4, 141, 77, (0, 7), random_precoder(rng))
+    return [first, second], [first, second]
 
 
 def registers(rng):
@@ -99,8 +100,8 @@ CASES = [
     ("qpsk", 102, 4, qpsk),
     ("qam16", 103, 4, qam16),
     ("qam64", 104, 4, qam64),
-    ("strobes", 105, 8, strobes),
-    ("burst", 106, 16, burst),
+    ("strobes", 105, 11, strobes),
+    ("burst", 106, 30, burst),
     ("registers", 107, 3, registers),
     ("resets", 108, 6, resets),
 ]

@@ -3,7 +3,7 @@
 module ultx_tb;
 
   localparam int LANES = 4;
-  localparam int MAX_SAMPLES = 131072;
+  localparam int MAX_SAMPLES = 140000;
   localparam int MAX_BEATS = 32768;
   localparam int MAX_SYMBOLS = 64;
   localparam int MAX_ENTRIES = 256;
@@ -1022,7 +1022,8 @@ module ultx_tb;
     if (latency_worst != 6) fail($sformatf("prefix latency %0d cycles", latency_worst));
   endtask
 
-  // L-1 after a long symbol, then L+1 and L, L-1 after a normal one and an empty strobe
+  // L-1 after a long symbol, then L and L+1, a single early strobe among strobes L apart, and an
+  // early strobe followed by an empty one
   task automatic test_strobes();
     int edge_number;
     start_traffic();
@@ -1035,19 +1036,102 @@ module ultx_tb;
     strobe_accepted(edge_number);
     edge_number = edge_number + length_of(3);
     strobe_accepted(edge_number);
+
+    // the core side discards symbol 5 at its own rate, so symbol 6 must leave on the next strobe
     edge_number = edge_number + length_of(4) - 1;
     strobe_early(edge_number);
+    edge_number = edge_number + length_of(5);
+    strobe_accepted(edge_number);
+    edge_number = edge_number + length_of(6);
+    strobe_accepted(edge_number);
 
-    // symbol 5 is being dropped and 6 is still far back in the channel. the lanes are unlocked
+    // symbol 8 is being dropped and 9 is still far back in the channel. the lanes are unlocked
     // from here, so each symbol waits for its writer and the next strobe allows three lengths.
+    edge_number = edge_number + length_of(7) - 1;
+    strobe_early(edge_number);
     edge_number = edge_number + 800;
     strobe_empty(edge_number);
-    edge_number = edge_number + 3 * length_of(6);
+    edge_number = edge_number + 3 * length_of(9);
     strobe_accepted(edge_number);
-    final_checks(7, 1'b1);
+    final_checks(10, 1'b1);
   endtask
 
-  // one slot with a stream gap, then idle symbols of slot 1
+  // shadow writes stepped across slot 1's swap, each read back, with a COMMIT read after every fourth.
+  // every write up to the swap is dropped and every later one kept, and an accepted value never
+  // reaches the lanes, which still carry block 1.
+  task automatic writes_across_swap();
+    logic [31:0] result;
+    logic [31:0] expected;
+    logic [11:0] address;
+    logic [31:0] previous;
+    logic [31:0] value;
+    bit swapped;
+    bit commit_clear;
+    int dropped;
+    int kept;
+    int step;
+    int polls;
+
+    // the writer takes slot 1's symbol 0 right after symbol 13
+    polls = 0;
+    reg_read(ADDR_POSITION, result);
+    while (result[6:0] == 0 && result[11:8] < 13) begin
+      polls = polls + 1;
+      if (polls > 20000) fail("POSITION never reached symbol 13 of slot 0");
+      #(50.0);
+      reg_read(ADDR_POSITION, result);
+    end
+    if (result[6:0] != 0) fail($sformatf("POSITION reads 0x%08h, past slot 0 before the writes", result));
+    reg_expect(ADDR_COMMIT, 32'h1, "COMMIT before slot 1's swap");
+
+    swapped = 1'b0;
+    commit_clear = 1'b0;
+    dropped = 0;
+    kept = 0;
+    step = 0;
+    while (kept < 4) begin
+      if (step > 1500) fail("no shadow write was kept within 1500 writes of slot 1's swap");
+      address = 12'h020 + step % 16;
+      previous = shadow_model[address - 12'h010];
+      value = previous ^ 32'h0155_02AA;
+      reg_setup(1'b1, address, value);
+      #((step * 29 % 100) * 0.01 * core_period);
+      reg_handshake(result, expected);
+      reg_read(address, result);
+      if (result === value) begin
+        swapped = 1'b1;
+        kept = kept + 1;
+        shadow_model[address - 12'h010] = value;
+      end else if (result === previous) begin
+        if (swapped || commit_clear) begin
+          fail($sformatf("shadow write %0d to 0x%03h dropped after the swap", step, address));
+        end
+        dropped = dropped + 1;
+        sticky_model[0] = 1'b1;
+      end else begin
+        fail($sformatf("shadow 0x%03h reads 0x%08h after a write of 0x%08h near the swap", address, result, value));
+      end
+      if (step % 4 == 3) begin
+        reg_read(ADDR_COMMIT, result);
+        if (result !== 32'h0 && result !== 32'h1) fail($sformatf("COMMIT reads 0x%08h", result));
+        if (result[0] && (swapped || commit_clear)) fail("COMMIT reads 1 again after slot 1's swap");
+        commit_clear = !result[0];
+      end
+      step = step + 1;
+    end
+    armed_model = 1'b0;
+    if (dropped == 0) fail("a shadow write made while COMMIT read 1 was kept");
+    reg_expect(ADDR_COMMIT, 32'h0, "COMMIT after slot 1's swap");
+
+    reg_read(ADDR_STATUS, result);
+    if (result[0] !== 1'b1) fail($sformatf("STATUS 0x%08h after %0d dropped shadow writes", result, dropped));
+    reg_write(ADDR_STATUS, 32'h1);
+    reg_read(ADDR_STATUS, result);
+    if (result[0] !== 1'b0) fail($sformatf("STATUS 0x%08h after clearing shadow_dropped", result));
+    $display("- %0d shadow writes dropped before slot 1's swap, %0d kept after it", dropped, kept);
+  endtask
+
+  // two armed slots with a stream gap in slot 0, then idle symbols of slot 2
   task automatic test_burst();
     int first_edge;
     int edge_number;
@@ -1067,6 +1151,12 @@ module ultx_tb;
     symbol_zero[late_symbol] = 1'b1;
     pause_sixteenths = 2;
     start_traffic();
+
+    // slot 1's settings once slot 0 has taken block 0
+    write_block(1);
+    check_block_readback("block 1 read back");
+    reg_write(ADDR_COMMIT, 32'h1);
+    reg_check(ADDR_COMMIT, "COMMIT armed for slot 1");
     probe(-1, 40.0, first_edge);
 
     // the readers reach symbol 6 before the lanes start symbol 5, because the crossing FIFO holds
@@ -1086,16 +1176,21 @@ module ultx_tb;
         gap_released = 1'b1;
       end
     join_none
-    edge_number = first_edge;
-    for (int symbol = 1; symbol < symbol_count; symbol++) begin
-      edge_number = edge_number + length_of(symbol - 1);
-      strobe_accepted(edge_number);
-    end
+    fork
+      begin
+        edge_number = first_edge;
+        for (int symbol = 1; symbol < symbol_count; symbol++) begin
+          edge_number = edge_number + length_of(symbol - 1);
+          strobe_accepted(edge_number);
+        end
+      end
+      writes_across_swap();
+    join
     late_model = 1;
     sticky_model[1] = 1'b1;
     final_checks(symbol_count - 1, 1'b0);
     if (beat_index != beat_count) begin
-      fail($sformatf("the slot took %0d of its %0d beats", beat_index, beat_count));
+      fail($sformatf("the slots took %0d of their %0d beats", beat_index, beat_count));
     end
   endtask
 
