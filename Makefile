@@ -1,2 +1,3 @@
 include flow/ci.mk
 include flow/flow.mk
+include flow/xcheck.mk

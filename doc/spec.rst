@@ -538,6 +538,7 @@ Memories
 
 Delay lines of 16 samples and fewer are flip-flops. Every macro sits behind a
 wrapper, which is the only file that names its pins. The project's own simulation
-models of ``fakeregfile_64x64``, ``fakeregfile_32x46`` and ``fakeram7_128x64`` are in
-``rtl/models``. The fakeram views are typical only, so every SRAM timing figure is
+models of every macro are in ``rtl/models``, because the kit's models of the
+register files have wrong ports, that of ``fakeram7_128x64`` is empty, and the
+others merge each write into the old word. The fakeram views are typical only, so every SRAM timing figure is
 an estimate and carries a 10% derate.

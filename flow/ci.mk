@@ -16,7 +16,7 @@ FLOORPLAN_CHECK = openroad -exit -no_init -threads $(SIGNOFF_JOBS) scripts/check
 
 .PHONY: ci ci-lock ci-design early check-floorplan check-floorplan-selftest
 
-ci: ci-lock ci-design early check-floorplan check-floorplan-selftest
+ci: ci-lock ci-design xcheck xcheck-selftest early check-floorplan check-floorplan-selftest
 
 ci-lock:
 	$(SIGNOFF) lock

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/bench
-mkdir -p "$out/models"
+mkdir -p "$out"
 
 # design files
 if [ -f design.json ]; then
@@ -13,13 +13,8 @@ else
   mapfile -t rtl < <(find rtl -name '*.sv' -not -path 'rtl/models/*' | sort)
 fi
 
-# the kit's fakeram models OR each write into the old word, so write plainly
-kit="$FLOW_HOME/platforms/asap7/verilog"
+# the project's models of every macro
 models=(rtl/models/*.sv)
-for macro in fakeram7_2048x39 fakeram_256x128 fakeram_256x64; do
-  sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' "$kit/$macro.v" > "$out/models/$macro.v"
-  models+=("$out/models/$macro.v")
-done
 
 verilator --binary --timing -j 2 -O2 --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY -Wno-TIMESCALEMOD \

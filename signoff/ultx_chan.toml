@@ -74,9 +74,11 @@ load_ff = 4
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
 
 # the kit ships only an empty stub of this one and wrong ports on the register files
 [[macro]]
@@ -94,6 +96,7 @@ model = ["rtl/models/fakeregfile_32x46.sv"]
 # the grid macros of the top, which the shared bench also simulates
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -23,13 +23,16 @@ lib = { slow = "build/flow/ultx_chan/results/ultx_chan_slow.lib", typical = "bui
 
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["rtl/models/fakeram7_2048x39.sv"]
 
 # the channel's memories
 [[macro]]
 name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
 
 # the kit ships only an empty stub of this one and wrong ports on the register files
 [[macro]]
