@@ -35,7 +35,6 @@
     "rtl/chan/ultx_twiddle_256.sv",
     "rtl/chan/ultx_twiddle_4096.sv",
     "rtl/chan/ultx_twiddle_64.sv",
-    "rtl/top/ultx_booth_rows.sv",
     "rtl/top/ultx_csa_tree.sv",
     "rtl/top/ultx_dmrs.sv",
     "rtl/top/ultx_frontend.sv",

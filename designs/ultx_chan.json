@@ -64,7 +64,6 @@
   "bench": {
     "top": "ultx_tb",
     "files": [
-      "rtl/top/ultx_booth_rows.sv",
       "rtl/top/ultx_csa_tree.sv",
       "rtl/top/ultx_dmrs.sv",
       "rtl/top/ultx_frontend.sv",

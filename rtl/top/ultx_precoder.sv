@@ -20,126 +20,122 @@ module ultx_precoder #(
   // M = 8 covers all four antennas.
   localparam int ANTENNAS = M / 4;
   localparam int AXES = 2 * ANTENNAS;
-  localparam int PRODUCTS = 8;
-  localparam int SUM_WIDTH = 24;
-  localparam int SUM_ROWS = 4 * PRODUCTS + 1;
-  localparam int SUM_LEVELS = 5;
-  localparam int SCALED_WIDTH = 40;
-  localparam int SCALE_ROWS = 11;
+  localparam int SUM_WIDTH = 23;
+  localparam int SUM_ROWS = 17;
+  localparam int MIDDLE_ROWS = 3;
+  localparam int SCALED_WIDTH = 36;
+  localparam int SCALE_ROWS = 8;
 
-  function automatic int rows_after(int rows, int levels);
-    int count;
-    count = rows;
-    for (int i = 0; i < levels; i++) begin
-      count = count - count / 3;
-    end
-    return count;
+  // Scale rows. Each option adds the sum, negated or not, shifted left, for
+  // the modes in its mask (QPSK, 16QAM, 64QAM, 256QAM, DMRS from bit 0), and
+  // the options of each mode add up to its scale.
+  localparam int OPTIONS = 15;
+  // tables are flat vectors, first entry in the top bits, read by the
+  // functions below
+  localparam logic [4*OPTIONS-1:0] OPTION_ROWS = {
+    4'd0, 4'd0, 4'd1, 4'd1, 4'd2, 4'd2, 4'd2, 4'd3, 4'd4, 4'd4, 4'd5, 4'd5, 4'd5, 4'd6, 4'd6
+  };
+  localparam logic [5*OPTIONS-1:0] OPTION_SHIFTS = {
+    5'd0, 5'd1, 5'd2, 5'd5, 5'd4, 5'd7, 5'd16, 5'd8, 5'd10, 5'd11, 5'd12, 5'd12, 5'd13, 5'd14, 5'd14
+  };
+  localparam logic [OPTIONS-1:0] OPTION_NEGATIVES = 15'b000011000010010;
+  localparam logic [5*OPTIONS-1:0] OPTION_MASKS = {
+    5'b00001, 5'b01000, 5'b00011, 5'b01000, 5'b00010, 5'b01100, 5'b10001, 5'b00011,
+    5'b01001, 5'b00100, 5'b00001, 5'b01010, 5'b00100, 5'b00001, 5'b00010
+  };
+
+  // The levels never exceed the range of the symbol's modulation, so the sum
+  // of a mode fits its width and every scaled sum fits SCALED_WIDTH.
+  localparam logic [24:0] MODE_WIDTHS = {5'd20, 5'd21, 5'd22, 5'd23, 5'd20};
+
+  function automatic int option_row(int option);
+    return int'(OPTION_ROWS[4*(OPTIONS-1-option) +: 4]);
   endfunction
 
-  localparam int MIDDLE_ROWS = rows_after(SUM_ROWS, SUM_LEVELS);
-
-  function automatic int levels_to_two(int rows);
-    int count;
-    int levels;
-    count = rows;
-    levels = 0;
-    while (count > 2) begin
-      count = count - count / 3;
-      levels = levels + 1;
-    end
-    return levels;
+  function automatic int option_shift(int option);
+    return int'(OPTION_SHIFTS[5*(OPTIONS-1-option) +: 5]);
   endfunction
 
-  // sign corrections of the Booth rows, and the rounding term of the scaling
-  function automatic logic [SUM_WIDTH-1:0] sum_bias();
-    longint bias;
-    bias = 0;
-    for (int k = 0; k < 3; k++) begin
-      bias = bias - PRODUCTS * (64'sd1 <<< (16 + 2 * k));
-    end
-    return bias[SUM_WIDTH-1:0];
+  function automatic bit option_negative(int option);
+    return OPTION_NEGATIVES[OPTIONS-1-option];
   endfunction
 
-  function automatic logic [SCALED_WIDTH-1:0] scale_bias();
+  function automatic logic [4:0] option_modes(int option);
+    return OPTION_MASKS[5*(OPTIONS-1-option) +: 5];
+  endfunction
+
+  function automatic bit option_in_mode(int option, int mode);
+    return OPTION_MASKS[5*(OPTIONS-1-option) + mode];
+  endfunction
+
+  function automatic int mode_width(int mode);
+    return int'(MODE_WIDTHS[5*(4-mode) +: 5]);
+  endfunction
+
+  function automatic int option_width(int option);
+    int width;
+    width = 0;
+    for (int m = 0; m < 5; m++) begin
+      if (option_in_mode(option, m) && mode_width(m) > width) begin
+        width = mode_width(m);
+      end
+    end
+    return width;
+  endfunction
+
+  // sign corrections of the digit rows
+  localparam logic [SUM_WIDTH-1:0] SUM_BIAS = SUM_WIDTH'(-60 * (1 << 16));
+
+  // sign corrections of the scale rows and the rounding term, by mode
+  function automatic logic [SCALED_WIDTH-1:0] scale_bias(int mode);
     longint bias;
     bias = 64'sd32768;
-    for (int k = 0; k < 9; k++) begin
-      bias = bias - (64'sd1 <<< (SUM_WIDTH + 2 * k));
+    for (int o = 0; o < OPTIONS; o++) begin
+      if (option_in_mode(o, mode)) begin
+        bias = bias - (64'sd1 <<< (option_shift(o) + option_width(o) - 1));
+        if (option_negative(o)) begin
+          bias = bias + (64'sd1 <<< option_shift(o));
+        end
+      end
     end
     return bias[SCALED_WIDTH-1:0];
   endfunction
 
-  localparam logic [SUM_WIDTH-1:0] SUM_BIAS = sum_bias();
-  localparam logic [SCALED_WIDTH-1:0] SCALE_BIAS = scale_bias();
+  // mode of the symbol, constant while a symbol is in the pipeline
+  logic [4:0]         mode;
+  logic [OPTIONS-1:0] option_enable;
 
-  // Scale of the symbol, round(65536 / normalization), as registered Booth
-  // digits. It changes only when a command starts, with the pipeline empty.
-  logic [17:0] scale;
-  logic [8:0]  scale_one;
-  logic [8:0]  scale_two;
-  logic [8:0]  scale_negative;
-
-  always_comb begin
-    case (modulation)
-      2'd0: scale = 18'd46341;
-      2'd1: scale = 18'd20724;
-      2'd2: scale = 18'd10112;
-      default: scale = 18'd5026;
-    endcase
-    if (symbol_dmrs) begin
-      scale = 18'd65536;
-    end
+  always_ff @(posedge clk) begin
+    mode <= symbol_dmrs ? 5'b10000 : 5'(4'b0001 << modulation);
   end
 
-  for (genvar k = 0; k < 9; k++) begin : g_scale_digit
-    logic [2:0] window;
-    if (k == 0) begin : g_low
-      assign window = {scale[1:0], 1'b0};
-    end else begin : g_high
-      assign window = scale[2*k+1:2*k-1];
-    end
-    always_ff @(posedge clk) begin
-      scale_one[k] <= window[1] ^ window[0];
-      scale_two[k] <= (window == 3'b011) || (window == 3'b100);
-      scale_negative[k] <= window[2];
-    end
+  for (genvar o = 0; o < OPTIONS; o++) begin : g_option
+    assign option_enable[o] = |(mode & option_modes(o));
   end
 
-  // radix-4 Booth digits of the eight layer levels
-  logic [7:0][4:0] value;
-  logic [7:0][2:0] encode_one;
-  logic [7:0][2:0] encode_two;
-  logic [7:0][2:0] encode_negative;
+  // Level a is odd with |a| <= 15, so a = sum of d_i 2^i over i = 0 to 3
+  // with every d_i = +1 or -1, and digit i is +1 where bit i of (a + 15) / 2
+  // is set. A zero level is even, which bit 0 shows.
+  logic [3:0][3:0] digits_re;
+  logic [3:0][3:0] digits_im;
+  logic [3:0]      layer_zero;
 
-  for (genvar v = 0; v < 4; v++) begin : g_value
-    assign value[v] = layer_re[v];
-    assign value[v+4] = layer_im[v];
+  for (genvar l = 0; l < 4; l++) begin : g_level
+    assign digits_re[l] = {~layer_re[l][4], layer_re[l][3:1]};
+    assign digits_im[l] = {~layer_im[l][4], layer_im[l][3:1]};
+    assign layer_zero[l] = !layer_re[l][0];
   end
 
-  for (genvar v = 0; v < 8; v++) begin : g_encode
-    logic [5:0] extended;
-    assign extended = {value[v][4], value[v]};
-    for (genvar k = 0; k < 3; k++) begin : g_digit
-      logic [2:0] window;
-      if (k == 0) begin : g_low
-        assign window = {extended[1:0], 1'b0};
-      end else begin : g_high
-        assign window = extended[2*k+1:2*k-1];
-      end
-      assign encode_one[v][k] = window[1] ^ window[0];
-      assign encode_two[v][k] = (window == 3'b011) || (window == 3'b100);
-      assign encode_negative[v][k] = window[2];
-    end
-  end
-
-  // stage 1: level digits, kept for both phases of a subcarrier, and the
-  // weights of the phase's antennas
+  // stage 1: digits, kept for both phases of a subcarrier, and the pair sums
+  // of the phase's coefficients
   logic valid_1;
   logic phase_1;
-  logic [7:0][2:0] digit_one;
-  logic [7:0][2:0] digit_two;
-  logic [7:0][2:0] digit_negative;
-  logic [ANTENNAS-1:0][3:0][31:0] weight;
+  logic [3:0][3:0] digit_re;
+  logic [3:0][3:0] digit_im;
+  logic [3:0]      zero_held;
+  logic [3:0]      zero;
+  logic [ANTENNAS-1:0][3:0][16:0] pair_sum;
+  logic [ANTENNAS-1:0][3:0][16:0] pair_difference;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -157,86 +153,87 @@ module ultx_precoder #(
 
   always_ff @(posedge clk) begin
     if (advance && token_valid && !token_phase) begin
-      digit_one <= encode_one;
-      digit_two <= encode_two;
-      digit_negative <= encode_negative;
+      digit_re <= digits_re;
+      digit_im <= digits_im;
+      zero_held <= layer_zero;
     end
   end
 
-  // The weights are registered by phase, because a phase select in stage 2
-  // would drive several hundred multiplexers ahead of the compressor tree.
-  for (genvar a = 0; a < ANTENNAS; a++) begin : g_weight
+  assign zero = token_phase ? zero_held : layer_zero;
+
+  // A zero layer clears its pair sums, so all its rows add up to zero.
+  for (genvar a = 0; a < ANTENNAS; a++) begin : g_pair
     for (genvar l = 0; l < 4; l++) begin : g_layer
+      logic [31:0] weight;
+      logic [16:0] weight_re;
+      logic [16:0] weight_im;
+      assign weight = token_phase ? precoder[(4*(a+ANTENNAS)+l)*32 +: 32] : precoder[(4*a+l)*32 +: 32];
+      assign weight_re = {weight[15], weight[15:0]};
+      assign weight_im = {weight[31], weight[31:16]};
+
       always_ff @(posedge clk) begin
-        if (advance) begin
-          weight[a][l] <= token_phase ? precoder[(4*(a+ANTENNAS)+l)*32 +: 32] : precoder[(4*a+l)*32 +: 32];
+        if (advance && zero[l]) begin
+          pair_sum[a][l] <= '0;
+          pair_difference[a][l] <= '0;
+        end else if (advance) begin
+          pair_sum[a][l] <= weight_re + weight_im;
+          pair_difference[a][l] <= weight_re - weight_im;
         end
       end
     end
   end
 
-  // stage 2: coefficient by level products and the first compressor levels
+  // stage 2: digit rows and the first compressor levels
+  //   re row i = d_re (W_re - W_im) where d_re = d_im, else d_re (W_re + W_im)
+  //   im row i = d_im (W_re + W_im) where d_re = d_im, else d_im (W_re - W_im)
   logic valid_2;
   logic phase_2;
+  logic [3:0][3:0] same;
+  logic [3:0][3:0] negative_re;
+  logic [3:0][3:0] negative_im;
+  logic [2:0]      top_corrections_re;
+  logic [2:0]      top_corrections_im;
   logic [AXES-1:0][MIDDLE_ROWS-1:0][SUM_WIDTH-1:0] sum_rows;
   logic [AXES-1:0][MIDDLE_ROWS-1:0][SUM_WIDTH-1:0] sum_rows_next;
 
+  assign same = ~(digit_re ^ digit_im);
+  assign negative_re = ~digit_re;
+  assign negative_im = ~digit_im;
+
+  // the +1 of each negated digit 3 row has no free bit below a later row
+  assign top_corrections_re = 3'(negative_re[0][3]) + 3'(negative_re[1][3]) + 3'(negative_re[2][3]) + 3'(negative_re[3][3]);
+  assign top_corrections_im = 3'(negative_im[0][3]) + 3'(negative_im[1][3]) + 3'(negative_im[2][3]) + 3'(negative_im[3][3]);
+
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
-    logic [PRODUCTS-1:0][3:0][SUM_WIDTH-1:0] products_re;
-    logic [PRODUCTS-1:0][3:0][SUM_WIDTH-1:0] products_im;
     logic [SUM_ROWS-1:0][SUM_WIDTH-1:0] rows_re;
     logic [SUM_ROWS-1:0][SUM_WIDTH-1:0] rows_im;
 
     for (genvar l = 0; l < 4; l++) begin : g_layer
-      // re takes W_re x_re - W_im x_im, the minus folded into the digit signs
-      ultx_booth_rows #(.SIZE(16), .DIGITS(3), .WIDTH(SUM_WIDTH)) u_re_re (
-        .multiplicand   (weight[a][l][15:0]),
-        .digit_one      (digit_one[l]),
-        .digit_two      (digit_two[l]),
-        .digit_negative (digit_negative[l]),
-        .rows           (products_re[2*l])
-      );
+      for (genvar i = 0; i < 4; i++) begin : g_digit
+        logic [16:0] value_re;
+        logic [16:0] value_im;
+        assign value_re = (same[l][i] ? pair_difference[a][l] : pair_sum[a][l]) ^ {17{negative_re[l][i]}};
+        assign value_im = (same[l][i] ? pair_sum[a][l] : pair_difference[a][l]) ^ {17{negative_im[l][i]}};
 
-      ultx_booth_rows #(.SIZE(16), .DIGITS(3), .WIDTH(SUM_WIDTH)) u_re_im (
-        .multiplicand   (weight[a][l][31:16]),
-        .digit_one      (digit_one[l+4]),
-        .digit_two      (digit_two[l+4]),
-        .digit_negative (~digit_negative[l+4]),
-        .rows           (products_re[2*l+1])
-      );
-
-      ultx_booth_rows #(.SIZE(16), .DIGITS(3), .WIDTH(SUM_WIDTH)) u_im_re (
-        .multiplicand   (weight[a][l][15:0]),
-        .digit_one      (digit_one[l+4]),
-        .digit_two      (digit_two[l+4]),
-        .digit_negative (digit_negative[l+4]),
-        .rows           (products_im[2*l])
-      );
-
-      ultx_booth_rows #(.SIZE(16), .DIGITS(3), .WIDTH(SUM_WIDTH)) u_im_im (
-        .multiplicand   (weight[a][l][31:16]),
-        .digit_one      (digit_one[l]),
-        .digit_two      (digit_two[l]),
-        .digit_negative (digit_negative[l]),
-        .rows           (products_im[2*l+1])
-      );
-    end
-
-    // rows of equal weight go into the same compressors
-    for (genvar k = 0; k < 4; k++) begin : g_weight
-      for (genvar j = 0; j < PRODUCTS; j++) begin : g_product
-        assign rows_re[PRODUCTS*k+j] = products_re[j][k];
-        assign rows_im[PRODUCTS*k+j] = products_im[j][k];
+        // Each row carries its sign bit inverted, and the +1 of the negated
+        // row below fills the free bit under it.
+        if (i == 0) begin : g_first
+          assign rows_re[4*l+i] = SUM_WIDTH'({~value_re[16], value_re[15:0]});
+          assign rows_im[4*l+i] = SUM_WIDTH'({~value_im[16], value_im[15:0]});
+        end else begin : g_next
+          assign rows_re[4*l+i] = SUM_WIDTH'({~value_re[16], value_re[15:0], negative_re[l][i-1]}) << (i - 1);
+          assign rows_im[4*l+i] = SUM_WIDTH'({~value_im[16], value_im[15:0], negative_im[l][i-1]}) << (i - 1);
+        end
       end
     end
 
-    assign rows_re[SUM_ROWS-1] = SUM_BIAS;
-    assign rows_im[SUM_ROWS-1] = SUM_BIAS;
+    assign rows_re[SUM_ROWS-1] = SUM_BIAS | (SUM_WIDTH'(top_corrections_re) << 3);
+    assign rows_im[SUM_ROWS-1] = SUM_BIAS | (SUM_WIDTH'(top_corrections_im) << 3);
 
     ultx_csa_tree #(
       .ROWS     (SUM_ROWS),
       .WIDTH    (SUM_WIDTH),
-      .LEVELS   (SUM_LEVELS),
+      .LEVELS   (5),
       .ROWS_OUT (MIDDLE_ROWS)
     ) u_tree_re (
       .rows_in  (rows_re),
@@ -246,7 +243,7 @@ module ultx_precoder #(
     ultx_csa_tree #(
       .ROWS     (SUM_ROWS),
       .WIDTH    (SUM_WIDTH),
-      .LEVELS   (SUM_LEVELS),
+      .LEVELS   (5),
       .ROWS_OUT (MIDDLE_ROWS)
     ) u_tree_im (
       .rows_in  (rows_im),
@@ -269,7 +266,7 @@ module ultx_precoder #(
     end
   end
 
-  // stage 3: last compressor levels and the exact sums
+  // stage 3: last compressor level and the exact sums
   logic valid_3;
   logic phase_3;
   logic [AXES-1:0][SUM_WIDTH-1:0] sum;
@@ -281,7 +278,7 @@ module ultx_precoder #(
     ultx_csa_tree #(
       .ROWS     (MIDDLE_ROWS),
       .WIDTH    (SUM_WIDTH),
-      .LEVELS   (levels_to_two(MIDDLE_ROWS)),
+      .LEVELS   (1),
       .ROWS_OUT (2)
     ) u_tree (
       .rows_in  (sum_rows[n]),
@@ -313,31 +310,64 @@ module ultx_precoder #(
   // stage 4: sums times the scale, to two rows for each axis
   logic valid_4;
   logic phase_4;
-  logic [AXES-1:0][1:0][SCALED_WIDTH-1:0] scaled_rows;
-  logic [AXES-1:0][1:0][SCALED_WIDTH-1:0] scaled_rows_next;
+  logic [SCALED_WIDTH-1:0] bias;
+  logic [AXES-1:0][1:0][SCALED_WIDTH-17:0] scaled_rows;
+  logic [AXES-1:0][1:0][SCALED_WIDTH-17:0] scaled_rows_next;
+  logic [AXES-1:0] low_carry;
+  logic [AXES-1:0] low_carry_next;
+
+  always_comb begin
+    bias = '0;
+    for (int m = 0; m < 5; m++) begin
+      if (mode[m]) begin
+        bias = bias | scale_bias(m);
+      end
+    end
+  end
 
   for (genvar n = 0; n < AXES; n++) begin : g_scale
     logic [SCALE_ROWS-1:0][SCALED_WIDTH-1:0] rows;
+    logic [SCALE_ROWS-2:0][SCALED_WIDTH-1:0] option_rows;
+    logic [OPTIONS-1:0][SCALED_WIDTH-1:0] option_terms;
+    logic [1:0][SCALED_WIDTH-1:0] pair;
+    logic [16:0] low_sum;
 
-    ultx_booth_rows #(.SIZE(SUM_WIDTH), .DIGITS(9), .WIDTH(SCALED_WIDTH)) u_rows (
-      .multiplicand   (sum[n]),
-      .digit_one      (scale_one),
-      .digit_two      (scale_two),
-      .digit_negative (scale_negative),
-      .rows           (rows[9:0])
-    );
+    for (genvar o = 0; o < OPTIONS; o++) begin : g_option
+      localparam int WIDTH = option_width(o);
+      logic [WIDTH-1:0] value;
+      assign value = sum[n][WIDTH-1:0] ^ {WIDTH{option_negative(o)}};
+      assign option_terms[o] = option_enable[o] ? SCALED_WIDTH'({~value[WIDTH-1], value[WIDTH-2:0]}) << option_shift(o) : '0;
+    end
 
-    assign rows[10] = SCALE_BIAS;
+    always_comb begin
+      option_rows = '0;
+      for (int o = 0; o < OPTIONS; o++) begin
+        option_rows[option_row(o)] = option_rows[option_row(o)] | option_terms[o];
+      end
+    end
+
+    assign rows = {bias, option_rows};
 
     ultx_csa_tree #(
       .ROWS     (SCALE_ROWS),
       .WIDTH    (SCALED_WIDTH),
-      .LEVELS   (levels_to_two(SCALE_ROWS)),
+      .LEVELS   (4),
       .ROWS_OUT (2)
     ) u_tree (
       .rows_in  (rows),
-      .rows_out (scaled_rows_next[n])
+      .rows_out (pair)
     );
+
+    // only the carry of the low half reaches the result
+    ultx_prefix_adder #(.WIDTH(17)) u_low (
+      .a   ({1'b0, pair[0][15:0]}),
+      .b   ({1'b0, pair[1][15:0]}),
+      .sum (low_sum)
+    );
+
+    assign low_carry_next[n] = low_sum[16];
+    assign scaled_rows_next[n][0] = pair[0][SCALED_WIDTH-1:16];
+    assign scaled_rows_next[n][1] = pair[1][SCALED_WIDTH-1:16];
   end
 
   always_ff @(posedge clk) begin
@@ -352,48 +382,25 @@ module ultx_precoder #(
     if (advance) begin
       phase_4 <= phase_3;
       scaled_rows <= scaled_rows_next;
+      low_carry <= low_carry_next;
     end
   end
 
-  // stage 5: final sums and the rounding shift
-  logic valid_5;
-  logic phase_5;
-  logic [AXES-1:0][SCALED_WIDTH-17:0] shifted;
-  logic [AXES-1:0][SCALED_WIDTH-17:0] shifted_next;
-
-  for (genvar n = 0; n < AXES; n++) begin : g_shift
-    logic [SCALED_WIDTH-1:0] scaled;
-
-    ultx_prefix_adder #(.WIDTH(SCALED_WIDTH)) u_adder (
-      .a   (scaled_rows[n][0]),
-      .b   (scaled_rows[n][1]),
-      .sum (scaled)
-    );
-
-    assign shifted_next[n] = scaled[SCALED_WIDTH-1:16];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || flush) begin
-      valid_5 <= 1'b0;
-    end else if (advance) begin
-      valid_5 <= valid_4;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      phase_5 <= phase_4;
-      shifted <= shifted_next;
-    end
-  end
-
-  // saturation into the output register
+  // final sums, rounding shift and saturation into the output register
   logic [AXES-1:0][15:0] result;
 
   for (genvar n = 0; n < AXES; n++) begin : g_result
+    logic [SCALED_WIDTH-16:0] scaled;
     logic [SCALED_WIDTH-17:0] value;
-    assign value = shifted[n];
+
+    // the forced 1 under the rows turns the low carry into a carry in
+    ultx_prefix_adder #(.WIDTH(SCALED_WIDTH-15)) u_adder (
+      .a   ({scaled_rows[n][0], 1'b1}),
+      .b   ({scaled_rows[n][1], low_carry[n]}),
+      .sum (scaled)
+    );
+
+    assign value = scaled[SCALED_WIDTH-16:1];
     assign result[n] = (value[SCALED_WIDTH-17:15] == '0 || value[SCALED_WIDTH-17:15] == '1) ? value[15:0] : {value[SCALED_WIDTH-17], {15{~value[SCALED_WIDTH-17]}}};
   end
 
@@ -401,19 +408,19 @@ module ultx_precoder #(
     if (rst || flush) begin
       y_valid <= 1'b0;
     end else if (advance) begin
-      y_valid <= valid_5 && phase_5;
+      y_valid <= valid_4 && phase_4;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && valid_5 && !phase_5) begin
-      y[63:0] <= result;
+    if (advance && valid_4 && !phase_4) begin
+      y[32*ANTENNAS-1:0] <= result;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && valid_5 && phase_5) begin
-      y[127:64] <= result;
+    if (advance && valid_4 && phase_4) begin
+      y[127:32*ANTENNAS] <= result;
     end
   end
 
