@@ -2,8 +2,8 @@ Bioko-ULTX floorplan
 ====================
 
 Both levels are drawn from their data flow. Each outline is derived from the
-first synthesis of the full design, with the growth seen at placement, so that
-the final utilization (standard cells with taps, and macros, over the core less
+synthesis of the full design, with the growth seen at placement, so that the
+placed utilization (standard cells with taps, and macros, over the core less
 the hardened channels) comes to 52%. The scripts that draw it are in ``flow/``
 and find every macro and pin by query.
 
@@ -51,19 +51,35 @@ The datapath runs west to east in the band under the row.
      - ``fakeregfile_32x46``
      - 6.08 x 16.8
 
-Every macro has its pins on its west edge (M4), so each has a 6.5 um routing
+Every macro has its pins on its west edge (M4), so each has a 6.0 um routing
 gap to its west. Rows stop 1 um short of every macro edge. The row is 129.2 um
-of macros and 65 um of gaps, and ends 6.6 um short of the core's east edge.
+of macros and 60 um of gaps, and ends 2.2 um short of the core's east edge.
 
-The macros hold 7,354 um2. The first synthesis gave 7,613 um2 of standard
-cells in 62,429 cells. Scan flops add 411 um2 (5,635 flops at 0.073 um2 each),
-taps and end caps 90 um2, and repair at placement about 8%, which gives about
-16,500 um2 in all. At 52% the core is 31,000 um2, and at 1.3:1 that is
-200.9 x 154.4 um. The core's height is a whole number of 0.27 um rows whose
-north edge lies on the M4 track grid (a multiple of 0.048 um), so that the
-macros stand flush with it and their pins lie on tracks. Only the 64x64
-register files, whose height is not a multiple of the track pitch, have their
-pins 16 nm off the tracks.
+The outline is derived from the synthesized area and from the growth that
+placement added in the previous run of the same channel, in placement
+(LEF) areas. Synthesis of the current RTL gives 6,964 um2 of standard cells in
+51,652 cells, beside 7,354 um2 of macros. At placement the previous run grew
+its cells by 3.7% without the taps: the scan flops added 412 um2, the buffers
+of timing-driven placement 140 um2, and the timing repair of the floorplan
+removed 296 um2 of synthesis buffers. The taps take 0.58% of the core. The
+placed cells are then 7,222 um2, and with the macros and the taps at 52% the
+core is
+
+.. math::
+
+   C = \frac{7354 + 7222}{0.52 - 0.0058} = 28{,}347\ \mathrm{um^2}
+
+which is 192.0 x 147.7 um at 1.3:1. The core's height is a whole number of
+0.27 um rows whose north edge lies on the M4 track grid (a multiple of
+0.048 um), so that the macros stand flush with it and their pins lie on
+tracks. From the core's origin at 1.08 um that needs a row count of 4 modulo
+8, so the core has 548 rows (147.96 um) and is 3,548 sites (191.59 um) wide.
+Only the 64x64 register files, whose height is not a multiple of the track
+pitch, have their pins 16 nm off the tracks.
+
+The core's width fixes the macro gaps. It leaves 62.4 um beside the 129.2 um
+of macros, which is ten gaps of 6.0 um once each macro is moved to a whole
+site.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +87,15 @@ pins 16 nm off the tracks.
    * - item
      - value
    * - die
-     - 203.04 x 156.60 um
+     - 193.752 x 150.12 um
    * - core
-     - (1.08, 1.08) to (201.96, 155.52) um
+     - (1.08, 1.08) to (192.672, 149.04) um
+   * - aspect ratio of the core
+     - 1.29
    * - band under the 84 um macros
-     - 71.5 um
+     - 64.0 um
+   * - utilization at detailed placement
+     - 51.9%
    * - routing layers
      - M1 to M6, supply pins on M6
 
@@ -97,23 +117,42 @@ Top
 
 The four channels form a 2 x 2 array at the east. The north pair is placed R0
 and the south pair MX, so every channel's pins face the corridor between them.
-The grid macros stand at the west in two rows of four, mirrored (MY) so that
-their pins face east, with a 6.5 um routing gap east of each. Antennas 0 and 1
-are in the north row beside channels ``u_chan0`` and ``u_chan1``, antennas 2 and
-3 in the south row beside ``u_chan2`` and ``u_chan3``. The corridor runs the
-whole width of the die, and the top logic is placed in it and in the gaps of the
-grid rows.
+The grid macros stand at the west in two rows of four with their pins facing
+east, with a 6.5 um routing gap east of each. A grid macro has its clock,
+enable and address pins at one end of its pin edge, so the south row is
+mirrored (MY) and the north row turned (R180), and those pins lie next to the
+corridor in both rows. Antennas 0 and 1 are in the north row beside channels
+``u_chan0`` and ``u_chan1``, antennas 2 and 3 in the south row beside
+``u_chan2`` and ``u_chan3``. The corridor runs the whole width of the die,
+and the top logic is placed in it and in the gaps of the grid rows.
 
-The two rows of grid macros are 333.2 um tall, and the channels 156.6 um, so the
-height of the die is set by the grid macros and the corridor. Its width is the
-grid strip (four macros of 20.33 um and four gaps, 107.3 um) and the channel
-array (two channels and a 2 um gap, 408.1 um). The first synthesis gave
-9,923 um2 of standard cells in 79,104 cells. With scan flops (284 um2) and 12%
-for repair, about 11,500 um2 of cells and the 27,096 um2 of grid macros must
-fill 52% of the core outside the channels, which is 74,200 um2. With the four
-channels (127,200 um2) the core is 201,400 um2, and with the width above that
-gives a core 390.96 um tall, so the corridor is 57.8 um tall beside the grid
-macros and 77.8 um beside the channels. The aspect ratio is 1.32.
+The width of the die is set by the macros. The grid strip is four macros of
+20.33 um and four gaps of 6.5 um (107.3 um), and the channel array is two
+channels of 193.752 um and a 2 um gap (389.5 um). The core is 9,204 sites
+(497.016 um) wide, which leaves the east-most grid macro a gap of 6.56 um to
+the channels.
+
+The height is set by the utilization. The synthesis gives 4,482 um2 of
+standard cells in 35,096 cells. A trial placement of the previous top netlist
+lost 1.5% of its cell area: the timing repair of the floorplan removed more
+synthesis buffers than the scan flops and the buffers of timing-driven
+placement added. The taps take 0.49% of the core outside the channels. The
+cells (4,415 um2) and the grid macros (27,096 um2) at 52% then need
+
+.. math::
+
+   A = \frac{4415 + 27096}{0.52 - 0.0049} = 61{,}175\ \mathrm{um^2}
+
+outside the channels, whose outlines take 116,345 um2. The core of
+177,520 um2 is 357.21 um tall (1,323 rows). The two rows of grid macros are
+333.2 um tall and the channels 300.24 um, so the corridor is 23.9 um tall beside
+the grid macros and 56.9 um beside the channels. The top logic has the corridor
+and the gaps of the grid rows, about 30,000 um2 of rows, for its 4,415 um2.
+
+The die is 1.39:1, wider than the specification's 1.3:1, because the macros
+fix its width and the top logic is small. A die of 1.3:1 would be 382 um tall
+at 43% utilization, so the utilization was kept and the aspect ratio was not
+met.
 
 .. list-table::
    :header-rows: 1
@@ -121,23 +160,29 @@ macros and 77.8 um beside the channels. The aspect ratio is 1.32.
    * - item
      - value
    * - die
-     - 517.59 x 393.12 um
+     - 499.176 x 359.37 um
    * - core
-     - (1.08, 1.08) to (516.51, 392.04) um
+     - (1.08, 1.08) to (498.096, 358.29) um
    * - corridor beside the grid macros
-     - 57.8 um
+     - 23.9 um
    * - corridor beside the channels
-     - 77.8 um
+     - 56.9 um
+   * - utilization at detailed placement
+     - 52.7%
    * - routing layers
      - M1 to M7, supply pins on M7
 
+The placed top came to 52.7% rather than 52%, because the current netlist
+grew by 6.8% at placement.
+
 The stream, register, clock, reset and test pins are on the west edge and the
 strobe, sample clock, sample reset and lanes on the east edge, each group on
-M4 at a pitch of 0.192 um, centred on the corridor. On the east edge the lanes
-of the north channels come first (lane 1, then lane 0), then ``smp_clk``,
-``smp_rst_n`` and ``sym_strobe``, then lanes 2 and 3, so that no lane bundle
-crosses another in the corridor. Each lane keeps its ``fwd_clk`` in the middle
-of its data.
+M4 at a pitch of 0.096 um (two tracks), centred on the corridor. The 191 west
+pins then span 18.3 um and stay inside the corridor between the grid rows, and
+the 139 east pins span 13.3 um. On the east edge the lanes of the north
+channels come first (lane 1, then lane 0), then ``smp_clk``, ``smp_rst_n`` and
+``sym_strobe``, then lanes 2 and 3, so that no lane bundle crosses another in
+the corridor. Each lane keeps its ``fwd_clk`` in the middle of its data.
 
 The top's grid has M1 and M2 rails and M5 and M6 straps as in the channel, in
 its own rows, and M7 straps of 0.544 um at a pitch of 10.8 um over the whole

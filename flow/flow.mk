@@ -28,7 +28,8 @@ CHAN_RESULTS = $(FLOW_BUILD)/ultx_chan/results
 TOP_RESULTS  = $(FLOW_BUILD)/ultx_top/results
 
 .PHONY: chan-synth chan-floorplan chan-place chan-dplace chan-abstract
-.PHONY: top-synth top-floorplan top-place top-dplace flow-images signoff
+.PHONY: top-synth top-floorplan top-place top-dplace
+.PHONY: chan-image top-image flow-images signoff
 
 chan-synth:
 	$(CHAN_ORFS) synth
@@ -43,9 +44,17 @@ chan-place: chan-floorplan
 chan-dplace: chan-place
 	$(CHAN_ORFS) place
 
-# LEF and one Liberty a corner from the placed channel, each corner in its own session
+# LEF and one Liberty a corner from the placed channel, each corner in its own
+# session. The top's database is rebuilt whenever the LEF changes, so the views
+# are written only when the placement is newer, and the LEF comes last.
+CHAN_VIEWS = $(CHAN_RESULTS)/ultx_chan.lef
+
 chan-abstract: chan-dplace
+	$(MAKE) --no-print-directory $(CHAN_VIEWS)
+
+$(CHAN_VIEWS): $(CHAN_RESULTS)/3_place.odb
 	$(CHAN_ORFS) ULTX_ABSTRACT_CORNER=slow do-ultx-abstract
+	$(CHAN_ORFS) ULTX_ABSTRACT_CORNER=typical do-ultx-abstract
 	$(CHAN_ORFS) ULTX_ABSTRACT_CORNER=fast do-ultx-abstract
 
 # the top's netlist needs no channel views, its database does
@@ -62,9 +71,14 @@ top-place: top-floorplan
 top-dplace: top-place
 	$(TOP_ORFS) place
 
-flow-images:
+# layout pictures of the placed levels
+chan-image:
 	$(CHAN_ORFS) ULTX_IMAGE=$(ULTX_ABS)/doc/images/ultx_chan_place.png do-ultx-image
+
+top-image:
 	$(TOP_ORFS) ULTX_IMAGE=$(ULTX_ABS)/doc/images/ultx_top_place.png do-ultx-image
+
+flow-images: chan-image top-image
 
 # routing and sign-off of both levels follow the placement
 signoff:

@@ -2,5 +2,12 @@ run,level,stage reached,core_clk WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC,st
 chan_synth_1,ultx_chan,synthesis,,,,,,7613,,62429,chan_synth_1.rst
 top_synth_1,ultx_top,synthesis,,,,,,9923,,79104,top_synth_1.rst
 chan_place_1,ultx_chan,global placement,-0.181,-46.126,-0.017,0.10,,9150,53.2,77988,chan_place_1.rst
-chan_place_2,ultx_chan,detailed placement,0.030,0.000,0.017,0.10,,7354,47.4,55961,chan_place_2.rst
+chan_place_2,ultx_chan,detailed placement,0.030,0.000,-0.014,0.10,,7354,47.4,55961,chan_place_2.rst
 top_floorplan_1,ultx_top,floorplan,,,,,,,,,top_floorplan_1.rst
+chan_synth_2,ultx_chan,synthesis,,,,,,6769,,51652,chan_place_3.rst
+chan_place_3,ultx_chan,detailed placement,0.056,0.000,-0.014,0.10,,7372,51.9,55853,chan_place_3.rst
+chan_abstract_1,ultx_chan,timing views,,,,,,,,,chan_abstract_1.rst
+top_synth_2,ultx_top,synthesis,,,,,,4482,,35096,top_synth_2.rst
+top_place_1,ultx_top,detailed placement,-0.289,-5.479,0.003,0.10,,5132,52.7,47522,top_place_1.rst
+top_place_2,ultx_top,detailed placement,-0.112,-2.490,0.001,0.10,,5131,52.7,47560,top_place_1.rst
+chan_cts_trial_1,ultx_chan,detailed route (stopped),-1.344,-8.321,,0,,,,,chan_cts_trial_1.rst

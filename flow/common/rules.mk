@@ -5,6 +5,12 @@ do-ultx-abstract:
 	$(OPENROAD_CMD) $(ULTX_FLOW)/common/abstract.tcl 2>&1 | \
 	  tee $(LOG_DIR)/abstract_$(ULTX_ABSTRACT_CORNER).log
 
+# the grid is blended in at 30% and the colours cut to 32 to keep the file small
+ULTX_IMAGE_WIDTH ?= 640
+export ULTX_IMAGE_WIDTH
 do-ultx-image:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) \
 	  $(ULTX_FLOW)/common/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
+	convert $(OBJECTS_DIR)/image_cells.png $(OBJECTS_DIR)/image_grid.png \
+	  -compose blend -define compose:args=30 -composite -colors 32 \
+	  -set comment "make flow-images" PNG8:$(ULTX_IMAGE)

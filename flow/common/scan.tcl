@@ -2,8 +2,11 @@
 # its only scan flops (SDFH*) have no reset, so flops with an asynchronous
 # reset stay out of the chains along with every synchronizer stage.
 
-proc scan_excluded { inst } {
-  foreach pattern $::env(ULTX_SCAN_EXCLUDE) {
+proc scan_matches { inst variable } {
+  if { ![info exists ::env($variable)] } {
+    return 0
+  }
+  foreach pattern $::env($variable) {
     if { [string match $pattern [$inst getName]] } {
       return 1
     }
@@ -36,7 +39,7 @@ proc scan_swap { } {
       }
       continue
     }
-    if { [scan_excluded $inst] } {
+    if { [scan_matches $inst ULTX_SCAN_EXCLUDE] } {
       lappend kept $name
       continue
     }
@@ -133,10 +136,20 @@ proc scan_stitch { } {
       lappend keyed [list $col $key_y $inst]
     }
     set sorted [lsort -index 0 -integer [lsort -index 1 -real $keyed]]
+
+    # Flops that drive output pins close the domain's last chain, each
+    # shifting into its neighbour, so that no long scan wire loads them.
     set flops {}
+    set outputs {}
     foreach item $sorted {
-      lappend flops [lindex $item 2]
+      set inst [lindex $item 2]
+      if { [scan_matches $inst ULTX_SCAN_LAST] } {
+        lappend outputs $inst
+      } else {
+        lappend flops $inst
+      }
     }
+    lappend flops {*}$outputs
     set total [llength $flops]
     for { set chain 0 } { $chain < $count } { incr chain } {
       set lo [expr {$chain * $total / $count}]

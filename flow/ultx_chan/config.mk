@@ -33,14 +33,16 @@ export CORNER                  = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical corner is only written into the top's view of the channel
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # outline and gaps are derived in doc/floorplan.rst
-export DIE_AREA  ?= 0 0 203.04 156.60
-export CORE_AREA ?= 1.08 1.08 201.96 155.52
+export DIE_AREA  ?= 0 0 193.752 150.12
+export CORE_AREA ?= 1.08 1.08 192.672 149.04
 export FOOTPRINT_TCL       = $(ULTX_FLOW)/ultx_chan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ULTX_FLOW)/ultx_chan/floorplan.tcl
-export ULTX_MACRO_GAP     ?= 6.5
+export ULTX_MACRO_GAP     ?= 6.0
 export ULTX_MACRO_ORDER ?= *g_pair?3?*u_second* *g_pair?4?*u_first* *g_pair?4?*u_second* \
                            *g_pair?5?*u_first* *g_pair?5?*u_second* *g_pair?6?*u_first* \
                            *g_pair?6?*u_ram_lower* *g_pair?6?*u_ram_upper* \
@@ -53,6 +55,8 @@ export MAX_ROUTING_LAYER   = M6
 # scan: chains by clock as {clock count first_index}
 export ULTX_SCAN_CHAINS  = {core_clk 3 0} {smp_clk 1 3}
 export ULTX_SCAN_EXCLUDE ?= *stage1*
+# lane flops end the smp_clk chain, so their outputs carry no long scan wire
+export ULTX_SCAN_LAST = u_lane_tx/lane_*
 export ULTX_SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
 export POST_FLOORPLAN_TCL    = $(ULTX_FLOW)/common/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULTX_FLOW)/common/post_global_place.tcl
@@ -62,5 +66,8 @@ export POST_DETAIL_PLACE_TCL = $(ULTX_FLOW)/common/post_detail_place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# layout picture: the supply straps drawn over the cells
+export ULTX_IMAGE_LAYERS = M4 M5 M6
 
 include $(ULTX_FLOW)/common/rules.mk

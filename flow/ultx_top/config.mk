@@ -42,8 +42,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ULTX_CHAN)/ult
 
 # floorplan
 # outline and corridor are derived in doc/floorplan.rst
-export DIE_AREA  ?= 0 0 517.59 393.12
-export CORE_AREA ?= 1.08 1.08 516.51 392.04
+export DIE_AREA  ?= 0 0 499.176 359.37
+export CORE_AREA ?= 1.08 1.08 498.096 358.29
 export FOOTPRINT_TCL       = $(ULTX_FLOW)/ultx_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ULTX_FLOW)/ultx_top/floorplan.tcl
 export ULTX_GRID_GAP      ?= 6.5
@@ -64,5 +64,8 @@ export POST_DETAIL_PLACE_TCL = $(ULTX_FLOW)/common/post_detail_place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# layout picture: the supply straps drawn over the cells
+export ULTX_IMAGE_LAYERS = M4 M5 M6 M7
 
 include $(ULTX_FLOW)/common/rules.mk

@@ -36,12 +36,14 @@ place_macro -macro_name u_chan1 -location [list $east_column $north_row] -orient
 place_macro -macro_name u_chan2 -location [list $west_column [expr {$core_south + 0.05}]] -orientation MX
 place_macro -macro_name u_chan3 -location [list $east_column [expr {$core_south + 0.05}]] -orientation MX
 
-# Grid macros are mirrored (MY) so that their pins face east, towards the
-# readers and the writer at the corridor's west end. Antennas 0 and 1 sit
-# north beside their channels, 2 and 3 south. Paths are matched without the
-# escapes of their generate indices.
+# Grid macros have their pins facing east, towards the readers and the
+# writer at the corridor's west end. The clock, enable and address pins sit at
+# one end of the pin edge (the top in R0), so the south row is mirrored (MY)
+# and the north row turned (R180) to bring them to the corridor. Antennas 0
+# and 1 sit north beside their channels, 2 and 3 south. Paths are matched
+# without the escapes of their generate indices.
 set gap $::env(ULTX_GRID_GAP)
-foreach {row antennas} {north {0 1} south {2 3}} {
+foreach {row antennas orientation} {north {0 1} R180 south {2 3} MY} {
   set x $core_west
   foreach antenna $antennas {
     foreach bank {0 1} {
@@ -59,7 +61,7 @@ foreach {row antennas} {north {0 1} south {2 3}} {
       set name [lindex $found 0]
       lassign [master_size $name] width height
       set y [expr {$row == "north" ? $core_north - $height - 0.05 : $core_south + 0.05}]
-      place_macro -macro_name $name -location [list [on_site $x $site] $y] -orientation MY
+      place_macro -macro_name $name -location [list [on_site $x $site] $y] -orientation $orientation
       set x [expr {$x + $width + $gap}]
     }
   }

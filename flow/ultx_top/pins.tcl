@@ -7,7 +7,8 @@ set die_east [expr {[$die xMax] / double($dbu)}]
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 
 set pin_layer M4
-set pin_pitch 0.192
+# two M4 tracks, so that the west group stays inside the corridor between the grid rows
+set pin_pitch 0.096
 set track_offset 0.012
 set track_pitch 0.048
 
