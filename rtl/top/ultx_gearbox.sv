@@ -94,7 +94,9 @@ module ultx_gearbox (
     end
   end
 
-  // drop sequence, a stop cycle and a trim cycle before the discarding fetches
+  // drop sequence, two stop cycles and a trim cycle before the discarding
+  // fetches. The second stop cycle lets a beat taken in the first reach the
+  // buffer before the trim.
   logic [1:0] discard_phase;
   logic       discard_trim;
   logic       discard_fetch;
@@ -102,14 +104,42 @@ module ultx_gearbox (
   always_ff @(posedge clk) begin
     if (rst || !discard) begin
       discard_phase <= '0;
-    end else if (discard_phase != 2'd2) begin
+    end else if (discard_phase != 2'd3) begin
       discard_phase <= discard_phase + 2'd1;
     end
   end
 
-  assign discard_trim = discard && discard_phase == 2'd1;
-  assign discard_fetch = discard && discard_phase == 2'd2;
+  assign discard_trim = discard && discard_phase == 2'd2;
+  assign discard_fetch = discard && discard_phase == 2'd3;
   assign discard_done = discard_fetch && unfetched <= 0;
+
+  // Input stage. A taken beat is counted at once but reaches the buffer one
+  // cycle later, which keeps s_axis_tvalid off the buffer and offset logic.
+  // The beat is scrambled here with the mask of its own take.
+  logic        stage_push;
+  logic        stage_final;
+  logic        stage_keep;
+  logic [5:0]  stage_offset;
+  logic [63:0] stage_beat;
+  logic        final_beat;
+
+  assign final_beat = discard_fetch && taken && unfetched <= 18'sd64;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_push <= 1'b0;
+      stage_final <= 1'b0;
+    end else begin
+      stage_push <= taken && !discard_fetch;
+      stage_final <= final_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_beat <= s_axis_tdata ^ mask;
+    stage_keep <= unfetched != 18'sd64;
+    stage_offset <= unfetched[5:0];
+  end
 
   // two-beat buffer read at a dibit offset
   logic [63:0] head;
@@ -118,18 +148,14 @@ module ultx_gearbox (
   logic        tail_valid;
   logic [5:0]  offset;
   logic [5:0]  offset_next;
-  logic [63:0] beat;
   logic [6:0]  offset_advanced;
   logic        pop;
   logic        push;
-  logic [1:0]  count_next;
+  logic [1:0]  held;
   logic [6:0]  leftover;
-  logic        final_beat;
-  logic [5:0]  offset_used;
 
-  assign beat = s_axis_tdata ^ mask;
   assign pop = consume && offset_advanced[6];
-  assign push = taken && !discard_fetch;
+  assign push = stage_push;
   assign leftover = 7'(-unfetched);
 
   always_ff @(posedge clk) begin
@@ -144,18 +170,16 @@ module ultx_gearbox (
         head <= tail;
         tail_valid <= 1'b0;
       end
-    end else if (discard_fetch) begin
-      if (final_beat) begin
-        head <= beat;
-        head_valid <= unfetched != 18'sd64;
-      end
+    end else if (stage_final) begin
+      head <= stage_beat;
+      head_valid <= stage_keep;
     end else begin
       if (pop && push) begin
         if (tail_valid) begin
           head <= tail;
-          tail <= beat;
+          tail <= stage_beat;
         end else begin
-          head <= beat;
+          head <= stage_beat;
         end
       end else if (pop) begin
         head <= tail;
@@ -163,10 +187,10 @@ module ultx_gearbox (
         tail_valid <= 1'b0;
       end else if (push) begin
         if (head_valid) begin
-          tail <= beat;
+          tail <= stage_beat;
           tail_valid <= 1'b1;
         end else begin
-          head <= beat;
+          head <= stage_beat;
           head_valid <= 1'b1;
         end
       end
@@ -175,36 +199,38 @@ module ultx_gearbox (
 
   // offset plus one take is registered beside the offset, to keep the adder
   // out of the take decision
-  assign final_beat = discard_fetch && taken && unfetched <= 18'sd64;
-  assign offset_used = unfetched[5:0];
-  assign offset_next = (rst || (begin_symbol && slot_start)) ? 6'd0 : (discard_trim || final_beat) ? offset_used : consume ? offset_advanced[5:0] : offset;
+  assign offset_next = (rst || (begin_symbol && slot_start)) ? 6'd0 : discard_trim ? unfetched[5:0] : stage_final ? stage_offset : consume ? offset_advanced[5:0] : offset;
 
   always_ff @(posedge clk) begin
     offset <= offset_next;
     offset_advanced <= {1'b0, offset_next} + {1'b0, bits_per_re};
   end
 
+  // Beats held after this cycle, the staged one included. A beat taken next
+  // cycle is staged for a cycle, so it must fit without a pop.
   always_comb begin
-    count_next = 2'(head_valid) + 2'(tail_valid);
+    held = 2'(head_valid) + 2'(tail_valid);
     if (push) begin
-      count_next = count_next + 2'd1;
+      held = held + 2'd1;
     end
     if (pop) begin
-      count_next = count_next - 2'd1;
+      held = held - 2'd1;
     end
   end
 
   // unfetched_next > 0 from the registered count, since no beat is taken in
   // the cycle that begins a symbol
   logic more_bits;
+  logic room;
 
   assign more_bits = taken ? unfetched > 18'sd64 : unfetched > 18'sd0;
+  assign room = taken ? held == 2'd0 : held < 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= fetch_enable && more_bits && !(discard && discard_phase == 2'd0) && (discard || count_next < 2'd2);
+      s_axis_tready <= fetch_enable && more_bits && !(discard && discard_phase < 2'd2) && (discard || room);
     end
   end
 

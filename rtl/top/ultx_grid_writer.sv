@@ -118,7 +118,7 @@ module ultx_grid_writer (
   // symbol or on the one before, and only an active reader on the one before
   // holds the writer back.
   logic [3:0][12:0] free;
-  logic [12:0]      free_min;
+  logic [1:0][12:0] pair_min;
   logic [12:0]      frontier;
 
   always_comb begin
@@ -129,22 +129,22 @@ module ultx_grid_writer (
         free[n] = 13'd4096;
       end
     end
-    free_min = free[0];
-    for (int n = 1; n < 4; n++) begin
-      if (free[n] < free_min) begin
-        free_min = free[n];
-      end
-    end
   end
 
-  // the frontier is registered to keep the comparison below short. The first
-  // write of a symbol comes at least two cycles after its take, when the frontier
-  // already belongs to the new symbol.
+  // The minimum is taken over two register stages, and the buffers register
+  // their comparison with it, so a write decision is up to three cycles behind
+  // the readers. That only holds writes back, since readers move forward. The
+  // first write of a symbol comes at least eight cycles after its take (the
+  // front end's setup alone lasts six), when the frontier already belongs to the
+  // new symbol.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pair_min <= '0;
       frontier <= 13'd0;
     end else begin
-      frontier <= free_min;
+      pair_min[0] <= (free[1] < free[0]) ? free[1] : free[0];
+      pair_min[1] <= (free[3] < free[2]) ? free[3] : free[2];
+      frontier <= (pair_min[1] < pair_min[0]) ? pair_min[1] : pair_min[0];
     end
   end
 
@@ -152,6 +152,7 @@ module ultx_grid_writer (
   logic [3:0]       full;
   logic [3:0]       empty;
   logic [3:0][11:0] head_index;
+  logic [3:0]       head_ready;
   logic [3:0][31:0] head_data;
   logic [3:0]       pop;
   logic             writing;
@@ -168,14 +169,16 @@ module ultx_grid_writer (
       .push       (accept),
       .push_index (out_c),
       .push_data  (out_y[32*n +: 32]),
+      .frontier   (frontier),
       .pop        (pop[n]),
       .full       (full[n]),
       .empty      (empty[n]),
       .head_index (head_index[n]),
+      .head_ready (head_ready[n]),
       .head_data  (head_data[n])
     );
 
-    assign write_valid[n] = writing & ~empty[n] & ({1'b0, head_index[n]} < frontier);
+    assign write_valid[n] = writing & ~empty[n] & head_ready[n];
     assign pop[n] = write_valid[n] & write_grant[n];
     assign write_data[n] = head_data[n];
 
