@@ -27,7 +27,7 @@ Levels and sizes
      - ``ultx_top``
      - 1
      - 16,000
-     - 35,096
+     - 35,725
      - 8 x ``fakeram7_2048x39``
    * - channel
      - ``ultx_chan``

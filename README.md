@@ -13,38 +13,51 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given in the status section.
-"Not run" marks a target that no run has measured yet.
+Figures come from the runs named in `runs/`; each record names the state it ran
+on, and the README's figures are those of the commit that added them. "Not run" marks a target that no run has measured yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk period, slow corner | 941 ps, WNS >= 0 | channel placed: +30 ps (ideal clocks) | runs/chan_place_2.rst |
-| smp_clk period | 2,034 ps | channel placed: met | runs/chan_place_2.rst |
+| core_clk, slow corner, channel | 941 ps, WNS >= 0 | +56 ps at detailed placement (ideal clocks) | runs/chan_place_3.rst |
+| core_clk, slow corner, top | 941 ps, WNS >= 0 | +23 ps at detailed placement (ideal clocks) | runs/top_place_3.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload` |
-| channel cells | planned 26,000, ceiling 52,000 | 51,579 synthesized, 55,961 placed | runs/chan_synth_1.rst, chan_place_2.rst |
-| top cells | planned 16,000, ceiling 32,000 | 79,104 before the precoder change | runs/top_synth_1.rst |
-| utilization | 52% | channel 47.4% | runs/chan_place_2.rst |
-| aspect ratio | near 1.3:1 | channel 1.30 | doc/floorplan.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,652 synthesized, 55,853 placed | runs/chan_place_3.rst |
+| top cells | planned 16,000, ceiling 32,000 | 35,725 synthesized, 47,939 placed | runs/top_place_3.rst |
+| utilization | 52% | channel 51.9%, top 52.8% | runs/chan_place_3.rst, top_place_3.rst |
+| aspect ratio | near 1.3:1 | channel 1.29, top 1.39 | doc/floorplan.rst |
 | SLVT share | <= 32% of cells | 0% (LVT and RVT only) | flow settings |
 | lane window at the pins | +-70 ps of fwd_clk falling | not run (needs the clock tree) | |
 | fwd_clk spread | <= 150 ps | not run | |
-| clock skew, insertion | 100 / 80 ps, 600 ps | not run | |
+| clock skew, insertion | 100 / 80 ps, 600 ps | not run; the stock tree gave 252 ps skew in the channel | runs/chan_cts_trial_1.rst |
 | static IR drop | 1.5% per level | not run | |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the design review table, the
-bit-exact reference model (`model/`), the RTL of both levels (`rtl/`), the
-top-level bench with eleven runs (`tb/`), both modes' constraints of both levels
-(`constraints/`), the sign-off configurations (`signoff/`), and the flow through
-detailed placement of the channel (`flow/`).
+bit-exact reference model (`model/`), the RTL of both levels at full size
+(`rtl/`), the top-level bench with eleven runs (`tb/`), the four-state reset
+check, both modes' constraints of both levels (`constraints/`), the sign-off
+configurations (`signoff/`), and the flow through detailed placement of both
+levels at the real clock (`flow/`).
 
-Open: the top's placement, the clock trees, routing, GDS and a whole sign-off
-run of either level, the per-lane skew table, the flat timing, clock and IR
-scripts, and the RTL freeze. The design is not signed off. Open items stand in
-`signoff/pending` and `tb/pending` with their figures.
+Open:
+
+- Both levels are over their planned sizes (channel 51,652 cells against 26,000,
+  top 35,725 against 16,000 and above its 32,000 ceiling). The specification
+  gives the reasons and the corrected figures.
+- The top's aspect ratio is 1.39:1, because the grid macros and channels fix its
+  width at 52% utilization.
+- The clock trees, routing, GDS, the channel's views after its tree, whole
+  sign-off runs, the per-lane skew table, the flat timing, clock, slew and IR
+  scripts, the scan shift simulation and RTL freeze have not been done. The
+  router stops at the 64x64 register files, whose pins lie off the M4 tracks
+  while the floorplan stands them flush with the core edge.
+- Across an `smp_clk` reset alone the strobe count restarts with the next whole
+  symbol (design review R2).
+
+The design is not signed off.
 
 ## Use
 
@@ -55,8 +68,12 @@ level. The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff lock`, the design, bench and mutant checks of both levels, the
-channel's flow through placement, `signoff run --early` on both levels, and the
-floorplan and scan check. Other targets:
+four-state reset check in Icarus with its selftest, the channel's flow through
+detailed placement and its timing views, the top's synthesis, `signoff run
+--early` on the placed channel and the synthesized top (unconstrained endpoints, constraints that match nothing, port
+budgets and exceptions), and the floorplan and scan check of both levels with its
+selftest (utilization, macros, pins, supplies, chains, routing layers). It takes
+about 26 minutes on 15 cores. Other targets:
 
 | target | what it does |
 |---|---|
@@ -64,7 +81,8 @@ floorplan and scan check. Other targets:
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
 | `python3 model/test_model.py` | the model's self-checks |
 | `make chan-place`, `make chan-dplace` | the channel through global or detailed placement |
-| `make top-place` | the top through placement |
+| `make top-place`, `make top-dplace` | the top through global or detailed placement |
+| `make xcheck` | the four-state reset check in Icarus |
 
 Build output goes to `build/`.
 
