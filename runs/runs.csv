@@ -12,3 +12,4 @@ top_place_1,ultx_top,detailed placement,-0.289,-5.479,0.003,0.10,,5132,52.7,4752
 top_place_2,ultx_top,detailed placement,-0.112,-2.490,0.001,0.10,,5131,52.7,47560,top_place_1.rst
 chan_cts_trial_1,ultx_chan,detailed route (stopped),,,,0,,,,,chan_cts_trial_1.rst
 top_place_3,ultx_top,detailed placement,0.023,0.000,,,,5204,52.8,47939,top_place_3.rst
+chan_place_4,ultx_chan,detailed placement,0.023,0.000,,,,7374,52.0,55862,chan_place_4.rst

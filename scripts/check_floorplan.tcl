@@ -101,6 +101,7 @@ result utilization [expr {abs($utilization - $target_utilization) <= $utilizatio
     $utilization $core_area $target_utilization $utilization_margin]
 
 # macros: one row along the north edge, all R0, no row inside a keep-out
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
 set keep_x [expr {round([setting MACRO_ROWS_HALO_X] * $dbu)}]
 set keep_y [expr {round([setting MACRO_ROWS_HALO_Y] * $dbu)}]
 set by_x {}
@@ -113,6 +114,21 @@ foreach inst $macros {
   set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] &&
                     [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
   result inside $inside "$name lies in the core"
+
+  # the router reaches a macro pin only on a track of its layer
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type eq "POWER" || $type eq "GROUND" } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if { [lsearch -exact -integer -sorted $m4_tracks $centre] < 0 } {
+      incr off_track
+    }
+  }
+  result pin_tracks [expr {$off_track == 0}] "$name has $off_track signal pins off the M4 tracks"
 
   set intruders 0
   foreach row [$block getRows] {

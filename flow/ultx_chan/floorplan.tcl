@@ -30,18 +30,21 @@ if { [llength $row] != [llength $macros] } {
   utl::error FLW 912 "macro row has [llength $row] of [llength $macros] macros"
 }
 
-# Pins face west, so every macro has its gap on the west side. Each macro
-# stands flush with the core's north edge, which lies on the M4 track grid,
-# so only the 64x64 register files' pins sit 16 nm off their tracks.
+# Pins face west, so every macro has its gap on the west side. The core's
+# north edge lies on the M4 track grid and each macro's bottom stands a whole
+# number of track pitches below it. The 64x64 register file is 28 um tall,
+# which is no whole number of pitches, and flush it had its pins 16 nm off
+# the tracks, where the router cannot reach them.
 set site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
 set x [expr {$core_west + $gap}]
 foreach name $row {
   set master [[$block findInst $name] getMaster]
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set x [expr {ceil($x / $site - 1e-6) * $site}]
-  place_macro -macro_name $name -location [list $x [expr {$core_north - $height}]] \
-    -orientation R0 -exact
+  set y [expr {$core_north - ceil($height / $m4_pitch - 1e-6) * $m4_pitch}]
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
   set x [expr {$x + $width + $gap}]
 }
 

@@ -18,13 +18,13 @@ on, and the README's figures are those of the commit that added them. "Not run" 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, slow corner, channel | 941 ps, WNS >= 0 | +56 ps at detailed placement (ideal clocks) | runs/chan_place_3.rst |
+| core_clk, slow corner, channel | 941 ps, WNS >= 0 | +23 ps at detailed placement (ideal clocks) | runs/chan_place_4.rst |
 | core_clk, slow corner, top | 941 ps, WNS >= 0 | +23 ps at detailed placement (ideal clocks) | runs/top_place_3.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload` |
-| channel cells | planned 26,000, ceiling 52,000 | 51,652 synthesized, 55,853 placed | runs/chan_place_3.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,652 synthesized, 55,862 placed | runs/chan_place_4.rst |
 | top cells | planned 16,000, ceiling 32,000 | 35,725 synthesized, 47,939 placed | runs/top_place_3.rst |
-| utilization | 52% | channel 51.9%, top 52.8% | runs/chan_place_3.rst, top_place_3.rst |
+| utilization | 52% | channel 52.0%, top 52.8% | runs/chan_place_4.rst, top_place_3.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 | doc/floorplan.rst |
 | SLVT share | <= 32% of cells | 0% (LVT and RVT only) | flow settings |
 | lane window at the pins | +-70 ps of fwd_clk falling | not run (needs the clock tree) | |
@@ -51,9 +51,10 @@ Open:
   width at 52% utilization.
 - The clock trees, routing, GDS, the channel's views after its tree, whole
   sign-off runs, the per-lane skew table, the flat timing, clock, slew and IR
-  scripts, the scan shift simulation and RTL freeze have not been done. The
-  router stops at the 64x64 register files, whose pins lie off the M4 tracks
-  while the floorplan stands them flush with the core edge.
+  scripts, the scan shift simulation and RTL freeze have not been done. A trial
+  of the stock tree and route on the channel is recorded; its router stop at the
+  64x64 register files, whose pins lay off the M4 tracks, is fixed in the
+  floorplan.
 - Across an `smp_clk` reset alone the strobe count restarts with the next whole
   symbol (design review R2).
 
