@@ -47,8 +47,9 @@ by ``bash scripts/run_bench.sh`` and by the sign-off command's bench check.
 Mutants
 -------
 
-The last mutant run caught 28 of 30 mutants over all modules and 20 of 20 in
-control logic. The two survivors are out of reach of any test at the ports.
+The mutant run on the current RTL caught 27 of 30 mutants over all modules and 20
+of 20 in control logic. Two survivors are out of reach of any test at the ports,
+and the third still needs a better test.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,13 @@ control logic. The two survivors are out of reach of any test at the ports.
      - The flop copies ``channel_strobe[0]`` every cycle and that flop resets at
        the first edge of a reset. Every reset is at least 20 ``smp_clk`` cycles
        long, so the two designs agree long before the reset ends.
+   * - ``ultx_gearbox``: the drop's trim condition ``unfetched > 0 || leftover == '0``
+       taken as false
+     - Reachable, not yet tested. The only late symbol of the bench comes from a
+       stream gap, so the gearbox holds no beat when the late symbol's remaining
+       bits are dropped and the trim changes nothing. A run whose stream is only
+       slowed, so that a symbol turns late while beats are held, is the test that
+       this survivor needs.
 
 Not covered
 -----------

@@ -9,12 +9,13 @@ cyclic prefix and sends 491.52 Msps on a source-synchronous lane. It is built in
 ASAP7 at 1.0625 GHz as the top level `ultx_top` with eight grid SRAMs and four
 copies of `ultx_chan` with ten SRAMs each.
 
-![placed channel](doc/images/ultx_chan_place.png)
+![placed top level, grid SRAMs west and the four channels east](doc/images/ultx_top_place.png)
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`; each record names the state it ran
-on, and the README's figures are those of the commit that added them. "Not run" marks a target that no run has measured yet.
+Figures come from the runs named in `runs/`, on the RTL of commit 5307520 (the
+last RTL change) and the flow of commit fde20d3. "Not run" marks a target that no
+run has measured yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,7 +32,7 @@ on, and the README's figures are those of the commit that added them. "Not run" 
 | fwd_clk spread | <= 150 ps | not run | |
 | clock skew, insertion | 100 / 80 ps, 600 ps | not run; the stock tree gave 252 ps skew in the channel | runs/chan_cts_trial_1.rst |
 | static IR drop | 1.5% per level | not run | |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (one survivor still needs a test) | sign-off mutants, doc/verification.rst |
 
 ## Status
 
