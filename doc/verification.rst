@@ -47,9 +47,10 @@ by ``bash scripts/run_bench.sh`` and by the sign-off command's bench check.
 Mutants
 -------
 
-The mutant run on the current RTL caught 27 of 30 mutants over all modules and 20
-of 20 in control logic. Two survivors are out of reach of any test at the ports,
-and the third still needs a better test.
+The mutant runs on the current RTL caught 27 of 30 mutants over all modules and
+20 of 20 in control logic at the top level, and 28 of 30 and 17 of 20 in the
+channel's own draw (tested through the top's bench on ``u_chan0``). The table
+gives each survivor and what is known of it.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +74,21 @@ and the third still needs a better test.
        bits are dropped and the trim changes nothing. A run whose stream is only
        slowed, so that a symbol turns late while beats are held, is the test that
        this survivor needs.
+   * - ``ultx_sync`` of the drop request: first stage inverted
+     - The request is a toggle. An inverted copy differs from the seen value only
+       once, at reset, when the discard state is set anyway.
+   * - ``ultx_delay_ram_256x64``: ``ce_in`` stuck at 1
+     - The macro is then read while its stage is stalled, and the read data is not
+       taken. Only power shows it.
+   * - ``ultx_rotator``: its enable copy stuck at 1 for the index register
+     - The index is loaded from an input that holds its value while the pipeline
+       is stalled, so it loads the same value.
+   * - ``ultx_stall``: the word-ready term stuck at 0
+     - As the first ``ultx_stall`` survivor above: it costs core-side rate only.
+   * - ``ultx_lane_tx``: ``starved`` stuck at 0
+     - Reachable, not yet tested. No run empties a channel's FIFO in the middle of
+       a symbol. Readers that wait for an unfinished symbol while a symbol is on
+       the lanes would do it.
 
 Not covered
 -----------
