@@ -47,3 +47,16 @@ butterfly's sum, as in ``chan_place_2``::
 The slack fell by 32 ps with a 32 nm move of two macros, so most of the change is
 the placer's own variation between runs, and the 2048 line's read select stays
 the path to watch. The top was not placed again on these views.
+
+The placed database was also taken through the stock clock tree, global route
+and detailed route (NUM_CORES=4), as in ``chan_cts_trial_1``. Detailed routing
+now passed the register files without a DRT-0255 stop. Its first pass had
+reached 70% with 5,127 violations when the run was stopped, after 49 minutes in
+all. The later passes, which clear such markers, did not run.
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 0 net violations.
+       Completing 20% with 0 violations.
+       Completing 60% with 5127 violations.
+       Completing 70% with 5127 violations.
