@@ -1,3 +1,4 @@
 include flow/ci.mk
 include flow/flow.mk
 include flow/xcheck.mk
+include flow/scan_shift.mk

@@ -27,60 +27,173 @@ TOP_ORFS  = $(call orfs_level,ultx_top)
 CHAN_RESULTS = $(FLOW_BUILD)/ultx_chan/results
 TOP_RESULTS  = $(FLOW_BUILD)/ultx_top/results
 
-.PHONY: chan-synth chan-floorplan chan-place chan-dplace chan-abstract
-.PHONY: top-synth top-floorplan top-place top-dplace
-.PHONY: chan-image top-image flow-images signoff
+# stage inputs, by content
+# A stage is rebuilt when one of its files changes, and the dates of a fresh
+# checkout rebuild nothing (scripts/stage_stamp.py).
+comma := ,
+empty :=
+space := $(empty) $(empty)
+join_files = $(subst $(space),$(comma),$(strip $(1)))
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+CHAN_RTL   = $(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv))
+TOP_RTL    = $(CHAN_RTL) $(sort $(wildcard rtl/top/*.sv))
+SCAN_HOOKS = flow/common/post_floorplan.tcl flow/common/post_global_place.tcl \
+             flow/common/post_detail_place.tcl flow/common/scan.tcl
+CTS_HOOKS  = flow/common/pre_cts.tcl flow/common/post_cts.tcl
+ROUTE_HOOKS =
+define level_stages
+synth=$(call join_files,$(2) flow/common/synth.tcl flow/$(1)/config.mk flow/common/rules.mk constraints/$(1)_func.sdc) \
+floorplan=$(call join_files,$(wildcard flow/$(1)/*.tcl) $(SCAN_HOOKS) $(3)) \
+place=$(call join_files,$(SCAN_HOOKS)) \
+cts=$(call join_files,$(CTS_HOOKS) $(5)) \
+grt=$(call join_files,$(ROUTE_HOOKS)) \
+route=$(call join_files,$(ROUTE_HOOKS)) \
+final=$(call join_files,$(4))
+endef
+CHAN_TIMING_VIEWS = $(CHAN_RESULTS)/ultx_chan_slow.lib $(CHAN_RESULTS)/ultx_chan_typical.lib \
+                    $(CHAN_RESULTS)/ultx_chan_fast.lib $(CHAN_RESULTS)/ultx_chan_slow_latency.tcl
+CHAN_STAGES = $(call level_stages,ultx_chan,$(CHAN_RTL),,,)
+TOP_STAGES  = $(call level_stages,ultx_top,$(TOP_RTL),$(CHAN_RESULTS)/ultx_chan.lef,\
+                $(wildcard $(CHAN_RESULTS)/6_final.gds),$(CHAN_TIMING_VIEWS))
+CHAN_STAMP = @python3 scripts/stage_stamp.py save $(CHAN_RESULTS) $(CHAN_STAGES)
+TOP_STAMP  = @python3 scripts/stage_stamp.py save $(TOP_RESULTS) $(TOP_STAGES)
 
+.PHONY: chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route
+.PHONY: chan-final chan-views chan-abstract
+.PHONY: top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-final
+.PHONY: chan-image top-image flow-images signoff chan-redo top-redo chan-stamp top-stamp
+
+# the netlist is copied under the name sign-off reads, keeping its date so
+# that later stages are not rebuilt
 chan-synth:
+	@python3 scripts/stage_stamp.py prepare $(CHAN_RESULTS) $(CHAN_STAGES)
 	$(CHAN_ORFS) synth
-	cp $(CHAN_RESULTS)/1_2_yosys.v $(CHAN_RESULTS)/1_synth.v
+	cmp -s $(CHAN_RESULTS)/1_2_yosys.v $(CHAN_RESULTS)/1_synth.v || \
+	  cp -p $(CHAN_RESULTS)/1_2_yosys.v $(CHAN_RESULTS)/1_synth.v
+	$(CHAN_STAMP)
 
 chan-floorplan: chan-synth
 	$(CHAN_ORFS) floorplan
+	$(CHAN_STAMP)
 
 chan-place: chan-floorplan
 	$(CHAN_ORFS) 3_3_place_gp
 
 chan-dplace: chan-place
 	$(CHAN_ORFS) place
+	$(CHAN_STAMP)
 
-# LEF and one Liberty a corner from the placed channel, each corner in its own
-# session. The top's database is rebuilt whenever the LEF changes, so the views
-# are written only when the placement is newer, and the LEF comes last.
+chan-cts: chan-dplace
+	$(CHAN_ORFS) cts
+	$(CHAN_STAMP)
+
+chan-grt: chan-cts
+	$(CHAN_ORFS) grt
+	$(CHAN_STAMP)
+
+chan-route: chan-grt
+	$(CHAN_ORFS) route
+	$(CHAN_STAMP)
+
+chan-final: chan-route
+	$(CHAN_ORFS) finish
+	$(CHAN_STAMP)
+
+# LEF and one Liberty a corner, each corner in a session of its own, from the
+# routed channel with its extracted parasitics (CHAN_VIEW_STAGE=3_place gives
+# early views from the placement). The LEF comes last, because the top's
+# database is rebuilt when it changes.
+CHAN_VIEW_STAGE ?= 6_final
+CHAN_VIEW_SOURCE = $(CHAN_RESULTS)/$(CHAN_VIEW_STAGE).odb
 CHAN_VIEWS = $(CHAN_RESULTS)/ultx_chan.lef
 
-chan-abstract: chan-dplace
+chan-views: $(if $(filter 3_place,$(CHAN_VIEW_STAGE)),chan-dplace,chan-final)
 	$(MAKE) --no-print-directory $(CHAN_VIEWS)
 
-$(CHAN_VIEWS): $(CHAN_RESULTS)/3_place.odb
-	$(CHAN_ORFS) ULTX_ABSTRACT_CORNER=slow do-ultx-abstract
-	$(CHAN_ORFS) ULTX_ABSTRACT_CORNER=typical do-ultx-abstract
-	$(CHAN_ORFS) ULTX_ABSTRACT_CORNER=fast do-ultx-abstract
+chan-abstract: chan-views
+
+$(CHAN_VIEWS): $(CHAN_VIEW_SOURCE)
+	$(CHAN_ORFS) ULTX_ABSTRACT_SOURCE=$(CHAN_VIEW_STAGE) ULTX_ABSTRACT_CORNER=slow do-ultx-abstract
+	$(CHAN_ORFS) ULTX_ABSTRACT_SOURCE=$(CHAN_VIEW_STAGE) ULTX_ABSTRACT_CORNER=typical do-ultx-abstract
+	$(CHAN_ORFS) ULTX_ABSTRACT_SOURCE=$(CHAN_VIEW_STAGE) ULTX_ABSTRACT_CORNER=fast do-ultx-abstract
 
 # the top's netlist needs no channel views, its database does
 top-synth:
+	@python3 scripts/stage_stamp.py prepare $(TOP_RESULTS) $(TOP_STAGES)
 	$(TOP_ORFS) $(abspath $(TOP_RESULTS))/1_2_yosys.v
-	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	cmp -s $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v || \
+	  cp -p $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
+	$(TOP_STAMP)
 
-top-floorplan: top-synth chan-abstract
+# the channel's views come first, so that the stamps see their content
+top-floorplan: chan-views
+	$(MAKE) --no-print-directory top-synth
 	$(TOP_ORFS) floorplan
+	$(TOP_STAMP)
 
 top-place: top-floorplan
 	$(TOP_ORFS) 3_3_place_gp
 
 top-dplace: top-place
 	$(TOP_ORFS) place
+	$(TOP_STAMP)
 
-# layout pictures of the placed levels
+top-cts: top-dplace
+	$(TOP_ORFS) cts
+	$(TOP_STAMP)
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+	$(TOP_STAMP)
+
+top-route: top-grt
+	$(TOP_ORFS) route
+	$(TOP_STAMP)
+
+top-final: top-route
+	$(TOP_ORFS) finish
+	$(TOP_STAMP)
+
+# layout pictures
 chan-image:
-	$(CHAN_ORFS) ULTX_IMAGE=$(ULTX_ABS)/doc/images/ultx_chan_place.png do-ultx-image
+	$(CHAN_ORFS) ULTX_IMAGE=$(ULTX_ABS)/doc/images/ultx_chan.png do-ultx-image
 
 top-image:
-	$(TOP_ORFS) ULTX_IMAGE=$(ULTX_ABS)/doc/images/ultx_top_place.png do-ultx-image
+	$(TOP_ORFS) ULTX_IMAGE=$(ULTX_ABS)/doc/images/ultx_top.png do-ultx-image
 
 flow-images: chan-image top-image
 
-# routing and sign-off of both levels follow the placement
+# stamps of what exists now, after a stage was built by hand
+chan-stamp:
+	$(CHAN_STAMP)
+
+top-stamp:
+	$(TOP_STAMP)
+
+# one stage again, whatever the dates say: make chan-redo STAGE=cts
+chan-redo:
+	$(CHAN_ORFS) do-$(STAGE)
+
+top-redo:
+	$(TOP_ORFS) do-$(STAGE)
+
+# sign-off of both levels from the sources: the flow to GDS, the channel's
+# views, then the sign-off command and the project's own checks. Every step
+# runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_RUN_JOBS ?= $(FLOW_CORES)
+
 signoff:
-	@echo "make signoff: the flow stops at placement for now" >&2
-	@false
+	$(MAKE) --no-print-directory top-final
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	for level in ultx_chan ultx_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
+	done; \
+	for check in checks scan-shift xcheck; do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
+	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)/$$check.log)"; \
+	done; \
+	exit $$status

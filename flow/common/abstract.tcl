@@ -1,4 +1,5 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+set source $::env(ULTX_ABSTRACT_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
 
 set corner $::env(ULTX_ABSTRACT_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -17,11 +18,27 @@ foreach line [split $text "\n"] {
   }
 }
 close $stripped
+# a placed channel is timed with ideal clocks, a routed one through its tree
+set ::clock_tree_built [expr {$source != "3_place"}]
 read_sdc $::env(OBJECTS_DIR)/abstract_$corner.sdc
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $source == "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
+
+# the mean latency of each tree behind its pin, which the top's tree allows for
+set latency [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_latency.tcl w]
+puts $latency "set partition_latency \[dict create\
+  core_clk [format %.1f [mean_clock_arrival core_clk]]\
+  smp_clk [format %.1f [mean_clock_arrival smp_clk]]\]"
+close $latency
 
 # The forwarded clock is left to the top, which defines it on its own pins.
 # As a clock of the view it would be its own master, with no arc from smp_clk.

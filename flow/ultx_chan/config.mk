@@ -67,6 +67,30 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree
+# BUFx12 throughout, sized on M5's resistance, with the memories hung on the
+# register tree afterwards and repair run only after the SDC is read again
+export PRE_CTS_TCL            = $(ULTX_FLOW)/common/pre_cts.tcl
+export POST_CTS_TCL           = $(ULTX_FLOW)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+                                -repair_clock_nets
+export ULTX_LATE_CLOCK_MACROS = fake*
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1
+
+# lane leaf and forwarded clock
+export ULTX_LANE_FLOPS          = u_lane_tx/lane_data* u_lane_tx/lane_frame*
+export ULTX_LANE_CLOCK          = smp_clk
+export ULTX_FORWARD_PORT        = fwd_clk
+export ULTX_LANE_LEAF_CELL      = BUFx12_ASAP7_75t_L
+export ULTX_LANE_FLOP_CELL      = SDFHx4_ASAP7_75t_L
+export ULTX_LANE_PORT_CELL      = BUFx6f_ASAP7_75t_L
+export ULTX_FORWARD_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+
+# the register files have no layout of their own in the kit
+export GDS_ALLOW_EMPTY = fake.*
+
 # layout picture: the supply straps drawn over the cells
 export ULTX_IMAGE_LAYERS = M4 M5 M6
 

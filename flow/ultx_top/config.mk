@@ -65,6 +65,38 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree
+# BUFx12 throughout, sized on M5's resistance, with the memories hung on the
+# register tree afterwards, branches of their own to the channels' clock pins,
+# and repair run only after the SDC is read again
+export PRE_CTS_TCL            = $(ULTX_FLOW)/common/pre_cts.tcl
+export POST_CTS_TCL           = $(ULTX_FLOW)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+                                -repair_clock_nets
+export ULTX_LATE_CLOCK_MACROS = fake*
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1
+
+# channel branches and the forwarded clocks
+export ULTX_CLOCK_PORTS       = core_clk smp_clk
+export ULTX_PARTITION_MASTER  = ultx_chan
+export ULTX_PARTITION_CLOCKS  = core_clk smp_clk
+export ULTX_PARTITION_LATENCY ?= $(ULTX_CHAN)/ultx_chan_slow_latency.tcl
+export ULTX_ROOT_CLOCKS       = core_clock core_clk smp_clock smp_clk
+export ULTX_BRANCH_CELL       = BUFx12_ASAP7_75t_L
+export ULTX_BRANCH_SPACING    = 60
+export ULTX_LEVEL_AT_PINS     = core_clock
+export ULTX_BALANCE_CELL      = BUFx4_ASAP7_75t_L
+export ULTX_BALANCE_STEP      = 25
+export ULTX_FORWARDED_PORTS   = fwd_clk0 u_chan0/fwd_clk fwd_clk1 u_chan1/fwd_clk \
+                                fwd_clk2 u_chan2/fwd_clk fwd_clk3 u_chan3/fwd_clk
+export ULTX_FORWARD_SOURCE_PIN = smp_clk
+
+# the channels' layout is merged in, and the register files have none in the kit
+export ADDITIONAL_GDS  = $(ULTX_CHAN)/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
 # layout picture: the supply straps drawn over the cells
 export ULTX_IMAGE_LAYERS = M4 M5 M6 M7
 

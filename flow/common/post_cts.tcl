@@ -1,0 +1,430 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc input_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# the net a tree starts from, found by walking up through its buffers
+proc tree_root { net } {
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return [$net getName]
+    }
+    set net [[input_iterm $driver] getNet]
+  }
+}
+
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc drives_flops { inst } {
+  foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+    if { [string match *DFF* [[[$iterm getInst] getMaster] getName]] ||
+         [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# leaf buffers of the register tree, by the net each tree starts from
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_* [$inst getName]] || ![drives_flops $inst] } {
+    continue
+  }
+  dict lappend leaves [tree_root [[input_iterm $inst] getNet]] $inst
+}
+utl::info FLW 931 "[llength [concat {*}[dict values $leaves]]] leaf buffers on [dict size $leaves] trees"
+
+# memory clock pins onto the nearest leaf of their own tree
+foreach record $::ultx_macro_clock_pins {
+  lassign $record inst_name pin_name root
+  if { ![dict exists $leaves $root] } {
+    utl::error FLW 932 "no leaf buffer of $root for $inst_name/$pin_name"
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach buffer [dict get $leaves $root] {
+    lassign [inst_center $buffer] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if { $best == "" || $distance < $best_distance } {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[output_iterm $best] getNet]
+  utl::info FLW 933 "$inst_name/$pin_name on [$best getName], [expr {$best_distance / double($dbu)}] um away"
+}
+
+# lane leaf and forwarded clock
+# The lane flops and the forwarded clock's gate share one leaf buffer beside the
+# lane pins, so that data and clock leave the tree at the same point. A fixed
+# delay ahead of the gate then centres data changes before the falling edge.
+if { [info exists ::env(ULTX_LANE_FLOPS)] } {
+  set lane_clock_pins {}
+  foreach inst [$block getInsts] {
+    set hit 0
+    foreach pattern $::env(ULTX_LANE_FLOPS) {
+      if { [string match $pattern [$inst getName]] } {
+        set hit 1
+      }
+    }
+    if { !$hit || [$inst findITerm CLK] == "NULL" } {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    lappend lane_clock_pins $iterm
+  }
+
+  set port_buffer [net_driver [[$block findBTerm $::env(ULTX_FORWARD_PORT)] getNet]]
+  set gate [net_driver [[input_iterm $port_buffer] getNet]]
+  set gate_pin "NULL"
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" &&
+         [tree_root [$iterm getNet]] == $::env(ULTX_LANE_CLOCK) } {
+      set gate_pin $iterm
+    }
+  }
+  if { [llength $lane_clock_pins] == 0 || $gate_pin == "NULL" } {
+    utl::error FLW 934 "lane flops or forwarded clock gate not found"
+  }
+  set old_leaves {}
+  foreach iterm [concat $lane_clock_pins [list $gate_pin]] {
+    set driver [net_driver [$iterm getNet]]
+    if { $driver != "NULL" && [string match clkbuf_* [$driver getName]] } {
+      dict incr old_leaves [$driver getName]
+    }
+  }
+  if { [dict size $old_leaves] == 0 } {
+    utl::error FLW 937 "lane flops are on no leaf buffer"
+  }
+
+  # the new leaf hangs where the busiest old one did
+  set busiest [lindex [lsort -stride 2 -index 1 -integer -decreasing $old_leaves] 0]
+  set parent [[input_iterm [$block findInst $busiest]] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $lane_clock_pins {
+    lassign [inst_center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $lane_clock_pins]
+  set leaf_master [[ord::get_db] findMaster $::env(ULTX_LANE_LEAF_CELL)]
+  set leaf [odb::dbInst_create $block $leaf_master lane_clock_leaf]
+  $leaf setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $leaf setPlacementStatus PLACED
+  set lane_net [odb::dbNet_create $block lane_clock]
+  $lane_net setSigType CLOCK
+  [input_iterm $leaf] connect $parent
+  [output_iterm $leaf] connect $lane_net
+  foreach iterm $lane_clock_pins {
+    $iterm disconnect
+    $iterm connect $lane_net
+  }
+
+  # fixed delay into the gate
+  lassign [inst_center $gate] gate_x gate_y
+  set previous $lane_net
+  set stage 0
+  foreach cell $::env(ULTX_FORWARD_DELAY_CELLS) {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] forward_delay_$stage]
+    $delay setLocation $gate_x $gate_y
+    $delay setPlacementStatus PLACED
+    set net [odb::dbNet_create $block forward_delay_net_$stage]
+    $net setSigType CLOCK
+    [input_iterm $delay] connect $previous
+    [output_iterm $delay] connect $net
+    set previous $net
+    incr stage
+  }
+  $gate_pin disconnect
+  $gate_pin connect $previous
+
+  # old leaves left without a load go
+  foreach name [dict keys $old_leaves] {
+    set buffer [$block findInst $name]
+    set net [[output_iterm $buffer] getNet]
+    if { [llength [$net getITerms]] == 1 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      utl::info FLW 935 "leaf $name removed"
+    }
+  }
+  utl::info FLW 936 "$count lane flops and the forwarded clock gate on lane_clock_leaf,\
+    $::env(ULTX_FORWARD_DELAY_CELLS) ahead of the gate"
+
+  # strong lane flops and port buffers
+  # Their clock-to-output and drive set how far the late and early edges of one
+  # bit lie apart, which the lane window must hold together with the variation.
+  set flop_master [[ord::get_db] findMaster $::env(ULTX_LANE_FLOP_CELL)]
+  foreach iterm $lane_clock_pins {
+    [$iterm getInst] swapMaster $flop_master
+  }
+  set port_master [[ord::get_db] findMaster $::env(ULTX_LANE_PORT_CELL)]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [string match lane_data* $name] || $name == "lane_frame" || $name == $::env(ULTX_FORWARD_PORT) } {
+      [net_driver [$bterm getNet]] swapMaster $port_master
+    }
+  }
+
+  # The lane's gate, delay, inverters and port buffers keep their cells, so every
+  # bit and the forwarded clock see the same stages.
+  set keep [list $leaf $gate $port_buffer]
+  foreach stage_inst [$block getInsts] {
+    if { [string match forward_delay_* [$stage_inst getName]] } {
+      lappend keep $stage_inst
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if { ![string match lane_data* [$bterm getName]] && [$bterm getName] != "lane_frame" } {
+      continue
+    }
+    set buffer [net_driver [$bterm getNet]]
+    set input_net [[input_iterm $buffer] getNet]
+    lappend keep $buffer [net_driver $input_net]
+    set_dont_touch [get_nets [$input_net getName]]
+    set_dont_touch [get_nets [[$bterm getNet] getName]]
+  }
+  foreach inst $keep {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# timing with the tree built
+# the SDC is read again so that port budgets count from the tree's mean latency
+set ::clock_tree_built 1
+source $::env(ULTX_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# a chain of buffers from a net to some of its loads
+proc insert_chain { net loads cell count name } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if { [llength $loads] == 0 || $count == 0 } {
+    return
+  }
+  set driver [net_driver $net]
+  if { $driver == "NULL" } {
+    set driver [[lindex $loads 0] getInst]
+  }
+  lassign [inst_center $driver] x y
+  set previous $net
+  for { set stage 0 } { $stage < $count } { incr stage } {
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block ${name}_net_$stage]
+    $next setSigType CLOCK
+    [input_iterm $buffer] connect $previous
+    [output_iterm $buffer] connect $next
+    set previous $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# the net a clock starts from, through buffers and clock gates
+proc clock_root { net } {
+  while { 1 } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      return [$net getName]
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match BUF* $master] } {
+      set net [[input_iterm $driver] getNet]
+    } elseif { [string match ICG* $master] } {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+}
+
+proc mean { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# slow-corner arrival of a clock edge at a pin or port, in ps
+proc clock_arrival { object edge } {
+  return [expr {[get_property $object arrival_max_$edge] * 1.0}]
+}
+
+# partition branches
+# Each partition clock pin is fed by a repeated branch of its own from the clock
+# root, first along the corridor and then to the pin. The branches of core_clk
+# are levelled at the pins, those of smp_clk at the forwarded clock ports, and
+# the top's own registers are then delayed by a chain at their tree's root, so
+# that they are clocked with the partition's registers, whose mean latency
+# behind the pin the partition's views give.
+if { [llength $::ultx_partition_clock_pins] } {
+  source $::env(ULTX_PARTITION_LATENCY)
+  set branch_master [[ord::get_db] findMaster $::env(ULTX_BRANCH_CELL)]
+  set spacing [expr {$::env(ULTX_BRANCH_SPACING) * $dbu}]
+  set core [$block getCoreArea]
+  foreach record $::ultx_partition_clock_pins {
+    lassign $record inst_name pin_name root
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set box [$iterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+    lassign [inst_center [net_driver [$block findNet $root]]] root_x root_y
+    set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set stages [expr {max(1, int(ceil($length / double($spacing))))}]
+    set name [string map {/ _} ${inst_name}_${pin_name}_branch]
+    set previous [$block findNet $root]
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      # the first stage stands at the root, and the path runs in x first
+      set along [expr {$length * $stage / double($stages)}]
+      set run_x [expr {abs($x - $root_x)}]
+      if { $along <= $run_x } {
+        set stage_x [expr {$root_x + ($x > $root_x ? $along : -$along)}]
+        set stage_y $root_y
+      } else {
+        set stage_x $x
+        set stage_y [expr {$root_y + ($y > $root_y ? 1 : -1) * ($along - $run_x)}]
+      }
+      set buffer [odb::dbInst_create $block $branch_master ${name}_$stage]
+      $buffer setLocation [expr {int($stage_x)}] [expr {int($stage_y)}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net_$stage]
+      $net setSigType CLOCK
+      [input_iterm $buffer] connect $previous
+      [output_iterm $buffer] connect $net
+      set previous $net
+    }
+    $iterm connect $previous
+    dict lappend branches $root $iterm
+    utl::info FLW 942 "$inst_name/$pin_name: branch of $stages stages over [expr {$length / $dbu}] um"
+  }
+  # the forwarded clocks find their master only once the branches are in
+  source $::env(ULTX_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # core_clk branches level with the latest one
+  foreach iterm [dict get $branches $::env(ULTX_LEVEL_AT_PINS)] {
+    dict set pin_arrival [pin_name $iterm] [clock_arrival [get_pins [pin_name $iterm]] rise]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $pin_arrival]]
+  foreach iterm [dict get $branches $::env(ULTX_LEVEL_AT_PINS)] {
+    set arrival [dict get $pin_arrival [pin_name $iterm]]
+    set count [expr {int(round(($latest - $arrival) / $::env(ULTX_BALANCE_STEP)))}]
+    insert_chain [$iterm getNet] [list $iterm] $::env(ULTX_BALANCE_CELL) $count \
+      [string map {/ _} [pin_name $iterm]]_level
+    utl::info FLW 943 "[pin_name $iterm] at [format %.1f $arrival] ps, $count stages added"
+  }
+  estimate_parasitics -placement
+
+  # forwarded clocks level with the latest one
+  # The clock leaves each partition on its forwarded clock pin, and the top's
+  # ports are compared, so the early partitions' smp_clk branches get a delay.
+  foreach {port pin} $::env(ULTX_FORWARDED_PORTS) {
+    set driver [get_pins -of_objects [get_nets $port] -filter "direction == output"]
+    dict set forwarded $port [clock_arrival $driver fall]
+    dict set forward_pin $port $pin
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $forwarded]]
+  dict for {port arrival} $forwarded {
+    set count [expr {int(round(($latest - $arrival) / $::env(ULTX_BALANCE_STEP)))}]
+    set iterm [[$block findInst [file dirname [dict get $forward_pin $port]]] \
+      findITerm $::env(ULTX_FORWARD_SOURCE_PIN)]
+    insert_chain [$iterm getNet] [list $iterm] $::env(ULTX_BALANCE_CELL) $count \
+      [string map {/ _} [pin_name $iterm]]_level
+    utl::info FLW 939 "$port at [format %.1f $arrival] ps, $count stages added"
+  }
+  estimate_parasitics -placement
+
+  # top registers level with the partitions' registers
+  dict for {root pins} $branches {
+    set clock [dict get $::env(ULTX_ROOT_CLOCKS) $root]
+    set partition [mean [lmap iterm $pins {clock_arrival [get_pins [pin_name $iterm]] rise}]]
+    set target [expr {$partition + [dict get $partition_latency $clock]}]
+    set own {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if { (![string match *DFF* $master] && ![string match SDF* $master]) ||
+           [clock_root [[$inst findITerm CLK] getNet]] != $root } {
+        continue
+      }
+      lappend own [clock_arrival [get_pins [pin_name [$inst findITerm CLK]]] rise]
+    }
+    if { [llength $own] == 0 } {
+      utl::error FLW 941 "no register of the top on $root"
+    }
+    set current [mean $own]
+    set count [expr {int(round(($target - $current) / $::env(ULTX_BALANCE_STEP)))}]
+    set loads {}
+    foreach iterm [[$block findNet $root] getITerms] {
+      if { [$iterm isInputSignal] && ![string match *_branch_* [[$iterm getInst] getName]] } {
+        lappend loads $iterm
+      }
+    }
+    if { $count > 0 } {
+      insert_chain [$block findNet $root] $loads $::env(ULTX_BALANCE_CELL) $count ${root}_balance
+    }
+    utl::info FLW 940 "$clock: partition pins at [format %.1f $partition] ps, their registers at\
+      [format %.1f $target], top registers at [format %.1f $current], $count stages added"
+  }
+  estimate_parasitics -placement
+}
+
+# scan_en is left free here so that shift paths get hold repair too, and its
+# net, which reaches every scan flop, gets its buffer tree
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design_helper
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+if { ![info exists ::env(ULTX_CTS_NO_REPAIR)] } {
+  repair_timing_helper
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
