@@ -97,6 +97,7 @@
       "+test=qam64",
       "+test=strobes",
       "+test=burst",
+      "+test=stalls",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_smp",

@@ -478,6 +478,26 @@ pins, not at the channel pins, so the east pair's branch carries the delay of th
 west pair's corridor route. SRAM clock pins are taken off the macro tree and
 joined to the register tree after the tree is built.
 
+Both levels build their trees from BUFx12 sized with M5's wire resistance. The
+top feeds each channel clock pin by a branch of its own, a BUFx12 every 60 um
+from the clock mux along the corridor, and keeps the channel pins off its own
+tree. The ``core_clk`` branches are levelled at the channel pins and the
+``smp_clk`` branches at the ``fwd_clk`` ports, with BUFx4 stages of about 25 ps.
+A chain of the same stages at the root of the top's own tree then delays the
+top's registers by the channel's mean latency behind its pin, which the
+channel's views give (``ultx_chan_slow_latency.tcl``). The clock mux of each
+root stands next to its pin. Every net of a lane at the top (data, frame and
+``fwd_clk``) carries the same repeaters, in cell and place, as the lane's first
+data bit.
+
+In the channel the lane flops are SDFHx4 and the lane port buffers BUFx6f, both
+LVT, because a weaker flop and buffer spread the late and early edges of one
+bit wider than the window. The fixed delay ahead of the ``fwd_clk`` gate is one
+BUFx2 RVT and two BUFx2 LVT. The tree's latency behind the channel's pin came
+out at 389 ps for ``core_clk`` and 183 ps for ``smp_clk`` (slow corner, mean
+of early and late), above the plan's 250 ps, because the 76 clock gates add a
+level and the builder balances the ungated registers to them.
+
 The lane flops of a channel sit on one leaf of the ``smp_clk`` tree beside the
 lane pins. The ``fwd_clk`` gate (``ultx_clock_forward``) takes its clock from that
 same leaf through a fixed delay of about one clock-to-output plus 25 ps, so that

@@ -5,7 +5,8 @@ The top-level testbench ``tb/ultx_tb.sv`` checks ``ultx_top`` at its ports
 against the reference model ``model/ultx_model.py``. The model is written from the
 specification and generates every case folder in ``tests/cases/`` (stream beats,
 settings and the expected samples of every lane). The bench drives the timing
-itself (strobes, resets, stream pauses, register accesses) and compares every
+itself (strobes, resets, stream pauses, a ``core_clk`` pause, register accesses,
+shift mode) and compares every
 lane sample of every expected symbol, the frame bit, the gaps between symbols
 and the registers. It reaches nothing inside the design.
 
@@ -32,24 +33,141 @@ Runs
      - two armed slots with different settings and then idle symbols, the last
        symbol on its own strobe, a stream gap that makes one symbol late, shadow
        writes stepped across the slot-1 swap
+   * - ``stalls``
+     - the ``burst`` case with three stalls in slot 0: a late symbol while the
+       gearbox holds two beats of it, a ``core_clk`` pause that empties the
+       crossing FIFOs in mid-symbol, and a stream pause across two late symbols
    * - ``registers``
-     - reset values, read-back, COMMIT, a shadow write while armed, write-1 to
-       clear, unused addresses, ready and acknowledge low during a core reset
+     - shift mode with every ``fwd_clk`` low, reset values, read-back, COMMIT, a
+       shadow write while armed, write-1 to clear, unused addresses, ready and
+       acknowledge low during a core reset
    * - ``reset_core``, ``reset_smp``, ``reset_both``
      - each reset alone and both together in mid-traffic at the minimum length,
        with an access in the first cycle after release
    * - ``reset_sweep``
      - minimum-length resets stepped across a strobe and a register handshake
 
-All eleven runs take about 13 s of simulation together. They are built and run
+All twelve runs take about 19 s of simulation together. They are built and run
 by ``bash scripts/run_bench.sh`` and by the sign-off command's bench check.
+
+Stalls
+~~~~~~
+
+In ``stalls`` the stream stops at the first beat of symbol 6, as in ``burst``,
+but returns 650 samples before 6 is due on the lanes. The writer then drops the
+rest of 6 and starts symbol 7, whose allocation begins 360 subcarriers into the
+symbol, so the gearbox holds two beats of 7 when the readers reach it and find it
+unfinished. Symbols 6 and 7 must be zeros, and symbol 8 must be exact, which it is
+only if the trim cleared both held beats.
+
+``core_clk`` then stops for 150 ns, 2,000 samples into symbol 9. The clock table
+has no such pause. It stands for any interval in which the core side falls
+behind the lanes. Symbol 9 must match the model up to a sample between 2,000 and
+2,048, where the FIFOs run empty, and be zero from there to its end, because
+every later word of 9 is discarded. The rest of 9 leaves the FIFOs after the
+symbol, so the strobe for symbol 10 comes 200 samples late.
+
+Last, the stream stops at the first beat of symbol 11 and returns 100 samples
+after 11 is due. The lanes stay locked, so 11 and 12 must both be sent as zeros
+and counted late, 10 must leave whole and 13 must follow on its strobe. This part
+fails on the current RTL (see open failure below).
+
+Coverage
+--------
+
+The sign-off command counts the lines and branches of the RTL over all runs, at
+each level. The channel is counted through its instance ``u_chan0`` in the
+top-level bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - top, eleven runs
+     - 98.8% (1,929 of 1,952)
+     - 98.4% (1,299 of 1,320)
+   * - top, with ``stalls``, shift mode and exclusions
+     - 99.2% (1,929 of 1,944)
+     - 99.2% (1,297 of 1,307)
+   * - channel, eleven runs
+     - 99.5% (1,209 of 1,215)
+     - 99.3% (940 of 947)
+   * - channel, with ``stalls``, shift mode and exclusions
+     - 100% (1,209 of 1,209)
+     - 100% (941 of 941)
+
+The second and fourth rows were measured with ``stalls`` ending after symbol 12,
+before its last part was added, because the check needs every run to pass.
+The exclusions stand in the sign-off configurations, each with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - points
+     - why no port test reaches them
+   * - ``ultx_twiddle_*``
+     - the ``default`` item of each table
+     - the octant fold in ``ultx_ifft_coefficient`` keeps the index at SIZE/8 or
+       below, and every such index has its own entry
+   * - ``ultx_grid_writer``
+     - the ``default`` state
+     - five state codes in three bits, and no transition to the other three
+   * - ``ultx_grid_writer``
+     - the two minimum stages of the write frontier
+     - the four channels see the same inputs, so their readers never differ in
+       position in simulation
+
+These points stay uncovered:
+
+- ``ultx_sequencer``, the slot number wrapping from 79 to 0. It takes 80 slots,
+  or 10 ms of traffic.
+- ``ultx_frontend`` (a drop during setup) and ``ultx_grid_writer`` (a late
+  decision in the command state). Both need the readers to reach a symbol in the
+  few cycles between the writer taking it and the front end starting it.
+- ``ultx_gearbox`` line 169, a trim after the writer has fetched the beat that
+  reaches into the next symbol. The readers would have to find the writer past
+  its allocation and still unfinished.
+- ``ultx_gearbox`` line 178, a push and a pop in one cycle with both beats held.
+  It has not been shown whether the take decision allows it.
+- ``ultx_regs`` line 180, the else arm of the precoder page test in the shadow
+  write. No shadow write reaches it, since every other address is decoded before
+  it. The read multiplexer has a line with the same text, so an exclusion would
+  also remove covered points there.
 
 Mutants
 -------
 
-The mutant runs on the current RTL caught 27 of 30 mutants over all modules and
-20 of 20 in control logic at the top level, and 28 of 30 and 17 of 20 in the
-channel's own draw (tested through the top's bench on ``u_chan0``). The table
+The mutant runs on the RTL with ``stalls`` ending after symbol 12 gave these
+counts. The channel's draw is tested through the top's bench on ``u_chan0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - proved equivalent
+     - bar
+   * - top, all modules
+     - 27 of 30
+     - 1
+     - 26
+   * - top, control logic
+     - 20 of 20
+     - 0
+     - 14
+   * - channel, all modules
+     - 28 of 30
+     - 1
+     - 26
+   * - channel, control logic
+     - 18 of 20
+     - 0
+     - 14
+
+``ultx_lane_tx`` with ``starved`` stuck at 0 is now caught by ``stalls``. The table
 gives each survivor and what is known of it.
 
 .. list-table::
@@ -67,13 +185,15 @@ gives each survivor and what is known of it.
      - The flop copies ``channel_strobe[0]`` every cycle and that flop resets at
        the first edge of a reset. Every reset is at least 20 ``smp_clk`` cycles
        long, so the two designs agree long before the reset ends.
-   * - ``ultx_gearbox``: the drop's trim condition ``unfetched > 0 || leftover == '0``
-       taken as false
-     - Reachable, not yet tested. The only late symbol of the bench comes from a
-       stream gap, so the gearbox holds no beat when the late symbol's remaining
-       bits are dropped and the trim changes nothing. A run whose stream is only
-       slowed, so that a symbol turns late while beats are held, is the test that
-       this survivor needs.
+   * - ``ultx_gearbox``: the trim cycle's value of ``tail_valid`` (the result of
+       ``if (unfetched > 0 || leftover == '0)`` and the branch after it) stuck
+       at 0
+     - The trim clears ``tail_valid`` in every reachable state, so the mutant
+       changes nothing. A beat is taken only while ``unfetched`` is above 0, so
+       ``unfetched`` never falls below -63. With ``unfetched`` at 0 or below,
+       ``leftover`` is therefore at most 63, and the second branch clears
+       ``tail_valid`` whenever it is set. ``stalls`` holds two beats in a trim and
+       catches the whole condition taken as false.
    * - ``ultx_sync`` of the drop request: first stage inverted
      - The request is a toggle. An inverted copy differs from the seen value only
        once, at reset, when the discard state is set anyway.
@@ -85,10 +205,73 @@ gives each survivor and what is known of it.
        is stalled, so it loads the same value.
    * - ``ultx_stall``: the word-ready term stuck at 0
      - As the first ``ultx_stall`` survivor above: it costs core-side rate only.
-   * - ``ultx_lane_tx``: ``starved`` stuck at 0
-     - Reachable, not yet tested. No run empties a channel's FIFO in the middle of
-       a symbol. Readers that wait for an unfinished symbol while a symbol is on
-       the lanes would do it.
+
+With ``core_clk`` at its rate, a FIFO runs empty in a symbol only if the readers
+stop at position 0 of the symbol after next while a symbol is on the lanes,
+because the IFFT releases the last samples of a symbol only as the symbol after
+next enters. By the specification the readers wait there only while the lanes
+are unlocked, after an early strobe in mid-symbol with a writer that has not
+finished the symbol after next. No run builds that yet, so ``stalls`` empties the
+FIFOs with the ``core_clk`` pause instead. The outcome follows the rule for an
+empty FIFO either way.
+
+Open failure
+------------
+
+The last part of ``stalls`` fails on the current RTL::
+
+   BENCH FAIL lane 0 sample 4064 of symbol 10 is 0x00000000, expected 0xff9affe9 (at 111467.052 ns, test stalls)
+
+The readers reach symbol 11 while the lanes are locked, so 11 is late and the
+writer drops it, waiting for its stream bits. About 360 samples before 11 is due
+the readers reach symbol 12, which the writer has not finished, so by the
+specification 12 is late as well. ``ultx_read_control`` decides only on a symbol
+that the writer has already taken (``issued``), and the writer takes 12 only
+after it has dropped 11. Every reader therefore waits at position 0 of 12 with
+the lanes locked. The IFFT stops, and every lane runs dry at sample 4,064 of
+symbol 10. By the specification, 10 leaves whole, 11 and 12 are zeros,
+``LATE_COUNT`` reads 4 and 13 follows on its strobe. The expectation for 13 rests
+on an estimate of the writer's time, since no RTL that decides on 12 at once has
+been run.
+
+Scan shift
+----------
+
+``make scan-shift`` writes each level's laid-out netlist from its database
+(``SCAN_SHIFT_STAGE``, by default the final one), keeps the cells that can act
+in shift mode (every flop's clock, scan enable and scan input, and the
+forwarded clocks) and simulates them in Verilator with cell models generated
+from the kit's slow Liberty and a clock gate model of the project's own
+(``tb/scan/``). Shift mode holds ``test_mode`` and ``scan_en`` high and both
+resets inactive. In the channel ``scan_clk`` drives both clock pins; at the top
+``core_clk`` and ``smp_clk`` are held low, so ``scan_clk`` must pass the clock
+muxes. A random pattern enters every chain, and each ``scan_out`` must return
+it after exactly the chain's length, with the inversion that the netlist gives
+(the SDFH flops have only QN). Lengths come from the chain files of the scan
+script, the inversion and the order from a trace of the netlist, which must
+agree name by name. Every ``fwd_clk`` must stay low throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - lengths
+     - time
+   * - ``ultx_chan``
+     - 4 (three ``core_clk``, one ``smp_clk``)
+     - 1,833, 1,833, 1,834 and 153
+     - about 20 s
+   * - ``ultx_top``
+     - 20 (16 through the channels, four of the top's own)
+     - the channels' chains, 1,336 three times and 8
+     - about 40 s
+
+``make scan-shift-selftest`` shows the check failing on a missing database, a
+cut simulation record and a channel netlist with one scan input rewired (chain
+0 then reads 1,832), and passing on a netlist with about 7,000 extra buffers in
+clock and scan paths. The simulation is two-state, so an undriven input shows
+as a constant rather than X.
 
 Not covered
 -----------
@@ -102,5 +285,5 @@ Not covered
   dropped and which were kept, but does not force a write into that one cycle.
   The register block's own rule for it was checked in a unit bench that is not
   part of the project.
-- The scan shift simulation through every chain, the four-state Icarus run and
-  gate-level runs of the bench have not been run by the project yet.
+- Gate-level runs of the bench belong to the sign-off command and are reported
+  with its runs in ``runs/``.

@@ -133,3 +133,9 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "smp_rst_n"]
 reason = "the tester holds both resets high while the chains shift"
+
+# coverage points that no port test reaches
+[[coverage.exclude]]
+module = "ultx_twiddle_*"
+text = ["default: value = '0;"]
+reason = "the octant fold in ultx_ifft_coefficient keeps the table index at SIZE/8 or below, and every such index has its own entry"

@@ -89,3 +89,19 @@ scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "smp_rst_n"]
 reason = "the tester holds both resets high while the chains shift"
+
+# coverage points that no port test reaches
+[[coverage.exclude]]
+module = "ultx_twiddle_*"
+text = ["default: value = '0;"]
+reason = "the octant fold in ultx_ifft_coefficient keeps the table index at SIZE/8 or below, and every such index has its own entry"
+
+[[coverage.exclude]]
+module = "ultx_grid_writer"
+text = ["default: begin"]
+reason = "state_t has five codes in three bits, and no transition leads to the other three"
+
+[[coverage.exclude]]
+module = "ultx_grid_writer"
+text = ["pair_min[0] <= (free[1] < free[0])", "pair_min[1] <= (free[3] < free[2])", "frontier <= (pair_min[1] < pair_min[0])"]
+reason = "the four channels are identical and see the same inputs, so in simulation their readers return credits in the same cycles and never differ in position. They part only when the crossing FIFOs' synchronizers resolve in different cycles, which RTL simulation cannot produce."

@@ -135,6 +135,9 @@ module ultx_tb;
     smp_edge = 0;
   end
 
+  // a pause stretches one low phase of core_clk
+  real core_pause_ns = 0.0;
+
   initial begin
     int total_ps;
     int high_ps;
@@ -147,6 +150,10 @@ module ultx_tb;
       core_clk = 1'b1;
       #((total_ps - high_ps) / 1000.0);
       core_clk = 1'b0;
+      if (core_pause_ns > 0.0) begin
+        #(core_pause_ns);
+        core_pause_ns = 0.0;
+      end
     end
   end
 
@@ -608,6 +615,18 @@ module ultx_tb;
     endcase
   endfunction
 
+  // a symbol whose crossing FIFO runs empty is sent as zeros from that sample on
+  int starve_symbol = -1;
+  int starve_earliest = 0;
+  int starve_latest = 0;
+  int starve_cut = -1;
+
+  function automatic logic [31:0] symbol_sample(input int lane, input int symbol, input int position);
+    if (symbol_zero[symbol]) return 32'h0;
+    if (symbol == starve_symbol && starve_cut >= 0 && position >= starve_cut) return 32'h0;
+    return expected_sample(lane, symbol_offset[symbol] + position);
+  endfunction
+
   function automatic int length_of(input int symbol);
     if (symbol >= 0 && symbol < symbol_count) begin
       return symbol_length[symbol];
@@ -759,24 +778,26 @@ module ultx_tb;
         end
       end
     end else begin
+      first = lowest(tx_candidates);
+      if (first == starve_symbol && starve_cut < 0 && tx_position >= starve_earliest) begin
+        if (lane_data === '0 && !starve_expected_zero(first, tx_position)) starve_cut = tx_position;
+      end
       remaining = tx_candidates;
       for (int symbol = 0; symbol < symbol_count; symbol++) begin
         if (tx_candidates[symbol]) begin
           for (int lane = 0; lane < LANES; lane++) begin
-            if (lane_data[lane] !== (symbol_zero[symbol] ? 32'h0 : expected_sample(lane, symbol_offset[symbol] + tx_position))) begin
+            if (lane_data[lane] !== symbol_sample(lane, symbol, tx_position)) begin
               remaining[symbol] = 1'b0;
             end
           end
         end
       end
       if (remaining == '0) begin
-        first = lowest(tx_candidates);
         which = tx_ident ? " (or a later one)" : "";
         for (int lane = 0; lane < LANES; lane++) begin
-          if (lane_data[lane] !== (symbol_zero[first] ? 32'h0 : expected_sample(lane, symbol_offset[first] + tx_position))) begin
+          if (lane_data[lane] !== symbol_sample(lane, first, tx_position)) begin
             fail($sformatf("lane %0d sample %0d of symbol %0d%s is 0x%08h, expected 0x%08h",
-                           lane, tx_position, first, which, lane_data[lane],
-                           symbol_zero[first] ? 32'h0 : expected_sample(lane, symbol_offset[first] + tx_position)));
+                           lane, tx_position, first, which, lane_data[lane], symbol_sample(lane, first, tx_position)));
           end
         end
       end
@@ -800,10 +821,20 @@ module ultx_tb;
           symbol_base = first - tx_number;
           base_known = 1'b1;
         end
+        if (first == starve_symbol && (starve_cut < 0 || starve_cut > starve_latest)) begin
+          fail($sformatf("symbol %0d was sent whole across a core_clk pause that empties the crossing FIFO", first));
+        end
         last_symbol = first;
       end
     end
   endtask
+
+  function automatic bit starve_expected_zero(input int symbol, input int position);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (expected_sample(lane, symbol_offset[symbol] + position) !== 32'h0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // the symbol that the lanes are sending now, or -1
   function automatic int current_symbol();
@@ -1136,17 +1167,9 @@ module ultx_tb;
     int first_edge;
     int edge_number;
     int release_edge;
-    int data_before;
     int late_symbol;
-    longint bits_per_symbol;
     late_symbol = 6;
-    data_before = 0;
-    for (int symbol = 0; symbol < late_symbol; symbol++) begin
-      if (symbol_info[symbol][19]) data_before = data_before + 1;
-    end
-    bits_per_symbol = longint'(12) * longint'(block_value(0, 12'h015) >> 16 & 32'h1FF) * layer_count(block_value(0, 12'h011))
-                      * (2 * (longint'(block_value(0, 12'h010) & 32'h3) + 1));
-    gap_beat = int'((data_before * bits_per_symbol + 63) / 64);
+    gap_beat = beats_before(late_symbol);
     gap_released = 1'b0;
     symbol_zero[late_symbol] = 1'b1;
     pause_sixteenths = 2;
@@ -1194,11 +1217,121 @@ module ultx_tb;
     end
   endtask
 
+  // beats that slot 0 takes before the first bit of a symbol, the beat shared with it included
+  function automatic int beats_before(input int symbol);
+    int data_before;
+    longint bits_per_symbol;
+    data_before = 0;
+    for (int index = 0; index < symbol; index++) begin
+      if (symbol_info[index][19]) data_before = data_before + 1;
+    end
+    bits_per_symbol = longint'(12) * longint'(block_value(0, 12'h015) >> 16 & 32'h1FF) * layer_count(block_value(0, 12'h011))
+                      * (2 * (longint'(block_value(0, 12'h010) & 32'h3) + 1));
+    return int'((data_before * bits_per_symbol + 63) / 64);
+  endfunction
+
+  // symbol 6 is late as in burst, and the stream returns shortly before the readers reach symbol 7,
+  // so 7 turns late while the gearbox holds its first two beats, and 8 must start from a clean
+  // buffer. a core_clk pause in symbol 9 then empties every crossing FIFO. last, the stream stops
+  // at the first beat of 11 until 11 is due on the lanes, so the readers reach 12 while the writer
+  // is still dropping 11, and 12 is late as well.
+  task automatic test_stalls();
+    int first_edge;
+    int edge_number;
+    int release_edge;
+    int pause_edge;
+    int second_release_edge;
+    gap_beat = beats_before(6);
+    gap_released = 1'b0;
+    symbol_zero[6] = 1'b1;
+    symbol_zero[7] = 1'b1;
+    pause_sixteenths = 2;
+    start_traffic();
+    probe(-1, 40.0, first_edge);
+
+    // the readers reach symbol 7 about 360 edges before the lanes start 6. from the release the
+    // writer needs about 110 edges to drop the rest of 6, and then spends about 340 edges on the
+    // 360 subcarriers below the allocation of 7 with two beats held, so the release comes
+    // 650 edges before 6 is due.
+    release_edge = first_edge + 6 - 650;
+    for (int symbol = 0; symbol < 6; symbol++) begin
+      release_edge = release_edge + length_of(symbol);
+    end
+
+    // the pause outlasts the 32 words of the FIFO, so symbol 9 runs dry within 48 samples of it.
+    // what the core side writes after the pause is the rest of 9, which is discarded, so the
+    // strobe for 10 comes 200 samples late.
+    pause_edge = first_edge + 6 + 2000;
+    for (int symbol = 0; symbol < 9; symbol++) begin
+      pause_edge = pause_edge + length_of(symbol);
+    end
+    starve_symbol = 9;
+    starve_earliest = 2000;
+    starve_latest = 2048;
+    starve_cut = -1;
+
+    // the lanes stay locked, so 11 and 12 are sent as zeros. the writer drops both once the stream
+    // returns, 100 samples into 11, and then has about 3,700 samples of time to write 13 in about 2,900.
+    second_release_edge = first_edge + 200 + 6 + 100;
+    for (int symbol = 0; symbol < 11; symbol++) begin
+      second_release_edge = second_release_edge + length_of(symbol);
+    end
+    symbol_zero[11] = 1'b1;
+    symbol_zero[12] = 1'b1;
+
+    fork
+      begin
+        wait_smp(release_edge);
+        if (beat_index != gap_beat) begin
+          fail($sformatf("the writer took %0d beats, not the %0d before the gap", beat_index, gap_beat));
+        end
+        gap_beat = beats_before(11);
+        gap_released = 1'b0;
+        wait_smp(second_release_edge);
+        if (beat_index != gap_beat) begin
+          fail($sformatf("the writer took %0d beats, not the %0d before the second gap", beat_index, gap_beat));
+        end
+        gap_released = 1'b1;
+      end
+      begin
+        wait_smp(pause_edge);
+        core_pause_ns = 150.0;
+      end
+      begin
+        edge_number = first_edge;
+        for (int symbol = 1; symbol < 14; symbol++) begin
+          edge_number = edge_number + length_of(symbol - 1);
+          if (symbol == 10) edge_number = edge_number + 200;
+          strobe_accepted(edge_number);
+        end
+      end
+    join
+    late_model = 4;
+    sticky_model[1] = 1'b1;
+    final_checks(13, 1'b1);
+  endtask
+
   function automatic int layer_count(input logic [31:0] value);
     if (value[2:0] == 0) return 1;
     if (value[2:0] > 4) return 4;
     return int'(value[2:0]);
   endfunction
+
+  // scan_clk runs both trees in shift mode and every fwd_clk stays low. the state is unknown
+  // afterwards, so both resets follow.
+  task automatic shift_mode();
+    lanes_judged = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int step = 0; step < 200; step++) begin
+      #(0.25);
+      if (fwd_clk !== {LANES{1'b0}}) fail($sformatf("fwd_clk 0x%0h in shift mode", fwd_clk));
+    end
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    reset_pulse(1'b1, 1'b1);
+    lanes_judged = 1'b1;
+  endtask
 
   task automatic test_registers();
     logic [31:0] result;
@@ -1207,6 +1340,8 @@ module ultx_tb;
     logic [11:0] address;
     logic [31:0] value;
     int polls;
+
+    shift_mode();
 
     // reset values and unused addresses
     for (int address_index = 12'h000; address_index <= 12'h006; address_index++) begin
@@ -1505,6 +1640,7 @@ module ultx_tb;
     end
     case (test_name)
       "reset_core", "reset_smp", "reset_both", "reset_sweep": load_case("resets");
+      "stalls": load_case("burst");
       default: load_case(test_name);
     endcase
     watchdog_us = 400.0;
@@ -1526,6 +1662,7 @@ module ultx_tb;
       "qam64": test_symbols(symbol_count, 4, -1, -1);
       "strobes": test_strobes();
       "burst": test_burst();
+      "stalls": test_stalls();
       "registers": test_registers();
       "reset_core": test_reset_core(1'b0);
       "reset_both": test_reset_core(1'b1);

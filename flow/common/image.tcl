@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(ULTX_IMAGE_STAGE).odb
 
 # placed cells and macros, without supplies, taps or names
 set view {

@@ -357,6 +357,68 @@ if { [llength $::ultx_partition_clock_pins] } {
   }
   estimate_parasitics -placement
 
+  # identical repeaters on every net of a lane
+  # Placement repair buffered each lane net across the corridor on its own and
+  # left the forwarded clock, a clock net, as one long wire. Every net of a lane
+  # (data, frame and forwarded clock) is rebuilt with the cells and places of its
+  # first data bit's repeaters, so that clock and data cross the corridor alike.
+  foreach {port pin} $::env(ULTX_FORWARDED_PORTS) {
+    regexp {(\d+)$} $port -> lane
+    set template_port [format $::env(ULTX_LANE_TEMPLATE) $lane]
+    set template {}
+    set net [[$block findBTerm $template_port] getNet]
+    while { [set driver [net_driver $net]] != "NULL" && ![[$driver getMaster] isBlock] } {
+      set template [linsert $template 0 [list [[$driver getMaster] getName] {*}[inst_center $driver]]]
+      set net [[input_iterm $driver] getNet]
+    }
+    set lane_ports {}
+    set kept {}
+    foreach bterm [$block getBTerms] {
+      if { [string match [format $::env(ULTX_LANE_PORTS) $lane] [$bterm getName]] ||
+           [$bterm getName] == $port } {
+        lappend lane_ports [$bterm getName]
+      }
+    }
+    foreach lane_port $lane_ports {
+      set port_net [[$block findBTerm $lane_port] getNet]
+      set net $port_net
+      while { [set driver [net_driver $net]] != "NULL" && ![[$driver getMaster] isBlock] } {
+        set input [[input_iterm $driver] getNet]
+        odb::dbInst_destroy $driver
+        if { $net != $port_net } {
+          odb::dbNet_destroy $net
+        }
+        set net $input
+      }
+      set previous $net
+      set stage 0
+      set base [string map {[ _ ] _} $lane_port]
+      foreach step $template {
+        lassign $step cell x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${base}_repeater_$stage]
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        [input_iterm $buffer] connect $previous
+        if { $stage == [llength $template] - 1 } {
+          set next $port_net
+        } else {
+          set next [odb::dbNet_create $block ${base}_repeater_net_$stage]
+        }
+        [output_iterm $buffer] connect $next
+        lappend kept $buffer $next
+        set previous $next
+        incr stage
+      }
+    }
+    foreach object $kept {
+      $object setDoNotTouch 1
+    }
+    utl::info FLW 945 "lane $lane: [llength $lane_ports] nets with the [llength $template] repeaters of $template_port"
+  }
+  source $::env(ULTX_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
   # forwarded clocks level with the latest one
   # The clock leaves each partition on its forwarded clock pin, and the top's
   # ports are compared, so the early partitions' smp_clk branches get a delay.

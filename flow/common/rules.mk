@@ -7,10 +7,18 @@ do-ultx-abstract:
 
 # the grid is blended in at 30% and the colours cut to 32 to keep the file small
 ULTX_IMAGE_WIDTH ?= 640
-export ULTX_IMAGE_WIDTH
+ULTX_IMAGE_STAGE ?= 6_final
+export ULTX_IMAGE_WIDTH ULTX_IMAGE_STAGE
 do-ultx-image:
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) \
 	  $(ULTX_FLOW)/common/image.tcl 2>&1 | tee $(LOG_DIR)/image.log
 	convert $(OBJECTS_DIR)/image_cells.png $(OBJECTS_DIR)/image_grid.png \
 	  -compose blend -define compose:args=30 -composite -colors 32 \
 	  -set comment "make flow-images" PNG8:$(ULTX_IMAGE)
+
+# timing repair on the routed database, with its wires extracted; the result
+# replaces the routed database that the final stage reads
+.PHONY: do-ultx-eco
+do-ultx-eco:
+	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
+	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb

@@ -92,6 +92,8 @@ export ULTX_BALANCE_STEP      = 25
 export ULTX_FORWARDED_PORTS   = fwd_clk0 u_chan0/fwd_clk fwd_clk1 u_chan1/fwd_clk \
                                 fwd_clk2 u_chan2/fwd_clk fwd_clk3 u_chan3/fwd_clk
 export ULTX_FORWARD_SOURCE_PIN = smp_clk
+export ULTX_LANE_TEMPLATE     = lane%d_data[0]
+export ULTX_LANE_PORTS        = lane%d_*
 
 # the channels' layout is merged in, and the register files have none in the kit
 export ADDITIONAL_GDS  = $(ULTX_CHAN)/6_final.gds
