@@ -2,3 +2,4 @@ include flow/ci.mk
 include flow/flow.mk
 include flow/xcheck.mk
 include flow/scan_shift.mk
+include flow/checks.mk

@@ -8,6 +8,8 @@ ULTX_ABS := $(abspath .)
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # ORFS for one level, with every output under $(FLOW_BUILD)/LEVEL
+# The flow's own drop analysis is left out: it stops the final stage at the
+# first unconnected rail, and the sign-off command judges the grid and the drop.
 define orfs_level
 $(MAKE) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ULTX_ABS)/flow/$(1)/config.mk \
@@ -19,7 +21,8 @@ $(MAKE) -f $(FLOW_HOME)/Makefile \
   ULTX_SCAN_DIR=$(abspath $(FLOW_BUILD))/$(1)/scan \
   ULTX_BUILD=$(abspath $(FLOW_BUILD)) \
   NUM_CORES=$(FLOW_CORES) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES=
 endef
 
 CHAN_ORFS = $(call orfs_level,ultx_chan)
@@ -176,6 +179,13 @@ chan-redo:
 
 top-redo:
 	$(TOP_ORFS) do-$(STAGE)
+
+# any ORFS target of a level: make chan-orfs TARGET=gds
+chan-orfs:
+	$(CHAN_ORFS) $(TARGET)
+
+top-orfs:
+	$(TOP_ORFS) $(TARGET)
 
 # sign-off of both levels from the sources: the flow to GDS, the channel's
 # views, then the sign-off command and the project's own checks. Every step

@@ -1,0 +1,199 @@
+CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+FLOW_BUILD ?= build/flow
+CHECKS_OUT ?= build/checks
+CHECKS_THREADS ?= 2
+CHECKS_TIMEOUT ?= 2h
+
+# limits
+CHECK_CORE_SKEW_PS ?= 100
+CHECK_SMP_SKEW_PS ?= 80
+CHECK_INSERTION_PS ?= 600
+CHECK_LANE_WINDOW_PS ?= 70
+CHECK_FWD_SPREAD_PS ?= 150
+CHECK_SLVT_PCT ?= 32
+CHECK_UTILIZATION_PCT ?= 52
+CHECK_UTILIZATION_BAND ?= 3
+CHECK_ASPECT ?= 1.3
+CHECK_ASPECT_BAND_PCT ?= 10
+CHECK_CHANNEL_UM ?= 12
+
+# inputs
+CHECKS_STAGE ?= 6_final
+CHECKS_CHAN_RESULTS ?= $(FLOW_BUILD)/ultx_chan/results
+CHECKS_TOP_RESULTS ?= $(FLOW_BUILD)/ultx_top/results
+CHECKS_CHAN_ODB ?= $(CHECKS_CHAN_RESULTS)/$(CHECKS_STAGE).odb
+CHECKS_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/$(CHECKS_STAGE).odb
+CHECKS_func_SDC ?= constraints/ultx_top_func.sdc
+CHECKS_shift_SDC ?= constraints/ultx_top_shift.sdc
+
+CHECKS_DEV = $(CHECKS_OUT)/dev
+ifeq ($(CHECKS_STAGE),6_final)
+CHECKS_CHAN_SPEF ?= $(CHECKS_CHAN_RESULTS)/6_final.spef
+CHECKS_TOP_SPEF ?= $(CHECKS_TOP_RESULTS)/6_final.spef
+CHECKS_CHAN_NETLIST ?= $(or $(wildcard $(CHECKS_CHAN_RESULTS)/6_final.v),$(CHECKS_OUT)/ultx_chan.v)
+CHECKS_TOP_NETLIST ?= $(or $(wildcard $(CHECKS_TOP_RESULTS)/6_final.v),$(CHECKS_OUT)/ultx_top.v)
+else
+# stand-ins from an earlier database, with wires estimated from placement
+CHECKS_CHAN_SPEF ?= $(CHECKS_DEV)/ultx_chan.spef
+CHECKS_TOP_SPEF ?= $(CHECKS_DEV)/ultx_top.spef
+CHECKS_CHAN_NETLIST ?= $(CHECKS_DEV)/ultx_chan.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_DEV)/ultx_top.v
+endif
+
+# Liberty of one corner, every flavour as the platform names its files
+ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_VTS ?= L R SL
+corner_libs = $(foreach vt,$(CHECKS_VTS), \
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+CHECKS_MACROS ?= fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeram7_128x64 \
+                 fakeregfile_64x64 fakeregfile_32x46
+CHECKS_MACRO_LIBS = $(foreach macro,$(CHECKS_MACROS),$(ASAP7_LIBS)/$(macro).lib)
+CHECKS_slow_LIBS ?= $(call corner_libs,SS) $(CHECKS_MACRO_LIBS)
+CHECKS_fast_LIBS ?= $(call corner_libs,FF) $(CHECKS_MACRO_LIBS)
+
+CHECKS_STA = timeout $(CHECKS_TIMEOUT) sta -threads $(CHECKS_THREADS) -exit
+CHECKS_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -exit -no_init -threads $(CHECKS_THREADS)
+CHECKS_ODB_PYTHON = timeout $(CHECKS_TIMEOUT) openroad -python -exit -no_init -threads 1
+
+.PHONY: checks check-timing check-clocks check-lanes check-slvt check-utilization checks-selftest
+
+# every check runs, and the summary fails if one did not pass
+CHECKS_NAMES = timing clocks lanes slvt utilization
+checks:
+	mkdir -p $(CHECKS_OUT)
+	rm -f $(foreach name,$(CHECKS_NAMES),$(CHECKS_OUT)/$(name).rpt)
+	-$(MAKE) -k -f $(CHECKS_MK) $(addprefix check-,$(CHECKS_NAMES))
+	for name in $(CHECKS_NAMES); do \
+	  tail -n 1 $(CHECKS_OUT)/$$name.rpt 2>/dev/null | grep . || echo "$$name: NO REPORT"; \
+	done > $(CHECKS_OUT)/checks.rpt
+	cat $(CHECKS_OUT)/checks.rpt
+	! grep -qv "PASS$$" $(CHECKS_OUT)/checks.rpt
+
+# Views are written under a temporary name and moved when complete, so that an
+# interrupted run leaves nothing that make would take as up to date.
+
+# netlists that the flow did not write
+$(CHECKS_OUT)/ultx_chan.v: $(CHECKS_CHAN_ODB)
+	CHECKS_ODB=$< CHECKS_NETLIST=$@.part $(CHECKS_OPENROAD) scripts/check_views.tcl
+	mv $@.part $@
+
+$(CHECKS_OUT)/ultx_top.v: $(CHECKS_TOP_ODB)
+	CHECKS_ODB=$< CHECKS_NETLIST=$@.part $(CHECKS_OPENROAD) scripts/check_views.tcl
+	mv $@.part $@
+
+# stand-ins from a placed database
+$(CHECKS_DEV)/ultx_chan.v $(CHECKS_DEV)/ultx_chan.spef &: $(CHECKS_CHAN_ODB)
+	mkdir -p $(CHECKS_DEV)
+	CHECKS_ODB=$< CHECKS_NETLIST=$(CHECKS_DEV)/ultx_chan.v.part CHECKS_SPEF=$(CHECKS_DEV)/ultx_chan.spef.part \
+	  CHECKS_LIBS='$(CHECKS_slow_LIBS)' \
+	  $(CHECKS_OPENROAD) scripts/check_views.tcl > $(CHECKS_DEV)/ultx_chan.log 2>&1
+	mv $(CHECKS_DEV)/ultx_chan.v.part $(CHECKS_DEV)/ultx_chan.v
+	mv $(CHECKS_DEV)/ultx_chan.spef.part $(CHECKS_DEV)/ultx_chan.spef
+
+$(CHECKS_DEV)/ultx_top.v $(CHECKS_DEV)/ultx_top.spef &: $(CHECKS_TOP_ODB)
+	mkdir -p $(CHECKS_DEV)
+	CHECKS_ODB=$< CHECKS_NETLIST=$(CHECKS_DEV)/ultx_top.v.part CHECKS_SPEF=$(CHECKS_DEV)/ultx_top.spef.part \
+	  CHECKS_LIBS='$(CHECKS_slow_LIBS) $(wildcard $(CHECKS_CHAN_RESULTS)/ultx_chan_slow.lib)' \
+	  $(CHECKS_OPENROAD) scripts/check_views.tcl > $(CHECKS_DEV)/ultx_top.log 2>&1
+	mv $(CHECKS_DEV)/ultx_top.v.part $(CHECKS_DEV)/ultx_top.v
+	mv $(CHECKS_DEV)/ultx_top.spef.part $(CHECKS_DEV)/ultx_top.spef
+
+# one sta session of the whole hierarchy: mode, corner, script, then the
+# variables that the script writes to
+FLAT_INPUTS = $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_CHAN_SPEF) $(CHECKS_TOP_SPEF) \
+              scripts/check_flat.tcl
+flat_session = CHECKS_LIBS='$(CHECKS_$(2)_LIBS)' CHECKS_SDC=$(CHECKS_$(1)_SDC) CHECKS_CORNER=$(2) \
+  CHECKS_MODE=$(1) CHECKS_CHAN_NETLIST=$(CHECKS_CHAN_NETLIST) CHECKS_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
+  CHECKS_CHAN_SPEF=$(CHECKS_CHAN_SPEF) CHECKS_TOP_SPEF=$(CHECKS_TOP_SPEF) $(4) \
+  $(CHECKS_STA) scripts/$(3)
+
+# flat timing, each mode at each corner
+timing_session = $(call flat_session,$(1),$(2),check_timing.tcl,CHECKS_REPORT=$(CHECKS_OUT)/timing/$(1)_$(2).rpt) \
+  > $(CHECKS_OUT)/timing/$(1)_$(2).log 2>&1
+TIMING_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS_OUT)/timing/$(mode)_$(corner).rpt))
+check-timing: $(FLAT_INPUTS)
+	mkdir -p $(CHECKS_OUT)/timing
+	rm -f $(CHECKS_OUT)/timing.rpt $(TIMING_REPORTS)
+	-$(call timing_session,func,slow)
+	-$(call timing_session,func,fast)
+	-$(call timing_session,shift,slow)
+	-$(call timing_session,shift,fast)
+	cat $(TIMING_REPORTS) > $(CHECKS_OUT)/timing.rpt || true
+	if [ $$(grep -c "^TIMING PASS$$" $(CHECKS_OUT)/timing.rpt) -eq $(words $(TIMING_REPORTS)) ]; \
+	  then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi >> $(CHECKS_OUT)/timing.rpt
+	grep "^PASS \|^FAIL \|^FLAT" $(CHECKS_OUT)/timing.rpt
+	tail -n 1 $(CHECKS_OUT)/timing.rpt | grep -q "PASS$$"
+
+# clock trees and lanes, from one functional session at each corner
+$(CHECKS_OUT)/clocks/%.txt: $(FLAT_INPUTS) $(CHECKS_func_SDC) scripts/check_clocks.tcl
+	mkdir -p $(@D)
+	$(call flat_session,func,$*,check_clocks.tcl,CHECKS_DUMP=$@.part) > $(@D)/$*.log 2>&1
+	mv $@.part $@
+
+$(CHECKS_OUT)/lanes/%.txt: $(FLAT_INPUTS) $(CHECKS_func_SDC) scripts/check_lanes.tcl
+	mkdir -p $(@D)
+	$(call flat_session,func,$*,check_lanes.tcl,CHECKS_DUMP=$@.part) > $(@D)/$*.log 2>&1
+	mv $@.part $@
+
+check-clocks: $(CHECKS_OUT)/clocks/slow.txt $(CHECKS_OUT)/clocks/fast.txt
+	python3 scripts/check_clocks.py --core-skew $(CHECK_CORE_SKEW_PS) --smp-skew $(CHECK_SMP_SKEW_PS) \
+	  --insertion $(CHECK_INSERTION_PS) --report $(CHECKS_OUT)/clocks.rpt \
+	  slow=$(CHECKS_OUT)/clocks/slow.txt fast=$(CHECKS_OUT)/clocks/fast.txt
+
+check-lanes: $(CHECKS_OUT)/lanes/slow.txt $(CHECKS_OUT)/lanes/fast.txt
+	python3 scripts/check_lanes.py --window $(CHECK_LANE_WINDOW_PS) --spread $(CHECK_FWD_SPREAD_PS) \
+	  --report $(CHECKS_OUT)/lanes.rpt --table $(CHECKS_OUT)/lane_skew.rst \
+	  slow=$(CHECKS_OUT)/lanes/slow.txt fast=$(CHECKS_OUT)/lanes/fast.txt
+
+# counts and areas from the databases
+check-slvt:
+	mkdir -p $(CHECKS_OUT)
+	$(CHECKS_ODB_PYTHON) scripts/check_slvt.py --limit $(CHECK_SLVT_PCT) \
+	  --report $(CHECKS_OUT)/slvt.rpt --partition $(CHECKS_CHAN_ODB) --top $(CHECKS_TOP_ODB)
+
+check-utilization:
+	mkdir -p $(CHECKS_OUT)
+	$(CHECKS_ODB_PYTHON) scripts/check_utilization.py --utilization $(CHECK_UTILIZATION_PCT) \
+	  --utilization-band $(CHECK_UTILIZATION_BAND) --aspect $(CHECK_ASPECT) \
+	  --aspect-band $(CHECK_ASPECT_BAND_PCT) --channel $(CHECK_CHANNEL_UM) --partition ultx_chan \
+	  --report $(CHECKS_OUT)/utilization.rpt $(CHECKS_CHAN_ODB) $(CHECKS_TOP_ODB)
+
+# Each check must fail once on a bad input: a core_clk period of a tenth, limits
+# that no layout meets, and a channel with 40% of its cells swapped to SLVT.
+CHECKS_SELFTEST ?= $(CHECKS_OUT)/selftest
+checks-selftest: $(FLAT_INPUTS) $(CHECKS_OUT)/clocks/slow.txt $(CHECKS_OUT)/lanes/slow.txt
+	mkdir -p $(CHECKS_SELFTEST)
+	sed 's/-period 941 /-period 94 /' $(CHECKS_func_SDC) > $(CHECKS_SELFTEST)/short_period.sdc
+	grep -q -- "-period 94 " $(CHECKS_SELFTEST)/short_period.sdc
+	! $(call flat_session,func,slow,check_timing.tcl,CHECKS_REPORT=$(CHECKS_SELFTEST)/timing.rpt CHECKS_SDC=$(CHECKS_SELFTEST)/short_period.sdc) \
+	  > $(CHECKS_SELFTEST)/timing.log 2>&1
+	grep -q "^FAIL setup" $(CHECKS_SELFTEST)/timing.rpt
+
+	! python3 scripts/check_clocks.py --core-skew 0 --smp-skew 0 --insertion 0 \
+	  --report $(CHECKS_SELFTEST)/clocks.rpt slow=$(CHECKS_OUT)/clocks/slow.txt
+	grep -q "^FAIL core_clk insertion" $(CHECKS_SELFTEST)/clocks.rpt
+	grep -q "^FAIL smp_clk skew u_chan0" $(CHECKS_SELFTEST)/clocks.rpt
+
+	! python3 scripts/check_lanes.py --window 0 --spread 0 --report $(CHECKS_SELFTEST)/lanes.rpt \
+	  --table $(CHECKS_SELFTEST)/lane_skew.rst slow=$(CHECKS_OUT)/lanes/slow.txt
+	grep -q "^FAIL lane 0" $(CHECKS_SELFTEST)/lanes.rpt
+	grep -q "^FAIL fwd_clk spread" $(CHECKS_SELFTEST)/lanes.rpt
+
+	$(CHECKS_ODB_PYTHON) scripts/check_swap_slvt.py --share 40 \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(CHECKS_CHAN_ODB) $(CHECKS_SELFTEST)/ultx_chan_slvt.odb
+	! $(CHECKS_ODB_PYTHON) scripts/check_slvt.py --limit $(CHECK_SLVT_PCT) \
+	  --report $(CHECKS_SELFTEST)/slvt.rpt --partition $(CHECKS_SELFTEST)/ultx_chan_slvt.odb --top $(CHECKS_TOP_ODB)
+	grep -q "^FAIL ultx_chan:" $(CHECKS_SELFTEST)/slvt.rpt
+
+	! $(CHECKS_ODB_PYTHON) scripts/check_utilization.py --utilization 80 --utilization-band 1 \
+	  --aspect 2 --aspect-band 1 --channel 0 --partition ultx_chan \
+	  --report $(CHECKS_SELFTEST)/utilization.rpt $(CHECKS_CHAN_ODB) $(CHECKS_TOP_ODB)
+	grep -q "^FAIL ultx_chan utilization" $(CHECKS_SELFTEST)/utilization.rpt
+	grep -q "^FAIL ultx_top aspect" $(CHECKS_SELFTEST)/utilization.rpt
+	grep -q "^FAIL ultx_chan channel" $(CHECKS_SELFTEST)/utilization.rpt
+	@echo "CHECKS SELFTEST PASS"

@@ -1,0 +1,148 @@
+import argparse
+import math
+import re
+import sys
+
+LEVELS = ["top", "u_chan0", "u_chan1", "u_chan2", "u_chan3"]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--core-skew", type=float, required=True)
+parser.add_argument("--smp-skew", type=float, required=True)
+parser.add_argument("--insertion", type=float, required=True)
+parser.add_argument("--report", required=True)
+parser.add_argument("dumps", nargs="+", help="CORNER=FILE")
+arguments = parser.parse_args()
+
+lines = ["clock trees, flat across both levels", ""]
+failures = 0
+
+
+def result(ok, text):
+    global failures
+    if not ok:
+        failures += 1
+    lines.append(("PASS " if ok else "FAIL ") + text)
+
+
+def level_of(name):
+    head = name.split("/", 1)[0]
+    return head if head in LEVELS else "top"
+
+
+def read_dump(path):
+    trees = {}
+    clock = None
+    ended = False
+    node_pattern = re.compile(r"^(node|leaf) (\d+) (-?\d+) (-?[\d.]+) (-?[\d.]+) (\S+)$")
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            line = line.rstrip("\n")
+            if line == "end":
+                ended = True
+                continue
+            match = re.match(r"^clock (\S+) (\d+)$", line)
+            if match:
+                clock = match.group(1)
+                trees[clock] = {"count": int(match.group(2)), "nodes": {}}
+                continue
+            match = node_pattern.match(line)
+            if not match or clock is None:
+                raise ValueError(f"{path} line {number} is not understood: {line[:80]}")
+            kind, index, parent, late, early, name = match.groups()
+            if int(parent) >= int(index):
+                raise ValueError(f"{path} line {number} names a later parent")
+            trees[clock]["nodes"][int(index)] = {
+                "parent": int(parent), "late": float(late), "early": float(early),
+                "name": name, "leaf": kind == "leaf"}
+    if not ended:
+        raise ValueError(f"{path} ends early")
+    for clock, tree in trees.items():
+        leaves = sum(1 for node in tree["nodes"].values() if node["leaf"])
+        if leaves != tree["count"]:
+            raise ValueError(f"{path}: {clock} lists {leaves} of {tree['count']} leaves")
+    return trees
+
+
+# The skew of a pair of leaves is the late arrival of one less the early arrival
+# of the other, less the late and early difference at their last common pin, so
+# that the shared tree counts once. Each node passes up the latest and earliest
+# leaf below it, and the worst pair splits at some node.
+def worst_skew(nodes, wanted):
+    summary = {}
+    best = (-math.inf, None, None)
+    children = {}
+    for index, node in nodes.items():
+        children.setdefault(node["parent"], []).append(index)
+    for index in sorted(nodes, reverse=True) + [-1]:
+        if index >= 0 and nodes[index]["leaf"]:
+            if wanted(nodes[index]["name"]):
+                summary[index] = ((nodes[index]["late"], index), (nodes[index]["early"], index))
+            continue
+        parts = [summary[child] for child in children.get(index, []) if child in summary]
+        if not parts:
+            continue
+        credit = 0.0 if index < 0 else nodes[index]["late"] - nodes[index]["early"]
+        latest = sorted((part[0] + (position,) for position, part in enumerate(parts)), reverse=True)[:2]
+        earliest = sorted(part[1] + (position,) for position, part in enumerate(parts))[:2]
+        for late, late_leaf, late_part in latest:
+            for early, early_leaf, early_part in earliest:
+                if late_part != early_part and late - early - credit > best[0]:
+                    best = (late - early - credit, late_leaf, early_leaf)
+        summary[index] = (latest[0][:2], earliest[0][:2])
+    return best
+
+
+def describe(nodes, pair):
+    skew, late, early = pair
+    return f"{skew:.1f} ps, {nodes[late]['name']} late against {nodes[early]['name']} early"
+
+
+corners = []
+for item in arguments.dumps:
+    corner, _, path = item.partition("=")
+    try:
+        corners.append((corner, read_dump(path)))
+    except (OSError, ValueError) as error:
+        result(False, f"{corner}: {error}")
+
+for corner, trees in corners:
+    for clock in ("core_clk", "smp_clk"):
+        if clock not in trees:
+            result(False, f"{clock} {corner}: not in the dump")
+            continue
+        nodes = trees[clock]["nodes"]
+        leaves = [node for node in nodes.values() if node["leaf"]]
+
+        lines.append("")
+        lines.append(f"{clock} at the {corner} corner, {len(leaves)} leaves")
+        lines.append(f"  {'level':10} {'leaves':>7} {'earliest':>9} {'latest':>9}")
+        for level in LEVELS:
+            own = [node for node in leaves if level_of(node["name"]) == level]
+            if own:
+                lines.append(f"  {level:10} {len(own):7d} {min(n['early'] for n in own):9.1f}"
+                             f" {max(n['late'] for n in own):9.1f}")
+
+        latest = max(leaves, key=lambda node: node["late"])
+        result(latest["late"] <= arguments.insertion,
+               f"{clock} insertion {corner}: {latest['late']:.1f} ps at {latest['name']},"
+               f" limit {arguments.insertion:g} ps")
+
+        if clock == "core_clk":
+            pair = worst_skew(nodes, lambda name: True)
+            result(pair[1] is not None and pair[0] <= arguments.core_skew,
+                   f"{clock} skew {corner}: {describe(nodes, pair) if pair[1] is not None else 'fewer than two leaves'},"
+                   f" limit {arguments.core_skew:g} ps")
+        else:
+            for level in LEVELS[1:]:
+                pair = worst_skew(nodes, lambda name: level_of(name) == level)
+                result(pair[1] is not None and pair[0] <= arguments.smp_skew,
+                       f"{clock} skew {level} {corner}: "
+                       f"{describe(nodes, pair) if pair[1] is not None else 'fewer than two leaves'},"
+                       f" limit {arguments.smp_skew:g} ps")
+
+lines.append("")
+lines.append("CLOCKS FAIL" if failures else "CLOCKS PASS")
+with open(arguments.report, "w") as output:
+    output.write("\n".join(lines) + "\n")
+print("\n".join(line for line in lines if line.startswith(("PASS", "FAIL", "CLOCKS"))))
+sys.exit(1 if failures else 0)
