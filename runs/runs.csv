@@ -13,3 +13,6 @@ top_place_2,ultx_top,detailed placement,-0.112,-2.490,0.001,0.10,,5131,52.7,4756
 chan_cts_trial_1,ultx_chan,detailed route (stopped),,,,0,,,,,chan_cts_trial_1.rst
 top_place_3,ultx_top,detailed placement,0.023,0.000,,,,5204,52.8,47939,top_place_3.rst
 chan_place_4,ultx_chan,detailed placement,0.023,0.000,,,,7374,52.0,55862,chan_place_4.rst
+chan_cts_1,ultx_chan,global route,0.000,0.000,-0.005,0,,,,,chan_cts_1.rst
+top_cts_1,ultx_top,clock tree,-0.047,,-0.086,,,,,,top_cts_1.rst
+chan_route_1,ultx_chan,GDS,,,,0,0,,,,chan_route_1.rst

@@ -116,11 +116,6 @@ scheme = "synchroniser"
 from = ["u_lane_tx.drop_toggle"]
 reason = "one toggle per dropped symbol, far slower than core_clk"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.rst_sync_n", "u_smp_reset.rst_sync_n"]
-reason = "each domain's synchronized reset, seen by the other domain's logic at the crossing"
-
 # resets
 [[crossing]]
 scheme = "reset"
