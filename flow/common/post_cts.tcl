@@ -219,6 +219,8 @@ if { [info exists ::env(ULTX_LANE_FLOPS)] } {
     set_dont_touch [get_nets [$input_net getName]]
     set_dont_touch [get_nets [[$bterm getNet] getName]]
   }
+  # supplies first, because global_connect passes over dont_touch cells
+  global_connect
   foreach inst $keep {
     set_dont_touch [get_cells [$inst getName]]
   }
@@ -410,6 +412,7 @@ if { [llength $::ultx_partition_clock_pins] } {
         incr stage
       }
     }
+    global_connect
     foreach object $kept {
       $object setDoNotTouch 1
     }
