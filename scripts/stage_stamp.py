@@ -32,18 +32,21 @@ PREFIXES = {
 
 
 def stage_keys(specs):
+    # a stage whose input does not exist yet, and every later one, has no key
     keys = []
     chain = hashlib.sha1()
+    missing = False
     for spec in specs:
         name, _, files = spec.partition("=")
         if name not in PREFIXES:
             sys.exit(f"stage_stamp: unknown stage {name}")
         for path in sorted(filter(None, files.split(","))):
             if not os.path.isfile(path):
-                sys.exit(f"stage_stamp: {name} input {path} is missing")
+                missing = True
+                continue
             with open(path, "rb") as handle:
                 chain.update(path.encode() + b"\0" + handle.read())
-        keys.append((name, chain.hexdigest()))
+        keys.append((name, None if missing else chain.hexdigest()))
     return keys
 
 
@@ -65,7 +68,7 @@ def prepare(results, keys):
         stamp = os.path.join(stamps, name)
         saved = open(stamp).read().strip() if os.path.isfile(stamp) else None
         files = outputs(results, name)
-        if not stale and saved == key and files:
+        if not stale and key is not None and saved == key and files:
             # older stages get older dates, all of them ahead of any source
             for path in files:
                 os.utime(path, (now + index, now + index))
@@ -83,7 +86,7 @@ def save(results, keys):
     stamps = os.path.join(results, "stamps")
     os.makedirs(stamps, exist_ok=True)
     for name, key in keys:
-        if outputs(results, name):
+        if key is not None and outputs(results, name):
             with open(os.path.join(stamps, name), "w") as handle:
                 handle.write(key + "\n")
 

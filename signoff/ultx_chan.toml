@@ -134,3 +134,12 @@ reason = "the tester holds both resets high while the chains shift"
 module = "ultx_twiddle_*"
 text = ["default: value = '0;"]
 reason = "the octant fold in ultx_ifft_coefficient keeps the table index at SIZE/8 or below, and every such index has its own entry"
+
+# registers that synthesis renames or removes
+[[retimed]]
+registers = ["u_ifft.*.g_line.u_line.cells*"]
+reason = "synthesis names the last stage of each flop delay line after the line's output (line_out), so the stages no longer match by name"
+
+[[retimed]]
+registers = ["u_rotator.u_multiply.sum_*", "u_ifft.*.u_multiply.sum_*"]
+reason = "synthesis drops the low bits of each complex multiplier's sums, which the rounding never reads, and restructures the rest of the partial-product tree"

@@ -163,7 +163,19 @@ proc scan_stitch { } {
 
 proc scan_link_chain { flops index order } {
   set block [ord::get_db_block]
-  set previous [scan_port_net scan_in\[$index\]]
+  set buffer_master [[ord::get_db] findMaster $::env(ULTX_SCAN_OUT_BUFFER)]
+
+  # scan_in enters through a buffer beside its pin, which the flow's port
+  # buffering skips because case analysis holds the pin in functional mode
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+  set previous [odb::dbNet_create $block scan_in_chain_$index]
+  [$in_buffer findITerm A] connect [scan_port_net scan_in\[$index\]]
+  [$in_buffer findITerm Y] connect $previous
+  set core [$block getCoreArea]
+  set pin [[$block findBTerm scan_in\[$index\]] getBBox]
+  $in_buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}] \
+    [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000)}]
+  $in_buffer setPlacementStatus PLACED
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set qn [$inst findITerm QN]
@@ -181,7 +193,6 @@ proc scan_link_chain { flops index order } {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  set buffer_master [[ord::get_db] findMaster $::env(ULTX_SCAN_OUT_BUFFER)]
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net

@@ -9,55 +9,74 @@ cyclic prefix and sends 491.52 Msps on a source-synchronous lane. It is built in
 ASAP7 at 1.0625 GHz as the top level `ultx_top` with eight grid SRAMs and four
 copies of `ultx_chan` with ten SRAMs each.
 
-![placed top level, grid SRAMs west and the four channels east](doc/images/ultx_top_place.png)
+![routed channel partition: the memory row along the north edge, the datapath below it, pins on the south edge](doc/images/ultx_chan.png)
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, on the RTL of commit 5307520 (the
-last RTL change) and the flow of commit fde20d3. "Not run" marks a target that no
-run has measured yet.
+The channel figures come from its routed layout (flow of commit 296fb62, the
+sign-off run recorded in `runs/chan_signoff_1.rst`), the top's from the runs
+named in the table. All rest on the RTL of commit 5307520. The memories have
+typical-only timing views, so every path through a memory is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, slow corner, channel | 941 ps, WNS >= 0 | +23 ps at detailed placement (ideal clocks) | runs/chan_place_4.rst |
-| core_clk, slow corner, top | 941 ps, WNS >= 0 | +23 ps at detailed placement (ideal clocks) | runs/top_place_3.rst |
+| core_clk setup and hold, channel | 941 ps, slack >= 0, slow and fast | func: setup met on every core path; hold -2.6 ps at 5 memory inputs (fast) | runs/chan_signoff_1.rst |
+| lane window at the channel's pins | -60 to +60 ps (port budget) | func slow: setup -2.1 ps, hold -1.0 ps (lane_frame, lane_data[20]) | runs/chan_signoff_1.rst |
+| shift mode, channel | slack >= 0 | hold -170 ps on 10 synchronizer inputs, -77 ps on the lane pins | runs/chan_signoff_1.rst |
+| channel route | no violation | 0 after 7 passes, no global route overflow | runs/chan_route_1.rst |
+| core_clk, top | 941 ps | setup -7.5 ps (gearbox), hold met, at global route | runs/top_route_1.rst |
+| lane window at the top's pins | -62 to +10 ps | west lanes setup -89 and -62 ps, east lanes -10 and -4 ps, hold down to -10 ps, at global route | runs/top_route_1.rst |
+| clock insertion | 600 ps, top pin to every leaf | about 800 ps (channel 389 ps mean behind its pin, top branches 317 to 401 ps) | runs/chan_cts_1.rst, top_cts_1.rst |
+| core_clk skew | 100 ps flat, 35 ps in a channel | about 115 ps inside the channel alone (slow, late) | runs/chan_cts_1.rst |
+| clock pin slew | 60 ps (sign-off, typical) | 87 ps at 14 of 5,672 channel clock pins | runs/chan_signoff_1.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload` |
-| channel cells | planned 26,000, ceiling 52,000 | 51,652 synthesized, 55,862 placed | runs/chan_place_4.rst |
-| top cells | planned 16,000, ceiling 32,000 | 35,725 synthesized, 47,939 placed | runs/top_place_3.rst |
-| utilization | 52% | channel 52.0%, top 52.8% | runs/chan_place_4.rst, top_place_3.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,652 synthesized | runs/chan_place_4.rst |
+| top cells | planned 16,000, ceiling 32,000 | 35,725 synthesized | runs/top_place_3.rst |
+| utilization | 52% | channel 52.0%, top 52.8% at placement | runs/chan_place_4.rst, top_place_3.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 | doc/floorplan.rst |
 | SLVT share | <= 32% of cells | 0% (LVT and RVT only) | flow settings |
-| lane window at the pins | +-70 ps of fwd_clk falling | not run (needs the clock tree) | |
-| fwd_clk spread | <= 150 ps | not run | |
-| clock skew, insertion | 100 / 80 ps, 600 ps | not run; the stock tree gave 252 ps skew in the channel | runs/chan_cts_trial_1.rst |
-| static IR drop | 1.5% per level | not run | |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 (one survivor still needs a test) | sign-off mutants, doc/verification.rst |
+| coverage | 90% of lines and branches | top 99.2% / 99.2%, channel 100% / 100% | doc/verification.rst |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 (top), 28 of 30 and 18 of 20 (channel), measured before `stalls` failed | doc/verification.rst |
+| scan shift | every chain | 4 channel chains pass on the routed netlist; 20 top chains pass on the placed netlist | doc/verification.rst |
+| static IR drop | 1.5% per level | not measured: a grid island in one macro gap | runs/chan_route_1.rst |
 
 ## Status
 
 Closed: the specification and interface (`doc/`), the design review table, the
 bit-exact reference model (`model/`), the RTL of both levels at full size
-(`rtl/`), the top-level bench with eleven runs (`tb/`), the four-state reset
+(`rtl/`), the top-level bench with twelve runs (`tb/`), the four-state reset
 check, both modes' constraints of both levels (`constraints/`), the sign-off
-configurations (`signoff/`), and the flow through detailed placement of both
-levels at the real clock (`flow/`).
+configurations (`signoff/`), the clock trees of both levels, the channel routed
+to GDS with no router violation and its views from the routed layout, a whole
+sign-off run of the channel, the scan shift simulation and the project's layout
+checks (`make checks`, each with a selftest).
 
-Open:
+Open, with the items in `signoff/pending` and `tb/pending`:
 
-- Both levels are over their planned sizes (channel 51,652 cells against 26,000,
-  top 35,725 against 16,000 and above its 32,000 ceiling). The specification
-  gives the reasons and the corrected figures.
-- The top's aspect ratio is 1.39:1, because the grid macros and channels fix its
-  width at 52% utilization.
-- The clock trees, routing, GDS, the channel's views after its tree, whole
-  sign-off runs, the per-lane skew table, the flat timing, clock, slew and IR
-  scripts, the scan shift simulation and RTL freeze have not been done. A trial
-  of the stock tree and route on the channel is recorded; its router stop at the
-  64x64 register files, whose pins lay off the M4 tracks, is fixed in the
-  floorplan.
+- The bench run `stalls` fails on an RTL fault: while the lanes are locked, the
+  readers wait at a symbol that the grid writer has not yet taken, so the lanes
+  run dry instead of sending the late symbol as zeros. The RTL is therefore not
+  frozen, and mutants and coverage stay open behind this run.
+- The top is routed in this pass without an ECO, and its whole sign-off run is
+  recorded in `runs/` as far as it went (see the record).
+- Clock insertion is about 800 ps against 600 ps and the channel's own skew
+  about 115 ps, because the channel's 76 clock gates add a level and the top's
+  registers are delayed to the channel's latency.
+- The west lanes at the top miss their window by up to 89 ps; the top's lane
+  nets carry identical repeaters, but their routes differ.
+- The channel's grid leaves one island of rows in a macro gap (1,108 pins), which
+  fails the grid, LVS and drop checks; the fix is a strap or blockage in every
+  macro gap at the next floorplan.
+- Shift-mode hold between the two clock trees (synchronizer inputs and lane
+  pins), 14 clock pins over the slew limit, unbuffered `scan_in` ports, and 320
+  IFFT delay-line registers whose names synthesis changed.
+- `make signoff` from a clean checkout has not been run yet.
 - Across an `smp_clk` reset alone the strobe count restarts with the next whole
   symbol (design review R2).
+- Both levels are over their planned sizes (channel 51,652 cells against
+  26,000, top 35,725 against 16,000 and above its 32,000 ceiling), and the top's
+  aspect ratio is 1.39:1, because the grid macros and channels fix its width.
 
 The design is not signed off.
 
@@ -71,33 +90,40 @@ level. The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff lock`, the design, bench and mutant checks of both levels, the
 four-state reset check in Icarus with its selftest, the channel's flow through
-detailed placement and its timing views, the top's synthesis, `signoff run
---early` on the placed channel and the synthesized top (unconstrained endpoints, constraints that match nothing, port
-budgets and exceptions), and the floorplan and scan check of both levels with its
-selftest (utilization, macros, pins, supplies, chains, routing layers). It takes
-about 26 minutes on 15 cores. Other targets:
+global placement, the top's synthesis, `signoff run --early` on the placed
+channel and the synthesized top (unconstrained endpoints, constraints that match
+nothing, port budgets and exceptions), and the floorplan and scan check of both
+levels with its selftest (utilization, macros, pins, supplies, chains, routing
+layers). It takes about 27 minutes on 15 cores. Other targets:
 
 | target | what it does |
 |---|---|
+| `make signoff` | both levels from the sources to GDS, the channel's views, `signoff run` on each level, `make checks`, `make scan-shift` and `make xcheck`; fails at the end if any failed |
+| `make chan-cts`, `chan-grt`, `chan-route`, `chan-final` | the channel through clock tree, global route, detailed route, or to GDS |
+| `make chan-views` | the channel's LEF and Liberty of each corner, each corner in a session of its own |
+| `make top-cts`, `top-route`, `top-final` | the top likewise, on the channel's views |
+| `make checks`, `make checks-selftest` | flat timing, clock trees, per-lane skew table, SLVT share, utilization, aspect and channels |
+| `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation of every chain of both levels |
+| `make xcheck` | the four-state reset check in Icarus |
 | `bash scripts/run_bench.sh [RUN ...]` | builds the bench with Verilator and runs it |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the reference model |
-| `python3 model/test_model.py` | the model's self-checks |
-| `make chan-place`, `make chan-dplace` | the channel through global or detailed placement |
-| `make top-place`, `make top-dplace` | the top through global or detailed placement |
-| `make xcheck` | the four-state reset check in Icarus |
 
-Build output goes to `build/`.
+Each stage is rebuilt when the content of its inputs changes, not their dates
+(`scripts/stage_stamp.py`), so a fresh checkout over an existing `build/` keeps
+what is still valid. `FLOW_CORES` sets the thread count. Build output goes to
+`build/`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, floorplan, integration notes, design review |
+| `doc/` | specification, interface, floorplan, integration notes, design review, verification |
 | `rtl/` | SystemVerilog of the top (`top/`), the channel (`chan/`), shared wrappers (`common/`) and the project's SRAM models (`models/`) |
 | `model/` | the reference model and the case generator |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, the four-state check and the scan shift benches |
 | `tests/cases/` | generated bench inputs and expected lane samples |
 | `constraints/` | SDC by level and mode |
-| `flow/` | synthesis, floorplan, grid, scan and placement scripts by level |
+| `flow/` | synthesis, floorplan, grid, scan, clock tree, ECO and view scripts by level |
+| `scripts/` | the project's checks, the scan shift simulation and the stage keeper |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `runs/` | the table of runs and a record of each run that decided something |
