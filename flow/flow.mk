@@ -198,7 +198,7 @@ signoff:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for level in ultx_chan ultx_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/$$level \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/$$level \
 	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
 	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
 	done; \

@@ -16,3 +16,4 @@ chan_place_4,ultx_chan,detailed placement,0.023,0.000,,,,7374,52.0,55862,chan_pl
 chan_cts_1,ultx_chan,global route,0.000,0.000,-0.005,0,,,,,chan_cts_1.rst
 top_cts_1,ultx_top,clock tree,-0.047,,-0.086,,,,,,top_cts_1.rst
 chan_route_1,ultx_chan,GDS,,,,0,0,,,,chan_route_1.rst
+chan_signoff_1,ultx_chan,sign-off (FAIL),-0.002,,-0.170,0,0,8008,,51642,chan_signoff_1.rst
