@@ -219,6 +219,14 @@ foreach spec [setting ULTX_SCAN_CHAINS] {
   for { set index $first } { $index < $first + $count } { incr index } {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+
+    # the chain starts behind the pin's buffer, if it has one
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm Y]
+      if { [[$iterm getMTerm] getName] eq "A" && $output ne "NULL" } {
+        set net [$output getNet]
+      }
+    }
     set length 0
     set clocks {}
     while { $net ne "NULL" } {
