@@ -17,3 +17,4 @@ chan_cts_1,ultx_chan,global route,0.000,0.000,-0.005,0,,,,,chan_cts_1.rst
 top_cts_1,ultx_top,clock tree,-0.047,,-0.086,,,,,,top_cts_1.rst
 chan_route_1,ultx_chan,GDS,,,,0,0,,,,chan_route_1.rst
 chan_signoff_1,ultx_chan,sign-off (FAIL),-0.002,,-0.170,0,0,8008,,51642,chan_signoff_1.rst
+top_route_1,ultx_top,GDS,-0.089,,-0.010,0,0,,,,top_route_1.rst
