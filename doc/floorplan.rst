@@ -52,9 +52,10 @@ The datapath runs west to east in the band under the row.
      - 6.08 x 16.8
 
 Every macro has its pins on its west edge (M4), so each has a 6.0 um routing
-gap to its west. Rows stop 1 um short of a macro's north and south edges and
-3.1 um short of its sides, so the 6.0 um gaps hold no row. A row piece in a gap
-would meet no M5 strap at the 5.4 um pitch, and its rails would float. The row is 129.2 um
+gap to its west. Rows stop 1 um short of every macro edge, so each gap holds
+4 um of rows, which the hold buffers of the macro pins need. The M5 supply pairs
+stand every 2.7 um, so that every such row piece meets one; at 5.4 um one gap's
+rows met none and their rails floated. The row is 129.2 um
 of macros and 60 um of gaps, and ends 2.2 um short of the core's east edge.
 
 The outline is derived from the synthesized area and from the growth that
@@ -126,9 +127,7 @@ mirrored (MY) and the north row turned (R180), and those pins lie next to the
 corridor in both rows. Antennas 0 and 1 are in the north row beside channels
 ``u_chan0`` and ``u_chan1``, antennas 2 and 3 in the south row beside
 ``u_chan2`` and ``u_chan3``. The corridor runs the whole width of the die,
-and the top logic is placed in it. Rows stop 3.3 um short of a grid macro's
-sides, so the 6.5 um gaps between grid macros hold wires only, for the same
-reason as in the channel.
+and the top logic is placed in it and in the gaps of the grid rows.
 
 The width of the die is set by the macros. The grid strip is four macros of
 20.33 um and four gaps of 6.5 um (107.3 um), and the channel array is two
@@ -150,8 +149,8 @@ cells (4,415 um2) and the grid macros (27,096 um2) at 52% then need
 outside the channels, whose outlines take 116,345 um2. The core of
 177,520 um2 is 357.21 um tall (1,323 rows). The two rows of grid macros are
 333.2 um tall and the channels 300.24 um, so the corridor is 23.9 um tall beside
-the grid macros and 56.9 um beside the channels. The top logic has the corridor,
-about 25,000 um2 of rows, for its 4,415 um2.
+the grid macros and 56.9 um beside the channels. The top logic has the corridor
+and the gaps of the grid rows, about 30,000 um2 of rows, for its 4,415 um2.
 
 The die is 1.39:1, wider than the specification's 1.3:1, because the macros
 fix its width and the top logic is small. A die of 1.3:1 would be 382 um tall

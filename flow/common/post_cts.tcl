@@ -478,14 +478,21 @@ if { [llength $::ultx_partition_clock_pins] } {
 # scan_en is left free here so that shift paths get hold repair too, and its
 # net, which reaches every scan flop, gets its buffer tree
 unset_case_analysis [get_ports scan_en]
+# test_mode, held by case analysis until now as well, gets its buffers too, and
+# is held again before timing repair, because it selects the clocks at the top
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Hold repair may take more than the default fifth of the design in buffers:
+# about one scan input in two needs a delay behind a tree that is not balanced
+# between its gated and ungated branches.
 if { ![info exists ::env(ULTX_CTS_NO_REPAIR)] } {
-  repair_timing_helper
+  repair_timing_helper -max_buffer_percent 40
 }
 detailed_placement
 check_placement -verbose

@@ -159,6 +159,40 @@ proc scan_stitch { } {
     }
   }
   close $order
+
+  # scan_in ports of chains that the script does not stitch (those of a
+  # partition) get the same buffer beside the pin
+  set core [$block getCoreArea]
+  set buffer_master [[ord::get_db] findMaster $::env(ULTX_SCAN_OUT_BUFFER)]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { ![string match scan_in* [$bterm getName]] } {
+      continue
+    }
+    set loads [$net getITerms]
+    set buffered 0
+    foreach iterm $loads {
+      if { [string match scan_in_buffer_* [[$iterm getInst] getName]] } {
+        set buffered 1
+      }
+    }
+    if { $buffered || [llength $loads] == 0 } {
+      continue
+    }
+    set index [string map {scan_in "" \[ "" \] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
+    set chain_in [odb::dbNet_create $block scan_in_chain_$index]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $chain_in
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $chain_in
+    set pin [$bterm getBBox]
+    $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 2000)}] \
+      [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setPlacementStatus PLACED
+  }
 }
 
 proc scan_link_chain { flops index order } {

@@ -47,9 +47,7 @@ export ULTX_MACRO_ORDER ?= *g_pair?3?*u_second* *g_pair?4?*u_first* *g_pair?4?*u
                            *g_pair?5?*u_first* *g_pair?5?*u_second* *g_pair?6?*u_first* \
                            *g_pair?6?*u_ram_lower* *g_pair?6?*u_ram_upper* \
                            *u_replay* *u_fifo*
-# rows stop 3.1 um from a macro's side, so the 6 um gaps between macros hold
-# none: a row piece there meets no M5 strap and its rails float
-export MACRO_ROWS_HALO_X   = 3.1
+export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(ULTX_FLOW)/ultx_chan/pdn.tcl
 export MAX_ROUTING_LAYER   = M6
@@ -75,9 +73,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_CTS_TCL            = $(ULTX_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(ULTX_FLOW)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# leaves of at most 12 sinks within 30 um keep the clock pins' slew under 60 ps
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
-                                -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
                                 -repair_clock_nets
 export ULTX_LATE_CLOCK_MACROS = fake*
 export HOLD_SLACK_MARGIN      = 10

@@ -47,9 +47,7 @@ export CORE_AREA ?= 1.08 1.08 498.096 358.29
 export FOOTPRINT_TCL       = $(ULTX_FLOW)/ultx_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ULTX_FLOW)/ultx_top/floorplan.tcl
 export ULTX_GRID_GAP      ?= 6.5
-# rows stop 3.3 um from a macro's side, so the 6.5 um gaps between grid macros
-# hold none: a row piece there meets no strap and its rails float
-export MACRO_ROWS_HALO_X   = 3.3
+export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export PDN_TCL             = $(ULTX_FLOW)/ultx_top/pdn.tcl
 export MAX_ROUTING_LAYER   = M7
@@ -75,7 +73,6 @@ export PRE_CTS_TCL            = $(ULTX_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL           = $(ULTX_FLOW)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
-                                -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
                                 -repair_clock_nets
 export ULTX_LATE_CLOCK_MACROS = fake*
 export HOLD_SLACK_MARGIN      = 10
