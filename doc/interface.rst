@@ -188,7 +188,9 @@ its ``fwd_clk`` and captured by the front end on the rising edge. A symbol is
 multiple of 4), with the prefix first. ``laneN_frame`` is high for the first sample
 only. The first sample leaves on the sixth rising edge of ``smp_clk`` after the edge
 that samples ``sym_strobe`` high, on every lane in the same cycle. Between symbols
-data and frame are 0. In shift mode every ``fwd_clk`` is low.
+data and frame are 0. In shift mode every ``fwd_clk`` is low, and every other
+output that a register drives (``reg_rdata`` among them) carries the scan
+chains' contents and is undefined.
 
 Strobe rules
 ~~~~~~~~~~~~

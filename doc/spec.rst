@@ -297,6 +297,11 @@ When the first reader reaches position 0 of symbol ``w``:
   the rest of it, taking its remaining stream bits without writing them;
 - if it has not and the lanes are unlocked, every reader waits for the writer.
 
+A symbol that the writer has not yet taken is unfinished, even an idle one, so
+with the lanes locked the readers can run up to 255 symbols ahead of the writer,
+which drops each of them when it takes it. With 255 such symbols outstanding the
+readers wait for the writer.
+
 The lanes are unlocked after a reset, after the start and after every skip,
 until a strobe is accepted. Waiting keeps the second symbol after a start, when
 nothing yet slows the readers, and the symbols around a skip.

@@ -69,8 +69,7 @@ symbol, so the strobe for symbol 10 comes 200 samples late.
 
 Last, the stream stops at the first beat of symbol 11 and returns 100 samples
 after 11 is due. The lanes stay locked, so 11 and 12 must both be sent as zeros
-and counted late, 10 must leave whole and 13 must follow on its strobe. This part
-fails on the current RTL (see open failure below).
+and counted late, 10 must leave whole and 13 must follow on its strobe.
 
 Coverage
 --------
@@ -215,24 +214,16 @@ finished the symbol after next. No run builds that yet, so ``stalls`` empties th
 FIFOs with the ``core_clk`` pause instead. The outcome follows the rule for an
 empty FIFO either way.
 
-Open failure
-------------
+Late symbol ahead of the writer
+-------------------------------
 
-The last part of ``stalls`` fails on the current RTL::
-
-   BENCH FAIL lane 0 sample 4064 of symbol 10 is 0x00000000, expected 0xff9affe9 (at 111467.052 ns, test stalls)
-
-The readers reach symbol 11 while the lanes are locked, so 11 is late and the
-writer drops it, waiting for its stream bits. About 360 samples before 11 is due
-the readers reach symbol 12, which the writer has not finished, so by the
-specification 12 is late as well. ``ultx_read_control`` decides only on a symbol
-that the writer has already taken (``issued``), and the writer takes 12 only
-after it has dropped 11. Every reader therefore waits at position 0 of 12 with
-the lanes locked. The IFFT stops, and every lane runs dry at sample 4,064 of
-symbol 10. By the specification, 10 leaves whole, 11 and 12 are zeros,
-``LATE_COUNT`` reads 4 and 13 follows on its strobe. The expectation for 13 rests
-on an estimate of the writer's time, since no RTL that decides on 12 at once has
-been run.
+The last part of ``stalls`` used to fail with every lane running dry at sample
+4,064 of symbol 10. ``ultx_read_control`` decided only on a symbol that the
+writer had already taken, so while the writer was still dropping 11 the readers
+waited at position 0 of 12 with the lanes locked. The read control now also
+declares a symbol late before the writer takes it, counts such symbols, and has
+the writer drop each of them when it takes it. The run passes: 10 leaves whole,
+11 and 12 are zeros, ``LATE_COUNT`` reads 4 and 13 is exact on its strobe.
 
 Scan shift
 ----------

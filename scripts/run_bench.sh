@@ -27,7 +27,7 @@ verilator --binary --timing -j 2 -O2 --timescale 1ns/1ps \
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload qpsk qam16 qam64 strobes burst registers reset_core reset_smp reset_both reset_sweep)
+  runs=(workload qpsk qam16 qam64 strobes burst stalls registers reset_core reset_smp reset_both reset_sweep)
 fi
 
 status=0

@@ -470,7 +470,8 @@ module ultx_tb;
     if (reg_ack === 1'b1 && ack_previous !== 1'b1 && request_read && reg_rdata !== rdata_previous) begin
       fail("reg_rdata changed less than one core_clk cycle before reg_ack rose");
     end
-    if (reg_rdata !== rdata_previous && !reset_window && !(request_read && request_open)) begin
+    // in shift mode the register outputs carry the scan chains' contents
+    if (reg_rdata !== rdata_previous && !reset_window && test_mode !== 1'b1 && !(request_read && request_open)) begin
       fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h outside a read", rdata_previous, reg_rdata));
     end
   endtask

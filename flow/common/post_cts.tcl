@@ -478,12 +478,17 @@ if { [llength $::ultx_partition_clock_pins] } {
 # scan_en is left free here so that shift paths get hold repair too, and its
 # net, which reaches every scan flop, gets its buffer tree
 unset_case_analysis [get_ports scan_en]
-# test_mode, held by case analysis until now as well, gets its buffers too, and
-# is held again before timing repair, because it selects the clocks at the top
-unset_case_analysis [get_ports test_mode]
+# at the top test_mode, held by case analysis until now as well, gets its
+# buffers too, and is held again before timing repair, because it selects the
+# clocks there
+foreach port $::env(ULTX_BUFFERED_TEST_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
 estimate_parasitics -placement
 repair_design_helper
-set_case_analysis 0 [get_ports test_mode]
+foreach port $::env(ULTX_BUFFERED_TEST_PORTS) {
+  set_case_analysis 0 [get_ports $port]
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

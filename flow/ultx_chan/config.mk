@@ -76,6 +76,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
                                 -repair_clock_nets
 export ULTX_LATE_CLOCK_MACROS = fake*
+export ULTX_BUFFERED_TEST_PORTS = 
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_REPORT_METRICS    = 1
 

@@ -6,32 +6,47 @@ module ultx_read_control (
   input  logic [1:0]      write_symbol,
   input  logic            write_finished,
   input  logic            write_armed,
-  input  logic            write_long,
   input  logic            locked,
 
   output logic [1:0]      decision_symbol,
   output logic            decision_zero,
   output logic            decision_long,
   output logic            late,
+  output logic            write_late,
   output logic            readers_started
 );
 
+  // the long prefix recurs every 56 symbols (four slots)
+  localparam logic [5:0] LAST_PHASE = 6'd55;
+
   logic [1:0] next_symbol;
+  logic [1:0] write_seen;
+  logic [7:0] ahead;
+  logic       ahead_any;
+  logic [5:0] phase;
   logic       issued;
+  logic       taken;
+  logic       dropped;
+  logic       all_on_writer;
   logic       all_on_decision;
   logic       any_waiting;
   logic       arrival;
+  logic       decide_issued;
+  logic       decide_ahead;
 
+  // writer progress
   assign next_symbol = decision_symbol + 2'd1;
-  assign issued = write_symbol == next_symbol;
+  assign issued = ~ahead_any & (write_symbol == next_symbol);
+  assign taken = write_symbol != write_seen;
+  assign dropped = taken & ahead_any;
 
   always_comb begin
-    readers_started = 1'b1;
+    all_on_writer = 1'b1;
     all_on_decision = 1'b1;
     any_waiting = 1'b0;
     for (int n = 0; n < 4; n++) begin
       if (reader_symbol[n] != write_symbol) begin
-        readers_started = 1'b0;
+        all_on_writer = 1'b0;
       end
       if (reader_symbol[n] != decision_symbol) begin
         all_on_decision = 1'b0;
@@ -42,8 +57,17 @@ module ultx_read_control (
     end
   end
 
-  // first reader at position 0 of a symbol that the sequencer has issued
-  assign arrival = issued & all_on_decision & any_waiting;
+  // readers that run ahead are on late symbols, which the writer only drops
+  assign readers_started = all_on_writer | ahead_any;
+
+  // first reader at position 0 of the next symbol
+  assign arrival = all_on_decision & any_waiting;
+  assign decide_issued = arrival & issued & (write_finished | locked);
+
+  // A symbol that the writer has not taken is late while the lanes are locked.
+  // The count saturates, and the readers then wait, so they never lose track
+  // of the writer.
+  assign decide_ahead = arrival & ~issued & locked & (ahead != 8'hff);
 
   // one decision for all four readers, which wait for the writer while unlocked
   always_ff @(posedge clk) begin
@@ -51,16 +75,39 @@ module ultx_read_control (
       decision_symbol <= 2'd3;
       decision_zero <= 1'b1;
       decision_long <= 1'b0;
+      phase <= LAST_PHASE;
       late <= 1'b0;
     end else begin
       late <= 1'b0;
-      if (arrival && (write_finished || locked)) begin
+      if (decide_issued || decide_ahead) begin
         decision_symbol <= next_symbol;
-        decision_zero <= ~write_armed | ~write_finished;
-        decision_long <= write_long;
-        late <= ~write_finished;
+        decision_zero <= decide_ahead | ~write_armed | ~write_finished;
+        decision_long <= phase == LAST_PHASE;
+        phase <= (phase == LAST_PHASE) ? 6'd0 : phase + 6'd1;
+        late <= decide_ahead | ~write_finished;
       end
     end
   end
+
+  // symbols decided late that the writer has not taken yet. The writer drops
+  // each symbol that it takes while the count is not zero.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_seen <= 2'd3;
+      ahead <= 8'd0;
+      ahead_any <= 1'b0;
+    end else begin
+      write_seen <= write_symbol;
+      if (decide_ahead && !dropped) begin
+        ahead <= ahead + 8'd1;
+        ahead_any <= 1'b1;
+      end else if (dropped && !decide_ahead) begin
+        ahead <= ahead - 8'd1;
+        ahead_any <= ahead != 8'd1;
+      end
+    end
+  end
+
+  assign write_late = late | ahead_any;
 
 endmodule

@@ -13,7 +13,6 @@ module ultx_sequencer (
   output logic [1:0] symbol_count,
   output logic [6:0] slot,
   output logic [3:0] symbol_index,
-  output logic       long_prefix,
   output logic       armed
 );
 
@@ -34,7 +33,6 @@ module ultx_sequencer (
       symbol_count <= 2'd3;
       slot <= 7'd0;
       symbol_index <= 4'd0;
-      long_prefix <= 1'b0;
       armed <= 1'b0;
       next_slot <= 7'd0;
       next_symbol <= 4'd0;
@@ -42,7 +40,6 @@ module ultx_sequencer (
       symbol_count <= symbol_count + 2'd1;
       slot <= next_slot;
       symbol_index <= next_symbol;
-      long_prefix <= (next_slot[1:0] == 2'd0) & slot_boundary;
       armed <= take_armed;
       if (next_symbol == 4'd13) begin
         next_symbol <= 4'd0;

@@ -146,7 +146,6 @@ module ultx_top #(
   // symbol sequencer
   logic take;
   logic take_armed;
-  logic long_prefix;
   logic armed;
   logic write_finished;
   logic readers_started;
@@ -167,7 +166,6 @@ module ultx_top #(
     .symbol_count    (symbol_count),
     .slot            (slot),
     .symbol_index    (symbol_index),
-    .long_prefix     (long_prefix),
     .armed           (armed)
   );
 
@@ -229,6 +227,7 @@ module ultx_top #(
   logic [3:0][11:0] write_address;
   logic [3:0][31:0] write_data;
   logic [3:0]       write_grant;
+  logic             write_late;
 
   ultx_grid_writer u_grid_writer (
     .clk             (core_clock),
@@ -239,7 +238,7 @@ module ultx_top #(
     .slot            (slot),
     .symbol_index    (symbol_index),
     .dmrs_map        (dmrs_map),
-    .late            (late),
+    .late            (write_late),
     .finished        (write_finished),
     .reader_symbol   (reader_symbol),
     .reader_active   (reader_active),
@@ -275,12 +274,12 @@ module ultx_top #(
     .write_symbol    (symbol_count),
     .write_finished  (write_finished),
     .write_armed     (armed),
-    .write_long      (long_prefix),
     .locked          (locked),
     .decision_symbol (decision_symbol),
     .decision_zero   (decision_zero),
     .decision_long   (decision_long),
     .late            (late),
+    .write_late      (write_late),
     .readers_started (readers_started)
   );
 
