@@ -44,6 +44,36 @@ of each channel, and the precoder's 32 products a cycle about 40% of the top,
 after its normalization was moved behind the sums. M stays at 8, because the top
 is over its planned size at M = 8 and M = 7 misses the rate.
 
+Outlines
+--------
+
+The outlines are fixed at RTL freeze. Each is derived in the floorplan document
+from the synthesized area, the growth seen at placement and the macros, for 52%
+utilization (standard cells and SRAMs over the core less the partitions) and an
+aspect ratio near 1.3:1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization at placement
+     - aspect ratio
+   * - ``ultx_chan``
+     - 193.752 x 150.120
+     - 191.592 x 147.960, from (1.080, 1.080)
+     - 52.0%
+     - 1.29:1
+   * - ``ultx_top``
+     - 499.176 x 359.370
+     - 497.016 x 357.210, from (1.080, 1.080)
+     - 52.8%
+     - 1.39:1
+
+The top is wider than 1.3:1 because the two rows of grid macros and the 2 x 2
+array of channels fix its width.
+
 Rates
 -----
 

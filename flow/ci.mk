@@ -4,7 +4,8 @@ CI_OUT ?= build/signoff
 
 # the bench passes on the RTL, so mutants are in, and CI_MUTANTS=0 leaves them out
 CI_MUTANTS ?= 1
-CI_CHECKS = lock,design,bench
+# coverage runs from RTL freeze on
+CI_CHECKS = lock,design,bench,coverage
 ifeq ($(CI_MUTANTS),1)
 CI_CHECKS := $(CI_CHECKS),mutants
 endif
