@@ -13,33 +13,49 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-The channel figures come from its routed layout (flow of commit 296fb62, the
-sign-off run recorded in `runs/chan_signoff_1.rst`), the top's from the runs
-named in the table. All rest on the RTL of commit 5307520. The memories have
-typical-only timing views, so every path through a memory is an estimate.
+Figures come from the first routed pass of both levels: the channel of
+`runs/chan_route_1.rst` (flow of commit 296fb62), the top of
+`runs/top_route_1.rst`, both from the RTL of commit 5307520, judged by the
+sign-off runs `runs/chan_signoff_1.rst` and `runs/top_signoff_1.rst` and by the
+project's checks in `runs/checks_1.rst`. The memories have typical-only timing
+views, so every path through a memory is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup and hold, channel | 941 ps, slack >= 0, slow and fast | func: setup met on every core path; hold -2.6 ps at 5 memory inputs (fast) | runs/chan_signoff_1.rst |
-| lane window at the channel's pins | -60 to +60 ps (port budget) | func slow: setup -2.1 ps, hold -1.0 ps (lane_frame, lane_data[20]) | runs/chan_signoff_1.rst |
-| shift mode, channel | slack >= 0 | hold -170 ps on 10 synchronizer inputs, -77 ps on the lane pins | runs/chan_signoff_1.rst |
-| channel route | no violation | 0 after 7 passes, no global route overflow | runs/chan_route_1.rst |
-| core_clk, top | 941 ps | setup -7.5 ps (gearbox), hold met, at global route | runs/top_route_1.rst |
-| lane window at the top's pins | -62 to +10 ps | west lanes setup -89 and -62 ps, east lanes -10 and -4 ps, hold down to -10 ps, at global route | runs/top_route_1.rst |
-| clock insertion | 600 ps, top pin to every leaf | about 800 ps (channel 389 ps mean behind its pin, top branches 317 to 401 ps) | runs/chan_cts_1.rst, top_cts_1.rst |
-| core_clk skew | 100 ps flat, 35 ps in a channel | about 115 ps inside the channel alone (slow, late) | runs/chan_cts_1.rst |
-| clock pin slew | 60 ps (sign-off, typical) | 87 ps at 14 of 5,672 channel clock pins | runs/chan_signoff_1.rst |
+| channel, functional timing | slack >= 0, slow and fast | setup met on every core path; hold -2.6 ps at 5 memory inputs (fast) | runs/chan_signoff_1.rst |
+| lane window at the channel's pins | -60 to +60 ps (port budget) | slow: setup -2.1 ps, hold -1.0 ps | runs/chan_signoff_1.rst |
+| top, functional timing | slack >= 0 | setup -38 ps (one grid reader path), hold -27 ps (55 scan inputs, fast) | runs/top_signoff_1.rst |
+| shift mode, hold | slack >= 0 | -170 ps (channel) and -172 ps (top) at synchronizer inputs between the trees | runs/chan_signoff_1.rst, top_signoff_1.rst |
+| flat timing of the whole chip | slack >= 0 | setup -140 ps, hold -48 ps (slow), lanes and scan inputs | runs/checks_1.rst |
+| lane window at the top's pins | -70 to +70 ps, both corners | slow: -98 to +150 ps; fast: lanes 1 and 3 pass, 0 and 2 reach +122 ps | runs/checks_1.rst |
+| fwd_clk spread | 150 ps | 212 ps slow, 122 ps fast | runs/checks_1.rst |
+| core_clk insertion and skew | 600 ps, 100 ps flat | 826 ps and 270 ps (slow), 479 ps and 148 ps (fast) | runs/checks_1.rst |
+| smp_clk insertion and skew | 600 ps, 80 ps per channel | 587 ps, 58 to 61 ps | runs/checks_1.rst |
+| clock pin slew | 60 ps at typical | 87 ps at 14 of 5,672 channel clock pins | runs/chan_signoff_1.rst |
+| routing | no violation | 0 in both levels, no global route overflow | runs/chan_route_1.rst, top_route_1.rst |
+| DRC, LVS | no error beyond a stock block's | channel DRC passes, LVS fails on one supply island; top LVS passes | runs/chan_signoff_1.rst, top_signoff_1.rst |
+| static IR drop | 1.5% per level | not measured: cells whose supply pins are on no net | runs/chan_signoff_1.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload` |
-| channel cells | planned 26,000, ceiling 52,000 | 51,652 synthesized | runs/chan_place_4.rst |
-| top cells | planned 16,000, ceiling 32,000 | 35,725 synthesized | runs/top_place_3.rst |
-| utilization | 52% | channel 52.0%, top 52.8% at placement | runs/chan_place_4.rst, top_place_3.rst |
-| aspect ratio | near 1.3:1 | channel 1.29, top 1.39 | doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% (LVT and RVT only) | flow settings |
+| channel cells | planned 26,000, ceiling 52,000 | 51,642 synthesized, 57,991 routed | runs/chan_signoff_1.rst, checks_1.rst |
+| top cells | planned 16,000, ceiling 32,000 | 35,725 synthesized, 41,673 routed | runs/checks_1.rst |
+| utilization | 52% | channel 54.8%, top 53.7% routed | runs/checks_1.rst |
+| aspect ratio | near 1.3:1 | channel 1.29, top 1.39 | runs/checks_1.rst |
+| plain channels between macros | 12 um | 2.0 um at most | runs/checks_1.rst |
+| SLVT share | <= 32% of cells | 0% | runs/checks_1.rst |
 | coverage | 90% of lines and branches | top 99.2% / 99.2%, channel 100% / 100% | doc/verification.rst |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 (top), 28 of 30 and 18 of 20 (channel), measured before `stalls` failed | doc/verification.rst |
-| scan shift | every chain | 4 channel chains pass on the routed netlist; 20 top chains pass on the placed netlist | doc/verification.rst |
-| static IR drop | 1.5% per level | not measured: a grid island in one macro gap | runs/chan_route_1.rst |
+| mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 (top), 28 of 30 and 18 of 20 (channel) | doc/verification.rst |
+| scan shift | every chain | all 4 channel chains and all 20 top chains pass on the routed netlists | doc/verification.rst, make scan-shift |
+
+## RTL freeze
+
+The RTL is frozen at commit f343691, the read control's correction that the
+bench run `stalls` called for. The outlines of both levels are fixed in the
+specification (section Outlines). From this commit on CI also runs coverage, and
+any later RTL change needs a reason from a report, a review or a failing test.
+The routed layouts of the first pass (commit 296fb62 for the channel, 5307520's
+RTL for both) predate the freeze; the channel's RTL is unchanged by it, the
+top's read control, sequencer and top module are not.
 
 ## Status
 
