@@ -24,7 +24,11 @@ foreach inst [$block getInsts] {
 # repair
 # Only new and resized cells may move, so the unchanged ones are locked
 # around the detailed placement.
+# The routed database keeps no global routes, which repair estimates its nets
+# from, so global route runs once more before the incremental round.
 remove_fillers
+global_route
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 

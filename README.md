@@ -61,37 +61,39 @@ top's read control, sequencer and top module are not.
 
 Closed: the specification and interface (`doc/`), the design review table, the
 bit-exact reference model (`model/`), the RTL of both levels at full size
-(`rtl/`), the top-level bench with twelve runs (`tb/`), the four-state reset
-check, both modes' constraints of both levels (`constraints/`), the sign-off
-configurations (`signoff/`), the clock trees of both levels, the channel routed
-to GDS with no router violation and its views from the routed layout, a whole
-sign-off run of the channel, the scan shift simulation and the project's layout
-checks (`make checks`, each with a selftest).
+(`rtl/`), frozen; the top-level bench with twelve runs, all passing (`tb/`);
+coverage above 90% at both levels; the four-state reset check; both modes'
+constraints of both levels (`constraints/`); the sign-off configurations
+(`signoff/`); the clock trees of both levels; both levels routed to GDS with no
+router violation; the channel's views from its routed layout; a whole sign-off
+run of each level; the scan shift simulation through every chain of both
+routed levels; and the project's layout checks (`make checks`), each with a
+selftest.
 
-Open, with the items in `signoff/pending` and `tb/pending`:
+Open, each with its figures in `signoff/pending` and the records in `runs/`:
 
-- The bench run `stalls` fails on an RTL fault: while the lanes are locked, the
-  readers wait at a symbol that the grid writer has not yet taken, so the lanes
-  run dry instead of sending the late symbol as zeros. The RTL is therefore not
-  frozen, and mutants and coverage stay open behind this run.
-- The top is routed in this pass without an ECO, and its whole sign-off run is
-  recorded in `runs/` as far as it went (see the record).
-- Clock insertion is about 800 ps against 600 ps and the channel's own skew
-  about 115 ps, because the channel's 76 clock gates add a level and the top's
-  registers are delayed to the channel's latency.
-- The west lanes at the top miss their window by up to 89 ps; the top's lane
-  nets carry identical repeaters, but their routes differ.
-- The channel's grid leaves one island of rows in a macro gap (1,108 pins), which
-  fails the grid, LVS and drop checks; the fix is a strap or blockage in every
-  macro gap at the next floorplan.
-- Shift-mode hold between the two clock trees (synchronizer inputs and lane
-  pins), 14 clock pins over the slew limit, unbuffered `scan_in` ports, and 320
-  IFFT delay-line registers whose names synthesis changed.
-- `make signoff` from a clean checkout has not been run yet.
+- The routed layouts of the first pass predate the RTL freeze and several flow
+  corrections (second pass: the channel's M5 supply pairs every 2.7 um, buffered
+  `test_mode` and `scan_in`, supplies of kept cells, the top placed on the routed
+  channel's LEF). A second pass of both levels is under way.
+- The lanes at the top's pins miss the ±70 ps window at the slow corner (-98 to
+  +150 ps) and the forwarded clocks spread 212 ps: the lane nets carry identical
+  repeaters but routes of their own length, and one bit's early and late changes
+  lie 120 ps apart over paths of about 600 ps.
+- `core_clk` insertion is 826 ps against 600 ps and its flat skew 270 ps against
+  100 ps (slow corner), because the channel's 76 clock gates add a level and its
+  gated branches spread by about 190 ps.
+- Shift-mode hold misses by up to 236 ps where the two trees meet (synchronizer
+  inputs and the lane pins), because the flow repairs hold in functional mode
+  only, where those paths are crossings.
+- The ECO stage on the routed database (`flow/common/eco.tcl`, `do-ultx-eco`) has
+  not completed a round yet (RSZ-0074 on the first attempt).
+- `make signoff` from a clean checkout was started on commit e0c49ac; what it
+  gave is recorded when it ends.
 - Across an `smp_clk` reset alone the strobe count restarts with the next whole
   symbol (design review R2).
-- Both levels are over their planned sizes (channel 51,652 cells against
-  26,000, top 35,725 against 16,000 and above its 32,000 ceiling), and the top's
+- Both levels are over their planned sizes (channel 51,642 cells against
+  26,000, top 35,713 against 16,000 and above its 32,000 ceiling), and the top's
   aspect ratio is 1.39:1, because the grid macros and channels fix its width.
 
 The design is not signed off.
