@@ -71,7 +71,15 @@ a pattern depends on the chain's length. The chain order is written by the flow.
 Views
 -----
 
-``make`` builds the hand-off views of both levels from a clean checkout: GDS, LEF,
-Liberty for the slow and the fast corner, the netlist, SPEF and the SDC of each
-mode. The fakeram views are typical only, so every SRAM timing figure is an
-estimate and carries a 10% derate in the constraints.
+``make signoff`` builds both levels from a clean checkout and leaves the hand-off
+views under ``build/flow/LEVEL/results``: the GDS (``6_final.gds``), the netlist
+(``6_final.v``), the extracted SPEF (``6_final.spef``) and the routed database
+(``6_final.odb``) of each level, with the SDC of each mode in ``constraints/``.
+The channel's timing model is ``ultx_chan.lef`` with ``ultx_chan_slow.lib``,
+``ultx_chan_typical.lib`` and ``ultx_chan_fast.lib``, each written in a session
+of its own from the routed channel and its SPEF, from an SDC without driving
+cells. ``ultx_chan_CORNER_latency.tcl`` gives the mean latency of each of the
+channel's trees behind its clock pin, which the top's tree allows for. The
+per-lane skew table is written by ``make check-lanes`` to
+``build/checks/lane_skew.rst``. The fakeram views are typical only, so every
+SRAM timing figure is an estimate and carries a 10% derate in the constraints.
