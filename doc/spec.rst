@@ -533,6 +533,12 @@ out at 389 ps for ``core_clk`` and 183 ps for ``smp_clk`` (slow corner, mean
 of early and late), above the plan's 250 ps, because the 76 clock gates add a
 level and the builder balances the ungated registers to them.
 
+In shift mode ``scan_clk`` drives both trees, so a register of one domain that
+feeds the first stage of the other domain's synchronizer forms a hold path
+across two trees of different latency. Each such input carries a fixed chain of
+ten BUFx2 RVT, about 250 ps at the slow corner and 120 ps at the fast corner,
+which the crossing's 800 ps bound affords.
+
 The lane flops of a channel sit on one leaf of the ``smp_clk`` tree beside the
 lane pins. The ``fwd_clk`` gate (``ultx_clock_forward``) takes its clock from that
 same leaf through a fixed delay of about one clock-to-output plus 25 ps, so that

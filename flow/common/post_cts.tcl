@@ -493,6 +493,52 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# fixed delay into each synchronizer
+# Shift mode clocks both trees from scan_clk, so a path from a register of one
+# domain into the first stage of the other domain's synchronizer becomes a hold
+# path there, one that the functional constraints never show. Each such input
+# gets a fixed chain of buffers, which the crossing's 800 ps bound can afford.
+if { [info exists ::env(ULTX_SYNC_PAD_CELLS)] && $::env(ULTX_SYNC_PAD_CELLS) != "" } {
+  set padded 0
+  foreach inst [$block getInsts] {
+    if { ![string match $::env(ULTX_SYNC_FIRST_STAGES) [$inst getName]] } {
+      continue
+    }
+    set d [$inst findITerm D]
+    if { $d == "NULL" || [$d getNet] == "NULL" } {
+      continue
+    }
+    # the register behind the inverter of its QN and any buffers on the wire
+    set driver [net_driver [$d getNet]]
+    while { $driver != "NULL" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]] } {
+      set driver [net_driver [[input_iterm $driver] getNet]]
+    }
+    if { $driver == "NULL" || (![string match *DFF* [[$driver getMaster] getName]] &&
+                               ![string match SDF* [[$driver getMaster] getName]]) } {
+      continue
+    }
+    set net [$d getNet]
+    lassign [inst_center $inst] x y
+    set stage 0
+    foreach cell $::env(ULTX_SYNC_PAD_CELLS) {
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] sync_pad_${padded}_$stage]
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set next [odb::dbNet_create $block sync_pad_net_${padded}_$stage]
+      [input_iterm $pad] connect $net
+      [output_iterm $pad] connect $next
+      set net $next
+      incr stage
+    }
+    $d disconnect
+    $d connect $net
+    incr padded
+  }
+  global_connect
+  estimate_parasitics -placement
+  utl::info FLW 946 "$padded synchronizer inputs padded with $::env(ULTX_SYNC_PAD_CELLS)"
+}
+
 # Hold repair may take more than the default fifth of the design in buffers:
 # about one scan input in two needs a delay behind a tree that is not balanced
 # between its gated and ungated branches.

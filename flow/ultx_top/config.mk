@@ -76,6 +76,12 @@ export CTS_ARGS               = -buf_list BUFx12_ASAP7_75t_L -sink_clustering_en
                                 -repair_clock_nets
 export ULTX_LATE_CLOCK_MACROS = fake*
 export ULTX_BUFFERED_TEST_PORTS = test_mode
+# about 250 ps at the slow corner and 120 ps at the fast one
+export ULTX_SYNC_FIRST_STAGES = *stage1*
+export ULTX_SYNC_PAD_CELLS    = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+                                BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+                                BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+                                BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_REPORT_METRICS    = 1
 
