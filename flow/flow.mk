@@ -62,7 +62,7 @@ CHAN_STAMP = @python3 scripts/stage_stamp.py save $(CHAN_RESULTS) $(CHAN_STAGES)
 TOP_STAMP  = @python3 scripts/stage_stamp.py save $(TOP_RESULTS) $(TOP_STAGES)
 
 .PHONY: chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route
-.PHONY: chan-final chan-views chan-abstract
+.PHONY: chan-eco chan-final chan-views chan-abstract
 .PHONY: top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-final
 .PHONY: chan-image top-image flow-images signoff chan-redo top-redo chan-stamp top-stamp
 
@@ -98,7 +98,15 @@ chan-route: chan-grt
 	$(CHAN_ORFS) route
 	$(CHAN_STAMP)
 
-chan-final: chan-route
+# the routed database's scripted ECO (cell swaps of one footprint), then fill,
+# the final database and the GDS
+chan-eco: chan-route
+	$(MAKE) --no-print-directory $(CHAN_RESULTS)/5_4_eco.odb
+
+$(CHAN_RESULTS)/5_4_eco.odb: $(CHAN_RESULTS)/5_3_fillcell.odb
+	$(CHAN_ORFS) do-ultx-eco-swap
+
+chan-final: chan-eco
 	$(CHAN_ORFS) finish
 	$(CHAN_STAMP)
 

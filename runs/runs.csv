@@ -21,3 +21,4 @@ top_route_1,ultx_top,GDS,-0.089,,-0.010,0,0,,,,top_route_1.rst
 top_signoff_1,ultx_top,sign-off (FAIL),-0.143,,-0.172,0,0,5421,53.7,41673,top_signoff_1.rst
 chan_eco_1,ultx_chan,ECO (stopped),,,,,,,,,chan_eco_1.rst
 chan_route_2,ultx_chan,GDS,,,,0,0,,,,chan_route_2.rst
+chan_eco_2,ultx_chan,ECO swap and GDS,,,,0,0,,,,chan_eco_2.rst

@@ -22,3 +22,10 @@ do-ultx-image:
 do-ultx-eco:
 	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
 	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
+
+# footprint-preserving swaps on the routed database (ULTX_ECO_SWAPS: pairs of
+# instance and master)
+.PHONY: do-ultx-eco-swap
+do-ultx-eco-swap:
+	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco_swap.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_swap.log
+	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb

@@ -88,6 +88,9 @@ export ULTX_LANE_LEAF_CELL      = BUFx12_ASAP7_75t_L
 export ULTX_LANE_FLOP_CELL      = SDFHx4_ASAP7_75t_L
 export ULTX_LANE_PORT_CELL      = BUFx6f_ASAP7_75t_L
 export ULTX_FORWARD_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+# the routed lane window (chan_signoff_2: setup -5.5 ps, hold +9.5 ps at the
+# slow corner) moves the forwarded clock by one stage's flavour, about 6 ps
+export ULTX_ECO_SWAPS = forward_delay_1 BUFx2_ASAP7_75t_R
 
 # the register files have no layout of their own in the kit
 export GDS_ALLOW_EMPTY = fake.*
