@@ -1,4 +1,20 @@
 name,figure,value
+ultx_chan,bench_lane_msps,491.64
+ultx_chan,bench_prefix_latency_cycles,6
+ultx_chan,cell_area_um2,8038.68
+ultx_chan,core_area_um2,28348
+ultx_chan,die_area_um2,29086.1
+ultx_chan,excepted_endpoints,120
+ultx_chan,exceptions,14
+ultx_chan,hold_slack_ns,-0.188829
+ultx_chan,max_delays_ns,0.8
+ultx_chan,multicycles,-1
+ultx_chan,period_ns,0.941
+ultx_chan,power_mw,70.7831
+ultx_chan,setup_slack_ns,-0.002355
+ultx_chan,synth_cells,51642
+ultx_chan,timed_endpoints,24706
+ultx_chan,wire_length_um,247273
 ultx_top,bench_lane_msps,491.64
 ultx_top,bench_prefix_latency_cycles,6
 ultx_top,cell_area_um2,5420.68
