@@ -13,39 +13,42 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-Figures come from the first routed pass of both levels: the channel of
-`runs/chan_route_1.rst` (flow of commit 296fb62), the top of
-`runs/top_route_1.rst`, both from the RTL of commit 5307520, judged by the
-sign-off runs `runs/chan_signoff_1.rst` and `runs/top_signoff_1.rst` and by the
-project's checks in `runs/checks_1.rst`. The memories have typical-only timing
-views, so every path through a memory is an estimate.
+The channel's figures come from its second pass (`runs/chan_route_2.rst`, the
+ECO of `runs/chan_eco_2.rst`, flow of commit e28ccfa, RTL of the freeze) and
+its sign-off run `runs/chan_signoff_2.rst`. The top's and the flat figures come
+from the first routed pass (`runs/top_route_1.rst`, RTL of commit 5307520,
+before the freeze), judged by `runs/top_signoff_1.rst` and the project's checks
+in `runs/checks_1.rst`. The memories have typical-only timing views, so every
+path through a memory is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel, functional timing | slack >= 0, slow and fast | setup met on every core path; hold -2.6 ps at 5 memory inputs (fast) | runs/chan_signoff_1.rst |
-| lane window at the channel's pins | -60 to +60 ps (port budget) | slow: setup -2.1 ps, hold -1.0 ps | runs/chan_signoff_1.rst |
+| channel, functional setup and hold | slack >= 0, every corner | core paths met; hold met (+2.7 ps fast) | runs/chan_signoff_2.rst |
+| lane window at the channel's pins | -60 to +60 ps (port budget) | setup -0.4 ps (slow), -2.4 ps (fast); hold met | runs/chan_signoff_2.rst |
+| channel, shift-mode hold | slack >= 0 | -189 ps at synchronizer inputs, -80 ps at the lane pins | runs/chan_signoff_2.rst |
+| channel IR drop | 1.5% of the 3% per rail | 1.22% (8.5 mV) | runs/chan_signoff_2.rst |
+| channel DRC, LVS, grid | no error beyond a stock block's | pass | runs/chan_signoff_2.rst |
+| channel clock pin slew | 60 ps at typical | 67 ps at 2 of 5,672 pins | runs/chan_signoff_2.rst |
 | top, functional timing | slack >= 0 | setup -38 ps (one grid reader path), hold -27 ps (55 scan inputs, fast) | runs/top_signoff_1.rst |
-| shift mode, hold | slack >= 0 | -170 ps (channel) and -172 ps (top) at synchronizer inputs between the trees | runs/chan_signoff_1.rst, top_signoff_1.rst |
+| top, shift-mode hold | slack >= 0 | -172 ps at one synchronizer (now padded) | runs/top_signoff_1.rst |
 | flat timing of the whole chip | slack >= 0 | setup -140 ps, hold -48 ps (slow), lanes and scan inputs | runs/checks_1.rst |
 | lane window at the top's pins | -70 to +70 ps, both corners | slow: -98 to +150 ps; fast: lanes 1 and 3 pass, 0 and 2 reach +122 ps | runs/checks_1.rst |
 | fwd_clk spread | 150 ps | 212 ps slow, 122 ps fast | runs/checks_1.rst |
 | core_clk insertion and skew | 600 ps, 100 ps flat | 826 ps and 270 ps (slow), 479 ps and 148 ps (fast) | runs/checks_1.rst |
 | smp_clk insertion and skew | 600 ps, 80 ps per channel | 587 ps, 58 to 61 ps | runs/checks_1.rst |
-| clock pin slew | 60 ps at typical | 87 ps at 14 of 5,672 channel clock pins | runs/chan_signoff_1.rst |
-| routing | no violation | 0 in both levels, no global route overflow | runs/chan_route_1.rst, top_route_1.rst |
-| DRC, LVS | no error beyond a stock block's | channel DRC passes, LVS fails on one supply island; top LVS passes | runs/chan_signoff_1.rst, top_signoff_1.rst |
-| static IR drop | 1.5% per level | not measured: cells whose supply pins are on no net | runs/chan_signoff_1.rst |
+| routing | no violation | 0 in both levels, no global route overflow | runs/chan_route_2.rst, top_route_1.rst |
+| top DRC, LVS | no error beyond a stock block's | pass | runs/top_signoff_1.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload` |
-| channel cells | planned 26,000, ceiling 52,000 | 51,642 synthesized, 57,991 routed | runs/chan_signoff_1.rst, checks_1.rst |
-| top cells | planned 16,000, ceiling 32,000 | 35,725 synthesized, 41,673 routed | runs/checks_1.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,642 synthesized | runs/chan_signoff_2.rst |
+| top cells | planned 16,000, ceiling 32,000 | 35,713 synthesized, 41,673 routed | runs/top_signoff_1.rst, checks_1.rst |
 | utilization | 52% | channel 54.8%, top 53.7% routed | runs/checks_1.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 | runs/checks_1.rst |
 | plain channels between macros | 12 um | 2.0 um at most | runs/checks_1.rst |
 | SLVT share | <= 32% of cells | 0% | runs/checks_1.rst |
-| coverage | 90% of lines and branches | top 99.2% / 99.2%, channel 100% / 100% | doc/verification.rst |
+| coverage | 90% of lines and branches | top 99.2% / 99.2%, channel 100% / 100% | doc/verification.rst, runs/chan_signoff_2.rst |
 | mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 (top), 28 of 30 and 18 of 20 (channel) | doc/verification.rst |
-| scan shift | every chain | all 4 channel chains and all 20 top chains pass on the routed netlists | doc/verification.rst, make scan-shift |
+| scan shift | every chain | all 4 channel chains (second pass) and all 20 top chains (first pass) pass on the routed netlists | make scan-shift |
 
 ## RTL freeze
 
@@ -72,24 +75,25 @@ selftest.
 
 Open, each with its figures in `signoff/pending` and the records in `runs/`:
 
-- The routed layouts of the first pass predate the RTL freeze and several flow
-  corrections (second pass: the channel's M5 supply pairs every 2.7 um, buffered
-  `test_mode` and `scan_in`, supplies of kept cells, the top placed on the routed
-  channel's LEF). A second pass of both levels is under way.
+- The top's second pass (frozen RTL, the routed channel's LEF and views,
+  buffered `test_mode` and `scan_in`, supplies of kept cells, padded synchronizer
+  inputs) is being routed; the top's figures above are still the first pass's.
 - The lanes at the top's pins miss the ±70 ps window at the slow corner (-98 to
   +150 ps) and the forwarded clocks spread 212 ps: the lane nets carry identical
   repeaters but routes of their own length, and one bit's early and late changes
-  lie 120 ps apart over paths of about 600 ps.
+  lie 120 ps apart over paths of about 600 ps. At the channel's own pins the
+  window is missed by 0.4 to 2.4 ps.
 - `core_clk` insertion is 826 ps against 600 ps and its flat skew 270 ps against
   100 ps (slow corner), because the channel's 76 clock gates add a level and its
   gated branches spread by about 190 ps.
-- Shift-mode hold misses by up to 236 ps where the two trees meet (synchronizer
-  inputs and the lane pins), because the flow repairs hold in functional mode
-  only, where those paths are crossings.
-- The ECO stage on the routed database (`flow/common/eco.tcl`, `do-ultx-eco`) has
-  not completed a round yet (RSZ-0074 on the first attempt).
-- `make signoff` from a clean checkout was started on commit e0c49ac; what it
-  gave is recorded when it ends.
+- Shift-mode hold misses where the two trees meet under one clock: the channel's
+  synchronizer inputs (-189 ps; the top's now carry a fixed delay, the
+  channel's not yet) and its lane pins (-80 ps).
+- The repairing ECO round (`flow/common/eco.tcl`) has not completed; the swap
+  ECO (`eco_swap.tcl`) runs in the flow.
+- `make signoff` from a clean checkout (commit e0c49ac) was started at 14:59 and
+  had built the channel to GDS with its views and the top to global route when
+  this README was written.
 - Across an `smp_clk` reset alone the strobe count restarts with the next whole
   symbol (design review R2).
 - Both levels are over their planned sizes (channel 51,642 cells against
