@@ -9,7 +9,7 @@ cyclic prefix and sends 491.52 Msps on a source-synchronous lane. It is built in
 ASAP7 at 1.0625 GHz as the top level `ultx_top` with eight grid SRAMs and four
 copies of `ultx_chan` with ten SRAMs each.
 
-![routed channel partition: the memory row along the north edge, the datapath below it, pins on the south edge](doc/images/ultx_chan.png)
+![routed top level: grid SRAMs at the west, the four channels at the east, the top logic in the corridor between them](doc/images/ultx_top.png)
 
 ## Targets and results
 
