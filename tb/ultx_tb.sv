@@ -1321,6 +1321,9 @@ module ultx_tb;
   // scan_clk runs both trees in shift mode and every fwd_clk stays low. the state is unknown
   // afterwards, so both resets follow.
   task automatic shift_mode();
+    bit core_was_judged;
+    core_was_judged = core_judged;
+    core_judged = 1'b0;
     lanes_judged = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
@@ -1331,6 +1334,7 @@ module ultx_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     reset_pulse(1'b1, 1'b1);
+    core_judged = core_was_judged;
     lanes_judged = 1'b1;
   endtask
 
