@@ -13,42 +13,41 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-The channel's figures come from its second pass (`runs/chan_route_2.rst`, the
-ECO of `runs/chan_eco_2.rst`, flow of commit e28ccfa, RTL of the freeze) and
-its sign-off run `runs/chan_signoff_2.rst`. The top's and the flat figures come
-from the first routed pass (`runs/top_route_1.rst`, RTL of commit 5307520,
-before the freeze), judged by `runs/top_signoff_1.rst` and the project's checks
-in `runs/checks_1.rst`. The memories have typical-only timing views, so every
-path through a memory is an estimate.
+The figures come from the second routed pass of both levels, on the frozen RTL:
+the channel of `runs/chan_route_2.rst` with the ECO of `runs/chan_eco_2.rst`
+(flow of commit e28ccfa) and the top of `runs/top_route_2.rst` (flow of commit
+89e66cf), judged by the sign-off runs `runs/chan_signoff_2.rst` and
+`runs/top_signoff_2.rst` and by the project's checks in `runs/checks_2.rst`.
+The memories have typical-only timing views, so every path through a memory is
+an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | channel, functional setup and hold | slack >= 0, every corner | core paths met; hold met (+2.7 ps fast) | runs/chan_signoff_2.rst |
 | lane window at the channel's pins | -60 to +60 ps (port budget) | setup -0.4 ps (slow), -2.4 ps (fast); hold met | runs/chan_signoff_2.rst |
-| channel, shift-mode hold | slack >= 0 | -189 ps at synchronizer inputs, -80 ps at the lane pins | runs/chan_signoff_2.rst |
-| channel IR drop | 1.5% of the 3% per rail | 1.22% (8.5 mV) | runs/chan_signoff_2.rst |
-| channel DRC, LVS, grid | no error beyond a stock block's | pass | runs/chan_signoff_2.rst |
-| channel clock pin slew | 60 ps at typical | 67 ps at 2 of 5,672 pins | runs/chan_signoff_2.rst |
-| top, functional timing | slack >= 0 | setup -38 ps (one grid reader path), hold -27 ps (55 scan inputs, fast) | runs/top_signoff_1.rst |
-| top, shift-mode hold | slack >= 0 | -172 ps at one synchronizer (now padded) | runs/top_signoff_1.rst |
-| flat timing of the whole chip | slack >= 0 | setup -140 ps, hold -48 ps (slow), lanes and scan inputs | runs/checks_1.rst |
-| lane window at the top's pins | -70 to +70 ps, both corners | slow: -98 to +150 ps; fast: lanes 1 and 3 pass, 0 and 2 reach +122 ps | runs/checks_1.rst |
-| fwd_clk spread | 150 ps | 212 ps slow, 122 ps fast | runs/checks_1.rst |
-| core_clk insertion and skew | 600 ps, 100 ps flat | 826 ps and 270 ps (slow), 479 ps and 148 ps (fast) | runs/checks_1.rst |
-| smp_clk insertion and skew | 600 ps, 80 ps per channel | 587 ps, 58 to 61 ps | runs/checks_1.rst |
-| routing | no violation | 0 in both levels, no global route overflow | runs/chan_route_2.rst, top_route_1.rst |
-| top DRC, LVS | no error beyond a stock block's | pass | runs/top_signoff_1.rst |
+| top, functional setup | slack >= 0 | core paths met; west lanes -122 ps at the pins | runs/top_signoff_2.rst |
+| top, functional hold | slack >= 0 | -1.5 ps (2 scan inputs, slow), -7 ps (9 grid memory inputs, fast), lanes -8 ps | runs/top_signoff_2.rst |
+| shift-mode hold | slack >= 0 | channel -189 ps (synchronizer inputs), -80 ps (lane pins); top -113 ps (scan_in[16]) | runs/chan_signoff_2.rst, top_signoff_2.rst |
+| flat timing of the whole chip | slack >= 0 | setup -119.5 ps (lanes), hold -19.0 ps (slow) | runs/checks_2.rst |
+| lane window at the top's pins | -70 to +70 ps, both corners | lanes 1 and 3 pass (-50 to +21 ps); lanes 0 and 2 reach +130 ps (slow) | runs/checks_2.rst, doc/lane_skew.rst |
+| fwd_clk spread | 150 ps | 146 ps slow, 82 ps fast | runs/checks_2.rst |
+| core_clk insertion and skew | 600 ps, 100 ps flat | 828 ps and 240 ps (slow), 477 ps and 128 ps (fast) | runs/checks_2.rst |
+| smp_clk insertion and skew | 600 ps, 80 ps per channel | 559 ps, 66 to 69 ps | runs/checks_2.rst |
+| static IR drop | 1.5% per level | channel 1.22%; top 4.68% (VSS), 3.28% (VDD) | runs/chan_signoff_2.rst, top_signoff_2.rst |
+| clock pin slew | 60 ps at typical | channel 67 ps at 2 of 5,672 pins; top met | runs/chan_signoff_2.rst, top_signoff_2.rst |
+| routing | no violation | 0 in both levels, no global route overflow | runs/chan_route_2.rst, top_route_2.rst |
+| DRC, LVS | no error beyond a stock block's | channel: both pass; top: LVS passes, DRC see the record | runs/chan_signoff_2.rst, top_signoff_2.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload` |
-| channel cells | planned 26,000, ceiling 52,000 | 51,642 synthesized | runs/chan_signoff_2.rst |
-| top cells | planned 16,000, ceiling 32,000 | 35,713 synthesized, 41,673 routed | runs/top_signoff_1.rst, checks_1.rst |
-| utilization | 52% | channel 54.8%, top 53.7% routed | runs/checks_1.rst |
-| aspect ratio | near 1.3:1 | channel 1.29, top 1.39 | runs/checks_1.rst |
-| plain channels between macros | 12 um | 2.0 um at most | runs/checks_1.rst |
-| SLVT share | <= 32% of cells | 0% | runs/checks_1.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,642 synthesized, 58,411 routed | runs/chan_signoff_2.rst, checks_2.rst |
+| top cells | planned 16,000, ceiling 32,000 | 35,713 synthesized, 41,267 routed | runs/checks_2.rst |
+| utilization | 52% | channel 54.9%, top 53.7% routed | runs/checks_2.rst |
+| aspect ratio | near 1.3:1 | channel 1.29, top 1.39 | runs/checks_2.rst |
+| plain channels between macros | 12 um | 2.0 um at most | runs/checks_2.rst |
+| SLVT share | <= 32% of cells | 0% | runs/checks_2.rst |
 | coverage | 90% of lines and branches | top 99.2% / 99.2%, channel 100% / 100% | doc/verification.rst, runs/chan_signoff_2.rst |
 | mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 (top), 28 of 30 and 18 of 20 (channel) | doc/verification.rst |
-| scan shift | every chain | all 4 channel chains (second pass) and all 20 top chains (first pass) pass on the routed netlists | make scan-shift |
+| scan shift | every chain | all 4 channel chains and all 20 top chains pass on the routed netlists | make scan-shift |
 
 ## RTL freeze
 
@@ -75,25 +74,31 @@ selftest.
 
 Open, each with its figures in `signoff/pending` and the records in `runs/`:
 
-- The top's second pass (frozen RTL, the routed channel's LEF and views,
-  buffered `test_mode` and `scan_in`, supplies of kept cells, padded synchronizer
-  inputs) is being routed; the top's figures above are still the first pass's.
-- The lanes at the top's pins miss the ±70 ps window at the slow corner (-98 to
-  +150 ps) and the forwarded clocks spread 212 ps: the lane nets carry identical
-  repeaters but routes of their own length, and one bit's early and late changes
-  lie 120 ps apart over paths of about 600 ps. At the channel's own pins the
-  window is missed by 0.4 to 2.4 ps.
-- `core_clk` insertion is 826 ps against 600 ps and its flat skew 270 ps against
-  100 ps (slow corner), because the channel's 76 clock gates add a level and its
-  gated branches spread by about 190 ps.
+- The west lanes (0 and 2) at the top's pins change up to 130 ps late against
+  their forwarded clock: their 34 nets carry identical repeaters across 175 um
+  of corridor, but the router gives each its own length. The lanes need one
+  route pattern, a bundle on one layer. At the channel's own pins the window is
+  missed by 0.4 to 2.4 ps.
+- `core_clk` insertion is 828 ps against 600 ps and its flat skew 240 ps against
+  100 ps (slow corner), because the channel's 76 clock gates add a level, its
+  gated branches spread by about 190 ps, and the top's registers are delayed to
+  the channel's latency.
+- The top's static drop is 4.68% (VSS) and 3.28% (VDD) against 1.5%: its M7
+  straps at 10.8 um carry the channels' 280 mW.
 - Shift-mode hold misses where the two trees meet under one clock: the channel's
-  synchronizer inputs (-189 ps; the top's now carry a fixed delay, the
-  channel's not yet) and its lane pins (-80 ps).
+  synchronizer inputs (-189 ps; the top's already carry a fixed delay), its lane
+  pins (-80 ps) and one top scan input (-113 ps).
+- A few pins over the slew limits (one channel scan input, two channel clock
+  pins, nine top pins) and hold misses of a few picoseconds at scan and memory
+  inputs after routing.
+- The top's database reads the channel's LEF back with other obstructions on the
+  implant layers and M1 to M6 than the view file has; the cause is not known.
 - The repairing ECO round (`flow/common/eco.tcl`) has not completed; the swap
-  ECO (`eco_swap.tcl`) runs in the flow.
-- `make signoff` from a clean checkout (commit e0c49ac) was started at 14:59 and
-  had built the channel to GDS with its views and the top to global route when
-  this README was written.
+  ECO (`flow/common/eco_swap.tcl`) runs in the flow.
+- `make signoff` from a clean checkout of commit e0c49ac (the frozen RTL and the
+  second-pass settings, before the synchronizer delay and the ECO stage) had
+  built both levels to their final databases when this was written; its
+  sign-off runs had not ended.
 - Across an `smp_clk` reset alone the strobe count restarts with the next whole
   symbol (design review R2).
 - Both levels are over their planned sizes (channel 51,642 cells against
