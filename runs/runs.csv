@@ -26,3 +26,4 @@ chan_signoff_2,ultx_chan,sign-off (FAIL),-0.002,,-0.189,0,0,8039,,51642,chan_sig
 top_route_2,ultx_top,GDS,,,,0,0,,,,top_route_2.rst
 checks_2,both,project checks,-0.120,,-0.019,,,,53.7,,checks_2.rst
 top_signoff_2,ultx_top,sign-off (FAIL),-0.122,,-0.113,0,0,5393,53.7,41267,top_signoff_2.rst
+make_signoff_1,both,GDS of both levels (sign-off running),,,,0,,,,,make_signoff_1.rst

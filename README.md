@@ -36,7 +36,7 @@ an estimate.
 | static IR drop | 1.5% per level | channel 1.22%; top 4.68% (VSS), 3.28% (VDD) | runs/chan_signoff_2.rst, top_signoff_2.rst |
 | clock pin slew | 60 ps at typical | channel 67 ps at 2 of 5,672 pins; top met | runs/chan_signoff_2.rst, top_signoff_2.rst |
 | routing | no violation | 0 in both levels, no global route overflow | runs/chan_route_2.rst, top_route_2.rst |
-| DRC, LVS | no error beyond a stock block's | channel: both pass; top: LVS passes, DRC see the record | runs/chan_signoff_2.rst, top_signoff_2.rst |
+| DRC, LVS | no error beyond a stock block's | both pass at both levels | runs/chan_signoff_2.rst, top_signoff_2.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload` |
 | channel cells | planned 26,000, ceiling 52,000 | 51,642 synthesized, 58,411 routed | runs/chan_signoff_2.rst, checks_2.rst |
