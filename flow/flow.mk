@@ -188,22 +188,32 @@ top-orfs:
 	$(TOP_ORFS) $(TARGET)
 
 # sign-off of both levels from the sources: the flow to GDS, the channel's
-# views, then the sign-off command and the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
+# views, then the sign-off command and the project's own checks. The channel's
+# sign-off run goes on beside the top's flow, and the top's beside the checks.
+# Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_RUN_JOBS ?= $(FLOW_CORES)
+signoff_level = { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/$(1) \
+  > $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).status; }
 
 signoff:
-	$(MAKE) --no-print-directory top-final
 	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/*.status
+	$(MAKE) --no-print-directory chan-views
 	status=0; \
+	$(call signoff_level,ultx_chan) & \
+	if $(MAKE) --no-print-directory top-final; then \
+	  $(call signoff_level,ultx_top) & \
+	  for check in checks scan-shift xcheck; do \
+	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
+	    echo "$$check: $$(tail -1 $(SIGNOFF_OUT)/$$check.log)"; \
+	  done; \
+	else \
+	  status=1; \
+	fi; \
+	wait; \
 	for level in ultx_chan ultx_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/$$level \
-	    > $(SIGNOFF_OUT)/$$level.log 2>&1 || status=1; \
-	  tail -1 $(SIGNOFF_OUT)/$$level.log; \
-	done; \
-	for check in checks scan-shift xcheck; do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
-	  echo "$$check: $$(tail -1 $(SIGNOFF_OUT)/$$check.log)"; \
+	  tail -1 $(SIGNOFF_OUT)/$$level.log 2>/dev/null || echo "$$level: no sign-off run"; \
+	  [ "$$(cat $(SIGNOFF_OUT)/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	exit $$status
