@@ -1,86 +1,780 @@
-Integration notes
-=================
+Bioko-ULTX integration
+======================
 
-Bioko-ULTX is delivered as the hardened top level ``ultx_top``, which holds four
-hardened copies of ``ultx_chan``. The chip places two Bioko-ULTX blocks, one for
-each uplink carrier. This page gives what chip integration needs beyond the
-interface description.
+Bioko-ULTX is delivered as one hardened block, ``ultx_top``. It holds four
+hardened copies of the channel partition ``ultx_chan`` (``u_chan0`` to
+``u_chan3``), eight grid SRAMs, the four lane ports and the top's own logic.
+The chip places two blocks, one for each uplink carrier. The encoder and the SoC
+clock face the block's west edge and the radio front end faces its east edge.
+The ports and registers are given in the interface description and the function
+in the specification.
 
-Placement and pins
-------------------
+Every measured figure on this page comes from the fourth routed pass, the first
+of revision 1, and names the run record that made it. The memories have
+typical-only views, so every figure that passes through a memory is an
+estimate.
 
-The stream, register, reset, ``core_clk``, ``scan_clk`` and test pins are on the
-west edge, facing the encoder and the SoC clock. ``smp_clk``, ``smp_rst_n``,
-``sym_strobe`` and the four lanes with their forwarded clocks are on the east edge,
-facing the radio front end. The block routes on M1 to M7 and its supply pins are
-on M7. The chip grid must strap the M7 pins from M8 or above.
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``ultx_top``
+     - ``ultx_chan``
+   * - die (um)
+     - 499.176 x 359.370
+     - 193.752 x 150.120
+   * - die area (um2)
+     - 179,389
+     - 29,086
+   * - core (um)
+     - (1.080, 1.080) to (498.096, 358.290)
+     - (1.080, 1.080) to (192.672, 149.040)
+   * - utilization
+     - 54.6%, over the core less the channels
+     - 54.8%
+   * - routing layers
+     - M1 to M7
+     - M1 to M6
+   * - signal pins
+     - 330 on M4, west and east edges
+     - 86 on M5, south edge
+   * - supply pins
+     - ``VDD`` and ``VSS`` straps on M7 over the whole die
+     - ``VDD`` and ``VSS`` straps on M6 over the whole core
+
+The die areas come from runs/top_signoff_4.rst and runs/chan_signoff_4.rst, the
+utilizations from runs/checks_4.rst. The outlines are derived in the floorplan
+document.
+
+Top level
+~~~~~~~~~
+
+The four channels form a 2 x 2 array at the east, 2.0 um apart, and the eight
+grid SRAMs stand in two rows of four at the west. Every channel's pins face the
+corridor that runs the width of the die between the north and south rows. The
+corridor is 56.9 um tall beside the channels and 23.9 um beside the grid SRAMs.
+The top logic is placed in it and in the 6.5 um routing gap east of each grid
+SRAM. The four lane ports stand in a region of 20 x 40 um at the corridor's east
+end, from (478.096, 159.685) to (498.096, 199.685), flush with the core's east
+edge and beside the lane pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - lower left corner (um)
+     - orientation
+   * - ``u_chan0``, ``u_chan1``
+     - (108.528, 208.120), (304.272, 208.120)
+     - R0
+   * - ``u_chan2``, ``u_chan3``
+     - (108.528, 1.130), (304.272, 1.130)
+     - MX
+   * - grid SRAMs of antennas 0 and 1, banks 0 and 1 from west to east
+     - x = 1.080, 27.918, 54.756 and 81.594, y = 191.648
+     - R180
+   * - grid SRAMs of antennas 2 and 3, banks 0 and 1 from west to east
+     - x = 1.080, 27.918, 54.756 and 81.594, y = 1.152
+     - MY
+
+Placement rows stop 1 um short of every grid SRAM and channel. The top's power
+grid keeps a halo of 1 um around each grid SRAM and of 0.5 um around each
+channel. The top routes signals on M2 to M7, with 395,746 um of signal wire, of
+which 103 um is on M7 (runs/top_signoff_4.rst). M7 also carries the supply
+straps every 10.8 um over the whole die, so the chip may route over the block
+on M8 and M9 only.
+
+Every top-level pin is an M4 shape of 0.48 x 0.024 um at the die edge, at a
+pitch of 0.096 um. Each edge's group is centred on the corridor (y = 179.685 um)
+and stays inside it. The table gives the positions of the fourth pass, north to
+south on each edge, as y in um from the die's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - y (um)
+   * - west
+     - register port (``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``,
+       ``reg_wdata``, ``reg_wr``)
+     - 181.308 to 188.796
+   * - west
+     - ``core_clk``, ``core_rst_n``
+     - 181.212, 181.116
+   * - west
+     - stream (``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tready``,
+       ``s_axis_tvalid``)
+     - 174.684 to 181.020
+   * - west
+     - ``scan_clk``, ``test_mode``, ``scan_en``
+     - 174.588, 174.492, 174.396
+   * - west
+     - ``scan_in``, ``scan_out``
+     - 172.476 to 174.300, 170.556 to 172.380
+   * - east
+     - lane 1, ``fwd_clk1`` at 184.668
+     - 183.132 to 186.300
+   * - east
+     - lane 0, ``fwd_clk0`` at 181.404
+     - 179.868 to 183.036
+   * - east
+     - ``smp_clk``, ``smp_rst_n``, ``sym_strobe``
+     - 179.772, 179.676, 179.580
+   * - east
+     - lane 2, ``fwd_clk2`` at 177.852
+     - 176.316 to 179.484
+   * - east
+     - lane 3, ``fwd_clk3`` at 174.588
+     - 173.052 to 176.220
+
+Each lane takes 35 adjacent pins, from north to south its frame bit, data bits 0
+to 15, its ``fwd_clk`` and data bits 16 to 31. The lanes of the north channels
+come first, so no lane bundle crosses another on its way from the channels.
+
+Channel
+~~~~~~~
+
+The channel is placed in R0 or MX by the top and has every pin on its south edge
+in R0. Its ten SRAMs stand in one row along the north edge, each with a 6.0 um
+routing gap on its west side, where its pins are. Placement rows stop 1 um short
+of every SRAM. The channel's abstract obstructs M1 to M6 from (1.080, 0) to
+(192.672, 149.795), so the top may route over a channel on M7 only.
+
+Every channel pin is an M5 shape of 0.024 x 0.48 um at the die edge, at a pitch
+of 0.576 um. The table gives x in um from the channel's west edge in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins, west to east
+     - x (um)
+   * - ``scan_out``, ``scan_in``
+     - 2.892 to 4.620, 5.196 to 6.924
+   * - ``scan_en``, ``core_rst_n``, ``gin_credit``, ``gin_valid``, ``gin_first``,
+       ``gin_long_cp``
+     - 7.500 to 10.380
+   * - ``gin_data``
+     - 10.956 to 28.812
+   * - ``core_clk``
+     - 96.780
+   * - ``sym_skip``, ``sym_strobe``, ``smp_rst_n``, ``smp_clk``, ``lane_busy``,
+       ``lane_ready``, ``lane_frame``
+     - 168.780 to 172.236
+   * - ``lane_data``
+     - 172.812 to 190.668
+
+``core_clk`` stands alone in the middle of the edge, so its tree starts halfway
+along the band of registers under the SRAM row.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Every standard cell row has M1 and
+M2 rails, and the SRAMs have their supply pins on M4 under the M5 straps. The
+straps are given by each level's grid script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pair spacing (um)
+     - pitch (um)
+     - level
+   * - M1, M2 rails
+     - horizontal
+     - 0.018
+     - on the rows
+     - 0.54
+     - both
+   * - M5 straps
+     - vertical
+     - 0.120
+     - 0.072
+     - 2.7 in the channel, 5.4 in the top
+     - both
+   * - M6 straps
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - both, the channel's supply pins
+   * - M7 straps
+     - vertical
+     - 0.544
+     - 0.128
+     - 10.8
+     - top, the block's supply pins
+
+The channel's M5 straps stand twice as close as the top's, so that the rows in
+each 6 um gap beside an SRAM meet one pair. The vias from M6 to M7 are placed at
+a cut pitch of 0.078 um, because the default arrays break the V6 spacing rule.
+
+The block's supply pins are 46 straps of each net on M7, 0.544 um wide, from
+y = 1.071 to 358.299 um. The ``VSS`` straps begin at x = 1.808 um (west edge) and
+repeat every 10.8 um, and each ``VDD`` strap lies 0.672 um east of a ``VSS``
+strap. One more ``VDD`` strap stands at x = 302.928 um (centre), in the gap
+between the channel columns, in two pieces broken across the corridor. The chip
+grid must strap these pins from M8 or above. A channel's
+supply pins are 28 straps of each net on M6, 0.288 um wide, across its core,
+which the top's M7 straps meet.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 3% of static drop on each rail, which the limits share
+as 1.5% for each level. Sign-off feeds each level at its own supply pins, so the
+two levels' drops add. The figures are at the typical corner (0.7 V), with the
+power of the bench's ``workload`` run, and rest on the estimated SRAM power
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - top, to the channels' pins
+     - channel
+     - both levels
+     - left of 3%
+   * - ``VDD``
+     - 1.41% (9.89 mV)
+     - 1.18% (8.29 mV)
+     - 2.60%
+     - 0.40% (2.8 mV)
+   * - ``VSS``
+     - 1.16% (8.09 mV)
+     - 1.22% (8.53 mV)
+     - 2.37%
+     - 0.63% (4.4 mV)
+
+The top's figures are from runs/top_signoff_4.rst, with the worst node at
+``u_chan2``, and the channel's from runs/chan_signoff_4.rst, with the worst node at
+an IFFT register file near its north-west corner. The worst nodes of the two
+levels do not lie on one path, so their sum is an upper bound. The shares of the
+levels leave nothing of the 3% to the chip's own grid. At the fourth pass the chip
+has 0.40% of ``VDD`` left for the drop from its bumps to the block's M7 pins.
+
+Power and SRAM power
+~~~~~~~~~~~~~~~~~~~~
+
+The block takes 351.1 mW at the typical corner with the activity of the bench's
+``workload`` run (264 resource blocks, four layers, 256QAM, strobes one symbol
+apart), of which each channel takes 70.5 mW (runs/top_signoff_4.rst,
+runs/chan_signoff_4.rst). Sign-off counts an SRAM at what its Liberty view gives
+for that activity, and adds the specification's figure at full rate for each
+instance. The kit's views give nearly the same internal power for every RAM of
+any size, so both parts are estimates and their sum is on the high side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - count
+     - specification (mW)
+     - Liberty at ``workload`` (mW)
+     - sign-off, each (mW)
+   * - ``fakeram7_2048x39``
+     - 8 in the top
+     - 4.0
+     - 3.00
+     - 7.00
+   * - ``fakeram_256x128``
+     - 4 in each channel
+     - 2.5
+     - 2.99 to 3.00
+     - 5.49 to 5.50
+   * - ``fakeram_256x64``
+     - 1 in each channel
+     - 1.5
+     - 3.00
+     - 4.50
+   * - ``fakeram7_128x64``
+     - 1 in each channel
+     - 1.0
+     - 3.00
+     - 4.00
+   * - ``fakeregfile_64x64``
+     - 2 in each channel
+     - 0.6
+     - 5.85 to 5.86
+     - 6.45 to 6.46
+   * - ``fakeregfile_32x46``
+     - 2 in each channel
+     - 0.6
+     - 4.32 (crossing FIFO), 5.85 (IFFT delay)
+     - 4.92, 6.45
+
+The SRAMs take 54.8 mW of each channel's 70.5 mW and 56.0 mW in the top. The
+figures come from the instance tables of the two sign-off runs.
 
 Clocks
 ------
 
-``core_clk`` comes from the SoC PLL and ``smp_clk`` from the radio PLL. They are
-asynchronous, and every path between them is bounded by ``set_max_delay`` in the
-block's constraints, so the chip needs no clock group between them. The block
-balances ``core_clk`` to every register of both levels and ``smp_clk`` to the four
-``fwd_clk`` pins, so the chip should drive each clock pin with no further skew
-requirement. ``scan_clk`` is used only in shift mode.
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - source
+     - drives
+   * - ``core_clk``
+     - west
+     - 941 ps
+     - SoC PLL
+     - its clock mux at the pin, then a trunk to the four channels' ``core_clk``
+       pins and the top's own tree
+   * - ``smp_clk``
+     - east
+     - 2,034 ps
+     - radio PLL, asynchronous to ``core_clk``
+     - its clock mux at the pin, then a trunk to the four channels' ``smp_clk``
+       pins, the lane ports' leaf group and the strobe control
+   * - ``scan_clk``
+     - west
+     - 5,000 ps
+     - tester, shift mode only
+     - both clock muxes, through a branch of three stages over 481 um to the
+       ``smp_clk`` mux (runs/top_route_4.rst)
+   * - ``fwd_clk0`` to ``fwd_clk3``
+     - east, outputs
+     - 2,034 ps
+     - ``smp_clk`` inverted in each lane port
+     - the radio front end
+
+Every path between ``core_clk`` and ``smp_clk`` passes a two-stage synchronizer or
+a crossing FIFO and is bounded in the block's constraints, so the chip needs no
+clock group between them.
+
+Port timing counts from the mean arrival of each clock at the top's own
+registers, not from the clock pin. The SoC balances its tree to that mean, and
+insertion then costs nothing at the ports. What remains is the distance of each
+port register from the mean, which sign-off holds to 5% of the period or 30 ps,
+whichever is larger. The means exclude the channels' registers and the SRAM clock
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival, slow / typical / fast (ps)
+     - port registers from the mean, slow / typical / fast (ps)
+     - limit (ps)
+   * - ``core_clk``
+     - 548.1 / 431.5 / 364.7
+     - 28.9 / 29.1 / 29.6
+     - 47.1
+   * - ``smp_clk``
+     - 135.1 / 101.4 / 82.7
+     - 21.7 / 35.6 / 44.4
+     - 101.7
+   * - ``scan_clk``, shift mode
+     - 641.9 / 487.2 / 399.9
+     - 292.1 / 215.6 / 172.7
+     - 250
+
+The figures are those of runs/top_signoff_4.rst. In shift mode the lane ports'
+leaf stands 292.1 ps from the mean at the slow corner, which is an open item.
+
+Inside the block the trees are measured flat across both levels
+(runs/checks_4.rst). ``core_clk`` reaches the four channels' pins at 238.9 to
+242.3 ps (3.4 ps apart) and its latest register at 677.8 ps (slow) and 462.8 ps
+(fast), with 269.7 ps and 191.1 ps of flat skew, against the specification's
+600 ps of insertion and 100 ps of skew. ``smp_clk`` reaches its latest register
+at 421.4 ps (slow) and 275.1 ps (fast), and spreads 112.4 to 115.9 ps (slow)
+and 66.4 to 70.7 ps (fast) inside each channel against 80 ps. These misses are
+the block's own and stay in the open items. The SoC tree needs only the means
+above.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+     - ``fwd_clk``
+   * - functional
+     - 0
+     - 0
+     - ``core_clk`` and ``smp_clk`` at their pins
+     - ``smp_clk`` inverted
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` through both clock muxes to every register of both levels
+     - held low
+
+``test_mode`` is static. It selects ``scan_clk`` at the two clock muxes and holds
+every ``fwd_clk`` low through its lane port's gate. ``scan_en`` makes every scan
+flop take its scan input and enables the clock gates. The chip ties both to 0 in
+functional mode. In shift mode the tester holds both resets high, and
+``core_clk`` and ``smp_clk`` are not used. The block has no constraints of a
+capture mode.
+
+The block has 20 chains. Channel ``i`` has chains ``4i`` to ``4i + 2`` on its
+``core_clk`` tree and chain ``4i + 3`` on its ``smp_clk`` tree. Chains 16 to 18 are
+the top's ``core_clk`` registers and chain 19 its ``smp_clk`` registers, ending at
+the lane ports beside the lane pins. A lockup latch stands at each channel
+chain's input and output and wherever a chain passes from one tree to another.
+Reset synchronizers and the first stage of every synchronizer are not in a chain.
+ASAP7 scan flops have only an inverted output, so a chain inverts between stages
+and the expected ``scan_out`` of a pattern depends on the chain's length. The
+flow writes the chain order.
 
 Resets
 ------
 
-Both resets are asynchronous and active low, and each must be held low for at
-least 41 ns. A core reset clears everything, including the registers, so the
-host must write the settings, ``COMMIT`` and ``CTRL`` again. A sample reset alone
-keeps the registers and the grid but sets ``STATUS.smp_reset``, and the lanes stay
-idle until the next core reset, after which the host starts the block again.
+``core_rst_n`` and ``smp_rst_n`` are asynchronous and active low. Each level
+asserts them at once and releases them through a reset synchronizer of its own
+on the second rising edge of the domain's clock. Each reset must be held low for
+at least 41 ns, which is 20 ``smp_clk`` cycles and 43 ``core_clk`` cycles, with
+both clocks running, because most flops have a synchronous reset and each domain
+also sees the other's reset through a synchronizer.
 
-Start-up sequence
------------------
+While a domain is in reset, ``s_axis_tready``, ``reg_ack`` and the lane data and
+frame pins are low, and no port accepts a transfer. ``fwd_clk`` keeps running.
 
-1. Release both resets.
-2. Write the shadow settings of slot 0 (0x010 to 0x016 and 0x020 to 0x02F).
-3. Write 1 to ``COMMIT``, then 1 to ``CTRL``.
-4. Send the slot's codeword on the stream.
-5. Start the radio front end's strobes. The first accepted strobe carries slot 0,
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - afterwards
+   * - ``core_rst_n``
+     - everything, the registers included
+     - nothing
+     - the host writes the settings, ``COMMIT`` and ``CTRL`` again
+   * - ``smp_rst_n`` alone, while the core domain runs
+     - the strobe control, every lane transmitter, the lane ports and both sides
+       of each crossing FIFO
+     - registers, counters, sequencer, grid and IFFT state
+     - ``STATUS.smp_reset`` is set and the lanes stay idle until a core reset
+
+An ``smp_clk`` reset alone therefore stops the lanes until the host asserts
+``core_rst_n`` as well. To restart the radio side, for example after the radio
+PLL relocks, the chip asserts both resets and starts the block again as at
+power-on. ``STATUS.smp_reset`` is not set when both resets are asserted together
+or when ``smp_rst_n`` is released after ``core_rst_n``, and a core reset clears
+it. A register access that meets a core reset may or may not take
+place and must be repeated.
+
+Start-up
+~~~~~~~~
+
+1. Run both clocks and hold both resets low for at least 41 ns.
+2. Release both resets, in either order.
+3. Write the shadow settings of slot 0 (0x010 to 0x016 and 0x020 to 0x02F).
+4. Write 1 to ``COMMIT``, then 1 to ``CTRL``.
+5. Send the slot's codeword on the stream.
+6. Start the radio front end's strobes. The first accepted strobe carries slot 0,
    symbol 0, and strobe ``n`` carries symbol ``n`` from then on.
-6. For each later slot, wait until ``COMMIT`` reads 0, write its settings and
+7. For each later slot, wait until ``COMMIT`` reads 0, write its settings and
    ``COMMIT`` again, and send its codeword.
 
-A slot whose boundary finds ``COMMIT`` at 0 is idle and sends zeros. Check
+``CTRL`` must not be written while ``smp_rst_n`` is low. The sequencer would then
+run ahead, the first accepted strobe would carry a later symbol (symbol 3 in the
+bench's trials), and the long prefixes would no longer fall on the strobes that
+expect them. A slot whose boundary finds ``COMMIT`` at 0 is idle and sends zeros.
+``STATUS.locked`` reads 1 once the lanes are locked to the strobes. Check
 ``STATUS`` and the counters after each slot.
 
-Lanes
------
+Constraints
+-----------
+
+Each level has one SDC for each mode, ``constraints/LEVEL_MODE.sdc``, arranged by
+clock and interface. Every mode applies 5% early and late derates, and 10% on the
+SRAM cells, whose views are typical only. Every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF, the lane pins and
+``fwd_clk`` with 8 fF. The chip's drivers must be at least as strong and its
+loads no larger, or the block's ports must be timed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - mode
+     - budget at the top's pins
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``
+     - functional
+     - input delay 0 to 420 ps after ``core_clk``
+   * - ``s_axis_tready``
+     - functional
+     - output delay 0 to 420 ps before ``core_clk``
+   * - ``sym_strobe``
+     - functional
+     - input delay 0 to 900 ps after ``smp_clk``
+   * - ``laneN_data``, ``laneN_frame``
+     - functional
+     - change within -70 to +70 ps of the ``fwd_clkN`` falling edge at the pins,
+       less the uncertainty of ``smp_clk``
+   * - ``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata``
+     - both
+     - at most 800 ps from the pin to its capture flop
+   * - ``reg_rdata``, ``reg_ack``
+     - both
+     - at most 800 ps from its flop to the pin
+   * - ``core_rst_n``, ``smp_rst_n``
+     - both
+     - at most 800 ps from the pin
+   * - ``scan_out``
+     - functional
+     - hold only, against its chain's clock
+   * - ``scan_in``, ``scan_out``, the stream and ``sym_strobe``
+     - shift
+     - 0 to 1,500 ps against ``scan_clk``
+
+The uncertainty is 25 ps of setup for ``core_clk`` and ``scan_clk``, 60 ps for
+``smp_clk`` and every ``fwd_clk``, and 8 ps of hold for every clock. The channel's
+own constraints give its pins the budgets of a path between the levels (560 ps
+for ``gin_*``, ``sym_*``, ``lane_busy`` and ``lane_ready``, 300 ps for
+``lane_data`` and ``lane_frame``), and its shift mode puts one ``scan_clk`` on both
+of its clock pins.
+
+Exceptions
+~~~~~~~~~~
+
+Each exception stands in the SDC with its written reason. Sign-off found every
+exception matched by paths and none without a reason (runs/top_signoff_4.rst,
+runs/chan_signoff_4.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - paths
+     - reason
+     - proof or cover
+   * - multicycle 0 for setup and -1 for hold (top, functional)
+     - lane port flops to ``laneN_data`` and ``laneN_frame``, against
+       ``fwd_clkN`` falling
+     - data and frame leave on the ``smp_clk`` edge that makes their ``fwd_clk``
+       fall, so both checks fall on that one edge at the pins
+     - ``make check-lanes`` traces each ``fwd_clk`` back to ``smp_clk`` through
+       its inverting gate and times every bit against that edge from the paths
+       (runs/checks_4.rst)
+   * - maximum delay 800 ps and no hold, from the pins (both levels, both modes)
+     - ``core_rst_n``, ``smp_rst_n``
+     - asynchronous resets, released through each domain's reset synchronizer
+     - sign-off's crossing check, the four-state reset check (``make xcheck``)
+       and the bench's reset runs
+   * - maximum delay 800 ps and no hold, from the pins (top, both modes)
+     - ``reg_req``, ``reg_wr``, ``reg_addr``, ``reg_wdata`` to their capture flops
+     - the handshake has no clock
+     - ``reg_req`` passes a two-stage synchronizer and the rest are held from
+       1 ns before it until the acknowledge (sign-off's crossing check, bench run
+       ``registers``)
+   * - maximum delay 800 ps to the pins (top, both modes)
+     - ``reg_rdata``, ``reg_ack`` from their flops
+     - the handshake has no clock, and read data leaves a cycle ahead of the
+       acknowledge
+     - bench run ``registers``
+   * - maximum delay 800 ps and no hold, to first stages (top, functional)
+     - ``u_strobe_sync``, from ``smp_clk`` to ``core_clk``
+     - lock state and two event toggles cross through a synchronizer and must
+       stay within one core cycle of each other
+     - sign-off's crossing check (three synchronized crossings)
+   * - maximum delay 800 ps and no hold, to the first stage (top, functional)
+     - ``u_halt_sync``, from ``core_clk`` to ``smp_clk``
+     - ``STATUS.smp_reset`` crosses through a synchronizer and changes once
+       between core resets
+     - sign-off's crossing check
+   * - maximum delay 800 ps and no hold, to first stages (channel, functional)
+     - every synchronizer's first stage
+     - Gray pointers, the discard toggle and each domain's reset seen by the
+       other cross through synchronizers, and a pointer's bits must stay within
+       one write cycle
+     - sign-off's crossing check (13 crossings)
+   * - no hold to first stages (both levels, shift)
+     - every synchronizer's first stage
+     - ``scan_clk`` reaches the two trees about 200 ps apart, and a first stage
+       is no scan flop and feeds only the next stage's D pin, which is not
+       selected in shift mode
+     - ``make check-shift-exceptions`` proves the fanout on the netlists, 13
+       stages in the channel and 5 in the top (runs/checks_4.rst)
+   * - maximum delay 800 ps and no hold, to the pins (channel, shift)
+     - ``lane_data``, ``lane_frame``, ``lane_busy``, ``lane_ready``
+     - at the top these reach only D pins of scan flops in the lane ports and
+       the strobe control, which take their scan inputs in shift mode
+     - ``make check-shift-exceptions`` proves the fanout on the top's netlist
+       (commit e063983)
+   * - no setup to the pins (both levels, functional)
+     - ``scan_out``
+     - a chain output is read only in shift mode, and its hold check is kept
+     - none in the block, which relies on the chip never reading ``scan_out``
+       in functional mode
+   * - case analysis 0 on the pins (both levels, functional)
+     - ``scan_in``
+     - the chains carry nothing while ``scan_en`` is low, and shift mode times
+       them
+     - the mode table above
+
+Lanes at the radio front end
+----------------------------
 
 Each lane is source synchronous. Data and frame change at the falling edge of
-``fwd_clkN`` and are captured on its rising edge. The chip must route each lane's
-34 signals and its clock as one matched bundle from the block's pins to the
-front end, because the block holds each output within its window only at its own
-pins.
+``fwd_clkN`` and the front end captures them on its rising edge. At the block's
+pins every data and frame bit changes within -62 to +10 ps of its ``fwd_clk``
+falling edge at every corner, which is the specification's 70 ps on either side
+less the 60 ps setup and 8 ps hold uncertainty of ``smp_clk``. The fourth pass
+places every bit of the four lanes between -48.4 and -1.1 ps at the slow corner
+and between -23.3 and +0.5 ps at the fast corner (runs/checks_4.rst). The lane
+skew table gives every bit.
 
-Scan
-----
+With an even duty cycle of ``smp_clk`` the rising edge comes 1,017 ps after the
+fall, so at the block's pins the front end has at least 1,007 ps of setup and
+955 ps of hold. The block holds each output in its window
+only at its own pins, so the chip must route each lane's 34 signals and its
+``fwd_clk`` as one matched bundle to the front end.
 
-Shift mode has ``test_mode`` and ``scan_en`` at 1, ``scan_clk`` on every register
-and every ``fwd_clk`` low. The block has 20 chains: chains 0 to 2 of each channel on
-the core clock tree and chain 3 on the sample clock tree (chip pins
-``scan_in[4i+3:4i]`` for channel ``i``), and chains 16 to 19 in the top. Reset
-synchronizers and the first stage of every synchronizer are not in a chain. Chains
-built from ASAP7 scan flops invert between stages, so the expected ``scan_out`` of
-a pattern depends on the chain's length. The chain order is written by the flow.
+Each ``fwd_clk`` falls a fixed time after the ``smp_clk`` rising edge at its pin.
+The four lie within 28.5 ps of each other at the slow corner and 14.0 ps at the
+fast corner with OCV, against the specification's 150 ps, so the front end
+removes only fixed offsets (runs/checks_4.rst).
 
-Views
------
+========  ==========  =========  ==========  =========
+clock     slow early  slow late  fast early  fast late
+========  ==========  =========  ==========  =========
+fwd_clk0  231.4       273.6      128.9       150.0
+fwd_clk1  232.5       274.6      129.3       150.3
+fwd_clk2  230.9       273.0      128.5       149.6
+fwd_clk3  231.2       273.5      128.8       150.2
+========  ==========  =========  ==========  =========
 
-``make signoff`` builds both levels from a clean checkout and leaves the hand-off
-views under ``build/flow/LEVEL/results``: the GDS (``6_final.gds``), the netlist
-(``6_final.v``), the extracted SPEF (``6_final.spef``) and the routed database
-(``6_final.odb``) of each level, with the SDC of each mode in ``constraints/``.
-The channel's timing model is ``ultx_chan.lef`` with ``ultx_chan_slow.lib``,
-``ultx_chan_typical.lib`` and ``ultx_chan_fast.lib``, each written in a session
-of its own from the routed channel and its SPEF, from an SDC without driving
-cells. ``ultx_chan_CORNER_latency.tcl`` gives the mean latency of each of the
-channel's trees behind its clock pin, which the top's tree allows for. The
-per-lane skew table is written by ``make check-lanes`` to
-``build/checks/lane_skew.rst``. The fakeram views are typical only, so every
-SRAM timing figure is an estimate and carries a 10% derate in the constraints.
+The table gives the latency of each falling edge in ps at its pin after the
+``smp_clk`` edge at its pin.
+
+A symbol's first prefix sample leaves on the sixth rising edge of ``smp_clk``
+after the edge that samples ``sym_strobe`` high, on every lane in the same cycle,
+with ``laneN_frame`` high for that sample only. The bench's ``workload`` run
+measured 6 edges on every symbol and 491.64 Msps on every lane
+(runs/chan_signoff_4.rst). The strobe rules of the interface description give
+which strobes are accepted. Between symbols, and while either reset is asserted,
+data and frame are 0.
+
+Hand-off views
+--------------
+
+``make handoff`` builds one folder, ``build/handoff``, from the routed levels. The
+hand-off description lists its files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``ultx_top``
+     - ``ultx_chan``
+   * - routed database, GDS, LEF, netlist
+     - one each
+     - one each
+   * - SPEF
+     - one for each corner
+     - one for each corner
+   * - SDC
+     - functional and shift
+     - functional and shift
+   * - Liberty
+     - one for each corner
+     - slow, typical and fast
+
+The channel's Liberty views are written from its routed layout and SPEF, each in
+a session of its own, from an SDC without driving cells. The flow writes with
+each view the mean latency of the channel's two trees behind its clock pins,
+which the top's tree allows for. The fourth pass's channel views give
+328.9 ps (``core_clk``) and 202.5 ps (``smp_clk``) at the slow corner
+(runs/chan_route_4.rst). The per-lane skew table is written by ``make
+check-lanes``.
+
+What sign-off reads
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads each level's routed database, GDS and synthesized netlist, both
+modes' SDC, and for the top the channel's LEF, GDS and Liberty of each corner. It
+times the top by the channel's Liberty, so the top's slack leaves out paths
+inside the channels, and ``make checks`` times both levels flat from their
+netlists and SPEF. The slow and fast corners share one set of extraction rules,
+so they differ in the cells alone.
+
+Every SRAM has a typical-only view, which the SDC derates by 10% at every corner.
+Every timing figure through an SRAM, and every power and drop figure, is
+therefore an estimate. ASAP7 has no LVS deck, so LVS traces the GDS's metal to
+the cells' pins and extracts no device, and it does not look inside the
+channels at the top. The top's sign-off run of the fourth pass left out DRC and
+the RTL-level checks, which CI ran (runs/top_signoff_4.rst).
+
+Open items
+----------
+
+The block is not signed off. Every item but the last four stands in sign-off's
+pending list with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - ``core_clk`` insertion and skew
+     - 677.8 ps and 269.7 ps at the slow corner against 600 and 100 ps. The
+       trunk reaches the channels at 240 ps against its 200 ps, and each
+       channel's registers spread 146.9 ps against 50 ps.
+     - runs/checks_4.rst
+   * - ``smp_clk`` skew inside each channel
+     - 112.4 to 115.9 ps at the slow corner against 80 ps, with the chain's
+       input lockup latch late against the FIFO's read clock
+     - runs/checks_4.rst
+   * - top, functional setup
+     - -74 ps at 7 gearbox endpoints (slow), from the spread of the top's own
+       registers (519 to 640 ps)
+     - runs/top_signoff_4.rst
+   * - top, functional hold
+     - -8.9 ps at 21 grid SRAM inputs (fast), on typical-only views. The same
+       inputs miss in shift mode (55 endpoints).
+     - runs/top_signoff_4.rst
+   * - flat hold
+     - -16.9 ps (slow) and -42.2 ps (fast, the stream registers against the
+       mean of all registers)
+     - runs/checks_4.rst
+   * - top's lane pins in shift mode
+     - -158 ps of hold, although nothing captures them while ``fwd_clk`` is low.
+       They need the exception and proof that the channel's lane outputs have.
+     - runs/top_signoff_4.rst
+   * - ``scan_clk`` port skew
+     - the lane ports' leaf 292 ps from the mean against 250 ps (slow)
+     - runs/top_signoff_4.rst
+   * - clock pin slew
+     - channel 73 pins over 60 ps (129.5 ps), top 20 pins (355 ps at
+       ``u_halt_sync``)
+     - runs/chan_signoff_4.rst, runs/top_signoff_4.rst
+   * - slew
+     - 12 top pins over 320 ps (358 ps)
+     - runs/top_signoff_4.rst
+   * - top routing
+     - 30 rectangle-only violations on M5 at the clock trunks' double-width
+       wires, changed for the next pass
+     - runs/top_route_4.rst
+   * - channel view against flat timing
+     - the slow view gives 328.9 ps of mean ``core_clk`` latency behind the
+       channel's pin, flat timing 255.0 ps. The top balances its own registers to
+       the view. The difference was not traced.
+     - runs/chan_route_4.rst, runs/checks_4.rst
+   * - static drop left to the chip
+     - the levels' shares take the whole 3%, and 0.40% of ``VDD`` is left at the
+       fourth pass
+     - runs/top_signoff_4.rst, runs/chan_signoff_4.rst
+   * - top outline
+     - 1.389:1 against the specification's 1.3:1, since the two rows of grid
+       SRAMs and the 2 x 2 channels fix the width
+     - runs/checks_4.rst
+   * - hand-off views
+     - ``make signoff`` has not yet run from a clean checkout of revision 1
+     - none
