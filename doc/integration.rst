@@ -327,14 +327,15 @@ Clocks
      - west
      - 941 ps
      - SoC PLL
-     - its clock mux at the pin, then a trunk to the four channels' ``core_clk``
-       pins and the top's own tree
+     - its clock mux (``u_core_clock_mux``) at the pin, then a trunk to the four
+       channels' ``core_clk`` pins and the top's own tree
    * - ``smp_clk``
      - east
      - 2,034 ps
      - radio PLL, asynchronous to ``core_clk``
-     - its clock mux at the pin, then a trunk to the four channels' ``smp_clk``
-       pins, the lane ports' leaf group and the strobe control
+     - its clock mux (``u_smp_clock_mux``) at the pin, then a trunk to the four
+       channels' ``smp_clk`` pins, the lane ports' leaf group and the strobe
+       control
    * - ``scan_clk``
      - west
      - 5,000 ps
@@ -532,6 +533,11 @@ loads no larger, or the block's ports must be timed again.
    * - ``scan_in``, ``scan_out``, the stream and ``sym_strobe``
      - shift
      - 0 to 1,500 ps against ``scan_clk``
+
+The register port has no clock. The host settles ``reg_addr``, ``reg_wr`` and
+``reg_wdata`` at the block's pins at least 1 ns before ``reg_req`` rises there and
+holds them until ``reg_ack`` rises, so the chip's wiring from the host must keep
+that margin at the pins. The resets are bounded from their pins in the same way.
 
 The uncertainty is 25 ps of setup for ``core_clk`` and ``scan_clk``, 60 ps for
 ``smp_clk`` and every ``fwd_clk``, and 8 ps of hold for every clock. The channel's
