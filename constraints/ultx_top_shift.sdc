@@ -25,13 +25,26 @@ set_load 8 [get_ports {lane*_data[*] lane*_frame fwd_clk*}]
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 
-# chains, stream, strobe and lanes, with fwd_clk held low
+# chains, stream and strobe
 set inputs [get_ports {scan_in[*] s_axis_tdata[*] s_axis_tvalid s_axis_tlast sym_strobe}]
-set outputs [get_ports {scan_out[*] s_axis_tready lane*_data[*] lane*_frame fwd_clk*}]
+set outputs [get_ports {scan_out[*] s_axis_tready}]
 set_input_delay {*}$scan -max 1500 $inputs
 set_input_delay {*}$scan -min 0 $inputs
 set_output_delay {*}$scan -max 1500 $outputs
 set_output_delay {*}$scan -min 0 $outputs
+
+# lanes
+# test_mode holds every fwd_clk at 0 through its lane port's gate, so the forwarded
+# clocks carry no edge and get no budget here
+set forwarded_clocks [get_ports {fwd_clk*}]
+set lane_pins [get_ports {lane*_data[*] lane*_frame}]
+# With fwd_clk held low the radio captures nothing on the lane pins in shift mode,
+# so data and frame get no output budget and no hold check. They are bounded from
+# the lane port flops like the register port's outputs instead (make
+# check-shift-exceptions proves on the netlist that every fwd_clk is constant 0
+# and that only lane port flops launch the lane pins).
+set_max_delay 800 -ignore_clock_latency -to $lane_pins
+set_false_path -hold -to $lane_pins
 
 # register port
 set register_in [get_ports {reg_req reg_wr reg_addr[*] reg_wdata[*]}]

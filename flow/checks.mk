@@ -170,14 +170,16 @@ check-lanes: $(CHECKS_OUT)/lanes/slow.txt $(CHECKS_OUT)/lanes/fast.txt
 # Shift-mode exceptions, proved on each level's netlist under its own shift
 # constraints: every excepted synchronizer first stage, and at the top every
 # lane output that the channel's constraints except, feeds only D pins of scan
-# flops that shift mode switches to their scan inputs.
+# flops that shift mode switches to their scan inputs. At the top every fwd_clk
+# is also constant 0, and each lane's data and frame pins are launched only by
+# that lane's port flops.
 CHECKS_LANE_OUTPUTS = $(CHECKS_OUT)/exceptions/ultx_chan.outputs
 exception_session = CHECKS_LIBS='$(CHECKS_slow_LIBS)' CHECKS_NETLISTS='$(2)' CHECKS_DESIGN=$(1) \
   CHECKS_SDC=$(3) CHECKS_REPORT=$(4) $(5) $(CHECKS_STA) scripts/check_shift_exceptions.tcl
 chan_exceptions = $(call exception_session,ultx_chan,$(CHECKS_CHAN_NETLIST),$(1),$(2),\
   CHECKS_OUTPUTS_LIST=$(3))
-top_exceptions = $(call exception_session,ultx_top,$(CHECKS_CHAN_NETLIST) $(1),$(CHECKS_shift_SDC),$(2),\
-  CHECKS_PARTITION=ultx_chan CHECKS_PARTITION_OUTPUTS=$(3))
+top_exceptions = $(call exception_session,ultx_top,$(CHECKS_CHAN_NETLIST) $(1),$(or $(4),$(CHECKS_shift_SDC)),$(2),\
+  CHECKS_PARTITION=ultx_chan CHECKS_PARTITION_OUTPUTS=$(3) CHECKS_LANE_PORTS=u_lane_port)
 check-shift-exceptions: $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST)
 	mkdir -p $(CHECKS_OUT)/exceptions
 	rm -f $(CHECKS_OUT)/shift-exceptions.rpt $(CHECKS_OUT)/exceptions/*.rpt $(CHECKS_LANE_OUTPUTS)
@@ -230,6 +232,30 @@ check-shift-exceptions-selftest: $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST)
 	  > $(CHECKS_SELFTEST)/lane_to_scan_input.log 2>&1
 	grep -q "^FAIL u_chan0/lane_frame: .*u_lane_port0/lane_frame[^ ]*/SI " $(CHECKS_SELFTEST)/lane_to_scan_input.rpt
 	grep -q "^PASS u_chan1/lane_frame: " $(CHECKS_SELFTEST)/lane_to_scan_input.rpt
+
+	sed 's/^set_case_analysis 1 \[get_ports test_mode\]/set_case_analysis 0 [get_ports test_mode]/' \
+	  $(CHECKS_shift_SDC) > $(CHECKS_SELFTEST)/test_mode_low.sdc
+	grep -q "^set_case_analysis 0 \[get_ports test_mode\]" $(CHECKS_SELFTEST)/test_mode_low.sdc
+	! $(call top_exceptions,$(CHECKS_TOP_NETLIST),$(CHECKS_SELFTEST)/test_mode_low.rpt,$(CHECKS_SELFTEST)/lane_outputs.txt,$(CHECKS_SELFTEST)/test_mode_low.sdc) \
+	  > $(CHECKS_SELFTEST)/test_mode_low.log 2>&1
+	grep -q "^FAIL fwd_clk0: X in shift mode" $(CHECKS_SELFTEST)/test_mode_low.rpt
+	grep -q "^PASS lane0_frame: launched only by u_lane_port0/" $(CHECKS_SELFTEST)/test_mode_low.rpt
+
+	sed '/^ *NOR2[^ ]* \\u_lane_port0\/u_clock_forward\//s/NOR2[^ ]*/XOR2x2_ASAP7_75t_L/' \
+	  $(CHECKS_TOP_NETLIST) > $(CHECKS_SELFTEST)/forward_gate_open.v
+	! cmp -s $(CHECKS_TOP_NETLIST) $(CHECKS_SELFTEST)/forward_gate_open.v
+	! $(call top_exceptions,$(CHECKS_SELFTEST)/forward_gate_open.v,$(CHECKS_SELFTEST)/forward_gate_open.rpt,$(CHECKS_SELFTEST)/lane_outputs.txt) \
+	  > $(CHECKS_SELFTEST)/forward_gate_open.log 2>&1
+	grep -q "^FAIL fwd_clk0: " $(CHECKS_SELFTEST)/forward_gate_open.rpt
+	grep -q "^PASS fwd_clk1: constant 0" $(CHECKS_SELFTEST)/forward_gate_open.rpt
+
+	perl -0pe 's/\(\.A\([^()]*\),(\s*\.Y\(lane0_frame\)\))/(.A(sym_strobe),$$1/' \
+	  $(CHECKS_TOP_NETLIST) > $(CHECKS_SELFTEST)/lane_from_strobe.v
+	! cmp -s $(CHECKS_TOP_NETLIST) $(CHECKS_SELFTEST)/lane_from_strobe.v
+	! $(call top_exceptions,$(CHECKS_SELFTEST)/lane_from_strobe.v,$(CHECKS_SELFTEST)/lane_from_strobe.rpt,$(CHECKS_SELFTEST)/lane_outputs.txt) \
+	  > $(CHECKS_SELFTEST)/lane_from_strobe.log 2>&1
+	grep -q "^FAIL lane0_frame: launched by port sym_strobe" $(CHECKS_SELFTEST)/lane_from_strobe.rpt
+	grep -q "^PASS lane1_frame: launched only by u_lane_port1/" $(CHECKS_SELFTEST)/lane_from_strobe.rpt
 	@echo "SHIFT EXCEPTIONS SELFTEST PASS"
 
 # Each check must fail once on a bad input: a core_clk period of a tenth, limits

@@ -168,6 +168,91 @@ if { [info exists ::lane_outputs] && [info exists ::env(CHECKS_OUTPUTS_LIST)]
   result [expr {[llength $names] > 0}] "lane outputs: [llength $names] ports, proved on the netlist above"
 }
 
+# Walks back from a pin through combinational cells and across the hierarchy,
+# and returns the registers that launch it and every other source.
+proc launch_points { start } {
+  global registers
+  set launchers {}
+  set stray {}
+  set seen {}
+  set queue [list $start]
+  for { set index 0 } { $index < [llength $queue] } { incr index } {
+    set connected [[lindex $queue $index] connected_pin_iterator]
+    while { [$connected has_next] } {
+      set driver [$connected next]
+      if { [dict exists $seen $driver] } {
+        continue
+      }
+      dict set seen $driver 1
+      set direction [get_property $driver direction]
+      if { [$driver is_top_level_port] } {
+        if { $direction ne "output" } {
+          lappend stray "port [get_full_name $driver]"
+        }
+        continue
+      }
+      if { ![$driver is_leaf] || $direction eq "input" } {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      if { [dict exists $registers [get_full_name $cell]] } {
+        lappend launchers [get_full_name $cell]
+      } elseif { [combinational $cell] } {
+        lappend queue {*}[get_pins -of_objects $cell -filter "direction == input"]
+      } else {
+        lappend stray "[get_full_name $driver] ([get_property $cell ref_name])"
+      }
+    }
+    $connected finish
+  }
+  return [list $launchers $stray]
+}
+
+# Lane pins at the top: with every fwd_clk held at 0 the radio captures
+# nothing, and only lane N's own port flops may drive lane N's pins.
+if { [info exists ::env(CHECKS_LANE_PORTS)] } {
+  set port_prefix $::env(CHECKS_LANE_PORTS)
+  foreach name {forwarded_clocks lane_pins} {
+    if { ![info exists ::$name] || [llength [set ::$name]] == 0 } {
+      result 0 "$::env(CHECKS_SDC) sets no $name"
+      finish
+    }
+  }
+
+  foreach port $::forwarded_clocks {
+    set name [get_full_name $port]
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if { [get_property $port direction] ne "output" } {
+      result 0 "$name is not an output"
+    } elseif { $value ne "0" } {
+      result 0 "$name: $value in shift mode, not held at 0"
+    } else {
+      result 1 "$name: constant 0 in shift mode"
+    }
+  }
+
+  foreach port $::lane_pins {
+    set name [get_full_name $port]
+    if { ![regexp {^lane([0-9]+)_} $name -> lane] } {
+      result 0 "$name is not a lane pin"
+      continue
+    }
+    lassign [launch_points [sta::get_port_pin $port]] launchers stray
+    foreach launcher $launchers {
+      if { ![string match "$port_prefix$lane/*" $launcher] } {
+        lappend stray $launcher
+      }
+    }
+    if { [llength $stray] } {
+      result 0 "$name: launched by [join [lrange $stray 0 3] {, }], not only by $port_prefix$lane flops"
+    } elseif { [llength $launchers] == 0 } {
+      result 0 "$name: launched by no flop"
+    } else {
+      result 1 "$name: launched only by [join $launchers {, }]"
+    }
+  }
+}
+
 # partition outputs
 if { [info exists ::env(CHECKS_PARTITION)] } {
   set partition $::env(CHECKS_PARTITION)
