@@ -381,6 +381,7 @@ pins.
 
 The figures are those of runs/top_signoff_4.rst. In shift mode the lane ports'
 leaf stands 292.1 ps from the mean at the slow corner, which is an open item.
+That run still timed the lane pins as port paths in shift mode.
 
 Inside the block the trees are measured flat across both levels
 (runs/checks_4.rst). ``core_clk`` reaches the four channels' pins at 238.9 to
@@ -533,6 +534,9 @@ loads no larger, or the block's ports must be timed again.
    * - ``scan_in``, ``scan_out``, the stream and ``sym_strobe``
      - shift
      - 0 to 1,500 ps against ``scan_clk``
+   * - ``laneN_data``, ``laneN_frame``
+     - shift
+     - at most 800 ps from the lane port flops, with ``fwd_clk`` held low
 
 The register port has no clock. The host settles ``reg_addr``, ``reg_wr`` and
 ``reg_wdata`` at the block's pins at least 1 ns before ``reg_req`` rises there and
@@ -549,9 +553,10 @@ of its clock pins.
 Exceptions
 ~~~~~~~~~~
 
-Each exception stands in the SDC with its written reason. Sign-off found every
-exception matched by paths and none without a reason (runs/top_signoff_4.rst,
-runs/chan_signoff_4.rst).
+Each exception stands in the SDC with its written reason. In the fourth pass's
+sign-off runs every exception matched paths and none lacked a reason
+(runs/top_signoff_4.rst, runs/chan_signoff_4.rst). The top's shift-mode
+exception on the lane pins came after those runs.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +612,13 @@ runs/chan_signoff_4.rst).
        selected in shift mode
      - ``make check-shift-exceptions`` proves the fanout on the netlists, 13
        stages in the channel and 5 in the top (runs/checks_4.rst)
+   * - maximum delay 800 ps and no hold, to the pins (top, shift)
+     - ``laneN_data``, ``laneN_frame`` from the lane port flops
+     - ``test_mode`` holds every ``fwd_clk`` at 0, so the radio front end
+       captures nothing on the lane pins in shift mode
+     - ``make check-shift-exceptions`` proves on the top's netlist that every
+       ``fwd_clk`` is constant 0 and that each lane's pins are launched only by
+       its own lane port's flops (commit 80aad62)
    * - maximum delay 800 ps and no hold, to the pins (channel, shift)
      - ``lane_data``, ``lane_frame``, ``lane_busy``, ``lane_ready``
      - at the top these reach only D pins of scan flops in the lane ports and
@@ -752,10 +764,14 @@ pending list with its figure.
      - runs/checks_4.rst
    * - top's lane pins in shift mode
      - -158 ps of hold, although nothing captures them while ``fwd_clk`` is low.
-       They need the exception and proof that the channel's lane outputs have.
+       They carry an exception with its proof since commit 80aad62, with which
+       the fourth pass's top, timed again, passes shift-mode output hold
+       (+195.8 ps at ``s_axis_tready``). No full sign-off run has judged it.
      - runs/top_signoff_4.rst
    * - ``scan_clk`` port skew
-     - the lane ports' leaf 292 ps from the mean against 250 ps (slow)
+     - the lane ports' leaf 292 ps from the mean against 250 ps (slow), 122 of
+       285 port registers over. Timed again with the exception above, one
+       register (``scan_lockup_out_19``) stays over.
      - runs/top_signoff_4.rst
    * - clock pin slew
      - channel 73 pins over 60 ps (129.5 ps), top 20 pins (355 ps at
