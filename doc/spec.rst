@@ -656,7 +656,12 @@ the first stages of its synchronizers, which are not scanned and whose value is
 unused in shift mode, carry a shift-mode exception with its written reason. The
 channel's lane and status outputs carry the same exception, because at the top
 they reach only data inputs of scan flops, which take their scan inputs in shift
-mode. ``make check-shift-exceptions`` proves both on the netlists. A
+mode. The top's lane data and frame pins carry it too, bounded to 800 ps from
+their flops with no hold check or output budget, because every ``fwd_clk`` is
+held low and the radio captures nothing in shift mode. ``make
+check-shift-exceptions`` proves all three on the netlists. For the lane pins it
+shows that every ``fwd_clk`` is constant 0 in shift mode and that each lane's
+pins are driven only by its own lane port's flops. A
 scan chain that passes from one level's tree to another gets a lockup latch at
 the crossing (each channel chain's input and output, and the lane ports, whose
 flops are on the top's ``smp_clk`` chain), so shift-mode hold does not rest on
