@@ -82,3 +82,5 @@ tree_chan_17,ultx_chan,clock tree (placement again with clock wiring from M5),0.
 tree_chan_grt_2,ultx_chan,global route of tree_chan_17 (stopped: GRT-0232 congestion),,,,,,,,,tree_chan_7.rst
 checks_4,chip,flat checks (timing and clocks FAIL; lanes PASS),-0.074,-0.218,-0.0422,,,,,,checks_4.rst
 top_signoff_4,ultx_top,sign-off (FAIL; lanes met at both corners),-0.074,,-0.158,0,30,,,36043,top_signoff_4.rst
+top_shift_5,ultx_top,sign-off timing of top_route_4 with the lane pins' shift exception (shift output hold met; shift port skew 1 register over),-0.074,-0.218,-0.0089,,,,,,top_shift_5.rst
+top_shift_5_flat,chip,flat timing of the fourth pass with the lane pins' shift exception (shift hold -16.8 ps slow and -34.9 ps fast at the stream registers),-0.074,-0.218,-0.0422,,,,,,top_shift_5.rst
