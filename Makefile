@@ -3,3 +3,4 @@ include flow/flow.mk
 include flow/xcheck.mk
 include flow/scan_shift.mk
 include flow/checks.mk
+include flow/handoff.mk

@@ -69,9 +69,10 @@ CHECKS_ODB_PYTHON = timeout $(CHECKS_TIMEOUT) openroad -python -exit -no_init -t
 
 .PHONY: checks check-timing check-clocks check-lanes check-slvt check-utilization checks-selftest
 .PHONY: check-shift-exceptions check-shift-exceptions-selftest
+.PHONY: check-model check-model-selftest
 
 # every check runs, and the summary fails if one did not pass
-CHECKS_NAMES = timing clocks lanes shift-exceptions slvt utilization
+CHECKS_NAMES = timing clocks lanes shift-exceptions model slvt utilization
 checks:
 	mkdir -p $(CHECKS_OUT)
 	rm -f $(foreach name,$(CHECKS_NAMES),$(CHECKS_OUT)/$(name).rpt)
@@ -194,6 +195,43 @@ check-shift-exceptions: $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST)
 	grep "^FAIL \|^SHIFT" $(CHECKS_OUT)/shift-exceptions.rpt
 	tail -n 1 $(CHECKS_OUT)/shift-exceptions.rpt | grep -q "PASS$$"
 
+# The channel's timing view against the channel itself: the top timed with
+# the view and flat with the channel's netlist and parasitics, in each mode at
+# slow and fast, compared by slack at every channel pin that a path crosses.
+# The view puts every register at the mean latency behind its clock pin, so a
+# crossing path may differ by the spread of the channel's tree, which the flat
+# functional session measures at each corner. The view is also written
+# without a driving cell, so its input arcs assume a sharp edge where the top
+# gives the pin its own drivers' edge, which CHECK_MODEL_DRIVER_PS allows for.
+CHECK_MODEL_DRIVER_PS ?= 25
+# The resets are bounded from the top's pins with clock latency ignored, and
+# a clocked arc of the view can't express that bound, so flat timing alone
+# covers them.
+CHECK_MODEL_UNCOMPARED ?= core_rst_n smp_rst_n
+CHECKS_MODEL_slow_LIB ?= $(CHECKS_CHAN_RESULTS)/ultx_chan_slow.lib
+CHECKS_MODEL_fast_LIB ?= $(CHECKS_CHAN_RESULTS)/ultx_chan_fast.lib
+MODEL_RUNS = func_slow func_fast shift_slow shift_fast
+run_mode = $(word 1,$(subst _, ,$(1)))
+run_corner = $(word 2,$(subst _, ,$(1)))
+model_session = $(call flat_session,$(call run_mode,$(1)),$(call run_corner,$(1)),check_model.tcl,\
+  CHECKS_DUMP=$(2) CHECKS_PARTITION=ultx_chan CHECKS_MODEL_CLOCK_PINS='core_clk smp_clk' $(3))
+model_compare = python3 scripts/check_model.py --allowance $(CHECK_MODEL_DRIVER_PS) \
+  --uncompared '$(CHECK_MODEL_UNCOMPARED)' --report $(1) \
+  $(foreach run,$(2),$(run)=$(3)/$(4)_$(run).txt,$(CHECKS_OUT)/model/flat_$(run).txt)
+
+$(CHECKS_OUT)/model/flat_%.txt: $(FLAT_INPUTS) $(CHECKS_func_SDC) $(CHECKS_shift_SDC) scripts/check_model.tcl
+	mkdir -p $(@D)
+	$(call model_session,$*,$@) > $(@D)/flat_$*.log 2>&1
+
+$(CHECKS_OUT)/model/model_%.txt: $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF) $(CHECKS_MODEL_slow_LIB) \
+    $(CHECKS_MODEL_fast_LIB) $(CHECKS_func_SDC) $(CHECKS_shift_SDC) scripts/check_model.tcl
+	mkdir -p $(@D)
+	$(call model_session,$*,$@,CHECKS_MODEL_LIB=$(CHECKS_MODEL_$(call run_corner,$*)_LIB)) \
+	  > $(@D)/model_$*.log 2>&1
+
+check-model: $(foreach run,$(MODEL_RUNS),$(CHECKS_OUT)/model/model_$(run).txt $(CHECKS_OUT)/model/flat_$(run).txt)
+	$(call model_compare,$(CHECKS_OUT)/model.rpt,$(MODEL_RUNS),$(CHECKS_OUT)/model,model)
+
 # counts and areas from the databases
 check-slvt:
 	mkdir -p $(CHECKS_OUT)
@@ -258,13 +296,38 @@ check-shift-exceptions-selftest: $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST)
 	grep -q "^PASS lane1_frame: launched only by u_lane_port1/" $(CHECKS_SELFTEST)/lane_from_strobe.rpt
 	@echo "SHIFT EXCEPTIONS SELFTEST PASS"
 
+# The model check must fail on the third pass's channel views, whose RTL and
+# tree differ from the layout under test, and must not pass on a dump it can't
+# read or on one without a crossing path.
+CHECK_MODEL_STALE ?= build/flow/ultx_chan/results
+check-model-selftest: $(CHECKS_OUT)/model/flat_func_slow.txt $(CHECKS_OUT)/model/flat_func_fast.txt
+	mkdir -p $(CHECKS_SELFTEST)/model
+	! cmp -s $(CHECK_MODEL_STALE)/ultx_chan_slow.lib $(CHECKS_MODEL_slow_LIB)
+	! cmp -s $(CHECK_MODEL_STALE)/ultx_chan_fast.lib $(CHECKS_MODEL_fast_LIB)
+	$(call model_session,func_slow,$(CHECKS_SELFTEST)/model/stale_func_slow.txt,\
+	  CHECKS_MODEL_LIB=$(CHECK_MODEL_STALE)/ultx_chan_slow.lib) > $(CHECKS_SELFTEST)/model/stale_func_slow.log 2>&1
+	$(call model_session,func_fast,$(CHECKS_SELFTEST)/model/stale_func_fast.txt,\
+	  CHECKS_MODEL_LIB=$(CHECK_MODEL_STALE)/ultx_chan_fast.lib) > $(CHECKS_SELFTEST)/model/stale_func_fast.log 2>&1
+	! $(call model_compare,$(CHECKS_SELFTEST)/model/stale.rpt,func_slow func_fast,$(CHECKS_SELFTEST)/model,stale)
+	grep -q "^FAIL func slow u_chan0/gin_credit setup: " $(CHECKS_SELFTEST)/model/stale.rpt
+	grep -q "^FAIL func fast u_chan[0-3]/gin_data\[[0-9]*\] setup: " $(CHECKS_SELFTEST)/model/stale.rpt
+	grep -q "^FAIL func slow u_chan0/fwd_clk: only in the model view" $(CHECKS_SELFTEST)/model/stale.rpt
+
+	sed '2s/$$/ extra/' $(CHECKS_SELFTEST)/model/stale_func_slow.txt > $(CHECKS_SELFTEST)/model/unread_func_slow.txt
+	! $(call model_compare,$(CHECKS_SELFTEST)/model/unread.rpt,func_slow,$(CHECKS_SELFTEST)/model,unread)
+	grep -q "^FAIL func slow: .*unreadable line" $(CHECKS_SELFTEST)/model/unread.rpt
+	head -n 1 $(CHECKS_SELFTEST)/model/stale_func_slow.txt > $(CHECKS_SELFTEST)/model/empty_func_slow.txt
+	! $(call model_compare,$(CHECKS_SELFTEST)/model/empty.rpt,func_slow,$(CHECKS_SELFTEST)/model,empty)
+	grep -q "^FAIL func slow: no crossing path timed in both views" $(CHECKS_SELFTEST)/model/empty.rpt
+	@echo "MODEL CHECK SELFTEST PASS"
+
 # Each check must fail once on a bad input: a core_clk period of a tenth, limits
 # that no layout meets, shift constraints that hold scan_en low or except a
 # reset synchronizer's first stage, a top netlist whose lane frame also reaches
 # a scan input, and a channel with 40% of its cells swapped to SLVT.
 CHECKS_SELFTEST ?= $(CHECKS_OUT)/selftest
 checks-selftest: $(FLAT_INPUTS) $(CHECKS_OUT)/clocks/slow.txt $(CHECKS_OUT)/lanes/slow.txt \
-                 check-shift-exceptions-selftest
+                 check-shift-exceptions-selftest check-model-selftest
 	mkdir -p $(CHECKS_SELFTEST)
 	sed 's/-period 941 /-period 94 /' $(CHECKS_func_SDC) > $(CHECKS_SELFTEST)/short_period.sdc
 	grep -q -- "-period 94 " $(CHECKS_SELFTEST)/short_period.sdc

@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import re
+import sys
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_dump(path):
+    pins = {}
+    spreads = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    if not lines or not lines[0].startswith("# "):
+        raise Unreadable(f"{path}: no header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if fields[:1] == ["spread"] and len(fields) == 4:
+            spreads[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif len(fields) == 3 and fields[2] == "unconnected":
+            pins[fields[0]] = (fields[1], None, None)
+        elif len(fields) == 5 and fields[1] in ("input", "output"):
+            slacks = []
+            for value in fields[2:4]:
+                if value != "none" and not re.fullmatch(r"-?\d+(\.\d+)?", value):
+                    raise Unreadable(f"{path}:{number}: unreadable slack '{value}'")
+                slacks.append(None if value == "none" else float(value))
+            pins[fields[0]] = (fields[1], *slacks)
+        else:
+            raise Unreadable(f"{path}:{number}: unreadable line '{line}'")
+    return pins, spreads
+
+
+def pin_name(pin):
+    return pin.split("/", 1)[1]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--allowance", type=float, required=True)
+    parser.add_argument("--uncompared", default="", help="channel pins left out, as patterns")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("runs", nargs="+", help="MODE_CORNER=MODEL_DUMP,FLAT_DUMP")
+    args = parser.parse_args()
+    uncompared = args.uncompared.split()
+
+    lines = []
+    failures = 0
+    runs = []
+    for run in args.runs:
+        name, _, files = run.partition("=")
+        mode, _, corner = name.partition("_")
+        model_dump, _, flat_dump = files.partition(",")
+        if not (mode and corner and model_dump and flat_dump):
+            sys.exit(f"check_model: unreadable run '{run}'")
+        runs.append((mode, corner, model_dump, flat_dump))
+
+    # the spread of each corner's trees, from its functional flat session
+    spreads = {}
+    dumps = {}
+    for mode, corner, model_dump, flat_dump in runs:
+        try:
+            dumps[(mode, corner)] = (read_dump(model_dump)[0], *read_dump(flat_dump))
+        except Unreadable as error:
+            lines.append(f"FAIL {mode} {corner}: {error}")
+            failures += 1
+            continue
+        if mode == "func":
+            spreads[corner] = dumps[(mode, corner)][2]
+
+    for mode, corner, _, _ in runs:
+        if (mode, corner) not in dumps:
+            continue
+        model, flat, _ = dumps[(mode, corner)]
+        trees = spreads.get(corner)
+        if not trees:
+            lines.append(f"FAIL {mode} {corner}: no spread of the channel's trees measured at {corner}")
+            failures += 1
+            continue
+        spread = max(latest - earliest for earliest, latest in trees.values())
+        tolerance = spread + args.allowance
+
+        compared = 0
+        over = []
+        worst = None
+        for pin in sorted(set(model) | set(flat)):
+            if any(fnmatch.fnmatchcase(pin_name(pin), pattern) for pattern in uncompared):
+                continue
+            if pin not in model or pin not in flat:
+                lines.append(f"FAIL {mode} {corner} {pin}: only in the {'flat' if pin in flat else 'model'} view")
+                failures += 1
+                continue
+            direction, *model_slacks = model[pin]
+            _, *flat_slacks = flat[pin]
+            for side, model_slack, flat_slack in zip(("setup", "hold"), model_slacks, flat_slacks):
+                if model_slack is None and flat_slack is None:
+                    continue
+                if model_slack is None or flat_slack is None:
+                    timed = "flat" if model_slack is None else "model"
+                    over.append(f"FAIL {mode} {corner} {pin} {side}: timed only in the {timed} view")
+                    continue
+                compared += 1
+                difference = model_slack - flat_slack
+                if worst is None or abs(difference) > abs(worst[0]):
+                    worst = (difference, pin, side, model_slack, flat_slack)
+                if abs(difference) > tolerance:
+                    over.append(f"FAIL {mode} {corner} {pin} {side}: model {model_slack:.1f} ps, "
+                                f"flat {flat_slack:.1f} ps, difference {difference:+.1f} ps")
+        if not compared:
+            lines.append(f"FAIL {mode} {corner}: no crossing path timed in both views")
+            failures += 1
+            continue
+        lines.extend(over)
+        failures += len(over)
+        status = "FAIL" if over else "PASS"
+        difference, pin, side, model_slack, flat_slack = worst
+        lines.append(f"{status} {mode} {corner}: largest difference {difference:+.1f} ps at {pin} {side} "
+                     f"(model {model_slack:.1f}, flat {flat_slack:.1f}), tolerance {tolerance:.1f} ps "
+                     f"(spread {spread:.1f} + {args.allowance:.1f}), {compared} slacks compared, "
+                     f"{len(over)} beyond")
+
+    if uncompared:
+        lines.append("left out: " + " ".join(uncompared))
+    lines.append("MODEL CHECK FAIL" if failures else "MODEL CHECK PASS")
+    with open(args.report, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    for line in lines:
+        if not line.startswith("FAIL ") or " ps at " in line:
+            print(line)
+    print(f"{failures} failures, report {args.report}")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
