@@ -379,9 +379,11 @@ pins.
      - 292.1 / 215.6 / 172.7
      - 250
 
-The figures are those of runs/top_signoff_4.rst. In shift mode the lane ports'
-leaf stands 292.1 ps from the mean at the slow corner, which is an open item.
-That run still timed the lane pins as port paths in shift mode.
+The figures are those of runs/top_signoff_4.rst, in which the lane ports' 132
+flops still counted as port registers in shift mode. With the lane pins excepted
+in shift mode, one register stays over the limit at the slow corner, the output
+lockup latch of chain 19 (``scan_lockup_out_19``) on the ``smp_clk`` root, at
+349.9 ps against the mean of 641.9 ps (runs/top_shift_5.rst).
 
 Inside the block the trees are measured flat across both levels
 (runs/checks_4.rst). ``core_clk`` reaches the four channels' pins at 238.9 to
@@ -555,8 +557,9 @@ Exceptions
 
 Each exception stands in the SDC with its written reason. In the fourth pass's
 sign-off runs every exception matched paths and none lacked a reason
-(runs/top_signoff_4.rst, runs/chan_signoff_4.rst). The top's shift-mode
-exception on the lane pins came after those runs.
+(runs/chan_signoff_4.rst, runs/top_signoff_4.rst). With the shift-mode exception
+on its lane pins the top has 25 exceptions over 883 endpoints, which pass the
+same checks (runs/top_shift_5.rst).
 
 .. list-table::
    :header-rows: 1
@@ -611,20 +614,21 @@ exception on the lane pins came after those runs.
        is no scan flop and feeds only the next stage's D pin, which is not
        selected in shift mode
      - ``make check-shift-exceptions`` proves the fanout on the netlists, 13
-       stages in the channel and 5 in the top (runs/checks_4.rst)
+       stages in the channel (runs/checks_4.rst) and 5 in the top
+       (runs/top_shift_5.rst)
    * - maximum delay 800 ps and no hold, to the pins (top, shift)
      - ``laneN_data``, ``laneN_frame`` from the lane port flops
      - ``test_mode`` holds every ``fwd_clk`` at 0, so the radio front end
        captures nothing on the lane pins in shift mode
      - ``make check-shift-exceptions`` proves on the top's netlist that every
-       ``fwd_clk`` is constant 0 and that each lane's pins are launched only by
-       its own lane port's flops (commit 80aad62)
+       ``fwd_clk`` is constant 0 and that each of the 132 lane pins is driven by
+       one flop, its own bit's in its own lane port (runs/top_shift_5.rst)
    * - maximum delay 800 ps and no hold, to the pins (channel, shift)
      - ``lane_data``, ``lane_frame``, ``lane_busy``, ``lane_ready``
      - at the top these reach only D pins of scan flops in the lane ports and
        the strobe control, which take their scan inputs in shift mode
-     - ``make check-shift-exceptions`` proves the fanout on the top's netlist
-       (commit e063983)
+     - ``make check-shift-exceptions`` proves the fanout of all 140 channel
+       outputs on the top's netlist (runs/top_shift_5.rst)
    * - no setup to the pins (both levels, functional)
      - ``scan_out``
      - a chain output is read only in shift mode, and its hold check is kept
@@ -682,8 +686,11 @@ data and frame are 0.
 Hand-off views
 --------------
 
-``make handoff`` builds one folder, ``build/handoff``, from the routed levels. The
-hand-off description lists its files.
+``make handoff`` gathers both levels into one folder, ``build/handoff``, with a
+folder for each level and a manifest. It takes every view from the routed levels
+and their sign-off runs as they stand and starts no flow step. It fails on a
+missing or empty view and on a layout other than the one that sign-off judged.
+The hand-off description lists the files.
 
 .. list-table::
    :header-rows: 1
@@ -691,26 +698,32 @@ hand-off description lists its files.
    * - view
      - ``ultx_top``
      - ``ultx_chan``
-   * - routed database, GDS, LEF, netlist
+   * - routed database, GDS, netlist
      - one each
      - one each
+   * - LEF
+     - the block's abstract
+     - the channel's abstract
    * - SPEF
-     - one for each corner
-     - one for each corner
+     - slow, typical and fast, as sign-off extracted them
+     - slow, typical and fast, as sign-off extracted them
    * - SDC
-     - functional and shift
-     - functional and shift
+     - each mode at each corner, as sign-off read it
+     - each mode at each corner, as sign-off read it
    * - Liberty
-     - one for each corner
+     - slow, typical and fast, written from the routed top with the channel's
+       views
      - slow, typical and fast
 
-The channel's Liberty views are written from its routed layout and SPEF, each in
-a session of its own, from an SDC without driving cells. The flow writes with
-each view the mean latency of the channel's two trees behind its clock pins,
-which the top's tree allows for. The fourth pass's channel views give
-328.9 ps (``core_clk``) and 202.5 ps (``smp_clk``) at the slow corner
-(runs/chan_route_4.rst). The per-lane skew table is written by ``make
-check-lanes``.
+Every Liberty view is written from the routed layout and its SPEF in a session
+of its own for its corner, from the functional constraints without their driving
+cells, because the view writer counts a clock port's driver into every arc. With
+each channel view the flow writes the mean latency of the channel's two
+trees behind its clock pins, which the top's tree allows for. The fourth pass's
+channel views give 328.9 ps (``core_clk``) and 202.5 ps (``smp_clk``) at the slow
+corner (runs/chan_route_4.rst). ``make check-model`` compares the channel's
+view with flat timing at every pin of the boundary. The per-lane skew table is
+written by ``make check-lanes``.
 
 What sign-off reads
 ~~~~~~~~~~~~~~~~~~~
@@ -759,20 +772,19 @@ pending list with its figure.
        inputs miss in shift mode (55 endpoints).
      - runs/top_signoff_4.rst
    * - flat hold
-     - -16.9 ps (slow) and -42.2 ps (fast, the stream registers against the
-       mean of all registers)
-     - runs/checks_4.rst
+     - -16.9 ps (slow) and -42.2 ps (fast) in functional mode, -16.8 ps and
+       -34.9 ps in shift mode, at the gearbox's stream registers judged against
+       the mean of all registers
+     - runs/checks_4.rst, runs/top_shift_5.rst
    * - top's lane pins in shift mode
-     - -158 ps of hold, although nothing captures them while ``fwd_clk`` is low.
-       They carry an exception with its proof since commit 80aad62, with which
-       the fourth pass's top, timed again, passes shift-mode output hold
-       (+195.8 ps at ``s_axis_tready``). No full sign-off run has judged it.
-     - runs/top_signoff_4.rst
+     - -158 ps of hold in the fourth pass's sign-off run. With their exception
+       shift-mode output hold passes at every corner (+195.8 ps slow, at
+       ``s_axis_tready``), and the pending row is to be removed.
+     - runs/top_signoff_4.rst, runs/top_shift_5.rst
    * - ``scan_clk`` port skew
-     - the lane ports' leaf 292 ps from the mean against 250 ps (slow), 122 of
-       285 port registers over. Timed again with the exception above, one
-       register (``scan_lockup_out_19``) stays over.
-     - runs/top_signoff_4.rst
+     - chain 19's output lockup latch 292.1 ps from the mean against 250 ps
+       (slow), 1 of 153 port registers
+     - runs/top_shift_5.rst
    * - clock pin slew
      - channel 73 pins over 60 ps (129.5 ps), top 20 pins (355 ps at
        ``u_halt_sync``)
