@@ -201,9 +201,13 @@ check-shift-exceptions: $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST)
 # The view puts every register at the mean latency behind its clock pin, so a
 # crossing path may differ by the spread of the channel's tree, which the flat
 # functional session measures at each corner. The view is also written
-# without a driving cell, so its input arcs assume a sharp edge where the top
-# gives the pin its own drivers' edge, which CHECK_MODEL_DRIVER_PS allows for.
-CHECK_MODEL_DRIVER_PS ?= 25
+# without a driving cell, so its arcs assume a sharp edge at every pin, where
+# the top gives each pin its own edge of up to the 320 ps slew limit. That
+# edge adds to the first stage behind the pin (BUFx2_ASAP7_75t_R, the channel's
+# input buffer, into 2.88 fF) 58 ps at the slow corner and 40 ps at the fast
+# corner over a 5 ps edge, or 60 and 41 ps with the 5% late derate.
+CHECK_MODEL_EDGE_slow_PS ?= 60
+CHECK_MODEL_EDGE_fast_PS ?= 41
 # The resets are bounded from the top's pins with clock latency ignored, and
 # a clocked arc of the view can't express that bound, so flat timing alone
 # covers them.
@@ -215,7 +219,8 @@ run_mode = $(word 1,$(subst _, ,$(1)))
 run_corner = $(word 2,$(subst _, ,$(1)))
 model_session = $(call flat_session,$(call run_mode,$(1)),$(call run_corner,$(1)),check_model.tcl,\
   CHECKS_DUMP=$(2) CHECKS_PARTITION=ultx_chan CHECKS_MODEL_CLOCK_PINS='core_clk smp_clk' $(3))
-model_compare = python3 scripts/check_model.py --allowance $(CHECK_MODEL_DRIVER_PS) \
+model_compare = python3 scripts/check_model.py \
+  --allowance slow=$(CHECK_MODEL_EDGE_slow_PS) --allowance fast=$(CHECK_MODEL_EDGE_fast_PS) \
   --uncompared '$(CHECK_MODEL_UNCOMPARED)' --report $(1) \
   $(foreach run,$(2),$(run)=$(3)/$(4)_$(run).txt,$(CHECKS_OUT)/model/flat_$(run).txt)
 

@@ -42,12 +42,20 @@ def pin_name(pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--allowance", type=float, required=True)
+    parser.add_argument("--allowance", action="append", required=True,
+                        help="CORNER=PS, the edge allowance of one corner")
     parser.add_argument("--uncompared", default="", help="channel pins left out, as patterns")
     parser.add_argument("--report", required=True)
     parser.add_argument("runs", nargs="+", help="MODE_CORNER=MODEL_DUMP,FLAT_DUMP")
     args = parser.parse_args()
     uncompared = args.uncompared.split()
+    allowances = {}
+    for item in args.allowance:
+        corner, _, value = item.partition("=")
+        try:
+            allowances[corner] = float(value)
+        except ValueError:
+            sys.exit(f"check_model: unreadable allowance '{item}'")
 
     lines = []
     failures = 0
@@ -82,8 +90,13 @@ def main():
             lines.append(f"FAIL {mode} {corner}: no spread of the channel's trees measured at {corner}")
             failures += 1
             continue
+        if corner not in allowances:
+            lines.append(f"FAIL {mode} {corner}: no edge allowance given for {corner}")
+            failures += 1
+            continue
         spread = max(latest - earliest for earliest, latest in trees.values())
-        tolerance = spread + args.allowance
+        allowance = allowances[corner]
+        tolerance = spread + allowance
 
         compared = 0
         over = []
@@ -121,7 +134,7 @@ def main():
         difference, pin, side, model_slack, flat_slack = worst
         lines.append(f"{status} {mode} {corner}: largest difference {difference:+.1f} ps at {pin} {side} "
                      f"(model {model_slack:.1f}, flat {flat_slack:.1f}), tolerance {tolerance:.1f} ps "
-                     f"(spread {spread:.1f} + {args.allowance:.1f}), {compared} slacks compared, "
+                     f"(spread {spread:.1f} + edge {allowance:.1f}), {compared} slacks compared, "
                      f"{len(over)} beyond")
 
     if uncompared:
