@@ -8,9 +8,9 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 
 # The views are timed without the SDC's driving cells, because
 # write_timing_model counts a clock port's driver into every arc.
-set source [open $::env(SDC_FILE)]
-set text [string map [list "\\\n" " "] [read $source]]
-close $source
+set sdc [open $::env(SDC_FILE)]
+set text [string map [list "\\\n" " "] [read $sdc]]
+close $sdc
 set stripped [open $::env(OBJECTS_DIR)/abstract_$corner.sdc w]
 foreach line [split $text "\n"] {
   if { ![string match "set_driving_cell*" [string trim $line]] } {
