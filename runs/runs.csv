@@ -84,3 +84,13 @@ checks_4,chip,flat checks (timing and clocks FAIL; lanes PASS),-0.074,-0.218,-0.
 top_signoff_4,ultx_top,sign-off (FAIL; lanes met at both corners),-0.074,,-0.158,0,30,,,36043,top_signoff_4.rst
 top_shift_5,ultx_top,sign-off timing of top_route_4 with the lane pins' shift exception (shift output hold met; shift port skew 1 register over),-0.074,-0.218,-0.0089,,,,,,top_shift_5.rst
 top_shift_5_flat,chip,flat timing of the fourth pass with the lane pins' shift exception (shift hold -16.8 ps slow and -34.9 ps fast at the stream registers),-0.074,-0.218,-0.0422,,,,,,top_shift_5.rst
+tree_chan_18,ultx_chan,clock tree (branches to nine tenths of their range; every delay buffer kept),0.0002,0.000,0.0031,,,,,,tree_chan_8.rst
+tree_chan_19,ultx_chan,clock tree (branches to the median; every delay buffer kept),0.0068,0.000,0.0086,,,,,,tree_chan_8.rst
+tree_chan_20,ultx_chan,clock tree (branches to the median; delay buffers kept where nearer),0.0218,0.000,0.0095,,,,,,tree_chan_8.rst
+tree_chan_21,ultx_chan,clock tree (branches to nine tenths; delay buffers kept where nearer),0.0075,0.000,0.0096,,,,,,tree_chan_8.rst
+tree_chan_22,ultx_chan,clock tree (nine tenths; delay buffers kept short of the arrival; leaves bounded to 40 um),0.0446,0.000,0.0091,,,,,,tree_chan_8.rst
+tree_chan_23,ultx_chan,clock tree (tree_chan_22 with branches walked through any buffer),0.0446,0.000,0.0091,,,,,,tree_chan_8.rst
+tree_top_20,ultx_top,clock tree (median branch; slew held; memory leaves),-0.0707,-0.180,-0.0550,,,,,,tree_top_16.rst
+tree_top_21,ultx_top,clock tree (latest branch; leaves and middles bounded),-0.0745,-0.226,0.0116,,,,,,tree_top_16.rst
+tree_top_22,ultx_top,clock tree (stopped in the tree step),,,,,,,,,tree_top_16.rst
+tree_top_23,ultx_top,clock tree (latest branch; leaves bounded; branches walked through any buffer),-0.0713,-0.274,0.0116,,,,,,tree_top_16.rst

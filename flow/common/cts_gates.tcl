@@ -69,28 +69,58 @@ foreach clock $::env(ULTX_GATE_CLOCKS) {
 # Each branch gets leaf buffers over groups of its sinks and middle buffers
 # over groups of leaves, so that every register and memory pin sits exactly
 # two buffers below its gate or stand-in. The builder's own subtrees had two
-# levels below a small gate and three below a large one (46 ps apart).
+# levels below a small gate and three below a large one (46 ps apart). Groups
+# are bounded in extent as well as in count, because the top's grid readers
+# spread one gate's registers over 240 um, and leaves of 16 registers across
+# 125 um saw 62 ps of slew at their fastest size.
 set leaf_cell $::env(ULTX_GATE_LEAF_CELL)
 set branch_index 0
+set hand_gates {}
 foreach net $::ultx_branch_nets {
+  set head [net_driver $net]
+  if { [is_clock_gate $head] } {
+    lappend hand_gates $head
+  }
   set sinks {}
+  set memory_pins {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      dict lappend memory_pins [[$iterm getInst] getName] $iterm
+    } else {
       lappend sinks $iterm
     }
   }
   set points [lmap iterm $sinks {iterm_center $iterm}]
   set leaves {}
   set leaf_points {}
-  foreach group [bounded_groups $points $::env(ULTX_GATE_LEAF_SINKS)] {
+  foreach group [bounded_groups $points $::env(ULTX_GATE_LEAF_SINKS) \
+                   [expr {$::env(ULTX_GATE_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]] {
     lassign $group centre members
     set leaf [clock_buffer $leaf_cell branch_${branch_index}_leaf_[llength $leaves] {*}$centre $net]
     move_loads [lmap i $members {lindex $sinks $i}] [[output_iterm $leaf] getNet]
     lappend leaves [input_iterm $leaf]
     lappend leaf_points $centre
   }
+
+  # memory leaves
+  # A memory's clock pin loads as much as 60 register clock pins, so grouped
+  # with registers it left leaves at 97 ps of slew on estimates and 129.5 ps
+  # routed (chan_signoff_4). Each memory gets a leaf of its own beside its
+  # clock pins.
+  dict for {name pins} $memory_pins {
+    set centre [iterm_center [lindex $pins 0]]
+    set leaf [clock_buffer $::env(ULTX_GATE_MEMORY_LEAF_CELL) branch_${branch_index}_leaf_[llength $leaves] \
+                {*}$centre $net]
+    move_loads $pins [[output_iterm $leaf] getNet]
+    lappend leaves [input_iterm $leaf]
+    lappend leaf_points $centre
+  }
   set index 0
-  foreach group [bounded_groups $leaf_points $::env(ULTX_GATE_LEAF_FANOUT)] {
+  foreach group [bounded_groups $leaf_points $::env(ULTX_GATE_LEAF_FANOUT) \
+                   [expr {$::env(ULTX_GATE_MIDDLE_SPAN) * [$block getDbUnitsPerMicron]}]] {
     lassign $group centre members
     set middle [clock_buffer $trunk_cell branch_${branch_index}_middle_$index {*}$centre $net]
     move_loads [lmap i $members {lindex $leaves $i}] [[output_iterm $middle] getNet]
@@ -98,12 +128,17 @@ foreach net $::ultx_branch_nets {
   }
   incr branch_index
 }
-if { [info exists ::env(ULTX_GATE_CELL)] } {
-  set gate_master [[ord::get_db] findMaster $::env(ULTX_GATE_CELL)]
-  foreach inst [$block getInsts] {
-    if { [is_clock_gate $inst] } {
-      $inst swapMaster $gate_master
-    }
+
+# gate sizes
+# The builder drives the registers of another clock's gate straight from the
+# gate, 34 of them in the crossing FIFO, where ICGx3 gave 97 ps of slew on
+# estimates and 78 ps routed at the typical corner. Those gates get a size of
+# their own.
+set gate_master [[ord::get_db] findMaster $::env(ULTX_GATE_CELL)]
+set stock_master [[ord::get_db] findMaster $::env(ULTX_GATE_STOCK_CELL)]
+foreach inst [$block getInsts] {
+  if { [is_clock_gate $inst] } {
+    $inst swapMaster [expr {[lsearch -exact $hand_gates $inst] >= 0 ? $gate_master : $stock_master}]
   }
 }
 utl::info FLW 971 "$branch_index branches, each two levels deep"

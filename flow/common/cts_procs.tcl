@@ -100,6 +100,16 @@ proc timed_arrivals { pins } {
   return $arrivals
 }
 
+# slow-corner slew at some pins, in ps, the worse edge of the worst pin
+proc worst_slew { pins } {
+  set worst 0
+  foreach pin $pins {
+    set pin [get_pins $pin]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
 proc pin_name { iterm } {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -227,16 +237,30 @@ proc split_heads { heads points input name levels cell { at {} } { ways 2 } } {
   return $count
 }
 
-# groups of at most limit points, by k-means split again where one is too large
-proc bounded_groups { points limit } {
+# groups of at most limit points and at most span across (half the perimeter
+# of their box), by k-means split again where one is too large
+proc bounded_groups { points limit { span inf } { count 0 } } {
+  if { $count == 0 } {
+    set count [expr {int(ceil([llength $points] / double($limit)))}]
+  }
+  set groups [point_groups $points $count]
+  # points that k-means cannot part stay together
+  if { $count > 1 && [llength $groups] == 1 } {
+    return $groups
+  }
   set result {}
-  foreach group [point_groups $points [expr {int(ceil([llength $points] / double($limit)))}]] {
+  foreach group $groups {
     lassign $group centre members
-    if { [llength $members] <= $limit } {
+    set xs [lmap i $members {lindex $points $i 0}]
+    set ys [lmap i $members {lindex $points $i 1}]
+    set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if { [llength $members] == 1 || ([llength $members] <= $limit && $across <= $span) } {
       lappend result $group
       continue
     }
-    foreach part [bounded_groups [lmap i $members {lindex $points $i}] $limit] {
+    set parts [expr {max(2, int(ceil([llength $members] / double($limit))))}]
+    foreach part [bounded_groups [lmap i $members {lindex $points $i}] $limit $span $parts] {
       lassign $part part_centre part_members
       lappend result [list $part_centre [lmap i $part_members {lindex $members $i}]]
     }

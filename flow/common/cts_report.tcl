@@ -12,6 +12,7 @@ foreach clock $::env(ULTX_REPORT_CLOCKS) {
   set port_arrival [tcl::mathfunc::min {*}[timed_arrivals [lmap iterm [$port_net getITerms] {pin_name $iterm}]]]
   set root [[clock_root_net $clock] getName]
   set by_depth {}
+  set slews {}
   foreach inst [$block getInsts] {
     if { [is_register $inst] } {
       set pins [list [$inst findITerm CLK]]
@@ -33,6 +34,7 @@ foreach clock $::env(ULTX_REPORT_CLOCKS) {
       set arrival [late_arrival [pin_name $iterm]]
       if { $arrival != "" } {
         dict lappend by_depth $depth [expr {$arrival - $port_arrival}]
+        lappend slews [list [worst_slew [list [pin_name $iterm]]] [pin_name $iterm]]
       }
     }
   }
@@ -51,6 +53,19 @@ foreach clock $::env(ULTX_REPORT_CLOCKS) {
     [llength $all] [mean $all] $earliest $latest [expr {$latest - $early_scale * $earliest}]]
   puts $report $line
   utl::info FLW 973 $line
+
+  # slew at the same pins, slow corner on estimates
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over 0
+  foreach record $slews {
+    if { [lindex $record 0] > $::env(ULTX_BALANCE_SLEW) } {
+      incr over
+    }
+  }
+  set line [format "%s: clock pin slew at most %.1f ps at %s, %d pins over %s ps" $clock \
+    {*}[lindex $slews 0] $over $::env(ULTX_BALANCE_SLEW)]
+  puts $report $line
+  utl::info FLW 986 $line
 }
 close $report
 

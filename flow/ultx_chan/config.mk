@@ -87,6 +87,8 @@ export ULTX_GATE_STANDIN_CELL = BUFx12_ASAP7_75t_L
 export ULTX_GATE_LEAF_CELL    = BUFx12_ASAP7_75t_L
 # ICGx1 from synthesis is too weak to drive the middle buffers of a branch
 export ULTX_GATE_CELL         = ICGx3_ASAP7_75t_L
+export ULTX_GATE_STOCK_CELL   = ICGx8DC_ASAP7_75t_L
+export ULTX_GATE_MEMORY_LEAF_CELL = BUFx16f_ASAP7_75t_L
 export ULTX_GATE_GROUP_SINKS  = 64
 export ULTX_GATE_HEADS        = 12
 # Four ways at the first level made the pin's buffer drive four wires of 60
@@ -94,18 +96,27 @@ export ULTX_GATE_HEADS        = 12
 export ULTX_GATE_FIRST_WAYS   = 2
 export ULTX_GATE_LEAF_SINKS   = 24
 export ULTX_GATE_LEAF_FANOUT  = 6
+export ULTX_GATE_LEAF_SPAN    = 40
+export ULTX_GATE_MIDDLE_SPAN  = 80
 L = _ASAP7_75t_L
 export ULTX_BALANCE_GATE_CELLS    = ICGx1$(L) ICGx2$(L) ICGx3$(L) ICGx4$(L) ICGx5$(L) \
                                     ICGx6p67DC$(L) ICGx8DC$(L)
 export ULTX_BALANCE_STANDIN_CELLS = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L)
 export ULTX_BALANCE_MIDDLE_CELLS  = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
 export ULTX_BALANCE_LEAF_CELLS    = BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
-# every branch is sized towards 270 ps behind the pin, 10 ps inside the plan's
-# mean of 280 ps, within 3 ps, over six rounds for the branches and six for
-# the leaves
+# Branches later than 270 ps behind the pin are sped up over six rounds, the
+# common arrival is then that of the branch at nine tenths of their range, and
+# six rounds of leaves bring the others within 3 ps of it. The median branch
+# left 99.4 ps of skew with the derates (tree_chan_20). Tree cells keep the
+# slow corner's clock pin slew within 45 ps on estimates, which routing
+# raised by up to a third.
 export ULTX_BALANCE_TARGET    = 270
 export ULTX_BALANCE_TOLERANCE = 3
 export ULTX_BALANCE_ROUNDS    = 12
+export ULTX_BALANCE_QUANTILE  = 0.9
+export ULTX_BALANCE_SLEW      = 45
+export ULTX_BALANCE_DELAY_CELL  = BUFx4$(L)
+export ULTX_BALANCE_DELAY_LIMIT = 4
 export ULTX_BUFFERED_TEST_PORTS =
 # At 25 ps the repair put 469 hold buffers into the gaps beside the register
 # files at the west end, and global routing overflowed there (chan_route_3).

@@ -95,23 +95,33 @@ export ULTX_GATE_TRUNK_CELL   = BUFx16f_ASAP7_75t_L
 export ULTX_GATE_STANDIN_CELL = BUFx12_ASAP7_75t_L
 export ULTX_GATE_LEAF_CELL    = BUFx12_ASAP7_75t_L
 export ULTX_GATE_CELL         = ICGx3_ASAP7_75t_L
+export ULTX_GATE_STOCK_CELL   = ICGx8DC_ASAP7_75t_L
+export ULTX_GATE_MEMORY_LEAF_CELL = BUFx16f_ASAP7_75t_L
 export ULTX_GATE_GROUP_SINKS  = 64
 export ULTX_GATE_HEADS        = 12
 export ULTX_GATE_FIRST_WAYS   = 2
 export ULTX_GATE_LEAF_SINKS   = 24
 export ULTX_GATE_LEAF_FANOUT  = 6
+export ULTX_GATE_LEAF_SPAN    = 40
+# The top's middles are left unbounded: the channel's 80 um was tried there
+# only once, together with other changes (tree_top_21).
+export ULTX_GATE_MIDDLE_SPAN  = 1000
 L = _ASAP7_75t_L
 export ULTX_BALANCE_GATE_CELLS    = ICGx1$(L) ICGx2$(L) ICGx3$(L) ICGx4$(L) ICGx5$(L) \
                                     ICGx6p67DC$(L) ICGx8DC$(L)
 export ULTX_BALANCE_STANDIN_CELLS = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L)
 export ULTX_BALANCE_MIDDLE_CELLS  = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
 export ULTX_BALANCE_LEAF_CELLS    = BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
-# every branch is sized towards 270 ps behind the pin, 10 ps inside the plan's
-# mean of 280 ps, within 3 ps, over six rounds for the branches and six for
-# the leaves
+# As in the channel, but every branch is brought to the latest one, since the
+# top's registers are delayed at the root afterwards to meet the channels'
+# registers, and a later tree only takes stages from that delay.
 export ULTX_BALANCE_TARGET    = 270
 export ULTX_BALANCE_TOLERANCE = 3
 export ULTX_BALANCE_ROUNDS    = 12
+export ULTX_BALANCE_QUANTILE  = 1.0
+export ULTX_BALANCE_SLEW      = 45
+export ULTX_BALANCE_DELAY_CELL  = BUFx4$(L)
+export ULTX_BALANCE_DELAY_LIMIT = 4
 export ULTX_BUFFERED_TEST_PORTS = test_mode
 # the routed top missed hold by up to 7 ps at the fast corner after a repair at
 # 10 ps on placement parasitics (top_signoff_2)
