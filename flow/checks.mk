@@ -314,8 +314,8 @@ check-model-selftest: $(CHECKS_OUT)/model/flat_func_slow.txt $(CHECKS_OUT)/model
 	$(call model_session,func_fast,$(CHECKS_SELFTEST)/model/stale_func_fast.txt,\
 	  CHECKS_MODEL_LIB=$(CHECK_MODEL_STALE)/ultx_chan_fast.lib) > $(CHECKS_SELFTEST)/model/stale_func_fast.log 2>&1
 	! $(call model_compare,$(CHECKS_SELFTEST)/model/stale.rpt,func_slow func_fast,$(CHECKS_SELFTEST)/model,stale)
-	grep -q "^FAIL func slow u_chan0/gin_credit setup: " $(CHECKS_SELFTEST)/model/stale.rpt
-	grep -q "^FAIL func fast u_chan[0-3]/gin_data\[[0-9]*\] setup: " $(CHECKS_SELFTEST)/model/stale.rpt
+	grep -q "^FAIL func slow u_chan0/gin_credit late arrival: " $(CHECKS_SELFTEST)/model/stale.rpt
+	grep -q "^FAIL func fast u_chan[0-3]/gin_data\[[0-9]*\] setup slack: " $(CHECKS_SELFTEST)/model/stale.rpt
 	grep -q "^FAIL func slow u_chan0/fwd_clk: only in the model view" $(CHECKS_SELFTEST)/model/stale.rpt
 
 	sed '2s/$$/ extra/' $(CHECKS_SELFTEST)/model/stale_func_slow.txt > $(CHECKS_SELFTEST)/model/unread_func_slow.txt

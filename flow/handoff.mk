@@ -66,15 +66,17 @@ HANDOFF_VIEWS = $(call handoff_level_views,ultx_chan) $(call handoff_level_views
 
 .PHONY: handoff
 handoff: $(HANDOFF_TOP_LIBS) $(filter $(HANDOFF_OUT)/%,$(HANDOFF_TOP_LEF))
-	python3 scripts/handoff.py --out $(HANDOFF_OUT) --flow $(FLOW_BUILD) \
+	python3 scripts/handoff.py --out $(HANDOFF_OUT) --flow $(FLOW_BUILD) --written-from $(CHECKS_func_SDC) \
 	  $(foreach level,$(HANDOFF_LEVELS),--judged $(SIGNOFF_OUT)/$(level)/report.json) $(HANDOFF_VIEWS)
 
-# The hand-off must fail on an empty view, a missing one, and a layout other
-# than the one that sign-off judged, and pass once all three are mended.
+# The hand-off must fail on an empty view, a missing one, a layout other than
+# the one that sign-off judged, and constraints of a written view that differ
+# from the judged ones, and pass once all four are mended.
 HANDOFF_SELFTEST ?= $(HANDOFF_WORK)/selftest
 HANDOFF_SELFTEST_RESULTS = $(HANDOFF_SELFTEST)/flow/ultx_chan/results
 handoff_selftest_run = python3 scripts/handoff.py --out $(HANDOFF_SELFTEST)/out --flow $(HANDOFF_SELFTEST)/flow \
-  --judged $(HANDOFF_SELFTEST)/report.json ultx_chan/ultx_chan.gds=$(HANDOFF_SELFTEST_RESULTS)/6_final.gds \
+  --judged $(HANDOFF_SELFTEST)/report.json --written-from $(HANDOFF_SELFTEST)/view.sdc \
+  ultx_chan/ultx_chan.gds=$(HANDOFF_SELFTEST_RESULTS)/6_final.gds \
   ultx_chan/ultx_chan.v=$(HANDOFF_SELFTEST_RESULTS)/6_final.v ultx_chan/ultx_chan.lef=$(HANDOFF_SELFTEST_RESULTS)/ultx_chan.lef \
   > $(HANDOFF_SELFTEST)/$(1).log 2>&1
 
@@ -83,8 +85,10 @@ handoff-selftest:
 	rm -rf $(HANDOFF_SELFTEST)
 	mkdir -p $(HANDOFF_SELFTEST_RESULTS)
 	echo "judged layout" > $(HANDOFF_SELFTEST_RESULTS)/6_final.gds
-	printf '{"inputs": {"build/flow/ultx_chan/results/6_final.gds": "%s"}}\n' \
-	  $$(sha256sum $(HANDOFF_SELFTEST_RESULTS)/6_final.gds | cut -c1-64) > $(HANDOFF_SELFTEST)/report.json
+	echo "create_clock -period 941 core_clk" > $(HANDOFF_SELFTEST)/view.sdc
+	printf '{"inputs": {"build/flow/ultx_chan/results/6_final.gds": "%s", "%s": "%s"}}\n' \
+	  $$(sha256sum $(HANDOFF_SELFTEST_RESULTS)/6_final.gds | cut -c1-64) $(HANDOFF_SELFTEST)/view.sdc \
+	  $$(sha256sum $(HANDOFF_SELFTEST)/view.sdc | cut -c1-64) > $(HANDOFF_SELFTEST)/report.json
 	touch $(HANDOFF_SELFTEST_RESULTS)/6_final.v
 	! $(call handoff_selftest_run,empty_missing)
 	grep -q "missing or empty view ultx_chan/ultx_chan.v " $(HANDOFF_SELFTEST)/empty_missing.log
@@ -98,6 +102,12 @@ handoff-selftest:
 	  $(HANDOFF_SELFTEST)/not_judged.log
 
 	echo "judged layout" > $(HANDOFF_SELFTEST_RESULTS)/6_final.gds
+	echo "create_clock -period 94 core_clk" > $(HANDOFF_SELFTEST)/view.sdc
+	! $(call handoff_selftest_run,other_constraints)
+	grep -q "view.sdc differs from the file that sign-off judged" $(HANDOFF_SELFTEST)/other_constraints.log
+	test ! -e $(HANDOFF_SELFTEST)/out/MANIFEST
+
+	echo "create_clock -period 941 core_clk" > $(HANDOFF_SELFTEST)/view.sdc
 	$(call handoff_selftest_run,complete)
 	grep -q "^HANDOFF PASS: 3 views" $(HANDOFF_SELFTEST)/complete.log
 	grep -q "^ultx_chan/ultx_chan.gds 14 " $(HANDOFF_SELFTEST)/out/MANIFEST

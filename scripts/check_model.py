@@ -25,12 +25,12 @@ def read_dump(path):
         elif len(fields) == 3 and fields[2] == "unconnected":
             pins[fields[0]] = (fields[1], None, None)
         elif len(fields) == 5 and fields[1] in ("input", "output"):
-            slacks = []
+            figures = []
             for value in fields[2:4]:
                 if value != "none" and not re.fullmatch(r"-?\d+(\.\d+)?", value):
-                    raise Unreadable(f"{path}:{number}: unreadable slack '{value}'")
-                slacks.append(None if value == "none" else float(value))
-            pins[fields[0]] = (fields[1], *slacks)
+                    raise Unreadable(f"{path}:{number}: unreadable figure '{value}'")
+                figures.append(None if value == "none" else float(value))
+            pins[fields[0]] = (fields[1], *figures)
         else:
             raise Unreadable(f"{path}:{number}: unreadable line '{line}'")
     return pins, spreads
@@ -108,22 +108,23 @@ def main():
                 lines.append(f"FAIL {mode} {corner} {pin}: only in the {'flat' if pin in flat else 'model'} view")
                 failures += 1
                 continue
-            direction, *model_slacks = model[pin]
-            _, *flat_slacks = flat[pin]
-            for side, model_slack, flat_slack in zip(("setup", "hold"), model_slacks, flat_slacks):
-                if model_slack is None and flat_slack is None:
+            direction, *model_figures = model[pin]
+            _, *flat_figures = flat[pin]
+            sides = ("setup slack", "hold slack") if direction == "input" else ("late arrival", "early arrival")
+            for side, model_figure, flat_figure in zip(sides, model_figures, flat_figures):
+                if model_figure is None and flat_figure is None:
                     continue
-                if model_slack is None or flat_slack is None:
-                    timed = "flat" if model_slack is None else "model"
-                    over.append(f"FAIL {mode} {corner} {pin} {side}: timed only in the {timed} view")
+                if model_figure is None or flat_figure is None:
+                    timed = "flat" if model_figure is None else "model"
+                    over.append(f"FAIL {mode} {corner} {pin} {side}: found only in the {timed} view")
                     continue
                 compared += 1
-                difference = model_slack - flat_slack
+                difference = model_figure - flat_figure
                 if worst is None or abs(difference) > abs(worst[0]):
-                    worst = (difference, pin, side, model_slack, flat_slack)
+                    worst = (difference, pin, side, model_figure, flat_figure)
                 if abs(difference) > tolerance:
-                    over.append(f"FAIL {mode} {corner} {pin} {side}: model {model_slack:.1f} ps, "
-                                f"flat {flat_slack:.1f} ps, difference {difference:+.1f} ps")
+                    over.append(f"FAIL {mode} {corner} {pin} {side}: model {model_figure:.1f} ps, "
+                                f"flat {flat_figure:.1f} ps, difference {difference:+.1f} ps")
         if not compared:
             lines.append(f"FAIL {mode} {corner}: no crossing path timed in both views")
             failures += 1
@@ -131,10 +132,10 @@ def main():
         lines.extend(over)
         failures += len(over)
         status = "FAIL" if over else "PASS"
-        difference, pin, side, model_slack, flat_slack = worst
+        difference, pin, side, model_figure, flat_figure = worst
         lines.append(f"{status} {mode} {corner}: largest difference {difference:+.1f} ps at {pin} {side} "
-                     f"(model {model_slack:.1f}, flat {flat_slack:.1f}), tolerance {tolerance:.1f} ps "
-                     f"(spread {spread:.1f} + edge {allowance:.1f}), {compared} slacks compared, "
+                     f"(model {model_figure:.1f}, flat {flat_figure:.1f}), tolerance {tolerance:.1f} ps "
+                     f"(spread {spread:.1f} + edge {allowance:.1f}), {compared} figures compared, "
                      f"{len(over)} beyond")
 
     if uncompared:

@@ -55,10 +55,33 @@ proc worst_slack { objects side } {
   return [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
 }
 
+# latest or earliest arrival at a list of pins, in ps, or none
+proc extreme_arrival { pins side } {
+  set extreme ""
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set arrival [get_property $pin arrival_${side}_$edge]
+      if { ![string is double -strict $arrival] } {
+        error "unreadable arrival '$arrival' at [get_full_name $pin]"
+      }
+      if { abs($arrival) > 1e6 } {
+        continue
+      }
+      if { $extreme eq "" || ($side eq "max" ? $arrival > $extreme : $arrival < $extreme) } {
+        set extreme $arrival
+      }
+    }
+  }
+  return [expr {$extreme eq "" ? "none" : [format %.1f $extreme]}]
+}
+
 # Every path that enters a channel pin ends at the model's pin, or flat at the
-# leaf pins that the pin's net reaches inside the channel. Every path that
-# leaves one ends at the leaf pins and ports that its net reaches in the top,
-# which are the same objects in both views.
+# leaf pins that the pin's net reaches inside the channel, and is compared by
+# its slack there. Every path that leaves one reaches the leaf pins and ports
+# of its net in the top, which are the same objects in both views, and is
+# compared by its arrival there. Their required times can differ, because a
+# port budget counts from the mean clock arrival of the registers that the
+# session sees, and the model's session sees none of the channel's.
 set output [open $dump.part w]
 puts $output "# $view $::env(CHECKS_MODE) $::env(CHECKS_CORNER)"
 foreach instance $instances {
@@ -96,8 +119,12 @@ foreach instance $instances {
       puts $output "$name/$port $direction unconnected"
       continue
     }
-    puts $output [format "%s/%s %s %s %s %d" $name $port $direction \
-      [worst_slack $ends max] [worst_slack $ends min] [llength $ends]]
+    if { $direction eq "input" } {
+      set figures [list [worst_slack $ends max] [worst_slack $ends min]]
+    } else {
+      set figures [list [extreme_arrival $ends max] [extreme_arrival $ends min]]
+    }
+    puts $output [format "%s/%s %s %s %s %d" $name $port $direction {*}$figures [llength $ends]]
   }
 }
 

@@ -43,6 +43,8 @@ def main():
     parser.add_argument("--flow", help="the flow's build folder")
     parser.add_argument("--judged", action="append", default=[],
                         help="a sign-off report.json whose layout inputs must be the views handed off")
+    parser.add_argument("--written-from", action="append", default=[],
+                        help="a file that a view written here was made from, which sign-off must have judged")
     parser.add_argument("views", nargs="+", help="NAME=SOURCE[,FALLBACK...]")
     args = parser.parse_args()
 
@@ -66,13 +68,16 @@ def main():
             print(f"handoff: missing or empty view {line}", file=sys.stderr)
         sys.exit(f"HANDOFF FAIL: {len(missing)} views missing")
 
+    # the manifest marks a complete hand-off, so it goes until this one is
+    manifest = os.path.join(args.out, args.manifest)
+    if os.path.exists(manifest):
+        os.remove(manifest)
     for name, source in chosen.items():
         target = os.path.join(args.out, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         place(source, target)
 
     # files of an earlier hand-off that this one does not list are removed
-    manifest = os.path.join(args.out, args.manifest)
     for folder, _, files in os.walk(args.out):
         for file in files:
             path = os.path.join(folder, file)
@@ -86,11 +91,13 @@ def main():
     # that is handed off must be the very file that was judged.
     hashes = {}
     judged_failures = []
+    judged_inputs = {}
     for report in args.judged:
         try:
             inputs = json.load(open(report))["inputs"]
         except (OSError, ValueError, KeyError) as error:
             sys.exit(f"HANDOFF FAIL: sign-off report {report} unreadable ({error})")
+        judged_inputs.update(inputs)
         for key, digest in inputs.items():
             parts = key.split("/")
             if len(parts) < 3 or parts[-2] != "results" or not args.flow:
@@ -103,10 +110,16 @@ def main():
                 hashes[name] = hashes.get(name) or sha256(path)
                 if hashes[name] != digest:
                     judged_failures.append(f"{name} is not the {key} that {report} judged")
+    for path in args.written_from:
+        recorded = [digest for key, digest in judged_inputs.items() if key == path]
+        if not recorded:
+            judged_failures.append(f"{path} is among no sign-off run's inputs")
+        elif sha256(path) not in recorded:
+            judged_failures.append(f"{path} differs from the file that sign-off judged")
     if judged_failures:
         for line in judged_failures:
             print(f"handoff: {line}", file=sys.stderr)
-        sys.exit(f"HANDOFF FAIL: {len(judged_failures)} views differ from what sign-off judged")
+        sys.exit(f"HANDOFF FAIL: {len(judged_failures)} files differ from what sign-off judged")
 
     rows = []
     for name in sorted(chosen):
