@@ -94,3 +94,8 @@ tree_top_20,ultx_top,clock tree (median branch; slew held; memory leaves),-0.070
 tree_top_21,ultx_top,clock tree (latest branch; leaves and middles bounded),-0.0745,-0.226,0.0116,,,,,,tree_top_16.rst
 tree_top_22,ultx_top,clock tree (stopped in the tree step),,,,,,,,,tree_top_16.rst
 tree_top_23,ultx_top,clock tree (latest branch; leaves bounded; branches walked through any buffer),-0.0713,-0.274,0.0116,,,,,,tree_top_16.rst
+tree_top_30,ultx_top,clock tree (stopped in repair: RSZ-3006 at scan_en),,,,,,,,,tree_top_17.rst
+tree_top_31,ultx_top,clock tree (smp_clk registers on their own buffer; lanes out of repair),-0.080,-0.225,-0.055,,,,,,tree_top_17.rst
+tree_top_grt_4,ultx_top,global route of tree_top_31 (stopped in pin access),,,,,,,,,tree_top_17.rst
+tree_top_32,ultx_top,clock tree (last lockup latch on the root; no buffer removal),-0.080,-0.214,0.0116,,,,,,tree_top_17.rst
+tree_top_grt_5,ultx_top,global route of tree_top_32,-0.0867,-0.281,0.0111,0,,,,,tree_top_17.rst

@@ -18,6 +18,17 @@ if { $::env(ULTX_PARTITION_MASTER) != "" } {
   source [file join [file dirname [info script]] cts_lane.tcl]
   source $::env(ULTX_SDC)
   set_propagated_clock [all_clocks]
+
+  # The lane outputs are left out of the flow's repair. With both corners in
+  # one session a forwarded clock's latency mixes them, and repair chased
+  # about 110 ps of setup and 98 ps of hold on the lanes that no single
+  # corner has (top_route_4). The lane cells are placed and sized by
+  # cts_lane.tcl and held, and sign-off times the lanes one corner at a time.
+  # The path goes into the flow's later SDC files only, never into the
+  # committed constraints.
+  if { [info exists ::env(ULTX_FORWARDED_CLOCKS)] } {
+    set_false_path -to [get_clocks $::env(ULTX_FORWARDED_CLOCKS)]
+  }
   estimate_parasitics -placement
 }
 

@@ -72,6 +72,44 @@ if { $::env(ULTX_PARTITION_MASTER) != "" } {
     [llength $::ultx_lane_sinks] lane port clock pins held off the tree"
 }
 
+# the top's own registers of each clock that the builder makes
+# They move to a buffer of their own at their centre, and the builder is
+# given that buffer's net. Given the pin's net, whose only sink is the clock
+# mux, the builder skipped the clock and left these registers on the root
+# buffer across 200 um (u_halt_sync at 355 ps of clock slew, top_signoff_4).
+# The root net keeps the trunk and the lane leaves, which join it later.
+proc from_lane_port { iterm } {
+  set data [[$iterm getInst] findITerm D]
+  if { $data == "NULL" || [$data getNet] == "NULL" } {
+    return 0
+  }
+  set driver [net_driver [$data getNet]]
+  return [expr {$driver != "NULL" && [string match $::env(ULTX_LANE_PORTS) [$driver getName]]}]
+}
+set stock_nets {}
+foreach clock $::env(ULTX_STOCK_CLOCKS) {
+  set root [$block findInst ${clock}_root]
+  if { $root == "NULL" } {
+    lappend stock_nets $clock
+    continue
+  }
+  set root_net [[output_iterm $root] getNet]
+
+  # The chain's last lockup latch takes its data from a lane port register,
+  # so it stays on the root beside the lane leaves. On the builder's tree it
+  # missed hold by 55 ps (tree_top_31).
+  set loads [lmap iterm [$root_net getITerms] {
+    expr {[$iterm isInputSignal] && ![from_lane_port $iterm] ? $iterm : [continue]}
+  }]
+  set x [mean [lmap iterm $loads {lindex [iterm_center $iterm] 0}]]
+  set y [mean [lmap iterm $loads {lindex [iterm_center $iterm] 1}]]
+  set tree [clock_buffer $::env(ULTX_TRUNK_CELL) ${clock}_tree $x $y $root_net]
+  move_loads $loads [[output_iterm $tree] getNet]
+  lappend stock_nets [[[output_iterm $tree] getNet] getName]
+  utl::info FLW 939 "$clock: [llength $loads] registers of the top on ${clock}_tree for the builder"
+}
+set ::env(ULTX_STOCK_CLOCKS) $stock_nets
+
 # trunks of the clocks built by hand, whose own tree starts where the trunk
 # ends, in the middle of the die
 set ::ultx_trunk_nets {}

@@ -128,6 +128,10 @@ export ULTX_BUFFERED_TEST_PORTS = test_mode
 export HOLD_SLACK_MARGIN      = 20
 # repair aims at 80% of the slew limit, since routing added up to 170 ps
 export SLEW_MARGIN            = 20
+# Timing repair removes no buffer. It removed the repeaters that slew repair
+# had put on the precoder's 200 um outputs, which then reached their
+# registers at up to 443 ps against 320 (top_route_4's tree step).
+export SKIP_BUFFER_REMOVAL    = 1
 export SKIP_REPORT_METRICS    = 1
 
 # trunks to the channels' clock pins and the shift clock's branch
@@ -153,6 +157,8 @@ export ULTX_SHIFT_BRANCH      = scan_clk u_smp_clock_mux/*
 export ULTX_LANE_CLOCK        = smp_clk
 export ULTX_LANE_PORTS        = u_lane_port*
 export ULTX_LANE_OUTPUTS      = lane*_data* lane*_frame fwd_clk*
+# timed by sign-off alone, one corner at a time (cts_finish.tcl)
+export ULTX_FORWARDED_CLOCKS  = fwd_clk*
 export ULTX_LANE_GROUP_CELL   = BUFx16f$(L)
 export ULTX_LANE_LEAF_CELL    = BUFx12$(L)
 export ULTX_LANE_FLOP_CELL    = SDFHx4$(L)
