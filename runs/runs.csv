@@ -99,3 +99,4 @@ tree_top_31,ultx_top,clock tree (smp_clk registers on their own buffer; lanes ou
 tree_top_grt_4,ultx_top,global route of tree_top_31 (stopped in pin access),,,,,,,,,tree_top_17.rst
 tree_top_32,ultx_top,clock tree (last lockup latch on the root; no buffer removal),-0.080,-0.214,0.0116,,,,,,tree_top_17.rst
 tree_top_grt_5,ultx_top,global route of tree_top_32,-0.0867,-0.281,0.0111,0,,,,,tree_top_17.rst
+tree_chan_grt_3,ultx_chan,global route (of tree_chan_23),,,,0,,,,,tree_chan_8.rst

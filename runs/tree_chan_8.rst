@@ -37,8 +37,8 @@ report measured arrival only, so none of this showed before sign-off.
 
 The tree step now gives each memory its own leaf (BUFx16f) beside its clock
 pins, bounds each leaf group to 40 um across as well as to 24 pins, and sets the
-other clocks' gates to ICGx8DC (the FIFO gate read 44.9 ps at the slow corner
-on estimates, against 97.0 ps as ICGx3). The balancing rounds hold the slew: a
+other clocks' gates to ICGx8DC (in a trial on the fourth pass's tree, the FIFO
+gate read 44.9 ps at the slow corner on estimates, against 97.0 ps as ICGx3). The balancing rounds hold the slew: a
 gate, stand-in, middle or leaf buffer whose loads see more than 45 ps at the
 slow corner is moved one size up and never down again. The report gives a slew
 line for each clock:
@@ -64,10 +64,10 @@ the small ones.
 
 The rounds are now in three steps (``cts_balance.tcl``). The first six rounds
 only speed up branches later than the old target. The common arrival is then
-taken from the branches as they stand, at nine tenths of their range, and each
+taken from the branches as they stand, as the arrival below which nine tenths
+of them lie, and each
 earlier branch gets BUFx4 delay buffers ahead of its head. One such buffer adds
-32 to 40 ps at the slow corner, and more ahead of a large gate, so each is kept
-only where it brings its branch nearer the common arrival without passing it.
+32 to 40 ps at the slow corner, so each is kept only where it brings its branch nearer the common arrival without passing it.
 The last six rounds size the leaves towards that arrival.
 
 .. code-block:: text
@@ -127,7 +127,7 @@ arrival behind the pin, at the end of the tree stage. Slew is on estimates.
      - 5,068
      - 4,581
 
-``tree_chan_18`` (nine tenths of the range) and ``tree_chan_19`` (the median)
+``tree_chan_18`` (nine tenths) and ``tree_chan_19`` (the median)
 kept every delay buffer: 283.0 to 359.8 ps with 103.7 ps of skew, and 264.9 to
 338.6 ps with 98.9 ps. ``tree_chan_20`` (the median) and ``tree_chan_21`` (nine
 tenths) removed a buffer only where it made its branch worse, which still let a
@@ -138,6 +138,32 @@ groups are bounded in extent. ``tree_chan_23`` is ``tree_chan_22`` with the
 branches found by walking through any buffer (runs/tree_top_16.rst), and gave
 the same figures to the last digit.
 
+Global route
+------------
+
+``tree_chan_grt_3`` (``make chan-redo STAGE=grt``, two threads, 15 minutes)
+routed ``tree_chan_23`` with no overflow (13.8% of resources) and added 245 hold
+buffers (361 in the fourth pass), with no setup violation. The stage reports
+no clock figures, so its database was routed globally again in a session of
+its own, each corner alone, and the tree step's report run on the global
+routes' parasitics:
+
+.. code-block:: text
+
+   slow:    core_clk: 5537 pins, mean 321.8 ps, 282.4 to 355.1 ps, skew with the derates 99.6 ps
+   slow:    core_clk: clock pin slew at most 48.5 ps at u_input_buffer/entry[0][11]/CLK, 61 pins over 45 ps
+   slow:    smp_clk: 161 pins, mean 161.0 ps, 124.1 to 169.6 ps, skew with the derates 57.3 ps
+   typical: core_clk: clock pin slew at most 38.7 ps at u_input_buffer/entry[0][11]/CLK, 0 pins over 60 ps
+   typical: smp_clk: clock pin slew at most 44.7 ps at u_fifo/head_word[14]/CLK, 0 pins over 60 ps
+
+The same report on the fourth pass's routed channel with its SPEF reads
+``core_clk`` at 269.5 ps mean, 232.2 to 327.2 ps and 117.1 ps of skew, with
+140.5 ps of slew at the slow corner. Global routes read this tree 13 ps later
+and 8.5 ps wider than placement did, and they have read the fourth pass's tree
+later than its SPEF did, so the two rows are not on one footing. No clock pin
+is over sign-off's 60 ps at the typical corner on global routes, the worst
+21.3 ps inside it.
+
 Open
 ----
 
@@ -147,6 +173,8 @@ in exchange for 12 ps less skew. The latest branches stay where they were, at
 makes faster. When the early branches got their delay buffers, the latest
 branch moved from 337.0 to 346.8 ps although it received none; why was not
 found. The crossing FIFO's read clock pin, on the builder's tree, is 1.9 ps
-over the tree's own slew limit. The typical corner, the fast corner and the
-routed slew were not measured on the new tree, and the sign-off check was not
-run.
+over the tree's own slew limit. At global route, 61 ``core_clk`` pins are over
+45 ps at the slow corner (at most 48.5 ps), so the tree-stage limit does not
+hold its margin through routing. The channel was not routed in detail, its
+views were not written again, and the fast corner and sign-off's own slew
+check were not run on the new tree.

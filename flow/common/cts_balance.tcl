@@ -132,9 +132,9 @@ set target [lindex $arrivals [expr {int(round($::env(ULTX_BALANCE_QUANTILE) * ([
 set target [expr {max($target, $floor)}]
 
 # early branches delayed
-# One BUFx4 ahead of a head adds 32 to 40 ps at the slow corner, and more
-# ahead of a large gate, so each is kept only where it brings its branch
-# nearer the common arrival without passing it.
+# One BUFx4 ahead of a head adds 32 to 40 ps at the slow corner, so each is
+# kept only where it brings its branch nearer the common arrival without
+# passing it.
 set delay_cell $::env(ULTX_BALANCE_DELAY_CELL)
 set delays 0
 for { set pass 0 } { $pass < $::env(ULTX_BALANCE_DELAY_LIMIT) } { incr pass } {

@@ -105,8 +105,8 @@ export ULTX_BALANCE_STANDIN_CELLS = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx10$(L) BU
 export ULTX_BALANCE_MIDDLE_CELLS  = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
 export ULTX_BALANCE_LEAF_CELLS    = BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
 # Branches later than 270 ps behind the pin are sped up over six rounds, the
-# common arrival is then that of the branch at nine tenths of their range, and
-# six rounds of leaves bring the others within 3 ps of it. The median branch
+# common arrival is then the one below which nine tenths of the branches lie,
+# and six rounds of leaves bring the others within 3 ps of it. The median branch
 # left 99.4 ps of skew with the derates (tree_chan_20). Tree cells keep the
 # slow corner's clock pin slew within 45 ps on estimates, which routing
 # raised by up to a third.
