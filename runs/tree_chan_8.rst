@@ -158,11 +158,12 @@ routes' parasitics:
 
 The same report on the fourth pass's routed channel with its SPEF reads
 ``core_clk`` at 269.5 ps mean, 232.2 to 327.2 ps and 117.1 ps of skew, with
-140.5 ps of slew at the slow corner. Global routes read this tree 13 ps later
-and 8.5 ps wider than placement did, and they have read the fourth pass's tree
-later than its SPEF did, so the two rows are not on one footing. No clock pin
-is over sign-off's 60 ps at the typical corner on global routes, the worst
-21.3 ps inside it.
+140.5 ps of slew at the slow corner (129.5 ps at the typical corner). Global
+routes read this tree 13 ps later and 8.5 ps wider than placement did, while
+placement read the fourth pass's tree 29 ps later than its SPEF (298.7 against
+269.5 ps mean), so the figures of the two trees are not on one footing. No
+clock pin is over sign-off's 60 ps at the typical corner on global routes; the
+worst, 44.7 ps on ``smp_clk``, lies 15.3 ps inside it.
 
 Open
 ----
