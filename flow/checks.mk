@@ -197,15 +197,16 @@ check-shift-exceptions: $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST)
 
 # The channel's timing view against the channel itself: the top timed with
 # the view and flat with the channel's netlist and parasitics, in each mode at
-# slow and fast, compared by slack at every channel pin that a path crosses.
-# The view puts every register at the mean latency behind its clock pin, so a
-# crossing path may differ by the spread of the channel's tree, which the flat
-# functional session measures at each corner. The view is also written
-# without a driving cell, so its arcs assume a sharp edge at every pin, where
-# the top gives each pin its own edge of up to the 320 ps slew limit. That
-# edge adds to the first stage behind the pin (BUFx2_ASAP7_75t_R, the channel's
-# input buffer, into 2.88 fF) 58 ps at the slow corner and 40 ps at the fast
-# corner over a 5 ps edge, or 60 and 41 ps with the 5% late derate.
+# slow and fast, at every channel pin that a path crosses: by slack into the
+# channel and by arrival out of it. The view puts every register at the mean
+# latency behind its clock pin, so a crossing path may differ by the spread of
+# the tree behind the pin, which the flat functional session measures at each
+# corner. The view is also written without a driving cell, so its arcs assume
+# a sharp edge at every pin, where the top gives each pin its own edge of up to
+# the 320 ps slew limit. That edge adds to the first stage behind the pin
+# (BUFx2_ASAP7_75t_R, the channel's input buffer, into 2.88 fF) 58 ps at the
+# slow corner and 40 ps at the fast corner over a 5 ps edge, or 60 and 41 ps
+# with the 5% late derate.
 CHECK_MODEL_EDGE_slow_PS ?= 60
 CHECK_MODEL_EDGE_fast_PS ?= 41
 # The resets are bounded from the top's pins with clock latency ignored, and
@@ -314,7 +315,7 @@ check-model-selftest: $(CHECKS_OUT)/model/flat_func_slow.txt $(CHECKS_OUT)/model
 	$(call model_session,func_fast,$(CHECKS_SELFTEST)/model/stale_func_fast.txt,\
 	  CHECKS_MODEL_LIB=$(CHECK_MODEL_STALE)/ultx_chan_fast.lib) > $(CHECKS_SELFTEST)/model/stale_func_fast.log 2>&1
 	! $(call model_compare,$(CHECKS_SELFTEST)/model/stale.rpt,func_slow func_fast,$(CHECKS_SELFTEST)/model,stale)
-	grep -q "^FAIL func slow u_chan0/gin_credit late arrival: " $(CHECKS_SELFTEST)/model/stale.rpt
+	grep -q "^FAIL func slow u_chan[0-3]/gin_data\[[0-9]*\] setup slack: " $(CHECKS_SELFTEST)/model/stale.rpt
 	grep -q "^FAIL func fast u_chan[0-3]/gin_data\[[0-9]*\] setup slack: " $(CHECKS_SELFTEST)/model/stale.rpt
 	grep -q "^FAIL func slow u_chan0/fwd_clk: only in the model view" $(CHECKS_SELFTEST)/model/stale.rpt
 

@@ -23,14 +23,15 @@ def read_dump(path):
         if fields[:1] == ["spread"] and len(fields) == 4:
             spreads[fields[1]] = (float(fields[2]), float(fields[3]))
         elif len(fields) == 3 and fields[2] == "unconnected":
-            pins[fields[0]] = (fields[1], None, None)
-        elif len(fields) == 5 and fields[1] in ("input", "output"):
+            pins[fields[0]] = (fields[1], None, None, [])
+        elif len(fields) == 6 and fields[1] in ("input", "output"):
             figures = []
             for value in fields[2:4]:
                 if value != "none" and not re.fullmatch(r"-?\d+(\.\d+)?", value):
                     raise Unreadable(f"{path}:{number}: unreadable figure '{value}'")
                 figures.append(None if value == "none" else float(value))
-            pins[fields[0]] = (fields[1], *figures)
+            trees = [] if fields[5] == "-" else fields[5].split(",")
+            pins[fields[0]] = (fields[1], *figures, trees)
         else:
             raise Unreadable(f"{path}:{number}: unreadable line '{line}'")
     return pins, spreads
@@ -94,13 +95,21 @@ def main():
             lines.append(f"FAIL {mode} {corner}: no edge allowance given for {corner}")
             failures += 1
             continue
-        spread = max(latest - earliest for earliest, latest in trees.values())
         allowance = allowances[corner]
-        tolerance = spread + allowance
+
+        # the spread of the tree behind a pin in its own copy, or of every tree
+        # of that copy where the view relates the pin to no clock
+        def tolerance_of(pin, pin_trees):
+            instance = pin.split("/", 1)[0]
+            spans = [latest - earliest for name, (earliest, latest) in trees.items()
+                     if name.split("/", 1)[0] == instance
+                     and (not pin_trees or name.split("/", 1)[1] in pin_trees)]
+            return max(spans) + allowance if spans else None
 
         compared = 0
         over = []
         worst = None
+        over_ratio = []
         for pin in sorted(set(model) | set(flat)):
             if any(fnmatch.fnmatchcase(pin_name(pin), pattern) for pattern in uncompared):
                 continue
@@ -108,8 +117,13 @@ def main():
                 lines.append(f"FAIL {mode} {corner} {pin}: only in the {'flat' if pin in flat else 'model'} view")
                 failures += 1
                 continue
-            direction, *model_figures = model[pin]
-            _, *flat_figures = flat[pin]
+            direction, *model_figures, pin_trees = model[pin]
+            _, *flat_figures, _ = flat[pin]
+            tolerance = tolerance_of(pin, pin_trees)
+            if tolerance is None:
+                lines.append(f"FAIL {mode} {corner} {pin}: no spread measured for its tree")
+                failures += 1
+                continue
             sides = ("setup slack", "hold slack") if direction == "input" else ("late arrival", "early arrival")
             for side, model_figure, flat_figure in zip(sides, model_figures, flat_figures):
                 if model_figure is None and flat_figure is None:
@@ -120,11 +134,13 @@ def main():
                     continue
                 compared += 1
                 difference = model_figure - flat_figure
+                over_ratio.append((abs(difference) / tolerance, pin, side))
                 if worst is None or abs(difference) > abs(worst[0]):
-                    worst = (difference, pin, side, model_figure, flat_figure)
+                    worst = (difference, pin, side, model_figure, flat_figure, tolerance)
                 if abs(difference) > tolerance:
                     over.append(f"FAIL {mode} {corner} {pin} {side}: model {model_figure:.1f} ps, "
-                                f"flat {flat_figure:.1f} ps, difference {difference:+.1f} ps")
+                                f"flat {flat_figure:.1f} ps, difference {difference:+.1f} ps, "
+                                f"tolerance {tolerance:.1f} ps")
         if not compared:
             lines.append(f"FAIL {mode} {corner}: no crossing path timed in both views")
             failures += 1
@@ -132,11 +148,19 @@ def main():
         lines.extend(over)
         failures += len(over)
         status = "FAIL" if over else "PASS"
-        difference, pin, side, model_figure, flat_figure = worst
+        difference, pin, side, model_figure, flat_figure, tolerance = worst
+        closest = max(over_ratio)
         lines.append(f"{status} {mode} {corner}: largest difference {difference:+.1f} ps at {pin} {side} "
-                     f"(model {model_figure:.1f}, flat {flat_figure:.1f}), tolerance {tolerance:.1f} ps "
-                     f"(spread {spread:.1f} + edge {allowance:.1f}), {compared} figures compared, "
-                     f"{len(over)} beyond")
+                     f"(model {model_figure:.1f}, flat {flat_figure:.1f}, tolerance {tolerance:.1f} ps), "
+                     f"largest share of its tolerance {closest[0]:.0%} at {closest[1]} {closest[2]}, "
+                     f"{compared} figures compared, {len(over)} beyond")
+        widest = {}
+        for name, (earliest, latest) in trees.items():
+            clock_pin = name.split("/", 1)[1]
+            widest[clock_pin] = max(widest.get(clock_pin, 0.0), latest - earliest)
+        for clock_pin, spread in sorted(widest.items()):
+            lines.append(f"tree {mode} {corner} {clock_pin}: spread up to {spread:.1f} ps in a copy, "
+                         f"tolerance {spread + allowance:.1f} ps (edge {allowance:.1f} ps)")
 
     if uncompared:
         lines.append("left out: " + " ".join(uncompared))

@@ -124,7 +124,18 @@ foreach instance $instances {
     } else {
       set figures [list [extreme_arrival $ends max] [extreme_arrival $ends min]]
     }
-    puts $output [format "%s/%s %s %s %s %d" $name $port $direction {*}$figures [llength $ends]]
+    # the trees behind the pin, from the view's arcs
+    set trees {}
+    if { $view eq "model" } {
+      foreach clock_pin $::env(CHECKS_MODEL_CLOCK_PINS) {
+        set edges [get_timing_edges -from [get_pins $name/$clock_pin] -to $pin]
+        if { [llength $edges] } {
+          lappend trees $clock_pin
+        }
+      }
+    }
+    set trees [expr {[llength $trees] ? [join $trees ,] : "-"}]
+    puts $output [format "%s/%s %s %s %s %d %s" $name $port $direction {*}$figures [llength $ends] $trees]
   }
 }
 
