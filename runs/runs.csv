@@ -100,3 +100,5 @@ tree_top_grt_4,ultx_top,global route of tree_top_31 (stopped in pin access),,,,,
 tree_top_32,ultx_top,clock tree (last lockup latch on the root; no buffer removal),-0.080,-0.214,0.0116,,,,,,tree_top_17.rst
 tree_top_grt_5,ultx_top,global route of tree_top_32,-0.0867,-0.281,0.0111,0,,,,,tree_top_17.rst
 tree_chan_grt_3,ultx_chan,global route (of tree_chan_23),,,,0,,,,,tree_chan_8.rst
+handoff_1,chip,hand-off folder of the fourth pass (PASS: 32 views),,,,,,,,,model_check_1.rst
+model_check_1,ultx_chan,timing view against flat timing (FAIL: lane outputs beyond the smp_clk tree and no scan_in arcs in shift mode),,,,,,,,,model_check_1.rst

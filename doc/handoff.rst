@@ -1,0 +1,128 @@
+Bioko-ULTX hand-off views
+=========================
+
+Bioko-ULTX goes to chip integration as the routed top level ``ultx_top``, which
+holds four copies of the hardened channel ``ultx_chan``. ``make handoff`` gathers
+the views of both levels into one folder, ``build/handoff`` by default, with a
+subfolder for each level and a manifest. Every view is taken from the routed
+databases of the flow and from the sign-off run of each level, so the folder
+shows exactly what sign-off judged.
+
+Contents
+--------
+
+Each level's subfolder holds the files below, named after the level (here
+``ultx_chan``). The corners are those of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - taken from
+   * - ``ultx_chan.odb``
+     - routed database
+     - the flow's ``6_final.odb``
+   * - ``ultx_chan.gds``
+     - layout (the top's has the channels merged in)
+     - the flow's ``6_final.gds``
+   * - ``ultx_chan.lef``
+     - abstract
+     - the channel's view from ``make chan-views``. The top has none from the
+       flow, so ``make handoff`` writes it with ``write_abstract_lef``.
+   * - ``ultx_chan.v``
+     - final netlist
+     - sign-off's ``layout/final.v``
+   * - ``ultx_chan_slow.spef``, ``_typical``, ``_fast``
+     - parasitics of each corner
+     - sign-off's ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef``
+   * - ``ultx_chan_func_slow.sdc`` and the other five
+     - constraints of each mode (``func``, ``shift``) and corner
+     - sign-off's ``timing/MODE/CORNER/effective.sdc``
+   * - ``ultx_chan_slow.lib``, ``_typical``, ``_fast``
+     - timing model of each corner
+     - the channel's views from ``make chan-views``. The top's are written by
+       ``make handoff``.
+
+The SDC files are the constraints as sign-off read them, written back after
+reading, with times in ns and loads in fF. Each corner has its own file, because a port budget
+counts from the mean arrival of the registers' clocks, and the reference pin
+chosen for that mean differs between corners. The committed constraints in
+``constraints/`` source the sign-off command's helpers and can't be read
+without them.
+
+The manifest, ``MANIFEST``, lists every file with its size in bytes, its
+SHA-256 and the file it was copied from. The top's Liberty and LEF are marked
+``written-here``.
+
+Timing models
+-------------
+
+The channel's Liberty views are written by the flow from the routed channel and
+its SPEF, each corner in an openroad session of its own, from the functional
+constraints without their ``set_driving_cell`` lines and with propagated
+clocks. ``make handoff`` writes the top's views in the same way from the top's
+routed database, the top's SPEF of the corner and the channel's view of the
+corner. Each view puts every register at the mean latency behind its clock
+pin, so a path that crosses a pin can differ from flat timing by up to the
+spread of the level's clock tree. The views model functional mode only, so
+they carry no arc of the scan inputs and no shift-mode timing.
+
+``make check-model`` compares the channel's view with the channel itself. It
+times the top once with the view and once flat with the channel's netlist and
+SPEF, in both modes at the slow and fast corners. A path into a channel pin is
+compared by its worst setup and hold slack, at the view's pin and at the cells
+that the pin drives inside the channel. A path out of a channel pin is
+compared by its latest and earliest arrival at the cells and ports that the
+pin drives in the top, which are the same in both sessions. Slack is not
+compared there, because a port budget counts from the mean clock arrival of
+the registers that a session sees, and the session with the view sees none of
+the channel's registers.
+
+The tolerance for a pin is the spread of the channel's tree behind it, from its
+earliest to its latest register clock pin with OCV, measured flat at each
+corner in functional mode, plus the delay that an edge at the 320 ps slew limit
+adds to the channel's input buffer (``BUFx2_ASAP7_75t_R``) over the sharp edge
+of the view. That edge adds 60 ps at the slow corner and 41 ps at the fast
+corner, with the 5% late derate. The view's arcs tell which tree is behind a
+pin. The reset pins are left out, because the top bounds them from its own pins
+with clock latency ignored, which a clocked arc of the view can't express.
+Flat timing in ``make checks`` covers them. The figures of the fourth pass are
+in runs/model_check_1.rst.
+
+Building the folder
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``FLOW_BUILD``
+     - ``build/flow``
+     - the flow's build, with each level's ``results/``
+   * - ``SIGNOFF_OUT``
+     - ``build/signoff``
+     - the sign-off runs, one folder for each level
+   * - ``HANDOFF_OUT``
+     - ``build/handoff``
+     - the hand-off folder
+   * - ``HANDOFF_THREADS``
+     - 3
+     - threads of each openroad session
+
+``make handoff`` depends on no flow target, so it never starts the flow. It
+takes the two builds as they stand and stops if a file is missing or empty.
+Where a sign-off run left out the netlist or the parasitics (a run with
+``--only``), the flow's ``6_final.v`` or ``6_final.spef`` is taken instead, and
+the manifest names it. Every file that a sign-off run records among its inputs
+(``report.json``) must be the file handed off, with the same SHA-256, so a
+hand-off can't mix one layout with the sign-off of another. The top's Liberty
+and LEF are rebuilt only when the top's database, its SPEF, the channel's view,
+the functional constraints or the script change. The other files are copied,
+and a copy whose size and date match its source is kept. Logs and the stripped
+constraints go to ``build/handoff.work``.
+
+``make handoff-selftest`` shows that the hand-off fails on an empty view, on a
+missing one and on a layout other than the one that sign-off judged.
