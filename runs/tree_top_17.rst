@@ -178,8 +178,13 @@ the flow's session only, raises their requirement by 25 ps. In sessions of
 their own on ``tree_top_32``'s databases, the flow's hold repair then added 162
 buffers at the tree step and 196 at global route, brought every grid memory
 input to +20 ps against that requirement and left the worst setup slack where
-it was (-80.1 and -86.7 ps). It is not in the flow yet, since no tree step and
-global route have run with it.
+it was (-80.1 and -86.7 ps). ``tree_top_33`` ran the tree step with that
+uncertainty on commit f76ea47, which also carries the top's new branch
+balancing (runs/tree_top_16.rst): the grid memory inputs ended at +18.3 ps or
+more against it, with -71.3 ps of setup at the gearbox, +11.6 ps of hold, 5,503
+hold buffers and no pin over the slew limit. Its global route
+(``tree_top_grt_6``) had not ended when this record was written, so the
+setting is not in the flow.
 
 core_clk trunk
 --------------
