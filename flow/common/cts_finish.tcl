@@ -10,6 +10,7 @@ estimate_parasitics -placement
 if { $::env(ULTX_GATE_CLOCKS) != "" } {
   source [file join [file dirname [info script]] cts_balance.tcl]
 }
+source [file join [file dirname [info script]] cts_memory.tcl]
 
 # the partitions' trunks and the lane leaves, then the SDC once more, since
 # the forwarded clocks find their master only through the lane leaves
@@ -28,6 +29,16 @@ if { $::env(ULTX_PARTITION_MASTER) != "" } {
   # committed constraints.
   if { [info exists ::env(ULTX_FORWARDED_CLOCKS)] } {
     set_false_path -to [get_clocks $::env(ULTX_FORWARDED_CLOCKS)]
+  }
+
+  # Global route read the grid memories' inputs about 35 ps more roomy in hold
+  # than the routed layout's extraction at the fast corner, so repair passed
+  # them and sign-off found them 8.9 ps short (tree_top_17). Their clock pins
+  # get a larger hold uncertainty, in the flow's SDC files only.
+  if { [info exists ::env(ULTX_MEMORY_HOLD_UNCERTAINTY)] } {
+    lassign $::env(ULTX_MEMORY_HOLD_UNCERTAINTY) master pin uncertainty
+    set memories [get_cells -hierarchical -filter "ref_name == $master"]
+    set_clock_uncertainty -hold $uncertainty [get_pins -of_objects $memories -filter "name == $pin"]
   }
   estimate_parasitics -placement
 }

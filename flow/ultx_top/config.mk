@@ -126,6 +126,10 @@ export ULTX_BUFFERED_TEST_PORTS = test_mode
 # the routed top missed hold by up to 7 ps at the fast corner after a repair at
 # 10 ps on placement parasitics (top_signoff_2)
 export HOLD_SLACK_MARGIN      = 20
+# grid memory master, clock pin and hold uncertainty in ps, 25 ps above the
+# SDC's, for the part of global route's error that the margin above leaves
+# (cts_finish.tcl)
+export ULTX_MEMORY_HOLD_UNCERTAINTY = fakeram7_2048x39 clk 33
 # repair aims at 80% of the slew limit, since routing added up to 170 ps
 export SLEW_MARGIN            = 20
 # Timing repair removes no buffer. It removed the repeaters that slew repair
