@@ -18,7 +18,9 @@ coverage and mutants but not at a release. The ``restart`` run forces signals
 inside the channels and is compiled only with the define ``ULTX_BENCH_FORCE``.
 The mutant draw simulates a flattened copy of the design that keeps no inner
 names, so ``restart`` stays out of every sign-off check and runs only by
-``bash scripts/run_bench.sh restart``.
+``bash scripts/run_bench.sh restart``. ``drain`` is built with the design's
+bench but named in neither configuration, so it too runs only by
+``bash scripts/run_bench.sh drain``.
 
 Runs
 ----
@@ -81,6 +83,10 @@ Runs
      - force
      - one channel's reset synchronizers and FIFO head flag one edge late (see
        below)
+   * - ``drain``
+     - script
+     - the readers stopped while a symbol is on the lanes, so that its FIFO runs
+       dry, in twelve trials (see below)
 
 In the last run of ``bash scripts/run_bench.sh`` on commit 14db552 all fifteen
 runs passed. The twelve runs of the design's bench took 16.2 s together,
@@ -99,6 +105,30 @@ empty one ends the part. Two core resets then restart the block, so that symbol
 0 can be followed once at L and once at L + 1. The checker requires each
 accepted symbol's frame on exactly edge E + 6, zeros and frame 0 between
 symbols, and one idle sample after a spacing of L + 1.
+
+Drain
+~~~~~
+
+The specification's stall rule lets the IFFT hold only for a full FIFO, an empty
+input buffer, the prefix replay or a discard. ``drain`` checks it where a
+channel's input stops with the FIFO full. Symbol 0 starts on the first accepted
+strobe and symbol 1 one length later. An early strobe 100 edges into symbol 1
+unlocks the lanes and drops symbol 2, and the stream stops at the first beat of
+symbol 3, so the readers wait at position 0 of 3 while 1 is on the lanes. The
+last samples of 1 leave the IFFT only as words of 3 enter, so every FIFO runs
+dry near the end of 1, and from there the lanes must send zeros. The four
+channels get the same words in the same cycles and each has taken all of them
+long before its FIFO runs dry, so every lane must run dry on the same sample.
+The checker allows the cut anywhere from sample 4,032 to the end of the body, and
+requires ``EARLY_COUNT``, ``STATUS`` and ``POSITION`` afterwards.
+
+Whether a channel's last word is alone in its input buffer when the FIFO's room
+returns depends on the phase of ``core_clk`` against ``smp_clk``. The run
+therefore makes twelve trials. Each after the first follows a core reset and a
+``core_clk`` pause of one twelfth of a period more than the one before, so the
+trials step through one period of phase. In ``bash scripts/run_bench.sh drain``
+on the design every trial ran dry at sample 4,064 on every lane, in 7.6 s. The
+run is not part of CI or of the sign-off configurations.
 
 Resets and STATUS.smp_reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +300,14 @@ failed there.
    * - strobe control without ``accepted_late`` (top mutant 12)
      - ``strobes``
      - caught in the command's draw
+   * - top mutant 3 written into the RTL of ``u_chan0`` alone (``words_one``
+       stuck at 0 in ``words_one | word_incoming``)
+     - ``drain``
+     - fails at trial 2: lane 0 sample 4,063 of symbol 1 is 0x00000000, expected
+       0xfffaffe3, while lanes 1 to 3 still send it. Trials 0 and 1 pass.
+   * - top mutant 3 in the draw's flattened copy (``+signoff_mutant=3``)
+     - ``drain``
+     - passes all twelve trials, each dry at sample 4,064 on every lane
 
 Stalls
 ~~~~~~
@@ -403,10 +441,15 @@ its fate.
    * - top 3, ``ultx_stall``: ``words_one`` stuck at 0 in ``words_one |
        word_incoming``
      - Open. The channel then leaves a single buffered word until the next one
-       arrives, unless it did not advance in the cycle before. That costs at most
-       one cycle at the end of each pause of the readers. ``ratio`` passes and
-       fails at the same periods with and without it (1,808 ps and 1,812 ps), so
-       no run of either bench catches it.
+       arrives, when it did not advance in the cycle before, which happens only
+       after the FIFO's room or the replay held it. That costs at most one cycle
+       at the end of each pause of the readers. ``ratio`` passes and fails at the
+       same periods with and without it (1,808 ps and 1,812 ps), because the
+       readers never pause there while the FIFO is full. ``drain`` shows the lost
+       sample at the pins when the mutant is written into the RTL of ``u_chan0``
+       (trial 2 of 12), but passes all twelve trials on the draw's flattened copy
+       with the mutant selected, and why the two differ is not yet known. The
+       mutant therefore still survives the draw.
    * - top 4, ``ultx_input_buffer`` of ``u_chan3``: ``entry_restart[7]``
        inverted
      - Equivalent for every input that the top can send. A restart flag is read
@@ -517,15 +560,15 @@ Not covered
 - Top mutant 3 survives (see the mutants).
 - A FIFO runs empty in mid-symbol when the readers stop at position 0 of the
   symbol after next while a symbol is on the lanes, because the IFFT releases
-  the last samples of a symbol only as the symbol after next enters. The
-  readers stop there only while the lanes are unlocked and the writer has not
-  finished that symbol. At the specified clocks the writer is ahead of them, so
-  ``stalls`` empties the FIFOs with a ``core_clk`` pause instead. A trial with
-  ``core_clk`` at 1.808 ns, armed symbols and an early strobe 100 edges into
-  symbol 0 reached the case: symbol 0 was sent as zeros from sample 4,064, as
-  the rule for an empty FIFO gives, with and without top mutant 3. It is not
-  kept as a run, because the specification does not fix the sample at which
-  the FIFO runs dry.
+  the last samples of a symbol only as the symbol after next enters. ``drain``
+  reaches the case with a stream gap, but the specification does not fix the
+  sample at which the FIFO runs dry, so the run compares the lanes with each
+  other. A fault in all four channels alike that moves the cut within the last
+  64 samples of the body goes unseen.
+- ``drain`` catches top mutant 3 written into the RTL, but not in the draw's
+  flattened copy. Catching it needs a channel's last word to be alone in its
+  input buffer when the FIFO's room returns, which the bench reaches only by
+  stepping the phase of the two clocks. ``drain`` is not in CI.
 - A shadow write in the exact cycle of the swap is reached only by stepping the
   write across the slot-1 swap in ``burst``; the run records which writes were
   dropped and which were kept, but does not force a write into that one cycle.

@@ -1244,6 +1244,48 @@ module ultx_tb;
     final_checks(symbol_count - 1, 1'b0);
   endtask
 
+  // An early strobe in symbol 1 unlocks the lanes, and the stream stops at the first beat of 3, so
+  // the readers wait at position 0 of 3 while 1 is still on the lanes. The channels take every word
+  // that the readers have sent, the last samples of 1 need words of 3, and so 1 runs dry near its end.
+  // The four channels have the same input, so every lane must run dry on the same sample.
+  task automatic drain_trial(input int trial);
+    int edge_number;
+    gap_beat = beats_before(3);
+    gap_released = 1'b0;
+    start_traffic();
+    probe(-1, 40.0, edge_number);
+    edge_number = edge_number + length_of(0);
+    strobe_accepted(edge_number);
+    starve_symbol = 1;
+    starve_earliest = 4032;
+    starve_latest = 4095;
+    starve_cut = -1;
+
+    // the early strobe drops 2, and 3 waits for its writer
+    strobe_early(edge_number + 100);
+    wait_lanes_idle();
+    if (beat_index != gap_beat) begin
+      fail($sformatf("the writer took %0d beats, not the %0d before the gap", beat_index, gap_beat));
+    end
+    final_checks(1, 1'b0);
+    $display("trial %0d: symbol 1 ran dry at sample %0d on every lane", trial, starve_cut);
+  endtask
+
+  // Whether a channel's last word is alone in its input buffer when the FIFO's room returns depends
+  // on the phase of core_clk against smp_clk. Each trial after the first follows a core reset and a
+  // core_clk pause one twelfth of a period longer than the trial before, so the twelve cover a period.
+  task automatic test_drain();
+    pause_sixteenths = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      if (trial > 0) begin
+        reset_pulse(1'b1, 1'b0);
+        core_pause_ns = trial * core_period / 12.0;
+        wait_core(2);
+      end
+      drain_trial(trial);
+    end
+  endtask
+
   // shadow writes stepped across slot 1's swap, each read back, with a COMMIT read after every fourth.
   // every write up to the swap is dropped and every later one kept, and an accepted value never
   // reaches the lanes, which still carry block 1.
@@ -2143,9 +2185,10 @@ module ultx_tb;
       "restart": load_case("restart");
       "ratio": load_case("restart");
       "stalls": load_case("burst");
+      "drain": load_case("strobes");
       default: load_case(test_name);
     endcase
-    watchdog_us = test_name == "restart" ? 1000.0 : 400.0;
+    watchdog_us = (test_name == "restart" || test_name == "drain") ? 1000.0 : 400.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2172,6 +2215,7 @@ module ultx_tb;
       "reset_sweep": test_reset_sweep();
       "smp_reset": test_smp_reset();
       "ratio": test_ratio();
+      "drain": test_drain();
 `ifdef ULTX_BENCH_FORCE
       "restart": test_restart();
 `endif
