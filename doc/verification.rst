@@ -307,7 +307,9 @@ failed there.
        0xfffaffe3, while lanes 1 to 3 still send it. Trials 0 and 1 pass.
    * - top mutant 3 in the draw's flattened copy (``+signoff_mutant=3``)
      - ``drain``
-     - passes all twelve trials, each dry at sample 4,064 on every lane
+     - passes all twelve trials, each dry at sample 4,064 on every lane. A copy
+       of the run with the pause stepped by 1/48 of a period passed 31 trials
+       before its watchdog.
 
 Stalls
 ~~~~~~
