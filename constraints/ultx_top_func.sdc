@@ -121,3 +121,13 @@ set halt_sync [get_pins {u_halt_sync/stage1*/D}]
 # and changes only once between core resets
 set_max_delay 800 -ignore_clock_latency -to $halt_sync
 set_false_path -hold -to $halt_sync
+
+# gearbox slot sizes
+set symbol_bits [get_pins {u_frontend/u_gearbox/symbol_bits*/D}]
+# The slot settings change only at a swap, together with the command that
+# starts the frontend's setup, and the gearbox first reads its slot sizes when
+# that setup ends at least six cycles later. symbol_bits is the product of the
+# settings alone, so it gets two cycles, and the chain behind it still settles
+# a cycle before it is read. The bench asserts the six cycles on every swap.
+set_multicycle_path 2 -setup -to $symbol_bits
+set_multicycle_path 1 -hold -to $symbol_bits

@@ -602,6 +602,14 @@ budget bounds. With 25 ps of uncertainty and about 85 ps of clock-to-output and
 setup, a stage inside the channel keeps 941 - 25 - 85 - 50 = about 780 ps for
 logic and wire, and a path between the top and a channel 941 - 25 - 85 - 90 =
 about 740 ps. Both are above the 760 ps and 700 ps to which the RTL is pipelined.
+One path is the exception. The gearbox's symbol size (``symbol_bits``) is the
+product of the slot settings alone, the number of resource blocks times 12 times
+the bits per resource element, and it takes about 940 ps. The settings change
+only at a slot swap, and the gearbox first reads the size when the frontend's
+setup ends, at least six cycles after the swap (28 or more in the bench, while
+the scrambler starts). The path into ``symbol_bits`` therefore has two cycles in
+the functional constraints, and the bench asserts on every run that the gearbox
+begins no symbol within six cycles of a change of the settings.
 
 The ``core_clk`` mux stands at its pin. From there a trunk of large buffers on
 the upper layers, with double width and spacing, runs along the corridor and taps

@@ -2224,4 +2224,22 @@ module ultx_tb;
     pass();
   end
 
+  // slot settings against the gearbox
+  // The functional constraints give the gearbox's slot sizes two cycles from the
+  // settings, so the gearbox may begin a symbol no sooner than six core_clk edges
+  // after the settings change.
+  logic [13:0] settings_previous;
+  int settings_age = 6;
+  always @(posedge core_clk) begin
+    if ({dut.n_rb, dut.layers, dut.modulation} !== settings_previous) begin
+      settings_age = 1;
+    end else if (settings_age < 6) begin
+      settings_age++;
+    end
+    settings_previous = {dut.n_rb, dut.layers, dut.modulation};
+    if (dut.u_frontend.u_gearbox.begin_symbol === 1'b1 && settings_age < 6) begin
+      fail($sformatf("gearbox begins a symbol %0d core_clk edges after the slot settings changed", settings_age));
+    end
+  end
+
 endmodule
