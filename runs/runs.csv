@@ -103,3 +103,4 @@ tree_chan_grt_3,ultx_chan,global route (of tree_chan_23),,,,0,,,,,tree_chan_8.rs
 handoff_1,chip,hand-off folder of the fourth pass (PASS: 32 views),,,,,,,,,model_check_1.rst
 model_check_1,ultx_chan,timing view against flat timing (FAIL: lane outputs beyond the smp_clk tree and no scan_in arcs in shift mode),,,,,,,,,model_check_1.rst
 tree_top_33,ultx_top,clock tree (grid memory clock pins at 33 ps of hold uncertainty; commit f76ea47),-0.0713,-0.321,0.0116,,,,,,tree_top_17.rst
+top_gearbox_5,ultx_top,sign-off slack on the fourth pass's routed top with the gearbox's two cycles,-0.0091,-0.0117,-0.0089,,,,,,top_gearbox_5.rst
