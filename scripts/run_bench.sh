@@ -36,7 +36,7 @@ extra_runs=" restart "
 # the sweep finds the lowest ratio of core_clk to smp_clk at which a run passes
 if [ "${1:-}" = "--sweep" ]; then
   [ $# -eq 5 ] || { echo "usage: $0 --sweep RUN FIRST_PS LAST_PS STEP_PS" >&2; exit 2; }
-  build main
+  build main +define+ULTX_BENCH_PROBES
   for ((ps = $3; ps <= $4; ps += $5)); do
     log="$out/sweep.$2.$ps.log"
     "$out/main/ultx_bench" +verilator+seed+1 +verilator+rand+reset+2 "+test=$2" "+core_ps=$ps" > "$log" 2>&1 || true
@@ -61,8 +61,8 @@ for run in "${runs[@]}"; do
     *) need_main=1 ;;
   esac
 done
-[ $need_main = 0 ] || build main
-[ $need_extra = 0 ] || build extra +define+ULTX_BENCH_FORCE
+[ $need_main = 0 ] || build main +define+ULTX_BENCH_PROBES
+[ $need_extra = 0 ] || build extra +define+ULTX_BENCH_FORCE +define+ULTX_BENCH_PROBES
 
 status=0
 for run in "${runs[@]}"; do

@@ -2224,10 +2224,13 @@ module ultx_tb;
     pass();
   end
 
+`ifdef ULTX_BENCH_PROBES
   // slot settings against the gearbox
   // The functional constraints give the gearbox's slot sizes two cycles from the
   // settings, so the gearbox may begin a symbol no sooner than six core_clk edges
-  // after the settings change.
+  // after the settings change. The probe reads names inside the top, which the
+  // flattened mutant designs and the netlists do not keep, so it is built only
+  // with ULTX_BENCH_PROBES.
   logic [13:0] settings_previous;
   int settings_age = 6;
   always @(posedge core_clk) begin
@@ -2241,5 +2244,6 @@ module ultx_tb;
       fail($sformatf("gearbox begins a symbol %0d core_clk edges after the slot settings changed", settings_age));
     end
   end
+`endif
 
 endmodule
