@@ -22,6 +22,15 @@ names, so ``restart`` stays out of every sign-off check and runs only by
 bench but named in neither configuration, so it too runs only by
 ``bash scripts/run_bench.sh drain``.
 
+``run_bench.sh`` also builds every run with the define ``ULTX_BENCH_PROBES``,
+which adds one probe on names inside the top: the gearbox must begin no symbol
+within six ``core_clk`` edges of a change of ``n_rb``, ``layers`` or
+``modulation``, the spacing on which the two-cycle path into ``symbol_bits`` in
+the functional constraints rests. The probe failed on a copy of the frontend whose
+setup ended after three cycles (runs/top_gearbox_5.rst). The sign-off runs do not
+build it, because the flattened mutant designs and the netlists keep no inner
+names.
+
 Runs
 ----
 
