@@ -147,6 +147,8 @@ layers). It took 30 minutes on 15 cores shared with a detailed route (clean clon
 | `make top-cts`, `top-route`, `top-final` | the top likewise, on the channel's views |
 | `make checks`, `make checks-selftest` | flat timing, clock trees, per-lane skew table, SLVT share, utilization, aspect and channels |
 | `make check-shift-exceptions` | the proof of the shift-mode exceptions on each level's netlist |
+| `make check-model`, `make check-model-selftest` | the channel's Liberty views against flat timing at every crossing pin, both modes, slow and fast (also in `make checks`) |
+| `make handoff`, `make handoff-selftest` | the hand-off folder `build/handoff` from the signed-off databases of both levels (doc/handoff.rst) |
 | `make scan-shift`, `make scan-shift-selftest` | the scan shift simulation of every chain of both levels |
 | `make xcheck` | the four-state reset check in Icarus |
 | `bash scripts/run_bench.sh [RUN ...]` | builds the bench with Verilator and runs it |
@@ -161,7 +163,7 @@ what is still valid. `FLOW_CORES` sets the thread count. Build output goes to
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, floorplan, integration notes, design review, verification |
+| `doc/` | specification, interface, floorplan, integration notes, hand-off views, per-lane skew table, design review, verification |
 | `rtl/` | SystemVerilog of the top (`top/`), the channel (`chan/`), shared wrappers (`common/`) and the project's SRAM models (`models/`) |
 | `model/` | the reference model and the case generator |
 | `tb/` | the top-level testbench, the four-state check and the scan shift benches |
