@@ -71,7 +71,11 @@ export POST_DETAIL_PLACE_TCL = $(ULTX_FLOW)/common/post_detail_place.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
+# Global placement diverges once the lane ports' region has settled. With the
+# timing-driven rounds it once stopped with GPL-0305 after 23 minutes; without
+# them it recovers from its snapshot at 0.108 overflow in three minutes, and
+# the tree step and repair carry timing from there.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree
