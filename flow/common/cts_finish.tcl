@@ -10,7 +10,11 @@ estimate_parasitics -placement
 if { $::env(ULTX_GATE_CLOCKS) != "" } {
   source [file join [file dirname [info script]] cts_balance.tcl]
 }
-source [file join [file dirname [info script]] cts_memory.tcl]
+# The top has no memory on the builder's trees, and its partition clock pins are
+# held off the tree until the trunk is built.
+if { $::env(ULTX_PARTITION_MASTER) == "" } {
+  source [file join [file dirname [info script]] cts_memory.tcl]
+}
 
 # the partitions' trunks and the lane leaves, then the SDC once more, since
 # the forwarded clocks find their master only through the lane leaves
