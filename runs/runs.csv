@@ -104,3 +104,5 @@ handoff_1,chip,hand-off folder of the fourth pass (PASS: 32 views),,,,,,,,,model
 model_check_1,ultx_chan,timing view against flat timing (FAIL: lane outputs beyond the smp_clk tree and no scan_in arcs in shift mode),,,,,,,,,model_check_1.rst
 tree_top_33,ultx_top,clock tree (grid memory clock pins at 33 ps of hold uncertainty; commit f76ea47),-0.0713,-0.321,0.0116,,,,,,tree_top_17.rst
 top_gearbox_5,ultx_top,sign-off slack on the fourth pass's routed top with the gearbox's two cycles,-0.0091,-0.0117,-0.0089,,,,,,top_gearbox_5.rst
+chan_route_5,ultx_chan,GDS and views (make signoff from a clean clone),0.0335,0.000,0.0012,0,0,7836,54.2,51742,chan_route_5.rst
+chan_signoff_5,ultx_chan,sign-off (PASS),0.0335,0.000,0.0012,0,0,7836,54.2,51742,chan_signoff_5.rst
