@@ -9,10 +9,22 @@ clock face the block's west edge and the radio front end faces its east edge.
 The ports and registers are given in the interface description and the function
 in the specification.
 
-Every measured figure on this page comes from the fourth routed pass, the first
-of revision 1, and names the run record that made it. The memories have
-typical-only views, so every figure that passes through a memory is an
-estimate.
+Every measured figure on this page names the run record that made it. The
+channel's figures come from the fifth routed pass, which was built from a clean
+clone and signed off (runs/chan_route_5.rst, runs/chan_signoff_5.rst). The
+top's figures come from the fourth routed pass, the first of revision 1, and
+from the later sign-off runs on its databases with changed constraints
+(runs/top_shift_5.rst, runs/top_gearbox_5.rst). The fifth pass's top is still
+being built and has not yet been judged. The memories have typical-only views,
+so every figure that passes through a memory is an estimate.
+
+The channel's views were timed on placement estimates until commit b9d69c3,
+because the view step lost the name of the stage that it read. The fourth
+pass's top was therefore built and judged with channel views that put the
+``core_clk`` registers 328.9 ps behind the pin at the slow corner, where the
+routed wires give 242.3 ps (runs/chan_route_5.rst). Every timing figure of the
+top on this page rests on those views. The fifth pass's views are the first timed on the
+routed wires.
 
 Outline
 -------
@@ -34,7 +46,7 @@ Outline
      - (1.080, 1.080) to (192.672, 149.040)
    * - utilization
      - 54.6%, over the core less the channels
-     - 54.8%
+     - 54.2%
    * - routing layers
      - M1 to M7
      - M1 to M6
@@ -45,9 +57,10 @@ Outline
      - ``VDD`` and ``VSS`` straps on M7 over the whole die
      - ``VDD`` and ``VSS`` straps on M6 over the whole core
 
-The die areas come from runs/top_signoff_4.rst and runs/chan_signoff_4.rst, the
-utilizations from runs/checks_4.rst. The outlines are derived in the floorplan
-document.
+The channel's outline is unchanged since the fourth pass. Its die area and utilization
+come from runs/chan_signoff_5.rst, the top's die area from
+runs/top_signoff_4.rst and its utilization from runs/checks_4.rst. The outlines
+are derived in the floorplan document.
 
 Top level
 ~~~~~~~~~
@@ -141,8 +154,8 @@ Channel
 The channel is placed in R0 or MX by the top and has every pin on its south edge
 in R0. Its ten SRAMs stand in one row along the north edge, each with a 6.0 um
 routing gap on its west side, where its pins are. Placement rows stop 1 um short
-of every SRAM. The channel's abstract obstructs M1 to M6 from (1.080, 0) to
-(192.672, 149.795), so the top may route over a channel on M7 only.
+of every SRAM. The fifth pass's abstract obstructs M1 to M6 from (1.080, 0) to
+(192.672, 149.171), so the top may route over a channel on M7 only.
 
 Every channel pin is an M5 shape of 0.024 x 0.48 um at the die edge, at a pitch
 of 0.576 um. The table gives x in um from the channel's west edge in R0.
@@ -253,19 +266,23 @@ below.
      - 0.63% (4.4 mV)
 
 The top's figures are from runs/top_signoff_4.rst, with the worst node at
-``u_chan2``, and the channel's from runs/chan_signoff_4.rst, with the worst node at
-an IFFT register file near its north-west corner. The worst nodes of the two
+``u_chan2``. The channel's are from runs/chan_signoff_5.rst, with the worst node
+on both rails at the IFFT's 32-word delay register file near the channel's
+north-west corner. The worst nodes of the two
 levels do not lie on one path, so their sum is an upper bound. The shares of the
-levels leave nothing of the 3% to the chip's own grid. At the fourth pass the chip
-has 0.40% of ``VDD`` left for the drop from its bumps to the block's M7 pins.
+levels leave nothing of the 3% to the chip's own grid. With the fourth pass's top
+and the fifth pass's channel the chip has 0.40% of ``VDD`` left for the drop from
+its bumps to the block's M7 pins.
 
 Power and SRAM power
 ~~~~~~~~~~~~~~~~~~~~
 
-The block takes 351.1 mW at the typical corner with the activity of the bench's
-``workload`` run (264 resource blocks, four layers, 256QAM, strobes one symbol
-apart), of which each channel takes 70.5 mW (runs/top_signoff_4.rst,
-runs/chan_signoff_4.rst). Sign-off counts an SRAM at what its Liberty view gives
+The fourth pass's block takes 351.1 mW at the typical corner with the activity of
+the bench's ``workload`` run (264 resource blocks, four layers, 256QAM, strobes
+one symbol apart), of which each of its channels took 70.5 mW
+(runs/top_signoff_4.rst, runs/chan_signoff_4.rst). The fifth pass's channel takes
+69.8 mW with the same activity, of which 54.8 mW is in its memories
+(runs/chan_signoff_5.rst). Sign-off counts an SRAM at what its Liberty view gives
 for that activity, and adds the specification's figure at full rate for each
 instance. The kit's views give nearly the same internal power for every RAM of
 any size, so both parts are estimates and their sum is on the high side.
@@ -309,8 +326,9 @@ any size, so both parts are estimates and their sum is on the high side.
      - 4.32 (crossing FIFO), 5.85 (IFFT delay)
      - 4.92, 6.45
 
-The SRAMs take 54.8 mW of each channel's 70.5 mW and 56.0 mW in the top. The
-figures come from the instance tables of the two sign-off runs.
+The SRAMs take 54.8 mW of each channel's 69.8 mW and 56.0 mW in the top. The
+channel's figures come from the instance table of runs/chan_signoff_5.rst and
+the top's from that of runs/top_signoff_4.rst.
 
 Clocks
 ------
@@ -385,15 +403,49 @@ in shift mode, one register stays over the limit at the slow corner, the output
 lockup latch of chain 19 (``scan_lockup_out_19``) on the ``smp_clk`` root, at
 349.9 ps against the mean of 641.9 ps (runs/top_shift_5.rst).
 
+The top balances its own registers to those of the channels. With each view the
+flow writes the mean latency of the channel's two trees behind their clock pins,
+and the top's tree step reads that of the slow corner. The table gives the fifth
+pass's figures, written with its views from the routed wires
+(runs/chan_route_5.rst), beside the mean arrival that sign-off measured at the
+channel's registers in the same layout (runs/chan_signoff_5.rst). At the slow
+corner the two differ by 13.3 ps at ``core_clk`` and 57.2 ps at ``smp_clk``.
+Sign-off times each clock pin behind the ``BUFx2_ASAP7_75t_R`` driver of the
+constraints, which the views leave out, and the difference was not traced
+further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - view, slow / typical / fast (ps)
+     - sign-off at the registers, slow / typical / fast (ps)
+     - fourth pass's view, slow (ps)
+   * - ``core_clk``
+     - 253.5 / 197.5 / 165.8
+     - 266.8 / 206.2 / 172.2
+     - 328.9, on placement estimates
+   * - ``smp_clk``
+     - 125.7 / 99.3 / 84.0
+     - 182.9 / 130.5 / 102.7
+     - 202.5, on placement estimates
+
+The fourth pass's top was balanced to 328.9 ps behind each channel's
+``core_clk`` pin, and its means above follow from that. The fifth pass's top is
+balanced to 253.5 ps, so its means will differ, and the SoC must balance its
+tree to the means of the top that is handed off.
+
 Inside the block the trees are measured flat across both levels
 (runs/checks_4.rst). ``core_clk`` reaches the four channels' pins at 238.9 to
 242.3 ps (3.4 ps apart) and its latest register at 677.8 ps (slow) and 462.8 ps
 (fast), with 269.7 ps and 191.1 ps of flat skew, against the specification's
 600 ps of insertion and 100 ps of skew. ``smp_clk`` reaches its latest register
 at 421.4 ps (slow) and 275.1 ps (fast), and spreads 112.4 to 115.9 ps (slow)
-and 66.4 to 70.7 ps (fast) inside each channel against 80 ps. These misses are
-the block's own and stay in the open items. The SoC tree needs only the means
-above.
+and 66.4 to 70.7 ps (fast) inside each channel against 80 ps. The flat checks
+have not been run on the fifth pass. In its sign-off run the channel alone has
+126.5 ps of ``core_clk`` skew at the slow corner (runs/chan_signoff_5.rst),
+against the plan's 50 ps. These misses are the block's own and stay in the open
+items. The SoC tree needs only the means above.
 
 Modes
 -----
@@ -555,11 +607,15 @@ of its clock pins.
 Exceptions
 ~~~~~~~~~~
 
-Each exception stands in the SDC with its written reason. In the fourth pass's
-sign-off runs every exception matched paths and none lacked a reason
-(runs/chan_signoff_4.rst, runs/top_signoff_4.rst). With the shift-mode exception
-on its lane pins the top has 25 exceptions over 883 endpoints, which pass the
-same checks (runs/top_shift_5.rst).
+Each exception stands in the SDC with its written reason. In the fifth pass's
+channel sign-off run its 13 exceptions, over 137 endpoints, all matched paths and
+none lacked a reason (runs/chan_signoff_5.rst). The top's did the same in the
+fourth pass's sign-off run (runs/top_signoff_4.rst), and again with the
+shift-mode exception on its lane pins, 25 exceptions over 883 endpoints
+(runs/top_shift_5.rst). The gearbox's two cycles bring the top to 27 exceptions
+(runs/top_gearbox_5.rst). Sign-off does not prove a multicycle path or a false
+path inside one clock, so each of those has the project's own proof or bench
+assertion in the table.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +632,19 @@ same checks (runs/top_shift_5.rst).
      - ``make check-lanes`` traces each ``fwd_clk`` back to ``smp_clk`` through
        its inverting gate and times every bit against that edge from the paths
        (runs/checks_4.rst)
+   * - multicycle 2 for setup and 1 for hold (top, functional)
+     - every path to ``u_frontend/u_gearbox/symbol_bits``, which is the
+       product of the slot settings alone (``n_rb * 12 * bits_per_re``)
+     - the settings change only at a slot swap, and the gearbox first reads the
+       symbol size when the frontend's setup ends, at least six cycles later. The
+       product takes about 940 ps, and the chain behind it still settles a cycle
+       before the first read.
+     - a bench probe asserts on every run that the gearbox begins no symbol
+       within six ``core_clk`` edges of a change of ``n_rb``, ``layers`` or
+       ``modulation``. It failed on a frontend whose setup ended after three
+       cycles (runs/top_gearbox_5.rst). It is built with ``ULTX_BENCH_PROBES``,
+       which only ``scripts/run_bench.sh`` sets, so sign-off's bench, mutant and
+       gate-level runs do not carry it.
    * - maximum delay 800 ps and no hold, from the pins (both levels, both modes)
      - ``core_rst_n``, ``smp_rst_n``
      - asynchronous resets, released through each domain's reset synchronizer
@@ -679,7 +748,7 @@ A symbol's first prefix sample leaves on the sixth rising edge of ``smp_clk``
 after the edge that samples ``sym_strobe`` high, on every lane in the same cycle,
 with ``laneN_frame`` high for that sample only. The bench's ``workload`` run
 measured 6 edges on every symbol and 491.64 Msps on every lane
-(runs/chan_signoff_4.rst). The strobe rules of the interface description give
+(runs/chan_signoff_5.rst). The strobe rules of the interface description give
 which strobes are accepted. Between symbols, and while either reset is asserted,
 data and frame are 0.
 
@@ -718,12 +787,14 @@ The hand-off description lists the files.
 Every Liberty view is written from the routed layout and its SPEF in a session
 of its own for its corner, from the functional constraints without their driving
 cells, because the view writer counts a clock port's driver into every arc. With
-each channel view the flow writes the mean latency of the channel's two
-trees behind its clock pins, which the top's tree allows for. The fourth pass's
-channel views give 328.9 ps (``core_clk``) and 202.5 ps (``smp_clk``) at the slow
-corner (runs/chan_route_4.rst). ``make check-model`` compares the channel's
-view with flat timing at every pin of the boundary. The per-lane skew table is
-written by ``make check-lanes``.
+each channel view the flow writes the mean latency of the channel's two trees
+behind its clock pins, which the top's tree allows for (see Clocks above). The
+channel's views of the fourth pass and earlier were timed on placement
+estimates, and those of the fifth pass are the first timed on the routed wires
+(commit b9d69c3, runs/chan_route_5.rst). ``make check-model`` compares the
+channel's view with flat timing at every pin of the boundary. It has not yet
+been run on the fifth pass's views. The per-lane skew table is written by
+``make check-lanes``.
 
 What sign-off reads
 ~~~~~~~~~~~~~~~~~~~
@@ -739,14 +810,24 @@ Every SRAM has a typical-only view, which the SDC derates by 10% at every corner
 Every timing figure through an SRAM, and every power and drop figure, is
 therefore an estimate. ASAP7 has no LVS deck, so LVS traces the GDS's metal to
 the cells' pins and extracts no device, and it does not look inside the
-channels at the top. The top's sign-off run of the fourth pass left out DRC and
-the RTL-level checks, which CI ran (runs/top_signoff_4.rst).
+channels at the top. The channel's sign-off run of the fifth pass gave SIGNOFF PASS
+with seven checks not applicable, among them ``lock``, because the clone had no
+locked limits to compare. CI compares them on every landing
+(runs/chan_signoff_5.rst).
+The top's sign-off run of the fourth pass left out DRC and the RTL-level checks,
+which CI ran (runs/top_signoff_4.rst). The top's later runs judged its timing
+checks only (runs/top_shift_5.rst, runs/top_gearbox_5.rst).
 
 Open items
 ----------
 
-The block is not signed off. Every item but the last four stands in sign-off's
-pending list with its figure.
+The block is not signed off. The fifth pass's channel is signed off, and its
+top is not yet judged. Since the fourth pass the channel's clock pin slew has
+closed (at most 39.9 ps against 60 ps, runs/chan_signoff_5.rst), and so has the
+top's shift-mode hold at the lane pins, with their exception (+195.8 ps at the
+slow corner on the fourth pass's top, runs/top_shift_5.rst).
+
+The first five items stand in sign-off's pending list with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -754,61 +835,99 @@ pending list with its figure.
    * - item
      - figure
      - run
-   * - ``core_clk`` insertion and skew
-     - 677.8 ps and 269.7 ps at the slow corner against 600 and 100 ps. The
-       trunk reaches the channels at 240 ps against its 200 ps, and each
-       channel's registers spread 146.9 ps against 50 ps.
-     - runs/checks_4.rst
-   * - ``smp_clk`` skew inside each channel
-     - 112.4 to 115.9 ps at the slow corner against 80 ps, with the chain's
-       input lockup latch late against the FIFO's read clock
-     - runs/checks_4.rst
-   * - top, functional setup
-     - -74 ps at 7 gearbox endpoints (slow), from the spread of the top's own
-       registers (519 to 640 ps)
-     - runs/top_signoff_4.rst
-   * - top, functional hold
-     - -8.9 ps at 21 grid SRAM inputs (fast), on typical-only views. The same
-       inputs miss in shift mode (55 endpoints).
-     - runs/top_signoff_4.rst
-   * - flat hold
-     - -16.9 ps (slow) and -42.2 ps (fast) in functional mode, -16.8 ps and
-       -34.9 ps in shift mode, at the gearbox's stream registers judged against
-       the mean of all registers
-     - runs/checks_4.rst, runs/top_shift_5.rst
-   * - top's lane pins in shift mode
-     - -158 ps of hold in the fourth pass's sign-off run. With their exception
-       shift-mode output hold passes at every corner (+195.8 ps slow, at
-       ``s_axis_tready``), and the pending row is to be removed.
-     - runs/top_signoff_4.rst, runs/top_shift_5.rst
    * - ``scan_clk`` port skew
      - chain 19's output lockup latch 292.1 ps from the mean against 250 ps
        (slow), 1 of 153 port registers
      - runs/top_shift_5.rst
-   * - clock pin slew
-     - channel 73 pins over 60 ps (129.5 ps), top 20 pins (355 ps at
-       ``u_halt_sync``)
-     - runs/chan_signoff_4.rst, runs/top_signoff_4.rst
-   * - slew
-     - 12 top pins over 320 ps (358 ps)
-     - runs/top_signoff_4.rst
+   * - flat timing
+     - setup -74.0 ps at the gearbox (slow), before its two cycles. Hold
+       -16.9 ps (slow) and -42.2 ps (fast) in functional mode and -16.8 ps and
+       -34.9 ps in shift mode, at the gearbox's stream registers judged against
+       the mean of all registers.
+     - runs/checks_4.rst, runs/top_shift_5.rst
+   * - ``core_clk`` insertion
+     - 677.8 ps (slow) and 462.8 ps (fast) against 600 ps. The trunk reaches the
+       channels at 240 ps against its 200 ps.
+     - runs/checks_4.rst
+   * - ``core_clk`` skew
+     - 269.7 ps (slow) and 191.1 ps (fast) against 100 ps. Each channel's
+       registers spread 146.9 ps against 50 ps. The fifth pass's channel has
+       126.5 ps in its sign-off run.
+     - runs/checks_4.rst, runs/chan_signoff_5.rst
+   * - ``smp_clk`` skew inside each channel
+     - 112.4 to 115.9 ps (slow) and 66.4 to 70.7 ps (fast) against 80 ps, with
+       the chain's input lockup latch late against the FIFO's read clock. The
+       fifth pass's channel has 35.4 ps with the derates at its tree stage.
+     - runs/checks_4.rst, runs/chan_route_5.rst
+
+The next five were misses of the fourth pass's top. The fifth pass's flow
+carries a fix for each, and their rows left the pending list with it, so the
+fifth pass's top must meet them in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fourth pass
+     - fix in the fifth pass
+   * - top, functional setup
+     - -74.0 ps at 7 gearbox endpoints (slow, runs/top_signoff_4.rst). With the
+       two cycles, -9.1 ps at two grid writer endpoints
+       (``u_grid_writer/g_antenna[0].u_buffer/count[0]``), which the gearbox's
+       miss had hidden (runs/top_gearbox_5.rst).
+     - the gearbox's two cycles. Nothing in the flow is aimed at the grid
+       writer.
+   * - top, functional hold
+     - -8.9 ps at 21 grid SRAM inputs (fast), on typical-only views. The same
+       inputs miss in shift mode (runs/top_signoff_4.rst).
+     - 33 ps of hold uncertainty on the grid SRAM clock pins in the flow's
+       session only (runs/tree_top_17.rst)
+   * - top, clock pin slew
+     - 20 pins over 60 ps, 355 ps at ``u_halt_sync`` (runs/top_signoff_4.rst)
+     - the top's ``smp_clk`` registers get a tree of their own, 34 ps at
+       global route (runs/tree_top_17.rst)
+   * - top, slew
+     - 12 pins over 320 ps, 358 ps (runs/top_signoff_4.rst)
+     - timing repair removes no buffer, no pin over the limit at global route
+       (runs/tree_top_17.rst)
    * - top routing
      - 30 rectangle-only violations on M5 at the clock trunks' double-width
-       wires, changed for the next pass
-     - runs/top_route_4.rst
+       wires (runs/top_route_4.rst)
+     - the trunk rule keeps M5 at its single width, with double spacing
+
+The last items are outside the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
    * - channel view against flat timing
-     - the slow view gives 328.9 ps of mean ``core_clk`` latency behind the
-       channel's pin, flat timing 255.0 ps. The top balances its own registers to
-       the view. The difference was not traced.
-     - runs/chan_route_4.rst, runs/checks_4.rst
+     - the fourth pass's view, timed on placement estimates, failed
+       ``make check-model`` in functional mode at 4 figures (slow) and 122
+       (fast) and has no arcs of the scan inputs. The check has not been run on
+       the fifth pass's views.
+     - runs/model_check_1.rst
    * - static drop left to the chip
-     - the levels' shares take the whole 3%, and 0.40% of ``VDD`` is left at the
-       fourth pass
-     - runs/top_signoff_4.rst, runs/chan_signoff_4.rst
+     - the levels' shares take the whole 3%, and 0.40% of ``VDD`` is left with
+       the fourth pass's top and the fifth pass's channel
+     - runs/top_signoff_4.rst, runs/chan_signoff_5.rst
    * - top outline
      - 1.389:1 against the specification's 1.3:1, since the two rows of grid
        SRAMs and the 2 x 2 channels fix the width
      - runs/checks_4.rst
+   * - sizes
+     - 36,043 synthesized cells in the top against a plan of 16,000 and a
+       ceiling of 32,000, and 51,742 in the channel against 26,000
+     - runs/top_signoff_4.rst, runs/chan_signoff_5.rst
+   * - verification
+     - one surviving mutant of the top (``ultx_stall``), which costs at most one
+       core cycle after each pause of the readers, has no test that catches it
+     - the verification document
    * - hand-off views
-     - ``make signoff`` has not yet run from a clean checkout of revision 1
-     - none
+     - the fifth pass's top is still being built, so ``make signoff`` has not
+       yet finished from a clean clone and no hand-off folder of the fifth pass
+       has been gathered. The fourth pass's folder holds views that rest on the
+       channel's placement estimates.
+     - runs/chan_route_5.rst, runs/model_check_1.rst
