@@ -63,10 +63,22 @@ its SPEF, each corner in an openroad session of its own, from the functional
 constraints without their ``set_driving_cell`` lines and with propagated
 clocks. ``make handoff`` writes the top's views in the same way from the top's
 routed database, the top's SPEF of the corner and the channel's view of the
-corner. Each view puts every register at the mean latency behind its clock
-pin, so a path that crosses a pin can differ from flat timing by up to the
-spread of the level's clock tree. The views model functional mode only, so
-they carry no arc of the scan inputs and no shift-mode timing.
+corner. Every view in the folder is therefore timed on the routed wires.
+
+The channel's views have been timed so since commit b9d69c3. Before it, the
+view step lost the name of the stage that it read once the constraints were
+read, and timed every channel view and latency file on placement estimates.
+The fourth pass's slow view put the ``core_clk`` registers 328.9 ps behind the
+pin where its SPEF gives 242.3 ps, and the fourth pass's top was balanced and
+judged with those views, which a folder gathered from the fourth pass holds.
+The fifth pass's channel views are the first from the routed wires, at 253.5 ps
+of ``core_clk`` and 125.7 ps of ``smp_clk`` behind the pins at the slow corner
+(runs/chan_route_5.rst). The top's views were always written from its SPEF.
+
+Each view puts every register at the mean latency behind its clock pin, so a
+path that crosses a pin can differ from flat timing by up to the spread of the
+level's clock tree. The views model functional mode only, so they carry no arc
+of the scan inputs and no shift-mode timing.
 
 ``make check-model`` compares the channel's view with the channel itself. It
 times the top once with the view and once flat with the channel's netlist and
@@ -88,7 +100,10 @@ corner, with the 5% late derate. The view's arcs tell which tree is behind a
 pin. The reset pins are left out, because the top bounds them from its own pins
 with clock latency ignored, which a clocked arc of the view can't express.
 Flat timing in ``make checks`` covers them. The figures of the fourth pass are
-in runs/model_check_1.rst.
+in runs/model_check_1.rst, on the channel views that were timed on placement
+estimates. ``make check-model`` has not yet been run on the fifth pass's views,
+and no folder of the fifth pass has been gathered, because its top is still
+being built.
 
 Building the folder
 -------------------

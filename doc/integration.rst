@@ -23,8 +23,8 @@ because the view step lost the name of the stage that it read. The fourth
 pass's top was therefore built and judged with channel views that put the
 ``core_clk`` registers 328.9 ps behind the pin at the slow corner, where the
 routed wires give 242.3 ps (runs/chan_route_5.rst). Every timing figure of the
-top on this page rests on those views. The fifth pass's views are the first timed on the
-routed wires.
+top on this page rests on those views. The fifth pass's views are the first
+timed on the routed wires.
 
 Outline
 -------
@@ -57,8 +57,8 @@ Outline
      - ``VDD`` and ``VSS`` straps on M7 over the whole die
      - ``VDD`` and ``VSS`` straps on M6 over the whole core
 
-The channel's outline is unchanged since the fourth pass. Its die area and utilization
-come from runs/chan_signoff_5.rst, the top's die area from
+The channel's outline is unchanged since the fourth pass. Its die area and
+utilization come from runs/chan_signoff_5.rst, the top's die area from
 runs/top_signoff_4.rst and its utilization from runs/checks_4.rst. The outlines
 are derived in the floorplan document.
 
@@ -810,13 +810,14 @@ Every SRAM has a typical-only view, which the SDC derates by 10% at every corner
 Every timing figure through an SRAM, and every power and drop figure, is
 therefore an estimate. ASAP7 has no LVS deck, so LVS traces the GDS's metal to
 the cells' pins and extracts no device, and it does not look inside the
-channels at the top. The channel's sign-off run of the fifth pass gave SIGNOFF PASS
-with seven checks not applicable, among them ``lock``, because the clone had no
-locked limits to compare. CI compares them on every landing
-(runs/chan_signoff_5.rst).
-The top's sign-off run of the fourth pass left out DRC and the RTL-level checks,
-which CI ran (runs/top_signoff_4.rst). The top's later runs judged its timing
-checks only (runs/top_shift_5.rst, runs/top_gearbox_5.rst).
+channels at the top.
+
+The channel's sign-off run of the fifth pass gave SIGNOFF PASS with seven checks
+not applicable, among them ``lock``, because the clone had no locked limits to
+compare. CI compares them on every landing (runs/chan_signoff_5.rst). The top's
+sign-off run of the fourth pass left out DRC and the RTL-level checks, which CI
+ran (runs/top_signoff_4.rst). The top's later runs judged its timing checks only
+(runs/top_shift_5.rst, runs/top_gearbox_5.rst).
 
 Open items
 ----------
