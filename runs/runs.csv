@@ -106,3 +106,4 @@ tree_top_33,ultx_top,clock tree (grid memory clock pins at 33 ps of hold uncerta
 top_gearbox_5,ultx_top,sign-off slack on the fourth pass's routed top with the gearbox's two cycles,-0.0091,-0.0117,-0.0089,,,,,,top_gearbox_5.rst
 chan_route_5,ultx_chan,GDS and views (make signoff from a clean clone),0.0335,0.000,0.0012,0,0,7836,54.2,51742,chan_route_5.rst
 chan_signoff_5,ultx_chan,sign-off (PASS),0.0335,0.000,0.0012,0,0,7836,54.2,51742,chan_signoff_5.rst
+top_route_5,ultx_top,GDS (make signoff from a clean clone; detailed route 0 violations),,,0.0118,0,0,,,36043,top_route_5.rst
