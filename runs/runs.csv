@@ -107,3 +107,6 @@ top_gearbox_5,ultx_top,sign-off slack on the fourth pass's routed top with the g
 chan_route_5,ultx_chan,GDS and views (make signoff from a clean clone),0.0335,0.000,0.0012,0,0,7836,54.2,51742,chan_route_5.rst
 chan_signoff_5,ultx_chan,sign-off (PASS),0.0335,0.000,0.0012,0,0,7836,54.2,51742,chan_signoff_5.rst
 top_route_5,ultx_top,GDS (make signoff from a clean clone; detailed route 0 violations),,,0.0118,0,0,,,36043,top_route_5.rst
+tree_top_40,ultx_top,clock tree (stopped: FLW-0987 found no register behind the smp_clk mux),,,,,,,,,tree_top_18.rst
+tree_top_41,ultx_top,clock tree (shift clock's branch behind 4 delay stages; shift port registers within 90.2 ps of the mean),-0.0007,-0.0009,0.0121,,,,,,tree_top_18.rst
+tree_top_42,ultx_top,clock tree (tree_top_41 again on the committed script; same figures),-0.0007,-0.0009,0.0121,,,,,,tree_top_18.rst

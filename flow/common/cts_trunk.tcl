@@ -87,3 +87,77 @@ foreach clock $::env(ULTX_LEVEL_CLOCKS) {
   utl::info FLW 982 [format "%s: partition pins at %.1f ps, their registers at %.1f, top registers at %.1f\
     behind %d delay stages" $clock $partition $target $own $stages]
 }
+
+# shift clock's branch level with its registers
+# In shift mode the branch reaches the smp_clk side long before scan_clk
+# reaches the mean of its registers, most of which sit behind the deep
+# core_clk tree, and the chain's output latch on the smp_clk root missed
+# sign-off's shift port skew by 42 ps (top_shift_5). Delay cells ahead of the
+# far mux bring that side's earliest and latest registers evenly about the
+# mean. Only scan_clk takes the branch, so functional timing does not see them.
+
+# scan_clk timed by a clock of this step's own, with the test ports at 1,
+# both undone once the branch is sized
+set probe ${scan_port}_branch_probe
+create_clock -name $probe -period 5000 [get_ports $scan_port]
+set_propagated_clock [get_clocks $probe]
+foreach port $::env(ULTX_BUFFERED_TEST_PORTS) {
+  set_case_analysis 1 [get_ports $port]
+}
+
+# the smp_clk side starts at the mux's last cell
+set mux_cell [$far_pin getInst]
+set mux_name [file dirname [$mux_cell getName]]
+while { 1 } {
+  set next "NULL"
+  foreach iterm [[[output_iterm $mux_cell] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [file dirname [[$iterm getInst] getName]] == $mux_name } {
+      set next [$iterm getInst]
+    }
+  }
+  if { $next == "NULL" } {
+    break
+  }
+  set mux_cell $next
+}
+set far_root [[[output_iterm $mux_cell] getNet] getName]
+
+# every register and latch, and those behind the far mux
+set shift_sinks {}
+set far_sinks {}
+foreach inst [$block getInsts] {
+  if { ![is_register $inst] && ![string match {D[HL]Lx*} [[$inst getMaster] getName]] } {
+    continue
+  }
+  lappend shift_sinks [$inst getName]/CLK
+  if { [lindex [clock_depth [$inst findITerm CLK]] 1] == $far_root } {
+    lappend far_sinks [$inst getName]/CLK
+  }
+}
+
+# delay stages until the side's middle meets the mean
+set stages 0
+while { 1 } {
+  set far [timed_arrivals $far_sinks]
+  if { ![llength $far] } {
+    utl::error FLW 988 "no register behind $far_mux is timed from $scan_port"
+  }
+  set shift_mean [mean [timed_arrivals $shift_sinks]]
+  set early [tcl::mathfunc::min {*}$far]
+  set late [tcl::mathfunc::max {*}$far]
+  if { ($early + $late) / 2.0 >= $shift_mean - $::env(ULTX_DELAY_STEP) / 2.0 || $stages >= 10 } {
+    break
+  }
+  lassign [iterm_center $far_pin] x y
+  set delay [clock_buffer $::env(ULTX_DELAY_CELL) ${scan_port}_branch_delay_$stages $x $y [$far_pin getNet]]
+  $far_pin disconnect
+  $far_pin connect [[output_iterm $delay] getNet]
+  estimate_parasitics -placement
+  incr stages
+}
+utl::info FLW 987 [format "%s: %d registers behind %s at %.1f to %.1f ps against the mean of %d at %.1f,\
+  behind %d delay stages" $scan_port [llength $far] $far_mux $early $late [llength $shift_sinks] $shift_mean $stages]
+foreach port $::env(ULTX_BUFFERED_TEST_PORTS) {
+  set_case_analysis 0 [get_ports $port]
+}
+delete_clock [get_clocks $probe]
