@@ -155,3 +155,8 @@ earlier in the finished stage was not traced. The delay cells carry no
 keeps them, and how far detailed routing moves the latch, is not known. The
 typical corner was not read. Flat shift-mode timing across both levels needs
 the routed top and was not run.
+
+Not taken into the flow. The fifth pass's routed top, built without this step,
+passes sign-off's shift-mode port skew (runs/top_signoff_5.rst), so the step's
+cost on the ``sym_strobe`` input hold and the ``scan_out`` setup of the channels'
+``smp_clk`` chains buys nothing there, and it was removed again.
