@@ -1,20 +1,19 @@
 name,figure,value
 ultx_chan,bench_lane_msps,491.64
 ultx_chan,bench_prefix_latency_cycles,6
-ultx_chan,cell_area_um2,8031.71
+ultx_chan,cell_area_um2,7835.54
 ultx_chan,core_area_um2,28348
 ultx_chan,die_area_um2,29086.1
-ultx_chan,excepted_endpoints,120
-ultx_chan,exceptions,14
-ultx_chan,hold_slack_ns,-0.072651
+ultx_chan,excepted_endpoints,137
+ultx_chan,exceptions,13
+ultx_chan,hold_slack_ns,0.00124
 ultx_chan,max_delays_ns,0.8
-ultx_chan,multicycles,-1
 ultx_chan,period_ns,0.941
-ultx_chan,power_mw,70.8556
-ultx_chan,setup_slack_ns,-0.001913
-ultx_chan,synth_cells,51642
-ultx_chan,timed_endpoints,24706
-ultx_chan,wire_length_um,246195
+ultx_chan,power_mw,69.8438
+ultx_chan,setup_slack_ns,0
+ultx_chan,synth_cells,51742
+ultx_chan,timed_endpoints,24770
+ultx_chan,wire_length_um,231218
 ultx_top,bench_lane_msps,491.64
 ultx_top,bench_prefix_latency_cycles,6
 ultx_top,cell_area_um2,5643.86
