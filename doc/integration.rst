@@ -12,19 +12,18 @@ in the specification.
 Every measured figure on this page names the run record that made it. The
 channel's figures come from the fifth routed pass, which was built from a clean
 clone and signed off (runs/chan_route_5.rst, runs/chan_signoff_5.rst). The
-top's figures come from the fourth routed pass, the first of revision 1, and
-from the later sign-off runs on its databases with changed constraints
-(runs/top_shift_5.rst, runs/top_gearbox_5.rst). The fifth pass's top is still
-being built and has not yet been judged. The memories have typical-only views,
-so every figure that passes through a memory is an estimate.
+top's figures come from the fifth routed pass, built in the same clone
+(runs/top_route_5.rst), from its sign-off run (runs/top_signoff_5.rst) and from
+the flat checks of both levels on its layout (runs/checks_5.rst). Where a figure
+of the fourth pass is kept, it names its record. The memories have typical-only
+views, so every figure that passes through a memory is an estimate.
 
 The channel's views were timed on placement estimates until commit b9d69c3,
 because the view step lost the name of the stage that it read. The fourth
-pass's top was therefore built and judged with channel views that put the
-``core_clk`` registers 328.9 ps behind the pin at the slow corner, where the
-routed wires give 242.3 ps (runs/chan_route_5.rst). Every timing figure of the
-top on this page rests on those views. The fifth pass's views are the first
-timed on the routed wires.
+pass's top was built on views that put the ``core_clk`` registers 328.9 ps
+behind the pin at the slow corner, where the routed wires give 242.3 ps
+(runs/chan_route_5.rst). The fifth pass's top is the first built and judged on
+views timed on the routed wires.
 
 Outline
 -------
@@ -45,7 +44,7 @@ Outline
      - (1.080, 1.080) to (498.096, 358.290)
      - (1.080, 1.080) to (192.672, 149.040)
    * - utilization
-     - 54.6%, over the core less the channels
+     - 54.6% in the fourth pass, over the core less the channels
      - 54.2%
    * - routing layers
      - M1 to M7
@@ -57,9 +56,9 @@ Outline
      - ``VDD`` and ``VSS`` straps on M7 over the whole die
      - ``VDD`` and ``VSS`` straps on M6 over the whole core
 
-The channel's outline is unchanged since the fourth pass. Its die area and
+Neither outline has changed since the fourth pass. The channel's die area and
 utilization come from runs/chan_signoff_5.rst, the top's die area from
-runs/top_signoff_4.rst and its utilization from runs/checks_4.rst. The outlines
+runs/top_signoff_5.rst and its utilization from runs/checks_4.rst. The outlines
 are derived in the floorplan document.
 
 Top level
@@ -95,8 +94,8 @@ edge and beside the lane pins.
 
 Placement rows stop 1 um short of every grid SRAM and channel. The top's power
 grid keeps a halo of 1 um around each grid SRAM and of 0.5 um around each
-channel. The top routes signals on M2 to M7, with 395,746 um of signal wire, of
-which 103 um is on M7 (runs/top_signoff_4.rst). M7 also carries the supply
+channel. The top routes signals on M2 to M7, with 362,699 um of signal wire, of
+which 7.6 um is on M7 (runs/top_signoff_5.rst). M7 also carries the supply
 straps every 10.8 um over the whole die, so the chip may route over the block
 on M8 and M9 only.
 
@@ -255,34 +254,33 @@ below.
      - both levels
      - left of 3%
    * - ``VDD``
-     - 1.41% (9.89 mV)
+     - 1.40% (9.81 mV)
      - 1.18% (8.29 mV)
-     - 2.60%
-     - 0.40% (2.8 mV)
+     - 2.59%
+     - 0.41% (2.9 mV)
    * - ``VSS``
-     - 1.16% (8.09 mV)
+     - 1.14% (8.01 mV)
      - 1.22% (8.53 mV)
-     - 2.37%
-     - 0.63% (4.4 mV)
+     - 2.36%
+     - 0.64% (4.5 mV)
 
-The top's figures are from runs/top_signoff_4.rst, with the worst node at
+The top's figures are from runs/top_signoff_5.rst, with the worst node at
 ``u_chan2``. The channel's are from runs/chan_signoff_5.rst, with the worst node
 on both rails at the IFFT's 32-word delay register file near the channel's
 north-west corner. The worst nodes of the two
 levels do not lie on one path, so their sum is an upper bound. The shares of the
-levels leave nothing of the 3% to the chip's own grid. With the fourth pass's top
-and the fifth pass's channel the chip has 0.40% of ``VDD`` left for the drop from
-its bumps to the block's M7 pins.
+levels leave nothing of the 3% to the chip's own grid. With both levels of the
+fifth pass the chip has 0.41% of ``VDD`` left for the drop from its bumps to the
+block's M7 pins.
 
 Power and SRAM power
 ~~~~~~~~~~~~~~~~~~~~
 
-The fourth pass's block takes 351.1 mW at the typical corner with the activity of
-the bench's ``workload`` run (264 resource blocks, four layers, 256QAM, strobes
-one symbol apart), of which each of its channels took 70.5 mW
-(runs/top_signoff_4.rst, runs/chan_signoff_4.rst). The fifth pass's channel takes
-69.8 mW with the same activity, of which 54.8 mW is in its memories
-(runs/chan_signoff_5.rst). Sign-off counts an SRAM at what its Liberty view gives
+The fifth pass's block takes 347.96 mW at the typical corner with the activity
+of the bench's ``workload`` run (264 resource blocks, four layers, 256QAM,
+strobes one symbol apart), with each channel counted at the 69.8 mW of its own
+run (runs/top_signoff_5.rst). Of a channel's 69.8 mW, 54.8 mW is in its
+memories (runs/chan_signoff_5.rst). Sign-off counts an SRAM at what its Liberty view gives
 for that activity, and adds the specification's figure at full rate for each
 instance. The kit's views give nearly the same internal power for every RAM of
 any size, so both parts are estimates and their sum is on the high side.
@@ -328,7 +326,9 @@ any size, so both parts are estimates and their sum is on the high side.
 
 The SRAMs take 54.8 mW of each channel's 69.8 mW and 56.0 mW in the top. The
 channel's figures come from the instance table of runs/chan_signoff_5.rst and
-the top's from that of runs/top_signoff_4.rst.
+the top's from that of runs/top_signoff_4.rst. The fifth pass's sign-off run
+gives 335.4 mW to its macros, which is the four channels and the same 56.0 mW
+(runs/top_signoff_5.rst).
 
 Clocks
 ------
@@ -358,8 +358,8 @@ Clocks
      - west
      - 5,000 ps
      - tester, shift mode only
-     - both clock muxes, through a branch of three stages over 481 um to the
-       ``smp_clk`` mux (runs/top_route_4.rst)
+     - both clock muxes, through a branch of three stages over 480 um to the
+       ``smp_clk`` mux (runs/tree_top_18.rst)
    * - ``fwd_clk0`` to ``fwd_clk3``
      - east, outputs
      - 2,034 ps
@@ -385,23 +385,22 @@ pins.
      - port registers from the mean, slow / typical / fast (ps)
      - limit (ps)
    * - ``core_clk``
-     - 548.1 / 431.5 / 364.7
-     - 28.9 / 29.1 / 29.6
+     - 476.6 / 373.2 / 314.1
+     - 15.4 / 10.2 / 9.1
      - 47.1
    * - ``smp_clk``
-     - 135.1 / 101.4 / 82.7
-     - 21.7 / 35.6 / 44.4
+     - 197.8 / 144.7 / 114.5
+     - 5.6 / 1.6 / 4.0
      - 101.7
    * - ``scan_clk``, shift mode
-     - 641.9 / 487.2 / 399.9
-     - 292.1 / 215.6 / 172.7
+     - 551.4 / 420.5 / 347.0
+     - 158.3 / 123.0 / 102.9
      - 250
 
-The figures are those of runs/top_signoff_4.rst, in which the lane ports' 132
-flops still counted as port registers in shift mode. With the lane pins excepted
-in shift mode, one register stays over the limit at the slow corner, the output
-lockup latch of chain 19 (``scan_lockup_out_19``) on the ``smp_clk`` root, at
-349.9 ps against the mean of 641.9 ps (runs/top_shift_5.rst).
+The figures are those of runs/top_signoff_5.rst, over 144 port registers of
+``core_clk``, 133 of ``smp_clk`` and 153 of ``scan_clk``, and none is over its
+limit. In shift mode the farthest is the output lockup latch of chain 19
+(``scan_lockup_out_19``) on the ``smp_clk`` root, early against the mean.
 
 The top balances its own registers to those of the channels. With each view the
 flow writes the mean latency of the channel's two trees behind their clock pins,
@@ -431,21 +430,61 @@ further.
      - 202.5, on placement estimates
 
 The fourth pass's top was balanced to 328.9 ps behind each channel's
-``core_clk`` pin, and its means above follow from that. The fifth pass's top is
-balanced to 253.5 ps, so its means will differ, and the SoC must balance its
-tree to the means of the top that is handed off.
+``core_clk`` pin. The fifth pass's top is balanced to the 253.5 ps of its views,
+and its tree stage put the channel pins at 235.1 ps, the channels' registers at
+488.6 ps and the top's own at a mean of 511.6 ps (runs/top_route_5.rst). The SoC
+balances its tree to the means of the port timing table above, which are those
+of the top that is handed off.
 
-Inside the block the trees are measured flat across both levels
-(runs/checks_4.rst). ``core_clk`` reaches the four channels' pins at 238.9 to
-242.3 ps (3.4 ps apart) and its latest register at 677.8 ps (slow) and 462.8 ps
-(fast), with 269.7 ps and 191.1 ps of flat skew, against the specification's
-600 ps of insertion and 100 ps of skew. ``smp_clk`` reaches its latest register
-at 421.4 ps (slow) and 275.1 ps (fast), and spreads 112.4 to 115.9 ps (slow)
-and 66.4 to 70.7 ps (fast) inside each channel against 80 ps. The flat checks
-have not been run on the fifth pass. In its sign-off run the channel alone has
-126.5 ps of ``core_clk`` skew at the slow corner (runs/chan_signoff_5.rst),
-against the plan's 50 ps. These misses are the block's own and stay in the open
-items. The SoC tree needs only the means above.
+Inside the block the trees are measured flat across both levels at the slow and
+fast corners (runs/checks_5.rst). The table gives the slow corner against the
+specification's limits and the plan's budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment, slow corner
+     - fifth pass (ps)
+     - specification (ps)
+     - plan (ps)
+   * - ``core_clk``, top pin to each channel's pin
+     - 232.3 to 235.0, 2.7 apart
+     - no limit
+     - 200, the four within 15
+   * - ``core_clk``, channel pin to its registers, late mean
+     - 265.3 to 265.5
+     - no limit
+     - 280
+   * - ``core_clk``, skew inside each channel with OCV
+     - 140.1 to 140.4
+     - no limit
+     - 50
+   * - ``core_clk``, insertion
+     - 541.2
+     - 600
+     - 500
+   * - ``core_clk``, skew
+     - 158.5
+     - 100
+     - 90
+   * - ``smp_clk``, insertion
+     - 366.0
+     - 600
+     - 600
+   * - ``smp_clk``, skew inside each channel
+     - 89.5 to 89.7
+     - 80
+     - 80
+
+At the fast corner ``core_clk`` reaches its latest register at 358.7 ps with
+112.3 ps of skew, and ``smp_clk`` reaches its latest at 225.2 ps and spreads
+52.4 to 52.7 ps inside each channel. The latest ``core_clk`` register is a
+channel chain's input lockup latch (``u_chan0/scan_lockup_in_1``), and the
+earliest is in the top's precoder. The ``smp_clk`` spread lies between the input
+lockup latch of each channel's ``smp_clk`` chain and the crossing FIFO's head
+register. In its sign-off run the channel alone has 126.5 ps of ``core_clk``
+skew at the slow corner (runs/chan_signoff_5.rst). These misses are the block's
+own and stay in the open items. The SoC tree needs only the means above.
 
 Modes
 -----
