@@ -280,9 +280,9 @@ The fifth pass's block takes 347.96 mW at the typical corner with the activity
 of the bench's ``workload`` run (264 resource blocks, four layers, 256QAM,
 strobes one symbol apart), with each channel counted at the 69.8 mW of its own
 run (runs/top_signoff_5.rst). Of a channel's 69.8 mW, 54.8 mW is in its
-memories (runs/chan_signoff_5.rst). Sign-off counts an SRAM at what its Liberty view gives
-for that activity, and adds the specification's figure at full rate for each
-instance. The kit's views give nearly the same internal power for every RAM of
+memories (runs/chan_signoff_5.rst). Sign-off counts an SRAM at what its
+Liberty view gives for that activity, and adds the specification's figure at
+full rate for each instance. The kit's views give nearly the same internal power for every RAM of
 any size, so both parts are estimates and their sum is on the high side.
 
 .. list-table::
@@ -652,9 +652,10 @@ none lacked a reason (runs/chan_signoff_5.rst). The top's did the same in the
 fourth pass's sign-off run (runs/top_signoff_4.rst), and again with the
 shift-mode exception on its lane pins, 25 exceptions over 883 endpoints
 (runs/top_shift_5.rst). The gearbox's two cycles bring the top to 27 exceptions
-(runs/top_gearbox_5.rst). Sign-off does not prove a multicycle path or a false
-path inside one clock, so each of those has the project's own proof or bench
-assertion in the table.
+(runs/top_gearbox_5.rst), and in the fifth pass's sign-off run all 27, over 911
+endpoints, matched paths and none lacked a reason (runs/top_signoff_5.rst).
+Sign-off does not prove a multicycle path or a false path inside one clock, so
+each of those has the project's own proof or bench assertion in the table.
 
 .. list-table::
    :header-rows: 1
@@ -670,7 +671,7 @@ assertion in the table.
        fall, so both checks fall on that one edge at the pins
      - ``make check-lanes`` traces each ``fwd_clk`` back to ``smp_clk`` through
        its inverting gate and times every bit against that edge from the paths
-       (runs/checks_4.rst)
+       (runs/checks_5.rst)
    * - multicycle 2 for setup and 1 for hold (top, functional)
      - every path to ``u_frontend/u_gearbox/symbol_bits``, which is the
        product of the slot settings alone (``n_rb * 12 * bits_per_re``)
@@ -755,10 +756,10 @@ Each lane is source synchronous. Data and frame change at the falling edge of
 ``fwd_clkN`` and the front end captures them on its rising edge. At the block's
 pins every data and frame bit changes within -62 to +10 ps of its ``fwd_clk``
 falling edge at every corner, which is the specification's 70 ps on either side
-less the 60 ps setup and 8 ps hold uncertainty of ``smp_clk``. The fourth pass
-places every bit of the four lanes between -48.4 and -1.1 ps at the slow corner
-and between -23.3 and +0.5 ps at the fast corner (runs/checks_4.rst). The lane
-skew table gives every bit.
+less the 60 ps setup and 8 ps hold uncertainty of ``smp_clk``. The fifth pass's
+routed top places every bit of the four lanes between -48.1 and -1.9 ps at the
+slow corner and between -23.2 and -0.6 ps at the fast corner (runs/checks_5.rst).
+The lane skew table gives every bit.
 
 With an even duty cycle of ``smp_clk`` the rising edge comes 1,017 ps after the
 fall, so at the block's pins the front end has at least 1,007 ps of setup and
@@ -767,21 +768,24 @@ only at its own pins, so the chip must route each lane's 34 signals and its
 ``fwd_clk`` as one matched bundle to the front end.
 
 Each ``fwd_clk`` falls a fixed time after the ``smp_clk`` rising edge at its pin.
-The four lie within 28.5 ps of each other at the slow corner and 14.0 ps at the
+The four lie within 28.0 ps of each other at the slow corner and 14.6 ps at the
 fast corner with OCV, against the specification's 150 ps, so the front end
-removes only fixed offsets (runs/checks_4.rst).
+removes only fixed offsets (runs/checks_5.rst).
 
 ========  ==========  =========  ==========  =========
 clock     slow early  slow late  fast early  fast late
 ========  ==========  =========  ==========  =========
-fwd_clk0  231.4       273.6      128.9       150.0
-fwd_clk1  232.5       274.6      129.3       150.3
-fwd_clk2  230.9       273.0      128.5       149.6
-fwd_clk3  231.2       273.5      128.8       150.2
+fwd_clk0  293.2       343.7      163.1       188.5
+fwd_clk1  294.1       344.5      163.4       188.8
+fwd_clk2  294.2       344.7      163.8       189.3
+fwd_clk3  293.8       344.6      163.8       189.8
 ========  ==========  =========  ==========  =========
 
 The table gives the latency of each falling edge in ps at its pin after the
-``smp_clk`` edge at its pin.
+``smp_clk`` edge at its pin, from the fifth pass's routed top
+(runs/checks_5.rst). In the fourth pass the edges came 61.6 to 71.7 ps earlier
+at the slow corner (runs/checks_4.rst), so the front end's fixed offsets must be
+taken from the top that is handed off.
 
 A symbol's first prefix sample leaves on the sixth rising edge of ``smp_clk``
 after the edge that samples ``sym_strobe`` high, on every lane in the same cycle,
@@ -854,18 +858,22 @@ channels at the top.
 The channel's sign-off run of the fifth pass gave SIGNOFF PASS with seven checks
 not applicable, among them ``lock``, because the clone had no locked limits to
 compare. CI compares them on every landing (runs/chan_signoff_5.rst). The top's
-sign-off run of the fourth pass left out DRC and the RTL-level checks, which CI
-ran (runs/top_signoff_4.rst). The top's later runs judged its timing checks only
-(runs/top_shift_5.rst, runs/top_gearbox_5.rst).
+sign-off run of the fifth pass ran every check but DRC and gave SIGNOFF FAIL on
+setup and data slew. DRC ran beside it in a folder of its own, and its result is
+not in the run's record. The run was not recorded into the figures table
+(runs/top_signoff_5.rst).
 
 Open items
 ----------
 
-The block is not signed off. The fifth pass's channel is signed off, and its
-top is not yet judged. Since the fourth pass the channel's clock pin slew has
-closed (at most 39.9 ps against 60 ps, runs/chan_signoff_5.rst), and so has the
-top's shift-mode hold at the lane pins, with their exception (+195.8 ps at the
-slow corner on the fourth pass's top, runs/top_shift_5.rst).
+The block is not signed off. The fifth pass's channel is signed off, and the
+fifth pass's top gives SIGNOFF FAIL on setup and data slew
+(runs/top_signoff_5.rst). The fourth pass's top misses at the gearbox and the
+grid writer behind it, the grid memories' hold, the lane pins' hold in shift
+mode, the clock pin slew at ``u_halt_sync``, the M5 violations at the clock
+trunks and the ``scan_clk`` port skew all closed in the fifth pass
+(runs/top_route_5.rst, runs/top_signoff_5.rst). The channel's clock pin slew had
+closed before it (at most 39.9 ps against 60 ps, runs/chan_signoff_5.rst).
 
 The first five items stand in sign-off's pending list with their figures.
 
@@ -875,65 +883,36 @@ The first five items stand in sign-off's pending list with their figures.
    * - item
      - figure
      - run
-   * - ``scan_clk`` port skew
-     - chain 19's output lockup latch 292.1 ps from the mean against 250 ps
-       (slow), 1 of 153 port registers
-     - runs/top_shift_5.rst
-   * - flat timing
-     - setup -74.0 ps at the gearbox (slow), before its two cycles. Hold
-       -16.9 ps (slow) and -42.2 ps (fast) in functional mode and -16.8 ps and
-       -34.9 ps in shift mode, at the gearbox's stream registers judged against
-       the mean of all registers.
-     - runs/checks_4.rst, runs/top_shift_5.rst
-   * - ``core_clk`` insertion
-     - 677.8 ps (slow) and 462.8 ps (fast) against 600 ps. The trunk reaches the
-       channels at 240 ps against its 200 ps.
-     - runs/checks_4.rst
-   * - ``core_clk`` skew
-     - 269.7 ps (slow) and 191.1 ps (fast) against 100 ps. Each channel's
-       registers spread 146.9 ps against 50 ps. The fifth pass's channel has
-       126.5 ps in its sign-off run.
-     - runs/checks_4.rst, runs/chan_signoff_5.rst
-   * - ``smp_clk`` skew inside each channel
-     - 112.4 to 115.9 ps (slow) and 66.4 to 70.7 ps (fast) against 80 ps, with
-       the chain's input lockup latch late against the FIFO's read clock. The
-       fifth pass's channel has 35.4 ps with the derates at its tree stage.
-     - runs/checks_4.rst, runs/chan_route_5.rst
-
-The next five were misses of the fourth pass's top. The fifth pass's flow
-carries a fix for each, and their rows left the pending list with it, so the
-fifth pass's top must meet them in sign-off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - fourth pass
-     - fix in the fifth pass
    * - top, functional setup
-     - -74.0 ps at 7 gearbox endpoints (slow, runs/top_signoff_4.rst). With the
-       two cycles, -9.1 ps at two grid writer endpoints
-       (``u_grid_writer/g_antenna[0].u_buffer/count[0]``), which the gearbox's
-       miss had hidden (runs/top_gearbox_5.rst).
-     - the gearbox's two cycles. Nothing in the flow is aimed at the grid
-       writer.
-   * - top, functional hold
-     - -8.9 ps at 21 grid SRAM inputs (fast), on typical-only views. The same
-       inputs miss in shift mode (runs/top_signoff_4.rst).
-     - 33 ps of hold uncertainty on the grid SRAM clock pins in the flow's
-       session only (runs/tree_top_17.rst)
-   * - top, clock pin slew
-     - 20 pins over 60 ps, 355 ps at ``u_halt_sync`` (runs/top_signoff_4.rst)
-     - the top's ``smp_clk`` registers get a tree of their own, 34 ps at
-       global route (runs/tree_top_17.rst)
-   * - top, slew
-     - 12 pins over 320 ps, 358 ps (runs/top_signoff_4.rst)
-     - timing repair removes no buffer, no pin over the limit at global route
-       (runs/tree_top_17.rst)
-   * - top routing
-     - 30 rectangle-only violations on M5 at the clock trunks' double-width
-       wires (runs/top_route_4.rst)
-     - the trunk rule keeps M5 at its single width, with double spacing
+     - -11.1 ps at 14 of 8,932 precoder endpoints (slow), worst from
+       ``u_frontend/u_precoder/digit_re[12]`` to ``sum_rows[81]``. The launching
+       gated branch carries three BUFx4 delay stages from the balancing rounds
+       and reaches its register 96 ps after the capturing branch. Global route's
+       repair, which works to zero margin, read the path as met.
+     - runs/top_signoff_5.rst
+   * - top, data slew
+     - 2 pins over 320 ps (slow), both inputs of the precoder's carry-save trees,
+       at 396.5 ps (``g_antenna[0].u_tree_im/_1875_/A``) and 370.3 ps
+       (``g_antenna[1].u_tree_re/_1875_/A``). Global route's repair had met them.
+     - runs/top_signoff_5.rst
+   * - flat timing
+     - setup -11.1 ps at the same 14 precoder endpoints (slow). Functional hold
+       is met at +8.5 ps (slow) and +1.2 ps (fast), and shift-mode hold at
+       +32.0 ps and +3.4 ps.
+     - runs/checks_5.rst
+   * - ``core_clk`` skew
+     - 158.5 ps (slow) and 112.3 ps (fast) against 100 ps. The gated branches
+       inside each channel spread 140.1 to 140.4 ps with OCV against the plan's
+       50 ps.
+     - runs/checks_5.rst
+   * - ``smp_clk`` skew inside each channel
+     - 89.5 to 89.7 ps (slow) against 80 ps, with the chain's input lockup latch
+       late against the crossing FIFO's head register. The fast corner passes at
+       52.4 to 52.7 ps.
+     - runs/checks_5.rst
+
+Neither repair after routing was run on the fifth pass's top, because the ECO
+stage is not yet bounded in time (runs/top_signoff_5.rst).
 
 The last items are outside the pending list.
 
@@ -943,6 +922,11 @@ The last items are outside the pending list.
    * - item
      - figure
      - run
+   * - plan's ``core_clk`` budgets
+     - the trunk reaches the channel pins at 232.3 to 235.0 ps against 200 ps,
+       and the whole hierarchy's insertion is 541.2 ps against 500 ps (slow).
+       Both are within the specification.
+     - runs/checks_5.rst
    * - channel view against flat timing
      - the fourth pass's view, timed on placement estimates, failed
        ``make check-model`` in functional mode at 4 figures (slow) and 122
@@ -950,9 +934,9 @@ The last items are outside the pending list.
        the fifth pass's views.
      - runs/model_check_1.rst
    * - static drop left to the chip
-     - the levels' shares take the whole 3%, and 0.40% of ``VDD`` is left with
-       the fourth pass's top and the fifth pass's channel
-     - runs/top_signoff_4.rst, runs/chan_signoff_5.rst
+     - the levels' shares take the whole 3%, and 0.41% of ``VDD`` is left with
+       both levels of the fifth pass
+     - runs/top_signoff_5.rst, runs/chan_signoff_5.rst
    * - top outline
      - 1.389:1 against the specification's 1.3:1, since the two rows of grid
        SRAMs and the 2 x 2 channels fix the width
@@ -960,14 +944,17 @@ The last items are outside the pending list.
    * - sizes
      - 36,043 synthesized cells in the top against a plan of 16,000 and a
        ceiling of 32,000, and 51,742 in the channel against 26,000
-     - runs/top_signoff_4.rst, runs/chan_signoff_5.rst
+     - runs/top_signoff_5.rst, runs/chan_signoff_5.rst
    * - verification
      - one surviving mutant of the top (``ultx_stall``), which costs at most one
-       core cycle after each pause of the readers, has no test that catches it
-     - the verification document
-   * - hand-off views
-     - the fifth pass's top is still being built, so ``make signoff`` has not
-       yet finished from a clean clone and no hand-off folder of the fifth pass
-       has been gathered. The fourth pass's folder holds views that rest on the
-       channel's placement estimates.
-     - runs/chan_route_5.rst, runs/model_check_1.rst
+       core cycle after each pause of the readers, has no test that catches it.
+       The fifth pass's sign-off run killed 27 of 30 mutants and 19 of 20
+       control mutants, which passes its limits.
+     - the verification document, runs/top_signoff_5.rst
+   * - release
+     - the fifth pass's ``make signoff`` from a clean clone was not one
+       uninterrupted run of one commit. The top was built by its stage targets
+       after two stops and its sign-off ran in two parts without recording, so
+       release 1.0 was not made. ``make handoff`` gathered 32 views of the fifth
+       pass into ``build/handoff`` and passed.
+     - runs/make_signoff_3.rst
