@@ -90,4 +90,8 @@ Release 1.0 was therefore not made.
 
 Results. The channel gives SIGNOFF PASS. The top routes clean and passes every
 check that was run but setup (-11.1 ps at 14 precoder endpoints) and data slew
-(2 pins at 396.5 and 370.3 ps). The project's checks: CHECKS_RESULT
+(2 pins at 396.5 and 370.3 ps). Of the project's checks, lanes, shift
+exceptions, SLVT, floorplan targets, scan shift and the four-state check pass;
+flat timing fails on the same precoder setup, the clock check on ``core_clk``
+skew (158.5 ps) and ``smp_clk`` skew (89.6 ps), and the model check on the
+views' missing scan arcs (runs/checks_5.rst).

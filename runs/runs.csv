@@ -110,3 +110,7 @@ top_route_5,ultx_top,GDS (make signoff from a clean clone; detailed route 0 viol
 tree_top_40,ultx_top,clock tree (stopped: FLW-0987 found no register behind the smp_clk mux),,,,,,,,,tree_top_18.rst
 tree_top_41,ultx_top,clock tree (shift clock's branch behind 4 delay stages; shift port registers within 90.2 ps of the mean),-0.0007,-0.0009,0.0121,,,,,,tree_top_18.rst
 tree_top_42,ultx_top,clock tree (tree_top_41 again on the committed script; same figures),-0.0007,-0.0009,0.0121,,,,,,tree_top_18.rst
+top_signoff_5,ultx_top,sign-off without DRC (FAIL: setup at 14 precoder endpoints and 2 slew pins),-0.0111,-0.0596,0.0050,0,0,5836,54.4,36043,top_signoff_5.rst
+checks_5,chip,flat checks (FAIL: flat setup and clock skew; model check without scan arcs),-0.0111,-0.0596,0.0012,,,,,,checks_5.rst
+handoff_2,chip,hand-off folder of the fifth pass (PASS: 32 views),,,,,,,,,make_signoff_3.rst
+make_signoff_3,chip,make signoff from a clean clone (continued by hand; channel PASS; top FAIL),-0.0111,-0.0596,0.0012,0,0,,,,make_signoff_3.rst

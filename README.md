@@ -13,48 +13,46 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-The design is being revised (revision 1 of the plan): each lane's output register
-and forwarded-clock gate now sit in a lane port at the top, beside the lane pins,
-and both levels' `core_clk` trees are rebuilt to a budget. The figures come from
-the fourth routed pass, the first of the revised RTL (commit 14db552): the channel
-built with the flow of commit f46aedc (`runs/chan_route_4.rst`, judged in
-`runs/chan_signoff_4.rst`), the top with the flow of commit 6786ab9 on that
-channel's views (`runs/top_route_4.rst`, judged in `runs/top_signoff_4.rst`), and
-the project's flat checks of both (`runs/checks_4.rst`). The top's sign-off run
-left out DRC and the RTL-level checks, which CI ran. The memories have
-typical-only timing views, so every path through a memory is an estimate.
+The figures come from the fifth pass, built from a clean clone by `make
+signoff`, which had to be continued by hand after two stops in the top's flow
+(runs/make_signoff_3.rst): the channel at commit cabc19d (runs/chan_route_5.rst,
+runs/chan_signoff_5.rst), the top at commit 8070d32 (runs/top_route_5.rst,
+runs/top_signoff_5.rst), and the project's flat checks of both
+(runs/checks_5.rst). A figure of the fourth pass names its record. The memories
+have typical-only timing views, so every path through a memory is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit of all four lanes within -48.4 and -1.1 ps (slow), -23.3 and +0.5 ps (fast); sign-off's lane budgets met at every corner (third pass: -59 ps) | runs/checks_4.rst, doc/lane_skew.rst, top_signoff_4.rst |
-| fwd_clk spread | 150 ps (plan: about 20) | 28.5 ps slow, 14.0 ps fast (was 191 ps) | runs/checks_4.rst |
-| channel, functional setup and hold | slack >= 0, every corner | met | runs/chan_signoff_4.rst |
-| channel, shift-mode hold | slack >= 0 | met at the scan inputs (was -62 ps); the lane pins, -5.4 ps in that run, carry a shift-mode exception with its proof since (commit e063983) | runs/chan_signoff_4.rst |
-| top, functional setup | slack >= 0 | -74 ps at 7 gearbox endpoints (slow) | runs/top_signoff_4.rst |
-| top, functional hold | slack >= 0 | -8.9 ps at 21 grid memory inputs (fast) | runs/top_signoff_4.rst |
-| top, shift-mode hold | slack >= 0 | -158 ps at the lane pins, which nothing captures in shift mode | runs/top_signoff_4.rst |
-| flat timing of the whole chip | slack >= 0 | setup -74.0 ps; hold -16.9 ps (slow), -42.2 ps (fast, stream registers); shift hold -107.1 ps (lane pins) | runs/checks_4.rst |
-| core_clk, top pin to each channel pin | 200 ps, the four within 15 ps | 238.9 to 242.3 ps, 3.4 ps apart | runs/checks_4.rst |
-| core_clk, channel pin to registers | 280 ps mean, 50 ps skew | 255.0 ps mean, 146.9 ps skew with OCV | runs/checks_4.rst |
-| core_clk insertion and skew | 600 ps, 100 ps flat (plan 500 and 90) | 677.8 ps and 269.7 ps (slow), 462.8 and 191.1 ps (fast); third pass 814 and 268 ps | runs/checks_4.rst |
-| smp_clk insertion and skew | 600 ps, 80 ps per channel | 421.4 ps; 112 to 116 ps (slow), 66 to 71 ps (fast) | runs/checks_4.rst |
-| static IR drop | 1.5% per level | channel passes; top 1.41% | runs/chan_signoff_4.rst, top_signoff_4.rst |
-| clock pin slew | 60 ps at typical | channel 73 of 5,692 pins over (129.5 ps); top 20 pins (355 ps, one new synchronizer) | runs/chan_signoff_4.rst, top_signoff_4.rst |
-| slew | 320 ps | channel met (was 378 ps); top 12 pins, 358 ps | runs/chan_signoff_4.rst, top_signoff_4.rst |
-| routing | no violation | channel 0; top 30 rectangle-only violations on the trunks' M5 | runs/chan_route_4.rst, top_route_4.rst |
-| DRC, LVS | no error beyond a stock block's | channel passes both; top LVS passes, DRC not run | runs/chan_signoff_4.rst, top_signoff_4.rst |
-| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/chan_signoff_4.rst, top_signoff_4.rst |
-| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` |
-| strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol, with the lane port | bench `workload`, `strobes` |
+| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, commit cabc19d | runs/chan_signoff_5.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on setup (-11.1 ps at 14 precoder endpoints) and slew (2 pins); every other check passes but for a stale pending row and the unrecorded figures; DRC DRCRES | runs/top_signoff_5.rst |
+| channel setup and hold, both modes | slack >= 0, every corner | setup +33.5 ps (slow), hold +1.2 ps (fast) | runs/chan_signoff_5.rst |
+| top functional setup | slack >= 0 | -11.1 ps at 14 precoder endpoints (slow); fast +10.6 ps (fourth pass -74.0 ps at the gearbox) | runs/top_signoff_5.rst |
+| top functional hold | slack >= 0 | met, +9.7 ps (fast) (fourth pass -8.9 ps at 21 grid memory inputs) | runs/top_signoff_5.rst |
+| top shift-mode hold | slack >= 0 | met, +5.0 ps (fast); lane pins excepted with their proof (fourth pass -158 ps) | runs/top_signoff_5.rst, runs/top_shift_5.rst |
+| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -48.1 and -1.9 ps (slow), -23.2 and -0.6 ps (fast); sign-off's lane budgets met | runs/checks_5.rst, doc/lane_skew.rst |
+| fwd_clk spread | 150 ps (plan: about 20) | 28.0 ps slow, 14.6 ps fast | runs/checks_5.rst, doc/lane_skew.rst |
+| core_clk, top pin to each channel pin | 200 ps, the four within 15 ps | 232.3 to 235.0 ps, 2.7 ps apart (fourth pass 238.9 to 242.3) | runs/checks_5.rst |
+| core_clk, channel pin to registers | 280 ps mean, 50 ps skew | 266.8 ps mean, 126.5 ps skew (sign-off, slow) | runs/chan_signoff_5.rst |
+| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 541.2 ps and 158.5 ps (slow), 358.7 and 112.3 ps (fast); fourth pass 677.8 and 269.7 ps | runs/checks_5.rst |
+| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.0 ps; 89.5 to 89.7 ps (slow), 52.4 to 52.7 ps (fast); fourth pass 112 to 116 ps | runs/checks_5.rst |
+| flat timing of the whole chip | slack >= 0 | setup -11.1 ps (precoder, slow); hold +8.5 ps slow, +1.2 ps fast; shift hold +32.0 and +3.4 ps | runs/checks_5.rst |
+| clock pin slew | 60 ps at typical | channel at most 39.9 ps; top at most 32.4 ps (fourth pass 355 ps at u_halt_sync) | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
+| slew | 320 ps | channel met; top 2 pins, 396.5 ps (fourth pass 12 pins, 358 ps) | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
+| static top 1.40% drop | 1.5% per level | channel 1.22%; top 1.40% | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
+| routing | no violation | channel 0; top 0 (fourth pass 30 on the trunks' M5) | runs/chan_route_5.rst, runs/top_route_5.rst |
+| DRC, LVS | no error beyond a stock block's | channel passes both; DRC | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
+| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/chan_signoff_5.rst, runs/top_signoff_4.rst |
+| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/chan_signoff_5.rst) |
+| strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
 | lowest core_clk to smp_clk ratio | (measured) | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
-| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/chan_signoff_4.rst |
-| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized, 47,323 placed | runs/top_signoff_4.rst |
-| utilization | 52% | channel 54.8%, top 54.6% | runs/checks_4.rst |
-| aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | runs/checks_4.rst, doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% | runs/checks_4.rst |
-| coverage | 90% of lines and branches | top 99.7% / 99.6%, channel 100% / 100% | doc/verification.rst |
-| mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 (top), 28 of 30 and 19 of 20 (channel) | doc/verification.rst |
-| scan shift | every chain | all 4 channel chains and all 20 top chains pass, with lockup latches, on the placed levels; not yet run on the routed fourth pass | make scan-shift |
+| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized, 56,067 placed | runs/chan_signoff_5.rst |
+| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/top_signoff_4.rst |
+| utilization | 52% | channel 54.2%, top 54.6% (fourth pass) | runs/chan_signoff_5.rst, runs/checks_4.rst |
+| aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | doc/floorplan.rst |
+| SLVT share | <= 32% of cells | 0% (fourth pass) | runs/checks_4.rst |
+| coverage | 90% of lines and branches | channel 100% / 100%, top 99.7% / 99.6% | runs/chan_signoff_5.rst, doc/verification.rst |
+| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | runs/chan_signoff_5.rst, doc/verification.rst |
+| scan shift | every chain | all 4 channel chains and all 20 top chains pass on the routed fifth pass | runs/checks_5.rst |
 
 ## RTL freeze and revision 1
 
@@ -76,50 +74,58 @@ pass on the revised RTL.
 
 ## Status
 
+The design is not signed off. The channel gives SIGNOFF PASS; the top misses
+setup by 11.1 ps at 14 precoder endpoints and the slew limit at 2 precoder
+pins, and the project's clock check misses the specification's skew.
+
 Closed: the specification and interface (`doc/`), the design review table with
 revision 1's rows, the bit-exact reference model (`model/`), the RTL of both
-levels at full size (`rtl/`), revised; the top-level bench with fifteen runs, all
-passing, and the restart run in CI (`tb/`, `scripts/run_bench.sh`); coverage
-above 90% at both levels; the four-state reset check; both modes' constraints of
-both levels, with written shift-mode exceptions for the synchronizers' first
-stages and their proof (`make check-shift-exceptions`); scan chains with lockup
-latches wherever a chain changes tree; the sign-off configurations
-(`signoff/`); the lane port, whose bits meet the window at both corners with the
-four `fwd_clk` within 28.5 ps; the channel of revision 1 routed to GDS with no
-router violation and signed off but for its clock pin slew; the top of revision 1
-routed to GDS; `make signoff` from a clean checkout
-of the frozen RTL's flow (`runs/make_signoff_1.rst`, `runs/make_signoff_2.rst`).
+levels at full size (`rtl/`), revised; the top-level bench with sixteen runs, all
+passing, the restart run in CI, and a probe of the gearbox's settle time
+(`tb/`, `scripts/run_bench.sh`); coverage above 90% at both levels; the
+four-state reset check; both modes' constraints of both levels, with written
+shift-mode exceptions for the synchronizers' first stages and for the lane
+outputs of both levels, and their proof (`make check-shift-exceptions`); the
+gearbox's two-cycle path with its bench probe; scan chains with lockup latches
+wherever a chain changes tree; the sign-off configurations (`signoff/`); the lane
+port, whose bits meet the window at both corners with the four `fwd_clk` within
+28.0 ps; the channel routed and signed off (SIGNOFF PASS); the top routed with
+no violation, its lane, hold, shift, clock slew, port skew, IR drop, LVS and
+routing checks passing; the channel's views timed on the routed wires; the
+hand-off target and the channel's timing-model check (`make handoff`,
+`make check-model`, doc/handoff.rst); the integration manual
+(doc/integration.rst).
 
 Open, each with its figures in `signoff/pending` and the records in `runs/`:
 
-- `core_clk` budgets: the trunk reaches the channel pins at 240 ps (budget 200),
-  the channel's registers at 255 ps mean but with 147 ps of skew (budget 50), and
-  the whole tree at 677.8 ps with 269.7 ps of flat skew (specification 600 and
-  100 ps). The top's own registers spread 120 ps behind the trunk, which gives the
-  gearbox's setup miss of 74 ps.
-- The channel's new tree leaves 73 clock pins over the 60 ps slew limit (worst
-  129.5 ps); the top's new `u_halt_sync` synchronizer sees 355 ps.
-- The top's detailed route left 30 rectangle-only violations on M5 at the
-  double-width trunks; the trunk rule gives M5 its own width for the next pass.
-- The top's lane pins in shift mode (-158 ps of hold, which nothing captures
-  while `fwd_clk` is held low) need the exception and proof that the channel's
-  lane outputs have; the shift-mode port skew of the lane ports' leaf is 292 ps
-  against 250 ps.
-- `smp_clk` skew inside each channel is 112 to 116 ps at the slow corner, with
-  the chain's input lockup latch late against the FIFO's read clock.
-- Hold at 21 grid memory inputs (-8.9 ps, fast) and flat hold at the stream
-  registers (-42.2 ps fast), judged against the mean arrival of all registers.
-- The ECO stage (`flow/common/eco.tcl`) repairs in minutes, but its detailed
-  route still takes the whole block up again (runs/chan_eco_3.rst), so it is not
-  in the make chain.
-- One surviving mutant of the top (`ultx_stall`, costing at most one core cycle
-  after each pause of the readers) has no test that catches it yet.
-- Both levels are over their planned sizes (channel 51,742 cells against
-  26,000, top 36,043 against 16,000 and above its 32,000 ceiling), and the top's
-  aspect ratio is 1.39:1.
-- `make signoff` has not yet run from a clean checkout of the revised design.
-
-The design is not signed off.
+- Top setup: 14 precoder endpoints miss by up to 11.1 ps at the slow corner,
+  because the balancing rounds left three delay buffers on the launching branch,
+  which is clocked 96 ps after the capturing one (runs/top_signoff_5.rst).
+- Top slew: 2 precoder pins at 396.5 and 370.3 ps after routing, against 320 ps.
+- `core_clk` skew across the hierarchy is 158.5 ps at the slow corner (112.3 ps
+  fast) against 100 ps; inside each channel it is 140 ps with OCV against the
+  plan's 50 ps. Insertion is 541.2 ps, within the specification's 600 ps but over
+  the plan's 500, and the trunk reaches the channel pins at 232 to 235 ps against
+  the plan's 200.
+- `smp_clk` skew inside each channel is 89.6 ps at the slow corner against 80 ps,
+  between the chain's input lockup latch and the crossing FIFO's head register.
+- The ECO stage (`flow/common/eco.tcl`) repairs in minutes but its detailed route
+  takes the whole block up again (runs/chan_eco_3.rst), so it is not in the
+  make chain and no ECO round was run on the fifth pass.
+- One surviving mutant of the top (`ultx_stall`): the `drain` run catches it in
+  the RTL but not in the sign-off draw's flattened copy (doc/verification.rst).
+- `make check-model`: the channel's routed-wire views are within tolerance at
+  all 616 functional figures (largest +79.6 ps against 190.7 ps), but they are
+  written from the functional constraints and carry no arcs from the scan
+  inputs, so the top's shift-mode timing through them does not see those pins;
+  the flat checks time them and pass (runs/checks_5.rst).
+- Both levels are over their planned sizes (channel 51,742 cells against 26,000,
+  top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
+  ratio is 1.39:1 (doc/floorplan.rst).
+- `make signoff` from the clean clone ran in parts after two stops in the top's
+  flow (runs/make_signoff_3.rst), and its `make handoff` passed (32 views).
+  Release 1.0 has not been made, since it needs one uninterrupted `make signoff`
+  and `make handoff` of a single commit.
 
 ## Use
 
