@@ -18,7 +18,8 @@ signoff`, which had to be continued by hand after two stops in the top's flow
 (runs/make_signoff_3.rst): the channel at commit cabc19d (runs/chan_route_5.rst,
 runs/chan_signoff_5.rst), the top at commit 8070d32 (runs/top_route_5.rst,
 runs/top_signoff_5.rst), and the project's flat checks of both
-(runs/checks_5.rst). A figure of the fourth pass names its record. The memories
+(runs/checks_5.rst). Figures of the fourth pass, marked as such, come from
+runs/top_signoff_4.rst and runs/checks_4.rst. The memories
 have typical-only timing views, so every path through a memory is an estimate.
 
 | target | specification | measured | run |
@@ -38,21 +39,21 @@ have typical-only timing views, so every path through a memory is an estimate.
 | flat timing of the whole chip | slack >= 0 | setup -11.1 ps (precoder, slow); hold +8.5 ps slow, +1.2 ps fast; shift hold +32.0 and +3.4 ps | runs/checks_5.rst |
 | clock pin slew | 60 ps at typical | channel at most 39.9 ps; top at most 32.4 ps (fourth pass 355 ps at u_halt_sync) | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
 | slew | 320 ps | channel met; top 2 pins, 396.5 ps (fourth pass 12 pins, 358 ps) | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
-| static top 1.40% drop | 1.5% per level | channel 1.22%; top 1.40% | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
+| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
 | routing | no violation | channel 0; top 0 (fourth pass 30 on the trunks' M5) | runs/chan_route_5.rst, runs/top_route_5.rst |
 | DRC, LVS | no error beyond a stock block's | channel passes both; DRC | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
-| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/chan_signoff_5.rst, runs/top_signoff_4.rst |
+| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,390 um2 | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/chan_signoff_5.rst) |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
 | lowest core_clk to smp_clk ratio | (measured) | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
 | channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized, 56,067 placed | runs/chan_signoff_5.rst |
-| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/top_signoff_4.rst |
-| utilization | 52% | channel 54.2%, top 54.6% (fourth pass) | runs/chan_signoff_5.rst, runs/checks_4.rst |
+| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized, 45,765 placed | runs/top_signoff_5.rst |
+| utilization | 52% | channel 54.2%, top 54.4% | runs/checks_5.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% (fourth pass) | runs/checks_4.rst |
+| SLVT share | <= 32% of cells | 0% | runs/checks_5.rst |
 | coverage | 90% of lines and branches | channel 100% / 100%, top 99.7% / 99.6% | runs/chan_signoff_5.rst, doc/verification.rst |
 | mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | runs/chan_signoff_5.rst, doc/verification.rst |
-| scan shift | every chain | all 4 channel chains and all 20 top chains pass on the routed fifth pass | runs/checks_5.rst |
+| scan shift | every chain | all 4 channel chains and all 20 chains through the top pass on the routed fifth pass, every fwd_clk held low | runs/checks_5.rst |
 
 ## RTL freeze and revision 1
 
@@ -142,11 +143,11 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers). It took 30 minutes on 15 cores shared with a detailed route (clean clone of 3891c27). Other targets:
+layers). It took 39 minutes on a clean clone of dafcecd, at the lowest priority beside a routing run. Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, the channel's views, `signoff run` on each level, `make checks`, `make scan-shift` and `make xcheck`; fails at the end if any failed |
+| `make signoff` | both levels from the sources to GDS and the channel's views, `signoff run` on the channel beside the top's flow and on the top beside `make checks`, `make scan-shift` and `make xcheck`; fails at the end if any failed |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-final` | the channel through clock tree, global route, detailed route, or to GDS |
 | `make chan-orfs TARGET=do-ultx-eco` | the ECO stage on the routed channel (not in the chain yet) |
 | `make chan-views` | the channel's LEF and Liberty of each corner, each corner in a session of its own |
