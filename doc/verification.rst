@@ -544,12 +544,16 @@ agree name by name. Every ``fwd_clk`` must stay low throughout.
      - time
    * - ``ultx_chan``
      - 4 (three ``core_clk``, one ``smp_clk``)
-     - 1,833, 1,833, 1,834 and 153
-     - about 20 s
+     - 1,837, 1,838, 1,838 and 152
+     - 24 s
    * - ``ultx_top``
      - 20 (16 through the channels, four of the top's own)
-     - the channels' chains, 1,336 three times and 8
-     - about 40 s
+     - the channels' chains, 1,349, 1,350, 1,350 and 141 (the top's ``smp_clk``
+       chain ends in the lane ports)
+     - 45 s
+
+The figures are those of the fifth pass's routed levels (runs/checks_5.rst), on
+which every chain of both levels passes and every ``fwd_clk`` stays low.
 
 ``make scan-shift-selftest`` shows the check failing on a missing database, a
 cut simulation record and a channel netlist with one scan input rewired (chain
