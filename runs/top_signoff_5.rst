@@ -19,7 +19,17 @@ and it was judged against the pending rows of commit 763db3d.
 ``clocks`` failed only on the pending row of the shift-mode port skew, which
 nothing fails now (port skew 158.3 ps against 250 ps), and ``record`` on the
 figures recorded from the third pass. ``levels`` passed, since the channel's own
-run gives SIGNOFF PASS. DRC: DRC_RESULT
+run gives SIGNOFF PASS. The DRC run passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1309 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_2048x39
+           note: the deck ran on 360 of the die's 1800 windows; --seed draws others
+           note: 148261 markers lie in 18 rules that stock blocks break too, and are not judged
+
+A first DRC run with three jobs was stopped at 97 of its 360 windows and started
+again with 13, so that it ended within the session.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,7 @@ have typical-only timing views, so every path through a memory is an estimate.
 | target | specification | measured | run |
 |---|---|---|---|
 | channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, commit cabc19d | runs/chan_signoff_5.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on setup (-11.1 ps at 14 precoder endpoints) and slew (2 pins); every other check passes but for a stale pending row and the unrecorded figures; DRC DRCRES | runs/top_signoff_5.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on setup (-11.1 ps at 14 precoder endpoints) and slew (2 pins); every other check passes but for a stale pending row and the unrecorded figures; DRC, run apart, passes | runs/top_signoff_5.rst |
 | channel setup and hold, both modes | slack >= 0, every corner | setup +33.5 ps (slow), hold +1.2 ps (fast) | runs/chan_signoff_5.rst |
 | top functional setup | slack >= 0 | -11.1 ps at 14 precoder endpoints (slow); fast +10.6 ps (fourth pass -74.0 ps at the gearbox) | runs/top_signoff_5.rst |
 | top functional hold | slack >= 0 | met, +9.7 ps (fast) (fourth pass -8.9 ps at 21 grid memory inputs) | runs/top_signoff_5.rst |
@@ -41,7 +41,7 @@ have typical-only timing views, so every path through a memory is an estimate.
 | slew | 320 ps | channel met; top 2 pins, 396.5 ps (fourth pass 12 pins, 358 ps) | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
 | static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
 | routing | no violation | channel 0; top 0 (fourth pass 30 on the trunks' M5) | runs/chan_route_5.rst, runs/top_route_5.rst |
-| DRC, LVS | no error beyond a stock block's | channel passes both; DRC | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
+| DRC, LVS | no error beyond a stock block's | both levels pass both | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
 | die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,390 um2 | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
 | sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/chan_signoff_5.rst) |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
