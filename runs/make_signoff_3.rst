@@ -74,6 +74,14 @@ channel runs, so the channel was not built again.
    * - 13:02
      - 8070d32
      - ``make handoff``: HANDOFF PASS, 32 views in ``build/handoff``
+   * - 13:13
+     - 8070d32
+     - ``make checks``, ``make scan-shift`` and ``make xcheck`` end
+       (runs/checks_5.rst); the top's DRC run, at 97 of 360 windows on three jobs,
+       is stopped and started again on 13
+   * - 13:36
+     - 8070d32
+     - the top's DRC run passes (runs/top_signoff_5.rst)
 
 The channel's last sign-off run read commit cabc19d, whose files that run reads
 are the same as at 8070d32. The change to ``cts_finish.tcl`` at 8070d32 alters
@@ -89,7 +97,7 @@ between commits whose stage inputs, for what was already built, did not change.
 Release 1.0 was therefore not made.
 
 Results. The channel gives SIGNOFF PASS. The top routes clean and passes every
-check that was run but setup (-11.1 ps at 14 precoder endpoints) and data slew
+check, DRC included, but setup (-11.1 ps at 14 precoder endpoints) and data slew
 (2 pins at 396.5 and 370.3 ps). Of the project's checks, lanes, shift
 exceptions, SLVT, floorplan targets, scan shift and the four-state check pass;
 flat timing fails on the same precoder setup, the clock check on ``core_clk``

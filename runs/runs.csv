@@ -114,3 +114,4 @@ top_signoff_5,ultx_top,sign-off without DRC (FAIL: setup at 14 precoder endpoint
 checks_5,chip,flat checks (FAIL: flat setup and clock skew; model check without scan arcs),-0.0111,-0.0596,0.0012,,,,,,checks_5.rst
 handoff_2,chip,hand-off folder of the fifth pass (PASS: 32 views),,,,,,,,,make_signoff_3.rst
 make_signoff_3,chip,make signoff from a clean clone (continued by hand; channel PASS; top FAIL),-0.0111,-0.0596,0.0012,0,0,,,,make_signoff_3.rst
+top_drc_5,ultx_top,DRC of the fifth pass's routed top (PASS),,,,,,,,,top_signoff_5.rst
