@@ -143,7 +143,7 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers). It took 39 minutes on a clean clone of dafcecd, at the lowest priority beside a routing run. Other targets:
+layers). It took 35 minutes on a clean clone of 9d45feb, at the lowest priority beside a DRC run. Other targets:
 
 | target | what it does |
 |---|---|
