@@ -51,19 +51,21 @@ place=$(call join_files,$(SCAN_HOOKS)) \
 cts=$(call join_files,$(CTS_HOOKS) $(5)) \
 grt=$(call join_files,$(ROUTE_HOOKS)) \
 route=$(call join_files,$(ROUTE_HOOKS)) \
+eco=$(call join_files,$(6)) \
 final=$(call join_files,$(4))
 endef
 CHAN_TIMING_VIEWS = $(CHAN_RESULTS)/ultx_chan_slow.lib $(CHAN_RESULTS)/ultx_chan_typical.lib \
                     $(CHAN_RESULTS)/ultx_chan_fast.lib $(CHAN_RESULTS)/ultx_chan_slow_latency.tcl
 CHAN_STAGES = $(call level_stages,ultx_chan,$(CHAN_RTL),,,)
 TOP_STAGES  = $(call level_stages,ultx_top,$(TOP_RTL),$(CHAN_RESULTS)/ultx_chan.lef,\
-                $(wildcard $(CHAN_RESULTS)/6_final.gds),$(CHAN_TIMING_VIEWS))
+                $(wildcard $(CHAN_RESULTS)/6_final.gds),$(CHAN_TIMING_VIEWS),\
+                flow/common/eco.tcl)
 CHAN_STAMP = @python3 scripts/stage_stamp.py save $(CHAN_RESULTS) $(CHAN_STAGES)
 TOP_STAMP  = @python3 scripts/stage_stamp.py save $(TOP_RESULTS) $(TOP_STAGES)
 
 .PHONY: chan-synth chan-floorplan chan-place chan-dplace chan-cts chan-grt chan-route
 .PHONY: chan-final chan-views chan-abstract
-.PHONY: top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-dplace top-cts top-grt top-route top-eco top-final
 .PHONY: chan-image top-image flow-images signoff chan-redo top-redo chan-stamp top-stamp
 
 # the netlist is copied under the name sign-off reads, keeping its date so
@@ -153,7 +155,14 @@ top-route: top-grt
 	$(TOP_ORFS) route
 	$(TOP_STAMP)
 
-top-final: top-route
+# timing and slew repair on the routed top with its extracted wires, once a
+# route (flow/common/eco.tcl); it replaces the routed database that the final
+# stage reads
+top-eco: top-route
+	test -f $(TOP_RESULTS)/5_4_eco.odb || $(TOP_ORFS) do-ultx-eco
+	$(TOP_STAMP)
+
+top-final: top-eco
 	$(TOP_ORFS) finish
 	$(TOP_STAMP)
 

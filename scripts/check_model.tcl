@@ -75,6 +75,23 @@ proc extreme_arrival { pins side } {
   return [expr {$extreme eq "" ? "none" : [format %.1f $extreme]}]
 }
 
+# A latch that borrows ends its path at D with a slack of 0 and starts the
+# next one at its output with the time borrowed, and the model's arcs run
+# through it to that path's end, so flat a latch's D is judged at its output.
+proc through_latches { pins } {
+  set judged {}
+  foreach pin $pins {
+    set path_end [lindex [find_timing_paths -through $pin -path_delay max] 0]
+    if { $path_end ne "" && [$path_end is_latch_check] } {
+      set latch [get_cells -of_objects [$path_end pin]]
+      lappend judged {*}[get_pins -of_objects $latch -filter "direction == output"]
+    } else {
+      lappend judged $pin
+    }
+  }
+  return $judged
+}
+
 # Every path that enters a channel pin ends at the model's pin, or flat at the
 # leaf pins that the pin's net reaches inside the channel, and is compared by
 # its slack there. Every path that leaves one reaches the leaf pins and ports
@@ -119,7 +136,9 @@ foreach instance $instances {
       puts $output "$name/$port $direction unconnected"
       continue
     }
-    if { $direction eq "input" } {
+    if { $direction eq "input" && $view eq "flat" } {
+      set figures [list [worst_slack [through_latches $ends] max] [worst_slack $ends min]]
+    } elseif { $direction eq "input" } {
       set figures [list [worst_slack $ends max] [worst_slack $ends min]]
     } else {
       set figures [list [extreme_arrival $ends max] [extreme_arrival $ends min]]

@@ -7,13 +7,17 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 
 # The views are timed without the SDC's driving cells, because
-# write_timing_model counts a clock port's driver into every arc.
+# write_timing_model counts a clock port's driver into every arc, and with the
+# chains' ports free, so that they carry the scan arcs that the top's shift
+# mode times.
 set sdc [open $::env(SDC_FILE)]
 set text [string map [list "\\\n" " "] [read $sdc]]
 close $sdc
 set stripped [open $::env(OBJECTS_DIR)/abstract_$corner.sdc w]
 foreach line [split $text "\n"] {
-  if { ![string match "set_driving_cell*" [string trim $line]] } {
+  set line [string trim $line]
+  if { ![string match "set_driving_cell*" $line] &&
+       ![regexp {^set_case_analysis .*scan_(en|in)} $line] } {
     puts $stripped $line
   }
 }

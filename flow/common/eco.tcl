@@ -9,6 +9,10 @@ set ::clock_tree_built 1
 source $::env(ULTX_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+# the forwarded clocks stay with sign-off, as in the tree step (cts_finish.tcl)
+if { [info exists ::env(ULTX_FORWARDED_CLOCKS)] } {
+  set_false_path -to [get_clocks $::env(ULTX_FORWARDED_CLOCKS)]
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/5_4_eco.spef
@@ -19,17 +23,19 @@ foreach corner $::env(CORNERS) {
 
 set changes [open $::env(REPORTS_DIR)/5_4_eco_changes.txt w]
 proc record_slack { changes label } {
-  foreach corner $::env(CORNERS) {
-    with_output_to_variable text {
-      report_checks -path_delay min_max -scenes $corner -format slack_only
-    }
-    puts $changes "$label, $corner corner\n$text"
+  with_output_to_variable text {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -violators
   }
+  puts $changes "$label\n$text"
+  flush $changes
 }
 record_slack $changes before
-report_check_types -max_slew -max_capacitance -violators
 
 set block [ord::get_db_block]
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -39,11 +45,10 @@ foreach inst [$block getInsts] {
 # Global route tracks the nets that the repair touches from here on, and only
 # those get new guides. New nets have no parasitics until they are routed, so
 # the repair sees them without wire.
-remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ULTX_ECO_HOLD_MARGIN) -max_passes 20 -max_buffer_percent 2 -verbose
-repair_timing -setup -setup_margin 0 -max_passes 20 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $::env(ULTX_ECO_SETUP_MARGIN) -max_passes 20 -skip_gate_cloning -verbose
 
 # only new and resized cells move
 set changed {}
@@ -72,7 +77,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 950 "[llength $changed] cells added or resized"
 
-# wires of every net that reaches a changed cell are routed again
+# The nets that reach a changed cell get new guides, and every signal wire is
+# routed again from its guide: with the old wires kept, the router broke the
+# connectivity of untouched nets after its first pass and stopped (eco_top_1).
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -82,14 +89,20 @@ foreach inst $changed {
     }
   }
 }
-dict for {name net} $nets {
-  if { [$net getWire] != "NULL" } {
+utl::info FLW 951 "[dict size $nets] nets reach a changed cell"
+global_route -end_incremental
+set wires 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
+    incr wires
   }
 }
-utl::info FLW 951 "[dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 20 -verbose 1
+utl::info FLW 952 "$wires wires removed"
+set route_args {}
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 
@@ -98,6 +111,6 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 record_slack $changes after
 close $changes
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

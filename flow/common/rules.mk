@@ -21,7 +21,10 @@ do-ultx-image:
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone,
 # so the ECO keeps 5 ps.
 ULTX_ECO_HOLD_MARGIN ?= 5
-export ULTX_ECO_HOLD_MARGIN
+# Setup keeps 5 ps too, for the difference between this extraction and
+# sign-off's.
+ULTX_ECO_SETUP_MARGIN ?= 5
+export ULTX_ECO_HOLD_MARGIN ULTX_ECO_SETUP_MARGIN
 .PHONY: do-ultx-eco
 do-ultx-eco:
 	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
