@@ -202,7 +202,10 @@ top-orfs:
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_RUN_JOBS ?= $(FLOW_CORES)
-signoff_level = { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT)/$(1) \
+# the top's run, whose DRC takes most of it, has the machine to itself but for
+# the checks
+TOP_SIGNOFF_RUN_JOBS ?= $(SIGNOFF_RUN_JOBS)
+signoff_level = { $(SIGNOFF) run signoff/$(1).toml -j $(2) --record --out $(SIGNOFF_OUT)/$(1) \
   > $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).status; }
 
 signoff:
@@ -210,9 +213,9 @@ signoff:
 	rm -f $(SIGNOFF_OUT)/*.status
 	$(MAKE) --no-print-directory chan-views
 	status=0; \
-	$(call signoff_level,ultx_chan) & \
+	$(call signoff_level,ultx_chan,$(SIGNOFF_RUN_JOBS)) & \
 	if $(MAKE) --no-print-directory top-final; then \
-	  $(call signoff_level,ultx_top) & \
+	  $(call signoff_level,ultx_top,$(TOP_SIGNOFF_RUN_JOBS)) & \
 	  for check in checks scan-shift xcheck; do \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
 	    echo "$$check: $$(tail -1 $(SIGNOFF_OUT)/$$check.log)"; \

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 
 # timing on the routed wires, each corner from the same extraction
 # The SDC is read again with the tree built. scan_en stays free, so that shift
@@ -42,13 +43,86 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Global route tracks the nets that the repair touches from here on, and only
-# those get new guides. New nets have no parasitics until they are routed, so
-# the repair sees them without wire.
+# The repairs change cell sizes only. A new net has no parasitics until it is
+# routed, and repair_design, timing its buffers without wire, put 28 weak
+# buffers on long nets that the routed wires then slowed to 619 ps (eco_top_3).
+# Global route tracks the nets of the resized cells from here on, and only
+# those get new guides.
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN)
+
+# Slew and capacitance: the driver of each net over its limit is stepped up
+# one size of its own family and threshold voltage at a time, since a net over
+# the limit here is a long routed wire behind a weak cell.
+# family and drive strength from the name: XNOR2x2 is smaller than XNOR2x1
+proc family_of { master } {
+  if { [regexp {^(.*?)x(p?[0-9]+(p[0-9]+)?f?(DC)?)_ASAP7_75t_(L|R|SL)$} $master -> base] } {
+    return "$base [lindex [split $master _] end]"
+  }
+  return ""
+}
+proc strength_of { master } {
+  regexp {^.*?x(p?[0-9]+(p[0-9]+)?)f?(DC)?_ASAP7} $master -> size
+  return [string map {p .} [regsub {^p} $size {0p}]]
+}
+set families {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    set family [family_of $name]
+    set usable [expr {$family ne ""}]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $name] } {
+        set usable 0
+      }
+    }
+    if { $usable } {
+      dict lappend families $family [list [strength_of $name] $name]
+    }
+  }
+}
+proc electrical_violators { } {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [string match "*(VIOLATED)" $line] } {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+for { set round 0 } { $round < $::env(ULTX_ECO_SIZE_ROUNDS) } { incr round } {
+  set stepped 0
+  set drivers {}
+  foreach name [electrical_violators] {
+    set pin [sta::find_pin $name]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $families [family_of $master]] } {
+      continue
+    }
+    set sizes [lmap size [lsort -real -index 0 [lsort -index 1 [dict get $families [family_of $master]]]] {lindex $size 1}]
+    set index [lsearch -exact $sizes $master]
+    if { $index >= 0 && $index + 1 < [llength $sizes] } {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr stepped
+    }
+  }
+  utl::info FLW 953 "round $round: [dict size $drivers] drivers of nets over a limit, $stepped stepped up"
+  if { $stepped == 0 } {
+    break
+  }
+}
 repair_timing -hold -hold_margin $::env(ULTX_ECO_HOLD_MARGIN) -max_passes 20 -max_buffer_percent 2 -verbose
-repair_timing -setup -setup_margin $::env(ULTX_ECO_SETUP_MARGIN) -max_passes 20 -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin $::env(ULTX_ECO_SETUP_MARGIN) -max_passes 20 -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -verbose
 
 # only new and resized cells move
 set changed {}

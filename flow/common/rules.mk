@@ -24,7 +24,9 @@ ULTX_ECO_HOLD_MARGIN ?= 5
 # Setup keeps 5 ps too, for the difference between this extraction and
 # sign-off's.
 ULTX_ECO_SETUP_MARGIN ?= 5
-export ULTX_ECO_HOLD_MARGIN ULTX_ECO_SETUP_MARGIN
+# at most this many steps up for a driver of a net over its slew or load limit
+ULTX_ECO_SIZE_ROUNDS ?= 4
+export ULTX_ECO_HOLD_MARGIN ULTX_ECO_SETUP_MARGIN ULTX_ECO_SIZE_ROUNDS
 .PHONY: do-ultx-eco
 do-ultx-eco:
 	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log

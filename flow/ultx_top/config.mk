@@ -141,6 +141,10 @@ export SLEW_MARGIN            = 20
 # registers at up to 443 ps against 320 (top_route_4's tree step).
 export SKIP_BUFFER_REMOVAL    = 1
 export SKIP_REPORT_METRICS    = 1
+# The ECO on the routed top repairs no hold: sign-off's hold is +9.7 ps and
+# shift hold +5.0 ps there (top_signoff_5), and a margin only added buffers
+# on paths that pass.
+export ULTX_ECO_HOLD_MARGIN   = 0
 
 # trunks to the channels' clock pins and the shift clock's branch
 export ULTX_PARTITION_MASTER  = ultx_chan
