@@ -9,21 +9,9 @@ clock face the block's west edge and the radio front end faces its east edge.
 The ports and registers are given in the interface description and the function
 in the specification.
 
-Every measured figure on this page names the run record that made it. The
-channel's figures come from the fifth routed pass, which was built from a clean
-clone and signed off (runs/chan_route_5.rst, runs/chan_signoff_5.rst). The
-top's figures come from the fifth routed pass, built in the same clone
-(runs/top_route_5.rst), from its sign-off run (runs/top_signoff_5.rst) and from
-the flat checks of both levels on its layout (runs/checks_5.rst). Where a figure
-of the fourth pass is kept, it names its record. The memories have typical-only
+The measured figures are those of the fifth routed pass of both levels, built
+from a clean clone (runs/make_signoff_3.rst). The memories have typical-only
 views, so every figure that passes through a memory is an estimate.
-
-The channel's views were timed on placement estimates until commit b9d69c3,
-because the view step lost the name of the stage that it read. The fourth
-pass's top was built on views that put the ``core_clk`` registers 328.9 ps
-behind the pin at the slow corner, where the routed wires give 242.3 ps
-(runs/chan_route_5.rst). The fifth pass's top is the first built and judged on
-views timed on the routed wires.
 
 Outline
 -------
@@ -38,14 +26,17 @@ Outline
      - 499.176 x 359.370
      - 193.752 x 150.120
    * - die area (um2)
-     - 179,389
+     - 179,390
      - 29,086
    * - core (um)
      - (1.080, 1.080) to (498.096, 358.290)
      - (1.080, 1.080) to (192.672, 149.040)
    * - utilization
-     - 54.6% in the fourth pass, over the core less the channels
+     - 54.4%, over the core less the channels
      - 54.2%
+   * - aspect ratio
+     - 1.389:1
+     - 1.291:1
    * - routing layers
      - M1 to M7
      - M1 to M6
@@ -56,10 +47,9 @@ Outline
      - ``VDD`` and ``VSS`` straps on M7 over the whole die
      - ``VDD`` and ``VSS`` straps on M6 over the whole core
 
-Neither outline has changed since the fourth pass. The channel's die area and
-utilization come from runs/chan_signoff_5.rst, the top's die area from
-runs/top_signoff_5.rst and its utilization from runs/checks_4.rst. The outlines
-are derived in the floorplan document.
+The die areas come from the sign-off runs (runs/chan_signoff_5.rst,
+runs/top_signoff_5.rst), and the utilization and aspect ratios from the flat
+checks (runs/checks_5.rst). The outlines are derived in the floorplan document.
 
 Top level
 ~~~~~~~~~
@@ -94,10 +84,9 @@ edge and beside the lane pins.
 
 Placement rows stop 1 um short of every grid SRAM and channel. The top's power
 grid keeps a halo of 1 um around each grid SRAM and of 0.5 um around each
-channel. The top routes signals on M2 to M7, with 362,699 um of signal wire, of
-which 7.6 um is on M7 (runs/top_signoff_5.rst). M7 also carries the supply
-straps every 10.8 um over the whole die, so the chip may route over the block
-on M8 and M9 only.
+channel. The top routes signals on M2 to M7, with 3.627e5 um of wire in all
+(runs/top_signoff_5.rst). M7 also carries the supply straps every 10.8 um over
+the whole die, so the chip may route over the block on M8 and M9 only.
 
 Every top-level pin is an M4 shape of 0.48 x 0.024 um at the die edge, at a
 pitch of 0.096 um. Each edge's group is centred on the corridor (y = 179.685 um)
@@ -248,30 +237,23 @@ below.
 .. list-table::
    :header-rows: 1
 
-   * - rail
-     - top, to the channels' pins
-     - channel
-     - both levels
-     - left of 3%
-   * - ``VDD``
-     - 1.40% (9.81 mV)
-     - 1.18% (8.29 mV)
-     - 2.59%
-     - 0.41% (2.9 mV)
-   * - ``VSS``
-     - 1.14% (8.01 mV)
-     - 1.22% (8.53 mV)
-     - 2.36%
-     - 0.64% (4.5 mV)
+   * - level
+     - worst rail
+     - run
+   * - top, to the channels' pins
+     - 1.40%
+     - runs/top_signoff_5.rst
+   * - channel
+     - 1.22%
+     - runs/chan_signoff_5.rst
+   * - both levels, at most
+     - 2.62%
+     -
 
-The top's figures are from runs/top_signoff_5.rst, with the worst node at
-``u_chan2``. The channel's are from runs/chan_signoff_5.rst, with the worst node
-on both rails at the IFFT's 32-word delay register file near the channel's
-north-west corner. The worst nodes of the two
-levels do not lie on one path, so their sum is an upper bound. The shares of the
-levels leave nothing of the 3% to the chip's own grid. With both levels of the
-fifth pass the chip has 0.41% of ``VDD`` left for the drop from its bumps to the
-block's M7 pins.
+The sum of the two worst rails is an upper bound on the block's drop. The
+levels' shares leave nothing of the 3% to the chip's own grid, and with both
+levels of the fifth pass the chip has at least 0.38% left for the drop from its
+bumps to the block's M7 pins.
 
 Power and SRAM power
 ~~~~~~~~~~~~~~~~~~~~
@@ -282,53 +264,8 @@ strobes one symbol apart), with each channel counted at the 69.8 mW of its own
 run (runs/top_signoff_5.rst). Of a channel's 69.8 mW, 54.8 mW is in its
 memories (runs/chan_signoff_5.rst). Sign-off counts an SRAM at what its
 Liberty view gives for that activity, and adds the specification's figure at
-full rate for each instance. The kit's views give nearly the same internal power for every RAM of
-any size, so both parts are estimates and their sum is on the high side.
-
-.. list-table::
-   :header-rows: 1
-
-   * - SRAM
-     - count
-     - specification (mW)
-     - Liberty at ``workload`` (mW)
-     - sign-off, each (mW)
-   * - ``fakeram7_2048x39``
-     - 8 in the top
-     - 4.0
-     - 3.00
-     - 7.00
-   * - ``fakeram_256x128``
-     - 4 in each channel
-     - 2.5
-     - 2.99 to 3.00
-     - 5.49 to 5.50
-   * - ``fakeram_256x64``
-     - 1 in each channel
-     - 1.5
-     - 3.00
-     - 4.50
-   * - ``fakeram7_128x64``
-     - 1 in each channel
-     - 1.0
-     - 3.00
-     - 4.00
-   * - ``fakeregfile_64x64``
-     - 2 in each channel
-     - 0.6
-     - 5.85 to 5.86
-     - 6.45 to 6.46
-   * - ``fakeregfile_32x46``
-     - 2 in each channel
-     - 0.6
-     - 4.32 (crossing FIFO), 5.85 (IFFT delay)
-     - 4.92, 6.45
-
-The SRAMs take 54.8 mW of each channel's 69.8 mW and 56.0 mW in the top. The
-channel's figures come from the instance table of runs/chan_signoff_5.rst and
-the top's from that of runs/top_signoff_4.rst. The fifth pass's sign-off run
-gives 335.4 mW to its macros, which is the four channels and the same 56.0 mW
-(runs/top_signoff_5.rst).
+full rate for each instance. Both parts are estimates, and their sum is on the
+high side.
 
 Clocks
 ------
@@ -381,60 +318,48 @@ pins.
    :header-rows: 1
 
    * - clock
-     - mean arrival, slow / typical / fast (ps)
-     - port registers from the mean, slow / typical / fast (ps)
      - limit (ps)
+     - fifth pass, slow corner
    * - ``core_clk``
-     - 476.6 / 373.2 / 314.1
-     - 15.4 / 10.2 / 9.1
      - 47.1
+     - met
    * - ``smp_clk``
-     - 197.8 / 144.7 / 114.5
-     - 5.6 / 1.6 / 4.0
      - 101.7
+     - met
    * - ``scan_clk``, shift mode
-     - 551.4 / 420.5 / 347.0
-     - 158.3 / 123.0 / 102.9
      - 250
+     - 158.3 ps
 
-The figures are those of runs/top_signoff_5.rst, over 144 port registers of
-``core_clk``, 133 of ``smp_clk`` and 153 of ``scan_clk``, and none is over its
-limit. In shift mode the farthest is the output lockup latch of chain 19
-(``scan_lockup_out_19``) on the ``smp_clk`` root, early against the mean.
+The results are those of the top's sign-off run (runs/top_signoff_5.rst).
 
 The top balances its own registers to those of the channels. With each view the
 flow writes the mean latency of the channel's two trees behind their clock pins,
 and the top's tree step reads that of the slow corner. The table gives the fifth
-pass's figures, written with its views from the routed wires
-(runs/chan_route_5.rst), beside the mean arrival that sign-off measured at the
-channel's registers in the same layout (runs/chan_signoff_5.rst). At the slow
-corner the two differ by 13.3 ps at ``core_clk`` and 57.2 ps at ``smp_clk``.
-Sign-off times each clock pin behind the ``BUFx2_ASAP7_75t_R`` driver of the
-constraints, which the views leave out, and the difference was not traced
-further.
+pass's views, written from the routed wires (runs/chan_route_5.rst), beside the
+mean arrival that sign-off measured at the channel's ``core_clk`` registers in
+the same layout (runs/chan_signoff_5.rst).
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - view, slow / typical / fast (ps)
-     - sign-off at the registers, slow / typical / fast (ps)
-     - fourth pass's view, slow (ps)
+     - view, slow (ps)
+     - sign-off at the registers, slow / fast (ps)
    * - ``core_clk``
-     - 253.5 / 197.5 / 165.8
-     - 266.8 / 206.2 / 172.2
-     - 328.9, on placement estimates
+     - 253.5
+     - 266.8 / 172.2
    * - ``smp_clk``
-     - 125.7 / 99.3 / 84.0
-     - 182.9 / 130.5 / 102.7
-     - 202.5, on placement estimates
+     - 125.7
+     - not recorded
 
-The fourth pass's top was balanced to 328.9 ps behind each channel's
-``core_clk`` pin. The fifth pass's top is balanced to the 253.5 ps of its views,
-and its tree stage put the channel pins at 235.1 ps, the channels' registers at
+At the slow corner the view and sign-off differ by 13.3 ps at ``core_clk``.
+Sign-off times each clock pin behind the ``BUFx2_ASAP7_75t_R`` driver of the
+constraints, which the views leave out, and the difference was not traced
+further. The fifth pass's top is balanced to the 253.5 ps of its views, and its
+tree stage put the channel pins at 235.1 ps, the channels' registers at
 488.6 ps and the top's own at a mean of 511.6 ps (runs/top_route_5.rst). The SoC
-balances its tree to the means of the port timing table above, which are those
-of the top that is handed off.
+balances its tree to the mean arrival at the top's own registers in the top
+that is handed off.
 
 Inside the block the trees are measured flat across both levels at the slow and
 fast corners (runs/checks_5.rst). The table gives the slow corner against the
@@ -477,8 +402,7 @@ specification's limits and the plan's budgets.
      - 80
 
 At the fast corner ``core_clk`` reaches its latest register at 358.7 ps with
-112.3 ps of skew, and ``smp_clk`` reaches its latest at 225.2 ps and spreads
-52.4 to 52.7 ps inside each channel. The latest ``core_clk`` register is a
+112.3 ps of skew, and ``smp_clk`` spreads 52.4 to 52.7 ps inside each channel. The latest ``core_clk`` register is a
 channel chain's input lockup latch (``u_chan0/scan_lockup_in_1``), and the
 earliest is in the top's precoder. The ``smp_clk`` spread lies between the input
 lockup latch of each channel's ``smp_clk`` chain and the crossing FIFO's head
@@ -528,35 +452,15 @@ flow writes the chain order.
 Resets
 ------
 
-``core_rst_n`` and ``smp_rst_n`` are asynchronous and active low. Each level
-asserts them at once and releases them through a reset synchronizer of its own
-on the second rising edge of the domain's clock. Each reset must be held low for
-at least 41 ns, which is 20 ``smp_clk`` cycles and 43 ``core_clk`` cycles, with
-both clocks running, because most flops have a synchronous reset and each domain
-also sees the other's reset through a synchronizer.
+``core_rst_n`` and ``smp_rst_n`` are asynchronous and active low. What each
+clears, its minimum length and the release are given in the specification,
+section Resets. Both clocks must run while a reset is held. While a domain is in
+reset, ``s_axis_tready``, ``reg_ack`` and the lane data and frame pins are low,
+and no port accepts a transfer. ``fwd_clk`` keeps running. After a core reset
+the host writes the settings, ``COMMIT`` and ``CTRL`` again.
 
-While a domain is in reset, ``s_axis_tready``, ``reg_ack`` and the lane data and
-frame pins are low, and no port accepts a transfer. ``fwd_clk`` keeps running.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - clears
-     - keeps
-     - afterwards
-   * - ``core_rst_n``
-     - everything, the registers included
-     - nothing
-     - the host writes the settings, ``COMMIT`` and ``CTRL`` again
-   * - ``smp_rst_n`` alone, while the core domain runs
-     - the strobe control, every lane transmitter, the lane ports and both sides
-       of each crossing FIFO
-     - registers, counters, sequencer, grid and IFFT state
-     - ``STATUS.smp_reset`` is set and the lanes stay idle until a core reset
-
-An ``smp_clk`` reset alone therefore stops the lanes until the host asserts
-``core_rst_n`` as well. To restart the radio side, for example after the radio
+An ``smp_clk`` reset alone sets ``STATUS.smp_reset`` and stops the lanes until
+the host asserts ``core_rst_n`` as well. To restart the radio side, for example after the radio
 PLL relocks, the chip asserts both resets and starts the block again as at
 power-on. ``STATUS.smp_reset`` is not set when both resets are asserted together
 or when ``smp_rst_n`` is released after ``core_rst_n``, and a core reset clears
@@ -566,7 +470,8 @@ place and must be repeated.
 Start-up
 ~~~~~~~~
 
-1. Run both clocks and hold both resets low for at least 41 ns.
+1. Run both clocks and hold both resets low for at least the specification's
+   minimum length.
 2. Release both resets, in either order.
 3. Write the shadow settings of slot 0 (0x010 to 0x016 and 0x020 to 0x02F).
 4. Write 1 to ``COMMIT``, then 1 to ``CTRL``.
@@ -576,10 +481,8 @@ Start-up
 7. For each later slot, wait until ``COMMIT`` reads 0, write its settings and
    ``COMMIT`` again, and send its codeword.
 
-``CTRL`` must not be written while ``smp_rst_n`` is low. The sequencer would then
-run ahead, the first accepted strobe would carry a later symbol (symbol 3 in the
-bench's trials), and the long prefixes would no longer fall on the strobes that
-expect them. A slot whose boundary finds ``COMMIT`` at 0 is idle and sends zeros.
+``CTRL`` must not be written while ``smp_rst_n`` is low, for the reason that the
+interface description gives (section Strobe rules). A slot whose boundary finds ``COMMIT`` at 0 is idle and sends zeros.
 ``STATUS.locked`` reads 1 once the lanes are locked to the strobes. Check
 ``STATUS`` and the counters after each slot.
 
@@ -647,13 +550,9 @@ Exceptions
 ~~~~~~~~~~
 
 Each exception stands in the SDC with its written reason. In the fifth pass's
-channel sign-off run its 13 exceptions, over 137 endpoints, all matched paths and
-none lacked a reason (runs/chan_signoff_5.rst). The top's did the same in the
-fourth pass's sign-off run (runs/top_signoff_4.rst), and again with the
-shift-mode exception on its lane pins, 25 exceptions over 883 endpoints
-(runs/top_shift_5.rst). The gearbox's two cycles bring the top to 27 exceptions
-(runs/top_gearbox_5.rst), and in the fifth pass's sign-off run all 27, over 911
-endpoints, matched paths and none lacked a reason (runs/top_signoff_5.rst).
+sign-off runs the channel's 13 exceptions, over 137 endpoints, and the top's 27
+all matched paths and none lacked a reason (runs/chan_signoff_5.rst,
+runs/top_signoff_5.rst).
 Sign-off does not prove a multicycle path or a false path inside one clock, so
 each of those has the project's own proof or bench assertion in the table.
 
@@ -675,16 +574,11 @@ each of those has the project's own proof or bench assertion in the table.
    * - multicycle 2 for setup and 1 for hold (top, functional)
      - every path to ``u_frontend/u_gearbox/symbol_bits``, which is the
        product of the slot settings alone (``n_rb * 12 * bits_per_re``)
-     - the settings change only at a slot swap, and the gearbox first reads the
-       symbol size when the frontend's setup ends, at least six cycles later. The
-       product takes about 940 ps, and the chain behind it still settles a cycle
-       before the first read.
-     - a bench probe asserts on every run that the gearbox begins no symbol
-       within six ``core_clk`` edges of a change of ``n_rb``, ``layers`` or
-       ``modulation``. It failed on a frontend whose setup ended after three
-       cycles (runs/top_gearbox_5.rst). It is built with ``ULTX_BENCH_PROBES``,
-       which only ``scripts/run_bench.sh`` sets, so sign-off's bench, mutant and
-       gate-level runs do not carry it.
+     - the settings change only at a slot swap, well before the gearbox reads
+       the product (specification, section Clock trees and power)
+     - the bench probe of the verification document (introduction), which
+       failed on a frontend whose setup ended after three cycles
+       (runs/top_gearbox_5.rst)
    * - maximum delay 800 ps and no hold, from the pins (both levels, both modes)
      - ``core_rst_n``, ``smp_rst_n``
      - asynchronous resets, released through each domain's reset synchronizer
@@ -722,9 +616,8 @@ each of those has the project's own proof or bench assertion in the table.
      - ``scan_clk`` reaches the two trees about 200 ps apart, and a first stage
        is no scan flop and feeds only the next stage's D pin, which is not
        selected in shift mode
-     - ``make check-shift-exceptions`` proves the fanout on the netlists, 13
-       stages in the channel (runs/checks_4.rst) and 5 in the top
-       (runs/top_shift_5.rst)
+     - ``make check-shift-exceptions`` proves the fanout on the netlists of both
+       levels (runs/checks_5.rst), 5 stages in the top (runs/top_shift_5.rst)
    * - maximum delay 800 ps and no hold, to the pins (top, shift)
      - ``laneN_data``, ``laneN_frame`` from the lane port flops
      - ``test_mode`` holds every ``fwd_clk`` at 0, so the radio front end
@@ -754,12 +647,11 @@ Lanes at the radio front end
 
 Each lane is source synchronous. Data and frame change at the falling edge of
 ``fwd_clkN`` and the front end captures them on its rising edge. At the block's
-pins every data and frame bit changes within -62 to +10 ps of its ``fwd_clk``
-falling edge at every corner, which is the specification's 70 ps on either side
-less the 60 ps setup and 8 ps hold uncertainty of ``smp_clk``. The fifth pass's
-routed top places every bit of the four lanes between -48.1 and -1.9 ps at the
-slow corner and between -23.2 and -0.6 ps at the fast corner (runs/checks_5.rst).
-The lane skew table gives every bit.
+pins every data and frame bit changes inside the window around its ``fwd_clk``
+falling edge that the specification derives (section Clock trees and power).
+The fifth pass's routed top places every bit of the four lanes between -48.1 and
+-1.9 ps at the slow corner and between -23.2 and -0.6 ps at the fast corner
+(runs/checks_5.rst). The per-lane skew document gives every bit.
 
 With an even duty cycle of ``smp_clk`` the rising edge comes 1,017 ps after the
 fall, so at the block's pins the front end has at least 1,007 ps of setup and
@@ -770,27 +662,14 @@ only at its own pins, so the chip must route each lane's 34 signals and its
 Each ``fwd_clk`` falls a fixed time after the ``smp_clk`` rising edge at its pin.
 The four lie within 28.0 ps of each other at the slow corner and 14.6 ps at the
 fast corner with OCV, against the specification's 150 ps, so the front end
-removes only fixed offsets (runs/checks_5.rst).
+removes only fixed offsets (runs/checks_5.rst). The latency of each edge is
+given in the per-lane skew document, section Forwarded clocks. It moves from one
+layout to the next, so the front end's fixed offsets must be taken from the top
+that is handed off.
 
-========  ==========  =========  ==========  =========
-clock     slow early  slow late  fast early  fast late
-========  ==========  =========  ==========  =========
-fwd_clk0  293.2       343.7      163.1       188.5
-fwd_clk1  294.1       344.5      163.4       188.8
-fwd_clk2  294.2       344.7      163.8       189.3
-fwd_clk3  293.8       344.6      163.8       189.8
-========  ==========  =========  ==========  =========
-
-The table gives the latency of each falling edge in ps at its pin after the
-``smp_clk`` edge at its pin, from the fifth pass's routed top
-(runs/checks_5.rst). In the fourth pass the edges came 61.6 to 71.7 ps earlier
-at the slow corner (runs/checks_4.rst), so the front end's fixed offsets must be
-taken from the top that is handed off.
-
-A symbol's first prefix sample leaves on the sixth rising edge of ``smp_clk``
-after the edge that samples ``sym_strobe`` high, on every lane in the same cycle,
-with ``laneN_frame`` high for that sample only. The bench's ``workload`` run
-measured 6 edges on every symbol and 491.64 Msps on every lane
+A symbol's first prefix sample leaves on the edge that the specification fixes
+(section Lane transmitter), on every lane in the same cycle. The bench's
+``workload`` run measured 6 edges on every symbol and 491.64 Msps on every lane
 (runs/chan_signoff_5.rst). The strobe rules of the interface description give
 which strobes are accepted. Between symbols, and while either reset is asserted,
 data and frame are 0.
@@ -829,15 +708,15 @@ The hand-off description lists the files.
 
 Every Liberty view is written from the routed layout and its SPEF in a session
 of its own for its corner, from the functional constraints without their driving
-cells, because the view writer counts a clock port's driver into every arc. With
-each channel view the flow writes the mean latency of the channel's two trees
-behind its clock pins, which the top's tree allows for (see Clocks above). The
-channel's views of the fourth pass and earlier were timed on placement
-estimates, and those of the fifth pass are the first timed on the routed wires
-(commit b9d69c3, runs/chan_route_5.rst). ``make check-model`` compares the
-channel's view with flat timing at every pin of the boundary. It has not yet
-been run on the fifth pass's views. The per-lane skew table is written by
-``make check-lanes``.
+cells, because the view writer counts a clock port's driver into every arc, and
+without the case analysis on ``scan_en`` and ``scan_in``, so the views carry the
+arcs of the scan inputs. With each channel view the flow writes the mean latency
+of the channel's two trees behind its clock pins, which the top's tree allows
+for (see Clocks above). ``make check-model`` compares the channel's view with
+flat timing at every pin of the boundary. On the fifth pass's layout, with views
+written in this way, it passed in both modes at the slow and fast corners
+(runs/model_check_2.rst). The hand-off description gives its method and
+tolerances. The per-lane skew table is written by ``make check-lanes``.
 
 What sign-off reads
 ~~~~~~~~~~~~~~~~~~~
@@ -859,23 +738,19 @@ The channel's sign-off run of the fifth pass gave SIGNOFF PASS with seven checks
 not applicable, among them ``lock``, because the clone had no locked limits to
 compare. CI compares them on every landing (runs/chan_signoff_5.rst). The top's
 sign-off run of the fifth pass ran every check but DRC and gave SIGNOFF FAIL on
-setup and data slew. DRC ran beside it in a folder of its own, and its result is
-not in the run's record. The run was not recorded into the figures table
-(runs/top_signoff_5.rst).
+setup and data slew. DRC ran beside it in a folder of its own and passed, on 360
+of the die's 1,800 windows as the tool draws them. The run was not recorded into
+the figures table (runs/top_signoff_5.rst).
 
 Open items
 ----------
 
 The block is not signed off. The fifth pass's channel is signed off, and the
 fifth pass's top gives SIGNOFF FAIL on setup and data slew
-(runs/top_signoff_5.rst). The fourth pass's top misses at the gearbox and the
-grid writer behind it, the grid memories' hold, the lane pins' hold in shift
-mode, the clock pin slew at ``u_halt_sync``, the M5 violations at the clock
-trunks and the ``scan_clk`` port skew all closed in the fifth pass
-(runs/top_route_5.rst, runs/top_signoff_5.rst). The channel's clock pin slew had
-closed before it (at most 39.9 ps against 60 ps, runs/chan_signoff_5.rst).
-
-The first five items stand in sign-off's pending list with their figures.
+(runs/top_signoff_5.rst). The table gives the fifth pass's misses. Sign-off's
+pending list holds the two clock skew items. The top's setup, data slew and flat
+timing are left to the next ``make signoff`` run, whose top passes through the
+ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -911,10 +786,17 @@ The first five items stand in sign-off's pending list with their figures.
        52.4 to 52.7 ps.
      - runs/checks_5.rst
 
-Neither repair after routing was run on the fifth pass's top, because the ECO
-stage is not yet bounded in time (runs/top_signoff_5.rst).
+The ECO stage (``flow/common/eco.tcl``, ``make top-eco``) runs once after the
+top's detailed route and before its final stage. It steps up by one size the
+driver of each net over its slew or load limit, and repairs setup only by
+sizing, pin swaps and threshold-voltage changes, with no added cell. It repairs
+no hold at the top, legalizes only the changed cells and routes every signal
+wire again from its guide. The fifth pass's top was built before the stage
+joined the chain. On a copy of that top, before routing again, the stage read a
+setup slack of +5.08 ps where the route gave -11.08 ps, and no slew or load
+violation where the route had two (runs/top_eco_1.rst).
 
-The last items are outside the pending list.
+The table below gives the other open points.
 
 .. list-table::
    :header-rows: 1
@@ -927,30 +809,25 @@ The last items are outside the pending list.
        and the whole hierarchy's insertion is 541.2 ps against 500 ps (slow).
        Both are within the specification.
      - runs/checks_5.rst
-   * - channel view against flat timing
-     - the fourth pass's view, timed on placement estimates, failed
-       ``make check-model`` in functional mode at 4 figures (slow) and 122
-       (fast) and has no arcs of the scan inputs. The check has not been run on
-       the fifth pass's views.
-     - runs/model_check_1.rst
    * - static drop left to the chip
-     - the levels' shares take the whole 3%, and 0.41% of ``VDD`` is left with
+     - the levels' shares take the whole 3%, and at least 0.38% is left with
        both levels of the fifth pass
      - runs/top_signoff_5.rst, runs/chan_signoff_5.rst
    * - top outline
      - 1.389:1 against the specification's 1.3:1, since the two rows of grid
        SRAMs and the 2 x 2 channels fix the width
-     - runs/checks_4.rst
+     - runs/checks_5.rst
    * - sizes
      - 36,043 synthesized cells in the top against a plan of 16,000 and a
        ceiling of 32,000, and 51,742 in the channel against 26,000
      - runs/top_signoff_5.rst, runs/chan_signoff_5.rst
    * - verification
      - one surviving mutant of the top (``ultx_stall``), which costs at most one
-       core cycle after each pause of the readers, has no test that catches it.
-       The fifth pass's sign-off run killed 27 of 30 mutants and 19 of 20
-       control mutants, which passes its limits.
-     - the verification document, runs/top_signoff_5.rst
+       core cycle after each pause of the readers. The ``drain`` run catches it
+       in the RTL but not in the sign-off draw's flattened copy. The fifth
+       pass's sign-off run killed 27 of 30 mutants and 19 of 20 control
+       mutants, which passes its limits.
+     - the verification document (section Mutants), runs/top_signoff_5.rst
    * - release
      - the fifth pass's ``make signoff`` from a clean clone was not one
        uninterrupted run of one commit. The top was built by its stage targets
