@@ -48,8 +48,8 @@ The SDC files are the constraints as sign-off read them, written back after
 reading, with times in ns and loads in fF. Each corner has its own file, because a port budget
 counts from the mean arrival of the registers' clocks, and the reference pin
 chosen for that mean differs between corners. The committed constraints in
-``constraints/`` source the sign-off command's helpers and can't be read
-without them.
+``constraints/`` source the Tcl procedures that the sign-off command installs
+(``/opt/signoff/sdc.tcl``) and can't be read without them.
 
 The manifest, ``MANIFEST``, lists every file with its size in bytes, its
 SHA-256 and the file it was copied from. The top's Liberty and LEF are marked
@@ -60,25 +60,19 @@ Timing models
 
 The channel's Liberty views are written by the flow from the routed channel and
 its SPEF, each corner in an openroad session of its own, from the functional
-constraints without their ``set_driving_cell`` lines and with propagated
-clocks. ``make handoff`` writes the top's views in the same way from the top's
-routed database, the top's SPEF of the corner and the channel's view of the
-corner. Every view in the folder is therefore timed on the routed wires.
-
-The channel's views have been timed so since commit b9d69c3. Before it, the
-view step lost the name of the stage that it read once the constraints were
-read, and timed every channel view and latency file on placement estimates.
-The fourth pass's slow view put the ``core_clk`` registers 328.9 ps behind the
-pin where its SPEF gives 242.3 ps, and the fourth pass's top was balanced and
-judged with those views, which a folder gathered from the fourth pass holds.
-The fifth pass's channel views are the first from the routed wires, at 253.5 ps
-of ``core_clk`` and 125.7 ps of ``smp_clk`` behind the pins at the slow corner
-(runs/chan_route_5.rst). The top's views were always written from its SPEF.
+constraints without their ``set_driving_cell`` lines, without the case analysis
+on ``scan_en`` and ``scan_in``, and with propagated clocks. The views therefore
+carry the setup and hold arcs of the scan inputs as well as the functional
+arcs. ``make handoff`` writes the top's views from the top's routed database,
+the top's SPEF of the corner and the channel's view of the corner, without the
+driving cells but with the case analysis, so the top's views model functional
+mode only. Every view in the folder is timed on the routed wires. Channel views
+written before commit b9d69c3 were timed on placement estimates
+(runs/chan_route_5.rst).
 
 Each view puts every register at the mean latency behind its clock pin, so a
 path that crosses a pin can differ from flat timing by up to the spread of the
-level's clock tree. The views model functional mode only, so they carry no arc
-of the scan inputs and no shift-mode timing.
+level's clock tree.
 
 ``make check-model`` compares the channel's view with the channel itself. It
 times the top once with the view and once flat with the channel's netlist and
@@ -86,24 +80,55 @@ SPEF, in both modes at the slow and fast corners. A path into a channel pin is
 compared by its worst setup and hold slack, at the view's pin and at the cells
 that the pin drives inside the channel. A path out of a channel pin is
 compared by its latest and earliest arrival at the cells and ports that the
-pin drives in the top, which are the same in both sessions. Slack is not
-compared there, because a port budget counts from the mean clock arrival of
-the registers that a session sees, and the session with the view sees none of
+pin drives in the top, which are the same in both sessions. Where the worst
+path into a pin ends at a latch that borrows, flat timing stops that path at
+the latch's D and starts the next one at its output, while the view's arc runs
+through the latch. The flat session therefore judges such an input's setup at
+the latch's output pins and its hold at the latch's D. Slack is not compared at
+an output pin, because a port budget counts from the mean clock arrival of the
+registers that a session sees, and the session with the view sees none of
 the channel's registers.
 
 The tolerance for a pin is the spread of the channel's tree behind it, from its
 earliest to its latest register clock pin with OCV, measured flat at each
 corner in functional mode, plus the delay that an edge at the 320 ps slew limit
 adds to the channel's input buffer (``BUFx2_ASAP7_75t_R``) over the sharp edge
-of the view. That edge adds 60 ps at the slow corner and 41 ps at the fast
-corner, with the 5% late derate. The view's arcs tell which tree is behind a
-pin. The reset pins are left out, because the top bounds them from its own pins
-with clock latency ignored, which a clocked arc of the view can't express.
-Flat timing in ``make checks`` covers them. The figures of the fourth pass are
-in runs/model_check_1.rst, on the channel views that were timed on placement
-estimates. ``make check-model`` has not yet been run on the fifth pass's views,
-and no folder of the fifth pass has been gathered, because its top is still
-being built.
+of the view, with the 5% late derate. The check takes that allowance as 60 ps at
+the slow corner and 41 ps at the fast corner (``CHECK_MODEL_EDGE_slow_PS`` and
+``CHECK_MODEL_EDGE_fast_PS``). The view's arcs tell which tree is behind
+a pin. The reset pins are left out, because the top bounds them from its own
+pins with clock latency ignored, which a clocked arc of the view can't express.
+Flat timing in ``make checks`` covers them.
+
+On the fifth pass's layout, with views carrying the scan arcs, the check passed
+in both modes at both corners (runs/model_check_2.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - figures
+     - largest difference (ps)
+     - tolerance there (ps)
+   * - functional, slow
+     - 616
+     - +79.6
+     - 190.7
+   * - functional, fast
+     - 616
+     - +40.5
+     - 125.7
+   * - shift, slow
+     - 392
+     - +97.9 (``u_chan0/scan_in[3]``)
+     - 110.6
+   * - shift, fast
+     - 392
+     - +47.9 (``u_chan0/scan_in[3]``)
+     - 66.5
+
+``make handoff`` on the fifth pass gave HANDOFF PASS with 32 views
+(runs/make_signoff_3.rst).
 
 Building the folder
 -------------------
