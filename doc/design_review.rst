@@ -51,7 +51,7 @@ the specification, and the test or run that covers it.
        gate centres data about 25 ps before the edge at SS. Each lane is routed as
        one bundle on one layer.
      - sign-off port budget on ``lane*`` at both corners, and the project's per-lane
-       skew table (not yet run)
+       skew table (LANES PASS in runs/checks_5.rst)
    * - DR5
      - Sixteen coefficient writes straddle a slot boundary, so a slot is precoded
        with a mix of old and new coefficients.
@@ -73,15 +73,17 @@ the specification, and the test or run that covers it.
      - medium
      - Insertion planned at 450 ps (top 200, channel 250), skew 35 ps inside a
        channel and 20 ps between levels, stages of 760 ps inside a level and
-       700 ps between levels.
-     - the project's flat timing and clock-tree scripts on the final layout (not
-       yet run)
+       700 ps between levels. The budgets of P2 supersede these.
+     - the project's flat timing and clock-tree checks on the final layout, which
+       fail on the fifth pass with flat setup at -11.1 ps, ``core_clk`` skew at
+       158.5 ps and ``smp_clk`` skew at 89.6 ps (runs/checks_5.rst)
    * - DR8
      - With smp_clk balanced at the channel pins, the west pair's fwd_clk arrives
        46 to 68 ps late and the spread reaches about 170 ps.
      - medium
      - The top balances smp_clk at the four fwd_clk pins.
-     - fwd_clk spread in the per-lane skew table (not yet run)
+     - fwd_clk spread in the per-lane skew table, 28.0 ps at the slow corner
+       (runs/checks_5.rst)
    * - DR9
      - Raising M above 8 adds multipliers with no gain in rate, while the top may
        already be over its planned size at M = 8.
@@ -109,7 +111,7 @@ the specification, and the test or run that covers it.
        the core domain runs sets the sticky ``STATUS.smp_reset``. While it is set
        no strobe is accepted or counted and every lane stays idle. Only a core
        reset clears it, after which the count starts again from slot 0.
-     - bench runs ``strobes`` and ``smp_reset``, both passing on the revised RTL
+     - bench runs ``strobes`` and ``smp_reset`` on the revised RTL
    * - R3
      - A shadow write while the swap is armed waits for a slot boundary that never
        comes if the block is not enabled or the strobes stop, so the register port
@@ -132,7 +134,8 @@ the specification, and the test or run that covers it.
      - medium
      - The top logic sits in the corridor between the channel rows, widened to what
        it needs, and the die is derived from the macro and partition sizes.
-     - the top's floorplan derivation in the specification and its placed layout
+     - the top's floorplan derivation in the floorplan document and its placed
+       layout
    * - R6
      - A strobe comes one cycle early, so its 6th edge carries the current
        symbol's last sample. Accepting it puts two samples on one edge or sends
@@ -176,7 +179,8 @@ RV4 are that review's findings.
        one edge earlier, so no stage is added and the latency stays 6. Each path
        from the lane leaf is at most 150 ps.
      - sign-off ``output_setup`` and ``output_hold`` at the top's lane pins at
-       both corners, and ``make check-lanes`` (not yet run)
+       both corners, met in runs/top_signoff_5.rst, and ``make check-lanes``,
+       LANES PASS in runs/checks_5.rst
    * - P2
      - The flat checks of the third pass gave ``core_clk`` 814 ps of insertion
        and 268 ps of skew at the slow corner, against 600 and 100 ps. The
@@ -191,8 +195,9 @@ RV4 are that review's findings.
        near the root with equal levels on every gated branch, 280 ps mean and
        50 ps skew. The top's registers are balanced to the channel registers'
        mean.
-     - the project's clock-tree check and flat timing at both corners (not yet
-       run)
+     - the project's clock-tree check and flat timing at both corners, which fail
+       on the fifth pass with ``core_clk`` skew at 158.5 ps and ``smp_clk`` skew at
+       89.6 ps (runs/checks_5.rst)
    * - RV1
      - Reported: with every top register balanced to about 500 ps,
        ``s_axis_tready`` reaches its pin about 585 ps after the clock pin, against
@@ -204,8 +209,8 @@ RV4 are that review's findings.
        insertion costs nothing at the port, and only a stream flop's distance
        from the mean counts. The specification now says so.
      - sign-off port budgets on ``s_axis_*`` at both corners, and the project's
-       flat timing at the stream pins (at the third pass, -17.8 ps of hold at
-       ``s_axis_tvalid``, which is that distance)
+       flat timing at the stream pins (-17.8 ps of hold at ``s_axis_tvalid`` in
+       the third pass, which is that distance, runs/checks_3.rst)
    * - RV2
      - The plan's data flow accepted a strobe when the current symbol's last
        sample leaves on or before its 6th edge. Strobe A at edge 0 sends edges 6
@@ -217,7 +222,7 @@ RV4 are that review's findings.
        corrected. With the lane port, ``lane_busy`` and ``lane_ready`` keep their
        meaning at the top's pins.
      - bench run ``strobes`` at spacings L-1, L and L+1 for 4,384- and
-       4,640-sample symbols, with the lane port in place, passing
+       4,640-sample symbols, with the lane port in place
    * - RV3
      - A reset reaches the west and east channel pairs about 100 ps apart, so one
        channel's synchronizer can release a cycle after another's. If that cycle
@@ -234,8 +239,8 @@ RV4 are that review's findings.
      - bench run ``restart``: one channel's synchronized reset forced to release
        a cycle late, swept across a symbol boundary, and one channel's head flag
        crossing a cycle late at the first strobe, with the same symbol on every
-       lane at every strobe, passing (it forces nets inside the channels, so it
-       runs from ``scripts/run_bench.sh`` in CI and not inside sign-off)
+       lane at every strobe (it forces nets inside the channels, so CI runs it
+       from ``scripts/run_bench.sh`` and sign-off does not)
    * - RV4
      - ``scan_clk`` enters at the west edge and reaches the ``smp_clk`` mux at the
        east pin about 215 ps later, so a channel's ``smp_clk`` pin sees it about
@@ -250,5 +255,6 @@ RV4 are that review's findings.
        synchronizer stages get a shift-mode exception with its written reason.
        A chain that crosses between the levels' trees gets a lockup latch.
      - sign-off shift-mode hold at both levels, and the project's flat shift-mode
-       timing at both corners (not yet run on a routed layout); the exception's
-       proof is ``make check-shift-exceptions``
+       timing at both corners, met on the fifth pass's routed layout
+       (runs/checks_5.rst). The exception is proved by
+       ``make check-shift-exceptions``.
