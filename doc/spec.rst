@@ -29,20 +29,20 @@ Levels and sizes
      - ``ultx_top``
      - 1
      - 16,000
-     - 36,055
+     - 36,043
      - 8 x ``fakeram7_2048x39``
    * - channel
      - ``ultx_chan``
      - 4
      - 26,000
-     - 51,752
+     - 51,742
      - 4 x ``fakeram_256x128``, ``fakeram_256x64``, ``fakeram7_128x64``,
        2 x ``fakeregfile_64x64``, 2 x ``fakeregfile_32x46``
 
-The planned sizes were estimates. The synthesized sizes are those of the RTL with
-the lane ports and restart marks, from the flow's synthesis of each level, and
-they replace the plan's figures: the block has about 243,000 synthesized cells in
-all. Six exact complex multipliers take about half
+The planned sizes were estimates. The synthesized sizes, which replace them, are
+those of the fifth pass's synthesis of the RTL with the lane ports and restart
+marks (runs/top_signoff_5.rst, runs/chan_signoff_5.rst). The block has about
+243,000 synthesized cells in all. Six exact complex multipliers take about half
 of each channel, and the precoder's 32 products a cycle about 40% of the top,
 after its normalization was moved behind the sums. M stays at 8, because the top
 is over its planned size at M = 8 and M = 7 misses the rate.
@@ -61,21 +61,22 @@ aspect ratio near 1.3:1.
    * - level
      - die (um)
      - core (um)
-     - utilization at placement
+     - utilization, target and fifth pass
      - aspect ratio
    * - ``ultx_chan``
      - 193.752 x 150.120
      - 191.592 x 147.960, from (1.080, 1.080)
-     - 52.0%
-     - 1.29:1
+     - 52%, 54.2%
+     - 1.291:1
    * - ``ultx_top``
      - 499.176 x 359.370
      - 497.016 x 357.210, from (1.080, 1.080)
-     - 52.8%
-     - 1.39:1
+     - 52%, 54.4%
+     - 1.389:1
 
-The top is wider than 1.3:1 because the two rows of grid macros and the 2 x 2
-array of channels fix its width.
+The fifth pass's figures are those of the flat checks on the routed levels
+(runs/checks_5.rst). The top is wider than 1.3:1 because the two rows of grid
+macros and the 2 x 2 array of channels fix its width.
 
 Rates
 -----
@@ -315,8 +316,8 @@ level, and one full multiplication remains for each output axis.
 limits to -32768 to 32767. The sums are exact. A codebook precoder and a
 non-codebook precoder are both written as coefficients. The precoder has M = 8
 complex multipliers of coefficient by level and takes two cycles a subcarrier
-(antennas 0 and 1, then 2 and 3). M is a parameter of ``ultx_top`` and only 8 is built, because the top is
-over its planned size at M = 8.
+(antennas 0 and 1, then 2 and 3). M is a parameter of ``ultx_top``, and only 8 is
+built (see Levels and sizes).
 
 Grid buffers, writer and readers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -561,11 +562,12 @@ enables. No macro is accessed while its stage is stalled. A single-port delay li
 reads and writes a wide word on alternate accesses, so it moves one sample for
 every enabled cycle.
 
-A channel sustains the lane rate with back-to-back strobes down to a
-``core_clk`` to ``smp_clk`` frequency ratio of 1.123 (a ``core_clk`` period of
-1,811 ps). With armed slots the top's writer sets the limit at 1.75, because it
-takes 6,336 cycles for every symbol whatever the allocation. The nominal ratio
-is 2.16. The bench run ``ratio`` holds the channels at a 1,808 ps period.
+The nominal ratio of the ``core_clk`` frequency to the ``smp_clk`` frequency is
+2.16. A channel sustains the lane rate with back-to-back strobes at a lower
+ratio, and with armed slots the top's writer sets the limit, because it takes
+6,336 cycles for every symbol whatever the allocation. The lowest ratios
+measured, and the period at which the bench run ``ratio`` holds the channels,
+are given in the verification document, section Core clock ratio.
 
 Clock trees and power
 ---------------------
@@ -606,8 +608,7 @@ One path is the exception. The gearbox's symbol size (``symbol_bits``) is the
 product of the slot settings alone, the number of resource blocks times 12 times
 the bits per resource element, and it takes about 940 ps. The settings change
 only at a slot swap, and the gearbox first reads the size when the frontend's
-setup ends, at least six cycles after the swap (28 or more in the bench, while
-the scrambler starts). The path into ``symbol_bits`` therefore has two cycles in
+setup ends, at least six cycles after the swap. The path into ``symbol_bits`` therefore has two cycles in
 the functional constraints, and the bench asserts on every run that the gearbox
 begins no symbol within six cycles of a change of the settings.
 
@@ -619,11 +620,8 @@ the memory clock pins are balanced with the flops. The top's own registers are
 balanced to the mean arrival of the channel's registers, which the channel's
 timing view gives. SRAM clock pins are taken off the macro tree and joined to the
 register tree after the tree is built. These rules answer the third routed pass,
-in which the channel's 76 clock gates formed a tree of their own, its gated
-branches of 32 to 228 flops differed in depth, and the top fed the channel pins
-through repeater chains of 317 ps (west pair) and 401 ps (east pair).
-``core_clk`` insertion was then 814 ps and its flat skew 268 ps at the slow
-corner.
+whose ``core_clk`` insertion was 814 ps and flat skew 268 ps at the slow corner
+(runs/checks_3.rst, design review row P2).
 
 ``smp_clk`` keeps its limits from its east pin. Its mux stands at the pin, and
 the top's tree reaches the lane ports' leaf group at one point near the
@@ -645,11 +643,9 @@ gate are added by the flow only where the data needs centring. The output
 buffers are the same cell on every bit. Because the four leaves come from one
 point, the four ``fwd_clk`` lie within about 20 ps of each other.
 
-Before this revision each lane's flops and ``fwd_clk`` gate were in the channel,
-and data and clock each had up to 250 um of corridor and repeaters of their own
-to the top's pins. The 5% derates on about 850 ps of separate delay put one bit's
-early and late changes further apart than the window, so no setting could close
-it. The channel now has no ``fwd_clk`` and no lane window. Its ``lane_data`` and
+The lane ports replace the channel's own lane flops and ``fwd_clk`` gate, with
+which no setting could close the window (design review row P1). The channel has
+no ``fwd_clk`` and no lane window. Its ``lane_data`` and
 ``lane_frame`` outputs are ordinary ``smp_clk`` outputs, and the path from the
 channel's lane register to the lane port is an ``smp_clk`` path of one period
 (2,034 ps) across the boundary, with an output budget in the channel's
