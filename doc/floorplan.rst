@@ -54,14 +54,16 @@ The datapath runs west to east in the band under the row.
 Every macro has its pins on its west edge (M4), so each has a 6.0 um routing
 gap to its west. Rows stop 1 um short of every macro edge, so each gap holds
 4 um of rows, which the hold buffers of the macro pins need. The M5 supply pairs
-stand every 2.7 um, so that every such row piece meets one; at 5.4 um one gap's
-rows met none and their rails floated. The row is 129.2 um
+stand every 2.7 um, so that every such row piece meets one. At 5.4 um some of
+those row pieces met none and their rails floated (runs/chan_route_1.rst,
+runs/chan_route_2.rst). The row is 129.2 um
 of macros and 60 um of gaps, and ends 2.2 um short of the core's east edge.
 
-The outline is derived from the synthesized area and from the growth that
-placement added in the previous run of the same channel, in placement
-(LEF) areas. Synthesis of the current RTL gives 6,964 um2 of standard cells in
-51,652 cells, beside 7,354 um2 of macros. At placement the previous run grew
+The outline was derived at RTL freeze from the synthesized area and from the
+growth that placement added in the run before it, in placement (LEF) areas.
+Synthesis of the RTL at freeze gave 6,964 um2 of standard cells in 51,652 cells,
+beside 7,354 um2 of macros (runs/chan_place_3.rst). At placement the run before
+it grew
 its cells by 3.7% without the taps: the scan flops added 412 um2, the buffers
 of timing-driven placement 140 um2, and the timing repair of the floorplan
 removed 296 um2 of synthesis buffers. The taps take 0.58% of the core. The
@@ -97,10 +99,15 @@ site.
      - 1.29
    * - band under the 84 um macros
      - 64.0 um
-   * - utilization at detailed placement
-     - 51.9%
+   * - utilization, fifth pass
+     - 54.2%
    * - routing layers
      - M1 to M6, supply pins on M6
+
+The first placement in this outline came to 51.9% (runs/chan_place_3.rst). The
+fifth pass's RTL, with the lane ports and restart marks, synthesizes to 51,742
+cells (runs/chan_signoff_5.rst) and its routed channel fills 54.2% of the same
+core (runs/checks_5.rst).
 
 The pins sit on M5 at a pitch of 0.576 um, 3 um in from each end of the south
 edge. The core-side group runs from the west corner: ``scan_out``,
@@ -136,8 +143,9 @@ channels of 193.752 um and a 2 um gap (389.5 um). The core is 9,204 sites
 (497.016 um) wide, which leaves the east-most grid macro a gap of 6.56 um to
 the channels.
 
-The height is set by the utilization. The synthesis gives 4,482 um2 of
-standard cells in 35,096 cells. A trial placement of the previous top netlist
+The height is set by the utilization. The top's second synthesis, from which
+the outline was derived, gave 4,482 um2 of standard cells in 35,096 cells
+(runs/top_synth_2.rst). A trial placement of the previous top netlist
 lost 1.5% of its cell area: the timing repair of the floorplan removed more
 synthesis buffers than the scan flops and the buffers of timing-driven
 placement added. The taps take 0.49% of the core outside the channels. The
@@ -159,7 +167,7 @@ a column of four would be 600 um tall, and the grid macros stand four to a row
 beside them, because two rows are already 333.2 um tall, so the core is at
 least 107.3 + 389.5 = 496.8 um wide. At 1.3:1 that width needs a die 384.0 um
 tall, 191,700 um2, which is above the die-area goal of 180,400 um2, while the
-present die of 179,390 um2 meets it at 52.8% utilization.
+present die of 179,390 um2 meets it.
 
 .. list-table::
    :header-rows: 1
@@ -174,13 +182,15 @@ present die of 179,390 um2 meets it at 52.8% utilization.
      - 23.9 um
    * - corridor beside the channels
      - 56.9 um
-   * - utilization at detailed placement
-     - 52.7%
+   * - utilization, fifth pass
+     - 54.4%
    * - routing layers
      - M1 to M7, supply pins on M7
 
-The placed top came to 52.7% rather than 52%, because the current netlist
-grew by 6.8% at placement.
+The first placed top came to 52.7% rather than 52%, because its netlist grew by
+6.8% at placement (runs/top_place_1.rst). The fifth pass's top, of 36,043
+synthesized cells (runs/top_signoff_5.rst), fills 54.4% of the core outside the
+channels once routed (runs/checks_5.rst).
 
 The stream, register, clock, reset and test pins are on the west edge and the
 strobe, sample clock, sample reset and lanes on the east edge, each group on
@@ -198,10 +208,10 @@ pitch of 0.078 um to keep the V6 spacing rule.
 
 The grid keeps 0.5 um of halo around each channel, half the rows' 1 um. With a
 halo of 1 um the M5 straps stopped short of the first row beside each channel
-row, and its outer rail (VSS at y = 152.28 um, VDD at y = 207.09 um), which runs
-the width of the corridor, was fed only from its far west end: it dropped 4.68%
-(VSS) and 3.28% (VDD) in the second pass's sign-off run, while every other node
-stayed under 1.42%.
+row, and its outer rail, which runs the width of the corridor, was fed only from
+its far west end. The second pass's sign-off run measured 4.68% of drop on
+``VSS`` and 3.28% on ``VDD`` there (runs/top_signoff_2.rst), and the third pass,
+with the 0.5 um halo, 1.16% on ``VSS`` and 1.42% on ``VDD`` (runs/top_signoff_3.rst).
 
 Lane ports
 ~~~~~~~~~~
