@@ -17,8 +17,9 @@ sign-off configurations, adds ``smp_reset`` and ``ratio``, and counts for
 coverage and mutants but not at a release. The ``restart`` run forces signals
 inside the channels and is compiled only with the define ``ULTX_BENCH_FORCE``.
 The mutant draw simulates a flattened copy of the design that keeps no inner
-names, so ``restart`` stays out of every sign-off check and runs only by
-``bash scripts/run_bench.sh restart``. ``drain`` is built with the design's
+names, so ``restart`` stays out of every sign-off check and runs by
+``bash scripts/run_bench.sh restart``, which CI runs on every landing
+(``ci-restart``). ``drain`` is built with the design's
 bench but named in neither configuration, so it too runs only by
 ``bash scripts/run_bench.sh drain``.
 
@@ -43,7 +44,7 @@ Runs
    * - ``workload``
      - design
      - 264 resource blocks, 4 layers, 256QAM, codebook precoder, long-prefix
-       symbol 0 among normal ones, strobes one symbol length apart; prints the
+       symbol 0 among normal ones, strobes one symbol length apart. It prints the
        sustained lane rate and the strobe-to-prefix latency
    * - ``qpsk``, ``qam16``, ``qam64``
      - design
@@ -97,9 +98,8 @@ Runs
      - the readers stopped while a symbol is on the lanes, so that its FIFO runs
        dry, in twelve trials (see below)
 
-In the last run of ``bash scripts/run_bench.sh`` on commit 14db552 all fifteen
-runs passed. The twelve runs of the design's bench took 16.2 s together,
-``smp_reset`` and ``ratio`` 2.0 s and ``restart`` 8.3 s.
+The design's bench passes, on the RTL and on the netlists, in the fifth pass's
+sign-off runs of both levels (runs/chan_signoff_5.rst, runs/top_signoff_5.rst).
 
 Strobes
 ~~~~~~~
@@ -136,8 +136,8 @@ returns depends on the phase of ``core_clk`` against ``smp_clk``. The run
 therefore makes twelve trials. Each after the first follows a core reset and a
 ``core_clk`` pause of one twelfth of a period more than the one before, so the
 trials step through one period of phase. In ``bash scripts/run_bench.sh drain``
-on the design every trial ran dry at sample 4,064 on every lane, in 7.6 s. The
-run is not part of CI or of the sign-off configurations.
+on the design every trial ran dry at sample 4,064 on every lane. The run is not
+part of CI or of the sign-off configurations.
 
 Resets and STATUS.smp_reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,7 +305,7 @@ failed there.
    * - ``ultx_stall`` with the single-word term of ``word_ready`` stuck at 0
        (channel mutant 95)
      - ``ratio``
-     - fails at the frame of symbol 2; caught in the command's draw as well
+     - fails at the frame of symbol 2, and is caught in the command's draw as well
    * - strobe control without ``accepted_late`` (top mutant 12)
      - ``strobes``
      - caught in the command's draw
@@ -339,16 +339,18 @@ symbol, so the strobe for symbol 10 comes 200 samples late.
 
 Last, the stream stops at the first beat of symbol 11 and returns 100 samples
 after 11 is due. The lanes stay locked, so 11 and 12 must both be sent as zeros
-and counted late, 10 must leave whole and 13 must follow on its strobe.
+and counted late, 10 must leave whole, ``LATE_COUNT`` must read 4 and 13 must
+follow on its strobe. The readers reach 12 while the writer is still dropping
+11, so this part needs the read control to declare a symbol late before the
+writer takes it (specification, section Grid buffers, writer and readers).
 
 Coverage
 --------
 
 The sign-off command counts the lines and branches of the RTL over the runs of
 both benches, at each level. The channel is counted through its instance
-``u_chan0`` in the top-level bench. The figures are those of coverage runs of
-both levels on the RTL of commit 14db552 with the runs above as of commit
-f4d9568 (``restart`` is not among them).
+``u_chan0`` in the top-level bench. ``restart`` and ``drain`` are not among the
+runs counted.
 
 .. list-table::
    :header-rows: 1
@@ -356,15 +358,19 @@ f4d9568 (``restart`` is not among them).
    * - level
      - lines
      - branches
+     - run
    * - top
-     - 99.7% (2,028 of 2,034)
-     - 99.6% (1,344 of 1,350)
+     - 99.7%
+     - 99.6%
+     - runs/top_signoff_5.rst
    * - channel
-     - 100% (1,242 of 1,242)
-     - 100% (961 of 961)
+     - passes
+     - passes
+     - runs/chan_signoff_5.rst
 
-The design's own bench alone reaches the same rounded figures. The exclusions
-stand in the sign-off configurations, each with its reason.
+The channel's record gives its coverage check as passing without the
+percentages. The exclusions stand in the sign-off configurations, each with its
+reason.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +410,7 @@ These points stay uncovered:
 Mutants
 -------
 
-The mutant checks of both levels ran on the RTL of commit 14db552 with both
-benches as of commit f4d9568. The
+The table gives the mutant checks of the fifth pass's sign-off runs. The
 channel's draw is tested through the top's bench on ``u_chan0``.
 
 .. list-table::
@@ -413,29 +418,24 @@ channel's draw is tested through the top's bench on ``u_chan0``.
 
    * - draw
      - caught
-     - by the design's bench alone
-     - proved equivalent by the command
      - bar
+     - run
    * - top, all modules
      - 27 of 30
-     - 27
-     - 1
      - 26
+     - runs/top_signoff_5.rst
    * - top, control logic
      - 19 of 20
-     - 19
-     - 0
      - 14
+     - runs/top_signoff_5.rst
    * - channel, all modules
      - 28 of 30
-     - 28
-     - 1
      - 26
+     - runs/chan_signoff_5.rst
    * - channel, control logic
      - 19 of 20
-     - 18
-     - 0
      - 14
+     - runs/chan_signoff_5.rst
 
 Two survivors of the previous draw are now caught. ``ultx_strobe`` with
 ``accepted_late`` always 0 (top 12) accepts a strobe two edges after an accepted
@@ -507,17 +507,6 @@ its fate.
        flag can be set only at position 7, where ``c`` is 3,584 and its low seven
        bits are 0.
 
-Late symbol ahead of the writer
--------------------------------
-
-The last part of ``stalls`` used to fail with every lane running dry at sample
-4,064 of symbol 10. ``ultx_read_control`` decided only on a symbol that the
-writer had already taken, so while the writer was still dropping 11 the readers
-waited at position 0 of 12 with the lanes locked. The read control now also
-declares a symbol late before the writer takes it, counts such symbols, and has
-the writer drop each of them when it takes it. The run passes: 10 leaves whole,
-11 and 12 are zeros, ``LATE_COUNT`` reads 4 and 13 is exact on its strobe.
-
 Scan shift
 ----------
 
@@ -527,7 +516,7 @@ in shift mode (every flop's clock, scan enable and scan input, and the
 forwarded clocks) and simulates them in Verilator with cell models generated
 from the kit's slow Liberty and a clock gate model of the project's own
 (``tb/scan/``). Shift mode holds ``test_mode`` and ``scan_en`` high and both
-resets inactive. In the channel ``scan_clk`` drives both clock pins; at the top
+resets inactive. In the channel ``scan_clk`` drives both clock pins. At the top
 ``core_clk`` and ``smp_clk`` are held low, so ``scan_clk`` must pass the clock
 muxes. A random pattern enters every chain, and each ``scan_out`` must return
 it after exactly the chain's length, with the inversion that the netlist gives
@@ -564,15 +553,15 @@ as a constant rather than X.
 Not covered
 -----------
 
-- ``restart`` runs only by ``bash scripts/run_bench.sh restart`` and is not part
-  of CI or of the sign-off command's checks.
+- ``restart`` is not part of the sign-off command's checks. CI runs it
+  (``ci-restart``).
 - ``ratio`` checks the channels' rate with idle symbols, whose samples are zero.
   At 1.808 ns the writer cannot keep up with armed symbols, so the data path is
   not compared at that period.
 - The ratio sweeps start every run with the same phase of the two clocks. The
   passes at 1,814 and 1,815 ps show that the phase moves the limit by a few
   picoseconds.
-- Top mutant 3 survives (see the mutants).
+- Top mutant 3 survives the draw (see Mutants).
 - A FIFO runs empty in mid-symbol when the readers stop at position 0 of the
   symbol after next while a symbol is on the lanes, because the IFFT releases
   the last samples of a symbol only as the symbol after next enters. ``drain``
@@ -580,12 +569,8 @@ Not covered
   sample at which the FIFO runs dry, so the run compares the lanes with each
   other. A fault in all four channels alike that moves the cut within the last
   64 samples of the body goes unseen.
-- ``drain`` catches top mutant 3 written into the RTL, but not in the draw's
-  flattened copy. Catching it needs a channel's last word to be alone in its
-  input buffer when the FIFO's room returns, which the bench reaches only by
-  stepping the phase of the two clocks. ``drain`` is not in CI.
 - A shadow write in the exact cycle of the swap is reached only by stepping the
-  write across the slot-1 swap in ``burst``; the run records which writes were
+  write across the slot-1 swap in ``burst``. The run records which writes were
   dropped and which were kept, but does not force a write into that one cycle.
 - Gate-level runs of the bench belong to the sign-off command and are reported
   with its runs in ``runs/``. The second bench's runs are not among them.
