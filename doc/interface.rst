@@ -1,8 +1,9 @@
 Bioko-ULTX interface
 ====================
 
-This is what is seen at the ports and registers of ``ultx_top`` and of the channel
-partition ``ultx_chan``. The function behind them is in the specification.
+``ultx_top`` meets the encoder and the SoC at its west edge and the radio front
+end at its east edge. Each channel partition ``ultx_chan`` meets only the top.
+The function behind these ports and registers is given in the specification.
 
 Top-level ports
 ---------------
@@ -221,7 +222,8 @@ writes ``CTRL.enable`` once both resets are released. The first accepted strobe
 after that write carries slot 0, symbol 0, and from there strobe ``n`` carries
 symbol ``n`` or is idle. If ``CTRL`` is written while ``smp_rst_n`` is still low,
 the sequencer runs ahead and the first accepted strobe carries the symbol that
-the restart mark chose after the release (symbol 3 in the bench's trials), so
+the restart mark chose after the release (symbol 3 in the ``restart`` run,
+verification document, section Restart across the channels), so
 the long prefixes no longer fall on the strobes that expect them.
 
 While ``STATUS.smp_reset`` is set, every strobe is ignored. None is accepted or
@@ -460,12 +462,8 @@ The reader sends at most eight words beyond the credits that it has received,
 counting from reset. The read bus has one register at the grid macro and one at
 the channel pin.
 
-A restart mark is one ``core_clk`` cycle with ``gin_first`` high and ``gin_valid``
-low. After every reset the top sends one mark on each of the four buses in the
-same cycle, for the same symbol, in the cycle before that symbol's first word.
-A mark takes no credit. After either of its resets a channel writes nothing into
-its FIFO until the first sample of the first symbol that follows a mark on its
-bus, and marks that arrive while no restart is pending are ignored.
+The read bus also carries the restart marks of the specification (sections
+Restart and Crossing FIFO). A mark takes no credit.
 
 The channel's ``lane_data`` and ``lane_frame`` come from its lane register, which
 loads the first prefix sample of a symbol on edge ``E + 5``. The top's lane port
