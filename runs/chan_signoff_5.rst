@@ -16,8 +16,8 @@ started by ``make signoff`` beside the top's flow at commit cabc19d. The run too
    SIGNOFF PASS ultx_chan: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    figures: bench_lane_msps=491.64 bench_prefix_latency_cycles=6 synth_cells=51742 die_area_um2=29086 core_area_um2=28348 cell_area_um2=7835.5 wire_length_um=2.3122e+05 power_mw=69.844 period_ns=0.941 setup_slack_ns=0 hold_slack_ns=0.00124 timed_endpoints=24770 exceptions=13 excepted_endpoints=137 max_delays_ns=0.8
 
-The clone lies outside the project's shared folder, so ``lock`` had nothing to
-compare; CI compares the locked limits on every landing.
+The clone has no copy of the locked limits beside it, so ``lock`` had nothing to
+compare. CI compares the locked limits on every landing.
 
 .. list-table::
    :header-rows: 1

@@ -56,11 +56,6 @@ content of its inputs. The table gives every step.
    * - 11:41
      - 8070d32
      - the channel's sign-off run ends: SIGNOFF PASS (runs/chan_signoff_5.rst)
-
-The channel's last sign-off run read commit cabc19d, whose files that the
-run reads are the same as at 8070d32. The change to ``cts_finish.tcl`` at
-8070d32 alters the channel's tree-stage stamp but none of the commands that the
-channel runs, so the channel was not built again.
    * - 12:37
      - 8070d32
      - top routed (0 violations in 23 minutes), final database and GDS
