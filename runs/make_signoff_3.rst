@@ -29,8 +29,8 @@ content of its inputs. The table gives every step.
        inside the top outside a define
    * - 10:24
      - dafcecd
-     - the probe guarded by ``ULTX_BENCH_PROBES``; the channel's sign-off run
-       started again by hand
+     - the probe guarded by ``ULTX_BENCH_PROBES``. The channel's sign-off run
+       started again as a separate command
    * - 10:49
      - dafcecd
      - the top's global placement stopped with GPL-0305 (a NaN step) after 23
@@ -50,8 +50,8 @@ content of its inputs. The table gives every step.
        the channels' clock pins, held off the tree at that point, for memories
    * - 11:31
      - 8070d32
-     - the memory-clock step runs in the channel only; the top is run from its tree
-       stage by hand (``make top-redo STAGE=cts``, ``STAGE=route``, ``STAGE=finish``,
+     - the memory-clock step runs in the channel only. The top is run from its
+       tree stage outside the make chain (``make top-redo STAGE=cts``, ``STAGE=route``, ``STAGE=finish``,
        ``make top-orfs TARGET=do-gds``)
    * - 11:41
      - 8070d32
@@ -59,9 +59,9 @@ content of its inputs. The table gives every step.
    * - 12:37
      - 8070d32
      - top routed (0 violations in 23 minutes), final database and GDS
-       (runs/top_route_5.rst); the top's sign-off run (every check but DRC) and a
+       (runs/top_route_5.rst). The top's sign-off run (every check but DRC) and a
        DRC run beside it, ``make checks``, ``make scan-shift`` and ``make xcheck``
-       started by hand with the commands of the ``signoff`` target
+       started as separate commands, those of the ``signoff`` target
    * - 12:59
      - 8070d32
      - the top's sign-off run ends: SIGNOFF FAIL on setup (-11.1 ps) and slew
