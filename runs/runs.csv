@@ -115,3 +115,9 @@ checks_5,chip,flat checks (FAIL: flat setup and clock skew; model check without 
 handoff_2,chip,hand-off folder of the fifth pass (PASS: 32 views),,,,,,,,,make_signoff_3.rst
 make_signoff_3,chip,make signoff from a clean clone (continued by hand; channel PASS; top FAIL),-0.0111,-0.0596,0.0012,0,0,,,,make_signoff_3.rst
 top_drc_5,ultx_top,DRC of the fifth pass's routed top (PASS),,,,,,,,,top_signoff_5.rst
+model_check_2,chip,channel views with scan arcs against flat timing on the fifth pass (PASS),,,,,,,,,model_check_2.rst
+eco_top_1,ultx_top,ECO on the fifth pass's top with old wires kept (router stopped: connectivity break),-0.0111,-0.0596,,,,,,,top_eco_1.rst
+eco_top_2,ultx_top,ECO with every wire routed again (0 violations; database not written),,,,,0,,,,top_eco_1.rst
+eco_top_3,ultx_top,ECO with buffering repair (setup -104.8 ps; 4 new slew pins),-0.1048,-0.1619,0.0028,,0,,,,top_eco_1.rst
+eco_top_4,ultx_top,ECO repairs by sizing only before routing (setup +5.08 ps; no slew pin),0.0051,0,0.0037,,,,,,top_eco_1.rst
+eco_top_5,ultx_top,ECO of c008c8d whole (setup -4.57 ps at one endpoint after the route),-0.0046,-0.0046,0.0037,,0,,,,top_eco_1.rst
