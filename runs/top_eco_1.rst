@@ -58,8 +58,12 @@ Trials
        3.65 ps, no slew or load violation
    * - eco_top_6
      - the stage as committed at 338450a: 15 ps of setup margin, and a second
-       round of sizing and routing if the first leaves a miss
-     - see below
+       round of sizing and routing if the first leaves a miss; four threads
+     - 63 cells resized, none added: the two slew drivers and 61 cells on
+       setup paths, for which the repair reports 40 size steps and 31
+       threshold-voltage moves; routed to 0 violations (9,340, 1,063, 492, 2, 0) in 45 minutes;
+       after the route setup +6.11 ps, hold 3.92 ps, no slew or load violation,
+       so no second round ran
 
 Causes of eco_top_3, read from its change list and log:
 

@@ -2,43 +2,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-
-# timing on the routed wires, each corner from the same extraction
-# The SDC is read again with the tree built. scan_en stays free, so that shift
-# paths are judged and repaired with the functional ones.
-set ::clock_tree_built 1
-source $::env(ULTX_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-# the forwarded clocks stay with sign-off, as in the tree step (cts_finish.tcl)
-if { [info exists ::env(ULTX_FORWARDED_CLOCKS)] } {
-  set_false_path -to [get_clocks $::env(ULTX_FORWARDED_CLOCKS)]
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/5_4_eco.spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-
+source [file join [file dirname [info script]] eco_timing.tcl]
 set changes [open $::env(REPORTS_DIR)/5_4_eco_changes.txt w]
-proc record_slack { changes label } {
-  with_output_to_variable text {
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -violators
-  }
-  puts $changes "$label\n$text"
-  flush $changes
-}
 record_slack $changes before
 
 set block [ord::get_db_block]
-set route_args {}
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # family and drive strength from the name, since XNOR2x2 is smaller than XNOR2x1
 proc family_of { master } {
@@ -79,115 +47,98 @@ proc electrical_violators { } {
   }
   return [lsort -unique $pins]
 }
-# Each round repairs on the extracted wires and routes every wire again, which
-# moves each path by a few ps, so a second round follows only if the first
-# left a miss.
-for { set eco_round 0 } { $eco_round < $::env(ULTX_ECO_ROUNDS) } { incr eco_round } {
-  if { $eco_round > 0 && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0 &&
-       [llength [electrical_violators]] == 0 } {
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+# The repairs change cell sizes only. A new net has no parasitics until it
+# is routed, and repair_design, timing its buffers without wire, put 28 weak
+# buffers on long nets that the routed wires then slowed to 619 ps
+# (eco_top_3). Global route tracks the nets of the resized cells from here
+# on, and only those get new guides.
+global_route -start_incremental
+
+# Slew and capacitance: the driver of each net over its limit is stepped up
+# one size of its own family and threshold voltage at a time, since a net
+# over the limit here is a long routed wire behind a weak cell.
+for { set round 0 } { $round < $::env(ULTX_ECO_SIZE_ROUNDS) } { incr round } {
+  set stepped 0
+  set drivers {}
+  foreach name [electrical_violators] {
+    set pin [sta::find_pin $name]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+  }
+  dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $families [family_of $master]] } {
+      continue
+    }
+    set sizes [lmap size [lsort -real -index 0 [lsort -index 1 [dict get $families [family_of $master]]]] {lindex $size 1}]
+    set index [lsearch -exact $sizes $master]
+    if { $index >= 0 && $index + 1 < [llength $sizes] } {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      incr stepped
+    }
+  }
+  utl::info FLW 953 "step $round: [dict size $drivers] drivers of nets over a limit, $stepped stepped up"
+  if { $stepped == 0 } {
     break
   }
-  puts $changes "round $eco_round"
-  remove_fillers
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # repair
-  # The repairs change cell sizes only. A new net has no parasitics until it
-  # is routed, and repair_design, timing its buffers without wire, put 28 weak
-  # buffers on long nets that the routed wires then slowed to 619 ps
-  # (eco_top_3). Global route tracks the nets of the resized cells from here
-  # on, and only those get new guides.
-  global_route -start_incremental
-
-  # Slew and capacitance: the driver of each net over its limit is stepped up
-  # one size of its own family and threshold voltage at a time, since a net
-  # over the limit here is a long routed wire behind a weak cell.
-  for { set round 0 } { $round < $::env(ULTX_ECO_SIZE_ROUNDS) } { incr round } {
-    set stepped 0
-    set drivers {}
-    foreach name [electrical_violators] {
-      set pin [sta::find_pin $name]
-      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        set cell [get_cells -of_objects $driver]
-        dict set drivers [get_full_name $cell] $cell
-      }
-    }
-    dict for {name cell} $drivers {
-      set inst [sta::sta_to_db_inst $cell]
-      set master [[$inst getMaster] getName]
-      if { ![dict exists $families [family_of $master]] } {
-        continue
-      }
-      set sizes [lmap size [lsort -real -index 0 [lsort -index 1 [dict get $families [family_of $master]]]] {lindex $size 1}]
-      set index [lsearch -exact $sizes $master]
-      if { $index >= 0 && $index + 1 < [llength $sizes] } {
-        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-        incr stepped
-      }
-    }
-    utl::info FLW 953 "step $round: [dict size $drivers] drivers of nets over a limit, $stepped stepped up"
-    if { $stepped == 0 } {
-      break
-    }
-  }
-
-  repair_timing -hold -hold_margin $::env(ULTX_ECO_HOLD_MARGIN) -max_passes 20 -max_buffer_percent 2 -verbose
-  repair_timing -setup -setup_margin $::env(ULTX_ECO_SETUP_MARGIN) -max_passes 20 -skip_buffering \
-    -skip_gate_cloning -skip_buffer_removal -verbose
-
-  # only new and resized cells move
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $before $name] } {
-      lappend changed $inst
-      puts $changes "added   $name [[$inst getMaster] getName]"
-    } elseif { [dict get $before $name] != [[$inst getMaster] getName] } {
-      lappend changed $inst
-      puts $changes "resized $name [dict get $before $name] -> [[$inst getMaster] getName]"
-    } elseif { [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  foreach name [dict keys $before] {
-    if { [$block findInst $name] == "NULL" } {
-      puts $changes "removed $name [dict get $before $name]"
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before [$inst getName]] } {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  utl::info FLW 950 "round $eco_round: [llength $changed] cells added or resized"
-
-  # The nets that reach a changed cell get new guides, and every signal wire
-  # is routed again from its guide: with the old wires kept, the router broke
-  # the connectivity of untouched nets after its first pass and stopped
-  # (eco_top_1).
-  global_route -end_incremental
-  set wires 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr wires
-    }
-  }
-  utl::info FLW 952 "round $eco_round: $wires wires removed"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  record_slack $changes "after round $eco_round"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+repair_timing -hold -hold_margin $::env(ULTX_ECO_HOLD_MARGIN) -max_passes 20 -max_buffer_percent 2 -verbose
+repair_timing -setup -setup_margin $::env(ULTX_ECO_SETUP_MARGIN) -max_passes 20 -skip_buffering \
+  -skip_gate_cloning -skip_buffer_removal -verbose
+
+# only new and resized cells move
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] } {
+    lappend changed $inst
+    puts $changes "added   $name [[$inst getMaster] getName]"
+  } elseif { [dict get $before $name] != [[$inst getMaster] getName] } {
+    lappend changed $inst
+    puts $changes "resized $name [dict get $before $name] -> [[$inst getMaster] getName]"
+  } elseif { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach name [dict keys $before] {
+  if { [$block findInst $name] == "NULL" } {
+    puts $changes "removed $name [dict get $before $name]"
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before [$inst getName]] } {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::info FLW 950 "[llength $changed] cells added or resized"
+
+# The nets that reach a changed cell get new guides, and every signal wire
+# is routed again from its guide, in a session of its own (eco_route.tcl).
+# With the old wires kept, the router broke the connectivity of untouched nets
+# after its first pass (eco_top_1), and routed in this session, after global
+# route's incremental rounds, its wires broke the spacing and area rules by
+# the thousand at sign-off although it counted none.
+global_route -end_incremental
+set wires 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
+}
+utl::info FLW 952 "$wires wires removed"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 close $changes

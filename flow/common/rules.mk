@@ -24,11 +24,11 @@ ULTX_ECO_HOLD_MARGIN ?= 5
 # Setup keeps 15 ps: the route after the repair moved a path sized to +5 ps
 # down to -4.6 ps (eco_top_5).
 ULTX_ECO_SETUP_MARGIN ?= 15
-ULTX_ECO_ROUNDS ?= 2
 # at most this many steps up for a driver of a net over its slew or load limit
 ULTX_ECO_SIZE_ROUNDS ?= 4
-export ULTX_ECO_HOLD_MARGIN ULTX_ECO_SETUP_MARGIN ULTX_ECO_SIZE_ROUNDS ULTX_ECO_ROUNDS
+export ULTX_ECO_HOLD_MARGIN ULTX_ECO_SETUP_MARGIN ULTX_ECO_SIZE_ROUNDS
 .PHONY: do-ultx-eco
 do-ultx-eco:
 	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
+	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_route.log
 	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
