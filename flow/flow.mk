@@ -59,7 +59,7 @@ CHAN_TIMING_VIEWS = $(CHAN_RESULTS)/ultx_chan_slow.lib $(CHAN_RESULTS)/ultx_chan
 CHAN_STAGES = $(call level_stages,ultx_chan,$(CHAN_RTL),,,)
 TOP_STAGES  = $(call level_stages,ultx_top,$(TOP_RTL),$(CHAN_RESULTS)/ultx_chan.lef,\
                 $(wildcard $(CHAN_RESULTS)/6_final.gds),$(CHAN_TIMING_VIEWS),\
-                flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl)
+                $(wildcard flow/common/eco*.tcl))
 CHAN_STAMP = @python3 scripts/stage_stamp.py save $(CHAN_RESULTS) $(CHAN_STAGES)
 TOP_STAMP  = @python3 scripts/stage_stamp.py save $(TOP_RESULTS) $(TOP_STAGES)
 
@@ -156,8 +156,8 @@ top-route: top-grt
 	$(TOP_STAMP)
 
 # timing and slew repair on the routed top with its extracted wires, once a
-# route (flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_timing.tcl); it replaces the routed database that the final
-# stage reads
+# route (flow/common/eco*.tcl); it replaces the routed database that the
+# final stage reads
 top-eco: top-route
 	test -f $(TOP_RESULTS)/5_4_eco.odb || $(TOP_ORFS) do-ultx-eco
 	$(TOP_STAMP)

@@ -64,6 +64,21 @@ Trials
        threshold-voltage moves; routed to 0 violations (9,340, 1,063, 492, 2, 0) in 45 minutes;
        after the route setup +6.11 ps, hold 3.92 ps, no slew or load violation,
        so no second round ran
+   * - eco_top_7
+     - the same stage in the clean-clone run of runs/make_signoff_4.rst, on
+       that run's routed top (equal to the fifth pass's to the digit), ten
+       threads
+     - the same figures as eco_top_6; sign-off then failed ``routing`` with
+       about 28,000 markers (21,513 of minimum area on M2, 2,979 of corner
+       spacing on M3, others on M2 to M6) and ``lvs`` with 9 database wires
+       missing from the GDS, although the router had counted none
+   * - eco_top_8
+     - the stage at c0b598a: the route in a session of its own, which loads
+       the repaired, legalized database with its new guides and no signal
+       wire; one round
+     - the same repairs and the same router iterations (9,340, 1,063, 492, 2,
+       0); setup +6.11 ps, hold 3.92 ps, no slew or load violation; sign-off's
+       ``routing`` and ``lvs`` pass (``--only routing,lvs``, 362 s)
 
 Causes of eco_top_3, read from its change list and log:
 
@@ -107,3 +122,14 @@ eco_top_5 shows the cost of routing every wire again: a path sized to +5 ps on
 the old wires came out at -4.57 ps on the new ones. The stage therefore keeps
 15 ps of setup margin, and repeats the sizing and the route once if the first
 round leaves a miss.
+
+eco_top_7 and eco_top_8 route the same database with the same router
+iterations, so the wires differ in what the session did after the route. In
+eco_top_7 the router ran in the session that had extracted the old wires,
+destroyed them, opened and closed global route's incremental rounds, and
+extracted again after the route before the database was written. The database
+of eco_top_8 was written straight after the route and the fillers. Which of
+those steps broke the written wires was not isolated. The databases of both
+carry RC segments of the first extraction, where the flow's routed databases
+carry none, and eco_top_8 passes with them.
+
