@@ -75,8 +75,9 @@ the specification, and the test or run that covers it.
        channel and 20 ps between levels, stages of 760 ps inside a level and
        700 ps between levels. The budgets of P2 supersede these.
      - the project's flat timing and clock-tree checks on the final layout, which
-       fail on the fifth pass with flat setup at -11.1 ps, ``core_clk`` skew at
-       158.5 ps and ``smp_clk`` skew at 89.6 ps (runs/checks_5.rst)
+       fail on the clean-clone run with flat shift hold at -0.8 ps (fast),
+       ``core_clk`` skew at 157.5 ps and ``smp_clk`` skew at 89.6 ps
+       (runs/checks_6.rst)
    * - DR8
      - With smp_clk balanced at the channel pins, the west pair's fwd_clk arrives
        46 to 68 ps late and the spread reaches about 170 ps.

@@ -734,23 +734,26 @@ therefore an estimate. ASAP7 has no LVS deck, so LVS traces the GDS's metal to
 the cells' pins and extracts no device, and it does not look inside the
 channels at the top.
 
-The channel's sign-off run of the fifth pass gave SIGNOFF PASS with seven checks
-not applicable, among them ``lock``, because the clone had no locked limits to
-compare. CI compares them on every landing (runs/chan_signoff_5.rst). The top's
-sign-off run of the fifth pass ran every check but DRC and gave SIGNOFF FAIL on
-setup and data slew. DRC ran beside it in a folder of its own and passed, on 360
-of the die's 1,800 windows as the tool draws them. The run was not recorded into
-the figures table (runs/top_signoff_5.rst).
+Both levels give SIGNOFF PASS on the layout of the clean-clone run
+(runs/make_signoff_4.rst). The channel's run has seven checks not applicable,
+among them ``lock``, because the clone had no locked limits to compare, which
+CI compares on every landing. The top's run has six, and its DRC ran on 360 of
+the die's 1,800 windows as the tool draws them. The top there has passed
+through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
+once after the top's detailed route and before its final stage. The stage steps
+up by one size the driver of each net over its slew or load limit, and repairs
+setup only by sizing, pin swaps and threshold-voltage changes, with no added
+cell. It repairs no hold at the top, legalizes only the changed cells and routes
+every signal wire again from its guide in a session of its own
+(runs/top_eco_1.rst).
 
 Open items
 ----------
 
-The block is not signed off. The fifth pass's channel is signed off, and the
-fifth pass's top gives SIGNOFF FAIL on setup and data slew
-(runs/top_signoff_5.rst). The table gives the fifth pass's misses. Sign-off's
-pending list holds the two clock skew items. The top's setup, data slew and flat
-timing are left to the next ``make signoff`` run, whose top passes through the
-ECO stage.
+The design is signed off at both levels but not released, since the run that
+made the layout is not one uninterrupted ``make signoff`` of one commit
+(runs/make_signoff_4.rst). Sign-off's pending list holds the project's three
+misses.
 
 .. list-table::
    :header-rows: 1
@@ -758,43 +761,22 @@ ECO stage.
    * - item
      - figure
      - run
-   * - top, functional setup
-     - -11.1 ps at 14 of 8,932 precoder endpoints (slow), worst from
-       ``u_frontend/u_precoder/digit_re[12]`` to ``sum_rows[81]``. The launching
-       gated branch carries three BUFx4 delay stages from the balancing rounds
-       and reaches its register 96 ps after the capturing branch. Global route's
-       repair, which works to zero margin, read the path as met.
-     - runs/top_signoff_5.rst
-   * - top, data slew
-     - 2 pins over 320 ps (slow), both inputs of the precoder's carry-save trees,
-       at 396.5 ps (``g_antenna[0].u_tree_im/_1875_/A``) and 370.3 ps
-       (``g_antenna[1].u_tree_re/_1875_/A``). Global route's repair had met them.
-     - runs/top_signoff_5.rst
    * - flat timing
-     - setup -11.1 ps at the same 14 precoder endpoints (slow). Functional hold
-       is met at +8.5 ps (slow) and +1.2 ps (fast), and shift-mode hold at
-       +32.0 ps and +3.4 ps.
-     - runs/checks_5.rst
+     - shift-mode hold -0.8 ps at the fast corner on one path, from
+       ``s_axis_tvalid`` to ``u_frontend/u_gearbox/push``, which the top's
+       sign-off reads at +0.5 ps through the channel views. Setup is met at
+       +6.1 ps (slow) and functional hold at +0.1 ps (fast).
+     - runs/checks_6.rst
    * - ``core_clk`` skew
-     - 158.5 ps (slow) and 112.3 ps (fast) against 100 ps. The gated branches
-       inside each channel spread 140.1 to 140.4 ps with OCV against the plan's
+     - 157.5 ps (slow) and 111.6 ps (fast) against 100 ps. The gated branches
+       inside each channel spread 140.0 to 140.4 ps with OCV against the plan's
        50 ps.
-     - runs/checks_5.rst
+     - runs/checks_6.rst
    * - ``smp_clk`` skew inside each channel
      - 89.5 to 89.7 ps (slow) against 80 ps, with the chain's input lockup latch
        late against the crossing FIFO's head register. The fast corner passes at
        52.4 to 52.7 ps.
-     - runs/checks_5.rst
-
-The ECO stage (``flow/common/eco.tcl``, ``make top-eco``) runs once after the
-top's detailed route and before its final stage. It steps up by one size the
-driver of each net over its slew or load limit, and repairs setup only by
-sizing, pin swaps and threshold-voltage changes, with no added cell. It repairs
-no hold at the top, legalizes only the changed cells and routes every signal
-wire again from its guide. The fifth pass's top was built before the stage
-joined the chain. On a copy of that top, before routing again, the stage read a
-setup slack of +5.08 ps where the route gave -11.08 ps, and no slew or load
-violation where the route had two (runs/top_eco_1.rst).
+     - runs/checks_6.rst
 
 The table below gives the other open points.
 
@@ -805,10 +787,10 @@ The table below gives the other open points.
      - figure
      - run
    * - plan's ``core_clk`` budgets
-     - the trunk reaches the channel pins at 232.3 to 235.0 ps against 200 ps,
-       and the whole hierarchy's insertion is 541.2 ps against 500 ps (slow).
+     - the trunk reaches the channel pins at 232.7 to 235.3 ps against 200 ps,
+       and the whole hierarchy's insertion is 541.7 ps against 500 ps (slow).
        Both are within the specification.
-     - runs/checks_5.rst
+     - runs/checks_6.rst
    * - static drop left to the chip
      - the levels' shares take the whole 3%, and at least 0.38% is left with
        both levels of the fifth pass
@@ -829,9 +811,8 @@ The table below gives the other open points.
        mutants, which passes its limits.
      - the verification document (section Mutants), runs/top_signoff_5.rst
    * - release
-     - the fifth pass's ``make signoff`` from a clean clone was not one
-       uninterrupted run of one commit. The top was built by its stage targets
-       after two stops and its sign-off ran in two parts without recording, so
-       release 1.0 was not made. ``make handoff`` gathered 32 views of the fifth
-       pass into ``build/handoff`` and passed.
-     - runs/make_signoff_3.rst
+     - the clean-clone run that signed off both levels moved its clone twice
+       to commits that change only the ECO stage, and ran the top's ECO, final
+       stage and sign-off as separate commands, so release 1.0 was not made.
+       ``make handoff`` gathered its 32 views into ``build/handoff`` and passed.
+     - runs/make_signoff_4.rst

@@ -121,3 +121,11 @@ eco_top_2,ultx_top,ECO with every wire routed again (0 violations; database not 
 eco_top_3,ultx_top,ECO with buffering repair (setup -104.8 ps; 4 new slew pins),-0.1048,-0.1619,0.0028,,0,,,,top_eco_1.rst
 eco_top_4,ultx_top,ECO repairs by sizing only before routing (setup +5.08 ps; no slew pin),0.0051,0,0.0037,,,,,,top_eco_1.rst
 eco_top_5,ultx_top,ECO of c008c8d whole (setup -4.57 ps at one endpoint after the route),-0.0046,-0.0046,0.0037,,0,,,,top_eco_1.rst
+eco_top_6,ultx_top,ECO of 338450a on a copy of the fifth pass's top (setup +6.11 ps; sign-off not run on it),0.0061,0,0.0039,,0,,,,top_eco_1.rst
+eco_top_7,ultx_top,ECO of 338450a in the clean-clone run (sign-off FAIL: routing about 28000 markers and LVS),0.0061,0,0.0039,,0,,,,top_eco_1.rst
+eco_top_8,ultx_top,ECO of c0b598a with the route in its own session (routing and LVS pass),0.0061,0,0.0039,,0,,,,top_eco_1.rst
+chan_signoff_6,ultx_chan,sign-off of the clean-clone run (SIGNOFF PASS),0.0335,,0.0012,0,0,7836,54.2,51742,make_signoff_4.rst
+top_signoff_6,ultx_top,sign-off of the clean-clone run after its ECO (SIGNOFF PASS),0.0061,0,0.0005,0,0,5837,54.4,36043,make_signoff_4.rst
+checks_6,chip,flat checks of the clean-clone run (FAIL: shift hold -0.8 ps fast and clock skew),0.0061,0,-0.0008,,,,,,checks_6.rst
+make_signoff_4,chip,make signoff from a clean clone (moved twice; ECO and the top's sign-off as separate commands; both levels SIGNOFF PASS),0.0061,0,0.0005,0,0,,,,make_signoff_4.rst
+handoff_3,chip,hand-off folder of the clean-clone run (PASS: 32 views),,,,,,,,,make_signoff_4.rst
