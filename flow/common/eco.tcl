@@ -98,6 +98,21 @@ repair_timing -hold -hold_margin $::env(ULTX_ECO_HOLD_MARGIN) -max_passes 20 -ma
 repair_timing -setup -setup_margin $::env(ULTX_ECO_SETUP_MARGIN) -max_passes 20 -skip_buffering \
   -skip_gate_cloning -skip_buffer_removal -verbose
 
+# a delay cell ahead of each pin that flat timing finds short of hold
+if { [info exists ::env(ULTX_ECO_DELAY_PINS)] } {
+  set delayed 0
+  foreach name $::env(ULTX_ECO_DELAY_PINS) {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 } {
+      utl::error FLW 954 "no pin $name to delay"
+    }
+    insert_buffer -buffer_cell $::env(ULTX_ECO_DELAY_CELL) -load_pins $pin \
+      -buffer_name eco_delay_$delayed -net_name eco_delay_net_$delayed
+    incr delayed
+  }
+  utl::info FLW 955 "$delayed delay cells ahead of flat timing's hold pins"
+}
+
 # only new and resized cells move
 set changed {}
 foreach inst [$block getInsts] {

@@ -141,13 +141,17 @@ export SLEW_MARGIN            = 20
 # registers at up to 443 ps against 320 (top_route_4's tree step).
 export SKIP_BUFFER_REMOVAL    = 1
 export SKIP_REPORT_METRICS    = 1
-# The ECO on the routed top repairs hold to 10 ps. Flat timing reads the
-# stream inputs' hold up to 7.5 ps worse than the top does through the
-# channels' views, since the ports' budgets count from the mean register
-# arrival of the whole hierarchy: s_axis_tvalid to u_gearbox/push is +7.6 ps
-# at the top and +0.1 ps flat in functional mode, +0.5 and -0.8 ps in shift
-# mode, at the fast corner (checks_6).
-export ULTX_ECO_HOLD_MARGIN   = 10
+# The ECO on the routed top repairs no hold: sign-off's hold is +9.7 ps and
+# shift hold +5.0 ps there (top_signoff_5), and a margin of 10 ps put 7
+# buffers on grid memory inputs that pass and none on the path below (eco_top_9).
+export ULTX_ECO_HOLD_MARGIN   = 0
+# Flat timing reads the stream input s_axis_tvalid to u_gearbox/push 8.6 ps
+# worse than the top does through the channels' views (+0.1 against +8.7 ps
+# functional, -0.8 against +0.5 ps shift, fast corner, checks_6), since the
+# ports' budgets count from the mean register arrival of the whole hierarchy,
+# where push clocks 60 ps after it. The ECO puts one delay cell ahead of it.
+export ULTX_ECO_DELAY_PINS    = u_frontend/u_gearbox/push*_SDFF_PP0_/D
+export ULTX_ECO_DELAY_CELL    = BUFx2_ASAP7_75t_R
 
 # trunks to the channels' clock pins and the shift clock's branch
 export ULTX_PARTITION_MASTER  = ultx_chan
