@@ -328,7 +328,7 @@ check-model-selftest: $(CHECKS_OUT)/model/flat_func_slow.txt $(CHECKS_OUT)/model
 	@echo "MODEL CHECK SELFTEST PASS"
 
 # Each check must fail once on a bad input: a core_clk period of a tenth, limits
-# that no layout meets, shift constraints that hold scan_en low or except a
+# that no layout meets, a clock tree whose pin has another parent on each edge, shift constraints that hold scan_en low or except a
 # reset synchronizer's first stage, a top netlist whose lane frame also reaches
 # a scan input, and a channel with 40% of its cells swapped to SLVT.
 CHECKS_SELFTEST ?= $(CHECKS_OUT)/selftest
@@ -345,6 +345,10 @@ checks-selftest: $(FLAT_INPUTS) $(CHECKS_OUT)/clocks/slow.txt $(CHECKS_OUT)/lane
 	  --report $(CHECKS_SELFTEST)/clocks.rpt slow=$(CHECKS_OUT)/clocks/slow.txt
 	grep -q "^FAIL core_clk insertion" $(CHECKS_SELFTEST)/clocks.rpt
 	grep -q "^FAIL smp_clk skew u_chan0" $(CHECKS_SELFTEST)/clocks.rpt
+	! python3 scripts/check_clocks.py --core-skew 100 --smp-skew 80 --insertion 600 \
+	  --report $(CHECKS_SELFTEST)/clocks_two_parents.rpt slow=tests/cases/clocks/two_parents.txt
+	grep -q "^FAIL core_clk slow: a/Y has a different parent for each edge" \
+	  $(CHECKS_SELFTEST)/clocks_two_parents.rpt
 
 	! python3 scripts/check_lanes.py --earliest 0 --latest 0 --spread 0 --run selftest --commit selftest \
 	  --report $(CHECKS_SELFTEST)/lanes.rpt --table $(CHECKS_SELFTEST)/lane_skew.rst \

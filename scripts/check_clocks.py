@@ -66,6 +66,35 @@ def read_dump(path):
     return trees
 
 
+# The dump has a node for each pin and transition, so a leaf that closes on
+# the falling edge (an open-high latch) shares no node with the registers on
+# the rising edge. The tree is taken by pin, as timing's common path
+# pessimism removal takes it (OpenSTA's default, same pin), and a pin shared
+# by both edges credits the smaller of their late and early differences.
+def merge_pins(nodes):
+    first = {}
+    nodes_by_pin = {}
+    for index in sorted(nodes):
+        node = nodes[index]
+        if node["leaf"]:
+            continue
+        credit = node["late"] - node["early"]
+        parent = first[nodes[node["parent"]]["name"]] if node["parent"] >= 0 else -1
+        if node["name"] in first:
+            merged = nodes_by_pin[first[node["name"]]]
+            if merged["parent"] != parent:
+                raise ValueError(f"{node['name']} has a different parent for each edge")
+            merged["credit"] = min(merged["credit"], credit)
+            continue
+        first[node["name"]] = index
+        nodes_by_pin[index] = dict(node, parent=parent, credit=credit)
+    for index, node in nodes.items():
+        if node["leaf"]:
+            parent = first[nodes[node["parent"]]["name"]] if node["parent"] >= 0 else -1
+            nodes_by_pin[index] = dict(node, parent=parent, credit=0.0)
+    return nodes_by_pin
+
+
 # The skew of a pair of leaves is the late arrival of one less the early arrival
 # of the other, less the late and early difference at their last common pin, so
 # that the shared tree counts once. Each node passes up the latest and earliest
@@ -84,7 +113,7 @@ def worst_skew(nodes, wanted):
         parts = [summary[child] for child in children.get(index, []) if child in summary]
         if not parts:
             continue
-        credit = 0.0 if index < 0 else nodes[index]["late"] - nodes[index]["early"]
+        credit = 0.0 if index < 0 else nodes[index]["credit"]
         latest = sorted((part[0] + (position,) for position, part in enumerate(parts)), reverse=True)[:2]
         earliest = sorted(part[1] + (position,) for position, part in enumerate(parts))[:2]
         for late, late_leaf, late_part in latest:
@@ -150,7 +179,11 @@ for corner, trees in corners:
         if clock not in trees:
             result(False, f"{clock} {corner}: not in the dump")
             continue
-        nodes = trees[clock]["nodes"]
+        try:
+            nodes = merge_pins(trees[clock]["nodes"])
+        except (KeyError, ValueError) as error:
+            result(False, f"{clock} {corner}: {error}")
+            continue
         leaves = [node for node in nodes.values() if node["leaf"]]
 
         lines.append("")
