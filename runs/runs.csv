@@ -129,3 +129,6 @@ top_signoff_6,ultx_top,sign-off of the clean-clone run after its ECO (SIGNOFF PA
 checks_6,chip,flat checks of the clean-clone run (FAIL: shift hold -0.8 ps fast and clock skew),0.0061,0,-0.0008,,,,,,checks_6.rst
 make_signoff_4,chip,make signoff from a clean clone (moved twice; ECO and the top's sign-off as separate commands; both levels SIGNOFF PASS),0.0061,0,0.0005,0,0,,,,make_signoff_4.rst
 handoff_3,chip,hand-off folder of the clean-clone run (PASS: 32 views),,,,,,,,,make_signoff_4.rst
+eco_top_9,ultx_top,ECO of ed976a9 with a 10 ps hold margin (7 buffers on memory inputs; stopped in its route),,,,,,,,,top_eco_2.rst
+eco_top_10,ultx_top,ECO of fba50ec with one delay cell ahead of u_gearbox/push (sign-off timing passes; flat shift hold +5.9 ps),0.0036,0,0.0054,,0,,,,top_eco_2.rst
+clock_check_1,chip,clock check of a5c22f9 on checks_6's dumps (smp_clk skew 66.6 ps PASS; core_clk 141.9 ps FAIL),,,,,,,,,clock_check_1.rst
