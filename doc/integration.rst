@@ -742,8 +742,10 @@ the die's 1,800 windows as the tool draws them. The top there has passed
 through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
 once after the top's detailed route and before its final stage. The stage steps
 up by one size the driver of each net over its slew or load limit, and repairs
-setup only by sizing, pin swaps and threshold-voltage changes, with no added
-cell. It repairs no hold at the top, legalizes only the changed cells and routes
+setup only by sizing, pin swaps and threshold-voltage changes. It repairs no
+hold at the top, but puts one delay cell (``BUFx2_ASAP7_75t_R``) ahead of
+``u_frontend/u_gearbox/push``, where flat timing found shift-mode hold 0.8 ps
+short (runs/top_eco_2.rst). It legalizes only the changed cells and routes
 every signal wire again from its guide in a session of its own
 (runs/top_eco_1.rst).
 

@@ -77,6 +77,12 @@ to find the cause):
   127.7 ps slow and 82.8 ps fast.
 - Without them and without any lockup latch, it is 124.7 ps slow.
 
+The four ``phase`` registers hang on the precoder gate ``_19467_`` through its
+lightly loaded middle buffer (``branch_47_middle_0``, then ``branch_47_leaf_0``
+at 443.5 ps), while the same gate's other leaves reach their registers at 483
+ps (``branch_47_middle_1``, ``branch_47_leaf_4``). The balance delays whole
+branches and sizes leaves, but puts no delay below a branch's head.
+
 The slow corner's skew is therefore the channel's own spread. In
 ``u_chan0`` the gated branches end at means of 481.6 to 532.8 ps, and the
 gates' own outputs arrive from 424.9 to 486.3 ps. The tree step's log of the

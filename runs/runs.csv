@@ -132,3 +132,7 @@ handoff_3,chip,hand-off folder of the clean-clone run (PASS: 32 views),,,,,,,,,m
 eco_top_9,ultx_top,ECO of ed976a9 with a 10 ps hold margin (7 buffers on memory inputs; stopped in its route),,,,,,,,,top_eco_2.rst
 eco_top_10,ultx_top,ECO of fba50ec with one delay cell ahead of u_gearbox/push (sign-off timing passes; flat shift hold +5.9 ps),0.0036,0,0.0054,,0,,,,top_eco_2.rst
 clock_check_1,chip,clock check of a5c22f9 on checks_6's dumps (smp_clk skew 66.6 ps PASS; core_clk 141.9 ps FAIL),,,,,,,,,clock_check_1.rst
+tree_chan_24,ultx_chan,clock tree step of 9b3fa7d with the balance's reads written (equal to the clean-clone run: skew with the derates 91.1 ps),,,,,,,,,tree_chan_24.rst
+tree_chan_25,ultx_chan,clock tree step with every branch read before the delay pass edits (skew with the derates 79.7 ps),0.0337,0,0.0091,,,,,,tree_chan_24.rst
+tree_chan_26,ultx_chan,clock tree step with quantile 1.0 and BUFx2 passes (skew with the derates 81.5 ps; not kept),,,,,,,,,tree_chan_24.rst
+tree_chan_27,ultx_chan,clock tree step as committed and the channel routed (channel skew with OCV 97.0 ps; flat core_clk 132.5 ps),0.0337,0,0.0091,0,0,,,,tree_chan_24.rst

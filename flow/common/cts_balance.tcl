@@ -134,15 +134,17 @@ set target [expr {max($target, $floor)}]
 # early branches delayed
 # One BUFx4 ahead of a head adds 32 to 40 ps at the slow corner, so each is
 # kept only where it brings its branch nearer the common arrival without
-# passing it.
+# passing it. Every branch is read before any cell goes in or out, since a
+# net changed since the last estimate has no wire: read between the edits,
+# kept branches ended up to 31 ps from what was read (tree_chan_24).
 set delay_cell $::env(ULTX_BALANCE_DELAY_CELL)
 set delays 0
 for { set pass 0 } { $pass < $::env(ULTX_BALANCE_DELAY_LIMIT) } { incr pass } {
   set added {}
   set index 0
-  foreach branch $branches {
+  foreach branch $branches arrival [branch_arrivals $branches] {
     lassign $branch head sizes middles sinks
-    set error [expr {[mean [timed_arrivals $sinks]] - $target}]
+    set error [expr {$arrival - $target}]
     if { $error < -$tolerance } {
       set input [clock_input $head]
       set source [$input getNet]
@@ -159,10 +161,10 @@ for { set pass 0 } { $pass < $::env(ULTX_BALANCE_DELAY_LIMIT) } { incr pass } {
   }
   estimate_parasitics -placement
   set removed 0
-  foreach record $added {
+  set lates [lmap record $added {expr {[mean [timed_arrivals [lindex $record 0 3]]] - $target}}]
+  foreach record $added late $lates {
     lassign $record branch delay source error
     lassign $branch head sizes middles sinks
-    set late [expr {[mean [timed_arrivals $sinks]] - $target}]
     if { abs($late) < abs($error) && $late <= $tolerance } {
       incr delays
       continue
