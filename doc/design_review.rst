@@ -74,10 +74,10 @@ the specification, and the test or run that covers it.
      - Insertion planned at 450 ps (top 200, channel 250), skew 35 ps inside a
        channel and 20 ps between levels, stages of 760 ps inside a level and
        700 ps between levels. The budgets of P2 supersede these.
-     - the project's flat timing and clock-tree checks on the final layout, which
-       fail on the clean-clone run with flat shift hold at -0.8 ps (fast),
-       ``core_clk`` skew at 157.5 ps and ``smp_clk`` skew at 89.6 ps
-       (runs/checks_6.rst)
+     - the project's flat timing and clock-tree checks on the final layout. In
+       the run of release 1.0 flat timing passes in both modes at both corners
+       and ``smp_clk`` skew passes at 66.6 ps, but ``core_clk`` skew fails at
+       142.3 ps (runs/make_signoff_5.rst)
    * - DR8
      - With smp_clk balanced at the channel pins, the west pair's fwd_clk arrives
        46 to 68 ps late and the spread reaches about 170 ps.
@@ -198,7 +198,9 @@ RV4 are that review's findings.
        mean.
      - the project's clock-tree check and flat timing at both corners, which fail
        on the fifth pass with ``core_clk`` skew at 158.5 ps and ``smp_clk`` skew at
-       89.6 ps (runs/checks_5.rst)
+       89.6 ps (runs/checks_5.rst); in the run of release 1.0 ``core_clk`` skew
+       still fails at 142.3 ps and ``smp_clk`` skew passes at 66.6 ps
+       (runs/make_signoff_5.rst)
    * - RV1
      - Reported: with every top register balanced to about 500 ps,
        ``s_axis_tready`` reaches its pin about 585 ps after the clock pin, against

@@ -10,8 +10,11 @@ The ports and registers are given in the interface description and the function
 in the specification.
 
 The measured figures are those of the fifth routed pass of both levels, built
-from a clean clone (runs/make_signoff_3.rst). The memories have typical-only
-views, so every figure that passes through a memory is an estimate.
+from a clean clone (runs/make_signoff_3.rst), unless they name another run.
+Release 1.0 (runs/make_signoff_5.rst) rebuilt the same channel, and the same top
+up to its detailed route, to the digit, and differs from the fifth pass in the
+top's ECO stage. The memories have typical-only views, so every figure that
+passes through a memory is an estimate.
 
 Outline
 -------
@@ -362,18 +365,19 @@ balances its tree to the mean arrival at the top's own registers in the top
 that is handed off.
 
 Inside the block the trees are measured flat across both levels at the slow and
-fast corners (runs/checks_5.rst). The table gives the slow corner against the
-specification's limits and the plan's budgets.
+fast corners, here in the run of release 1.0 (runs/make_signoff_5.rst). The
+table gives the slow corner against the specification's limits and the plan's
+budgets.
 
 .. list-table::
    :header-rows: 1
 
    * - segment, slow corner
-     - fifth pass (ps)
+     - release 1.0 (ps)
      - specification (ps)
      - plan (ps)
    * - ``core_clk``, top pin to each channel's pin
-     - 232.3 to 235.0, 2.7 apart
+     - 232.0 to 234.7, 2.7 apart
      - no limit
      - 200, the four within 15
    * - ``core_clk``, channel pin to its registers, late mean
@@ -381,32 +385,34 @@ specification's limits and the plan's budgets.
      - no limit
      - 280
    * - ``core_clk``, skew inside each channel with OCV
-     - 140.1 to 140.4
+     - 107.7 to 107.8
      - no limit
      - 50
    * - ``core_clk``, insertion
-     - 541.2
+     - 541.9
      - 600
      - 500
    * - ``core_clk``, skew
-     - 158.5
+     - 142.3
      - 100
      - 90
    * - ``smp_clk``, insertion
-     - 366.0
+     - 366.2
      - 600
      - 600
    * - ``smp_clk``, skew inside each channel
-     - 89.5 to 89.7
+     - 66.4 to 66.6
      - 80
      - 80
 
-At the fast corner ``core_clk`` reaches its latest register at 358.7 ps with
-112.3 ps of skew, and ``smp_clk`` spreads 52.4 to 52.7 ps inside each channel. The latest ``core_clk`` register is a
-channel chain's input lockup latch (``u_chan0/scan_lockup_in_1``), and the
-earliest is in the top's precoder. The ``smp_clk`` spread lies between the input
-lockup latch of each channel's ``smp_clk`` chain and the crossing FIFO's head
-register. In its sign-off run the channel alone has 126.5 ps of ``core_clk``
+At the fast corner ``core_clk`` reaches its latest register at 358.1 ps with
+102.6 ps of skew, and ``smp_clk`` spreads 39.6 to 39.8 ps inside each channel.
+The latest ``core_clk`` register is a channel chain's input lockup latch
+(``u_chan0/scan_lockup_in_1``), timed on its closing, falling edge, and the
+earliest is in the top's precoder. Skew takes the tree that two pins share once,
+by pin whatever the edge, as timing does (runs/clock_check_1.rst). The
+``smp_clk`` spread lies between the input lockup latch of each channel's
+``smp_clk`` chain and the crossing FIFO's head register. In its sign-off run the channel alone has 126.5 ps of ``core_clk``
 skew at the slow corner (runs/chan_signoff_5.rst). These misses are the block's
 own and stay in the open items. The SoC tree needs only the means above.
 
@@ -734,11 +740,10 @@ therefore an estimate. ASAP7 has no LVS deck, so LVS traces the GDS's metal to
 the cells' pins and extracts no device, and it does not look inside the
 channels at the top.
 
-Both levels give SIGNOFF PASS on the layout of the clean-clone run
-(runs/make_signoff_4.rst). The channel's run has seven checks not applicable,
-among them ``lock``, because the clone had no locked limits to compare, which
-CI compares on every landing. The top's run has six, and its DRC ran on 360 of
-the die's 1,800 windows as the tool draws them. The top there has passed
+Both levels give SIGNOFF PASS on the layout of release 1.0, built from a clean
+checkout of a5c22f9 (runs/make_signoff_5.rst), with 28 checks passed in the
+channel's run and 29 in the top's, ``lock`` among them. The top's DRC ran on
+360 of the die's 1,800 windows as the tool draws them. The top there has passed
 through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
 once after the top's detailed route and before its final stage. The stage steps
 up by one size the driver of each net over its slew or load limit, and repairs
@@ -752,10 +757,9 @@ every signal wire again from its guide in a session of its own
 Open items
 ----------
 
-The design is signed off at both levels but not released, since the run that
-made the layout is not one uninterrupted ``make signoff`` of one commit
-(runs/make_signoff_4.rst). Sign-off's pending list holds the project's three
-misses.
+Release 1.0 is commit a5c22f9. Both levels give SIGNOFF PASS, but the design is
+not signed off: the project's clock check misses the specification's
+``core_clk`` skew, and sign-off's pending list holds that miss.
 
 .. list-table::
    :header-rows: 1
@@ -763,22 +767,12 @@ misses.
    * - item
      - figure
      - run
-   * - flat timing
-     - shift-mode hold -0.8 ps at the fast corner on one path, from
-       ``s_axis_tvalid`` to ``u_frontend/u_gearbox/push``, which the top's
-       sign-off reads at +0.5 ps through the channel views. Setup is met at
-       +6.1 ps (slow) and functional hold at +0.1 ps (fast).
-     - runs/checks_6.rst
    * - ``core_clk`` skew
-     - 157.5 ps (slow) and 111.6 ps (fast) against 100 ps. The gated branches
-       inside each channel spread 140.0 to 140.4 ps with OCV against the plan's
-       50 ps.
-     - runs/checks_6.rst
-   * - ``smp_clk`` skew inside each channel
-     - 89.5 to 89.7 ps (slow) against 80 ps, with the chain's input lockup latch
-       late against the crossing FIFO's head register. The fast corner passes at
-       52.4 to 52.7 ps.
-     - runs/checks_6.rst
+     - 142.3 ps (slow) and 102.6 ps (fast) against 100 ps. The gated branches
+       inside each channel spread 107.7 to 107.8 ps with OCV against the plan's
+       50 ps. A later tree step (d4a1f1d) brings the routed channel to 97.0 ps
+       and the flat skew to 132.5 ps; no release is built on it yet.
+     - runs/make_signoff_5.rst, runs/tree_chan_24.rst
 
 The table below gives the other open points.
 
@@ -789,10 +783,10 @@ The table below gives the other open points.
      - figure
      - run
    * - plan's ``core_clk`` budgets
-     - the trunk reaches the channel pins at 232.7 to 235.3 ps against 200 ps,
-       and the whole hierarchy's insertion is 541.7 ps against 500 ps (slow).
+     - the trunk reaches the channel pins at 232.0 to 234.7 ps against 200 ps,
+       and the whole hierarchy's insertion is 541.9 ps against 500 ps (slow).
        Both are within the specification.
-     - runs/checks_6.rst
+     - runs/make_signoff_5.rst
    * - static drop left to the chip
      - the levels' shares take the whole 3%, and at least 0.38% is left with
        both levels of the fifth pass
@@ -812,9 +806,4 @@ The table below gives the other open points.
        pass's sign-off run killed 27 of 30 mutants and 19 of 20 control
        mutants, which passes its limits.
      - the verification document (section Mutants), runs/top_signoff_5.rst
-   * - release
-     - the clean-clone run that signed off both levels moved its clone twice
-       to commits that change only the ECO stage, and ran the top's ECO, final
-       stage and sign-off as separate commands, so release 1.0 was not made.
-       ``make handoff`` gathered its 32 views into ``build/handoff`` and passed.
-     - runs/make_signoff_4.rst
+

@@ -136,3 +136,8 @@ tree_chan_24,ultx_chan,clock tree step of 9b3fa7d with the balance's reads writt
 tree_chan_25,ultx_chan,clock tree step with every branch read before the delay pass edits (skew with the derates 79.7 ps),0.0337,0,0.0091,,,,,,tree_chan_24.rst
 tree_chan_26,ultx_chan,clock tree step with quantile 1.0 and BUFx2 passes (skew with the derates 81.5 ps; not kept),,,,,,,,,tree_chan_24.rst
 tree_chan_27,ultx_chan,clock tree step as committed and the channel routed (channel skew with OCV 97.0 ps; flat core_clk 132.5 ps),0.0337,0,0.0091,0,0,,,,tree_chan_24.rst
+chan_signoff_7,ultx_chan,sign-off in the run of release 1.0 (SIGNOFF PASS; figures equal to chan_signoff_6),0.0335,,0.0012,0,0,7836,54.2,51742,make_signoff_5.rst
+top_signoff_7,ultx_top,sign-off in the run of release 1.0 (SIGNOFF PASS),0.0036,0,0.0054,0,0,5837,54.4,36043,make_signoff_5.rst
+checks_7,chip,project checks in the run of release 1.0 (FAIL: core_clk skew 142.3 ps; all others pass),0.0036,0,0.0012,,,,,,make_signoff_5.rst
+make_signoff_5,chip,make signoff and make handoff from a clean clone of a5c22f9: release 1.0 (both levels SIGNOFF PASS; clock check fails),0.0036,0,0.0054,0,0,,,,make_signoff_5.rst
+handoff_4,chip,hand-off folder of release 1.0 (PASS: 32 views),,,,,,,,,make_signoff_5.rst

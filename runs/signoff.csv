@@ -16,17 +16,17 @@ ultx_chan,timed_endpoints,24770
 ultx_chan,wire_length_um,231218
 ultx_top,bench_lane_msps,491.64
 ultx_top,bench_prefix_latency_cycles,6
-ultx_top,cell_area_um2,5836.65
+ultx_top,cell_area_um2,5836.72
 ultx_top,core_area_um2,177539
 ultx_top,die_area_um2,179389
 ultx_top,excepted_endpoints,911
 ultx_top,exceptions,27
-ultx_top,hold_slack_ns,0.000473
+ultx_top,hold_slack_ns,0.005372
 ultx_top,max_delays_ns,0.8
 ultx_top,multicycles,2
 ultx_top,period_ns,0.941
-ultx_top,power_mw,347.966
+ultx_top,power_mw,347.968
 ultx_top,setup_slack_ns,0
 ultx_top,synth_cells,36043
 ultx_top,timed_endpoints,18248
-ultx_top,wire_length_um,362751
+ultx_top,wire_length_um,362719

@@ -13,48 +13,46 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-The figures come from the run of runs/make_signoff_4.rst: both levels built
-from an empty `build/` in a clean clone, the top repaired by its ECO stage, and
-both levels signed off, with the code of commit c0b598a (the channel's layout and
-the top up to its detailed route are equal to the fifth pass's to the digit).
-The project's flat checks are in runs/checks_6.rst and the ECO stage's trials in
-runs/top_eco_1.rst. Figures of the fourth pass, marked as such, come from
-runs/top_signoff_4.rst and runs/checks_4.rst. The memories have typical-only
-timing views, so every path through a memory is an estimate.
+Release 1.0 is commit a5c22f9 (tag `release-1.0`). The figures come from its
+run, runs/make_signoff_5.rst: `make signoff` and `make handoff` once, on a
+clean clone of exactly that commit with an empty `build/`, with both levels
+signed off and the project's checks in the same run. Figures of earlier runs
+name their record. The memories have typical-only timing views, so every path
+through a memory is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | runs/make_signoff_4.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, DRC on 360 of 1,800 windows as the tool draws them | runs/make_signoff_4.rst |
-| channel setup and hold, both modes | slack >= 0, every corner | setup +33.5 ps (slow), hold +1.2 ps (fast) | runs/chan_signoff_5.rst, runs/make_signoff_4.rst |
-| top functional setup | slack >= 0 | +6.1 ps (slow), +258.6 ps (fast); fifth pass before its ECO -11.1 ps at 14 precoder endpoints | runs/make_signoff_4.rst, runs/top_eco_1.rst |
-| top functional hold | slack >= 0 | +32.4 ps (slow), +7.6 ps (fast) | runs/make_signoff_4.rst |
-| top shift-mode hold | slack >= 0 | +0.5 ps (fast) at the gearbox's `push`; lane pins excepted with their proof | runs/make_signoff_4.rst, runs/top_shift_5.rst |
-| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -48.1 and -1.9 ps (slow), -23.2 and -0.5 ps (fast); sign-off's lane budgets met | runs/checks_6.rst, doc/lane_skew.rst |
-| fwd_clk spread | 150 ps (plan: about 20) | 28.0 ps slow, 14.5 ps fast | runs/checks_6.rst, doc/lane_skew.rst |
-| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 232.7 to 235.3 ps, 2.6 ps apart | runs/checks_6.rst |
-| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 265.3 to 265.5 ps mean, 140.0 to 140.4 ps skew with OCV | runs/checks_6.rst |
-| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 541.7 ps and 157.5 ps (slow), 358.9 and 111.6 ps (fast); fourth pass 677.8 and 269.7 ps | runs/checks_6.rst |
-| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.1 ps; 89.5 to 89.7 ps (slow), 52.4 to 52.7 ps (fast) | runs/checks_6.rst |
-| flat timing of the whole chip | slack >= 0 | setup +6.1 ps slow, +10.5 ps fast; hold +8.5 and +0.1 ps; shift hold +25.8 ps slow, -0.8 ps fast at one gearbox register | runs/checks_6.rst |
-| clock pin slew | 60 ps at typical | channel at most 39.9 ps; top at most 32.4 ps | runs/chan_signoff_5.rst, runs/make_signoff_4.rst |
-| slew | 320 ps | channel met; top met, worst 315.4 ps (fifth pass before its ECO 2 pins, 396.5 ps) | runs/make_signoff_4.rst |
-| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/chan_signoff_5.rst, runs/make_signoff_4.rst |
-| routing | no violation | channel 0; top 0 after its ECO | runs/chan_route_5.rst, runs/top_eco_1.rst |
-| DRC, LVS | no error beyond a stock block's | both levels pass both | runs/chan_signoff_5.rst, runs/make_signoff_4.rst |
-| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,390 um2 | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
-| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/chan_signoff_5.rst) |
+| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_5.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, DRC on 360 of 1,800 windows as the tool draws them | runs/make_signoff_5.rst |
+| channel setup and hold, both modes | slack >= 0, every corner | setup +33.5 ps (slow), hold +1.2 ps (fast) | runs/make_signoff_5.rst |
+| top functional setup | slack >= 0 | +3.6 ps (slow), +9.5 ps (fast); fifth pass before its ECO -11.1 ps at 14 precoder endpoints | runs/make_signoff_5.rst, runs/top_eco_1.rst |
+| top functional hold | slack >= 0 | +14.6 ps (slow), +5.4 ps (fast) | runs/make_signoff_5.rst |
+| top shift-mode hold | slack >= 0 | +32.3 ps (slow), +5.4 ps (fast); lane pins excepted with their proof | runs/make_signoff_5.rst, runs/top_shift_5.rst |
+| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -47.4 and -0.9 ps (slow), -22.2 and +0.5 ps (fast); sign-off's lane budgets met | runs/make_signoff_5.rst, doc/lane_skew.rst |
+| fwd_clk spread | 150 ps (plan: about 20) | 28.0 ps slow, 14.1 ps fast | runs/make_signoff_5.rst, doc/lane_skew.rst |
+| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 232.0 to 234.7 ps, 2.7 ps apart | runs/make_signoff_5.rst |
+| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 265.3 to 265.5 ps mean, 107.7 to 107.8 ps skew with OCV; 97.0 ps with the tree step of d4a1f1d (runs/tree_chan_24.rst) | runs/make_signoff_5.rst |
+| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 541.9 ps and 142.3 ps (slow), 358.1 and 102.6 ps (fast): skew missed | runs/make_signoff_5.rst |
+| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.2 ps; 66.4 to 66.6 ps (slow), 39.6 to 39.8 ps (fast) | runs/make_signoff_5.rst, runs/clock_check_1.rst |
+| flat timing of the whole chip | slack >= 0 | setup +3.6 ps slow, +9.5 ps fast; hold +8.5 and +1.2 ps; shift hold +32.3 and +5.9 ps | runs/make_signoff_5.rst, runs/top_eco_2.rst |
+| clock pin slew | 60 ps at typical | channel at most 39.9 ps; top at most 32.6 ps | runs/make_signoff_5.rst |
+| slew | 320 ps | both levels met; top worst 314.3 ps (fifth pass before its ECO 2 pins, 396.5 ps) | runs/make_signoff_5.rst |
+| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_5.rst |
+| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_5.rst |
+| DRC, LVS | no error beyond a stock block's | both levels pass both | runs/make_signoff_5.rst |
+| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_5.rst |
+| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_5.rst) |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
 | lowest core_clk to smp_clk ratio | (measured) | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
-| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/chan_signoff_5.rst |
-| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_4.rst |
-| utilization | 52% | channel 54.2%, top 54.4% | runs/checks_5.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_5.rst |
+| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_5.rst |
+| utilization | 52% | channel 54.2%, top 54.4% | runs/make_signoff_5.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% | runs/checks_5.rst |
+| SLVT share | <= 32% of cells | 0% | runs/make_signoff_5.rst |
 | coverage | 90% of lines and branches | channel passes; top 99.7% / 99.6% | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
-| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | runs/chan_signoff_5.rst, doc/verification.rst |
-| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/checks_6.rst |
-| channel timing view against flat timing | within each tree's tolerance | all 616 functional and 392 shift figures a corner within it, largest +99.3 ps against 110.6 ps | runs/checks_6.rst, runs/model_check_2.rst |
+| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | runs/make_signoff_5.rst, doc/verification.rst |
+| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_5.rst |
+| channel timing view against flat timing | within each tree's tolerance | all 616 functional and 392 shift figures a corner within it, largest +97.1 ps against 110.6 ps | runs/make_signoff_5.rst, runs/model_check_2.rst |
 
 ## RTL freeze and revision 1
 
@@ -76,11 +74,12 @@ pass on the revised RTL.
 
 ## Status
 
-Both levels give SIGNOFF PASS on the layout of runs/make_signoff_4.rst, and
-`make handoff` builds the 32 views from it. The design is not yet released. The
-project's own flat timing check misses shift-mode hold by 0.8 ps at one
-register, its clock check misses the specification's skew, and the run that
-made the layout is not one uninterrupted `make signoff` of one commit.
+Release 1.0 is commit a5c22f9. Both levels give SIGNOFF PASS on the layout of
+its run from a clean checkout (runs/make_signoff_5.rst), and `make handoff`
+builds the hand-off views from it. **The design is not signed off:** the
+project's clock check misses the specification's `core_clk` skew, 142.3 ps at
+the slow corner and 102.6 ps at the fast corner against 100 ps, so neither level
+was run with `--release`. Every other project check passes in the same run.
 
 Closed:
 
@@ -95,36 +94,40 @@ Closed:
   scan chains with lockup latches wherever a chain changes tree;
 - the lane port, whose bits meet the window at both corners with the four
   `fwd_clk` within 28.0 ps;
-- the channel routed and signed off, and the top routed, repaired by the ECO
-  stage of the make chain (`make top-eco`) and signed off
-  (runs/top_eco_1.rst, runs/make_signoff_4.rst);
+- both levels routed and signed off from an empty `build/`, the top repaired by
+  the ECO stage of the make chain (`make top-eco`, runs/top_eco_1.rst,
+  runs/top_eco_2.rst);
+- flat timing of the whole chip in both modes at both corners: the shift-mode
+  hold at `u_gearbox/push` (-0.8 ps in runs/checks_6.rst) is +5.9 ps after one
+  delay cell in the ECO stage;
+- `smp_clk` skew in every channel: 66.6 ps at the slow corner against 80 ps, with
+  the clock check now removing the shared tree's pessimism by pin, as timing
+  does (runs/clock_check_1.rst);
 - the channel's timing views, written one corner a session with the scan arcs,
-  and their check against flat timing (`make check-model`, runs/model_check_2.rst);
-- the hand-off target (`make handoff`, doc/handoff.rst).
+  and their check against flat timing (`make check-model`);
+- the hand-off target (`make handoff`, doc/handoff.rst) and release 1.0.
 
 Open, each with its figures in `signoff/pending` and the records in `runs/`:
 
-- Flat shift-mode hold is -0.8 ps at the fast corner on the path from
-  `s_axis_tvalid` into the gearbox's `push` register, which the top's sign-off
-  reads at +0.5 ps through the channel views. The top's ECO stage keeps no hold
-  margin (runs/checks_6.rst).
-- `core_clk` skew across the hierarchy is 157.5 ps at the slow corner (111.6 ps
-  fast) against 100 ps. Inside each channel it is 140 ps with OCV against the
-  plan's 50 ps, and the latest sink is the top's input lockup latch. Insertion is
-  541.7 ps, within the specification's 600 ps but over the plan's 500, and the
-  trunk reaches the channel pins at 233 to 235 ps against the plan's 200.
-- `smp_clk` skew inside each channel is 89.6 ps at the slow corner against 80 ps,
-  between the chain's input lockup latch and the crossing FIFO's head register.
+- `core_clk` skew across the hierarchy (above). Inside each channel the gated
+  branches spread 107.8 ps with OCV against the plan's 50 ps, since the tree
+  step's delay pass leaves branches up to one delay cell (32 to 40 ps) early.
+  Its reads between edits were wrong, and with that fixed after the release
+  (d4a1f1d) the routed channel spreads 97.0 ps and the flat skew falls to
+  132.5 ps with the release's top (runs/tree_chan_24.rst). At the top, four
+  precoder registers come 40 ps before the rest on a lightly loaded branch
+  (runs/clock_check_1.rst). Insertion is 541.9 ps, within the specification's
+  600 ps but over the plan's 500, and the trunk reaches the channel pins at 232
+  to 235 ps against the plan's 200.
 - One surviving mutant of the top (`ultx_stall`): the `drain` run catches it in
   the RTL but not in the sign-off draw's flattened copy (doc/verification.rst).
 - Both levels are over their planned sizes (channel 51,742 cells against 26,000,
   top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
   ratio is 1.39:1 (doc/floorplan.rst).
-- Release 1.0 has not been made. The run of runs/make_signoff_4.rst moved its
-  clone twice to commits that change only the ECO stage, and ran the top's ECO,
-  final stage and sign-off as separate commands, so neither level was run with
-  `--release`. Release 1.0 needs one uninterrupted `make signoff` and
-  `make handoff` of one commit, at about three and a half hours.
+
+Commit d4a1f1d and later change the channel's tree step, which the release's
+databases were not built with: `make signoff` at those commits rebuilds both
+levels, and their sign-off figures are not yet measured.
 
 ## Use
 
@@ -141,7 +144,7 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers). It took 35 minutes on a clean clone of 9d45feb, at the lowest priority beside a DRC run. Other targets:
+layers). It took 34 minutes on a clean clone of a5c22f9, at the lowest priority beside the release run. Other targets:
 
 | target | what it does |
 |---|---|
