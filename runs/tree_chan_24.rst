@@ -32,6 +32,15 @@ that only the tree step differs.
      - 131 delay buffers; branches at 308.0 to 352.5 ps after the delay pass
        against 337.0; ``core_clk`` mean 316.5 ps, 290.3 to 344.1 ps, skew with
        the derates 81.5 ps. Not kept.
+   * - tree_chan_28
+     - as tree_chan_25 (commit 4177bb0), with ``ULTX_BALANCE_DELAY_CELL`` read
+       as one cell a pass (``BUFx4`` three times, then ``BUFx2`` twice,
+       ``ULTX_BALANCE_DELAY_LIMIT`` 5) and no stop after a pass that keeps
+       nothing; the change was not committed
+     - 64 delay buffers; branches at 289.2 to 333.7 ps after the delay pass;
+       ``core_clk`` mean 303.7 ps, 276.1 to 328.3 ps, skew with the derates
+       78.6 ps; 5,079 hold buffers. The earliest branches stay 29 ps early, so
+       ``BUFx2`` is no finer a step than ``BUFx4`` there. Not kept.
    * - tree_chan_27
      - the tree step as committed (tree_chan_25's change), once more, then the
        channel's global route, detailed route and final stage
@@ -68,7 +77,10 @@ left in tree_chan_25 is the pass's step of 32 to 40 ps, which leaves a branch
 up to that much early, and the branches above the common arrival that the
 speed-up rounds could not bring down. tree_chan_26's smaller step and higher
 common arrival did not help: the later passes moved branches that earlier ones
-had placed.
+had placed. tree_chan_28's ``BUFx2`` passes gained 1.1 ps. A single buffer
+ahead of a head adds about 30 ps or more at the slow corner whatever its size,
+so a finer step needs another means, such as a tap nearer the root or a slower
+gate size for the early branches.
 
 The project's clock check of tree_chan_27's routed channel, with the routed
 top of runs/make_signoff_4.rst around it (the top's tree was balanced to the
