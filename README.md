@@ -114,8 +114,9 @@ Open, each with its figures in `signoff/pending` and the records in `runs/`:
   step's delay pass leaves branches up to one delay cell (32 to 40 ps) early.
   Its reads between edits were wrong, and with that fixed after the release
   (d4a1f1d) the routed channel spreads 97.0 ps and the flat skew falls to
-  132.5 ps with the release's top (runs/tree_chan_24.rst). At the top, four
-  precoder registers come 40 ps before the rest on a lightly loaded branch
+  132.5 ps around the top of runs/make_signoff_4.rst (runs/tree_chan_24.rst).
+  At the top, four precoder registers come 40 ps before the rest on a lightly
+  loaded branch
   (runs/clock_check_1.rst). Insertion is 541.9 ps, within the specification's
   600 ps but over the plan's 500, and the trunk reaches the channel pins at 232
   to 235 ps against the plan's 200.
