@@ -116,10 +116,9 @@ Open, each with its figures in `signoff/pending` and the records in `runs/`:
   (d4a1f1d) the routed channel spreads 97.0 ps and the flat skew falls to
   132.5 ps around the top of runs/make_signoff_4.rst (runs/tree_chan_24.rst).
   At the top, four precoder registers come 40 ps before the rest on a lightly
-  loaded branch
-  (runs/clock_check_1.rst). Insertion is 541.9 ps, within the specification's
-  600 ps but over the plan's 500, and the trunk reaches the channel pins at 232
-  to 235 ps against the plan's 200.
+  loaded branch (runs/clock_check_1.rst). Insertion is 541.9 ps, within the
+  specification's 600 ps but over the plan's 500, and the trunk reaches the
+  channel pins at 232 to 235 ps against the plan's 200.
 - One surviving mutant of the top (`ultx_stall`): the `drain` run catches it in
   the RTL but not in the sign-off draw's flattened copy (doc/verification.rst).
 - Both levels are over their planned sizes (channel 51,742 cells against 26,000,
