@@ -142,3 +142,4 @@ checks_7,chip,project checks in the run of release 1.0 (FAIL: core_clk skew 142.
 make_signoff_5,chip,make signoff and make handoff from a clean clone of a5c22f9: release 1.0 (both levels SIGNOFF PASS; clock check fails),0.0036,0,0.0054,0,0,,,,make_signoff_5.rst
 handoff_4,chip,hand-off folder of release 1.0 (PASS: 32 views),,,,,,,,,make_signoff_5.rst
 tree_chan_28,ultx_chan,clock tree step with BUFx2 passes after BUFx4 (skew with the derates 78.6 ps; not kept),,,,,,,,,tree_chan_24.rst
+tree_chan_29,ultx_chan,clock tree step with early heads and middles sized down (skew with the derates 89.5 ps; not kept),,,,,,,,,tree_chan_24.rst

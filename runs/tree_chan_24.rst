@@ -41,6 +41,14 @@ that only the tree step differs.
        ``core_clk`` mean 303.7 ps, 276.1 to 328.3 ps, skew with the derates
        78.6 ps; 5,079 hold buffers. The earliest branches stay 29 ps early, so
        ``BUFx2`` is no finer a step than ``BUFx4`` there. Not kept.
+   * - tree_chan_29
+     - as tree_chan_25 (commit 9aaf0ce), with each round of the leaf rounds
+       first stepping down one size the head and the middle buffers of every
+       branch still early by more than 3 ps and not held for slew; the change
+       was not committed
+     - branch means at 286.1 to 329.4 ps after the last round, but ``core_clk``
+       mean 305.3 ps, 276.7 to 339.8 ps, skew with the derates 89.5 ps: the
+       slower middles spread the registers below them. Not kept.
    * - tree_chan_27
      - the tree step as committed (tree_chan_25's change), once more, then the
        channel's global route, detailed route and final stage
@@ -79,8 +87,9 @@ speed-up rounds could not bring down. tree_chan_26's smaller step and higher
 common arrival did not help: the later passes moved branches that earlier ones
 had placed. tree_chan_28's ``BUFx2`` passes gained 1.1 ps. A single buffer
 ahead of a head adds about 30 ps or more at the slow corner whatever its size,
-so a finer step needs another means, such as a tap nearer the root or a slower
-gate size for the early branches.
+so a finer step needs another means. Slower heads and middles on the early
+branches (tree_chan_29) narrowed the branch means but widened the spread of
+the registers. A tap nearer the root for the early branches is not yet tried.
 
 The project's clock check of tree_chan_27's routed channel, with the routed
 top of runs/make_signoff_4.rst around it (the top's tree was balanced to the
