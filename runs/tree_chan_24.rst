@@ -89,7 +89,8 @@ had placed. tree_chan_28's ``BUFx2`` passes gained 1.1 ps. A single buffer
 ahead of a head adds about 30 ps or more at the slow corner whatever its size,
 so a finer step needs another means. Slower heads and middles on the early
 branches (tree_chan_29) narrowed the branch means but widened the spread of
-the registers. A tap nearer the root for the early branches is not yet tried.
+the registers. Moving the latest branches, which no size speeds up, to a tap
+nearer the root and balancing them with the others is not yet tried.
 
 The project's clock check of tree_chan_27's routed channel, with the routed
 top of runs/make_signoff_4.rst around it (the top's tree was balanced to the
