@@ -103,7 +103,6 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_smp",
-      "+test=reset_both",
       "+test=reset_sweep"
     ]
   },

@@ -49,7 +49,7 @@ fi
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload qpsk qam16 qam64 strobes burst stalls registers reset_core reset_smp reset_both reset_sweep
+  runs=(workload qpsk qam16 qam64 strobes burst stalls registers reset_core reset_smp reset_sweep
         restart smp_reset ratio drain)
 fi
 

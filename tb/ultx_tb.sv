@@ -1712,7 +1712,7 @@ module ultx_tb;
   endtask
 
   // after a core reset, alone or with the smp reset, the host starts again and symbol 0 comes first
-  task automatic test_reset_core(input bit smp_too);
+  task automatic core_reset_trial(input bit smp_too);
     int edge_number;
     pause_sixteenths = 0;
     start_traffic();
@@ -1733,6 +1733,15 @@ module ultx_tb;
     start_traffic(smp_too ? 7 : 5);
     run_back_to_back(2);
     final_checks(1, 1'b1);
+  endtask
+
+  // The core reset alone and both resets together share one run, so that the bench stays within
+  // twelve runs. Both pins restart the block in between, as at power-up.
+  task automatic test_reset_core();
+    core_reset_trial(1'b0);
+    reset_pulse(1'b1, 1'b1);
+    wait_core(1);
+    core_reset_trial(1'b1);
   endtask
 
   // after an smp reset alone the lanes restart on a whole symbol and then follow in order
@@ -2181,7 +2190,7 @@ module ultx_tb;
       test_name = "workload";
     end
     case (test_name)
-      "reset_core", "reset_smp", "reset_both", "reset_sweep", "smp_reset": load_case("resets");
+      "reset_core", "reset_smp", "reset_sweep", "smp_reset": load_case("resets");
       "restart": load_case("restart");
       "ratio": load_case("restart");
       "stalls": load_case("burst");
@@ -2209,8 +2218,7 @@ module ultx_tb;
       "burst": test_burst();
       "stalls": test_stalls();
       "registers": test_registers();
-      "reset_core": test_reset_core(1'b0);
-      "reset_both": test_reset_core(1'b1);
+      "reset_core": test_reset_core();
       "reset_smp": test_reset_smp();
       "reset_sweep": test_reset_sweep();
       "smp_reset": test_smp_reset();
