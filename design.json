@@ -102,7 +102,8 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_smp",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=drain"
     ]
   },
   "spec": "doc/spec.rst",

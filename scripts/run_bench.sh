@@ -49,8 +49,8 @@ fi
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload qpsk qam16 qam64 strobes burst stalls registers reset_core reset_smp reset_sweep
-        restart smp_reset ratio drain)
+  runs=(workload qpsk qam16 qam64 strobes burst stalls registers reset_core reset_smp reset_sweep drain
+        restart smp_reset ratio)
 fi
 
 need_main=0

@@ -8,6 +8,7 @@ module ultx_tb;
   localparam int MAX_SYMBOLS = 64;
   localparam int MAX_ENTRIES = 256;
   localparam int PROBE_GAP = 16;
+  localparam int DRAIN_TRIALS = 8;
   // 2,034 / 1,808 = 1.125, just above the lowest ratio at which the channels sustain the lanes
   localparam int RATIO_CORE_PS = 1808;
 
@@ -149,6 +150,7 @@ module ultx_tb;
 
   // a pause stretches one low phase of core_clk
   real core_pause_ns = 0.0;
+  real core_rise_time = 0.0;
 
   initial begin
     int total_ps;
@@ -159,6 +161,7 @@ module ultx_tb;
     forever begin
       #(high_ps / 1000.0);
       core_edge = core_edge + 1;
+      core_rise_time = $realtime;
       core_clk = 1'b1;
       #((total_ps - high_ps) / 1000.0);
       core_clk = 1'b0;
@@ -1271,17 +1274,36 @@ module ultx_tb;
     $display("trial %0d: symbol 1 ran dry at sample %0d on every lane", trial, starve_cut);
   endtask
 
+  // A pause moves the next core_clk rise to phase_ps after an smp_clk rise. The pause is set
+  // while core_clk is high, because the clock process reads it as core_clk falls. The last
+  // register handshake ends first, since its checker counts core_clk periods in time.
+  task automatic set_core_phase(input int phase_ps);
+    real reference;
+    real pause;
+    wait_core(8);
+    @(posedge smp_clk);
+    reference = $realtime;
+    @(posedge core_clk);
+    #(0.1);
+    pause = reference + phase_ps / 1000.0 - (core_rise_time + core_period);
+    while (pause < 0.0) pause = pause + core_period;
+    while (pause >= core_period) pause = pause - core_period;
+    core_pause_ns = pause;
+    wait_smp(smp_edge + 4);
+  endtask
+
   // Whether a channel's last word is alone in its input buffer when the FIFO's room returns depends
-  // on the phase of core_clk against smp_clk. Each trial after the first follows a core reset and a
-  // core_clk pause one twelfth of a period longer than the trial before, so the twelve cover a period.
+  // on the phase of core_clk against smp_clk. Every trial starts with both resets at the same
+  // smp_clk edge after the phase is set, so that a trial depends on its phase alone, and the
+  // phases step evenly through one core_clk period.
   task automatic test_drain();
+    int period_ps;
     pause_sixteenths = 0;
-    for (int trial = 0; trial < 12; trial++) begin
-      if (trial > 0) begin
-        reset_pulse(1'b1, 1'b0);
-        core_pause_ns = trial * core_period / 12.0;
-        wait_core(2);
-      end
+    period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    for (int trial = 0; trial < DRAIN_TRIALS; trial++) begin
+      set_core_phase(trial * period_ps / DRAIN_TRIALS);
+      reset_pulse(1'b1, 1'b1);
+      wait_core(2);
       drain_trial(trial);
     end
   endtask
@@ -2197,7 +2219,7 @@ module ultx_tb;
       "drain": load_case("strobes");
       default: load_case(test_name);
     endcase
-    watchdog_us = (test_name == "restart" || test_name == "drain") ? 1000.0 : 400.0;
+    watchdog_us = (test_name == "restart") ? 1000.0 : 400.0;
     fork
       begin
         #(watchdog_us * 1000.0);
