@@ -65,7 +65,8 @@ the specification, and the test or run that covers it.
      - medium
      - Every ready and acknowledge output is gated by the asynchronously asserted
        reset.
-     - bench runs ``reset_core``, ``reset_smp``, ``reset_both``, ``reset_sweep``
+     - bench runs ``reset_core`` (the core reset alone, then both resets),
+       ``reset_smp``, ``reset_sweep``
    * - DR7
      - A 600 ps insertion split 300 and 300 reads 630 ps with late derate, and
        about 55 ps of the 100 ps skew goes to derate on paths that split near the

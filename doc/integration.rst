@@ -800,10 +800,11 @@ The table below gives the other open points.
        ceiling of 32,000, and 51,742 in the channel against 26,000
      - runs/top_signoff_5.rst, runs/chan_signoff_5.rst
    * - verification
-     - one surviving mutant of the top (``ultx_stall``), which costs at most one
-       core cycle after each pause of the readers. The ``drain`` run catches it
-       in the RTL but not in the sign-off draw's flattened copy. The fifth
-       pass's sign-off run killed 27 of 30 mutants and 19 of 20 control
-       mutants, which passes its limits.
-     - the verification document (section Mutants), runs/top_signoff_5.rst
+     - the fifth pass's sign-off run killed 27 of 30 mutants and 19 of 20
+       control mutants, which passes its limits. Its survivor in
+       ``ultx_stall``, which costs at most one core cycle after each pause of
+       the readers, is caught by the ``drain`` run in the draw at this
+       revision (28 of 30 and 19 of 20).
+     - the verification document (section Mutants), runs/top_signoff_5.rst,
+       runs/top_drain_5.rst
 

@@ -19,9 +19,7 @@ inside the channels and is compiled only with the define ``ULTX_BENCH_FORCE``.
 The mutant draw simulates a flattened copy of the design that keeps no inner
 names, so ``restart`` stays out of every sign-off check and runs by
 ``bash scripts/run_bench.sh restart``, which CI runs on every landing
-(``ci-restart``). ``drain`` is built with the design's
-bench but named in neither configuration, so it too runs only by
-``bash scripts/run_bench.sh drain``.
+(``ci-restart``).
 
 ``run_bench.sh`` also builds every run with the define ``ULTX_BENCH_PROBES``,
 which adds one probe on names inside the top: the gearbox must begin no symbol
@@ -71,12 +69,14 @@ Runs
      - shift mode with every ``fwd_clk`` low, reset values, read-back, COMMIT, a
        shadow write while armed, write-1 to clear, unused addresses, ready and
        acknowledge low during a core reset
-   * - ``reset_core``, ``reset_smp``, ``reset_both``
+   * - ``reset_core``, ``reset_smp``
      - design
      - each reset alone and both together in mid-traffic at the minimum length,
-       with an access in the first cycle after release. After ``smp_rst_n``
-       alone the lanes stay idle through two strobes until a core reset and
-       ``CTRL``, after which symbols 0 and 1 follow.
+       with an access in the first cycle after release. ``reset_core`` takes
+       the core reset alone and then, after both pins have restarted the
+       block, both resets together. After ``smp_rst_n`` alone the lanes stay
+       idle through two strobes until a core reset and ``CTRL``, after which
+       symbols 0 and 1 follow.
    * - ``reset_sweep``
      - design
      - minimum-length resets stepped across a register handshake and across a
@@ -94,12 +94,16 @@ Runs
      - one channel's reset synchronizers and FIFO head flag one edge late (see
        below)
    * - ``drain``
-     - script
+     - design
      - the readers stopped while a symbol is on the lanes, so that its FIFO runs
-       dry, in twelve trials (see below)
+       dry, in eight trials at phases of ``core_clk`` spread over one period
+       (see below)
 
 The design's bench passes, on the RTL and on the netlists, in the fifth pass's
 sign-off runs of both levels (runs/chan_signoff_5.rst, runs/top_signoff_5.rst).
+That bench still had ``reset_both`` as a run of its own and no ``drain``. The
+present list passes on the RTL in the sign-off command's bench check of the top
+(runs/top_drain_5.rst), and has not yet run on the netlists.
 
 Strobes
 ~~~~~~~
@@ -132,12 +136,37 @@ The checker allows the cut anywhere from sample 4,032 to the end of the body, an
 requires ``EARLY_COUNT``, ``STATUS`` and ``POSITION`` afterwards.
 
 Whether a channel's last word is alone in its input buffer when the FIFO's room
-returns depends on the phase of ``core_clk`` against ``smp_clk``. The run
-therefore makes twelve trials. Each after the first follows a core reset and a
-``core_clk`` pause of one twelfth of a period more than the one before, so the
-trials step through one period of phase. In ``bash scripts/run_bench.sh drain``
-on the design every trial ran dry at sample 4,064 on every lane. The run is not
-part of CI or of the sign-off configurations.
+returns depends on the phase of ``core_clk`` against ``smp_clk``. Before each
+trial the bench stretches one low phase of ``core_clk`` so that its next rise
+comes a set time after an ``smp_clk`` rise, and applies both resets at the
+minimum length four ``smp_clk`` edges later. Everything the bench then drives
+follows one of the two clocks, so a trial depends on its phase alone. Trial k
+takes the phase k times 941/8 ps, rounded down (0, 117, 235, 352, 470, 588, 705
+and 823 ps).
+
+The phase was swept from 0 to 940 ps in steps of 10 ps, one trial per
+simulation, with a scratch copy of the bench that takes the phase from the
+command line. It was built on the sign-off command's flattened copy of the top,
+with no mutant and with top mutant 3 selected (runs/top_drain_5.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - phases that fail
+     - cut
+   * - no mutant
+     - none of 95
+     - sample 4,064 on every lane at every phase
+   * - top mutant 3 (``u_chan0``)
+     - 200 to 340 ps, 15 of 95
+     - inside the window lane 0 runs dry at sample 4,063 while the other lanes
+       do not, and outside it every lane runs dry at 4,064
+
+The window is 150 ps wide and the trials are 117.6 ps apart, so a window of that
+width holds at least one trial wherever it lies in the period. ``drain``
+catches the mutant at trial 2 (235 ps). The run takes 253 us of simulated time
+and 4.2 s in ``bash scripts/run_bench.sh drain``.
 
 Resets and STATUS.smp_reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,16 +338,17 @@ failed there.
    * - strobe control without ``accepted_late`` (top mutant 12)
      - ``strobes``
      - caught in the command's draw
-   * - top mutant 3 written into the RTL of ``u_chan0`` alone (``words_one``
-       stuck at 0 in ``words_one | word_incoming``)
+   * - top mutant 3 (``words_one`` stuck at 0 in ``words_one |
+       word_incoming`` of ``u_chan0``), in the top's draw
+       (``+signoff_mutant=3``)
      - ``drain``
-     - fails at trial 2: lane 0 sample 4,063 of symbol 1 is 0x00000000, expected
-       0xfffaffe3, while lanes 1 to 3 still send it. Trials 0 and 1 pass.
-   * - top mutant 3 in the draw's flattened copy (``+signoff_mutant=3``)
-     - ``drain``
-     - passes all twelve trials, each dry at sample 4,064 on every lane. A copy
-       of the run with the pause stepped by 1/48 of a period passed 31 trials
-       before its watchdog.
+     - fails at trial 2 (235 ps): lane 0 sample 4,063 of symbol 1 is
+       0x00000000, expected 0xfffaffe3. Trials 0 and 1 pass. Caught in the
+       command's draw as well.
+   * - the same mutant written into the RTL of ``u_chan0`` alone
+     - the earlier form of ``drain``, with twelve trials after core resets
+       and pauses of k/12 of a period
+     - fails at trial 2 with the same line
 
 Stalls
 ~~~~~~
@@ -349,8 +379,7 @@ Coverage
 
 The sign-off command counts the lines and branches of the RTL over the runs of
 both benches, at each level. The channel is counted through its instance
-``u_chan0`` in the top-level bench. ``restart`` and ``drain`` are not among the
-runs counted.
+``u_chan0`` in the top-level bench. ``restart`` is not among the runs counted.
 
 .. list-table::
    :header-rows: 1
@@ -441,26 +470,32 @@ Two survivors of the previous draw are now caught. ``ultx_strobe`` with
 ``accepted_late`` always 0 (top 12) accepts a strobe two edges after an accepted
 one, which ``strobes`` now sends. ``ultx_stall`` with the single-word term of
 ``word_ready`` stuck at 0 (channel 95) slows a channel whenever its input buffer
-holds a single word, which ``ratio`` shows. The table gives each survivor and
-its fate.
+holds a single word, which ``ratio`` shows. With ``drain`` among the design's
+runs, the top's draw at this revision catches 28 of 30 and 19 of 20, top 3
+included (runs/top_drain_5.rst). The table gives each survivor and its fate.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - fate
-   * - top 3, ``ultx_stall``: ``words_one`` stuck at 0 in ``words_one |
-       word_incoming``
-     - Open. The channel then leaves a single buffered word until the next one
-       arrives, when it did not advance in the cycle before, which happens only
-       after the FIFO's room or the replay held it. That costs at most one cycle
-       at the end of each pause of the readers. ``ratio`` passes and fails at the
-       same periods with and without it (1,808 ps and 1,812 ps), because the
-       readers never pause there while the FIFO is full. ``drain`` shows the lost
-       sample at the pins when the mutant is written into the RTL of ``u_chan0``
-       (trial 2 of 12), but passes all twelve trials on the draw's flattened copy
-       with the mutant selected, and why the two differ is not yet known. The
-       mutant therefore still survives the draw.
+   * - top 3, ``ultx_stall`` of ``u_chan0``: ``words_one`` stuck at 0 in
+       ``words_one | word_incoming``
+     - Caught by ``drain`` in the command's draw (runs/top_drain_5.rst). The
+       channel then leaves a single buffered word until the next one arrives,
+       when it did not advance in the cycle before, which happens only after
+       the FIFO's room or the replay held it. That costs at most one cycle at
+       the end of each pause of the readers, and ``drain`` shows it as one
+       sample lost on lane 0 at the end of a dry symbol. ``ratio`` passes and
+       fails at the same periods with and without it (1,808 ps and 1,812 ps),
+       because the readers never pause there while the FIFO is full. The
+       earlier finding that the draw's copy passed every trial of ``drain`` is
+       reproduced exactly by the channel configuration's draw, whose mutant 3
+       is a different one (a bit of a 12-bit register stuck at 0 in one
+       comparison). With ``+signoff_mutant=3`` that draw's bench passes all
+       twelve trials of the earlier ``drain`` at sample 4,064, while the top's
+       draw fails at trial 2 like the copy written by hand. The mutant survived
+       the top's draw only because ``drain`` was not among its runs.
    * - top 4, ``ultx_input_buffer`` of ``u_chan3``: ``entry_restart[7]``
        inverted
      - Equivalent for every input that the top can send. A restart flag is read
@@ -561,7 +596,6 @@ Not covered
 - The ratio sweeps start every run with the same phase of the two clocks. The
   passes at 1,814 and 1,815 ps show that the phase moves the limit by a few
   picoseconds.
-- Top mutant 3 survives the draw (see Mutants).
 - A FIFO runs empty in mid-symbol when the readers stop at position 0 of the
   symbol after next while a symbol is on the lanes, because the IFFT releases
   the last samples of a symbol only as the symbol after next enters. ``drain``
@@ -574,3 +608,4 @@ Not covered
   dropped and which were kept, but does not force a write into that one cycle.
 - Gate-level runs of the bench belong to the sign-off command and are reported
   with its runs in ``runs/``. The second bench's runs are not among them.
+- ``drain`` and the present ``reset_core`` have not yet run on the netlists.

@@ -143,3 +143,4 @@ make_signoff_5,chip,make signoff and make handoff from a clean clone of a5c22f9:
 handoff_4,chip,hand-off folder of release 1.0 (PASS: 32 views),,,,,,,,,make_signoff_5.rst
 tree_chan_28,ultx_chan,clock tree step with BUFx2 passes after BUFx4 (skew with the derates 78.6 ps; not kept),,,,,,,,,tree_chan_24.rst
 tree_chan_29,ultx_chan,clock tree step with early heads and middles sized down (skew with the derates 89.5 ps; not kept),,,,,,,,,tree_chan_24.rst
+top_drain_5,ultx_top,sign-off mutants on the RTL with drain among the runs (mutant 3 caught; 28 of 30 and 19 of 20),,,,,,,,,top_drain_5.rst

@@ -119,8 +119,9 @@ Open, each with its figures in `signoff/pending` and the records in `runs/`:
   loaded branch (runs/clock_check_1.rst). Insertion is 541.9 ps, within the
   specification's 600 ps but over the plan's 500, and the trunk reaches the
   channel pins at 232 to 235 ps against the plan's 200.
-- One surviving mutant of the top (`ultx_stall`): the `drain` run catches it in
-  the RTL but not in the sign-off draw's flattened copy (doc/verification.rst).
+- The bench's `drain` run, which catches the top's mutant in `ultx_stall` that
+  survived the fifth pass's draw, and `reset_core`, which now also takes both
+  resets together, have not yet run on the netlists (runs/top_drain_5.rst).
 - Both levels are over their planned sizes (channel 51,742 cells against 26,000,
   top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
   ratio is 1.39:1 (doc/floorplan.rst).
