@@ -491,8 +491,9 @@ included (runs/top_drain_5.rst). The table gives each survivor and its fate.
        because the readers never pause there while the FIFO is full. The
        earlier finding that the draw's copy passed every trial of ``drain`` is
        reproduced exactly by the channel configuration's draw, whose mutant 3
-       is a different one (a bit of a 12-bit register stuck at 0 in one
-       comparison). With ``+signoff_mutant=3`` that draw's bench passes all
+       is a different one (``position[10]`` of a twiddle in
+       ``ultx_ifft_twiddle`` stuck at 0), which the command proves to change no
+       output. With ``+signoff_mutant=3`` that draw's bench passes all
        twelve trials of the earlier ``drain`` at sample 4,064, while the top's
        draw fails at trial 2 like the copy written by hand. The mutant survived
        the top's draw only because ``drain`` was not among its runs.

@@ -24,10 +24,11 @@ random values (``+verilator+rand+reset+0``, ``1`` and ``2``):
    trial 1: symbol 1 ran dry at sample 4064 on every lane
    BENCH FAIL lane 0 sample 4063 of symbol 1 is 0x00000000, expected 0xfffaffe3 (at 94086.522 ns, test drain)
 
-The channel configuration's draw has a mutant 3 of its own, a bit of a 12-bit
-register stuck at 0 in one comparison. Its bench with ``+signoff_mutant=3``
-passes all twelve trials at sample 4,064 on every lane, exactly as had been
-reported for the draw's copy. The mutant survived the top's draw only because
+The channel configuration's draw has a mutant 3 of its own, ``position[10]``
+of a twiddle in ``ultx_ifft_twiddle`` stuck at 0, which the command proves to
+change no output and replaces. Its bench with ``+signoff_mutant=3`` passes
+all twelve trials of the earlier ``drain`` at sample 4,064 on every lane,
+exactly as had been reported for the draw's copy. The mutant survived the top's draw only because
 ``drain`` was among the runs of neither configuration. The design's bench
 already had twelve runs, and a thirteenth fails the design check:
 
@@ -54,6 +55,8 @@ Checks run:
 - ``signoff run signoff/ultx_top.toml --only design,bench``: every run passes,
   ``rtl_simulation_s`` 25.19, ``drain`` 253 us of simulated time.
 - ``signoff run signoff/ultx_chan.toml --only design,bench``: every run passes.
+- ``signoff run signoff/ultx_chan.toml --only mutants``: 28 of 30 and 19 of 20,
+  with the survivors 23, 29 and 90 of the verification document.
 - ``signoff run signoff/ultx_top.toml --only mutants``: mutant 3 fails
   ``drain`` at trial 2, at 235 ps:
 
