@@ -7,7 +7,7 @@
 # size, 56 ps behind the target, while the early ones were slowed by weak
 # leaves whose slew grew. The common arrival is then taken from the branches
 # as they stand, early branches are delayed by buffers ahead of their heads,
-# and the last rounds size the leaves towards it.
+# and the last rounds size the leaves towards it and delay those still early.
 set floor [expr {[tcl::mathfunc::min {*}[timed_arrivals [lmap clock $::env(ULTX_GATE_CLOCKS) {
   pin_name [input_iterm [$block findInst ${clock}_tree]]}]]] + $::env(ULTX_BALANCE_TARGET)}]
 
@@ -126,84 +126,152 @@ for { set round 0 } { $round < $rounds } { incr round } {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# common arrival from the branches
-set arrivals [lsort -real [branch_arrivals $branches]]
-set target [lindex $arrivals [expr {int(round($::env(ULTX_BALANCE_QUANTILE) * ([llength $arrivals] - 1)))}]]
-set target [expr {max($target, $floor)}]
-
-# early branches delayed
-# One BUFx4 ahead of a head adds 32 to 40 ps at the slow corner, so each is
-# kept only where it brings its branch nearer the common arrival without
-# passing it. Every branch is read before any cell goes in or out, since a
-# net changed since the last estimate has no wire: read between the edits,
-# kept branches ended up to 31 ps from what was read (tree_chan_24).
-set delay_cell $::env(ULTX_BALANCE_DELAY_CELL)
-set delays 0
-for { set pass 0 } { $pass < $::env(ULTX_BALANCE_DELAY_LIMIT) } { incr pass } {
-  set added {}
-  set index 0
-  foreach branch $branches arrival [branch_arrivals $branches] {
-    lassign $branch head sizes middles sinks
-    set error [expr {$arrival - $target}]
-    if { $error < -$tolerance } {
-      set input [clock_input $head]
-      set source [$input getNet]
-      lassign [inst_center $head] x y
-      set delay [clock_buffer $delay_cell branch_${index}_delay_$pass $x $y $source]
-      $input disconnect
-      $input connect [[output_iterm $delay] getNet]
-      lappend added [list $branch $delay $source $error]
+# common arrival
+# At the top it is the partitions' registers', from their pins and the
+# latency that the partition's view gives behind them. Taken from the top's
+# latest branch, it put two delay buffers ahead of nearly every head, and the
+# top's registers 23 ps after the partitions' (make_signoff_5). In a
+# partition it is taken from the branches as they stand.
+if { $::env(ULTX_PARTITION_MASTER) == "" } {
+  set arrivals [lsort -real [branch_arrivals $branches]]
+  set target [lindex $arrivals [expr {int(round($::env(ULTX_BALANCE_QUANTILE) * ([llength $arrivals] - 1)))}]]
+  set target [expr {max($target, $floor)}]
+} else {
+  source $::env(ULTX_PARTITION_LATENCY)
+  set clock [lindex $::env(ULTX_GATE_CLOCKS) 0]
+  set pins {}
+  foreach record $::ultx_partition_pins {
+    lassign $record inst_name pin_name pin_clock
+    if { $pin_clock == $clock } {
+      lappend pins $inst_name/$pin_name
     }
-    incr index
   }
-  if { [llength $added] == 0 } {
-    break
-  }
-  estimate_parasitics -placement
-  set removed 0
-  set lates [lmap record $added {expr {[mean [timed_arrivals [lindex $record 0 3]]] - $target}}]
-  foreach record $added late $lates {
-    lassign $record branch delay source error
-    lassign $branch head sizes middles sinks
-    if { abs($late) < abs($error) && $late <= $tolerance } {
-      incr delays
-      continue
-    }
-    set input [clock_input $head]
-    set net [$input getNet]
-    $input disconnect
-    $input connect $source
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $net
-    incr removed
-  }
-  if { $removed } {
-    estimate_parasitics -placement
-  }
-  if { $removed == [llength $added] } {
-    break
-  }
+  set target [expr {[mean [timed_arrivals $pins]] + [dict get $partition_latency $clock]}]
 }
+
+# early branches and leaves delayed
+# One BUFx4 ahead of a head adds 32 to 40 ps at the slow corner. A cell is
+# kept where it brings its group nearer the common arrival without passing
+# the latest branch, so that with the common arrival below the latest branch
+# an early branch may end above it. Every group is read before any cell goes
+# in or out, since a net changed since the last estimate has no wire: read
+# between the edits, kept branches ended up to 31 ps from what was read
+# (tree_chan_24).
+proc delay_groups { groups target ceiling prefix } {
+  set kept 0
+  for { set pass 0 } { $pass < $::env(ULTX_BALANCE_DELAY_LIMIT) } { incr pass } {
+    set added {}
+    set index 0
+    foreach group $groups arrival [lmap group $groups {mean [timed_arrivals [lindex $group 1]]}] {
+      lassign $group driver sinks
+      set error [expr {$arrival - $target}]
+      if { $error < -$::env(ULTX_BALANCE_TOLERANCE) } {
+        set input [clock_input $driver]
+        set source [$input getNet]
+        lassign [inst_center $driver] x y
+        set delay [clock_buffer $::env(ULTX_BALANCE_DELAY_CELL) ${prefix}_${index}_delay_$pass $x $y $source]
+        $input disconnect
+        $input connect [[output_iterm $delay] getNet]
+        lappend added [list $group $delay $source $error]
+      }
+      incr index
+    }
+    if { [llength $added] == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+    set removed 0
+    set lates [lmap record $added {expr {[mean [timed_arrivals [lindex $record 0 1]]] - $target}}]
+    foreach record $added late $lates {
+      lassign $record group delay source error
+      if { abs($late) < abs($error) && $late <= $ceiling - $target } {
+        incr kept
+        continue
+      }
+      set input [clock_input [lindex $group 0]]
+      set net [$input getNet]
+      $input disconnect
+      $input connect $source
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    if { $removed } {
+      estimate_parasitics -placement
+    }
+    if { $removed == [llength $added] } {
+      break
+    }
+  }
+  return $kept
+}
+
+set ceiling [expr {max($target + $tolerance, [tcl::mathfunc::max {*}[branch_arrivals $branches]])}]
+set delays [delay_groups [lmap branch $branches {list [lindex $branch 0] [lindex $branch 3]}] $target $ceiling branch]
 set arrivals [branch_arrivals $branches]
 utl::info FLW 979 [format "%d delay buffers ahead of early heads, branches at %.1f to %.1f ps against %.1f" \
   $delays [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 
 # leaves towards the common arrival
-for { set round $rounds } { $round < $::env(ULTX_BALANCE_ROUNDS) } { incr round } {
-  set moved 0
+# Each round steps every leaf one size towards the common arrival and takes
+# the step back where the leaf's own stage, from its input to its registers,
+# did not move the way it was meant to. The leaves of one middle stepping
+# together move the middle the other way, so the registers' arrival alone
+# would undo nearly every step. With a light load a larger leaf is often the
+# slower one, so a leaf whose step was taken back steps the other way in the
+# next round. Leaves still early are then delayed, and the rounds go on.
+proc leaf_stage { leaf sinks } {
+  return [expr {[mean [timed_arrivals $sinks]] - [late_arrival [pin_name [clock_input $leaf]]]}]
+}
+proc leaf_round { leaves target } {
+  set moved {}
   foreach record $leaves {
     lassign $record leaf sinks
     set error [expr {[mean [timed_arrivals $sinks]] - $target}]
-    if { abs($error) <= $tolerance || ($error < 0 && [lsearch -exact $::ultx_slew_held $leaf] >= 0) } {
+    if { abs($error) <= $::env(ULTX_BALANCE_TOLERANCE) ||
+         ($error < 0 && [lsearch -exact $::ultx_slew_held $leaf] >= 0) } {
       continue
     }
-    if { [size_step [list $leaf] $::env(ULTX_BALANCE_LEAF_CELLS) [expr {$error > 0 ? 1 : -1}]] } {
-      incr moved
+    set late [expr {$error > 0}]
+    set step [expr {$late ? 1 : -1}]
+    if { [info exists ::ultx_leaf_turned($leaf)] } {
+      set step [expr {-$step}]
+    }
+    set stage [leaf_stage $leaf $sinks]
+    if { [size_step [list $leaf] $::env(ULTX_BALANCE_LEAF_CELLS) $step] } {
+      lappend moved [list $leaf $sinks $step $stage $late]
     }
   }
   estimate_parasitics -placement
+  set back 0
+  foreach record $moved {
+    lassign $record leaf sinks step stage late
+    if { $late == ([leaf_stage $leaf $sinks] >= $stage) } {
+      size_step [list $leaf] $::env(ULTX_BALANCE_LEAF_CELLS) [expr {-$step}]
+      if { [info exists ::ultx_leaf_turned($leaf)] } {
+        unset ::ultx_leaf_turned($leaf)
+      } else {
+        set ::ultx_leaf_turned($leaf) 1
+      }
+      incr back
+    }
+  }
+  if { $back } {
+    estimate_parasitics -placement
+  }
+  return [list [llength $moved] $back]
+}
+set half [expr {$rounds + ($::env(ULTX_BALANCE_ROUNDS) - $rounds) / 2}]
+for { set round $rounds } { $round < $::env(ULTX_BALANCE_ROUNDS) } { incr round } {
+  if { $round == $half } {
+    set delays [delay_groups $leaves $target $ceiling leaf]
+    set arrivals [lmap record $leaves {mean [timed_arrivals [lindex $record 1]]}]
+    utl::info FLW 987 [format "%d delay buffers ahead of early leaves, leaves at %.1f to %.1f ps against %.1f" \
+      $delays [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+  }
+  lassign [leaf_round $leaves $target] moved back
   set raised [slew_round $branches $leaves]
   set arrivals [branch_arrivals $branches]
-  utl::info FLW 974 [format "round %d: %d moved, %d for slew, branches at %.1f to %.1f ps against %.1f" $round \
-    $moved $raised [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+  utl::info FLW 974 [format "round %d: %d moved, %d back, %d for slew, branches at %.1f to %.1f ps against %.1f" \
+    $round $moved $back $raised [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 }

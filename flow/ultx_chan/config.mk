@@ -103,7 +103,7 @@ export ULTX_BALANCE_GATE_CELLS    = ICGx1$(L) ICGx2$(L) ICGx3$(L) ICGx4$(L) ICGx
                                     ICGx6p67DC$(L) ICGx8DC$(L)
 export ULTX_BALANCE_STANDIN_CELLS = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L)
 export ULTX_BALANCE_MIDDLE_CELLS  = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
-export ULTX_BALANCE_LEAF_CELLS    = BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
+export ULTX_BALANCE_LEAF_CELLS    = BUFx4f$(L) BUFx5$(L) BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
 # Branches later than 270 ps behind the pin are sped up over six rounds, the
 # common arrival is then the one below which nine tenths of the branches lie,
 # and six rounds of leaves bring the others within 3 ps of it. The median branch

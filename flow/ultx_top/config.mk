@@ -115,14 +115,12 @@ export ULTX_BALANCE_GATE_CELLS    = ICGx1$(L) ICGx2$(L) ICGx3$(L) ICGx4$(L) ICGx
                                     ICGx6p67DC$(L) ICGx8DC$(L)
 export ULTX_BALANCE_STANDIN_CELLS = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L)
 export ULTX_BALANCE_MIDDLE_CELLS  = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
-export ULTX_BALANCE_LEAF_CELLS    = BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
-# As in the channel, but every branch is brought to the latest one, since the
-# top's registers are delayed at the root afterwards to meet the channels'
-# registers, and a later tree only takes stages from that delay.
+export ULTX_BALANCE_LEAF_CELLS    = BUFx4f$(L) BUFx5$(L) BUFx6f$(L) BUFx8$(L) BUFx10$(L) BUFx12$(L) BUFx16f$(L) BUFx24$(L)
+# As in the channel, but the common arrival is the partitions' registers'
+# (cts_balance.tcl).
 export ULTX_BALANCE_TARGET    = 270
 export ULTX_BALANCE_TOLERANCE = 3
 export ULTX_BALANCE_ROUNDS    = 12
-export ULTX_BALANCE_QUANTILE  = 1.0
 export ULTX_BALANCE_SLEW      = 45
 export ULTX_BALANCE_DELAY_CELL  = BUFx4$(L)
 export ULTX_BALANCE_DELAY_LIMIT = 4
