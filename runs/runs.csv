@@ -144,3 +144,9 @@ handoff_4,chip,hand-off folder of release 1.0 (PASS: 32 views),,,,,,,,,make_sign
 tree_chan_28,ultx_chan,clock tree step with BUFx2 passes after BUFx4 (skew with the derates 78.6 ps; not kept),,,,,,,,,tree_chan_24.rst
 tree_chan_29,ultx_chan,clock tree step with early heads and middles sized down (skew with the derates 89.5 ps; not kept),,,,,,,,,tree_chan_24.rst
 top_drain_5,ultx_top,sign-off mutants on the RTL with drain among the runs (mutant 3 caught; 28 of 30 and 19 of 20),,,,,,,,,top_drain_5.rst
+tree_chan_30,ultx_chan,clock tree step: head delays kept up to the latest branch and early leaves delayed (skew with the derates 70.2 ps),,,,,,,,,tree_chan_30.rst
+tree_chan_31,ultx_chan,clock tree step: late branches moved one level up and sped up again after the delays (skew with the derates 64.9 ps; not kept),,,,,,,,,tree_chan_30.rst
+tree_chan_32,ultx_chan,clock tree step: delays kept nearer and below the latest branch; smaller leaves; leaf steps judged by the registers (skew with the derates 62.7 ps),,,,,,,,,tree_chan_30.rst
+tree_chan_33,ultx_chan,clock tree step: leaf steps judged by the leaf's own stage (skew with the derates 62.7 ps),,,,,,,,,tree_chan_30.rst
+tree_chan_34,ultx_chan,clock tree step of commit 9946e11 (skew with the derates 62.7 ps),,,,,,,,,tree_chan_30.rst
+tree_top_43,ultx_top,clock tree step of commit 9946e11 with the common arrival from the partitions' registers (skew with the derates 91.4 ps; top registers at 485.1 ps against 482.8),-0.00057,,0.01207,,,,,,tree_chan_30.rst
