@@ -150,3 +150,7 @@ tree_chan_32,ultx_chan,clock tree step: delays kept nearer and below the latest 
 tree_chan_33,ultx_chan,clock tree step: leaf steps judged by the leaf's own stage (skew with the derates 62.7 ps),,,,,,,,,tree_chan_30.rst
 tree_chan_34,ultx_chan,clock tree step of commit 9946e11 (skew with the derates 62.7 ps),,,,,,,,,tree_chan_30.rst
 tree_top_43,ultx_top,clock tree step of commit 9946e11 with the common arrival from the partitions' registers (skew with the derates 91.4 ps; top registers at 485.1 ps against 482.8),-0.00057,,0.01207,,,,,,tree_chan_30.rst
+tree_chan_35,ultx_chan,clock tree step with open-high latches read by their falling edge including the half period (not kept),,,,,,,,,tree_chan_30.rst
+tree_top_44,ultx_top,clock tree step with open-high latches read by their falling edge including the half period (not kept),,,,,,,,,tree_chan_30.rst
+tree_chan_36,ultx_chan,clock tree step: late open-high latches on the net above their leaf (skew with the derates 62.6 ps),,,,,,,,,tree_chan_30.rst
+tree_top_45,ultx_top,clock tree step: late open-high latches on the net above their leaf (skew with the derates 85.3 ps),,,,,,,,,tree_chan_30.rst

@@ -97,6 +97,44 @@ After the repair of the tree stage, the channel's worst setup slack is
 +12.0 ps (+33.7 ps in the baseline) and hold +9.5 ps; the top's is -0.57 ps
 and hold +12.1 ps (-0.74 ps and +12.1 ps in the baseline).
 
+Open-high latches
+-----------------
+
+The routed channel of commit 9946e11 (runs/make_signoff_6.rst) puts its
+latest ``core_clk`` leaf at ``u_chan0/scan_lockup_in_1``, 539.9 ps, while its
+latest flop reads 523.9 ps. The lockup latch at a chain's input opens high and
+closes on the falling edge, which comes later through the tree than the rising
+edge that the step balanced. From commit 9946e11 on, the tree step reads an
+open-high latch by its falling edge, counted from that edge at the source, and
+moves such a latch that is later than the common arrival to the net above its
+leaf, keeping the move where the latch ends nearer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - tree_chan_35, tree_top_44
+     - the latch step, with the falling edge read without taking off the half
+       period
+     - every latch read 470 ps late, three of three moved at each level, and
+       the channel's branch means and common arrival were thrown off by the
+       latches on them. Not kept.
+   * - tree_chan_36
+     - the half period taken off
+     - one of the channel's three input latches moved; ``core_clk`` pins
+       296.2 to 330.5 ps, skew with the derates 62.6 ps (falling edge at the
+       latches); 4,852 hold buffers
+   * - tree_top_45
+     - the same at the top, on the channel views of runs/make_signoff_6.rst
+     - three of three input latches moved; ``core_clk`` pins 469.3 to 509.9 ps,
+       85.3 ps, the same as that run's own tree step; 4,938 hold buffers
+
+On placement parasitics the latches were not the extremes at either level, so
+the tree step's figures barely move. Whether the move takes the 16 ps off the
+routed channel has not been measured: no level was routed with it.
+
 Not measured here: global and detailed route of these trees, the flat check
 and sign-off. The clean-clone run of commit 9946e11 (runs/make_signoff_6.rst)
 gives them.

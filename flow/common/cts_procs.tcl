@@ -79,13 +79,26 @@ proc mean { values } {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# slow-corner late arrival of the rising clock edge at a pin, in ps
+# slow-corner late arrival at a pin, in ps, of the rising clock edge, or of
+# the falling edge at an open-high latch, which closes on it, counted from
+# that edge at the clock's source (half a period, as every clock is declared)
 proc late_arrival { pin } {
-  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if { ![info exists ::ultx_pin_edge($pin)] } {
+    set inst [[ord::get_db_block] findInst [file dirname $pin]]
+    set ::ultx_pin_edge($pin) {rise 0}
+    if { $inst != "NULL" && [string match DHL* [[$inst getMaster] getName]] } {
+      set clocks [get_property [get_pins $pin] clocks]
+      if { [llength $clocks] } {
+        set ::ultx_pin_edge($pin) [list fall [expr {[get_property [lindex $clocks 0] period] / 2.0}]]
+      }
+    }
+  }
+  lassign $::ultx_pin_edge($pin) edge offset
+  set arrival [get_property [get_pins $pin] arrival_max_$edge]
   if { $arrival == "" || abs($arrival) > 1e6 } {
     return ""
   }
-  return $arrival
+  return [expr {$arrival - $offset}]
 }
 
 # arrivals of the pins that have one
