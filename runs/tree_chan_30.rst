@@ -101,8 +101,8 @@ Open-high latches
 -----------------
 
 The routed channel of commit 9946e11 (runs/make_signoff_6.rst) puts its
-latest ``core_clk`` leaf at ``u_chan0/scan_lockup_in_1``, 539.9 ps, while its
-latest flop reads 523.9 ps. The lockup latch at a chain's input opens high and
+latest ``core_clk`` leaf at ``u_chan0/scan_lockup_in_1``, 540.8 ps, while its
+latest flop reads 525.1 ps. The lockup latch at a chain's input opens high and
 closes on the falling edge, which comes later through the tree than the rising
 edge that the step balanced. From commit cbba1cc on, the tree step reads an
 open-high latch by its falling edge, counted from that edge at the source, and

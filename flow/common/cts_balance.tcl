@@ -279,8 +279,8 @@ for { set round $rounds } { $round < $::env(ULTX_BALANCE_ROUNDS) } { incr round 
 # open-high latches
 # A lockup latch at a chain's input closes on the falling edge, which reaches
 # it about 16 ps after the rising edge that the rounds balance
-# (u_chan0/scan_lockup_in_1 at 539.9 ps against the channel's latest flop at
-# 523.9 ps, make_signoff_6). Such a latch later than the common arrival moves
+# (u_chan0/scan_lockup_in_1 at 540.8 ps against the channel's latest flop at
+# 525.1 ps, make_signoff_6). Such a latch later than the common arrival moves
 # to the net above its leaf, and goes back where its falling edge ends no
 # nearer.
 set latches {}
