@@ -770,9 +770,10 @@ not signed off: the project's clock check misses the specification's
    * - ``core_clk`` skew
      - 142.3 ps (slow) and 102.6 ps (fast) against 100 ps. The gated branches
        inside each channel spread 107.7 to 107.8 ps with OCV against the plan's
-       50 ps. A later tree step (d4a1f1d) brings the routed channel to 97.0 ps
-       and the flat skew to 132.5 ps; no release is built on it yet.
-     - runs/make_signoff_5.rst, runs/tree_chan_24.rst
+       50 ps. The tree step of 9946e11 brings the routed channel to 88.7 ps
+       and the flat skew to 119.4 ps (slow) and 87.8 ps (fast), in a run whose
+       top fails sign-off's DRC on two markers, so no release is built on it.
+     - runs/make_signoff_5.rst, runs/make_signoff_6.rst
 
 The table below gives the other open points.
 

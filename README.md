@@ -13,46 +13,48 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-Release 1.0 is commit a5c22f9 (tag `release-1.0`). The figures come from its
-run, runs/make_signoff_5.rst: `make signoff` and `make handoff` once, on a
-clean clone of exactly that commit with an empty `build/`, with both levels
-signed off and the project's checks in the same run. Figures of earlier runs
-name their record. The memories have typical-only timing views, so every path
-through a memory is an estimate.
+Release 1.0 is commit a5c22f9 (tag `release-1.0`, runs/make_signoff_5.rst),
+with both levels signed off and every project check passing but the clock
+check. The figures below come from the latest whole run, runs/make_signoff_6.rst:
+`make signoff` and `make handoff` once, on a clean clone of commit 9946e11
+with an empty `build/`. That run is not a release, since the top's sign-off
+fails on two DRC markers. Figures of other runs name their record. The
+memories have typical-only timing views, so every path through a memory is an
+estimate.
 
-| target | specification | measured | run |
+| target | specification | measured (commit 9946e11) | run |
 |---|---|---|---|
-| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_5.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, DRC on 360 of 1,800 windows as the tool draws them | runs/make_signoff_5.rst |
-| channel setup and hold, both modes | slack >= 0, every corner | setup +33.5 ps (slow), hold +1.2 ps (fast) | runs/make_signoff_5.rst |
-| top functional setup | slack >= 0 | +3.6 ps (slow), +9.5 ps (fast); fifth pass before its ECO -11.1 ps at 14 precoder endpoints | runs/make_signoff_5.rst, runs/top_eco_1.rst |
-| top functional hold | slack >= 0 | +14.6 ps (slow), +5.4 ps (fast) | runs/make_signoff_5.rst |
-| top shift-mode hold | slack >= 0 | +32.3 ps (slow), +5.4 ps (fast); lane pins excepted with their proof | runs/make_signoff_5.rst, runs/top_shift_5.rst |
-| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -47.4 and -0.9 ps (slow), -22.2 and +0.5 ps (fast); sign-off's lane budgets met | runs/make_signoff_5.rst, doc/lane_skew.rst |
-| fwd_clk spread | 150 ps (plan: about 20) | 28.0 ps slow, 14.1 ps fast | runs/make_signoff_5.rst, doc/lane_skew.rst |
-| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 232.0 to 234.7 ps, 2.7 ps apart | runs/make_signoff_5.rst |
-| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 265.3 to 265.5 ps mean, 107.7 to 107.8 ps skew with OCV; 97.0 ps with the tree step of d4a1f1d (runs/tree_chan_24.rst) | runs/make_signoff_5.rst |
-| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 541.9 ps and 142.3 ps (slow), 358.1 and 102.6 ps (fast): skew missed | runs/make_signoff_5.rst |
-| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.2 ps; 66.4 to 66.6 ps (slow), 39.6 to 39.8 ps (fast) | runs/make_signoff_5.rst, runs/clock_check_1.rst |
-| flat timing of the whole chip | slack >= 0 | setup +3.6 ps slow, +9.5 ps fast; hold +8.5 and +1.2 ps; shift hold +32.3 and +5.9 ps | runs/make_signoff_5.rst, runs/top_eco_2.rst |
-| clock pin slew | 60 ps at typical | channel at most 39.9 ps; top at most 32.6 ps | runs/make_signoff_5.rst |
-| slew | 320 ps | both levels met; top worst 314.3 ps (fifth pass before its ECO 2 pins, 396.5 ps) | runs/make_signoff_5.rst |
-| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_5.rst |
-| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_5.rst |
-| DRC, LVS | no error beyond a stock block's | both levels pass both | runs/make_signoff_5.rst |
-| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_5.rst |
-| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_5.rst) |
+| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_6.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, DRC finds 2 markers of M6.W.3 in 360 of 1,800 windows (release 1.0: SIGNOFF PASS) | runs/make_signoff_6.rst |
+| channel setup and hold, both modes | slack >= 0, every corner | setup +12.3 ps (slow), hold +4.7 ps (fast) | runs/make_signoff_6.rst |
+| top functional setup | slack >= 0 | +7.3 ps (slow), +10.5 ps (fast) | runs/make_signoff_6.rst |
+| top functional hold | slack >= 0 | +13.7 ps (slow), +9.8 ps (fast) | runs/make_signoff_6.rst |
+| top shift-mode hold | slack >= 0 | +26.6 ps (slow), +9.8 ps (fast); lane pins excepted with their proof | runs/make_signoff_6.rst, runs/top_shift_5.rst |
+| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -48.3 and -2.0 ps (slow); sign-off's lane budgets met | runs/make_signoff_6.rst, doc/lane_skew.rst |
+| fwd_clk spread | 150 ps (plan: about 20) | 28.1 ps slow | runs/make_signoff_6.rst, doc/lane_skew.rst |
+| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 233.9 to 235.6 ps, 1.7 ps apart | runs/make_signoff_6.rst |
+| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 265.7 to 265.9 ps mean, 88.7 ps skew with OCV | runs/make_signoff_6.rst |
+| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 540.8 ps and 119.4 ps (slow): skew missed; 357.5 and 87.8 ps (fast) | runs/make_signoff_6.rst |
+| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.4 ps; 65.8 ps (slow), 39.0 to 39.2 ps (fast) | runs/make_signoff_6.rst |
+| flat timing of the whole chip | slack >= 0 | setup +7.3 ps slow, +10.5 ps fast; hold +13.7 and +4.7 ps; shift hold +29.4 and +8.6 ps | runs/make_signoff_6.rst |
+| clock pin slew | 60 ps at typical | top at most 27.4 ps; channel passes | runs/make_signoff_6.rst |
+| slew | 320 ps | both levels met; top worst 312.8 ps | runs/make_signoff_6.rst |
+| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_6.rst |
+| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_6.rst |
+| DRC, LVS | no error beyond a stock block's | channel passes both; top passes LVS and fails DRC on 2 markers | runs/make_signoff_6.rst |
+| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_6.rst |
+| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_6.rst) |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
 | lowest core_clk to smp_clk ratio | (measured) | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
-| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_5.rst |
-| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_5.rst |
-| utilization | 52% | channel 54.2%, top 54.4% | runs/make_signoff_5.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_6.rst |
+| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_6.rst |
+| utilization | 52% | channel 54.3%, top 54.4% | runs/make_signoff_6.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% | runs/make_signoff_5.rst |
-| coverage | 90% of lines and branches | channel passes; top 99.7% / 99.6% | runs/chan_signoff_5.rst, runs/top_signoff_5.rst |
-| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 27 of 30 and 19 of 20 | runs/make_signoff_5.rst, doc/verification.rst |
-| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_5.rst |
-| channel timing view against flat timing | within each tree's tolerance | all 616 functional and 392 shift figures a corner within it, largest +97.1 ps against 110.6 ps | runs/make_signoff_5.rst, runs/model_check_2.rst |
+| SLVT share | <= 32% of cells | 0% | runs/make_signoff_6.rst |
+| coverage | 90% of lines and branches | channel passes; top 99.7% / 99.6% | runs/make_signoff_6.rst |
+| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | runs/make_signoff_6.rst, doc/verification.rst |
+| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_6.rst |
+| channel timing view against flat timing | within each tree's tolerance | functional pass at both corners; shift mode at the slow corner misses at `scan_in[3]`, +119.4 ps against 109.5 ps | runs/make_signoff_6.rst |
 
 ## RTL freeze and revision 1
 
@@ -77,9 +79,12 @@ pass on the revised RTL.
 Release 1.0 is commit a5c22f9. Both levels give SIGNOFF PASS on the layout of
 its run from a clean checkout (runs/make_signoff_5.rst), and `make handoff`
 builds the hand-off views from it. **The design is not signed off:** the
-project's clock check misses the specification's `core_clk` skew, 142.3 ps at
-the slow corner and 102.6 ps at the fast corner against 100 ps, so neither level
-was run with `--release`. Every other project check passes in the same run.
+project's clock check misses the specification's `core_clk` skew, so neither
+level was run with `--release`. The latest whole run, of commit 9946e11
+(runs/make_signoff_6.rst), brings that skew from 142.3 ps to 119.4 ps at the
+slow corner and passes it at the fast corner (87.8 ps), but its top fails
+sign-off's DRC on two markers and the model check in shift mode, so it is not
+a release.
 
 Closed:
 
@@ -89,46 +94,52 @@ Closed:
 - the RTL of both levels at full size (`rtl/`), revised, and the top-level bench
   with its runs, the restart run in CI and the gearbox probe (`tb/`,
   `scripts/run_bench.sh`), with coverage above 90% at both levels;
+- the top's mutant in `ultx_stall` (`words_one` stuck at 0) is caught by the
+  draw: `drain` is in the bench's list, with `reset_core` now taking both reset
+  cases, and both pass on the netlists of both levels (runs/top_drain_5.rst,
+  runs/make_signoff_6.rst);
 - the four-state reset check, both modes' constraints of both levels with the
   shift-mode exceptions and their proof (`make check-shift-exceptions`), and the
   scan chains with lockup latches wherever a chain changes tree;
 - the lane port, whose bits meet the window at both corners with the four
-  `fwd_clk` within 28.0 ps;
-- both levels routed and signed off from an empty `build/`, the top repaired by
-  the ECO stage of the make chain (`make top-eco`, runs/top_eco_1.rst,
-  runs/top_eco_2.rst);
-- flat timing of the whole chip in both modes at both corners: the shift-mode
-  hold at `u_gearbox/push` (-0.8 ps in runs/checks_6.rst) is +5.9 ps after one
-  delay cell in the ECO stage;
-- `smp_clk` skew in every channel: 66.6 ps at the slow corner against 80 ps, with
-  the clock check now removing the shared tree's pessimism by pin, as timing
-  does (runs/clock_check_1.rst);
-- the channel's timing views, written one corner a session with the scan arcs,
-  and their check against flat timing (`make check-model`);
+  `fwd_clk` within 28.1 ps;
+- both levels routed from an empty `build/`, the top repaired by the ECO stage
+  of the make chain (`make top-eco`, runs/top_eco_1.rst, runs/top_eco_2.rst);
+- flat timing of the whole chip in both modes at both corners;
+- `smp_clk` skew in every channel: 65.8 ps at the slow corner against 80 ps
+  (runs/clock_check_1.rst);
+- the channel's timing views, written one corner a session with the scan arcs;
 - the hand-off target (`make handoff`, doc/handoff.rst) and release 1.0.
 
 Open, each with its figures in `signoff/pending` and the records in `runs/`:
 
-- `core_clk` skew across the hierarchy (above). Inside each channel the gated
-  branches spread 107.8 ps with OCV against the plan's 50 ps, since the tree
-  step's delay pass leaves branches up to one delay cell (32 to 40 ps) early.
-  Its reads between edits were wrong, and with that fixed after the release
-  (d4a1f1d) the routed channel spreads 97.0 ps and the flat skew falls to
-  132.5 ps around the top of runs/make_signoff_4.rst (runs/tree_chan_24.rst).
-  At the top, four precoder registers come 40 ps before the rest on a lightly
-  loaded branch (runs/clock_check_1.rst). Insertion is 541.9 ps, within the
-  specification's 600 ps but over the plan's 500, and the trunk reaches the
-  channel pins at 232 to 235 ps against the plan's 200.
-- The bench's `drain` run, which catches the top's mutant in `ultx_stall` that
-  survived the fifth pass's draw, and `reset_core`, which now also takes both
-  resets together, have not yet run on the netlists (runs/top_drain_5.rst).
+- `core_clk` skew across the hierarchy, 119.4 ps at the slow corner. The tree
+  step now keeps a delay cell ahead of an early branch or leaf up to the
+  latest branch, and aims the top at the partitions' registers, which brought
+  each channel to 88.7 ps with OCV (plan 50 ps) and the top's registers to
+  470.7 to 521.1 ps (runs/tree_chan_30.rst). Two causes remain. The channel's
+  input lockup latch `scan_lockup_in_1` closes on the falling edge, which comes
+  16 ps after the latest flop; commit cbba1cc moves such a latch up a level,
+  and with it the routed channel reads 73.9 ps and the hierarchy 106.2 ps
+  around the same top (a `make check-clocks` run, not a sign-off run). The
+  top's registers lie 13 ps before the channels', since the tree step takes
+  the partition's latency from its view, midway between early and late, and
+  reads its own registers late. Insertion is 540.8 ps, within the
+  specification's 600 ps but over the plan's 500.
+- The top's DRC: two M6.W.3 markers on an M6 wire across the layer at twice
+  the minimum width, taken to be the `core_clk` trunk's. Commit db65f1b keeps
+  the trunk's M6 at its minimum width.
+- The model check in shift mode at the slow corner: the channel view's setup
+  slack at `scan_in[3]` lies 116.9 to 119.4 ps above flat timing's against a
+  tolerance of 109.5 ps (97.1 ps in release 1.0). Not yet investigated.
 - Both levels are over their planned sizes (channel 51,742 cells against 26,000,
   top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
   ratio is 1.39:1 (doc/floorplan.rst).
 
-Commit d4a1f1d and later change the channel's tree step, which the release's
-databases were not built with: `make signoff` at those commits rebuilds both
-levels, and their sign-off figures are not yet measured.
+Commits cbba1cc and db65f1b change the tree step and the top's trunk rule
+after the run of 9946e11. No whole run has been made with them, and `make
+signoff` at those commits rebuilds the channel from its tree stage and the top
+from synthesis.
 
 ## Use
 
@@ -145,7 +156,7 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers). It took 34 minutes on a clean clone of a5c22f9, at the lowest priority beside the release run. Other targets:
+layers). It took 36 minutes on a clean clone of e1d0779, at the lowest priority beside a whole run. Other targets:
 
 | target | what it does |
 |---|---|
