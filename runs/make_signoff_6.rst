@@ -184,8 +184,11 @@ The model check's shift-mode miss is at the channel's ``scan_in[3]``, whose
 path ends at the ``smp_clk`` chain's input latch. The difference between the
 view and flat timing grew from 97.1 ps to 117.9 to 119.4 ps while the
 tolerance, the ``smp_clk`` tree's spread in the channel plus the edge
-allowance, stayed near 110 ps. Its cause was not investigated in this run.
-The setup slack there is about 2.8 ns in both.
+allowance, stayed near 110 ps. At ``u_chan0`` the flat figure moved from
+3,013.5 to 3,021.7 ps and the view's from 3,110.6 to 3,139.6 ps, while the
+latch's ``smp_clk`` arrival stayed at 366 ps, so the view's own constraint at
+that pin moved by about 21 ps. Its cause was not investigated further. The
+setup slack there is about 2.8 ns in both.
 
 Release
 -------
