@@ -175,10 +175,12 @@ registers' late mean (235.6 ps to the pin and 265.9 ps behind it). The tree step
 aims the top at the partition's latency from its view, which is
 ``mean_clock_arrival``, midway between the early and the late arrival, while
 it reads the top's own registers late. Balanced to the channels' late mean,
-the top's earliest registers would no longer be the hierarchy's earliest. A
-view latency taken late from the channel alone read 275.1 ps, 9 ps more than
-the channel in place, so the right figure is not yet settled, and the change
-was not made.
+the top's earliest registers would no longer be the hierarchy's earliest. On
+this run's channel alone, with its own constraints and wires, the registers'
+mean late arrival is 273.6 ps and ``mean_clock_arrival`` gives 253.6 ps, while
+in place the late mean behind the pin is 265.9 ps. Neither figure of the
+channel alone matches the channel in place, so the right one is not yet
+settled, and the change was not made.
 
 The model check's shift-mode miss is at the channel's ``scan_in[3]``, whose
 path ends at the ``smp_clk`` chain's input latch. The difference between the
