@@ -21,7 +21,7 @@ import time
 
 # results of each stage, by file name prefix
 PREFIXES = {
-    "synth": ("1_",),
+    "synth": ("clock_period", "1_"),
     "floorplan": ("2_",),
     "place": ("3_",),
     "cts": ("4_",),
