@@ -188,9 +188,11 @@ view and flat timing grew from 97.1 ps to 117.9 to 119.4 ps while the
 tolerance, the ``smp_clk`` tree's spread in the channel plus the edge
 allowance, stayed near 110 ps. At ``u_chan0`` the flat figure moved from
 3,013.5 to 3,021.7 ps and the view's from 3,110.6 to 3,139.6 ps, while the
-latch's ``smp_clk`` arrival stayed at 366 ps, so the view's own constraint at
-that pin moved by about 21 ps. Its cause was not investigated further. The
-setup slack there is about 2.8 ns in both.
+latch's ``smp_clk`` arrival stayed at 366 ps. The view's setup arc at
+``scan_in[3]`` itself moved by 2 ps only (58.5 to 56.4 ps against the rising
+edge of ``smp_clk``), so the change lies in how the view and flat timing see
+the rest of the path, which was not traced. The setup slack there is about
+2.8 ns in both.
 
 Release
 -------
