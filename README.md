@@ -156,7 +156,7 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers). It took 36 minutes on a clean clone of e1d0779, at the lowest priority beside a whole run. Other targets:
+layers). It took 43 minutes on a clean clone of 5541ec6, at the lowest priority beside a whole run. Other targets:
 
 | target | what it does |
 |---|---|
