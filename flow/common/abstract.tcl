@@ -37,11 +37,22 @@ if { $source == "6_final" } {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# the mean latency of each tree behind its pin, which the top's tree allows for
+# The mean latency of each tree behind its pin, which the top's tree allows
+# for. The top's tree step compares late arrivals at the slow corner, with the
+# derate, while mean_clock_arrival is midway between early and late, which
+# with derates symmetric about one is the underated figure: the file gives it
+# times the late derate. With the midway figure the top's registers were aimed
+# 13.8 ps before the channels' (make_signoff_6: 253.6 ps midway, 267.4 ps late
+# mean behind the pin in place, 253.6 x 1.05 = 266.3 ps).
+set late_derates [regexp -all -inline -line {^set_timing_derate -late ([0-9.]+)$} $text]
+if { [llength $late_derates] != 2 } {
+  error "the SDC gives [expr {[llength $late_derates] / 2}] plain late derates, not one"
+}
+set late_derate [lindex $late_derates 1]
 set latency [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_latency.tcl w]
 puts $latency "set partition_latency \[dict create\
-  core_clk [format %.1f [mean_clock_arrival core_clk]]\
-  smp_clk [format %.1f [mean_clock_arrival smp_clk]]\]"
+  core_clk [format %.1f [expr {[mean_clock_arrival core_clk] * $late_derate}]]\
+  smp_clk [format %.1f [expr {[mean_clock_arrival smp_clk] * $late_derate}]]\]"
 close $latency
 
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
