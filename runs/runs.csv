@@ -154,6 +154,8 @@ tree_chan_35,ultx_chan,clock tree step with open-high latches read by their fall
 tree_top_44,ultx_top,clock tree step with open-high latches read by their falling edge including the half period (not kept),,,,,,,,,tree_chan_30.rst
 tree_chan_36,ultx_chan,clock tree step: late open-high latches on the net above their leaf (skew with the derates 62.6 ps),,,,,,,,,tree_chan_30.rst
 tree_top_45,ultx_top,clock tree step: late open-high latches on the net above their leaf (skew with the derates 85.3 ps),,,,,,,,,tree_chan_30.rst
+tree_top_46,ultx_top,clock tree step: channel latency times the late derate (common arrival 488.7 -> 503.0 ps; skew with the derates 72.5 ps),,,,,,,,,tree_top_46.rst
+model_trace_1,chip,timing reports of the model check's two sessions at u_chan1/scan_in[3] in shift mode on the layouts of 9946e11 (difference 119.4 ps = 18.9 ps reference register + 100.5 ps view arc ending at the input latch),,,,,,,,,model_check_3.rst
 chan_signoff_8,ultx_chan,sign-off in the run of 9946e11 (SIGNOFF PASS; setup +12.3 ps slow; hold +4.7 ps fast),0.01226,0,0.004745,,0,7854.8,54.3,51742,make_signoff_6.rst
 top_signoff_8,ultx_top,sign-off in the run of 9946e11 (SIGNOFF FAIL: drc M6.W.3 2 markers; all else passes),0.007294,0,0.009753,,2,5840.3,54.4,36043,make_signoff_6.rst
 checks_8,chip,project checks in the run of 9946e11 (FAIL: core_clk skew 119.4 ps slow; model check shift slow at scan_in[3]; all others pass),0.0073,0,0.0047,,,,,,make_signoff_6.rst

@@ -1,0 +1,83 @@
+Model check in shift mode: the path at ``scan_in[3]`` taken apart
+===================================================================
+
+``make check-model`` in the run of 9946e11 (runs/make_signoff_6.rst) failed in
+shift mode at the slow corner at ``scan_in[3]`` of all four channels:
+
+.. code-block:: text
+
+   FAIL shift slow u_chan1/scan_in[3] setup slack: model 2902.6 ps, flat 2783.2 ps, difference +119.4 ps, tolerance 109.5 ps
+
+Run ``model_trace_1``: the same two sessions as the check (the top with the
+channel's slow view, and flat timing of both netlists), shift constraints, slow
+corner, on that run's routed layouts, each with ``report_checks -path_delay max
+-through [get_pins u_chan1/scan_in[3]] -format full_clock_expanded``; flat,
+also the path that starts at the latch's output, which is where the check
+judges an input whose worst path is a latch check. Nothing was changed.
+
+The path
+--------
+
+Both sessions time the same path: ``scan_in[7]`` of the top (an input delay of
+1500 ps against ``scan_clk``), five repeaters across the top, then inside the
+channel an input buffer and two repeaters to ``scan_lockup_in_3`` (a DHLx1, open
+while the clock is high), whose output feeds ``u_lane_tx/lane_data[9]/SI``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - model session
+     - flat session
+   * - register that the input delay counts from, and its clock arrival
+     - ``u_frontend/u_gearbox/offset[1]``, 563.7 ps
+     - ``u_chan1/u_ifft/advance_q``, 582.6 ps
+   * - arrival at the channel's pin
+     - 2454.8 ps
+     - 2473.7 ps
+   * - inside the channel
+     - the view's setup arc to ``smp_clk``: 56.4 ps
+     - 205.4 ps to the latch's D, where it borrows 2134.5 ps; the latch's
+       D to Q 35.3 ps, a hold buffer 26.1 ps, to the flop's SI at 2740.5 ps;
+       the flop's clock at 5569.5 ps, 130.7 ps behind the channel's pin;
+       setup 20.8 ps
+   * - slack
+     - 2902.6 ps
+     - 2783.2 ps
+
+Cause
+-----
+
+The 119.4 ps are two parts:
+
+* 18.9 ps from the input delay's reference. The top's constraints count port
+  budgets from the register nearest the mean clock arrival of the registers
+  that a session sees (``at_mean_arrival``). The model session sees only the
+  top's registers, whose mean stood 13 ps before the channels' in that run
+  (runs/make_signoff_6.rst), and picks a top register; flat timing sees all of
+  them and picks a channel register 18.9 ps later.
+* 100.5 ps inside the channel. Flat, the channel's share of the setup check is
+  the data path from the pin to the flop, plus the flop's setup, less the
+  clock path from the pin to the flop: 266.8 + 20.8 − 130.7 = 156.9 ps. The
+  view gives 56.4 ps. Ended at the latch's D instead, as if the latch were a
+  register that captures on its opening edge, the same sum is
+  205.4 − 7.3 − 130.7 = 67.4 ps, within 11 ps of the view (its session drives
+  the pin with an ideal transition; in place the pin sees 74.9 ps). The view's
+  arc therefore stops at the latch, and the 89.5 ps from the latch onwards
+  (its D to Q, the hold buffer, and the flop's setup against the latch's
+  −7.3 ps) are not in it.
+
+The second part is how ``write_timing_model`` folds a latch that borrows; the
+shift-mode slack there is about 2,800 ps in both sessions, so the view's
+optimism hides no miss at the top. In release 1.0 the same path differed by
+97.1 ps, within its tolerance of 110.6 ps; the first part has grown since, as
+the top's registers moved earlier relative to the channels'.
+
+What was done
+-------------
+
+Commit dca7e92 gives the top's tree the channel's latency as a late figure
+(runs/tree_top_46.rst), which aims the top's registers at the channels' mean.
+That is expected to bring the two sessions' reference registers closer and so
+shrink the first part; the second part stays. The check, its tolerance and the
+views' arcs are unchanged. The outcome is in the record of the next whole run.
