@@ -19,9 +19,12 @@ top's registers at a late mean of about 488 ps and the channels' at about
 with the 1.05 derate, at the slow corner. It takes the channel's registers as
 the partition pins' arrival plus the latency in the view's file, and the view
 wrote ``mean_clock_arrival``, which is midway between early and late: the
-channel alone gave 253.6 ps there, against 267.4 ps late mean behind the pin in
-place. With early and late derates of 0.95 and 1.05, midway is the underated
-figure, and 253.6 x 1.05 = 266.3 ps.
+channel alone gave 253.6 ps there, against 265.9 ps late mean behind the pin in
+place (runs/make_signoff_6.rst). With early and late derates of 0.95 and 1.05,
+midway is the figure without derates, and 253.6 x 1.05 = 266.3 ps. For the channel
+of 5541ec6 the view now gives 267.9 ps (255.1 ps midway), against 267.4 ps
+behind the pin in place around the top of 9946e11 (make check-clocks on the
+two, runs/make_signoff_6.rst).
 
 Read from that report with the check's own pairing (``worst_skew`` of
 scripts/check_clocks.py) on the dump of the routed layouts, a uniform shift

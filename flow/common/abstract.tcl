@@ -40,10 +40,10 @@ set_clock_latency -source 0 [all_clocks]
 # The mean latency of each tree behind its pin, which the top's tree allows
 # for. The top's tree step compares late arrivals at the slow corner, with the
 # derate, while mean_clock_arrival is midway between early and late, which
-# with derates symmetric about one is the underated figure: the file gives it
+# with derates symmetric about one is the figure without them: the file gives it
 # times the late derate. With the midway figure the top's registers were aimed
-# 13.8 ps before the channels' (make_signoff_6: 253.6 ps midway, 267.4 ps late
-# mean behind the pin in place, 253.6 x 1.05 = 266.3 ps).
+# about 13 ps before the channels' (make_signoff_6: 253.6 ps midway, 265.9 ps
+# late mean behind the pin in place, 253.6 x 1.05 = 266.3 ps).
 set late_derates [regexp -all -inline -line {^set_timing_derate -late ([0-9.]+)$} $text]
 if { [llength $late_derates] != 2 } {
   error "the SDC gives [expr {[llength $late_derates] / 2}] plain late derates, not one"
