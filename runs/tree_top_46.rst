@@ -73,3 +73,8 @@ late derate (an SDC without exactly one such line stops the view's session).
 
 The channel's own tree is unchanged (its tree step reads no latency). The
 routed figures are in the record of the next whole run.
+
+Global route of this database was started at four threads beside the whole run
+of dca7e92 and stopped during its hold repair (630 endpoints below the margin,
+477 hold buffers, against 577 and 437 in the run of 9946e11), since that run
+builds the same tree (its tree step printed the same figures) and routes it.
