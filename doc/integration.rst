@@ -770,10 +770,14 @@ not signed off: the project's clock check misses the specification's
    * - ``core_clk`` skew
      - 142.3 ps (slow) and 102.6 ps (fast) against 100 ps. The gated branches
        inside each channel spread 107.7 to 107.8 ps with OCV against the plan's
-       50 ps. The tree step of 9946e11 brings the routed channel to 88.7 ps
-       and the flat skew to 119.4 ps (slow) and 87.8 ps (fast), in a run whose
-       top fails sign-off's DRC on two markers, so no release is built on it.
-     - runs/make_signoff_5.rst, runs/make_signoff_6.rst
+       50 ps. The tree step of 9946e11 brought the routed channel to 88.7 ps
+       and the flat skew to 119.4 ps (slow) and 87.8 ps (fast). The run of
+       dca7e92 (input latches up a level, the trunk's M6 at minimum width, the
+       top aimed at the channels' late latency) brings them to 73.9 ps inside
+       each channel and 103.6 ps (slow) and 80.8 ps (fast) flat; the slow
+       corner still misses, by 3.6 ps.
+     - runs/make_signoff_5.rst, runs/make_signoff_6.rst,
+       runs/make_signoff_7.rst
 
 The table below gives the other open points.
 
@@ -784,10 +788,10 @@ The table below gives the other open points.
      - figure
      - run
    * - plan's ``core_clk`` budgets
-     - the trunk reaches the channel pins at 232.0 to 234.7 ps against 200 ps,
-       and the whole hierarchy's insertion is 541.9 ps against 500 ps (slow).
+     - the trunk reaches the channel pins at 234.0 to 239.6 ps against 200 ps,
+       and the whole hierarchy's insertion is 532.5 ps against 500 ps (slow).
        Both are within the specification.
-     - runs/make_signoff_5.rst
+     - runs/make_signoff_7.rst
    * - static drop left to the chip
      - the levels' shares take the whole 3%, and at least 0.38% is left with
        both levels of the fifth pass

@@ -81,3 +81,9 @@ Commit dca7e92 gives the top's tree the channel's latency as a late figure
 That is expected to bring the two sessions' reference registers closer and so
 shrink the first part; the second part stays. The check, its tolerance and the
 views' arcs are unchanged. The outcome is in the record of the next whole run.
+
+Outcome (runs/make_signoff_7.rst): in the run of dca7e92 the difference is
+116.9 to 120.5 ps. The first part did not shrink: the two sessions' reference
+registers lie 19.5 ps apart (``g_antenna[0].u_grid_reader/reader_position[4]``
+at 564.8 ps in the model session, ``u_chan2/u_ifft/g_pair[5].u_first/position[6]``
+at 584.3 ps flat), and the view's arc is 58.2 ps.
