@@ -48,6 +48,8 @@ the run of 9946e11 (runs/make_signoff_6.rst) the commit carries:
      - ``signoff run signoff/ultx_top.toml -j 14 --record`` again on the same
        layout, at commit b372b55, which removes the pending row that the
        first run found empty
+   * - 12:21
+     - the top: SIGNOFF PASS, 29 checks passed
 
 Sign-off
 --------
@@ -68,7 +70,18 @@ of the run of 9946e11: an M6 segment from 279.276 to 279.372 um at
 trunk as the earlier record had taken it; the rule of db65f1b covers every
 trunk net of both clocks.
 
-SIGNOFF_TOP_2
+The top's run again on the same layout, at b372b55, which removes only that
+row (``signoff run signoff/ultx_top.toml -j 14 --record``, 35 min):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2100 s
+           note: the deck ran on 360 of the die's 1800 windows; --seed draws others
+           note: 148779 markers lie in 18 rules that stock blocks break too, and are not judged
+   SIGNOFF PASS ultx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures below are the first run's; the second run read the same layout and
+views.
 
 .. list-table::
    :header-rows: 1
@@ -214,4 +227,9 @@ by 1.1 ps only. Why the top's ``scan_clk`` mean moved so much less than its
 Release
 -------
 
-SIGNOFF_RELEASE
+Both levels give SIGNOFF PASS on this layout, the top's in the second run.
+The project's clock check misses the specification's ``core_clk`` skew by
+3.6 ps at the slow corner, and the model check fails in shift mode at
+``scan_in[3]``, so this run is not a release and neither level was run with
+``--release``. Release 1.0 (commit a5c22f9, runs/make_signoff_5.rst) remains
+the released design.

@@ -163,7 +163,7 @@ make_signoff_6,chip,make signoff and make handoff from a clean clone of 9946e11 
 handoff_5,chip,hand-off folder of the run of 9946e11 (PASS: 32 views; not a release),,,,,,,,,make_signoff_6.rst
 chan_signoff_9,ultx_chan,sign-off in the run of dca7e92 (SIGNOFF PASS; setup +15.6 ps slow; hold +4.9 ps fast),0.015587,0,0.004908,,0,7855.1,54.3,51742,make_signoff_7.rst
 top_signoff_9,ultx_top,sign-off in the run of dca7e92 (SIGNOFF FAIL: drc on the stale pending row ultx_top:drc only; no marker beyond the stock blocks' rules),0.006389,0,0.006622,,0,5851.4,54.4,36043,make_signoff_7.rst
-top_signoff_10,ultx_top,sign-off again on the layout of dca7e92 at b372b55 without the stale row (TOP2_RESULT),0.006389,0,0.006622,,0,5851.4,54.4,36043,make_signoff_7.rst
+top_signoff_10,ultx_top,sign-off again on the layout of dca7e92 at b372b55 without the stale row (SIGNOFF PASS: 29 passed),0.006389,0,0.006622,,0,5851.4,54.4,36043,make_signoff_7.rst
 checks_9,chip,project checks in the run of dca7e92 (FAIL: core_clk skew 103.6 ps slow; model check shift slow at scan_in[3] 120.5 ps against 109.4 ps; all others pass),0.0064,0,0.0049,,,,,,make_signoff_7.rst
 make_signoff_7,chip,make signoff and make handoff from a clean clone of dca7e92 (channel SIGNOFF PASS; top drc only on a stale pending row; clock and model checks fail),0.0064,0,0.0049,0,0,,,,make_signoff_7.rst
 handoff_6,chip,hand-off folder of the run of dca7e92 (PASS: 32 views; not a release),,,,,,,,,make_signoff_7.rst

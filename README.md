@@ -15,46 +15,49 @@ copies of `ultx_chan` with ten SRAMs each.
 
 Release 1.0 is commit a5c22f9 (tag `release-1.0`, runs/make_signoff_5.rst),
 with both levels signed off and every project check passing but the clock
-check. The figures below come from the latest whole run, runs/make_signoff_6.rst:
-`make signoff` and `make handoff` once, on a clean clone of commit 9946e11
-with an empty `build/`. That run is not a release, since the top's sign-off
-fails on two DRC markers. Figures of other runs name their record. The
-memories have typical-only timing views, so every path through a memory is an
-estimate.
+check. The figures below come from the latest whole run, runs/make_signoff_7.rst:
+`make signoff`, `make handoff` and `make flow-images` once, on a clean clone of
+commit dca7e92 with an empty `build/`, and then `signoff run` of the top again
+on the same layout at commit b372b55, which only removes the pending row that
+the first run found empty. Both levels give SIGNOFF PASS on that layout; the
+project's clock check (by 3.6 ps) and model check fail, so it is not a release.
+Figures of other runs name their
+record. The memories have typical-only timing views, so every path through a
+memory is an estimate.
 
-| target | specification | measured (commit 9946e11) | run |
+| target | specification | measured (commit dca7e92) | run |
 |---|---|---|---|
-| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_6.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, DRC finds 2 markers of M6.W.3 in 360 of 1,800 windows (release 1.0: SIGNOFF PASS) | runs/make_signoff_6.rst |
-| channel setup and hold, both modes | slack >= 0, every corner | setup +12.3 ps (slow), hold +4.7 ps (fast) | runs/make_signoff_6.rst |
-| top functional setup | slack >= 0 | +7.3 ps (slow), +10.5 ps (fast) | runs/make_signoff_6.rst |
-| top functional hold | slack >= 0 | +13.7 ps (slow), +9.8 ps (fast) | runs/make_signoff_6.rst |
-| top shift-mode hold | slack >= 0 | +26.6 ps (slow), +9.8 ps (fast); lane pins excepted with their proof | runs/make_signoff_6.rst, runs/top_shift_5.rst |
-| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -48.3 and -2.0 ps (slow); sign-off's lane budgets met | runs/make_signoff_6.rst, doc/lane_skew.rst |
-| fwd_clk spread | 150 ps (plan: about 20) | 28.1 ps slow | runs/make_signoff_6.rst, doc/lane_skew.rst |
-| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 233.9 to 235.6 ps, 1.7 ps apart | runs/make_signoff_6.rst |
-| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 265.7 to 265.9 ps mean, 88.7 ps skew with OCV | runs/make_signoff_6.rst |
-| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 540.8 ps and 119.4 ps (slow): skew missed; 357.5 and 87.8 ps (fast) | runs/make_signoff_6.rst |
-| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.4 ps; 65.8 ps (slow), 39.0 to 39.2 ps (fast) | runs/make_signoff_6.rst |
-| flat timing of the whole chip | slack >= 0 | setup +7.3 ps slow, +10.5 ps fast; hold +13.7 and +4.7 ps; shift hold +29.4 and +8.6 ps | runs/make_signoff_6.rst |
-| clock pin slew | 60 ps at typical | top at most 27.4 ps; channel passes | runs/make_signoff_6.rst |
-| slew | 320 ps | both levels met; top worst 312.8 ps | runs/make_signoff_6.rst |
-| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_6.rst |
-| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_6.rst |
-| DRC, LVS | no error beyond a stock block's | channel passes both; top passes LVS and fails DRC on 2 markers | runs/make_signoff_6.rst |
-| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_6.rst |
-| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_6.rst) |
+| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_7.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (second run on the same layout; the first failed only on its stale pending row) | runs/make_signoff_7.rst |
+| channel setup and hold, both modes | slack >= 0, every corner | setup +15.6 ps (slow), hold +4.9 ps (fast) | runs/make_signoff_7.rst |
+| top functional setup | slack >= 0 | +6.4 ps (slow), +10.5 ps (fast) | runs/make_signoff_7.rst |
+| top functional hold | slack >= 0 | +13.8 ps (slow), +6.6 ps (fast) | runs/make_signoff_7.rst |
+| top shift-mode hold | slack >= 0 | +26.8 ps (slow), +6.6 ps (fast); lane pins excepted with their proof | runs/make_signoff_7.rst, runs/top_shift_5.rst |
+| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -48.2 and -1.9 ps (slow); sign-off's lane budgets met | runs/make_signoff_7.rst, doc/lane_skew.rst |
+| fwd_clk spread | 150 ps (plan: about 20) | 28.1 ps slow, 14.5 ps fast | runs/make_signoff_7.rst, doc/lane_skew.rst |
+| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 234.0 to 239.6 ps, 5.6 ps apart | runs/make_signoff_7.rst |
+| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 267.1 to 268.2 ps mean, 73.9 ps skew with OCV | runs/make_signoff_7.rst |
+| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 532.5 ps and 103.6 ps (slow): skew missed; 360.3 and 80.8 ps (fast) | runs/make_signoff_7.rst |
+| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.8 ps; 65.7 ps (slow), 39.0 to 39.2 ps (fast) | runs/make_signoff_7.rst |
+| flat timing of the whole chip | slack >= 0 | setup +6.4 ps slow, +10.5 ps fast; hold +13.8 and +4.9 ps; shift hold +32.5 and +8.7 ps | runs/make_signoff_7.rst |
+| clock pin slew | 60 ps at typical | top at most 27.9 ps; channel passes | runs/make_signoff_7.rst |
+| slew | 320 ps | both levels met | runs/make_signoff_7.rst |
+| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_7.rst |
+| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_7.rst |
+| DRC, LVS | no error beyond a stock block's | both levels pass both (the top's DRC on 360 of 1,800 windows) | runs/make_signoff_7.rst |
+| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_7.rst |
+| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_7.rst) |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
 | lowest core_clk to smp_clk ratio | (measured) | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
-| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_6.rst |
-| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_6.rst |
-| utilization | 52% | channel 54.3%, top 54.4% | runs/make_signoff_6.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_7.rst |
+| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_7.rst |
+| utilization | 52% | channel 54.3%, top 54.4% | runs/make_signoff_7.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% | runs/make_signoff_6.rst |
-| coverage | 90% of lines and branches | channel passes; top 99.7% / 99.6% | runs/make_signoff_6.rst |
-| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | runs/make_signoff_6.rst, doc/verification.rst |
-| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_6.rst |
-| channel timing view against flat timing | within each tree's tolerance | functional pass at both corners; shift mode at the slow corner misses at `scan_in[3]`, +119.4 ps against 109.5 ps | runs/make_signoff_6.rst |
+| SLVT share | <= 32% of cells | 0% | runs/make_signoff_7.rst |
+| coverage | 90% of lines and branches | channel passes; top 99.7% of lines, 99.6% of branches by its own bench | runs/make_signoff_7.rst |
+| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | runs/make_signoff_7.rst, doc/verification.rst |
+| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_7.rst |
+| channel timing view against flat timing | within each tree's tolerance | functional pass at both corners; shift mode at the slow corner misses at `scan_in[3]`, +120.5 ps against 109.4 ps (cause in runs/model_check_3.rst) | runs/make_signoff_7.rst |
 
 ## RTL freeze and revision 1
 
@@ -80,11 +83,11 @@ Release 1.0 is commit a5c22f9. Both levels give SIGNOFF PASS on the layout of
 its run from a clean checkout (runs/make_signoff_5.rst), and `make handoff`
 builds the hand-off views from it. **The design is not signed off:** the
 project's clock check misses the specification's `core_clk` skew, so neither
-level was run with `--release`. The latest whole run, of commit 9946e11
-(runs/make_signoff_6.rst), brings that skew from 142.3 ps to 119.4 ps at the
-slow corner and passes it at the fast corner (87.8 ps), but its top fails
-sign-off's DRC on two markers and the model check in shift mode, so it is not
-a release.
+level was run with `--release`. The latest whole run, of commit dca7e92
+(runs/make_signoff_7.rst), gives SIGNOFF PASS at both levels (the top's after
+the stale pending row was removed, on the same layout) and brings that skew
+to 103.6 ps at the slow corner (80.8 ps fast), 3.6 ps over; the model check
+still fails in shift mode. It is not a release, since the clock check fails.
 
 Closed:
 
@@ -106,40 +109,42 @@ Closed:
 - both levels routed from an empty `build/`, the top repaired by the ECO stage
   of the make chain (`make top-eco`, runs/top_eco_1.rst, runs/top_eco_2.rst);
 - flat timing of the whole chip in both modes at both corners;
-- `smp_clk` skew in every channel: 65.8 ps at the slow corner against 80 ps
+- `smp_clk` skew in every channel: 65.7 ps at the slow corner against 80 ps
   (runs/clock_check_1.rst);
 - the channel's timing views, written one corner a session with the scan arcs;
+- the top's DRC: the two M6.W.3 markers of the run of 9946e11 lay on
+  `smp_clk_split_net`, a trunk net whose rule widened M6; with the trunk's M6 at
+  its minimum width (db65f1b) the top's sign-off DRC finds no marker beyond the
+  stock blocks' rules (runs/make_signoff_7.rst);
 - the hand-off target (`make handoff`, doc/handoff.rst) and release 1.0.
 
 Open, each with its figures in `signoff/pending` and the records in `runs/`:
 
-- `core_clk` skew across the hierarchy, 119.4 ps at the slow corner. The tree
-  step now keeps a delay cell ahead of an early branch or leaf up to the
-  latest branch, and aims the top at the partitions' registers, which brought
-  each channel to 88.7 ps with OCV (plan 50 ps) and the top's registers to
-  470.7 to 521.1 ps (runs/tree_chan_30.rst). Two causes remain. The channel's
-  input lockup latch `scan_lockup_in_1` closes on the falling edge, which comes
-  16 ps after the latest flop; commit cbba1cc moves such a latch up a level,
-  and with it the routed channel reads 73.9 ps and the hierarchy 106.2 ps
-  around the same top (a `make check-clocks` run, not a sign-off run). The
-  top's registers lie 13 ps before the channels', since the tree step takes
-  the partition's latency from its view, midway between early and late, and
-  reads its own registers late. Insertion is 540.8 ps, within the
-  specification's 600 ps but over the plan's 500.
-- The top's DRC: two M6.W.3 markers on an M6 wire across the layer at twice
-  the minimum width, taken to be the `core_clk` trunk's. Commit db65f1b keeps
-  the trunk's M6 at its minimum width.
+- `core_clk` skew across the hierarchy, 103.6 ps at the slow corner against
+  100 ps (119.4 ps in the run of 9946e11, 142.3 ps in release 1.0). The input
+  lockup latches now move up a level where that brings them nearer (cbba1cc),
+  and the top aims at the channels' late latency (dca7e92): each channel reads
+  73.9 ps with OCV (plan 50 ps), and the top's earliest register moved from
+  406.0 to 413.2 ps. What remains: the trunk's split to `u_chan0` and
+  `u_chan2` reaches their pins 4.3 and 5.6 ps after the other split once
+  routed, taken to come from the narrower M6 of db65f1b (98.0 ps with those
+  two channels moved to the others' arrival, a reading of the dump, not a
+  run), and two of each channel's three input latches stayed at their leaf.
+  Insertion is 532.5 ps, within the specification's 600 ps but over the
+  plan's 500.
 - The model check in shift mode at the slow corner: the channel view's setup
-  slack at `scan_in[3]` lies 116.9 to 119.4 ps above flat timing's against a
-  tolerance of 109.5 ps (97.1 ps in release 1.0). Not yet investigated.
+  slack at `scan_in[3]` lies 116.9 to 120.5 ps above flat timing's against a
+  tolerance of about 109.4 ps. Traced (runs/model_check_3.rst): 19.5 ps come
+  from the two sessions' different reference registers for the port budget,
+  and about 100 ps from the view's arc, which `write_timing_model` ends at the
+  chain's input lockup latch although the latch borrows. The slack there is
+  about 2,800 ps in both.
 - Both levels are over their planned sizes (channel 51,742 cells against 26,000,
   top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
   ratio is 1.39:1 (doc/floorplan.rst).
 
-Commits cbba1cc and db65f1b change the tree step and the top's trunk rule
-after the run of 9946e11. No whole run has been made with them, and `make
-signoff` at those commits rebuilds the channel from its tree stage and the top
-from synthesis.
+Commits after dca7e92 change records, documents, a comment in
+`flow/common/abstract.tcl` and the pending rows only.
 
 ## Use
 
@@ -156,7 +161,7 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers). It took 43 minutes on a clean clone of 5541ec6, at the lowest priority beside a whole run. Other targets:
+layers). It took 38 minutes on a clean clone of 156b6f7, at the lowest priority beside a whole run. Other targets:
 
 | target | what it does |
 |---|---|
