@@ -53,7 +53,8 @@ foreach net [lsort -unique $::ultx_trunk_nets] {
 # top registers level with the partitions' registers
 # The partition's view gives the mean latency of its registers behind its
 # pin, so the top's own tree is delayed at its root until its registers'
-# mean arrival meets the partitions' pins plus that latency.
+# mean arrival meets the partitions' pins plus that latency, plus the
+# allowance that the common arrival of cts_balance.tcl takes too.
 source $::env(ULTX_PARTITION_LATENCY)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -67,7 +68,7 @@ foreach clock $::env(ULTX_LEVEL_CLOCKS) {
     }
   }
   set partition [mean [timed_arrivals $pins]]
-  set target [expr {$partition + [dict get $partition_latency $clock]}]
+  set target [expr {$partition + [dict get $partition_latency $clock] + $::env(ULTX_LEVEL_ALLOWANCE)}]
   set registers {}
   foreach inst [$block getInsts] {
     if { [is_register $inst] && [lindex [clock_depth [$inst findITerm CLK]] 1] == [dict get $::ultx_partition_roots $clock] } {
