@@ -130,10 +130,8 @@ for { set round 0 } { $round < $rounds } { incr round } {
 # At the top it is the partitions' registers', from their pins and the
 # latency that the partition's view gives behind them. Taken from the top's
 # latest branch, it put two delay buffers ahead of nearly every head, and the
-# top's registers 23 ps after the partitions' (make_signoff_5). The top adds
-# ULTX_LEVEL_ALLOWANCE, the routed layout's lag behind this step's estimate
-# (flow/ultx_top/config.mk). In a partition it is taken from the branches as
-# they stand.
+# top's registers 23 ps after the partitions' (make_signoff_5). In a
+# partition it is taken from the branches as they stand.
 if { $::env(ULTX_PARTITION_MASTER) == "" } {
   set arrivals [lsort -real [branch_arrivals $branches]]
   set target [lindex $arrivals [expr {int(round($::env(ULTX_BALANCE_QUANTILE) * ([llength $arrivals] - 1)))}]]
@@ -148,7 +146,7 @@ if { $::env(ULTX_PARTITION_MASTER) == "" } {
       lappend pins $inst_name/$pin_name
     }
   }
-  set target [expr {[mean [timed_arrivals $pins]] + [dict get $partition_latency $clock] + $::env(ULTX_LEVEL_ALLOWANCE)}]
+  set target [expr {[mean [timed_arrivals $pins]] + [dict get $partition_latency $clock]}]
 }
 
 # early branches and leaves delayed

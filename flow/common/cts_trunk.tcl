@@ -53,8 +53,9 @@ foreach net [lsort -unique $::ultx_trunk_nets] {
 # top registers level with the partitions' registers
 # The partition's view gives the mean latency of its registers behind its
 # pin, so the top's own tree is delayed at its root until its registers'
-# mean arrival meets the partitions' pins plus that latency, plus the
-# allowance that the common arrival of cts_balance.tcl takes too.
+# mean arrival meets the partitions' pins plus that latency, plus
+# ULTX_LEVEL_ALLOWANCE, the routed layout's lag behind this step's estimate
+# (flow/ultx_top/config.mk).
 source $::env(ULTX_PARTITION_LATENCY)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -85,6 +86,24 @@ foreach clock $::env(ULTX_LEVEL_CLOCKS) {
     estimate_parasitics -placement
     incr stages
   }
+  # root trim
+  # A delay stage moves the registers by about 25 ps. Then the tree's root
+  # cell takes the size, of ULTX_ROOT_CELLS, that brings their mean nearest
+  # the aim. Every one of them hangs behind it, so the tree moves as one and
+  # the balance below it is kept (each size moved all 4,057 registers by the
+  # same amount on the placed top of make_signoff_7).
+  set best {}
+  foreach name $::env(ULTX_ROOT_CELLS) {
+    $tree swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set mean [mean [timed_arrivals $registers]]
+    if { $best == {} || abs($mean - $target) < abs([lindex $best 1] - $target) } {
+      set best [list $name $mean]
+    }
+  }
+  $tree swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
+  set own [mean [timed_arrivals $registers]]
   utl::info FLW 982 [format "%s: partition pins at %.1f ps, their registers at %.1f, top registers at %.1f\
-    behind %d delay stages" $clock $partition $target $own $stages]
+    behind %d delay stages and a root %s" $clock $partition $target $own $stages [lindex $best 0]]
 }

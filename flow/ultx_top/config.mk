@@ -169,15 +169,21 @@ export ULTX_TRUNK_NDR_WIDTH   = M5 0.024 M6 0.032 M7 0.064
 export ULTX_TRUNK_NDR_SPACING = M5 0.048 M6 0.064 M7 0.064
 export ULTX_LEVEL_CLOCKS      = core_clk
 # The top's registers are aimed this much after the channels' registers, in
-# late arrival at the slow corner. On the routed layouts of make_signoff_7
-# (make check-clocks) the top's registers came out at a late mean of 495.0 ps
-# against the channels' 504.0 ps: 3.7 ps short at the tree stage (499.0 against
-# 502.7 ps) and 5.3 ps more once routed (the top's registers 4.0 ps earlier,
-# the channels' pins 1.3 ps later). The flat skew pairs the channels' latest
-# registers with the top's earliest, and a uniform shift of the top's leaves
-# read on that dump levels its two worst pairs at 7.7 ps (96.5 ps against
-# 103.6 ps; below 100 ps from 4.5 to 11 ps), about 8 ps late.
-export ULTX_LEVEL_ALLOWANCE   = 8
+# late arrival at the slow corner, by the root trim of cts_trunk.tcl. On the
+# routed layouts of make_signoff_7 (make check-clocks) the top's registers
+# came out at a late mean of 495.0 ps against the channels' 504.0 ps, where
+# the tree step had read them 1.3 ps early (501.7 against 503.0 ps): routing
+# moved them 7.7 ps. The flat skew pairs the channels' latest registers with
+# the top's earliest, and a uniform shift of the top's leaves, read on that
+# run's dump with the check's pairing, levels its two worst pairs at 8.1 ps
+# late (96.5 ps against 103.6 ps; below 100 ps from 4.7 to 11.6 ps), which
+# leaves the top's mean 0.9 ps before the channels'. 7.7 - 0.9 = 6.8 ps.
+# Raising the balance's common arrival instead (same figure, cts_balance.tcl)
+# rebuilt the tree wider: 491.8 to 523.1 ps against 486.4 to 512.6 ps.
+export ULTX_LEVEL_ALLOWANCE   = 7
+# root cells the trim chooses among, each moving the top's 4,057 registers as
+# one, by -3.4, +2.3, +5.2, +6.9 and +11.3 ps from BUFx16f on that placement
+export ULTX_ROOT_CELLS        = BUFx12f$(L) BUFx16f$(L) BUFx6f$(L) BUFx10$(L) BUFx24$(L) BUFx8$(L)
 export ULTX_DELAY_CELL        = BUFx4$(L)
 export ULTX_DELAY_STEP        = 25
 export ULTX_SHIFT_BRANCH      = scan_clk u_smp_clock_mux/*
