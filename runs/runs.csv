@@ -168,3 +168,5 @@ checks_9,chip,project checks in the run of dca7e92 (FAIL: core_clk skew 103.6 ps
 make_signoff_7,chip,make signoff and make handoff from a clean clone of dca7e92 (channel SIGNOFF PASS; top drc only on a stale pending row; clock and model checks fail),0.0064,0,0.0049,0,0,,,,make_signoff_7.rst
 handoff_6,chip,hand-off folder of the run of dca7e92 (PASS: 32 views; not a release),,,,,,,,,make_signoff_7.rst
 model_trace_2,chip,timing reports of the model check's two sessions at u_chan1/scan_in[3] on the layouts of dca7e92 (reference registers 19.5 ps apart; view arc 58.2 ps),,,,,,,,,make_signoff_7.rst
+tree_top_47,ultx_top,tree stage of 4b215f0 on the placement of dca7e92 (common arrival 511.0 ps; core_clk 491.8 to 523.1 ps; routed flat skew read at 105.1 ps from the per-leaf drift; its whole run stopped),,,,,,,,,tree_top_47.rst
+tree_top_48,ultx_top,tree stage of e83a004 on the placement of dca7e92 (root BUFx24; core_clk mean 505.9 ps; 493.3 to 519.5 ps; routed flat skew read at 97.4 ps from the per-leaf drift),,,,,,,,,tree_top_47.rst
