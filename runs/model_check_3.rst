@@ -87,3 +87,41 @@ Outcome (runs/make_signoff_7.rst): in the run of dca7e92 the difference is
 registers lie 19.5 ps apart (``g_antenna[0].u_grid_reader/reader_position[4]``
 at 564.8 ps in the model session, ``u_chan2/u_ifft/g_pair[5].u_first/position[6]``
 at 584.3 ps flat), and the view's arc is 58.2 ps.
+
+Why the first part stays
+------------------------
+
+Run ``model_ref_1``: the shift-mode slow sessions of the check, each with the
+constraint helper's own measure of ``scan_clk`` (``::clock_arrival::measure``,
+midway between early and late, at each register's active edge), printed by
+group of registers, on the routed layouts of 9946e11 and of dca7e92 (model
+session on both, flat session on dca7e92). Nothing was changed.
+
+* The model session measures 1,368 clock pins and the flat session 3,484. The
+  model session's set is the top's own registers (1,360 of the flat set's
+  top registers, at 529.5 ps) and, since its timer has no layout database from
+  which to name the channel views as blocks, the eight clock pins of the four
+  views, at 280.4 to 471.0 ps. The flat session adds 2,124 of the channels'
+  registers at a mean of 556.3 ps: in shift mode the channels' ``smp_clk``
+  side takes ``scan_clk`` through the branch to the far mux, so their lane
+  transmitters (603 to 609 ps), output lockup latches (659 ps) and FIFO
+  (550 to 609 ps) lie well after the top's registers.
+* The means are 528.6 ps (model) and 545.8 ps (flat), 17.2 ps apart, which
+  the chosen reference registers round to 19.5 ps. The model session cannot
+  see the channels' registers, so the gap follows from the channels' shift
+  tree and not from the top's aim.
+* From 9946e11 to dca7e92 the model session's mean moved 2.7 ps (525.9 to
+  528.6 ps), not the 6.2 ps of the top's functional ``core_clk`` mean: in
+  shift mode the groups moved apart, the precoder and frontend +4.5 ps, the
+  register block +5.1 ps, the grid readers +1.1 ps, the grid writer
+  −1.6 ps, the sequencer −10.8 ps, the lane port flops −2.9 ps.
+
+Moving the top's tree later narrows the first part by about the share of the
+top's registers in the flat mean, so a move of 7 ps narrows it by about 6 ps
+in the model session and widens the flat mean by about 2.7 ps (1,360 of
+3,484), about 4 ps in all; the first part would still be about 15 ps, and
+with the second part's 100 ps the difference stays above the tolerance.
+That the check compares slacks whose input delays count from different
+registers in its two sessions is listed as a weakness of the check itself:
+part of each difference at an input comes from the sessions' reference
+registers and not from the view.
