@@ -196,12 +196,15 @@ RV4 are that review's findings.
        four within 15 ps. Behind the pin the channel's gates stand at one level
        near the root with equal levels on every gated branch, 280 ps mean and
        50 ps skew. The top's registers are balanced to the channel registers'
-       mean.
+       mean, and then moved as one, by the size of their root cell, to 7 ps
+       after it, which routing takes back (runs/tree_top_47.rst).
      - the project's clock-tree check and flat timing at both corners, which fail
        on the fifth pass with ``core_clk`` skew at 158.5 ps and ``smp_clk`` skew at
        89.6 ps (runs/checks_5.rst); in the run of release 1.0 ``core_clk`` skew
        still fails at 142.3 ps and ``smp_clk`` skew passes at 66.6 ps
-       (runs/make_signoff_5.rst)
+       (runs/make_signoff_5.rst); in the run of e83a004 both pass, ``core_clk``
+       at 96.9 ps slow and 75.4 ps fast, ``smp_clk`` at 65.7 ps, while the
+       plan's 90 ps and 50 ps are still over (runs/make_signoff_8.rst)
    * - RV1
      - Reported: with every top register balanced to about 500 ps,
        ``s_axis_tready`` reaches its pin about 585 ps after the clock pin, against

@@ -128,7 +128,8 @@ in both modes at both corners (runs/model_check_2.rst).
      - 66.5
 
 ``make handoff`` on the fifth pass gave HANDOFF PASS with 32 views
-(runs/make_signoff_3.rst).
+(runs/make_signoff_3.rst), and again in the whole run of e83a004
+(runs/make_signoff_8.rst).
 
 Building the folder
 -------------------

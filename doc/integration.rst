@@ -360,7 +360,14 @@ Sign-off times each clock pin behind the ``BUFx2_ASAP7_75t_R`` driver of the
 constraints, which the views leave out, and the difference was not traced
 further. The fifth pass's top is balanced to the 253.5 ps of its views, and its
 tree stage put the channel pins at 235.1 ps, the channels' registers at
-488.6 ps and the top's own at a mean of 511.6 ps (runs/top_route_5.rst). The SoC
+488.6 ps and the top's own at a mean of 511.6 ps (runs/top_route_5.rst). Since
+commit e83a004 the tree step then chooses the size of the cell at the root of
+the top's own tree, which moves all of the top's registers as one, so that at
+the tree stage they stand 7 ps after the channels' registers (late, slow
+corner): routing moved the top's registers about 7.7 ps earlier than the
+channels' in the run of dca7e92 (runs/tree_top_47.rst). In the run of e83a004
+the routed top's registers have a late mean of 501.8 ps against the channels'
+504.1 ps (runs/make_signoff_8.rst). The SoC
 balances its tree to the mean arrival at the top's own registers in the top
 that is handed off.
 
@@ -759,7 +766,10 @@ Open items
 
 Release 1.0 is commit a5c22f9. Both levels give SIGNOFF PASS, but the design is
 not signed off: the project's clock check misses the specification's
-``core_clk`` skew, and sign-off's pending list holds that miss.
+``core_clk`` skew, and sign-off's pending list holds that miss. The latest
+whole run, of commit e83a004 (runs/make_signoff_8.rst), gives SIGNOFF PASS at
+both levels and passes the clock check; it is not a release, since the model
+check still misses in shift mode (below).
 
 .. list-table::
    :header-rows: 1
@@ -774,10 +784,20 @@ not signed off: the project's clock check misses the specification's
        and the flat skew to 119.4 ps (slow) and 87.8 ps (fast). The run of
        dca7e92 (input latches up a level, the trunk's M6 at minimum width, the
        top aimed at the channels' late latency) brings them to 73.9 ps inside
-       each channel and 103.6 ps (slow) and 80.8 ps (fast) flat; the slow
-       corner still misses, by 3.6 ps.
+       each channel and 103.6 ps (slow) and 80.8 ps (fast) flat. The run of
+       e83a004, with the top's tree moved 7 ps later by its root cell, passes:
+       96.9 ps (slow) and 75.4 ps (fast). This is closed from that run on.
      - runs/make_signoff_5.rst, runs/make_signoff_6.rst,
-       runs/make_signoff_7.rst
+       runs/make_signoff_7.rst, runs/make_signoff_8.rst
+   * - the channel's views in shift mode
+     - the view's setup slack at ``scan_in[3]`` lies 112.3 to 118.9 ps above
+       flat timing's at the slow corner, against a tolerance of about 109.4 ps,
+       with about 2,800 ps of slack in both. About 100 ps come from the view's
+       arc, which ends at the chain's input lockup latch although the latch
+       borrows; the rest from the reference registers of the port budgets.
+       A shift-mode path into ``scan_in[3]`` is therefore up to about 119 ps
+       optimistic in the view.
+     - runs/make_signoff_8.rst, runs/model_check_3.rst
 
 The table below gives the other open points.
 
@@ -788,10 +808,10 @@ The table below gives the other open points.
      - figure
      - run
    * - plan's ``core_clk`` budgets
-     - the trunk reaches the channel pins at 234.0 to 239.6 ps against 200 ps,
-       and the whole hierarchy's insertion is 532.5 ps against 500 ps (slow).
-       Both are within the specification.
-     - runs/make_signoff_7.rst
+     - the trunk reaches the channel pins at 234.3 to 239.0 ps against 200 ps,
+       and the whole hierarchy's insertion is 532.0 ps against 500 ps and its
+       skew 96.9 ps against 90 ps (slow). All are within the specification.
+     - runs/make_signoff_8.rst
    * - static drop left to the chip
      - the levels' shares take the whole 3%, and at least 0.38% is left with
        both levels of the fifth pass

@@ -618,7 +618,8 @@ each channel's clock pin at equal delay. In the channel the clock gates stand at
 one level near the root, every gated branch has the same number of levels, and
 the memory clock pins are balanced with the flops. The top's own registers are
 balanced to the mean arrival of the channel's registers, which the channel's
-timing view gives. SRAM clock pins are taken off the macro tree and joined to the
+timing view gives; the tree stage allows for the drift that the routed wires
+add. SRAM clock pins are taken off the macro tree and joined to the
 register tree after the tree is built. These rules answer the third routed pass,
 whose ``core_clk`` insertion was 814 ps and flat skew 268 ps at the slow corner
 (runs/checks_3.rst, design review row P2).

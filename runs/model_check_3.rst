@@ -125,3 +125,8 @@ That the check compares slacks whose input delays count from different
 registers in its two sessions is listed as a weakness of the check itself:
 part of each difference at an input comes from the sessions' reference
 registers and not from the view.
+
+Outcome (runs/make_signoff_8.rst): with the top's tree 6.9 ps later (e83a004)
+the sessions' ``scan_clk`` means moved to 536.2 ps (model, +7.6 ps) and
+550.0 ps (flat, +4.2 ps), and the reference registers to 14.7 ps apart; the
+difference at ``u_chan1/scan_in[3]`` is 118.9 ps, the view's part 104.2 ps.

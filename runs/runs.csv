@@ -170,3 +170,11 @@ handoff_6,chip,hand-off folder of the run of dca7e92 (PASS: 32 views; not a rele
 model_trace_2,chip,timing reports of the model check's two sessions at u_chan1/scan_in[3] on the layouts of dca7e92 (reference registers 19.5 ps apart; view arc 58.2 ps),,,,,,,,,make_signoff_7.rst
 tree_top_47,ultx_top,tree stage of 4b215f0 on the placement of dca7e92 (common arrival 511.0 ps; core_clk 491.8 to 523.1 ps; routed flat skew read at 105.1 ps from the per-leaf drift; its whole run stopped),,,,,,,,,tree_top_47.rst
 tree_top_48,ultx_top,tree stage of e83a004 on the placement of dca7e92 (root BUFx24; core_clk mean 505.9 ps; 493.3 to 519.5 ps; routed flat skew read at 97.4 ps from the per-leaf drift),,,,,,,,,tree_top_47.rst
+model_ref_1,chip,constraint helper's scan_clk measure by group in the model check's shift slow sessions on the layouts of 9946e11 and dca7e92 (model 1368 pins at 528.6 ps; flat 3484 at 545.8 ps),,,,,,,,,model_check_3.rst
+chan_signoff_10,ultx_chan,sign-off in the run of e83a004 (SIGNOFF PASS: 28 passed; layout identical to dca7e92's),0.015587,0,0.004908,,0,7855.1,54.3,51742,make_signoff_8.rst
+top_signoff_11,ultx_top,sign-off in the run of e83a004 (SIGNOFF PASS: 29 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_8.rst
+checks_10,chip,project checks in the run of e83a004 (FAIL: model check shift slow at scan_in[3] 118.9 ps against 109.4 ps; clocks pass with core_clk skew 96.9 ps slow and 75.4 ps fast; all others pass),0.0087,0,0.0049,,,,,,make_signoff_8.rst
+make_signoff_8,chip,make signoff and make handoff from a clean clone of e83a004 (both levels SIGNOFF PASS; model check fails),0.0087,0,0.0049,0,0,,,,make_signoff_8.rst
+handoff_7,chip,hand-off folder of the run of e83a004 (PASS: 32 views; not a release),,,,,,,,,make_signoff_8.rst
+model_trace_3,chip,timing reports of the model check's two sessions at u_chan1/scan_in[3] on the layouts of e83a004 (reference registers 14.7 ps apart; 104.2 ps behind the pin),,,,,,,,,make_signoff_8.rst
+model_ref_2,chip,constraint helper's scan_clk measure in the model check's shift slow sessions on the layouts of e83a004 (model 536.2 ps; flat 550.0 ps),,,,,,,,,make_signoff_8.rst

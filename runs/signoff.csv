@@ -16,12 +16,12 @@ ultx_chan,timed_endpoints,24770
 ultx_chan,wire_length_um,232961
 ultx_top,bench_lane_msps,491.64
 ultx_top,bench_prefix_latency_cycles,6
-ultx_top,cell_area_um2,5851.38
+ultx_top,cell_area_um2,5851.44
 ultx_top,core_area_um2,177539
 ultx_top,die_area_um2,179389
 ultx_top,excepted_endpoints,911
 ultx_top,exceptions,27
-ultx_top,hold_slack_ns,0.006622
+ultx_top,hold_slack_ns,0.007364
 ultx_top,max_delays_ns,0.8
 ultx_top,multicycles,2
 ultx_top,period_ns,0.941
@@ -29,4 +29,4 @@ ultx_top,power_mw,348.895
 ultx_top,setup_slack_ns,0
 ultx_top,synth_cells,36043
 ultx_top,timed_endpoints,18248
-ultx_top,wire_length_um,363773
+ultx_top,wire_length_um,363798

@@ -151,3 +151,11 @@ Interface margins through the channels' pins were read on the layouts of
 9946e11 before dca7e92 moved the top 13 ps later (runs/tree_top_46.rst): hold
 at least 121.2 ps slow and 37.4 ps fast, setup at least 543.8 ps, so 7 ps
 moves no path near zero.
+
+Outcome
+-------
+
+The whole run of e83a004 (runs/make_signoff_8.rst) built this tree and routed
+it: the top's leaves at a late mean of 501.8 ps, 485.4 to 524.6 ps, and the
+flat ``core_clk`` skew at 96.9 ps slow (CLOCKS PASS) and 75.4 ps fast, against
+the reading's 501.8 ps, 485.3 to 525.1 ps and 97.4 ps.

@@ -15,49 +15,48 @@ copies of `ultx_chan` with ten SRAMs each.
 
 Release 1.0 is commit a5c22f9 (tag `release-1.0`, runs/make_signoff_5.rst),
 with both levels signed off and every project check passing but the clock
-check. The figures below come from the latest whole run, runs/make_signoff_7.rst:
+check. The figures below come from the latest whole run, runs/make_signoff_8.rst:
 `make signoff`, `make handoff` and `make flow-images` once, on a clean clone of
-commit dca7e92 with an empty `build/`, and then `signoff run` of the top again
-on the same layout at commit b372b55, which only removes the pending row that
-the first run found empty. Both levels give SIGNOFF PASS on that layout; the
-project's clock check (by 3.6 ps) and model check fail, so it is not a release.
+commit e83a004 with an empty `build/`. Both levels give SIGNOFF PASS, and every
+project check passes, the clock check among them, but the model check, which
+misses in shift mode; so it is not a release.
 Figures of other runs name their
 record. The memories have typical-only timing views, so every path through a
 memory is an estimate.
 
-| target | specification | measured (commit dca7e92) | run |
+| target | specification | measured (commit e83a004) | run |
 |---|---|---|---|
-| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_7.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (second run on the same layout; the first failed only on its stale pending row) | runs/make_signoff_7.rst |
-| channel setup and hold, both modes | slack >= 0, every corner | setup +15.6 ps (slow), hold +4.9 ps (fast) | runs/make_signoff_7.rst |
-| top functional setup | slack >= 0 | +6.4 ps (slow), +10.5 ps (fast) | runs/make_signoff_7.rst |
-| top functional hold | slack >= 0 | +13.8 ps (slow), +6.6 ps (fast) | runs/make_signoff_7.rst |
-| top shift-mode hold | slack >= 0 | +26.8 ps (slow), +6.6 ps (fast); lane pins excepted with their proof | runs/make_signoff_7.rst, runs/top_shift_5.rst |
-| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -48.2 and -1.9 ps (slow); sign-off's lane budgets met | runs/make_signoff_7.rst, doc/lane_skew.rst |
-| fwd_clk spread | 150 ps (plan: about 20) | 28.1 ps slow, 14.5 ps fast | runs/make_signoff_7.rst, doc/lane_skew.rst |
-| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 234.0 to 239.6 ps, 5.6 ps apart | runs/make_signoff_7.rst |
-| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 267.1 to 268.2 ps mean, 73.9 ps skew with OCV | runs/make_signoff_7.rst |
-| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 532.5 ps and 103.6 ps (slow): skew missed; 360.3 and 80.8 ps (fast) | runs/make_signoff_7.rst |
-| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.8 ps; 65.7 ps (slow), 39.0 to 39.2 ps (fast) | runs/make_signoff_7.rst |
-| flat timing of the whole chip | slack >= 0 | setup +6.4 ps slow, +10.5 ps fast; hold +13.8 and +4.9 ps; shift hold +32.5 and +8.7 ps | runs/make_signoff_7.rst |
-| clock pin slew | 60 ps at typical | top at most 27.9 ps; channel passes | runs/make_signoff_7.rst |
-| slew | 320 ps | both levels met | runs/make_signoff_7.rst |
-| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_7.rst |
-| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_7.rst |
-| DRC, LVS | no error beyond a stock block's | both levels pass both (the top's DRC on 360 of 1,800 windows) | runs/make_signoff_7.rst |
-| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_7.rst |
-| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_7.rst) |
+| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_8.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | runs/make_signoff_8.rst |
+| channel setup and hold, both modes | slack >= 0, every corner | setup +15.6 ps (slow), hold +4.9 ps (fast) | runs/make_signoff_8.rst |
+| top functional setup | slack >= 0 | +8.7 ps (slow), +10.5 ps (fast) | runs/make_signoff_8.rst |
+| top functional hold | slack >= 0 | +14.1 ps (slow), +7.4 ps (fast) | runs/make_signoff_8.rst |
+| top shift-mode hold | slack >= 0 | +26.1 ps (slow), +7.4 ps (fast); lane pins excepted with their proof | runs/make_signoff_8.rst, runs/top_shift_5.rst |
+| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -47.9 and -1.7 ps (slow), -23.1 and -0.5 ps (fast); sign-off's lane budgets met | runs/make_signoff_8.rst, doc/lane_skew.rst |
+| fwd_clk spread | 150 ps (plan: about 20) | 27.8 ps slow, 14.4 ps fast | runs/make_signoff_8.rst, doc/lane_skew.rst |
+| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 234.3 to 239.0 ps, 4.7 ps apart | runs/make_signoff_8.rst |
+| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 267.2 to 268.4 ps mean, 73.9 ps skew with OCV | runs/make_signoff_8.rst |
+| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 532.0 ps and 96.9 ps (slow); 359.4 and 75.4 ps (fast) | runs/make_signoff_8.rst |
+| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.8 ps; 65.6 to 65.7 ps (slow), 39.0 to 39.2 ps (fast) | runs/make_signoff_8.rst |
+| flat timing of the whole chip | slack >= 0 | setup +8.7 ps slow, +10.5 ps fast; hold +14.1 and +4.9 ps; shift hold +32.3 and +8.7 ps | runs/make_signoff_8.rst |
+| clock pin slew | 60 ps at typical | top at most 26.6 ps; channel passes | runs/make_signoff_8.rst |
+| slew | 320 ps | both levels met | runs/make_signoff_8.rst |
+| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_8.rst |
+| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_8.rst |
+| DRC, LVS | no error beyond a stock block's | both levels pass both (the top's DRC on 360 of 1,800 windows) | runs/make_signoff_8.rst |
+| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_8.rst |
+| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_8.rst) |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
 | lowest core_clk to smp_clk ratio | (measured) | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
-| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_7.rst |
-| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_7.rst |
-| utilization | 52% | channel 54.3%, top 54.4% | runs/make_signoff_7.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_8.rst |
+| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_8.rst |
+| utilization | 52% | channel 54.3%, top 54.4% | runs/make_signoff_8.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% | runs/make_signoff_7.rst |
-| coverage | 90% of lines and branches | channel passes; top 99.7% of lines, 99.6% of branches by its own bench | runs/make_signoff_7.rst |
-| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | runs/make_signoff_7.rst, doc/verification.rst |
-| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_7.rst |
-| channel timing view against flat timing | within each tree's tolerance | functional pass at both corners; shift mode at the slow corner misses at `scan_in[3]`, +120.5 ps against 109.4 ps (cause in runs/model_check_3.rst) | runs/make_signoff_7.rst |
+| SLVT share | <= 32% of cells | 0% | runs/make_signoff_8.rst |
+| coverage | 90% of lines and branches | channel passes; top 99.7% of lines, 99.6% of branches by its own bench | runs/make_signoff_8.rst |
+| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | runs/make_signoff_8.rst, doc/verification.rst |
+| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_8.rst |
+| channel timing view against flat timing | within each tree's tolerance | functional pass at both corners; shift mode at the slow corner misses at `scan_in[3]`, +118.9 ps against 109.4 ps (cause in runs/model_check_3.rst) | runs/make_signoff_8.rst |
 
 ## RTL freeze and revision 1
 
@@ -82,12 +81,12 @@ pass on the revised RTL.
 Release 1.0 is commit a5c22f9. Both levels give SIGNOFF PASS on the layout of
 its run from a clean checkout (runs/make_signoff_5.rst), and `make handoff`
 builds the hand-off views from it. **The design is not signed off:** the
-project's clock check misses the specification's `core_clk` skew, so neither
-level was run with `--release`. The latest whole run, of commit dca7e92
-(runs/make_signoff_7.rst), gives SIGNOFF PASS at both levels (the top's after
-the stale pending row was removed, on the same layout) and brings that skew
-to 103.6 ps at the slow corner (80.8 ps fast), 3.6 ps over; the model check
-still fails in shift mode. It is not a release, since the clock check fails.
+project's clock check misses the specification's `core_clk` skew there, so
+neither level was run with `--release`. The latest whole run, of commit
+e83a004 (runs/make_signoff_8.rst), gives SIGNOFF PASS at both levels in one
+run each and passes the clock check (`core_clk` skew 96.9 ps slow, 75.4 ps
+fast). It is not a release either, since the model check still fails in
+shift mode at the slow corner.
 
 Closed:
 
@@ -105,7 +104,7 @@ Closed:
   shift-mode exceptions and their proof (`make check-shift-exceptions`), and the
   scan chains with lockup latches wherever a chain changes tree;
 - the lane port, whose bits meet the window at both corners with the four
-  `fwd_clk` within 28.1 ps;
+  `fwd_clk` within 27.8 ps;
 - both levels routed from an empty `build/`, the top repaired by the ECO stage
   of the make chain (`make top-eco`, runs/top_eco_1.rst, runs/top_eco_2.rst);
 - flat timing of the whole chip in both modes at both corners;
@@ -116,35 +115,36 @@ Closed:
   `smp_clk_split_net`, a trunk net whose rule widened M6; with the trunk's M6 at
   its minimum width (db65f1b) the top's sign-off DRC finds no marker beyond the
   stock blocks' rules (runs/make_signoff_7.rst);
-- the hand-off target (`make handoff`, doc/handoff.rst) and release 1.0.
+- the hand-off target (`make handoff`, doc/handoff.rst) and release 1.0;
+- `core_clk` skew across the hierarchy: 96.9 ps at the slow corner and 75.4 ps
+  at the fast corner against 100 ps in the run of e83a004 (103.6 ps in the run
+  of dca7e92, 142.3 ps in release 1.0). The top's tree step now chooses the
+  size of the top tree's root cell so that its registers stand 7 ps after the
+  channels' at the tree stage, which routing takes back (runs/tree_top_47.rst).
+  The plan's tighter budgets are still over (trunk 234.3 to 239.0 ps against
+  200 ps, 73.9 ps in each channel against 50 ps, 532.0 ps insertion against
+  500 ps, 96.9 ps skew against 90 ps); the trunk's branch to `u_chan0` and
+  `u_chan2` is 4.7 ps later than the other, since its run from its buffer is
+  routed on M3 (runs/make_signoff_8.rst).
 
 Open, each with its figures in `signoff/pending` and the records in `runs/`:
 
-- `core_clk` skew across the hierarchy, 103.6 ps at the slow corner against
-  100 ps (119.4 ps in the run of 9946e11, 142.3 ps in release 1.0). The input
-  lockup latches now move up a level where that brings them nearer (cbba1cc),
-  and the top aims at the channels' late latency (dca7e92): each channel reads
-  73.9 ps with OCV (plan 50 ps), and the top's earliest register moved from
-  406.0 to 413.2 ps. What remains: the trunk's split to `u_chan0` and
-  `u_chan2` reaches their pins 4.3 and 5.6 ps after the other split once
-  routed, taken to come from the narrower M6 of db65f1b (98.0 ps with those
-  two channels moved to the others' arrival, a reading of the dump, not a
-  run), and two of each channel's three input latches stayed at their leaf.
-  Insertion is 532.5 ps, within the specification's 600 ps but over the
-  plan's 500.
 - The model check in shift mode at the slow corner: the channel view's setup
-  slack at `scan_in[3]` lies 116.9 to 120.5 ps above flat timing's against a
-  tolerance of about 109.4 ps. Traced (runs/model_check_3.rst): 19.5 ps come
-  from the two sessions' different reference registers for the port budget,
-  and about 100 ps from the view's arc, which `write_timing_model` ends at the
-  chain's input lockup latch although the latch borrows. The slack there is
-  about 2,800 ps in both.
+  slack at `scan_in[3]` lies 112.3 to 118.9 ps above flat timing's against a
+  tolerance of about 109.4 ps (116.9 to 120.5 ps in the run of dca7e92); the
+  fast corner passes at 99% of its tolerance. Traced (runs/model_check_3.rst):
+  about 100 ps come from the view's arc, which `write_timing_model` ends at the
+  chain's input lockup latch although the latch borrows, and about 15 ps from
+  the two sessions' different reference registers for the port budget, since
+  the flat session's mean includes channel registers that the model session
+  cannot see. The slack there is about 2,800 ps in both. That the check counts
+  its two sessions' inputs from different registers is listed as a weakness of
+  the check.
 - Both levels are over their planned sizes (channel 51,742 cells against 26,000,
   top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
   ratio is 1.39:1 (doc/floorplan.rst).
 
-Commits after dca7e92 change records, documents, a comment in
-`flow/common/abstract.tcl` and the pending rows only.
+Commits after e83a004 change records, documents and the pending rows only.
 
 ## Use
 
