@@ -14,7 +14,7 @@ of ``smp_clk``, and the four ``fwd_clk`` edges must lie within 150 ps of each
 other. Their spread is 27.8 ps at the slow corner, 14.4 ps at the fast corner.
 
 The figures come from the 6_final layouts of build/flow, timed flat at commit
-release-1.0-33-ge83a004, and the check passes there.
+release-1.0-37-gb5188d7, and the check passes there.
 
 Forwarded clocks
 ----------------
