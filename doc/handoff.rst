@@ -70,6 +70,22 @@ mode only. Every view in the folder is timed on the routed wires. Channel views
 written before commit b9d69c3 were timed on placement estimates
 (runs/chan_route_5.rst).
 
+Each of the channel's four chains starts at an input lockup latch, which opens
+on the rising edge of its tree, the same edge as the register behind it. In
+place the shift data arrive while it is open and pass on to that register.
+``write_timing_model`` ends a setup arc at a latch's D, as if the latch
+captured there, which left the latch's D to Q, the wire to the register, the
+register's setup and the clock between the two pins out of the arc: 58.2 ps
+where the path to the register gives 130.1 ps at ``scan_in[3]`` at the slow
+corner. Since commit b5188d7 the view's stage writes each scan input's setup
+arc again with the same measure taken to the register, with the latch held
+open. It stops unless the measure with the latch left alone gives the arcs
+that ``write_timing_model`` wrote (runs/model_view_1.rst). Hold arcs end at
+the latch, as in flat timing. The view has no check at the latch's closing
+edge, which flat timing makes as the latch's borrow limit. This is a limit of
+the view: at the shift period, flat timing has 380 ps of borrow left there at
+the slow corner.
+
 Each view puts every register at the mean latency behind its clock pin, so a
 path that crosses a pin can differ from flat timing by up to the spread of the
 level's clock tree.
@@ -101,7 +117,11 @@ pins with clock latency ignored, which a clocked arc of the view can't express.
 Flat timing in ``make checks`` covers them.
 
 On the fifth pass's layout, with views carrying the scan arcs, the check passed
-in both modes at both corners (runs/model_check_2.rst).
+in both modes at both corners (runs/model_check_2.rst). It then missed in shift
+mode at the slow corner at ``scan_in[3]`` in the runs of dca7e92 and e83a004
+(+120.5 and +118.9 ps, runs/model_check_3.rst). With the setup arcs through the
+input lockup latch it passes in the run of b5188d7 (runs/make_signoff_9.rst),
+whose figures are in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +147,33 @@ in both modes at both corners (runs/model_check_2.rst).
      - +47.9 (``u_chan0/scan_in[3]``)
      - 66.5
 
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner (run of b5188d7)
+     - figures
+     - largest difference (ps)
+     - tolerance there (ps)
+   * - functional, slow
+     - 616
+     - +74.8 (``u_chan0/gin_data[0]``)
+     - 169.1
+   * - functional, fast
+     - 616
+     - +37.1 (``u_chan0/gin_data[11]``)
+     - 111.6
+   * - shift, slow
+     - 392
+     - +59.3 (``u_chan1/gin_first``); +47.0 at ``u_chan1/scan_in[3]``
+     - 169.3; 109.4
+   * - shift, fast
+     - 392
+     - +33.6 (``u_chan1/scan_in[3]``)
+     - 65.4
+
 ``make handoff`` on the fifth pass gave HANDOFF PASS with 32 views
-(runs/make_signoff_3.rst), and again in the whole run of e83a004
-(runs/make_signoff_8.rst).
+(runs/make_signoff_3.rst), and again in the whole runs of e83a004
+(runs/make_signoff_8.rst) and b5188d7 (runs/make_signoff_9.rst).
 
 Building the folder
 -------------------

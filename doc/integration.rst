@@ -725,10 +725,14 @@ cells, because the view writer counts a clock port's driver into every arc, and
 without the case analysis on ``scan_en`` and ``scan_in``, so the views carry the
 arcs of the scan inputs. With each channel view the flow writes the mean latency
 of the channel's two trees behind its clock pins, which the top's tree allows
-for (see Clocks above). ``make check-model`` compares the channel's view with
-flat timing at every pin of the boundary. On the fifth pass's layout, with views
-written in this way, it passed in both modes at the slow and fast corners
-(runs/model_check_2.rst). The hand-off description gives its method and
+for (see Clocks above). ``write_timing_model`` ends a setup arc at a latch's
+D, so the view's stage writes each scan input's setup arc again through the
+chain's input lockup latch to the register behind it (runs/model_view_1.rst).
+``make check-model`` compares the channel's view with flat timing at every pin
+of the boundary. On the fifth pass's layout it passed in both modes at the slow
+and fast corners (runs/model_check_2.rst). In the runs of dca7e92 and e83a004
+it missed in shift mode at ``scan_in[3]``. With the arcs through the latch it
+passes again (runs/make_signoff_9.rst). The hand-off description gives its method and
 tolerances. The per-lane skew table is written by ``make check-lanes``.
 
 What sign-off reads
@@ -749,7 +753,10 @@ channels at the top.
 
 Both levels give SIGNOFF PASS on the layout of release 1.0, built from a clean
 checkout of a5c22f9 (runs/make_signoff_5.rst), with 28 checks passed in the
-channel's run and 29 in the top's, ``lock`` among them. The top's DRC ran on
+channel's run and 29 in the top's, ``lock`` among them. On the layouts of
+release 1.1 (runs/make_signoff_9.rst) they give SIGNOFF PASS with
+``--release``, with 29 checks passed in the channel's run and 30 in the top's,
+``record`` among them. The top's DRC ran on
 360 of the die's 1,800 windows as the tool draws them. The top there has passed
 through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
 once after the top's detailed route and before its final stage. The stage steps
@@ -764,12 +771,13 @@ every signal wire again from its guide in a session of its own
 Open items
 ----------
 
-Release 1.0 is commit a5c22f9. Both levels give SIGNOFF PASS, but the design is
-not signed off: the project's clock check misses the specification's
-``core_clk`` skew, and sign-off's pending list holds that miss. The latest
-whole run, of commit e83a004 (runs/make_signoff_8.rst), gives SIGNOFF PASS at
-both levels and passes the clock check; it is not a release, since the model
-check still misses in shift mode (below).
+Release 1.0 is commit a5c22f9. Both levels gave SIGNOFF PASS there, but the
+project's clock check missed the specification's ``core_clk`` skew, and
+sign-off's pending list held that miss. Release 1.1 (tag ``release-1.1``) is
+signed off: the whole run of commit b5188d7 (runs/make_signoff_9.rst) gives
+SIGNOFF PASS at both levels, with ``--release`` too, and passes every project
+check, the clock and model checks among them; sign-off's pending list is
+empty. The two items below are closed from that run on.
 
 .. list-table::
    :header-rows: 1
@@ -790,14 +798,17 @@ check still misses in shift mode (below).
      - runs/make_signoff_5.rst, runs/make_signoff_6.rst,
        runs/make_signoff_7.rst, runs/make_signoff_8.rst
    * - the channel's views in shift mode
-     - the view's setup slack at ``scan_in[3]`` lies 112.3 to 118.9 ps above
-       flat timing's at the slow corner, against a tolerance of about 109.4 ps,
-       with about 2,800 ps of slack in both. About 100 ps come from the view's
-       arc, which ends at the chain's input lockup latch although the latch
-       borrows; the rest from the reference registers of the port budgets.
-       A shift-mode path into ``scan_in[3]`` is therefore up to about 119 ps
-       optimistic in the view.
-     - runs/make_signoff_8.rst, runs/model_check_3.rst
+     - in the run of e83a004 the view's setup slack at ``scan_in[3]`` lay
+       112.3 to 118.9 ps above flat timing's at the slow corner, against a
+       tolerance of about 109.4 ps: ``write_timing_model`` ended the arc at
+       the chain's input lockup latch, although the latch borrows. Since
+       b5188d7 the view's stage writes each scan input's setup arc through the
+       latch to the register behind it. The difference is now at most 47.0 ps
+       at the slow corner and 33.6 ps at the fast corner, and the check
+       passes. The views still carry no check at the latch's closing edge
+       (380 ps of borrow left at the slow corner at the shift period).
+     - runs/make_signoff_8.rst, runs/model_check_3.rst,
+       runs/model_view_1.rst, runs/make_signoff_9.rst
 
 The table below gives the other open points.
 

@@ -130,3 +130,10 @@ Outcome (runs/make_signoff_8.rst): with the top's tree 6.9 ps later (e83a004)
 the sessions' ``scan_clk`` means moved to 536.2 ps (model, +7.6 ps) and
 550.0 ps (flat, +4.2 ps), and the reference registers to 14.7 ps apart; the
 difference at ``u_chan1/scan_in[3]`` is 118.9 ps, the view's part 104.2 ps.
+
+Outcome of the second part (runs/model_view_1.rst, runs/make_signoff_9.rst):
+commit b5188d7 writes each scan input's setup arc through the input lockup
+latch to the register behind it. In the whole run of b5188d7 the difference at
+``u_chan1/scan_in[3]`` is +47.0 ps at the slow corner and +33.6 ps at the
+fast corner, and the model check passes in both modes at both corners. The
+first part, about 15 ps, stays as described above.

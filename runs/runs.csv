@@ -178,3 +178,11 @@ make_signoff_8,chip,make signoff and make handoff from a clean clone of e83a004 
 handoff_7,chip,hand-off folder of the run of e83a004 (PASS: 32 views; not a release),,,,,,,,,make_signoff_8.rst
 model_trace_3,chip,timing reports of the model check's two sessions at u_chan1/scan_in[3] on the layouts of e83a004 (reference registers 14.7 ps apart; 104.2 ps behind the pin),,,,,,,,,make_signoff_8.rst
 model_ref_2,chip,constraint helper's scan_clk measure in the model check's shift slow sessions on the layouts of e83a004 (model 536.2 ps; flat 550.0 ps),,,,,,,,,make_signoff_8.rst
+model_view_1,chip,channel views of the three corners with the scan-input setup arcs through the input lockup latch on the layouts of e83a004 and make check-model against that run's top (PASS: shift slow +47.0 ps at u_chan1/scan_in[3] against 109.4 ps; shift fast +33.6 ps against 65.4 ps),,,,,,,,,model_view_1.rst
+chan_signoff_11,ultx_chan,sign-off in the run of b5188d7 (SIGNOFF PASS: 28 passed; layout identical to e83a004's),0.015587,0,0.004908,,0,7855.1,54.3,51742,make_signoff_9.rst
+top_signoff_12,ultx_top,sign-off in the run of b5188d7 (SIGNOFF PASS: 29 passed; layout identical to e83a004's),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
+checks_11,chip,project checks in the run of b5188d7 (PASS: every check; model check shift slow +47.0 ps against 109.4 ps),0.0087,0,0.0049,,,,,,make_signoff_9.rst
+make_signoff_9,chip,make signoff and make handoff from a clean clone of b5188d7 (both levels SIGNOFF PASS; every project check passes; status 0),0.0087,0,0.0049,0,0,,,,make_signoff_9.rst
+handoff_8,chip,hand-off folder of the run of b5188d7 (PASS: 32 views),,,,,,,,,make_signoff_9.rst
+chan_release_1,ultx_chan,signoff run --release at cda2676 on the layouts of the run of b5188d7 (SIGNOFF PASS: 29 passed),0.015587,0,0.004908,,0,7855.1,54.3,51742,make_signoff_9.rst
+top_release_1,ultx_top,signoff run --release at cda2676 on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst

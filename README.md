@@ -13,50 +13,55 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-Release 1.0 is commit a5c22f9 (tag `release-1.0`, runs/make_signoff_5.rst),
-with both levels signed off and every project check passing but the clock
-check. The figures below come from the latest whole run, runs/make_signoff_8.rst:
-`make signoff`, `make handoff` and `make flow-images` once, on a clean clone of
-commit e83a004 with an empty `build/`. Both levels give SIGNOFF PASS, and every
-project check passes, the clock check among them, but the model check, which
-misses in shift mode; so it is not a release.
+Release 1.1 (tag `release-1.1`) is signed off: both levels give SIGNOFF PASS
+with `signoff run --release`, and every project check passes. The figures below
+come from its whole run, runs/make_signoff_9.rst: `make signoff`, `make handoff`
+and `make flow-images` once, on a clean clone of commit b5188d7 with an empty
+`build/`, which ended with status 0. The commits from b5188d7 to the tag change
+only records, documents, the images, the lane table and `signoff/pending`
+(emptied), so the tagged commit's flow has the same inputs. The `--release` runs of
+both levels were made on that run's build, at cda2676 and again at the tagged
+commit (runs/make_signoff_9.rst). Both layouts are the same, byte for byte, as
+those of the run of e83a004 (runs/make_signoff_8.rst), since b5188d7 changes only
+the channel's timing views. Release 1.0 (commit a5c22f9, tag `release-1.0`,
+runs/make_signoff_5.rst) missed the clock check.
 Figures of other runs name their
 record. The memories have typical-only timing views, so every path through a
 memory is an estimate.
 
-| target | specification | measured (commit e83a004) | run |
+| target | specification | measured (commit b5188d7) | run |
 |---|---|---|---|
-| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_8.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | runs/make_signoff_8.rst |
-| channel setup and hold, both modes | slack >= 0, every corner | setup +15.6 ps (slow), hold +4.9 ps (fast) | runs/make_signoff_8.rst |
-| top functional setup | slack >= 0 | +8.7 ps (slow), +10.5 ps (fast) | runs/make_signoff_8.rst |
-| top functional hold | slack >= 0 | +14.1 ps (slow), +7.4 ps (fast) | runs/make_signoff_8.rst |
-| top shift-mode hold | slack >= 0 | +26.1 ps (slow), +7.4 ps (fast); lane pins excepted with their proof | runs/make_signoff_8.rst, runs/top_shift_5.rst |
-| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -47.9 and -1.7 ps (slow), -23.1 and -0.5 ps (fast); sign-off's lane budgets met | runs/make_signoff_8.rst, doc/lane_skew.rst |
-| fwd_clk spread | 150 ps (plan: about 20) | 27.8 ps slow, 14.4 ps fast | runs/make_signoff_8.rst, doc/lane_skew.rst |
-| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 234.3 to 239.0 ps, 4.7 ps apart | runs/make_signoff_8.rst |
-| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 267.2 to 268.4 ps mean, 73.9 ps skew with OCV | runs/make_signoff_8.rst |
-| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 532.0 ps and 96.9 ps (slow); 359.4 and 75.4 ps (fast) | runs/make_signoff_8.rst |
-| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.8 ps; 65.6 to 65.7 ps (slow), 39.0 to 39.2 ps (fast) | runs/make_signoff_8.rst |
-| flat timing of the whole chip | slack >= 0 | setup +8.7 ps slow, +10.5 ps fast; hold +14.1 and +4.9 ps; shift hold +32.3 and +8.7 ps | runs/make_signoff_8.rst |
-| clock pin slew | 60 ps at typical | top at most 26.6 ps; channel passes | runs/make_signoff_8.rst |
-| slew | 320 ps | both levels met | runs/make_signoff_8.rst |
-| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_8.rst |
-| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_8.rst |
-| DRC, LVS | no error beyond a stock block's | both levels pass both (the top's DRC on 360 of 1,800 windows) | runs/make_signoff_8.rst |
-| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_8.rst |
-| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_8.rst) |
+| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_9.rst |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | runs/make_signoff_9.rst |
+| channel setup and hold, both modes | slack >= 0, every corner | setup +15.6 ps (slow), hold +4.9 ps (fast) | runs/make_signoff_9.rst |
+| top functional setup | slack >= 0 | +8.7 ps (slow), +10.5 ps (fast) | runs/make_signoff_9.rst |
+| top functional hold | slack >= 0 | +14.1 ps (slow), +7.4 ps (fast) | runs/make_signoff_9.rst |
+| top shift-mode hold | slack >= 0 | +26.1 ps (slow), +7.4 ps (fast); lane pins excepted with their proof | runs/make_signoff_9.rst, runs/top_shift_5.rst |
+| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -47.9 and -1.7 ps (slow), -23.1 and -0.5 ps (fast); sign-off's lane budgets met | runs/make_signoff_9.rst, doc/lane_skew.rst |
+| fwd_clk spread | 150 ps (plan: about 20) | 27.8 ps slow, 14.4 ps fast | runs/make_signoff_9.rst, doc/lane_skew.rst |
+| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 234.3 to 239.0 ps, 4.7 ps apart | runs/make_signoff_9.rst |
+| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 267.2 to 268.4 ps mean, 73.9 ps skew with OCV | runs/make_signoff_9.rst |
+| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 532.0 ps and 96.9 ps (slow); 359.4 and 75.4 ps (fast) | runs/make_signoff_9.rst |
+| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.8 ps; 65.6 to 65.7 ps (slow), 39.0 to 39.2 ps (fast) | runs/make_signoff_9.rst |
+| flat timing of the whole chip | slack >= 0 | setup +8.7 ps slow, +10.5 ps fast; hold +14.1 and +4.9 ps; shift hold +32.3 and +8.7 ps | runs/make_signoff_9.rst |
+| clock pin slew | 60 ps at typical | top at most 26.6 ps; channel passes | runs/make_signoff_9.rst |
+| slew | 320 ps | both levels met | runs/make_signoff_9.rst |
+| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_9.rst |
+| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_9.rst |
+| DRC, LVS | no error beyond a stock block's | both levels pass both (the top's DRC on 360 of 1,800 windows) | runs/make_signoff_9.rst |
+| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_9.rst |
+| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_9.rst) |
 | strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
 | lowest core_clk to smp_clk ratio | (measured) | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
-| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_8.rst |
-| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_8.rst |
-| utilization | 52% | channel 54.3%, top 54.4% | runs/make_signoff_8.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_9.rst |
+| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_9.rst |
+| utilization | 52% | channel 54.3%, top 54.4% | runs/make_signoff_9.rst |
 | aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% | runs/make_signoff_8.rst |
-| coverage | 90% of lines and branches | channel passes; top 99.7% of lines, 99.6% of branches by its own bench | runs/make_signoff_8.rst |
-| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | runs/make_signoff_8.rst, doc/verification.rst |
-| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_8.rst |
-| channel timing view against flat timing | within each tree's tolerance | functional pass at both corners; shift mode at the slow corner misses at `scan_in[3]`, +118.9 ps against 109.4 ps (cause in runs/model_check_3.rst) | runs/make_signoff_8.rst |
+| SLVT share | <= 32% of cells | 0% | runs/make_signoff_9.rst |
+| coverage | 90% of lines and branches | channel passes; top 99.7% of lines, 99.6% of branches by its own bench | runs/make_signoff_9.rst |
+| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | runs/make_signoff_9.rst, doc/verification.rst |
+| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_9.rst |
+| channel timing view against flat timing | within each tree's tolerance | both modes pass at both corners; shift mode at most +47.0 ps against 109.4 ps (slow) and +33.6 ps against 65.4 ps (fast), at `scan_in[3]` | runs/make_signoff_9.rst, runs/model_view_1.rst |
 
 ## RTL freeze and revision 1
 
@@ -78,15 +83,14 @@ pass on the revised RTL.
 
 ## Status
 
-Release 1.0 is commit a5c22f9. Both levels give SIGNOFF PASS on the layout of
-its run from a clean checkout (runs/make_signoff_5.rst), and `make handoff`
-builds the hand-off views from it. **The design is not signed off:** the
-project's clock check misses the specification's `core_clk` skew there, so
-neither level was run with `--release`. The latest whole run, of commit
-e83a004 (runs/make_signoff_8.rst), gives SIGNOFF PASS at both levels in one
-run each and passes the clock check (`core_clk` skew 96.9 ps slow, 75.4 ps
-fast). It is not a release either, since the model check still fails in
-shift mode at the slow corner.
+Release 1.1 (tag `release-1.1`) is signed off. Both levels give SIGNOFF PASS
+with `--release` on the layouts of the clean run of b5188d7
+(runs/make_signoff_9.rst), in one run each, and every project check passes:
+flat timing, clocks (`core_clk` skew 96.9 ps slow, 75.4 ps fast), lanes, shift
+exceptions, the model check, SLVT and floorplan targets, scan shift and xcheck.
+`signoff/pending` is empty. Release 1.0 (a5c22f9) gave SIGNOFF PASS at both
+levels, but the project's clock check missed the specification's `core_clk`
+skew there, so neither level was run with `--release`.
 
 Closed:
 
@@ -115,7 +119,7 @@ Closed:
   `smp_clk_split_net`, a trunk net whose rule widened M6; with the trunk's M6 at
   its minimum width (db65f1b) the top's sign-off DRC finds no marker beyond the
   stock blocks' rules (runs/make_signoff_7.rst);
-- the hand-off target (`make handoff`, doc/handoff.rst) and release 1.0;
+- the hand-off target (`make handoff`, doc/handoff.rst), release 1.0 and release 1.1;
 - `core_clk` skew across the hierarchy: 96.9 ps at the slow corner and 75.4 ps
   at the fast corner against 100 ps in the run of e83a004 (103.6 ps in the run
   of dca7e92, 142.3 ps in release 1.0). The top's tree step now chooses the
@@ -126,25 +130,31 @@ Closed:
   500 ps, 96.9 ps skew against 90 ps); the trunk's branch to `u_chan0` and
   `u_chan2` is 4.7 ps later than the other, since its run from its buffer is
   routed on M3 (runs/make_signoff_8.rst).
+- the channel's timing views against flat timing in shift mode: each scan
+  input's setup arc now runs through the chain's input lockup latch to the
+  register behind it, where `write_timing_model` had ended it at the latch's
+  D (b5188d7, runs/model_view_1.rst). At `u_chan1/scan_in[3]` the difference
+  went from +118.9 to +47.0 ps at the slow corner, against 109.4 ps, and from
+  +64.5 to +33.6 ps at the fast corner, against 65.4 ps. The model check
+  passes in both modes at both corners (runs/make_signoff_9.rst).
 
-Open, each with its figures in `signoff/pending` and the records in `runs/`:
+Open (listed misses and limits; `signoff/pending` holds no row):
 
-- The model check in shift mode at the slow corner: the channel view's setup
-  slack at `scan_in[3]` lies 112.3 to 118.9 ps above flat timing's against a
-  tolerance of about 109.4 ps (116.9 to 120.5 ps in the run of dca7e92); the
-  fast corner passes at 99% of its tolerance. Traced (runs/model_check_3.rst):
-  about 100 ps come from the view's arc, which `write_timing_model` ends at the
-  chain's input lockup latch although the latch borrows, and about 15 ps from
-  the two sessions' different reference registers for the port budget, since
-  the flat session's mean includes channel registers that the model session
-  cannot see. The slack there is about 2,800 ps in both. That the check counts
-  its two sessions' inputs from different registers is listed as a weakness of
-  the check.
 - Both levels are over their planned sizes (channel 51,742 cells against 26,000,
   top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
   ratio is 1.39:1 (doc/floorplan.rst).
+- The plan's tighter `core_clk` budgets (trunk, skew inside each channel,
+  whole-hierarchy insertion and skew) are over, as listed under Closed; the
+  specification's limits are met.
+- The channel's views carry no check at an input lockup latch's closing
+  edge, which flat timing makes as the latch's borrow limit (380 ps left at the
+  slow corner at the shift period; runs/model_view_1.rst).
+- The model check counts the input budgets of its two sessions from
+  different reference registers, about 15 ps apart at `scan_in[3]`
+  (runs/model_check_3.rst). This is listed as a weakness of the check.
 
-Commits after e83a004 change records, documents and the pending rows only.
+Commits after b5188d7 change records, documents, the images, the lane table
+and the pending rows only.
 
 ## Use
 
