@@ -132,3 +132,20 @@ Every check that passed in ``make signoff`` passes again. ``record``, which
 ``make signoff``'s ``--record`` run had written rather than compared, now
 compares each level's main figures with runs/signoff.csv and passes. The
 channel's run ended at 22:01 and the top's at 22:09.
+
+The same two runs were made again at commit 9c40939, which adds this record
+and the documents and changes nothing that the flow or sign-off reads, on the
+same build (``build/signoff-release2/NAME``), from 22:11:
+
+.. code-block:: text
+
+   SIGNOFF PASS ultx_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ultx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   PASS  drc          3 of 3 items passed, 1484 s     (channel)
+   PASS  drc          3 of 3 items passed, 1991 s     (top)
+
+Commit 9c40939 is tagged ``release-1.1``.
+
+CI (``.ci/run``, ``make ci``) passed on a clean clone of cda2676 with an empty
+``HOME`` in 50 min 31 s, at the lowest priority beside the first release runs.

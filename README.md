@@ -21,7 +21,7 @@ and `make flow-images` once, on a clean clone of commit b5188d7 with an empty
 only records, documents, the images, the lane table and `signoff/pending`
 (emptied), so the tagged commit's flow has the same inputs. The `--release` runs of
 both levels were made on that run's build, at cda2676 and again at the tagged
-commit (runs/make_signoff_9.rst). Both layouts are the same, byte for byte, as
+commit 9c40939 (runs/make_signoff_9.rst). Both layouts are the same, byte for byte, as
 those of the run of e83a004 (runs/make_signoff_8.rst), since b5188d7 changes only
 the channel's timing views. Release 1.0 (commit a5c22f9, tag `release-1.0`,
 runs/make_signoff_5.rst) missed the clock check.
@@ -171,7 +171,7 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers). It took 38 minutes on a clean clone of 156b6f7, at the lowest priority beside a whole run. Other targets:
+layers). It took 51 minutes on a clean clone of cda2676, at the lowest priority beside the release runs of both levels (26 minutes alone on ce3260d). Other targets:
 
 | target | what it does |
 |---|---|
