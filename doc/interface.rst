@@ -281,6 +281,11 @@ read 0 and ignore writes.
      - RO
      - 0
      - [6:0] slot number and [11:8] symbol index that the writer is on
+   * - 0x007
+     - ``REVISION``
+     - RO
+     - 0x0000_0200
+     - [7:0] metal revision, [15:8] base revision
    * - 0x010
      - ``MODULATION``
      - shadow
@@ -321,6 +326,10 @@ read 0 and ignore writes.
      - shadow
      - 0
      - ``W[p][l]`` at 0x020 + 4p + l: [15:0] real, [31:16] imaginary, 1.0 = 16384
+
+A write to a read-only register (RO) is acknowledged as usual and changes nothing.
+``REVISION`` is set by tie cells and holds no state, so every read returns the
+value in the table, which is that of release 1.2.
 
 A write and a read of a shadow register use the shadow copy. The active copy can't
 be read. ``STATUS`` bits 0 to 4 are set by their events and cleared by writing 1. An

@@ -219,6 +219,15 @@ A shadow write while the swap is armed, including in the cycle of the swap, is
 acknowledged, discarded and sets ``STATUS.shadow_dropped``. A ``COMMIT`` write in
 the cycle of the swap arms the swap again, for the following slot.
 
+``REVISION`` tells which masks a die was made with. The base revision is fixed
+by the base layers and changes only with them. The metal revision is raised by
+each metal-only change, which leaves the base layers as they are. Each of the 16
+bits comes from its own tie cell (``ultx_tie``, instances ``u_revision_bit0`` to
+``u_revision_bit15`` in ``u_regs``), placed beside the register block and kept
+through synthesis and timing repair. A metal-only change sets a bit by
+connecting that bit of the read mux to a driver of the other value, such as a
+spare cell or another tie cell, and moves no cell.
+
 Symbol sequencer
 ~~~~~~~~~~~~~~~~
 
