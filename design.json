@@ -5,6 +5,7 @@
     "rtl/common/ultx_clock_mux.sv",
     "rtl/common/ultx_reset_sync.sv",
     "rtl/common/ultx_sync.sv",
+    "rtl/common/ultx_tie.sv",
     "rtl/chan/ultx_chan.sv",
     "rtl/chan/ultx_cmul.sv",
     "rtl/chan/ultx_delay_ram_128x64.sv",

@@ -64,6 +64,7 @@
   "bench": {
     "top": "ultx_tb",
     "files": [
+      "rtl/common/ultx_tie.sv",
       "rtl/top/ultx_csa_tree.sv",
       "rtl/top/ultx_dmrs.sv",
       "rtl/top/ultx_frontend.sv",

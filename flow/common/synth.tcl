@@ -2,6 +2,11 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Every tie wrapper stays a module of its own, so that each revision bit gets
+# its own tie cell and the read mux cannot fold the constant. The channel has
+# none, and yosys only warns that the selection is empty there.
+setattr -mod -set keep_hierarchy 1 {ultx_tie$*}
+
 # coarse synthesis, keeping the units above the size limit
 if { $::env(SYNTH_HIERARCHICAL) } {
   synth -run :fine
@@ -37,6 +42,10 @@ opt_clean -purge
 hilomap -singleton \
   -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
+
+# hilomap joins a tie wrapper's output port to its cell by an assignment,
+# which insbuf would turn into a buffer
+opt_clean {ultx_tie$*}
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
 tee -o $::env(REPORTS_DIR)/synth_check.txt check

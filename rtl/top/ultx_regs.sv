@@ -43,6 +43,7 @@ module ultx_regs (
   localparam logic [11:0] ADDR_EARLY_COUNT    = 12'h004;
   localparam logic [11:0] ADDR_UNDERRUN_COUNT = 12'h005;
   localparam logic [11:0] ADDR_POSITION       = 12'h006;
+  localparam logic [11:0] ADDR_REVISION       = 12'h007;
   localparam logic [11:0] ADDR_MODULATION     = 12'h010;
   localparam logic [11:0] ADDR_LAYERS         = 12'h011;
   localparam logic [11:0] ADDR_RNTI           = 12'h012;
@@ -51,6 +52,9 @@ module ultx_regs (
   localparam logic [11:0] ADDR_ALLOC          = 12'h015;
   localparam logic [11:0] ADDR_DMRS_MAP       = 12'h016;
   localparam logic [7:0]  PAGE_PRECODER       = 8'h02;
+
+  // base revision in [15:8], metal revision in [7:0]
+  localparam logic [15:0] REVISION_VALUE      = 16'h0200;
 
   // request handshake
   logic        request_sync;
@@ -310,6 +314,28 @@ module ultx_regs (
     end
   end
 
+  // revision ties
+  // One tie cell per bit, so that a metal-only change moves one connection to a
+  // tie cell of the other value. Synthesis keeps each instance as its own cell.
+  logic [15:0] revision;
+
+  ultx_tie #(.VALUE (REVISION_VALUE[0])) u_revision_bit0 (.out (revision[0]));
+  ultx_tie #(.VALUE (REVISION_VALUE[1])) u_revision_bit1 (.out (revision[1]));
+  ultx_tie #(.VALUE (REVISION_VALUE[2])) u_revision_bit2 (.out (revision[2]));
+  ultx_tie #(.VALUE (REVISION_VALUE[3])) u_revision_bit3 (.out (revision[3]));
+  ultx_tie #(.VALUE (REVISION_VALUE[4])) u_revision_bit4 (.out (revision[4]));
+  ultx_tie #(.VALUE (REVISION_VALUE[5])) u_revision_bit5 (.out (revision[5]));
+  ultx_tie #(.VALUE (REVISION_VALUE[6])) u_revision_bit6 (.out (revision[6]));
+  ultx_tie #(.VALUE (REVISION_VALUE[7])) u_revision_bit7 (.out (revision[7]));
+  ultx_tie #(.VALUE (REVISION_VALUE[8])) u_revision_bit8 (.out (revision[8]));
+  ultx_tie #(.VALUE (REVISION_VALUE[9])) u_revision_bit9 (.out (revision[9]));
+  ultx_tie #(.VALUE (REVISION_VALUE[10])) u_revision_bit10 (.out (revision[10]));
+  ultx_tie #(.VALUE (REVISION_VALUE[11])) u_revision_bit11 (.out (revision[11]));
+  ultx_tie #(.VALUE (REVISION_VALUE[12])) u_revision_bit12 (.out (revision[12]));
+  ultx_tie #(.VALUE (REVISION_VALUE[13])) u_revision_bit13 (.out (revision[13]));
+  ultx_tie #(.VALUE (REVISION_VALUE[14])) u_revision_bit14 (.out (revision[14]));
+  ultx_tie #(.VALUE (REVISION_VALUE[15])) u_revision_bit15 (.out (revision[15]));
+
   // read path
   always_comb begin
     read_mux = 32'd0;
@@ -321,6 +347,7 @@ module ultx_regs (
       ADDR_EARLY_COUNT:    read_mux[15:0] = early_count;
       ADDR_UNDERRUN_COUNT: read_mux[15:0] = underrun_count;
       ADDR_POSITION:       read_mux = {20'd0, position_symbol, 1'b0, position_slot};
+      ADDR_REVISION:       read_mux[15:0] = revision;
       ADDR_MODULATION:     read_mux[1:0] = shadow_modulation;
       ADDR_LAYERS:         read_mux[2:0] = shadow_layers;
       ADDR_RNTI:           read_mux[15:0] = shadow_rnti;
