@@ -188,3 +188,4 @@ chan_release_1,ultx_chan,signoff run --release at cda2676 on the layouts of the 
 top_release_1,ultx_top,signoff run --release at cda2676 on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
 chan_release_2,ultx_chan,signoff run --release at 9c40939 (release-1.1) on the layouts of the run of b5188d7 (SIGNOFF PASS: 29 passed),0.015587,0,0.004908,,0,7855.1,54.3,51742,make_signoff_9.rst
 top_release_2,ultx_top,signoff run --release at 9c40939 (release-1.1) on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
+top_synth_3,ultx_top,synthesis,,,,,,4640.5,,36207,top_synth_3.rst
