@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # usage: bash scripts/run_bench.sh [run ...]   (a run is a +test= name, every run by default)
 #        bash scripts/run_bench.sh --sweep RUN FIRST_PS LAST_PS STEP_PS   (one run over core_clk periods)
+#        BENCH_PLUSARGS adds plusargs to every run, for example BENCH_PLUSARGS=+metal_revision=1
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
+read -r -a plusargs <<< "${BENCH_PLUSARGS:-}"
 
 # design files
 if [ -f design.json ]; then
@@ -39,7 +41,7 @@ if [ "${1:-}" = "--sweep" ]; then
   build main +define+ULTX_BENCH_PROBES
   for ((ps = $3; ps <= $4; ps += $5)); do
     log="$out/sweep.$2.$ps.log"
-    "$out/main/ultx_bench" +verilator+seed+1 +verilator+rand+reset+2 "+test=$2" "+core_ps=$ps" > "$log" 2>&1 || true
+    "$out/main/ultx_bench" +verilator+seed+1 +verilator+rand+reset+2 "+test=$2" "+core_ps=$ps" "${plusargs[@]}" > "$log" 2>&1 || true
     verdict=$(grep -m 1 -e 'BENCH FAIL' -e 'BENCH PASS' "$log" || echo "no verdict")
     ratio=$(echo "scale=4; 2034 / $ps" | bc)
     printf 'core_clk %4d ps  ratio %s  %s\n' "$ps" "$ratio" "$verdict"
@@ -70,7 +72,7 @@ for run in "${runs[@]}"; do
   case "$extra_runs" in *" $run "*) bench=extra ;; esac
   log="$out/run.$run.log"
   start=$(date +%s.%N)
-  "$out/$bench/ultx_bench" +verilator+seed+1 +verilator+rand+reset+2 "+test=$run" +period_ns=0.941 > "$log" 2>&1 || true
+  "$out/$bench/ultx_bench" +verilator+seed+1 +verilator+rand+reset+2 "+test=$run" "${plusargs[@]}" +period_ns=0.941 > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -m 1 'BENCH FAIL' "$log" || grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^\s*$' | tail -n 1 || true)
   printf '%-12s %6.1f s  %s\n' "$run" "$seconds" "$verdict"

@@ -19,6 +19,7 @@ module ultx_tb;
   localparam logic [11:0] ADDR_EARLY = 12'h004;
   localparam logic [11:0] ADDR_UNDERRUN = 12'h005;
   localparam logic [11:0] ADDR_POSITION = 12'h006;
+  localparam logic [11:0] ADDR_REVISION = 12'h007;
   localparam logic [11:0] ADDR_LAYERS = 12'h011;
   localparam logic [11:0] END_OF_BLOCK = 12'hFFF;
 
@@ -221,6 +222,14 @@ module ultx_tb;
   int early_model;
   int underrun_model;
 
+  // expected REVISION fields, which a metal-only ECO's run sets with +metal_revision=N
+  int metal_revision = 0;
+  int base_revision = 2;
+
+  function automatic logic [31:0] revision_model();
+    return {16'h0, 8'(base_revision), 8'(metal_revision)};
+  endfunction
+
   function automatic logic [31:0] shadow_mask(input logic [11:0] address);
     case (address)
       12'h010: return 32'h0000_0003;
@@ -260,6 +269,7 @@ module ultx_tb;
       ADDR_LATE: return late_model;
       ADDR_EARLY: return early_model;
       ADDR_UNDERRUN: return underrun_model;
+      ADDR_REVISION: return revision_model();
       default: return 32'h0;
     endcase
   endfunction
@@ -424,6 +434,20 @@ module ultx_tb;
     reg_access(1'b0, address, 32'h0, result, expected);
     if (result !== expected) begin
       fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, result, expected));
+    end
+  endtask
+
+  task automatic check_revision(input string what);
+    logic [31:0] result;
+    reg_read(ADDR_REVISION, result);
+    if (result[15:8] !== 8'(base_revision)) begin
+      fail($sformatf("%s: REVISION base field reads %0d (0x%08h), expected base revision %0d", what, result[15:8], result, base_revision));
+    end
+    if (result[7:0] !== 8'(metal_revision)) begin
+      fail($sformatf("%s: REVISION metal field reads %0d (0x%08h), expected metal revision %0d", what, result[7:0], result, metal_revision));
+    end
+    if (result[31:16] !== 16'h0) begin
+      fail($sformatf("%s: REVISION bits 31:16 read 0x%04h (0x%08h), expected 0", what, result[31:16], result));
     end
   endtask
 
@@ -1572,8 +1596,9 @@ module ultx_tb;
     for (int address_index = 12'h000; address_index <= 12'h006; address_index++) begin
       reg_check(address_index, "reset value");
     end
+    check_revision("after reset");
     check_block_readback("reset value");
-    unused = '{12'h007, 12'h00F, 12'h017, 12'h01F, 12'h030, 12'h0FF, 12'h100, 12'h400, 12'h810, 12'hFFF};
+    unused = '{12'h008, 12'h00F, 12'h017, 12'h01F, 12'h030, 12'h0FF, 12'h100, 12'h400, 12'h810, 12'hFFF};
     for (int index = 0; index < 10; index++) begin
       reg_expect(unused[index], 32'h0, "unused address");
       reg_write(unused[index], 32'hFFFF_FFFF);
@@ -1601,6 +1626,14 @@ module ultx_tb;
     reg_check(ADDR_STATUS, "STATUS after clearing nothing");
     reg_write(ADDR_CTRL, 32'h0);
     reg_check(ADDR_CTRL, "CTRL after writing 0");
+
+    // every bit of the write differs from the expected value, so any bit it reaches shows
+    reg_write(ADDR_REVISION, ~revision_model());
+    check_revision($sformatf("after a write of 0x%08h", ~revision_model()));
+    for (int address_index = 12'h000; address_index <= 12'h006; address_index++) begin
+      reg_check(address_index, "after a REVISION write");
+    end
+    check_block_readback("after a REVISION write");
 
     // a core reset during an acknowledged read
     reg_setup(1'b0, ADDR_LAYERS, 32'h0);
@@ -2210,6 +2243,11 @@ module ultx_tb;
     clear_core_model();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    void'($value$plusargs("metal_revision=%d", metal_revision));
+    void'($value$plusargs("base_revision=%d", base_revision));
+    if (metal_revision < 0 || metal_revision > 255 || base_revision < 0 || base_revision > 255) begin
+      fail($sformatf("bench: revisions %0d and %0d do not fit in 8 bits", base_revision, metal_revision));
     end
     case (test_name)
       "reset_core", "reset_smp", "reset_sweep", "smp_reset": load_case("resets");
