@@ -11,6 +11,7 @@ module ultx_xcheck_tb;
 
   localparam logic [11:0] ADDR_COMMIT = 12'h001;
   localparam logic [11:0] ADDR_STATUS = 12'h002;
+  localparam logic [11:0] ADDR_REVISION = 12'h007;
 
   // pins
   logic core_clk;
@@ -219,7 +220,7 @@ module ultx_xcheck_tb;
     checking = 1'b1;
     $display("%t  checking outputs", $realtime);
 
-    // one write and two reads
+    // one write and three reads
     repeat (100) begin
       @(posedge core_clk);
     end
@@ -232,6 +233,9 @@ module ultx_xcheck_tb;
     if (read_value !== 32'd0) begin
       report($sformatf("STATUS reads %h without traffic", read_value));
     end
+
+    // only unknown bits of REVISION count here, since its value changes with the metal revision
+    register_access(1'b0, ADDR_REVISION, 32'd0, read_value);
 
     repeat (CHECK_CYCLES) begin
       @(posedge core_clk);
