@@ -21,6 +21,13 @@ names, so ``restart`` stays out of every sign-off check and runs by
 ``bash scripts/run_bench.sh restart``, which CI runs on every landing
 (``ci-restart``).
 
+The bench expects ``REVISION`` to read base revision 2 and metal revision 0,
+which are release 1.2's values. The plusargs ``+base_revision=N`` and
+``+metal_revision=N`` change them, so that the bench of a metal-only ECO can
+expect its own metal revision. The sign-off configurations give neither, and
+``run_bench.sh`` adds the words of ``BENCH_PLUSARGS`` to every run (for example
+``BENCH_PLUSARGS=+metal_revision=1 bash scripts/run_bench.sh registers``).
+
 ``run_bench.sh`` also builds every run with the define ``ULTX_BENCH_PROBES``,
 which adds one probe on names inside the top: the gearbox must begin no symbol
 within six ``core_clk`` edges of a change of ``n_rb``, ``layers`` or
@@ -68,7 +75,10 @@ Runs
      - design
      - shift mode with every ``fwd_clk`` low, reset values, read-back, COMMIT, a
        shadow write while armed, write-1 to clear, unused addresses, ready and
-       acknowledge low during a core reset
+       acknowledge low during a core reset. ``REVISION`` is read after reset and
+       after a write of its inverse, and its base field, metal field and bits
+       31:16 are judged one by one. After that write every register from 0x000
+       to 0x006 and every shadow register must still read its expected value
    * - ``reset_core``, ``reset_smp``
      - design
      - each reset alone and both together in mid-traffic at the minimum length,
@@ -349,6 +359,30 @@ failed there.
      - the earlier form of ``drain``, with twelve trials after core resets
        and pauses of k/12 of a period
      - fails at trial 2 with the same line
+   * - the release 1.1 RTL (at commit a1370c2), which has no ``REVISION``
+     - ``registers``
+     - fails at the first read: ``REVISION base field reads 0 (0x00000000),
+       expected base revision 2``
+   * - a copy of ``ultx_regs`` whose ``REVISION`` reads 0x00000201
+     - ``registers``
+     - fails at the first read: ``REVISION metal field reads 1 (0x00000201),
+       expected metal revision 0``
+   * - a copy of ``ultx_regs`` whose ``REVISION`` is a register that takes
+       writes
+     - ``registers``
+     - fails after the write of 0xfffffdff: ``REVISION base field reads 253
+       (0xfffffdff), expected base revision 2``
+   * - a copy of ``ultx_regs`` with bit 0 of ``REVISION`` undriven
+     - four-state reset check
+     - fails: ``reg_rdata is 0000020X when reg_ack rises at 0x007``
+
+These runs were made with ``run_bench.sh`` and ``xcheck.sh`` on copies of the
+design outside the repository. A copy of ``ultx_regs`` whose ``REVISION`` reads
+0x00000200 passes all fifteen runs of ``run_bench.sh``, the four-state reset
+check, and the sign-off command's design and bench checks of the top with the
+configuration's own runs. With ``BENCH_PLUSARGS=+metal_revision=1`` the same
+copy fails ``registers`` with ``REVISION metal field reads 0 (0x00000200),
+expected metal revision 1``.
 
 Stalls
 ~~~~~~
@@ -542,6 +576,21 @@ included (runs/top_drain_5.rst). The table gives each survivor and its fate.
        A stale head word in an empty buffer gives the same bits, since its first
        flag can be set only at position 7, where ``c`` is 3,584 and its low seven
        bits are 0.
+
+Four-state reset check
+----------------------
+
+``make xcheck`` simulates the top in Icarus with four-state values after both
+resets at their minimum length of 41 ns, with idle inputs and no strobe. While a
+reset is asserted ``s_axis_tready`` and ``reg_ack`` must be low. From 300
+``core_clk`` cycles after the release and for 20,000 cycles more,
+``s_axis_tready``, ``reg_ack`` and every ``fwd_clk`` must never be unknown, and
+every lane must send 0 with its frame bit low. The bench writes ``COMMIT`` and
+reads ``COMMIT``, ``STATUS`` and ``REVISION``, and ``reg_rdata`` must hold no
+unknown bit when ``reg_ack`` rises. ``COMMIT`` must read 1 and ``STATUS`` 0. The
+value of ``REVISION`` is left to ``registers``, because it changes with the metal
+revision. ``make xcheck-selftest`` shows the check failing on a register block
+whose read data has lost its reset.
 
 Scan shift
 ----------
