@@ -13,7 +13,9 @@ Channel
 The channel is drawn in R0 with every pin on the south edge. The macros stand in
 one row along the north edge in IFFT order from west to east, the crossing
 FIFO's register file last, beside the lane transmitter at the south-east corner.
-The datapath runs west to east in the band under the row.
+The IFFT's first five pairs fill the west half of the rows, and the last pair
+and the prefix replay are placed beside the pins of their macros, so the band
+under the four 256x128 macros stays nearly empty (see Placement below).
 
 .. list-table::
    :header-rows: 1
@@ -115,13 +117,138 @@ edge. The core-side group runs from the west corner: ``scan_out``,
 ``gin_first``, ``gin_long_cp`` and ``gin_data``. The lane group ends at the
 east corner: ``sym_skip``, ``sym_strobe``, ``smp_rst_n``, ``smp_clk``,
 ``lane_busy``, ``lane_ready``, ``lane_frame`` and ``lane_data``. ``core_clk``
-stands alone in the middle of the edge, at x = 96.8 um. Its registers fill
-the band under the macro row from end to end, so a pin in the middle halves
-the longest run of its tree.
+stands alone in the middle of the edge, at x = 96.8 um. Of the channel's
+5,688 registers, 4,537 are placed west of it, and the farthest lies 236 um
+from it along the axes, in the north-west corner (runs/chan_place_5.rst).
 
 The supply grid has M1 and M2 rails, M5 straps of 0.12 um at a pitch of 5.4 um
 over the rows and the macros (whose supply pins are on M4) and M6 straps of
 0.288 um at 5.4 um, which are the channel's supply pins.
+
+Placement
+~~~~~~~~~
+
+Global placement runs at a target density of 0.62 (``PLACE_DENSITY``), while
+the standard cells need only 39% of the free rows (7,766 of 19,646 um2 at
+global placement, runs/chan_place_5.rst). The placer therefore fills about two thirds of the rows up
+to the target and leaves the rest empty. Which rows stay empty is decided by
+the connections alone, since no region or guide is set:
+
+* The core-side pins are at the west end of the south edge, and pairs 1 to 5
+  of the IFFT keep their delay lines in the small macros at the west end of
+  the row. Their butterflies and twiddle units, with the rotator and the input
+  buffer, hold about four fifths of the cell area and fill the west half at a
+  local density of 55% to 60%.
+* Every macro has its pins on its west edge, the read data in the lower part
+  and the write data, address and clock above it. The delay lines of pair 6
+  and the prefix replay are therefore placed in the 4 um of rows in the gap
+  west of each 256x128 macro, beside its pins, and not under the macros.
+* The band under the four 256x128 macros keeps only the east edge of pair 6's
+  twiddle unit and of the rotator, two reset synchronizers and, at its east
+  end, the lane transmitter by the lane pins. At placement its rows are 8.7%
+  full, against 36% for the whole core.
+
+The figures below are from the routed channel of release 1.1
+(runs/chan_place_5.rst). The hold buffers (197 um2) and the clock tree are
+not counted in any unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cell area (um2)
+     - centre (um)
+     - share in the band
+   * - twiddle units of pairs 2 to 5
+     - 2,857
+     - x 23 to 60
+     - 0
+   * - twiddle unit of pair 6
+     - 879
+     - (83, 56)
+     - 29%
+   * - rotator
+     - 739
+     - (77, 15)
+     - 16%
+   * - pairs 1 to 5, butterflies and delay lines
+     - 1,741
+     - x 8 to 90
+     - 4%
+   * - pair 6, first stage (1024 line)
+     - 255
+     - (88, 100)
+     - 0
+   * - pair 6, second stage (2048 line)
+     - 299
+     - (125, 105)
+     - 0
+   * - prefix replay
+     - 198
+     - (161, 98)
+     - 7%
+   * - output stage, FIFO
+     - 141
+     - (182, 125)
+     - 0
+   * - lane transmitter
+     - 38
+     - (184, 71)
+     - 38%
+
+The wires between these cells and the pins of the IFFT's macros and the
+prefix store are short. Averaged over the signal pins of each macro, the
+farthest cell on a pin's net lies 2 to 12 um from it. The exception is the
+write data of the 2048 line, which goes to both of its macros. Their pins
+stand 22.7 um apart, so the farthest cell on those nets lies 22 um from the
+pin on average, wherever the cells are placed. The prefix store's write data includes the IFFT's output, which
+comes from the column of the 2048 line up to 59 um away. Every path from or to
+one of these macros keeps at least 294 ps of setup slack at the slow corner,
+and wire delay is at most 14% of the worst path to each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - worst setup slack, from / to (ps)
+     - wire delay in the worst path to it
+     - pin to farthest cell, mean (um)
+   * - 1024 line (256x128)
+     - +617 / +448
+     - 42 ps, 10.2%
+     - 8.0 out, 5.6 in
+   * - 2048 line, lower (256x128)
+     - +533 / +295
+     - 78 ps, 14.4%
+     - 5.9 out, 22.1 in
+   * - 2048 line, upper (256x128)
+     - +566 / +320
+     - 70 ps, 13.0%
+     - 11.6 out, 22.0 in
+   * - prefix store (256x128)
+     - +627 / +469
+     - 4 ps, 0.9%
+     - 5.5 out, 10.3 in
+   * - 512 line (256x64)
+     - +618 / +459
+     - 14 ps, 3.5%
+     - 5.5 out, 3.7 in
+   * - 256 line (128x64)
+     - +619 / +412
+     - 21 ps, 4.6%
+     - 8.7 out, 7.3 in
+
+The channel's worst path (+15.6 ps) is also in the 2048 line: from its phase
+register through the read select and the second butterfly's sum into the
+write buffer. It lies in the gap west of the upper macro and runs 50 um north
+along it, but its wires take 54 of its 843 ps.
+
+A lower target density of 0.49 spreads the cells over the band, but it does
+not shorten the wires to the macros, and at the clock tree stage the mean
+``core_clk`` latency rose by 18 ps and the setup slack fell from +14.9 to
++1.7 ps (runs/chan_place_6.rst). A region cannot shorten them either, because
+the band was already free and the placer put these cells at the pins. The
+density stays at 0.62.
 
 Top
 ---

@@ -188,3 +188,6 @@ chan_release_1,ultx_chan,signoff run --release at cda2676 on the layouts of the 
 top_release_1,ultx_top,signoff run --release at cda2676 on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
 chan_release_2,ultx_chan,signoff run --release at 9c40939 (release-1.1) on the layouts of the run of b5188d7 (SIGNOFF PASS: 29 passed),0.015587,0,0.004908,,0,7855.1,54.3,51742,make_signoff_9.rst
 top_release_2,ultx_top,signoff run --release at 9c40939 (release-1.1) on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
+chan_place_5,ultx_chan,placement and macro paths read on a routed rebuild at a1370c2 (slow corner),0.015590,0,,,,7855.1,54.3,62206,chan_place_5.rst
+chan_place_6_base,ultx_chan,clock tree (density 0.62 from the same netlist),0.01485,0,0.00946,,,7842.8,54.2,62038,chan_place_6.rst
+chan_place_6,ultx_chan,clock tree (density 0.49),0.00165,0,0.00851,,,7873.2,54.3,62214,chan_place_6.rst
