@@ -134,13 +134,14 @@ global placement, runs/chan_place_5.rst). The placer therefore fills about two t
 to the target and leaves the rest empty. Which rows stay empty is decided by
 the connections alone, since no region or guide is set:
 
-* The core-side pins are at the west end of the south edge, and pairs 1 to 5
-  of the IFFT keep their delay lines in the small macros at the west end of
-  the row. Their butterflies and twiddle units, with the rotator and the input
+* The core-side pins are at the west end of the south edge, and the delay
+  lines of pairs 1 to 5 are flops or the small macros at the west end of the
+  row. Their butterflies and twiddle units, with the rotator and the input
   buffer, hold about four fifths of the cell area and fill the west half at a
   local density of 55% to 60%.
-* Every macro has its pins on its west edge, the read data in the lower part
-  and the write data, address and clock above it. The delay lines of pair 6
+* Every macro has its pins on its west edge. On a 256x128 macro the read
+  data takes the lower 37 um of the edge, and the write data, address and
+  clock lie above it. The delay lines of pair 6
   and the prefix replay are therefore placed in the 4 um of rows in the gap
   west of each 256x128 macro, beside its pins, and not under the macros.
 * The band under the four 256x128 macros keeps only the east edge of pair 6's
