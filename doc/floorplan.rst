@@ -130,20 +130,20 @@ Placement
 
 Global placement runs at a target density of 0.62 (``PLACE_DENSITY``), while
 the standard cells need only 39% of the free rows (7,766 of 19,646 um2 at
-global placement, runs/chan_place_5.rst). The placer therefore fills about two thirds of the rows up
-to the target and leaves the rest empty. Which rows stay empty is decided by
+global placement, runs/chan_place_5.rst). The placer therefore fills about
+two thirds of the rows up to the target and leaves the rest empty. Which rows stay empty is decided by
 the connections alone, since no region or guide is set:
 
 * The core-side pins are at the west end of the south edge, and the delay
   lines of pairs 1 to 5 are flops or the small macros at the west end of the
   row. Their butterflies and twiddle units, with the rotator and the input
   buffer, hold about four fifths of the cell area and fill the west half at a
-  local density of 55% to 60%.
+  local density of 54% to 61%.
 * Every macro has its pins on its west edge. On a 256x128 macro the read
   data takes the lower 37 um of the edge, and the write data, address and
-  clock lie above it. The delay lines of pair 6
-  and the prefix replay are therefore placed in the 4 um of rows in the gap
-  west of each 256x128 macro, beside its pins, and not under the macros.
+  clock lie above it. The delay lines of pair 6 and the prefix replay are
+  therefore placed in the 4 um of rows in the gap west of each 256x128
+  macro, beside its pins, and not under the macros.
 * The band under the four 256x128 macros keeps only the east edge of pair 6's
   twiddle unit and of the rotator, two reset synchronizers and, at its east
   end, the lane transmitter by the lane pins. At placement its rows are 8.7%
@@ -239,9 +239,9 @@ and wire delay is at most 14% of the worst path to each.
      - 21 ps, 4.6%
      - 8.7 out, 7.3 in
 
-The channel's worst path (+15.6 ps) is also in the 2048 line: from its phase
-register through the read select and the second butterfly's sum into the
-write buffer. It lies in the gap west of the upper macro and runs 50 um north
+The channel's worst path (+15.6 ps) is also in the 2048 line. It runs from
+the line's phase register through the read select and the second
+butterfly's sum into the write buffer. It lies in the gap west of the upper macro and runs 50 um north
 along it, but its wires take 54 of its 843 ps.
 
 A lower target density of 0.49 spreads the cells over the band, but it does
