@@ -112,4 +112,33 @@ outside the repository), ``registers`` passes. The other runs (``workload``,
 ``ratio`` and ``restart``) pass with the committed bench, ``workload`` at 491.64 Msps and 6
 cycles of latency.
 
-Not run: the later stages, the netlist in simulation, and sign-off.
+On the committed bench, ``signoff run --only coverage`` stops at that run. On a
+copy of the tree with the changed bench it passes, and so does ``--only
+mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, changed bench
+     - release 1.1
+     - this RTL
+   * - coverage, lines
+     - 99.7%
+     - 99.66% (2,028 of 2,035)
+   * - coverage, branches
+     - 99.6%
+     - 99.48% (1,344 of 1,351)
+   * - mutants, all
+     - 28 of 30
+     - 28 of 30
+   * - mutants, control
+     - 19 of 20
+     - 19 of 20
+
+The new line ``ADDR_REVISION: read_mux[15:0] = revision;`` is not reached, since
+that bench never reads 0x007, and no mutant was drawn in the new code.
+``make xcheck`` passes (20,135 cycles), and the ``design`` check passes at both
+levels.
+
+Not run: the later stages, the netlist in simulation, and the other sign-off
+checks.
