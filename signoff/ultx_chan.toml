@@ -153,6 +153,7 @@ reason = "synthesis drops the low bits of each complex multiplier's sums, which 
 [[extra_bench]]
 top = "ultx_tb"
 files = [
+  "rtl/common/ultx_tie.sv",
   "rtl/top/ultx_csa_tree.sv",
   "rtl/top/ultx_dmrs.sv",
   "rtl/top/ultx_frontend.sv",
