@@ -83,6 +83,7 @@ chan-floorplan: chan-synth
 
 chan-place: chan-floorplan
 	$(CHAN_ORFS) 3_3_place_gp
+	$(CHAN_STAMP)
 
 chan-dplace: chan-place
 	$(CHAN_ORFS) place
@@ -138,6 +139,7 @@ top-floorplan: chan-views
 
 top-place: top-floorplan
 	$(TOP_ORFS) 3_3_place_gp
+	$(TOP_STAMP)
 
 top-dplace: top-place
 	$(TOP_ORFS) place
