@@ -95,3 +95,14 @@ set first_stages [get_pins {*stage1*/D}]
 # bits of a pointer within one write cycle of each other
 set_max_delay 800 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
+
+# spare cells
+# The floorplan adds them, so a synthesized netlist has none.
+set spares [get_cells -quiet spare_*]
+if { [llength $spares] } {
+  # tied inputs, no clock gate or data in use: every input of a spare is tied
+  # low, but for a spare flop's clock, which is on the tree so that a
+  # metal-only change finds it at its branch's arrival, and every output is
+  # open until such a change puts the spare to use
+  set_disable_timing $spares
+}

@@ -131,3 +131,14 @@ set symbol_bits [get_pins {u_frontend/u_gearbox/symbol_bits*/D}]
 # a cycle before it is read. The bench asserts the six cycles on every swap.
 set_multicycle_path 2 -setup -to $symbol_bits
 set_multicycle_path 1 -hold -to $symbol_bits
+
+# spare cells
+# The floorplan adds them, so a synthesized netlist has none.
+set spares [get_cells -quiet spare_*]
+if { [llength $spares] } {
+  # tied inputs, no clock gate or data in use: every input of a spare is tied
+  # low, but for a spare flop's clock, which is on the tree so that a
+  # metal-only change finds it at its branch's arrival, and every output is
+  # open until such a change puts the spare to use
+  set_disable_timing $spares
+}

@@ -72,3 +72,14 @@ set sync_first_stages [get_pins {u_regs/*_sync/stage1*/D u_halt_sync/stage1*/D}]
 # scan_en is 1, so its value is never used in shift mode and its hold is not
 # checked there (make check-shift-exceptions proves this fanout on the netlist).
 set_false_path -hold -to $sync_first_stages
+
+# spare cells
+# The floorplan adds them, so a synthesized netlist has none.
+set spares [get_cells -quiet spare_*]
+if { [llength $spares] } {
+  # tied inputs, no clock gate or data in use: every input of a spare is tied
+  # low, but for a spare flop's clock, which is on the tree so that a
+  # metal-only change finds it at its branch's arrival, and every output is
+  # open until such a change puts the spare to use
+  set_disable_timing $spares
+}

@@ -69,10 +69,10 @@ CHECKS_ODB_PYTHON = timeout $(CHECKS_TIMEOUT) openroad -python -exit -no_init -t
 
 .PHONY: checks check-timing check-clocks check-lanes check-slvt check-utilization checks-selftest
 .PHONY: check-shift-exceptions check-shift-exceptions-selftest
-.PHONY: check-model check-model-selftest
+.PHONY: check-model check-model-selftest check-spares
 
 # every check runs, and the summary fails if one did not pass
-CHECKS_NAMES = timing clocks lanes shift-exceptions model slvt utilization
+CHECKS_NAMES = timing clocks lanes shift-exceptions model slvt utilization spares
 checks:
 	mkdir -p $(CHECKS_OUT)
 	rm -f $(foreach name,$(CHECKS_NAMES),$(CHECKS_OUT)/$(name).rpt)
@@ -250,6 +250,20 @@ check-utilization:
 	  --utilization-band $(CHECK_UTILIZATION_BAND) --aspect $(CHECK_ASPECT) \
 	  --aspect-band $(CHECK_ASPECT_BAND_PCT) --channel $(CHECK_CHANNEL_UM) --partition ultx_chan \
 	  --report $(CHECKS_OUT)/utilization.rpt $(CHECKS_CHAN_ODB) $(CHECKS_TOP_ODB)
+
+# every spare cell of both levels where the floorplan put it
+spares_level = ULTX_LEVEL=$(1) ULTX_CONFIG=flow/$(1)/config.mk \
+  ULTX_SPARE_REFERENCE=$(2)/2_3_floorplan_tapcell.odb ULTX_ODB=$(3) \
+  $(CHECKS_OPENROAD) scripts/check_spares.tcl 2>&1 | grep "^PASS \|^FAIL \|^N/A \|SPARES \|rror" || true
+check-spares:
+	mkdir -p $(CHECKS_OUT)
+	$(call spares_level,ultx_chan,$(CHECKS_CHAN_RESULTS),$(CHECKS_CHAN_ODB)) > $(CHECKS_OUT)/spares.part
+	$(call spares_level,ultx_top,$(CHECKS_TOP_RESULTS),$(CHECKS_TOP_ODB)) >> $(CHECKS_OUT)/spares.part
+	if [ $$(grep -c "^ultx_[a-z]* SPARES PASS$$" $(CHECKS_OUT)/spares.part) -eq 2 ]; \
+	  then echo "SPARES PASS"; else echo "SPARES FAIL"; fi >> $(CHECKS_OUT)/spares.part
+	mv $(CHECKS_OUT)/spares.part $(CHECKS_OUT)/spares.rpt
+	cat $(CHECKS_OUT)/spares.rpt
+	tail -n 1 $(CHECKS_OUT)/spares.rpt | grep -q "PASS$$"
 
 # the shift-mode proof's selftest, which needs only the netlists
 check-shift-exceptions-selftest: $(CHECKS_CHAN_NETLIST) $(CHECKS_TOP_NETLIST)

@@ -14,10 +14,15 @@ CI_WORK ?= build/ci
 CHAN_PLACED = $(FLOW_BUILD)/ultx_chan/results/3_3_place_gp.odb
 TOP_SYNTH = $(FLOW_BUILD)/ultx_top/results/1_synth.v
 FLOORPLAN_CHECK = openroad -exit -no_init -threads $(SIGNOFF_JOBS) scripts/check_floorplan.tcl
+CHAN_SPARES = ULTX_LEVEL=ultx_chan ULTX_CONFIG=flow/ultx_chan/config.mk \
+  ULTX_SPARE_REFERENCE=$(FLOW_BUILD)/ultx_chan/results/2_3_floorplan_tapcell.odb
+SPARES_CHECK = openroad -exit -no_init -threads 1 scripts/check_spares.tcl
 
 .PHONY: ci ci-lock ci-design ci-restart early check-floorplan check-floorplan-selftest
+.PHONY: ci-spares ci-spares-selftest
 
-ci: ci-lock ci-design ci-restart xcheck xcheck-selftest early check-floorplan check-floorplan-selftest
+ci: ci-lock ci-design ci-restart xcheck xcheck-selftest early check-floorplan check-floorplan-selftest \
+    ci-spares ci-spares-selftest
 
 ci-lock:
 	$(SIGNOFF) lock
@@ -47,3 +52,16 @@ check-floorplan-selftest: chan-place
 	! ULTX_LEVEL=ultx_chan ULTX_CONFIG=$(CI_WORK)/wrong_layer.mk ULTX_ODB=$(CHAN_PLACED) \
 	  $(FLOORPLAN_CHECK) > $(CI_WORK)/wrong_layer.log 2>&1
 	grep -q "FAIL layers" $(CI_WORK)/wrong_layer.log
+
+# spare cells of the placed channel against its floorplan
+ci-spares: chan-place
+	$(CHAN_SPARES) ULTX_ODB=$(CHAN_PLACED) $(SPARES_CHECK)
+
+# the check must fail on a spare moved by one site and on one with another master
+ci-spares-selftest: chan-place
+	mkdir -p $(CI_WORK)
+	ULTX_ODB=$(CHAN_PLACED) ULTX_BAD_ODB=$(CI_WORK)/spare_moved.odb \
+	  openroad -exit -no_init -threads 1 tests/cases/spares/move_one.tcl > $(CI_WORK)/spare_moved_make.log 2>&1
+	! $(CHAN_SPARES) ULTX_ODB=$(CI_WORK)/spare_moved.odb $(SPARES_CHECK) > $(CI_WORK)/spare_moved.log 2>&1
+	grep -q "^FAIL places: 1 spare cells moved" $(CI_WORK)/spare_moved.log
+	grep -q "^FAIL masters: 1 spare cells with another master" $(CI_WORK)/spare_moved.log

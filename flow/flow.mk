@@ -42,11 +42,12 @@ CHAN_RTL   = $(COMMON_RTL) $(sort $(wildcard rtl/chan/*.sv))
 TOP_RTL    = $(CHAN_RTL) $(sort $(wildcard rtl/top/*.sv))
 SCAN_HOOKS = flow/common/post_floorplan.tcl flow/common/post_global_place.tcl \
              flow/common/post_detail_place.tcl flow/common/scan.tcl
+SPARE_HOOKS = flow/common/pre_floorplan.tcl flow/common/spares.tcl flow/common/post_pdn.tcl
 CTS_HOOKS  = $(wildcard flow/common/cts_*.tcl)
 ROUTE_HOOKS =
 define level_stages
 synth=$(call join_files,$(2) flow/common/synth.tcl flow/$(1)/config.mk flow/common/rules.mk constraints/$(1)_func.sdc) \
-floorplan=$(call join_files,$(wildcard flow/$(1)/*.tcl) $(SCAN_HOOKS) $(3)) \
+floorplan=$(call join_files,$(wildcard flow/$(1)/*.tcl) $(SCAN_HOOKS) $(SPARE_HOOKS) $(3)) \
 place=$(call join_files,$(SCAN_HOOKS)) \
 cts=$(call join_files,$(CTS_HOOKS) $(5)) \
 grt=$(call join_files,$(ROUTE_HOOKS)) \

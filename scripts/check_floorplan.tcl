@@ -310,14 +310,19 @@ foreach spec [setting ULTX_SCAN_CHAINS] {
   }
 }
 
-# every flop outside the chains is excluded by the flow or has an asynchronous
-# reset, which no scan flop has
+# every flop outside the chains is excluded by the flow, has an asynchronous
+# reset, which no scan flop has, or is a spare with its clock tied low
 set excluded [setting ULTX_SCAN_EXCLUDE]
 set left_out {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if { ![regexp {^(DFF|SDF)} $master] || [dict exists $on_chain $name] } {
+    continue
+  }
+  if { [string match spare_* $name] } {
+    incr spare_flops
     continue
   }
   if { [string match DFFASR* $master] } {
@@ -334,6 +339,6 @@ foreach inst [$block getInsts] {
   }
 }
 result chains [expr {[llength $left_out] == 0}] \
-  "[llength $left_out] flops outside the chains ([join [lrange $left_out 0 4] {, }])"
+  "[llength $left_out] flops outside the chains ([join [lrange $left_out 0 4] {, }]), $spare_flops spare flops left out"
 
 finish

@@ -136,8 +136,9 @@ foreach net $::ultx_branch_nets {
 # their own.
 set gate_master [[ord::get_db] findMaster $::env(ULTX_GATE_CELL)]
 set stock_master [[ord::get_db] findMaster $::env(ULTX_GATE_STOCK_CELL)]
+# spare gates keep the size they were fixed with
 foreach inst [$block getInsts] {
-  if { [is_clock_gate $inst] } {
+  if { [is_clock_gate $inst] && ![string match spare_* [$inst getName]] } {
     $inst swapMaster [expr {[lsearch -exact $hand_gates $inst] >= 0 ? $gate_master : $stock_master}]
   }
 }

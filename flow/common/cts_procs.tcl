@@ -149,10 +149,15 @@ proc clock_buffer { cell name x y input } {
   return $buffer
 }
 
+# spare flops are kept from repair and lifted only for the move
 proc move_loads { iterms net } {
   foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $kept
   }
 }
 

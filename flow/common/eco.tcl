@@ -78,7 +78,7 @@ for { set round 0 } { $round < $::env(ULTX_ECO_SIZE_ROUNDS) } { incr round } {
   dict for {name cell} $drivers {
     set inst [sta::sta_to_db_inst $cell]
     set master [[$inst getMaster] getName]
-    if { ![dict exists $families [family_of $master]] } {
+    if { ![dict exists $families [family_of $master]] || [$inst isDoNotTouch] } {
       continue
     }
     set sizes [lmap size [lsort -real -index 0 [lsort -index 1 [dict get $families [family_of $master]]]] {lindex $size 1}]

@@ -32,3 +32,20 @@ do-ultx-eco:
 	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco.log
 	$(OPENROAD_CMD) $(ULTX_FLOW)/common/eco_route.tcl 2>&1 | tee $(LOG_DIR)/5_4_eco_route.log
 	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
+
+# spare cells, placed and fixed after the taps (flow/common/spares.tcl)
+export ULTX_SPARE_PITCH  ?= 30
+export ULTX_SPARE_CELLS  ?= INVx2 INVx4 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1
+export ULTX_SPARE_COPIES ?= 3
+export ULTX_SPARE_FLOP   ?= SDFHx1
+export ULTX_SPARE_FLOPS  ?= 2
+export ULTX_SPARE_FLOP_CLOCK ?= core_clk
+export ULTX_SPARE_GATES  ?= 1
+export ULTX_SPARE_REGION_MARGIN ?= 1.0
+export ULTX_SPARE_REGISTER_BLOCK ?=
+export ULTX_SPARE_LANE_REGION ?=
+export ULTX_REVISION_PATTERN ?= *u_revision_bit*
+export ULTX_REVISION_TIES ?= 0
+export PRE_FLOORPLAN_TCL = $(ULTX_FLOW)/common/pre_floorplan.tcl
+export POST_TAPCELL_TCL  = $(ULTX_FLOW)/common/spares.tcl
+export POST_PDN_TCL      = $(ULTX_FLOW)/common/post_pdn.tcl

@@ -33,6 +33,9 @@ proc scan_swap { } {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
+    if { [string match spare_* $name] } {
+      continue
+    }
     if { ![regexp {^DFFHQNx([0-9])_ASAP7_75t_(\w+)$} $master_name -> drive vt] } {
       if { [regexp {^DFF} $master_name] } {
         lappend kept $name
@@ -65,7 +68,7 @@ proc scan_swap { } {
   # gated registers must shift, so every clock gate opens on scan_en
   set gates 0
   foreach inst [$block getInsts] {
-    if { [string match ICG* [[$inst getMaster] getName]] } {
+    if { [string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
       set se [$inst findITerm SE]
       set tie [$se getNet]
       $se disconnect
@@ -100,7 +103,7 @@ proc scan_stitch { } {
     set clock [lindex $chain_spec 0]
     foreach register [all_registers -clock $clock -cells -edge_triggered] {
       set inst [sta::sta_to_db_inst $register]
-      if { [string match SDFH* [[$inst getMaster] getName]] } {
+      if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
         dict lappend domains $clock $inst
       }
     }
@@ -114,8 +117,10 @@ proc scan_stitch { } {
       dict set seen $inst $clock
     }
   }
+  # spare flops have their clock tied low and stay off the chains
   foreach inst [$block getInsts] {
-    if { [string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen $inst] } {
+    if { [string match SDFH* [[$inst getMaster] getName]] && ![dict exists $seen $inst] &&
+         ![string match spare_* [$inst getName]] } {
       utl::error FLW 932 "scan flop [$inst getName] is on no chain clock"
     }
   }

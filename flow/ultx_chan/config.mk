@@ -60,6 +60,12 @@ export POST_FLOORPLAN_TCL    = $(ULTX_FLOW)/common/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULTX_FLOW)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ULTX_FLOW)/common/post_detail_place.tcl
 
+# Spare cells on the grid and beside the tree's root only, since the channel
+# has no register block, no lane region and no revision register. Four of
+# each gate a group bring the spares to about 1.4% of the cells.
+export ULTX_SPARE_COPIES  = 4
+export ULTX_REVISION_TIES = 0
+
 # placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1

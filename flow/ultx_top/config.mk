@@ -69,6 +69,14 @@ export POST_FLOORPLAN_TCL    = $(ULTX_FLOW)/common/post_floorplan.tcl
 export POST_GLOBAL_PLACE_TCL = $(ULTX_FLOW)/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(ULTX_FLOW)/common/post_detail_place.tcl
 
+# Spare cells beside the register block and west of the lane ports' region.
+# Two of each gate a group bring the spares to about 1.7% of the cells.
+export ULTX_SPARE_COPIES         = 2
+export ULTX_SPARE_REGISTER_BLOCK = u_regs
+export ULTX_SPARE_LANE_REGION    = lane_ports
+# the REVISION register's tie cells, one a bit
+export ULTX_REVISION_TIES ?= 16
+
 # placement
 export PLACE_DENSITY = 0.62
 # Global placement diverges once the lane ports' region has settled. With the

@@ -171,7 +171,7 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers). It took 51 minutes on a clean clone of cda2676, at the lowest priority beside the release runs of both levels (26 minutes alone on ce3260d). Other targets:
+layers), and the spare cell check of the placed channel with its selftest. It took 51 minutes on a clean clone of cda2676, at the lowest priority beside the release runs of both levels (26 minutes alone on ce3260d). Other targets:
 
 | target | what it does |
 |---|---|
@@ -181,7 +181,7 @@ layers). It took 51 minutes on a clean clone of cda2676, at the lowest priority 
 | `make chan-orfs TARGET=do-ultx-eco` | the same stage on the routed channel, which needs none and does not run it |
 | `make chan-views` | the channel's LEF and Liberty of each corner, each corner in a session of its own |
 | `make top-cts`, `top-route`, `top-final` | the top likewise, on the channel's views |
-| `make checks`, `make checks-selftest` | flat timing, clock trees, per-lane skew table, SLVT share, utilization, aspect and channels |
+| `make checks`, `make checks-selftest` | flat timing, clock trees, per-lane skew table, SLVT share, utilization, aspect and channels, spare cells where the floorplan put them |
 | `make check-shift-exceptions` | the proof of the shift-mode exceptions on each level's netlist |
 | `make check-model`, `make check-model-selftest` | the channel's Liberty views against flat timing at every crossing pin, both modes, slow and fast (also in `make checks`) |
 | `make handoff`, `make handoff-selftest` | the hand-off folder `build/handoff` from the signed-off databases of both levels (doc/handoff.rst) |
