@@ -123,6 +123,70 @@ The supply grid has M1 and M2 rails, M5 straps of 0.12 um at a pitch of 5.4 um
 over the rows and the macros (whose supply pins are on M4) and M6 straps of
 0.288 um at 5.4 um, which are the channel's supply pins.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a fault found after tape-out be mended in the metal and via
+layers alone. They stand in groups, and every group holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - channel
+     - top
+   * - ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``
+     - 4 of each
+     - 3 of each
+   * - ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 4 of each
+     - 3 of each
+   * - ``SDFHx1``
+     - 2
+     - 2
+   * - ``TIELOx1``
+     - 1
+     - 1
+   * - cells in a group
+     - 39
+     - 30
+
+No size is one of the flow's dont-use sizes (``*x1p*``, ``*xp*``). The groups
+are placed by ``flow/common/spares.tcl`` after the taps and before the supply
+grid, and are fixed (``FIRM``) from then on, so that the grid reaches them and
+the placer, the trees and the router work around them. A group is placed at
+the middle of every 30 x 30 um square of the core that is at least half rows,
+each cell on the free sites nearest that point, widest first, clear of the
+taps, the end caps, the macros' halos, any placement blockage and every region
+with 1 um to spare. Every spare input is tied low through the group's own tie
+cell, and every output is left open. A spare flop's clock is on ``core_clk``,
+so the tree step takes it as an ordinary register and it stands at its
+branch's arrival. With its clock tied low instead, sign-off's constrained check
+fails every spare flop as a register that no mode clocks.
+
+Every instance is named ``spare_GROUP_CELL_N`` and each tie net
+``spare_GROUP_tie_net``. The grid's hook (``flow/common/post_pdn.tcl``) marks
+them and their tie nets dont-touch once their supply pins are connected,
+because ``global_connect`` skips a dont-touch cell. Repair, buffer removal,
+tie repair and sizing then leave them alone, and the scan swap, the stitching,
+the chain check, the clock gate step and the ECO stage's sizing skip
+``spare_*`` by name. Both modes' constraints disable the spares' arcs.
+
+A grid group takes LVT or RVT in the proportion of the level's logic cells
+(55% LVT in the channel), dealt out in turn along the grid, so that every part
+of the level has both flavours near it. The spare clock gate is the gate row's
+own cell (``ICGx3_ASAP7_75t_L``) with its clock and enables tied low. One
+stands beside the root of each ``core_clk`` tree, at the level where the
+gate step puts every gate of that tree. In the channel that is at the
+``core_clk`` pin, at (96.2, 1.1) um.
+
+The channel has 18 grid groups and its spare clock gate, 704 cells, which is
+1.36% of its 51,681 logic cells at the floorplan, and the spares raise the
+placed utilization from 52.0% to 52.3% (runs/spares_1.rst).
+``make checks`` holds every spare's master, place and orientation in the
+routed database to the floorplan database that first holds them
+(``2_3_floorplan_tapcell.odb``), and CI does so on the placed channel.
+
 Top
 ---
 
@@ -232,3 +296,29 @@ join the region, since the legalizer keeps other cells out of it.
 A lane port takes its data from its channel's lane pins, up to about 200 um
 away for the west channels, as an ordinary ``smp_clk`` path of one period, so
 those nets need no rule or repeaters of their own.
+
+Spare cells at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's groups hold two of each gate (table under the channel's spare
+cells) and are placed by the same rules. Two groups stand outside the grid.
+The register block's group is placed at the middle of the pins that
+``u_regs`` reaches, which is the west edge at the corridor's height, where the
+placer puts the register block itself. Its flavour is the one that most of
+``u_regs``'s cells have (RVT). The lane ports' group stands just west of the
+``lane_ports`` region, 1 um clear of it, at the region's middle height, and takes the
+flavour of most of the lane ports' cells (LVT). No spare may stand in that
+region, because the lane step places the lane columns there by location after
+the tree and the legalizer would move lane cells, not a fixed spare, out of the
+way. By the widths of the lane cells, the four columns and their leaves take
+about 19 um of the region's 20 um.
+
+The top's ``core_clk`` tree starts where its trunk ends, midway between the
+four channels' clock pins, so its spare clock gate stands at the nearest free
+sites to that point, at (303.2, 179.7) um in the corridor between the channel
+rows. The spare flops are clocked from the output of the ``core_clk`` mux.
+
+The top has 27 grid groups, the two groups above and its spare clock gate,
+611 cells, which is 1.71% of its 35,704 logic cells at the floorplan
+(runs/spares_1.rst). The spare check also fails any spare on the lane ports'
+region or on the box of any lane's placed cells.
