@@ -188,3 +188,6 @@ chan_release_1,ultx_chan,signoff run --release at cda2676 on the layouts of the 
 top_release_1,ultx_top,signoff run --release at cda2676 on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
 chan_release_2,ultx_chan,signoff run --release at 9c40939 (release-1.1) on the layouts of the run of b5188d7 (SIGNOFF PASS: 29 passed),0.015587,0,0.004908,,0,7855.1,54.3,51742,make_signoff_9.rst
 top_release_2,ultx_top,signoff run --release at 9c40939 (release-1.1) on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
+chan_spares_1,ultx_chan,global placement with 704 spare cells (make chan-place),,,,,,7461,52.3,,spares_1.rst
+top_spares_1,ultx_top,global placement with 611 spare cells on the release 1.1 channel views,,,,,,5416,53.1,,spares_1.rst
+chan_spares_2,ultx_chan,clock tree with 704 spare cells (core_clk mean 329.0 ps; skew with the derates 70.5 ps),0.042,0.000,0.008,,,,,,spares_1.rst

@@ -77,3 +77,83 @@ What was run
      - spare check ``ultx_top SPARES PASS``, lane item included, and the
        floorplan check's chain item ``0 flops outside the chains (), 58 spare
        flops left out``
+
+Spare flops with their clock tied low
+-------------------------------------
+
+The first placed channel had every spare input tied low, the flops' clocks
+too, as planned. ``signoff run --early`` then failed the constrained check::
+
+   FAIL  constrained  16 of 19 items passed, 106 s
+           fail clock/func: 36 register clock pins have no clock: spare_grid_0_sdfhx1_1/CLK, ...
+           fail clock/shift: 36 register clock pins have no clock: ...
+           fail registers: 36 registers are clocked in no mode: ...
+
+Disabling the spares' arcs does not help, since OpenSTA keeps a register's
+clock pin among its register clock pins whatever is disabled. With
+``set_case_analysis 0`` on the spare flops' clock pins as well (a trial in a
+copy of the checkout, not kept), the two per-mode items passed and
+``registers are clocked in no mode`` still failed. A spare flop with a tied
+clock therefore fails sign-off in every mode, and release 1.2 could not be
+signed off with one.
+
+The spare flops' clock pins now join ``core_clk``'s root net at the floorplan
+(``ULTX_SPARE_FLOP_CLOCK``, default ``core_clk``; at the top the output of
+the clock mux). The tree step takes them as ordinary registers, so each stands
+at its branch's arrival, and a metal-only change that puts one to use connects
+only its data pins. The tree step's ``move_loads`` lifts the dont-touch flag
+of a spare flop for the move alone, since ODB refuses to reconnect a pin of a
+dont-touch cell (``ODB-0369``). The spare clock gates keep their clock tied
+low. With the flops clocked, the early runs above pass. Setting
+``ULTX_SPARE_FLOP_CLOCK`` empty ties the clocks low again.
+
+Supply pins of dont-touch cells
+-------------------------------
+
+The spares were first marked dont-touch where they were made, before the
+grid. The floorplan check then failed::
+
+   FAIL supplies: 1408 supply pins on no net (spare_gate_core_clk_icgx3_1/VDD, ...)
+
+``global_connect`` skips a dont-touch cell (``ODB-0383 ... is marked do not
+touch and will be skipped in global connections``). The flag is now set by the
+grid's hook (``flow/common/post_pdn.tcl``), which lifts it from every spare and
+revision tie cell, connects their supply pins, and sets it again. The same
+hook covers the revision register's tie cells, which are marked dont-touch
+before the floorplan's tie repair. A trial on the channel's netlist showed that
+``repair_tie_fanout`` keeps a dont-touch tie cell under its name and makes
+every other one again under a new name.
+
+Lane columns
+------------
+
+The spare check's lane item was seen to fail on a copy of the placed top with
+the lane ports' group's first flop moved 2.9 um east into the region::
+
+   FAIL places: 1 spare cells moved (spare_lane_sdfhx1_1 (475.740 179.550) MX -> (478.636 179.550) MX)
+   FAIL lanes: 2 spare cells on region lane_ports or its 4 lane cell boxes (spare_lane_sdfhx1_1 on region, spare_lane_sdfhx1_1 on u_lane_port3)
+   ultx_top SPARES FAIL
+
+Clock tree of the channel
+-------------------------
+
+``make chan-grt`` took the channel on through the clock tree step. The spare
+check on ``4_cts.odb`` passes: no spare moved or changed master, and all are
+still fixed and dont-touch after the gate step, the balance, repair and
+detailed placement. The 36 spare flops hang on the tree as ordinary sinks, 476
+plain sinks behind 8 stand-ins against 440 behind 7 in the release 1.1
+rebuild. Timed on the tree stage's database with placement parasitics at the
+slow corner, their late arrival is 326.7 to 349.9 ps (mean 337.1 ps) against
+253.3 to 363.2 ps (mean 336.7 ps) for the other scan flops.
+
+The tree step's own report reads the whole tree later and wider than the
+release 1.1 rebuild of the same netlist::
+
+   [INFO FLW-0973] core_clk: 5573 pins, mean 329.0 ps, 312.8 to 353.5 ps, skew with the derates 70.5 ps   (spares)
+   [INFO FLW-0973] core_clk: 5537 pins, mean 309.7 ps, 296.2 to 330.5 ps, skew with the derates 62.6 ps   (release 1.1 rebuild)
+
+The spare flops themselves sit at the mean, so the difference comes from the
+tree as a whole, through the changed placement or the eighth stand-in. Its
+cause was not found in this run. The whole hierarchy's ``core_clk`` skew in
+release 1.1 is 96.9 ps against 100 ps, so this must be judged on a routed
+channel and the top's flat clock check before the release.
