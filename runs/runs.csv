@@ -192,3 +192,6 @@ top_synth_3,ultx_top,synthesis,,,,,,4640.5,,36207,top_synth_3.rst
 chan_place_5,ultx_chan,placement and macro paths read on a routed rebuild at a1370c2 (slow corner),0.015590,0,,,,7855.1,54.3,62206,chan_place_5.rst
 chan_place_6_base,ultx_chan,clock tree (density 0.62 from the same netlist),0.01485,0,0.00946,,,7842.8,54.2,62038,chan_place_6.rst
 chan_place_6,ultx_chan,clock tree (density 0.49),0.00165,0,0.00851,,,7873.2,54.3,62214,chan_place_6.rst
+chan_spares_1,ultx_chan,global placement with 704 spare cells (make chan-place),,,,,,7461,52.3,,spares_1.rst
+top_spares_1,ultx_top,global placement with 611 spare cells on the release 1.1 channel views,,,,,,5416,53.1,,spares_1.rst
+chan_spares_2,ultx_chan,clock tree with 704 spare cells (core_clk mean 329.0 ps; skew with the derates 70.5 ps),0.042,0.000,0.008,,,,,,spares_1.rst
