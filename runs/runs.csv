@@ -191,3 +191,5 @@ top_release_2,ultx_top,signoff run --release at 9c40939 (release-1.1) on the lay
 chan_spares_1,ultx_chan,global placement with 704 spare cells (make chan-place),,,,,,7461,52.3,,spares_1.rst
 top_spares_1,ultx_top,global placement with 611 spare cells on the release 1.1 channel views,,,,,,5416,53.1,,spares_1.rst
 chan_spares_2,ultx_chan,clock tree with 704 spare cells (core_clk mean 329.0 ps; skew with the derates 70.5 ps),0.042,0.000,0.008,,,,,,spares_1.rst
+top_spares_2,ultx_top,clock tree with 611 spare cells on the release 1.1 channel views (core_clk mean 506.5 ps; skew with the derates 75.3 ps),0.000,,0.012,,,,,,spares_1.rst
+chan_spares_3,ultx_chan,global route with 704 spare cells (every spare kept),,,,,,,,,spares_1.rst

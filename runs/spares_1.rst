@@ -157,3 +157,28 @@ tree as a whole, through the changed placement or the eighth stand-in. Its
 cause was not found in this run. The whole hierarchy's ``core_clk`` skew in
 release 1.1 is 96.9 ps against 100 ps, so this must be judged on a routed
 channel and the top's flat clock check before the release.
+
+The spare check on the channel's ``5_1_grt.odb`` (global route with its
+repair) passes as well.
+
+Clock tree of the top
+---------------------
+
+The top went on through the tree step on the release 1.1 channel's views
+(``make top-orfs TARGET=cts``). The spare check on its ``4_cts.odb`` passes,
+the lane item against the region and the five boxes of the lane ports' placed
+cells included. The lane cells span x = 479.57 to 497.83 um, the region starts
+at 478.10 um, and the lane ports' spare group ends at 477.09 um::
+
+   [INFO FLW-0973] core_clk: 4123 pins, mean 506.5 ps, 493.8 to 522.0 ps, skew with the derates 75.3 ps
+   [INFO FLW-0976] lane 0: leaf at 263.2 ps, fwd_clk falls 131.2 ps after it, data 95.7 to 106.7 ps, change 30.1 ps before the fall
+
+Not run
+-------
+
+Neither level was routed in detail or signed off with spares, so the flat
+``core_clk`` skew, the lane table, the utilization of the routed levels, the
+structure check of a whole sign-off run (the spares' open outputs and constant
+nets may need ``[[allow]]`` entries) and ``make checks`` are not known yet.
+The top ran with ``ULTX_REVISION_TIES=0``, since the revision register's tie
+cells are not in this RTL.
