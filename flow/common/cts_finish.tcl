@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if { $::env(ULTX_GATE_CLOCKS) != "" } {
   source [file join [file dirname [info script]] cts_balance.tcl]
+  source [file join [file dirname [info script]] cts_spares.tcl]
 }
 # The top has no memory on the builder's trees, and its partition clock pins are
 # held off the tree until the trunk is built.

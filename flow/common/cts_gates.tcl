@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set trunk_cell $::env(ULTX_GATE_TRUNK_CELL)
 set ::ultx_branch_nets {}
+set ::ultx_spare_clock_pins {}
 
 foreach clock $::env(ULTX_GATE_CLOCKS) {
   set port [$block findBTerm $clock]
@@ -15,9 +16,14 @@ foreach clock $::env(ULTX_GATE_CLOCKS) {
   # gates and plain sinks
   set gates {}
   set plain {}
+  set spare_pins {}
   foreach iterm [$port_net getITerms] {
     # a trunk already on the net stays where it is
     if { ![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [string match spare_* [[$iterm getInst] getName]] } {
+      lappend spare_pins $iterm
       continue
     }
     if { [is_clock_gate [$iterm getInst]] } {
@@ -25,6 +31,18 @@ foreach clock $::env(ULTX_GATE_CLOCKS) {
     } else {
       lappend plain $iterm
     }
+  }
+
+  # Spare flops wait off the tree until it is balanced (cts_spares.tcl).
+  # Among the plain sinks they drew stand-ins out to empty rows and made the
+  # channel's tree 19 ps later and 8 ps wider (runs/spares_1.rst).
+  foreach iterm $spare_pins {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $kept
+    lappend ::ultx_spare_clock_pins $iterm
   }
 
   # stand-ins for the plain sinks
