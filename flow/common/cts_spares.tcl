@@ -3,6 +3,7 @@
 # clock gate serves, once the tree is balanced, so that it adds one load to a
 # leaf and stands at that leaf's arrival.
 set block [ord::get_db_block]
+set roots [lmap clock $::env(ULTX_GATE_CLOCKS) {[clock_root_net $clock] getName}]
 set leaves {}
 foreach inst [$block getInsts] {
   if { ![is_register $inst] || [string match spare_* [$inst getName]] } {
@@ -21,7 +22,7 @@ foreach inst [$block getInsts] {
     }
     set net [[clock_input $driver] getNet]
   }
-  if { !$gated && [net_driver $leaf] != "NULL" } {
+  if { !$gated && [net_driver $leaf] != "NULL" && [lsearch -exact $roots [$net getName]] >= 0 } {
     lappend leaves [list {*}[inst_center $inst] $leaf]
   }
 }
