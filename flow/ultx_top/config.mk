@@ -42,11 +42,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ULTX_CHAN)/ult
 
 # floorplan
 # outline and corridor are derived in doc/floorplan.rst
-export DIE_AREA  ?= 0 0 499.176 359.37
-export CORE_AREA ?= 1.08 1.08 498.096 358.29
+export DIE_AREA  ?= 0 0 490.698 365.58
+export CORE_AREA ?= 1.08 1.08 489.618 364.5
 export FOOTPRINT_TCL       = $(ULTX_FLOW)/ultx_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(ULTX_FLOW)/ultx_top/floorplan.tcl
-export ULTX_GRID_GAP      ?= 6.5
+export ULTX_GRID_GAP      ?= 8
 # the lane ports' region at the corridor's east end, beside the lane pins
 export ULTX_LANE_REGION_WIDTH  = 20
 export ULTX_LANE_REGION_HEIGHT = 40

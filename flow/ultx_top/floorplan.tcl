@@ -23,6 +23,10 @@ proc on_site { x site } {
   return [expr {round($x / $site) * $site}]
 }
 
+proc site_above { x site } {
+  return [expr {ceil($x / $site - 1e-6) * $site}]
+}
+
 # Channels: the north pair R0 and the south pair MX, so that every
 # channel's pins face the corridor. place_macro puts each copy's pins on
 # the top's tracks, so the north row starts one track lower to stay inside.
@@ -36,14 +40,18 @@ place_macro -macro_name u_chan1 -location [list $east_column $north_row] -orient
 place_macro -macro_name u_chan2 -location [list $west_column [expr {$core_south + 0.05}]] -orientation MX
 place_macro -macro_name u_chan3 -location [list $east_column [expr {$core_south + 0.05}]] -orientation MX
 
-# Grid macros have their pins facing east, towards the readers and the
-# writer at the corridor's west end. The clock, enable and address pins sit at
-# one end of the pin edge (the top in R0), so the south row is mirrored (MY)
-# and the north row turned (R180) to bring them to the corridor. Antennas 0
-# and 1 sit north beside their channels, 2 and 3 south. Paths are matched
-# without the escapes of their generate indices.
+# Grid macros stand in two rows of four. In each row the two banks of an
+# antenna turn their pin edges towards one shared routing gap, and the backs
+# of the two antennas' pairs abut. A grid macro has its clock, enable and
+# address pins at one end of the pin edge (the top in R0), and that end must
+# face the corridor, where the writer and the readers sit, so bank 0 is
+# mirrored (MY) in the south row and turned (R180) in the north row, and bank 1
+# stands in R0 in the south row and is flipped (MX) in the north row.
+# Antennas 0 and 1 sit north beside their channels, 2 and 3 south. Paths are
+# matched without the escapes of their generate indices.
 set gap $::env(ULTX_GRID_GAP)
-foreach {row antennas orientation} {north {0 1} R180 south {2 3} MY} {
+set orientations {north {R180 MX} south {MY R0}}
+foreach {row antennas} {north {0 1} south {2 3}} {
   set x $core_west
   foreach antenna $antennas {
     foreach bank {0 1} {
@@ -61,12 +69,17 @@ foreach {row antennas orientation} {north {0 1} R180 south {2 3} MY} {
       set name [lindex $found 0]
       lassign [master_size $name] width height
       set y [expr {$row == "north" ? $core_north - $height - 0.05 : $core_south + 0.05}]
-      place_macro -macro_name $name -location [list [on_site $x $site] $y] -orientation $orientation
-      set x [expr {$x + $width + $gap}]
+      set x [site_above $x $site]
+      place_macro -macro_name $name -location [list $x $y] \
+        -orientation [lindex [dict get $orientations $row] $bank]
+      set x [expr {$x + $width + ($bank == 0 ? $gap : 0)}]
     }
   }
 }
-utl::info FLW 943 "grid macros end at [format %.2f $x] um, channels start at [format %.2f $west_column] um"
+utl::info FLW 943 "grid macros end at [format %.3f $x] um, channels start at [format %.3f $west_column] um"
+if { $x > $west_column } {
+  utl::error FLW 948 "grid macros overlap the channels"
+}
 
 # The lane ports stand in a region at the corridor's east end, next to their
 # pins, so that each lane's register, forwarded clock gate and port buffers
