@@ -128,20 +128,50 @@ Top
 
 The four channels form a 2 x 2 array at the east. The north pair is placed R0
 and the south pair MX, so every channel's pins face the corridor between them.
-The grid macros stand at the west in two rows of four with their pins facing
-east, with a 6.5 um routing gap east of each. A grid macro has its clock,
-enable and address pins at one end of its pin edge, so the south row is
-mirrored (MY) and the north row turned (R180), and those pins lie next to the
-corridor in both rows. Antennas 0 and 1 are in the north row beside channels
-``u_chan0`` and ``u_chan1``, antennas 2 and 3 in the south row beside
-``u_chan2`` and ``u_chan3``. The corridor runs the whole width of the die,
-and the top logic is placed in it and in the gaps of the grid rows.
+The grid macros stand at the west in two rows of four. In each row the two
+banks of an antenna turn their pin edges towards one shared routing gap of
+8 um, and the backs of the two antennas' pairs abut. A grid macro has its
+clock, enable and address pins at one end of its pin edge, and that end must
+lie next to the corridor, where the writer and the four readers sit. This
+fixes the orientation of every macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - west to east
+     - north row
+     - south row
+     - pin edge
+   * - 1
+     - antenna 0, bank 0, R180
+     - antenna 2, bank 0, MY
+     - east
+   * - 2
+     - antenna 0, bank 1, MX
+     - antenna 2, bank 1, R0
+     - west
+   * - 3
+     - antenna 1, bank 0, R180
+     - antenna 3, bank 0, MY
+     - east
+   * - 4
+     - antenna 1, bank 1, MX
+     - antenna 3, bank 1, R0
+     - west
+
+Antennas 0 and 1 are in the north row beside channels ``u_chan0`` and
+``u_chan1``, antennas 2 and 3 in the south row beside ``u_chan2`` and
+``u_chan3``. Each shared gap holds 6 um of rows for the read registers and hold
+buffers of its two macros, and the clock pins of the two macros stand 8 um
+apart at the gap's corridor end. The corridor runs the whole width of the die,
+and the top logic is placed in it and in the shared gaps.
 
 The width of the die is set by the macros. The grid strip is four macros of
-20.33 um and four gaps of 6.5 um (107.3 um), and the channel array is two
-channels of 193.752 um and a 2 um gap (389.5 um). The core is 9,204 sites
-(497.016 um) wide, which leaves the east-most grid macro a gap of 6.56 um to
-the channels.
+20.33 um and two gaps of 8 um (97.4 um from the core's west edge to
+x = 98.47 um), and the channel array is two channels of 193.752 um and a 2 um
+gap (389.5 um) whose east edge is 0.1 um inside the core. Between the last
+pair's back and the channels are 1.54 um, which hold no row once the 1 um
+keep-outs are taken. The core is then 9,047 sites (488.538 um) wide.
 
 The height is set by the utilization. The top's second synthesis, from which
 the outline was derived, gave 4,482 um2 of standard cells in 35,096 cells
@@ -156,18 +186,10 @@ cells (4,415 um2) and the grid macros (27,096 um2) at 52% then need
    A = \frac{4415 + 27096}{0.52 - 0.0049} = 61{,}175\ \mathrm{um^2}
 
 outside the channels, whose outlines take 116,345 um2. The core of
-177,520 um2 is 357.21 um tall (1,323 rows). The two rows of grid macros are
-333.2 um tall and the channels 300.24 um, so the corridor is 23.9 um tall beside
-the grid macros and 56.9 um beside the channels. The top logic has the corridor
-and the gaps of the grid rows, about 30,000 um2 of rows, for its 4,415 um2.
-
-The die is 1.39:1, wider than the specification's 1.3:1, and this stays a
-listed miss. The width cannot shrink: the channels stand two abreast, because
-a column of four would be 600 um tall, and the grid macros stand four to a row
-beside them, because two rows are already 333.2 um tall, so the core is at
-least 107.3 + 389.5 = 496.8 um wide. At 1.3:1 that width needs a die 384.0 um
-tall, 191,700 um2, which is above the die-area goal of 180,400 um2, while the
-present die of 179,390 um2 meets it.
+177,520 um2 is 363.37 um tall at this width, which rounds to 1,346 rows
+(363.42 um). The two rows of grid macros are 333.2 um tall and the channels
+300.24 um, so the corridor is 30.1 um tall beside the grid macros and 63.1 um
+beside the channels.
 
 .. list-table::
    :header-rows: 1
@@ -175,22 +197,59 @@ present die of 179,390 um2 meets it.
    * - item
      - value
    * - die
-     - 499.176 x 359.37 um
+     - 490.698 x 365.58 um (179,389 um2)
    * - core
-     - (1.08, 1.08) to (498.096, 358.29) um
+     - (1.08, 1.08) to (489.618, 364.5) um
+   * - aspect ratio of the die
+     - 1.342
+   * - shared routing gaps of the grid rows
+     - 8 um, of which 6 um rows
    * - corridor beside the grid macros
-     - 23.9 um
+     - 30.1 um
    * - corridor beside the channels
-     - 56.9 um
-   * - utilization, fifth pass
-     - 54.4%
+     - 63.1 um
+   * - utilization at global route
+     - 54.2% (runs/top_outline_1.rst)
    * - routing layers
      - M1 to M7, supply pins on M7
 
-The first placed top came to 52.7% rather than 52%, because its netlist grew by
-6.8% at placement (runs/top_place_1.rst). The fifth pass's top, of 36,043
-synthesized cells (runs/top_signoff_5.rst), fills 54.4% of the core outside the
-channels once routed (runs/checks_5.rst).
+The die is 1.342:1 against the specification's 1.3:1. The die area stays that
+of the previous outline, below the goal of 180,400 um2. The remaining
+difference is the width of the two shared gaps: the channels stand two abreast,
+because a column of four would be 600 um tall, and the grid macros stand four
+to a row beside them, because two rows are already 333.2 um tall. At the goal's
+area a die 484.3 um wide would give 1.3:1, which leaves 11.2 um for both gaps
+and the space beside the channels.
+
+Release 1.1 had one 6.5 um routing gap east of every grid macro, every macro
+with its pins towards the east, and a die of 499.176 x 359.37 um (1.389:1).
+Its routed top filled 54.4% of the core outside the channels (runs/checks_5.rst).
+The new outline was chosen from three arrangements, each placed, given its
+clock tree and globally routed on the same netlist and channel views beside
+the old outline (runs/top_outline_1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement
+     - die (um), aspect
+     - result
+   * - release 1.1: one 6.5 um gap east of each macro
+     - 499.176 x 359.37, 1.389
+     - reference: no overflow, 432,546 um of wire
+   * - A: pairs facing a shared 8 um gap
+     - 490.698 x 365.58, 1.342
+     - no overflow, 407,413 um of wire, setup met at the tree stage, trunk to
+       the channel pins 2.2 ps shorter; chosen
+   * - B: pairs facing a shared 6.5 um gap
+     - 487.674 x 367.74, 1.326
+     - no overflow, but 605,481 um of wire, as the top logic spread east along
+       the corridor; setup missed by 11.9 ps at the tree stage
+   * - C: one 2 um gap beside each macro, with no rows in the grid strip
+     - 481.194 x 372.6, 1.290
+     - global placement diverged (GPL-0305) after its routability step
+       inflated the cells by 194%, since every cell of the grid must stand in
+       the corridor
 
 The stream, register, clock, reset and test pins are on the west edge and the
 strobe, sample clock, sample reset and lanes on the east edge, each group on
@@ -204,7 +263,11 @@ the corridor. Each lane keeps its ``fwd_clk`` in the middle of its data.
 The top's grid has M1 and M2 rails and M5 and M6 straps as in the channel, in
 its own rows, and M7 straps of 0.544 um at a pitch of 10.8 um over the whole
 die. These meet the channels' M6 supply pins, with the M6 to M7 vias at a cut
-pitch of 0.078 um to keep the V6 spacing rule.
+pitch of 0.078 um to keep the V6 spacing rule. Every row piece in the shared
+gaps is 6 um wide and meets an M5 strap of each supply. In this outline the
+M7 strap nearest the east edge of ``u_chan1`` and ``u_chan3`` overlaps the
+end of their M6 straps too little for a via (112 intersections, PDN-0110), so
+those channels take their supply through the other M7 straps.
 
 The grid keeps 0.5 um of halo around each channel, half the rows' 1 um. With a
 halo of 1 um the M5 straps stopped short of the first row beside each channel
