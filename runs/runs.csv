@@ -197,3 +197,7 @@ top_spares_1,ultx_top,global placement with 611 spare cells on the release 1.1 c
 chan_spares_2,ultx_chan,clock tree with 704 spare cells (core_clk mean 329.0 ps; skew with the derates 70.5 ps),0.042,0.000,0.008,,,,,,spares_1.rst
 top_spares_2,ultx_top,clock tree with 611 spare cells on the release 1.1 channel views (core_clk mean 506.5 ps; skew with the derates 75.3 ps),0.000,,0.012,,,,,,spares_1.rst
 chan_spares_3,ultx_chan,global route with 704 spare cells (every spare kept),,,,,,,,,spares_1.rst
+top_outline_1a,ultx_top,global route of outline A: grid macros in pairs facing a shared 8 um gap (1.342:1; no overflow; 407413 um of wire; chosen),-0.0007,-0.0007,0.0126,0,,,54.2,,top_outline_1.rst
+top_outline_1b,ultx_top,global route of outline B: grid macros in pairs facing a shared 6.5 um gap (1.326:1; no overflow; 605481 um of wire; setup missed),-0.0281,-0.2273,0.0115,0,,,54.2,,top_outline_1.rst
+top_outline_1c,ultx_top,global placement of outline C: one 2 um gap beside each grid macro and no rows in the strip (1.290:1; diverged with GPL-0305),,,,,,,,,top_outline_1.rst
+top_outline_1r,ultx_top,global route of the release 1.1 outline as the reference of the outline trials (first route: no overflow; 432546 um of wire; probe not reached when recorded),,,,0,,,,,top_outline_1.rst
