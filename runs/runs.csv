@@ -191,4 +191,4 @@ top_release_2,ultx_top,signoff run --release at 9c40939 (release-1.1) on the lay
 top_outline_1a,ultx_top,global route of outline A: grid macros in pairs facing a shared 8 um gap (1.342:1; no overflow; 407413 um of wire; chosen),-0.0007,-0.0007,0.0126,0,,,54.2,,top_outline_1.rst
 top_outline_1b,ultx_top,global route of outline B: grid macros in pairs facing a shared 6.5 um gap (1.326:1; no overflow; 605481 um of wire; setup missed),-0.0281,-0.2273,0.0115,0,,,54.2,,top_outline_1.rst
 top_outline_1c,ultx_top,global placement of outline C: one 2 um gap beside each grid macro and no rows in the strip (1.290:1; diverged with GPL-0305),,,,,,,,,top_outline_1.rst
-top_outline_1r,ultx_top,global route of the release 1.1 outline as the reference of the outline trials (first route: no overflow; 432546 um of wire; probe not reached when recorded),,,,0,,,,,top_outline_1.rst
+top_outline_1r,ultx_top,global route of the release 1.1 outline as the reference of the outline trials (first route: no overflow; 432546 um of wire; stopped in its hold repair after 75 minutes),,,,0,,,,,top_outline_1.rst

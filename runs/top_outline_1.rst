@@ -190,6 +190,6 @@ run of the release decides them. A's spread of the top's registers is 11.1 ps
 wider than the reference at the tree stage, its latest registers being
 reader 1's ``gin_data`` near the west end of the corridor.
 
-The reference's global route stage was still in its hold repair when this
-record was written, so its probe figures are not measured. Its overflow and
-wire come from the stage's first global route, before repair.
+The reference's global route stage was still in its hold repair after 75
+minutes and was stopped there, so its probe figures are not measured. Its
+overflow and wire come from the stage's first global route, before repair.
