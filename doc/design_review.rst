@@ -265,3 +265,85 @@ RV4 are that review's findings.
        timing at both corners, met on the fifth pass's routed layout
        (runs/checks_5.rst). The exception is proved by
        ``make check-shift-exceptions``.
+
+Revision 2
+----------
+
+Release 1.2 is a base-layer revision. It adds spare cells to both levels, the
+``REVISION`` register and a metal-only ECO stage, and moves the top's outline
+nearer 1.3:1. A first draft of this revision, which recovered area and power,
+was reviewed first and withdrawn, because its savings were already built
+(multipliers of radix-4 Booth rows in one carry-save tree, twiddle tables of
+one octant), the outlines are fixed by the macro rows, and most of each
+level's power is memory power. The base-layer revision was then reviewed by
+reading the plan, the release 1.1 figures and the flow's scan, tree and ECO
+scripts, and rows R2B-1 to R2B-5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R2B-1
+     - The stitching step takes every SDFH flop of a chain clock and stops on
+       any other SDFH instance. A spare flop is one, so both levels would stop
+       at global placement, and the floorplan check's chain item would fail on
+       every flop outside the chains. The spares' tied pins would be
+       unclocked endpoints for ``signoff run --early``.
+     - blocking
+     - Every spare is named ``spare_*``. Scan swap, stitching and the chain
+       check skip the prefix, and both modes' constraints disable the spares'
+       arcs by name. A spare flop with its clock tied low is still a register
+       that no mode clocks, which sign-off's constrained check fails, so each
+       spare flop's clock joins the nearest ungated ``core_clk`` leaf once the
+       tree is balanced (flow/common/cts_spares.tcl).
+     - CI's channel flow through global placement with spares, ``signoff run
+       --early`` on that placed channel and the chain item of the floorplan
+       check (runs/spares_1.rst)
+   * - R2B-2
+     - The clock-gate step swaps every ICG's master to ICGx3 or ICGx8DC. A
+       fixed spare ICGx1 would widen in place, and detailed placement cannot
+       move a fixed cell.
+     - high
+     - Every step that acts on cells by kind leaves ``spare_*`` alone, and the
+       spares and their tie nets are dont-touch once the grid has connected
+       their supply pins. The spare clock gate stands beside the gate row at
+       the root of each ``core_clk`` tree.
+     - ``make check-spares``: every spare keeps its master, place and
+       orientation from the floorplan database to the final one, in CI on the
+       placed channel and in ``make checks`` on both routed levels
+       (runs/spares_1.rst, runs/make_signoff_10.rst)
+   * - R2B-3
+     - Routing starts at M2, so a check of every layer below it would include
+       M1 and V1. Every ASAP7 pin is on M1, and a spare brought into use gets
+       a new V1 cut on its pin, which such a check would reject.
+     - high
+     - The base layers are named from the kit's layer map (well, fin, gate,
+       dummy gate, gate cut, active, selects, local interconnect and V0), with
+       M1, V1 and every layer above as metal. The sign-off's frozen check
+       compares every cell's name, master and place.
+     - the base-layer check's selftest (a moved cell and a master swapped in
+       place fail), and the two trials of doc/metal_eco.rst
+   * - R2B-4
+     - Flat ``core_clk`` skew is 96.9 ps against 100 ps. A spare gate on the
+       grid driving spare flops directly lacks the branch's buffer levels, so
+       its flops would land a tree stage off the mean in all four channels.
+     - high, at limits
+     - Spare clock gates stand beside the existing gates at the root, and a
+       spare flop is clocked from the nearest leaf of a branch. The ECO's
+       sign-off includes the flat clock check, and the stage is proven once
+       on a channel trial read by the top.
+     - ``make checks`` clock trees and flat timing on the channel trial's
+       views with the top (doc/metal_eco.rst)
+   * - R2B-5
+     - The lane step places each lane's column by absolute location after the
+       tree, blind to fixed cells, so a spare group inside the lane ports'
+       region would push lane cells out of their column order.
+     - medium
+     - That group stands just west of the region, never inside it.
+     - the spare check's lane item, and the per-lane skew table on the routed
+       top with spares (runs/make_signoff_10.rst, doc/lane_skew.rst)

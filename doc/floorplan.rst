@@ -265,10 +265,10 @@ layers alone. They stand in groups, and every group holds the same mix:
      - top
    * - ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``
      - 4 of each
-     - 3 of each
+     - 2 of each
    * - ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
      - 4 of each
-     - 3 of each
+     - 2 of each
    * - ``SDFHx1``
      - 2
      - 2
@@ -277,7 +277,7 @@ layers alone. They stand in groups, and every group holds the same mix:
      - 1
    * - cells in a group
      - 39
-     - 30
+     - 21
 
 No size is one of the flow's dont-use sizes (``*x1p*``, ``*xp*``). The groups
 are placed by ``flow/common/spares.tcl`` after the taps and before the supply
@@ -287,10 +287,13 @@ the middle of every 30 x 30 um square of the core that is at least half rows,
 each cell on the free sites nearest that point, widest first, clear of the
 taps, the end caps, the macros' halos, any placement blockage and every region
 with 1 um to spare. Every spare input is tied low through the group's own tie
-cell, and every output is left open. A spare flop's clock is on ``core_clk``,
-so the tree step takes it as an ordinary register and it stands at its
-branch's arrival. With its clock tied low instead, sign-off's constrained check
-fails every spare flop as a register that no mode clocks.
+cell, and every output is left open. A spare flop's clock is on ``core_clk``.
+The tree step keeps the spare flops off the tree while it builds and balances
+the branches, and then joins each to the leaf net of the nearest register that
+no clock gate serves (``flow/common/cts_spares.tcl``), so it stands at that
+leaf's arrival and draws no branch out to empty rows. With its clock tied low
+instead, sign-off's constrained check fails every spare flop as a register
+that no mode clocks (runs/spares_1.rst).
 
 Every instance is named ``spare_GROUP_CELL_N`` and each tie net
 ``spare_GROUP_tie_net``. The grid's hook (``flow/common/post_pdn.tcl``) marks
