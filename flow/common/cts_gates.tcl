@@ -33,9 +33,9 @@ foreach clock $::env(ULTX_GATE_CLOCKS) {
     }
   }
 
-  # Spare flops wait off the tree until it is balanced (cts_spares.tcl).
-  # Among the plain sinks they drew stand-ins out to empty rows and made the
-  # channel's tree 19 ps later and 8 ps wider (runs/spares_1.rst).
+  # Spare flops wait off the tree until the branches are balanced
+  # (cts_spares.tcl). Among the plain sinks they drew an eighth stand-in out
+  # to empty rows.
   foreach iterm $spare_pins {
     set inst [$iterm getInst]
     set kept [$inst isDoNotTouch]
@@ -65,7 +65,8 @@ foreach clock $::env(ULTX_GATE_CLOCKS) {
   }
 
   # a buffer at the pin, or where the clock's trunk ends, then levels of
-  # distribution that halve the heads each time
+  # distribution that halve the heads each time, down to a last level that
+  # groups them by location
   set box [$port getBBox]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 3000)}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 3000)}]
@@ -77,10 +78,25 @@ foreach clock $::env(ULTX_GATE_CLOCKS) {
   set points [lmap iterm $heads {iterm_center $iterm}]
   set ways $::env(ULTX_GATE_FIRST_WAYS)
   set levels [expr {1 + max(0, int(ceil(log([llength $heads] / double($ways * $::env(ULTX_GATE_HEADS))) / log(2))))}]
-  set leaves [split_heads $heads $points $root_net ${clock}_tree $levels $trunk_cell [list $x $y] $ways]
+
+  # The last level groups the heads by location, as the leaves are grouped.
+  # Cut by count like the levels above, it sent part of a cluster of gates to
+  # a buffer 64 to 104 um away, and a few um of placement decided where the
+  # cut fell (tree_chan_37).
+  set drivers {}
+  set centres {}
+  foreach group [point_groups $points [expr {$ways * 2 ** ($levels - 1)}]] {
+    lassign $group centre members
+    set driver [clock_buffer $trunk_cell ${clock}_tree_group_[llength $drivers] {*}$centre $root_net]
+    move_loads [lmap i $members {lindex $heads $i}] [[output_iterm $driver] getNet]
+    lappend drivers [input_iterm $driver]
+    lappend centres $centre
+  }
+  split_heads $drivers $centres $root_net ${clock}_tree [expr {$levels - 1}] $trunk_cell [list $x $y] $ways
 
   utl::info FLW 970 "$clock: [llength $gates] gates and [llength $plain] other sinks behind\
-    [expr {[llength $heads] - [llength $gates]}] stand-ins, $levels levels of distribution to $leaves buffers"
+    [expr {[llength $heads] - [llength $gates]}] stand-ins, $levels levels of distribution to\
+    [llength $drivers] buffers"
 }
 
 # two levels below every head
