@@ -106,24 +106,52 @@ proc slew_round { branches leaves } {
 }
 
 # late branches sped up
+# A step is taken back where its branch did not come earlier. A branch whose
+# head step was taken back goes on with its middles, and one whose middle
+# step was taken back stops. Unjudged, rounds that only stepped sizes up left
+# the latest branch 22 ps later than after their second round (tree_chan_38).
 set tolerance $::env(ULTX_BALANCE_TOLERANCE)
 set rounds [expr {$::env(ULTX_BALANCE_ROUNDS) / 2}]
+set on_middles {}
+set stopped {}
 for { set round 0 } { $round < $rounds } { incr round } {
-  set moved 0
+  set stepped {}
   foreach branch $branches {
     lassign $branch head sizes middles sinks
-    if { [mean [timed_arrivals $sinks]] - $floor <= $tolerance } {
+    set before [mean [timed_arrivals $sinks]]
+    if { $before - $floor <= $tolerance || [lsearch -exact $stopped $head] >= 0 } {
       continue
     }
-    if { [size_step [list $head] $sizes 1] || [size_step $middles $::env(ULTX_BALANCE_MIDDLE_CELLS) 1] } {
-      incr moved
+    if { [lsearch -exact $on_middles $head] < 0 && [size_step [list $head] $sizes 1] } {
+      lappend stepped [list $branch head $before]
+    } elseif { [size_step $middles $::env(ULTX_BALANCE_MIDDLE_CELLS) 1] } {
+      lappend stepped [list $branch middles $before]
     }
   }
   estimate_parasitics -placement
+  set back 0
+  foreach record $stepped {
+    lassign $record branch part before
+    lassign $branch head sizes middles sinks
+    if { [mean [timed_arrivals $sinks]] < $before } {
+      continue
+    }
+    if { $part == "head" } {
+      size_step [list $head] $sizes -1
+      lappend on_middles $head
+    } else {
+      size_step $middles $::env(ULTX_BALANCE_MIDDLE_CELLS) -1
+      lappend stopped $head
+    }
+    incr back
+  }
+  if { $back } {
+    estimate_parasitics -placement
+  }
   set raised [slew_round $branches $leaves]
   set arrivals [branch_arrivals $branches]
-  utl::info FLW 974 [format "round %d: %d moved, %d for slew, branches at %.1f to %.1f ps" $round $moved $raised \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  utl::info FLW 974 [format "round %d: %d moved, %d back, %d for slew, branches at %.1f to %.1f ps" $round \
+    [llength $stepped] $back $raised [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # common arrival
