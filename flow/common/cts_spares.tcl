@@ -31,6 +31,7 @@ if { [llength $::ultx_spare_clock_pins] > 0 && [llength $leaves] == 0 } {
 }
 
 set farthest 0.0
+set joined {}
 foreach iterm $::ultx_spare_clock_pins {
   lassign [inst_center [$iterm getInst]] x y
   set best ""
@@ -44,8 +45,17 @@ foreach iterm $::ultx_spare_clock_pins {
     }
   }
   move_loads [list $iterm] $best
+  lappend joined [net_driver $best]
   set farthest [expr {max($farthest, $best_distance)}]
 }
 utl::info FLW 961 "[llength $::ultx_spare_clock_pins] spare flops on the nearest ungated leaf,\
   the farthest [format %.1f [expr {$farthest / double([$block getDbUnitsPerMicron])}]] um from its register"
 estimate_parasitics -placement
+
+# A spare flop 31 to 35 um from its leaf's registers left that leaf (BUFx8,
+# 21 pins) at 49.1 ps of clock slew (tree_chan_39). Such a leaf steps up a
+# size until its slew is inside the limit again.
+set joined [lsort -unique $joined]
+for { set pass 0 } { $pass < 3 && [hold_slew $joined $::env(ULTX_BALANCE_LEAF_CELLS)] } { incr pass } {
+  estimate_parasitics -placement
+}
