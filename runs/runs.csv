@@ -201,3 +201,8 @@ top_outline_1a,ultx_top,global route of outline A: grid macros in pairs facing a
 top_outline_1b,ultx_top,global route of outline B: grid macros in pairs facing a shared 6.5 um gap (1.326:1; no overflow; 605481 um of wire; setup missed),-0.0281,-0.2273,0.0115,0,,,54.2,,top_outline_1.rst
 top_outline_1c,ultx_top,global placement of outline C: one 2 um gap beside each grid macro and no rows in the strip (1.290:1; diverged with GPL-0305),,,,,,,,,top_outline_1.rst
 top_outline_1r,ultx_top,global route of the release 1.1 outline as the reference of the outline trials (first route: no overflow; 432546 um of wire; probe not reached when recorded),,,,0,,,,,top_outline_1.rst
+tree_chan_37,ultx_chan,clock tree step of main on the spares placement (core_clk mean 327.4 ps; skew with the derates 70.2 ps),0.0332,0,0.0060,,,,,,tree_chan_37.rst
+tree_chan_38,ultx_chan,clock tree step: last distribution level grouped by location (mean 307.5 ps; skew with the derates 70.4 ps),0.0085,0,0.0094,,,,,,tree_chan_37.rst
+tree_chan_39,ultx_chan,clock tree step: speed-up steps judged (mean 297.8 ps; skew with the derates 63.5 ps; spare leaf at 49.1 ps of slew),0.0229,0,0.0097,,,,,,tree_chan_37.rst
+tree_chan_40,ultx_chan,clock tree step: spare flops joined before the leaf rounds (skew with the derates 66.2 ps; not kept),0.0229,0,0.0097,,,,,,tree_chan_37.rst
+tree_chan_41,ultx_chan,clock tree step: spare flops' leaves held to the slew limit (mean 297.8 ps; skew with the derates 63.5 ps),0.0229,0,0.0097,,,,,,tree_chan_37.rst
