@@ -35,8 +35,24 @@ foreach clock $::env(ULTX_GATE_CLOCKS) {
 
   # Spare flops wait off the tree until the branches are balanced
   # (cts_spares.tcl). Among the plain sinks they drew an eighth stand-in out
-  # to empty rows.
+  # to empty rows. A spare flop with no plain sink within the span stays a
+  # plain sink: hung on a leaf, one 195 um from the top's registers left the
+  # top's tree at 682 ps (make_signoff_10).
+  set span [expr {$::env(ULTX_SPARE_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
+  set plain_points [lmap iterm $plain {iterm_center $iterm}]
   foreach iterm $spare_pins {
+    lassign [iterm_center $iterm] x y
+    set near 0
+    foreach point $plain_points {
+      if { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $span } {
+        set near 1
+        break
+      }
+    }
+    if { !$near } {
+      lappend plain $iterm
+      continue
+    }
     set inst [$iterm getInst]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
