@@ -1,0 +1,120 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_grt.odb 6_0_release.sdc
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/6_0_metal_eco.txt a]
+set touched_file [open $::env(OBJECTS_DIR)/6_0_touched_nets.txt]
+set touched [lsearch -all -inline -not -exact [split [read $touched_file] "\n"] ""]
+close $touched_file
+
+set route_args {}
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The router can stop with DRT-1231 on a pin that it finds no access to, on a
+# net that no edit touched. That net's wire goes too, and the route runs again.
+set tries $::env(ULTX_METAL_ECO_ROUTE_TRIES)
+set freed {}
+for { set try 1 } { 1 } { incr try } {
+  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt -verbose 1 {*}$route_args } \
+           message] } {
+    break
+  }
+  if { ![string match *DRT-1231* $message] || $try >= $tries } {
+    error $message
+  }
+  set nets {}
+  foreach word [regexp -all -inline {[^\s'"`,;()]+} $message] {
+    set net [$block findNet $word]
+    if { $net == "NULL" && [set inst [$block findInst [file dirname $word]]] != "NULL" &&
+         [set iterm [$inst findITerm [file tail $word]]] != "NULL" } {
+      set net [$iterm getNet]
+    }
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+  if { ![dict size $nets] } {
+    error "no net named in: $message"
+  }
+  dict for {name net} $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend freed $name
+    puts $report "route try $try: DRT-1231, wire of $name removed"
+  }
+}
+
+# every wire against the released database
+set release [odb::dbDatabase_create]
+odb::read_db $release $::env(RESULTS_DIR)/6_0_release.odb
+set released_block [[$release getChip] getBlock]
+# a wire as its decoded paths, points, vias and rectangles
+proc wire_shape { net } {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set shape {}
+  while { [set code [$decoder next]] != 12 } {
+    switch -- $code {
+      0 - 1 - 2 - 3 { lappend shape $code [[$decoder getLayer] getName] [$decoder getWireType] }
+      4 { lappend shape $code [$decoder getPoint] }
+      5 { lappend shape $code [$decoder getPoint_ext] }
+      6 { lappend shape $code [[$decoder getVia] getName] }
+      7 { lappend shape $code [[$decoder getTechVia] getName] }
+      8 { lappend shape $code [$decoder getRect] }
+      default { lappend shape $code }
+    }
+  }
+  return $shape
+}
+set rerouted {}
+set open {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set before [$released_block findNet $name]
+  set old [expr {$before == "NULL" ? "" : [wire_shape $before]}]
+  set new [wire_shape $net]
+  if { $old ne $new } {
+    lappend rerouted $name
+  }
+  if { $new eq "" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend open $name
+  }
+}
+foreach name [lsort $rerouted] {
+  puts $report "rerouted net $name[expr {[lsearch -exact $touched $name] < 0 ? " (no edit touched it)" : ""}]"
+}
+puts $report "[llength $rerouted] nets rerouted, [llength $touched] touched by the edits, [llength $freed] freed after DRT-1231"
+if { [llength $open] } {
+  puts $report "unrouted: [join $open {, }]"
+  close $report
+  utl::error FLW 984 "[llength $open] nets with pins have no wire"
+}
+
+# no cell moved against the released database
+set moved 0
+foreach inst [$block getInsts] {
+  set old [$released_block findInst [$inst getName]]
+  if { $old == "NULL" || [[$old getMaster] getName] ne [[$inst getMaster] getName] ||
+       [$old getLocation] ne [$inst getLocation] || [$old getOrient] ne [$inst getOrient] } {
+    puts $report "cell [$inst getName] differs from the released database"
+    incr moved
+  }
+}
+if { $moved || [llength [$block getInsts]] != [llength [$released_block getInsts]] } {
+  close $report
+  utl::error FLW 985 "$moved cells differ from the released database"
+}
+puts $report "[llength [$block getInsts]] cells, each where the released database has it"
+close $report
+
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
