@@ -7,6 +7,37 @@ set touched_file [open $::env(OBJECTS_DIR)/6_0_touched_nets.txt]
 set touched [lsearch -all -inline -not -exact [split [read $touched_file] "\n"] ""]
 close $touched_file
 
+# The released database keeps the guides of every net, and the router
+# routes every net that has guides, so the nets that kept their wires lose
+# theirs. Only the nets that the edits touched are routed.
+set release [odb::dbDatabase_create]
+odb::read_db $release $::env(RESULTS_DIR)/6_0_release.odb
+set released_block [[$release getChip] getBlock]
+set tech [[ord::get_db] getTech]
+set held 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    $net clearGuides
+    incr held
+  }
+}
+puts $report "$held nets keep their wires, [llength $touched] touched by the edits are routed"
+
+proc restore_guides { net } {
+  set old [$::released_block findNet [$net getName]]
+  if { $old == "NULL" } {
+    return
+  }
+  foreach guide [$old getGuides] {
+    set via [$guide getViaLayer]
+    if { $via != "NULL" } {
+      set via [$::tech findLayer [$via getName]]
+    }
+    odb::dbGuide_create $net [$::tech findLayer [[$guide getLayer] getName]] $via [$guide getBox] \
+      [$guide isCongested]
+  }
+}
+
 set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
@@ -41,15 +72,13 @@ for { set try 1 } { 1 } { incr try } {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
+    restore_guides $net
     lappend freed $name
     puts $report "route try $try: DRT-1231, wire of $name removed"
   }
 }
 
 # every wire against the released database
-set release [odb::dbDatabase_create]
-odb::read_db $release $::env(RESULTS_DIR)/6_0_release.odb
-set released_block [[$release getChip] getBlock]
 # a wire as its decoded paths, points, vias and rectangles
 proc wire_shape { net } {
   set wire [$net getWire]
@@ -66,7 +95,10 @@ proc wire_shape { net } {
       5 { lappend shape $code [$decoder getPoint_ext] }
       6 { lappend shape $code [[$decoder getVia] getName] }
       7 { lappend shape $code [[$decoder getTechVia] getName] }
-      8 { lappend shape $code [$decoder getRect] }
+      8 {
+        set rect [$decoder getRect]
+        lappend shape $code [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      }
       default { lappend shape $code }
     }
   }
