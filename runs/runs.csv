@@ -188,3 +188,7 @@ chan_release_1,ultx_chan,signoff run --release at cda2676 on the layouts of the 
 top_release_1,ultx_top,signoff run --release at cda2676 on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
 chan_release_2,ultx_chan,signoff run --release at 9c40939 (release-1.1) on the layouts of the run of b5188d7 (SIGNOFF PASS: 29 passed),0.015587,0,0.004908,,0,7855.1,54.3,51742,make_signoff_9.rst
 top_release_2,ultx_top,signoff run --release at 9c40939 (release-1.1) on the layouts of the run of b5188d7 (SIGNOFF PASS: 30 passed),0.008687,0,0.007364,,0,5851.4,54.4,36043,make_signoff_9.rst
+metal_eco_spares_1,ultx_chan,scratch spares on a routed release 1.1 copy; router stopped in pass 26 (147 violations),,,,,147,,,,metal_eco_1.rst
+metal_eco_dev_1,ultx_chan,metal ECO route (2 nets) stopped in pass 1 after 10 violations in pass 0,,,,,10,,,,metal_eco_1.rst
+metal_eco_trial_move,ultx_chan,GDS with one cell moved one site; base-layer check and [frozen] fail as they must,,,,,,,,,metal_eco_1.rst
+metal_eco_trial_swap,ultx_chan,GDS with one cell swapped for its LVT twin in place; base-layer check and [frozen] fail as they must,,,,,,,,,metal_eco_1.rst
