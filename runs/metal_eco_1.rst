@@ -66,9 +66,18 @@ on M2) between the two new routes and wires that it kept. It was stopped in
 its second pass, which scans the whole die again. A second attempt at three
 threads with ``DETAILED_ROUTE_END_ITERATION=1`` (run metal_eco_dev_2) also
 left 10 violations after its first pass and ran a second pass over the whole
-die. It had not ended when this record was written, so the stage's wire and
-cell comparison, final report, GDS, base-layer check and views have not run
-on an ECO's own output yet.
+die. It ended with the same 10 violations after the second pass, 27 minutes
+into the router, and the wire comparison then stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10.
+   Error: metal_eco_route.tcl, 123 Wrong number of arguments :odb::dbWireDecoder_getRect self deltaX1 deltaY1 deltaX2 deltaY2  argument 2
+
+The decoder's rectangles (the router's patches) have no Tcl reading of their
+offsets, so the comparison now counts a patch by its place in the wire alone.
+That fix has not run, and the stage's cell comparison, final report, GDS,
+base-layer check and views have not run on an ECO's own output.
 
 Base-layer check
 ----------------

@@ -96,8 +96,9 @@ proc wire_shape { net } {
       6 { lappend shape $code [[$decoder getVia] getName] }
       7 { lappend shape $code [[$decoder getTechVia] getName] }
       8 {
-        set rect [$decoder getRect]
-        lappend shape $code [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+        # the Tcl binding gives a patch's offsets through pointer arguments
+        # only, so a patch counts by its place in the wire
+        lappend shape $code
       }
       default { lappend shape $code }
     }
