@@ -207,3 +207,8 @@ tree_chan_38,ultx_chan,clock tree step: last distribution level grouped by locat
 tree_chan_39,ultx_chan,clock tree step: speed-up steps judged (mean 297.8 ps; skew with the derates 63.5 ps; spare leaf at 49.1 ps of slew),0.0229,0,0.0097,,,,,,tree_chan_37.rst
 tree_chan_40,ultx_chan,clock tree step: spare flops joined before the leaf rounds (skew with the derates 66.2 ps; not kept),0.0229,0,0.0097,,,,,,tree_chan_37.rst
 tree_chan_41,ultx_chan,clock tree step: spare flops' leaves held to the slew limit (mean 297.8 ps; skew with the derates 63.5 ps),0.0229,0,0.0097,,,,,,tree_chan_37.rst
+metal_eco_spares_1,ultx_chan,scratch spares on a routed release 1.1 copy; router stopped in pass 26 (147 violations),,,,,147,,,,metal_eco_1.rst
+metal_eco_dev_1,ultx_chan,metal ECO route (2 nets) stopped in pass 1 after 10 violations in pass 0,,,,,10,,,,metal_eco_1.rst
+metal_eco_trial_move,ultx_chan,GDS with one cell moved one site; base-layer check and [frozen] fail as they must,,,,,,,,,metal_eco_1.rst
+metal_eco_trial_swap,ultx_chan,GDS with one cell swapped for its LVT twin in place; base-layer check and [frozen] fail as they must,,,,,,,,,metal_eco_1.rst
+metal_eco_dev_2,ultx_chan,metal ECO route (2 nets) ended with 10 violations after 2 passes; wire comparison stopped on dbWireDecoder getRect,,,,,10,,,,metal_eco_1.rst
