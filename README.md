@@ -83,6 +83,20 @@ pass on the revised RTL.
 
 ## Status
 
+Release 1.2 is in work and not signed off; release 1.1 (tag `release-1.1`)
+remains the signed-off design, and `git checkout release-1.1` followed by
+`make signoff` on an empty `build/` rebuilds it. Release 1.2 adds spare cell
+groups at both levels (doc/floorplan.rst), the `REVISION` register at 0x007
+(doc/interface.rst), a metal-only ECO stage with its base-layer check
+(doc/metal_eco.rst, not yet run end to end) and the top outline of
+490.698 x 365.58 um, 1.342:1 (runs/top_outline_1.rst). Its first whole run,
+runs/make_signoff_10.rst at 9c4c7ad, failed: the channel's hold by 0.8 ps on
+one scan path, and the top's `core_clk` tree (516 to 682 ps), because spare
+flops far from any register were hung on leaves. The fix (754cb4f) and the
+channel tree step's changes (runs/tree_chan_37.rst) have not had a whole run.
+The figures in the table above are release 1.1's.
+
+
 Release 1.1 (tag `release-1.1`) is signed off. Both levels give SIGNOFF PASS
 with `--release` on the layouts of the clean run of b5188d7
 (runs/make_signoff_9.rst), in one run each, and every project check passes:
