@@ -189,7 +189,8 @@ its ``fwd_clk`` and captured by the front end on the rising edge. A symbol is
 multiple of 4), with the prefix first. ``laneN_frame`` is high for the first sample
 only. The first sample leaves on the sixth rising edge of ``smp_clk`` after the edge
 that samples ``sym_strobe`` high, on every lane in the same cycle. Between symbols
-data and frame are 0, and they are 0 while either reset is asserted. In shift mode every ``fwd_clk`` is low, and every other
+data and frame are 0, and they are 0 from the first rising edge of ``smp_clk``
+after either reset pin falls until the reset ends. In shift mode every ``fwd_clk`` is low, and every other
 output that a register drives (``reg_rdata`` among them) carries the scan
 chains' contents and is undefined.
 
@@ -247,12 +248,14 @@ read 0 and ignore writes.
      - ``CTRL``
      - RW
      - 0
-     - [0] enable: write 1 to start; reads 1 once started; a write of 0 is ignored
+     - [0] enable: write 1 to start; reads 1 once started; a write of 0, or of 1
+       after the start, changes nothing
    * - 0x001
      - ``COMMIT``
      - RW
      - 0
-     - [0] write 1 to arm the swap at the next slot boundary; reads 1 while armed
+     - [0] write 1 to arm the swap at the next slot boundary; reads 1 while armed;
+       a write of 0 is ignored
    * - 0x002
      - ``STATUS``
      - RW1C
@@ -295,7 +298,7 @@ read 0 and ignore writes.
      - ``LAYERS``
      - shadow
      - 1
-     - [2:0] 1 to 4; 0 is taken as 1 and 5 to 7 as 4
+     - [2:0] 1 to 4; 0 is taken as 1 and 5 to 7 as 4; reads back as written
    * - 0x012
      - ``RNTI``
      - shadow
@@ -325,7 +328,8 @@ read 0 and ignore writes.
      - ``PRECODER``
      - shadow
      - 0
-     - ``W[p][l]`` at 0x020 + 4p + l: [15:0] real, [31:16] imaginary, 1.0 = 16384
+     - ``W[p][l]`` at 0x020 + 4p + l: [15:0] real, [31:16] imaginary, each two's
+       complement, 1.0 = 16384
 
 A write to a read-only register (RO) is acknowledged as usual and changes nothing.
 ``REVISION`` is set by tie cells and holds no state, so every read returns the
@@ -334,7 +338,11 @@ value in the table, which is that of release 1.2.
 A write and a read of a shadow register use the shadow copy. The active copy can't
 be read. ``STATUS`` bits 0 to 4 are set by their events and cleared by writing 1. An
 event in the same cycle as the clearing write sets the bit again. The counters
-clear only by reset.
+clear only by reset. ``STATUS`` and the counters show an early or empty strobe
+within four ``core_clk`` cycles of its edge ``E + 1``, and any other event in the
+``core_clk`` cycle after it. A read returns the values of the cycle in which the
+block takes the access, at least two ``core_clk`` cycles after ``reg_req`` rises
+at the pin.
 
 ``STATUS.smp_reset`` is set when an ``smp_rst_n`` assertion begins while the core
 domain is out of reset. The specification's section on resets gives the exact
@@ -370,7 +378,9 @@ Where accesses meet
      - as in the strobe rules
    * - strobe and ``smp_clk`` reset
      - not accepted while the top's or a channel's ``smp_clk`` logic is in reset,
-       nor afterwards while ``STATUS.smp_reset`` is set
+       nor afterwards while ``STATUS.smp_reset`` is set. An early or empty strobe
+       whose edge ``E + 1`` comes less than two ``core_clk`` cycles before
+       ``smp_rst_n`` falls may or may not be counted.
    * - ``STATUS`` write and ``smp_clk`` reset
      - the write clears bits 0 to 4 as written and never bit 5, which the reset
        sets in the same cycle or later

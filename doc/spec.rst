@@ -232,7 +232,8 @@ Symbol sequencer
 ~~~~~~~~~~~~~~~~
 
 Writing 1 to ``CTRL.enable`` starts the sequencer at slot 0, symbol 0. The enable
-stays set until the next core reset, and writing 0 has no effect. Once started
+stays set until the next core reset. Writing 0 has no effect, and a write of 1
+after the start changes nothing. Once started
 the sequencer issues one symbol after another without a gap. Each symbol has a
 running count ``s`` (from 0 at the start), a slot number ``n_s`` (0 to 79), a
 symbol index ``l`` (0 to 13) and these flags:
@@ -307,8 +308,8 @@ Precoder
 ~~~~~~~~
 
 The precoder computes the value of antenna ``p`` from the four layer levels
-``x_l`` and the active coefficients ``W[p][l]`` (16-bit real and imaginary parts,
-1.0 = 16384)::
+``x_l`` and the active coefficients ``W[p][l]`` (16-bit two's complement real and
+imaginary parts, 1.0 = 16384)::
 
    re = sum over l of (W_re x_re - W_im x_im)
    im = sum over l of (W_re x_im + W_im x_re)
@@ -470,8 +471,14 @@ with ``Ncp`` of its symbol (288 or 544, from ``gin_long_cp``). The phase index
    w_re = floor(cos(2 pi q / 4096) x 16384 + 0.5)
    w_im = floor(-sin(2 pi q / 4096) x 16384 + 0.5)
 
-and the product is the complex multiply of the precoder for one term, with the
-same rounding and saturation. This delays the IFFT output by Ncp samples, so the
+and the product of a word ``a + j b`` is::
+
+   re = w_re a - w_im b
+   im = w_re b + w_im a
+   y_re = sat16((re + 8192) >> 14)
+   y_im = sat16((im + 8192) >> 14)
+
+This delays the IFFT output by Ncp samples, so the
 prefix comes out first. Using ``c`` in place of the IFFT bin ``c + 2048`` changes
 the phase by ``pi x Ncp``, which is a whole number of turns.
 
@@ -489,7 +496,7 @@ in 0 to Q - 1) holds ``v0``, ``v1``, ``v2`` or ``v3`` for ``u`` = 0, 1, 2 or 3.
 1. Twiddle (pairs 2 to 6). ``v1``, ``v2`` and ``v3`` are replaced by their products
    with ``W^(2i)``, ``W^i`` and ``W^(3i)``, where ``W^e = exp(+j 2 pi e / (4 Q))``.
    The coefficient is ``floor(cos x 16384 + 0.5)`` and ``floor(sin x 16384 + 0.5)``,
-   and the product has the precoder's rounding and saturation. ``v0`` is not
+   and the product is formed and rounded as the rotator's. ``v0`` is not
    multiplied. Pair 1 has no multiplier.
 2. First butterfly, span Q: ``s0 = (v0 + v1) >> 1``, ``s1 = (v0 - v1) >> 1``,
    ``s2 = (v2 + v3) >> 1``, ``s3 = (v2 - v3) >> 1``.
