@@ -218,13 +218,12 @@ the block takes at edge ``E`` is one of three kinds.
        ``UNDERRUN_COUNT``, ``STATUS.underrun`` and the next symbol is dropped
 
 So strobes exactly one symbol length apart give back-to-back symbols. The host
-writes ``CTRL.enable`` once both resets are released. The first accepted strobe
+writes ``CTRL.enable`` once ``core_rst_n`` is released. The first accepted strobe
 after that write carries slot 0, symbol 0, and from there strobe ``n`` carries
-symbol ``n`` or is idle. If ``CTRL`` is written while ``smp_rst_n`` is still low,
-the sequencer runs ahead and the first accepted strobe carries the symbol that
-the restart mark chose after the release (symbol 3 in the ``restart`` run,
-verification document, section Restart across the channels), so
-the long prefixes no longer fall on the strobes that expect them.
+symbol ``n`` or is idle. This holds also for a write made while ``smp_rst_n`` is
+still low, which is any write whose ``reg_req`` rises before ``smp_rst_n`` rises
+at the pin, because the readers start no symbol until both resets have been
+released for four ``core_clk`` cycles.
 
 While ``STATUS.smp_reset`` is set, every strobe is ignored. None is accepted or
 counted, no symbol is dropped, every lane stays idle and ``STATUS.locked`` reads 0.

@@ -382,20 +382,21 @@ channels restart and marks it on every read bus. A restart mark is one
 
 A restart becomes pending in the read control whenever one of the top's two
 synchronized resets in the ``core_clk`` domain (``core_rst_n``, and
-``smp_rst_n`` seen through its own synchronizer) is asserted. Once both have
-been released for at least 4 ``core_clk`` cycles, the next symbol that the read
-control issues to the readers is the restart symbol. Each reader that starts it
-holds at position 0 and sends nothing. When all four readers hold there, each
-with at least one credit, every reader sends one mark on its bus, and in the next
-cycle it sends the symbol's first word. So the four marks are on the four buses
-in the same cycle, for the same symbol, each in the cycle before that symbol's
-first word. The restart is then complete. If ``smp_rst_n`` is asserted again
-while the readers hold, they go on holding, and the marks leave only when both
-resets have again been released for 4 cycles. A core reset clears the readers,
-and the restart begins again. A mark reaches a channel's pins at least 7
-``core_clk`` cycles after those 4 cycles, while a channel's own reset
-synchronizers release within one cycle of the top's, so every channel is out of
-reset when its mark arrives.
+``smp_rst_n`` seen through its own synchronizer) is asserted. The read control
+takes no decision until both have been released for at least 4 ``core_clk``
+cycles, and the next symbol that it then issues to the readers is the restart
+symbol, so after a core reset it is symbol 0 however early ``CTRL`` is written.
+Each reader that starts the restart symbol holds at position 0 and sends
+nothing. When all four readers hold there, each with at least one credit, every
+reader sends one mark on its bus, and in the next cycle it sends the symbol's
+first word. So the four marks are on the four buses in the same cycle, for the
+same symbol, each in the cycle before that symbol's first word. The restart is
+then complete. If ``smp_rst_n`` is asserted again while the readers hold, they
+go on holding, and the marks leave only when both resets have again been
+released for 4 cycles. A core reset clears the readers, and the restart begins
+again. A mark reaches a channel's pins at least 7 ``core_clk`` cycles after
+those 4 cycles, while a channel's own reset synchronizers release within one
+cycle of the top's, so every channel is out of reset when its mark arrives.
 
 Strobe control
 ~~~~~~~~~~~~~~

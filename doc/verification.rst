@@ -223,42 +223,34 @@ symbol on every strobe, as the model gives it.
      - the strobe is sampled on the edge at which channels 0, 1 and 3 are
        ready and channel 2 is not (``lane_ready`` reads 1011)
      - no symbol, and the next strobe starts symbol 0 on every lane
-   * - ``smp_rst_n`` released after ``core_rst_n``, with traffic running
+   * - ``smp_rst_n`` released 8,000 edges after ``core_rst_n`` and ``CTRL``
      - write side, one edge
-     - channel 0 leaves reset 1 edge before, on, and 1 edge after the edge that
-       writes the first sample of a symbol into its FIFO
-     - the marked restart symbol and the next on every lane
+     - no symbol may reach channel 0's output and no decision may be taken
+       before the release
+     - symbols 0 and 1 on every lane
    * - as above
      - ``smp_clk`` side, one edge
-     - channel 0 leaves reset 1 edge before, on and 1 edge after the first
-       ``smp_clk`` edge at or after that write
-     - the marked restart symbol and the next on every lane
+     - as above
+     - symbols 0 and 1 on every lane
    * - as above
      - write side, ten edges
-     - the read control decides a symbol on the edge at which the top leaves
-       the ``smp_clk`` reset
-     - the marked restart symbol and the next on every lane
+     - the first decision must come at least four edges after the top's release
+     - symbols 0 and 1 on every lane
 
-The trials with ``smp_rst_n`` released late repeat the core side cycle for cycle
-up to the release, so a first trial measures where the boundary falls and the
-others place the release on it. ``CTRL`` is written while ``smp_rst_n`` is still
-held, so symbols 0 to 2 pass the channels while their write sides are in reset,
-and in every trial the first accepted strobe carried symbol 3, the marked one,
-and the next strobe symbol 4. The run fails if the boundary moves, if the
-sweep misses a side of it, or if the hold is not exactly the edges asked for.
-With the restart rule taken out of a copy of the channel, so that a channel
-resumes at the first symbol after its reset, the run fails (see the runs on
-faulty designs below).
+The writer has finished symbol 0 well before ``smp_rst_n`` is released, so the
+read control could decide it on the release edge. It decides it four edges after
+the top's release, marked, and the mark reaches the channels' pins seven edges
+later (``restart`` log: first decision 4, mark 11). With the restart rule taken
+out of a copy of the channel, so that a channel resumes at the first symbol after
+its reset, the run failed in its earlier form (see the runs on faulty designs
+below). Neither that copy nor the read control with ``restart_armed`` stuck at 1
+has been run against the present form.
 
 The one-edge trials after a core reset have no symbol boundary to cross,
 because the readers are reset with the same pin and start again only after
-``CTRL``. On the ``smp_clk`` side no boundary can come near the release either,
-because the write side stores nothing until the marked symbol's first sample,
-which follows the release by more than a symbol. The ten-edge trial tests what
-protects the restart instead. The top arms it four edges after both resets are
-released, so the symbol decided on the release edge is not marked, and the mark
-came with the next decision, 7,412 edges after the release. A copy of the read
-control that marks without waiting fails this trial.
+``CTRL``. With ``smp_rst_n`` held after ``core_rst_n`` there is none either,
+because the read control takes no decision until both resets have been
+released for four edges.
 
 Core clock ratio
 ~~~~~~~~~~~~~~~~

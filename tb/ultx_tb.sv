@@ -1901,7 +1901,6 @@ module ultx_tb;
 
   // edges seen inside the channels, sampled between clock edges
   int boundary_edges [$];
-  real boundary_times [$];
   bit boundary_next = 1'b0;
   int write_release_edge;
   int late_write_release_edge;
@@ -1920,7 +1919,6 @@ module ultx_tb;
   always @(posedge core_clk) begin
     if (boundary_next) begin
       boundary_edges.push_back(core_edge);
-      boundary_times.push_back($realtime);
     end
   end
 
@@ -1947,31 +1945,6 @@ module ultx_tb;
     gray_previous = dut.u_chan0.u_fifo.write_gray_sync;
     ready_previous = dut.u_chan0.lane_ready;
   end
-
-  function automatic real smp_edge_time(input int edge_number);
-    return 1.518 + (edge_number - 1) * smp_period;
-  endfunction
-
-  // the first smp_clk edge at or after a time
-  function automatic int smp_edge_after(input real moment);
-    int edge_number;
-    edge_number = int'((moment - 1.518) / smp_period) - 1;
-    while (smp_edge_time(edge_number) < moment) edge_number = edge_number + 1;
-    return edge_number;
-  endfunction
-
-  // the release's distance in edges from the nearest output boundary
-  function automatic int nearest_boundary(input bit smp_side);
-    int best;
-    int distance;
-    best = 1 << 30;
-    for (int index = 0; index < boundary_edges.size(); index++) begin
-      if (smp_side) distance = smp_release_edge - smp_edge_after(boundary_times[index]);
-      else distance = write_release_edge - boundary_edges[index];
-      if ((distance < 0 ? -distance : distance) < (best < 0 ? -best : best)) best = distance;
-    end
-    return best;
-  endfunction
 
   // read control decisions and the top's own release from the smp_clk reset
   int decision_edges [$];
@@ -2007,15 +1980,11 @@ module ultx_tb;
     release dut.u_chan2.smp_rst_sync_n;
   endtask
 
-  // Both pins fall and core_rst_n rises, traffic starts, and smp_rst_n rises so that channel 0's
-  // write side or smp side leaves reset offset edges from a symbol boundary of its output. The
-  // core side runs alone until then and repeats itself cycle for cycle, so the boundary of a
-  // first trial (boundary_after below 0) places the later ones.
-  task automatic restart_trial(input bit smp_side, input int offset, inout int boundary_after,
-                               output int seen_offset);
-    int release_edge;
-    int target;
-    int boundary;
+  // Both pins fall, core_rst_n rises and traffic starts, and smp_rst_n rises about 7.5 us later,
+  // when the writer has finished symbol 0, with channel 2's write side or smp side one edge late. The readers start no symbol until both resets
+  // have been released for four edges, so nothing reaches channel 0's output before the release,
+  // and the first accepted strobe carries symbol 0 on every lane.
+  task automatic restart_trial(input bit smp_side);
     int edge_number;
     string side;
 
@@ -2027,70 +1996,40 @@ module ultx_tb;
     @(posedge core_clk);
     #(0.2);
     core_reset_rises();
-    release_edge = core_edge;
-    boundary_edges.delete();
-    boundary_times.delete();
     start_traffic();
-
-    // the second boundary after the core reset, measured in the first trial, which then
-    // releases smp_rst_n well after it
-    if (boundary_after < 0) begin
-      while (boundary_edges.size() < 2) @(posedge core_clk);
-      boundary_after = boundary_edges[1] - release_edge;
-      boundary = boundary_edges[1] + 20 - offset;
-    end else begin
-      boundary = release_edge + boundary_after;
-    end
+    boundary_edges.delete();
+    decision_edges.delete();
 
     fork
       if (smp_side) hold_smp_reset();
       else hold_write_reset();
       begin
-        if (!smp_side) begin
-          // a pin that rises after edge n releases the synchronizer's flops at edge n + 3
-          target = boundary + offset - 3;
-          while (core_edge < target) @(posedge core_clk);
-          #(0.3);
-        end else begin
-          // the same on the first smp_clk edge at or after the boundary's core_clk edge
-          while (core_edge < boundary - 40) @(posedge core_clk);
-          target = smp_edge_after($realtime + (boundary - core_edge) * core_period) + offset - 3;
-          wait_smp(target);
-          #(0.3);
-        end
+        wait_core(8000);
+        if (boundary_edges.size() != 0) fail("a symbol reached channel 0's output while smp_rst_n was held");
+        if (decision_edges.size() != 0) fail("the read control decided a symbol while smp_rst_n was held");
+        #(0.3);
         smp_rst_n = 1'b1;
       end
     join
     wait_core(8);
 
-    // where channel 0 left reset against the boundary
-    if (boundary_edges.size() < 2 || boundary_edges[1] != release_edge + boundary_after) begin
-      fail($sformatf("bench: the core side did not repeat itself (second boundary %0d edges after the release, not %0d)",
-                     boundary_edges.size() < 2 ? -1 : boundary_edges[1] - release_edge, boundary_after));
-    end
-    seen_offset = nearest_boundary(smp_side);
     if (!smp_side && late_write_release_edge != write_release_edge + 1) fail("bench: channel 2's write reset was not held one edge");
     if (smp_side && late_smp_release_edge != smp_release_edge + 1) fail("bench: channel 2's smp reset was not held one edge");
-    side = smp_side ? "smp" : "write";
-    $display("- %s side of channel 2 released one edge after channel 0, which left reset %0d edges from a symbol boundary",
-             side, seen_offset);
 
-    // every lane starts on the same marked symbol and goes on in order
-    probe(1, 60.0, edge_number);
-    edge_number = edge_number + length_of(1);
+    probe(-1, 60.0, edge_number);
+    edge_number = edge_number + length_of(0);
     strobe_accepted(edge_number);
     wait_lanes_idle();
-    $display("- the first strobe carried symbol %0d on every lane, and the next one symbol %0d", last_symbol - 1, last_symbol);
+    side = smp_side ? "smp" : "write";
+    $display("- smp_rst_n released after core_rst_n and CTRL, %s side of channel 2 one edge late: symbols 0 and 1 on every lane", side);
     reg_check(ADDR_STATUS, "STATUS after the restart");
     reg_check(ADDR_UNDERRUN, "UNDERRUN_COUNT after the restart");
   endtask
 
-  // The read control decides a symbol in the cycle in which the top leaves the smp_clk reset, and
-  // channel 2's write side leaves it ten edges after channel 0's. The restart must wait for a
-  // symbol decided at least four edges after the release, whose mark reaches every channel.
-  task automatic restart_skew(inout int decision_after, output int nearest);
-    int release_edge;
-    int decision;
+  // As above with channel 2's write side ten edges late. The first decision after the top's release
+  // from the smp_clk reset must come at least four edges after it, and its mark must reach every
+  // channel.
+  task automatic restart_skew(output int nearest);
     int edge_number;
 
     @(posedge core_clk);
@@ -2101,43 +2040,32 @@ module ultx_tb;
     @(posedge core_clk);
     #(0.2);
     core_reset_rises();
-    release_edge = core_edge;
+    start_traffic();
     decision_edges.delete();
     mark_edges.delete();
-    start_traffic();
 
-    // the third decision after the core reset, measured in a first pass
-    if (decision_after < 0) begin
-      while (decision_edges.size() < 3) @(posedge core_clk);
-      decision_after = decision_edges[2] - release_edge;
-      decision = decision_edges[2] + 20;
-    end else begin
-      decision = release_edge + decision_after;
-    end
     fork
       hold_write_reset(10);
       begin
-        while (core_edge < decision - 3) @(posedge core_clk);
+        wait_core(8000);
         #(0.3);
         smp_rst_n = 1'b1;
       end
     join
     wait_core(8);
-    probe(1, 60.0, edge_number);
+    probe(-1, 60.0, edge_number);
     nearest = 1 << 30;
     foreach (decision_edges[index]) begin
-      if (decision_edges[index] >= top_release_edge && decision_edges[index] - top_release_edge < nearest) begin
-        nearest = decision_edges[index] - top_release_edge;
-      end
+      if (decision_edges[index] - top_release_edge < nearest) nearest = decision_edges[index] - top_release_edge;
     end
     foreach (mark_edges[index]) begin
       if (mark_edges[index] >= top_release_edge) begin
-        $display("- write side of channel 2 released ten edges after channel 0, a decision %0d and the mark at the channels' pins %0d edges after the top's release",
+        $display("- write side of channel 2 released ten edges after channel 0, the first decision %0d and the mark at the channels' pins %0d edges after the top's release",
                  nearest, mark_edges[index] - top_release_edge);
         break;
       end
     end
-    edge_number = edge_number + length_of(1);
+    edge_number = edge_number + length_of(0);
     strobe_accepted(edge_number);
     wait_lanes_idle();
   endtask
@@ -2190,12 +2118,8 @@ module ultx_tb;
   endtask
 
   task automatic test_restart();
-    int boundary_after;
-    int decision_after;
     int seen;
     int head_to_ready;
-    bit [2:0] write_covered;
-    bit [2:0] smp_covered;
     pause_sixteenths = 0;
 
     // core resets, which also give the head-to-ready delay of an unforced channel
@@ -2204,28 +2128,13 @@ module ultx_tb;
     restart_core(1'b1);
     restart_head(head_to_ready);
 
-    // smp_rst_n released after core_rst_n, the late release before, on and after the boundary
-    boundary_after = -1;
-    restart_trial(1'b0, 0, boundary_after, seen);
-    write_covered = '0;
-    smp_covered = '0;
-    for (int offset = -1; offset <= 1; offset++) begin
-      restart_trial(1'b0, offset, boundary_after, seen);
-      if (seen >= -1 && seen <= 1) write_covered[seen + 1] = 1'b1;
-    end
-    for (int offset = -1; offset <= 1; offset++) begin
-      restart_trial(1'b1, offset, boundary_after, seen);
-      if (seen >= -1 && seen <= 1) smp_covered[seen + 1] = 1'b1;
-    end
+    // smp_rst_n released after core_rst_n and CTRL
+    restart_trial(1'b0);
+    restart_trial(1'b1);
 
-    // a decision as the top leaves reset, with channel 2 ten edges behind
-    decision_after = -1;
-    restart_skew(decision_after, seen);
-    restart_skew(decision_after, seen);
-    if (seen > 3) fail($sformatf("bench: the decision came %0d edges after the top's release, not within four", seen));
-    if (write_covered != 3'b111 || smp_covered != 3'b111) begin
-      fail($sformatf("bench: the sweep missed a side of the boundary (write %b, smp %b)", write_covered, smp_covered));
-    end
+    // channel 2 ten edges behind, and no decision before the restart is armed
+    restart_skew(seen);
+    if (seen < 4) fail($sformatf("the read control decided a symbol %0d edges after the top's release, before the restart was armed", seen));
     final_checks(-1, 1'b0);
   endtask
 `endif

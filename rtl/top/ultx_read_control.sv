@@ -42,6 +42,7 @@ module ultx_read_control (
   logic       restart_armed;
   logic       restart_pending;
   logic       restart_decided;
+  logic       restart_waiting;
 
   // writer progress
   assign next_symbol = decision_symbol + 2'd1;
@@ -69,8 +70,11 @@ module ultx_read_control (
   // readers that run ahead are on late symbols, which the writer only drops
   assign readers_started = all_on_writer | ahead_any;
 
-  // first reader at position 0 of the next symbol
-  assign arrival = all_on_decision & any_waiting;
+  // first reader at position 0 of the next symbol. No decision is taken while
+  // a restart is pending and not yet armed, so that the first symbol decided
+  // after a reset always carries the mark, however early CTRL was written.
+  assign restart_waiting = restart_pending & ~restart_armed;
+  assign arrival = all_on_decision & any_waiting & ~restart_waiting;
   assign decide_issued = arrival & issued & (write_finished | locked);
 
   // A symbol that the writer has not taken is late while the lanes are locked.
