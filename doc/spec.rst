@@ -362,13 +362,19 @@ When the first reader reaches position 0 of symbol ``w``:
 - if it has not and the lanes are unlocked, every reader waits for the writer.
 
 A symbol that the writer has not yet taken is unfinished, even an idle one, so
-with the lanes locked the readers can run up to 255 symbols ahead of the writer,
-which drops each of them when it takes it. With 255 such symbols outstanding the
-readers wait for the writer.
+with the lanes locked the readers run ahead of the writer, which drops each of
+them when it takes it. The read control counts these symbols, and when the count
+would pass 1,148 it falls by 1,120, one frame of 80 slots. At most 28 of them can
+carry stream data (the rest of the writer's armed slot and one slot armed by
+``COMMIT``), every other one is idle and is taken in one cycle, and a frame leaves
+the symbol count mod 4, the slot, the symbol index and the long-prefix phase as
+they are. So the readers never wait while the lanes are locked, and the writer
+still ends on the symbol that the readers are on.
 
-The lanes are unlocked after a reset, after the start and after every skip,
-until a strobe is accepted. Waiting keeps the second symbol after a start, when
-nothing yet slows the readers, and the symbols around a skip.
+The lanes are unlocked after a reset until a strobe is accepted, and after an
+early strobe until the next strobe that is accepted or empty. Waiting keeps the
+second symbol after a start, when nothing yet slows the readers, and the symbols
+around an early strobe.
 
 Restart
 ~~~~~~~
@@ -411,13 +417,15 @@ cycle the decision uses each channel's ``lane_busy`` and ``lane_ready``:
   ``sym_strobe`` to every channel and the lanes are locked;
 - otherwise the strobe finds no symbol and the lanes stay idle. After the first
   accepted strobe since a reset, it is counted in ``UNDERRUN_COUNT``, sets
-  ``STATUS.underrun`` and skips one symbol. Before it, nothing is counted.
+  ``STATUS.underrun``, skips one symbol and locks the lanes. Before it, nothing
+  is counted.
 
-A skip sends ``sym_skip`` to every channel on edge ``E + 1`` and unlocks the lanes.
-Each channel then drops the next symbol whose first word reaches the head of its
-FIFO after the current symbol. The first accepted strobe after the start carries
-slot 0, symbol 0. From there, strobe ``n`` sends symbol ``n`` or is idle, because
-every early or empty strobe drops exactly one symbol.
+A skip sends ``sym_skip`` to every channel on edge ``E + 1``, and an early
+strobe unlocks the lanes. Each channel then drops the next symbol whose first
+word reaches the head of its FIFO after the current symbol. The first accepted
+strobe after the start carries slot 0, symbol 0. From there, strobe ``n`` sends
+symbol ``n`` or is idle, because every early or empty strobe drops exactly one
+symbol.
 
 While ``STATUS.smp_reset`` is set, a strobe sampled at edge ``E`` is ignored
 entirely. It is neither accepted nor counted, sends neither ``sym_strobe`` nor
@@ -554,12 +562,18 @@ edge ``E + 6``. So strobes one symbol length ``L`` apart give back-to-back
 symbols, a strobe ``L + 1`` after the last one leaves one idle sample between
 them, and one ``L - 1`` after it is early.
 
-While no symbol is being sent, a word at the head of the FIFO that is not a first
-word is discarded. A ``sym_skip`` input adds one to a count of symbols to drop.
-When the first word of a symbol reaches the head after the current symbol and the
-count is not zero, the count falls by one, the symbol is discarded and the core
-side is told to discard its rest. If the FIFO runs empty during a symbol, the
-missing samples are sent as zero, and later words of that symbol are discarded.
+While no symbol is being sent, a word at the head of the FIFO that is not a
+first word is discarded. A ``sym_skip`` input adds one to a count of symbols to
+drop. When the first word of a symbol reaches the head after the current symbol
+and the count is not zero, the count falls by one, the symbol is discarded and
+the core side is told to discard its rest. The count holds up to 65,535 skips,
+and a skip beyond that is lost, so at no time may more than 65,535 early and
+empty strobes wait for their symbols to be dropped. A stream pause of any length
+adds at most one skip, that of the empty strobe that locks the lanes, because
+the readers never wait while the lanes are locked. Only strobes that come faster
+than symbols leave the channels can approach the limit. If the FIFO runs empty
+during a symbol, the missing samples are sent as zero, and later words of that
+symbol are discarded.
 
 Stall control
 ~~~~~~~~~~~~~

@@ -617,7 +617,7 @@ module ultx_tb;
     strobe_number = strobe_number + 1;
     underrun_model = underrun_model + 1;
     sticky_model[3] = 1'b1;
-    locked_model = 1'b0;
+    locked_model = 1'b1;
     strobe_at(edge_number);
   endtask
 
@@ -1155,11 +1155,15 @@ module ultx_tb;
     strobe_accepted(edge_number);
 
     // symbol 11 is being dropped and 12 is still far back in the channel. the lanes are unlocked
-    // from here, so each symbol waits for its writer and the next strobe allows three lengths.
+    // until the empty strobe, which locks them while the readers wait for 13's writer, so 13 is
+    // late. the next strobe allows three lengths.
     edge_number = edge_number + length_of(10) - 1;
     strobe_early(edge_number);
     edge_number = edge_number + 800;
     strobe_empty(edge_number);
+    symbol_zero[13] = 1'b1;
+    late_model = late_model + 1;
+    sticky_model[1] = 1'b1;
     edge_number = edge_number + 3 * length_of(13);
     strobe_accepted(edge_number);
     final_checks(13, 1'b1);

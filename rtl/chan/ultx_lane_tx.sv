@@ -23,7 +23,7 @@ module ultx_lane_tx (
   logic        sending;
   logic        starved;
   logic        dropping;
-  logic [2:0]  drop_count;
+  logic [15:0] drop_count;
   logic        head_first;
   logic        first_ready;
   logic        send_word;
@@ -70,7 +70,7 @@ module ultx_lane_tx (
       send_word = ~starved & head_valid & ~head_first;
       pop = head_valid & ~head_first;
     end else if (~waiting) begin
-      drop_symbol = ~dropping & first_ready & (drop_count != 3'd0);
+      drop_symbol = ~dropping & first_ready & (drop_count != 16'd0);
       pop = (head_valid & ~head_first) | drop_symbol;
     end
   end
@@ -93,7 +93,7 @@ module ultx_lane_tx (
   always_ff @(posedge clk) begin
     if (rst) begin
       dropping <= 1'b0;
-      drop_count <= 3'd0;
+      drop_count <= 16'd0;
       drop_toggle <= 1'b0;
     end else begin
       if (drop_symbol) begin
@@ -102,10 +102,10 @@ module ultx_lane_tx (
       end else if (~sending & ~waiting & first_ready) begin
         dropping <= 1'b0;
       end
-      if (skip_q & ~drop_symbol & (drop_count != 3'd7)) begin
-        drop_count <= drop_count + 3'd1;
+      if (skip_q & ~drop_symbol & (drop_count != 16'hffff)) begin
+        drop_count <= drop_count + 16'd1;
       end else if (drop_symbol & ~skip_q) begin
-        drop_count <= drop_count - 3'd1;
+        drop_count <= drop_count - 16'd1;
       end
     end
   end
@@ -140,7 +140,7 @@ module ultx_lane_tx (
       lane_ready <= 1'b0;
     end else begin
       lane_busy <= busy_next;
-      lane_ready <= ~busy_next & ready_next & ~dropping & ~skip_q & (drop_count == 3'd0);
+      lane_ready <= ~busy_next & ready_next & ~dropping & ~skip_q & (drop_count == 16'd0);
     end
   end
 

@@ -24,9 +24,13 @@ module ultx_read_control (
   // the long prefix recurs every 56 symbols (four slots)
   localparam logic [5:0] LAST_PHASE = 6'd55;
 
+  // one frame of 80 slots, and the most late symbols that can still carry data
+  localparam logic [10:0] FRAME_SYMBOLS = 11'd1120;
+  localparam logic [10:0] AHEAD_LIMIT = 11'd1148;
+
   logic [1:0] next_symbol;
   logic [1:0] write_seen;
-  logic [7:0] ahead;
+  logic [10:0] ahead;
   logic       ahead_any;
   logic [5:0] phase;
   logic       issued;
@@ -77,10 +81,8 @@ module ultx_read_control (
   assign arrival = all_on_decision & any_waiting & ~restart_waiting;
   assign decide_issued = arrival & issued & (write_finished | locked);
 
-  // A symbol that the writer has not taken is late while the lanes are locked.
-  // The count saturates, and the readers then wait, so they never lose track
-  // of the writer.
-  assign decide_ahead = arrival & ~issued & locked & (ahead != 8'hff);
+  // a symbol that the writer has not taken is late while the lanes are locked
+  assign decide_ahead = arrival & ~issued & locked;
 
   // restart after every reset, armed once both resets are 4 cycles released
   always_ff @(posedge clk) begin
@@ -137,21 +139,27 @@ module ultx_read_control (
     end
   end
 
-  // symbols decided late that the writer has not taken yet. The writer drops
-  // each symbol that it takes while the count is not zero.
+  // Symbols decided late that the writer has not taken yet. The writer drops
+  // each symbol that it takes while the count is not zero. Past the limit the
+  // count falls by one frame instead of making the readers wait. At most 28 of
+  // the symbols ahead (the rest of an armed slot and one more slot armed by
+  // COMMIT) can take stream data, and every other one is idle and taken in one
+  // cycle. A frame leaves the symbol count mod 4, the slot, the symbol index and
+  // the long-prefix phase as they are, so the writer still ends on the readers'
+  // symbol.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_seen <= 2'd3;
-      ahead <= 8'd0;
+      ahead <= 11'd0;
       ahead_any <= 1'b0;
     end else begin
       write_seen <= write_symbol;
       if (decide_ahead && !dropped) begin
-        ahead <= ahead + 8'd1;
+        ahead <= (ahead == AHEAD_LIMIT) ? AHEAD_LIMIT - FRAME_SYMBOLS + 11'd1 : ahead + 11'd1;
         ahead_any <= 1'b1;
       end else if (dropped && !decide_ahead) begin
-        ahead <= ahead - 8'd1;
-        ahead_any <= ahead != 8'd1;
+        ahead <= ahead - 11'd1;
+        ahead_any <= ahead != 11'd1;
       end
     end
   end

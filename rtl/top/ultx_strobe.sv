@@ -57,10 +57,14 @@ module ultx_strobe (
       channel_strobe <= {4{accept}};
       accepted_late <= channel_strobe[0];
       channel_skip <= {4{skip}};
+      // an empty strobe after the first acceptance locks the lanes, so the
+      // readers never wait for the writer through a stream pause
       if (accept) begin
         locked <= 1'b1;
         accepted_once <= 1'b1;
-      end else if (skip) begin
+      end else if (underrun) begin
+        locked <= 1'b1;
+      end else if (early) begin
         locked <= 1'b0;
       end
       early_toggle <= early_toggle ^ early;
