@@ -177,8 +177,17 @@ of the request at the pin, with ``reg_rdata`` valid at least one ``core_clk`` cy
 before. The host then lowers ``reg_req``, and the block lowers ``reg_ack`` within
 four cycles. Address and data must stay stable until ``reg_ack`` rises. The host
 must see ``reg_ack`` low before the next request. ``reg_rdata`` keeps its value
-until the next read. A request that is still high when a core reset ends is served
-as a new request.
+until the next read.
+
+A request that is still high when a core reset ends is acknowledged without an
+access, and ``reg_ack`` rises at the pin at most 5.4 ns after ``core_rst_n``
+rises there. That is 800 ps to the reset synchronizer, up to one ``core_clk``
+cycle to its first edge and one more when the release resolves late, two edges
+to the acknowledge flop and 800 ps to the pin. A request that rises at the pin
+more than 2.7 ns before ``core_rst_n`` rises (800 ps and two cycles) counts as
+still high. One that rises more than 1.8 ns after it (800 ps and one cycle) is
+served as usual. A request that rises in between may be taken either way, and if
+it is served, the usual bound counts from its rise.
 
 Lanes
 ~~~~~

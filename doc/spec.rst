@@ -208,8 +208,12 @@ in the next cycle. ``reg_rdata`` is registered one cycle after the access and
 synchronized request is seen low. Every access is acknowledged in bounded time,
 at most seven ``core_clk`` cycles after ``reg_req`` rises at the pin.
 
-A request that is high when the core reset ends is served as a new request.
-The synchronizer's previous-value flop resets to 0 for that reason.
+The synchronizer's previous-value flop has no reset and follows the synchronized
+request through a core reset, so a request that is already high when the reset
+ends is not taken as rising. The capture registers keep their values, no access
+takes place, and ``reg_ack`` rises on the first edge after the core domain's
+reset is released, so that the host can end the handshake. A request seen rising
+on the release edge or later is served as usual.
 
 The per-slot settings (modulation, layers, identities, allocation, DMRS map and
 the 16 precoder coefficients) are written to a shadow copy. Writing 1 to

@@ -60,6 +60,7 @@ module ultx_regs (
   logic        request_sync;
   logic        request_previous;
   logic        request_rise;
+  logic        request_held;
   logic        access;
   logic        read_stage;
   logic        respond;
@@ -78,19 +79,27 @@ module ultx_regs (
 
   assign request_rise = request_sync & ~request_previous;
 
+  // The previous value follows the request through a core reset, so a request
+  // that is already high when the reset ends is acknowledged without an access,
+  // because the host may have put its next access on the bus by then. A request
+  // that rises from the release on is still seen rising.
+  assign request_held = request_sync & request_previous & ~access & ~read_stage & ~respond;
+
+  always_ff @(posedge clk) begin
+    request_previous <= request_sync;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_previous <= 1'b0;
       access <= 1'b0;
       read_stage <= 1'b0;
       respond <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      request_previous <= request_sync;
       access <= request_rise;
       read_stage <= access;
       respond <= read_stage;
-      if (respond) begin
+      if (respond || request_held) begin
         acknowledge <= 1'b1;
       end else if (!request_previous) begin
         acknowledge <= 1'b0;
@@ -99,7 +108,7 @@ module ultx_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (request_rise) begin
+    if (request_rise && rst_n) begin
       capture_wr <= reg_wr;
       capture_addr <= reg_addr;
       capture_wdata <= reg_wdata;
