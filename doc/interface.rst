@@ -216,13 +216,14 @@ the block takes at edge ``E`` is one of three kinds.
      - outcome
    * - accepted
      - the current symbol's last sample leaves on or before ``E + 5``, and every lane
-       holds a whole next symbol
-     - that symbol leaves on ``E + 6`` on every lane
+       holds the first sample of the next symbol
+     - that symbol leaves whole from ``E + 6`` on every lane, whatever the stream
+       does
    * - early
      - a symbol's last sample leaves after ``E + 5``
      - ignored, ``EARLY_COUNT`` and ``STATUS.early``, the next symbol is dropped
    * - empty
-     - not early, and a lane holds no whole symbol
+     - not early, and a lane holds no next symbol
      - idle on every lane. After the first accepted strobe since a reset:
        ``UNDERRUN_COUNT``, ``STATUS.underrun`` and the next symbol is dropped
 

@@ -376,9 +376,9 @@ they are. So the readers never wait while the lanes are locked, and the writer
 still ends on the symbol that the readers are on.
 
 The lanes are unlocked after a reset until a strobe is accepted, and after an
-early strobe until the next strobe that is accepted or empty. Waiting keeps the
-second symbol after a start, when nothing yet slows the readers, and the symbols
-around an early strobe.
+early strobe from the first cycle in which no lane is busy until the next strobe
+that is accepted or empty. Waiting keeps the second symbol after a start, when
+nothing yet slows the readers, and the symbols around an early strobe.
 
 Restart
 ~~~~~~~
@@ -425,11 +425,11 @@ cycle the decision uses each channel's ``lane_busy`` and ``lane_ready``:
   is counted.
 
 A skip sends ``sym_skip`` to every channel on edge ``E + 1``, and an early
-strobe unlocks the lanes. Each channel then drops the next symbol whose first
-word reaches the head of its FIFO after the current symbol. The first accepted
-strobe after the start carries slot 0, symbol 0. From there, strobe ``n`` sends
-symbol ``n`` or is idle, because every early or empty strobe drops exactly one
-symbol.
+strobe unlocks the lanes once no lane is busy. Each channel then drops the next
+symbol whose first word reaches the head of its FIFO after the current symbol.
+The first accepted strobe after the start carries slot 0, symbol 0. From there,
+strobe ``n`` sends symbol ``n`` or is idle, because every early or empty strobe
+drops exactly one symbol.
 
 While ``STATUS.smp_reset`` is set, a strobe sampled at edge ``E`` is ignored
 entirely. It is neither accepted nor counted, sends neither ``sym_strobe`` nor
@@ -575,9 +575,16 @@ and a skip beyond that is lost, so at no time may more than 65,535 early and
 empty strobes wait for their symbols to be dropped. A stream pause of any length
 adds at most one skip, that of the empty strobe that locks the lanes, because
 the readers never wait while the lanes are locked. Only strobes that come faster
-than symbols leave the channels can approach the limit. If the FIFO runs empty
-during a symbol, the missing samples are sent as zero, and later words of that
-symbol are discarded.
+than symbols leave the channels can approach the limit.
+
+A strobe is accepted once every lane can send the next symbol's first word on
+edge ``E + 6`` (``lane_ready``), and the rest of that symbol then leaves whole
+at the rated clocks, whatever the stream does. The IFFT lets the last samples of
+a symbol out only as the symbol after next enters, so this holds because the
+lanes stay locked until no lane is busy and the readers keep the IFFT fed, with
+late symbols if need be. If the FIFO runs empty during a symbol all the same, at
+a clock ratio below those given in Stall control, the missing samples are sent
+as zero, and later words of that symbol are discarded.
 
 Stall control
 ~~~~~~~~~~~~~

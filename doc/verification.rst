@@ -105,9 +105,9 @@ Runs
        below)
    * - ``drain``
      - design
-     - the readers stopped while a symbol is on the lanes, so that its FIFO runs
-       dry, in eight trials at phases of ``core_clk`` spread over one period
-       (see below)
+     - an early strobe and a stream stop while a symbol is on the lanes, which
+       must leave whole, in eight trials at phases of ``core_clk`` spread over
+       one period (see below)
 
 The design's bench passes, on the RTL and on the netlists, in the fifth pass's
 sign-off runs of both levels (runs/chan_signoff_5.rst, runs/top_signoff_5.rst).
@@ -133,17 +133,16 @@ Drain
 ~~~~~
 
 The specification's stall rule lets the IFFT hold only for a full FIFO, an empty
-input buffer, the prefix replay or a discard. ``drain`` checks it where a
-channel's input stops with the FIFO full. Symbol 0 starts on the first accepted
-strobe and symbol 1 one length later. An early strobe 100 edges into symbol 1
-unlocks the lanes and drops symbol 2, and the stream stops at the first beat of
-symbol 3, so the readers wait at position 0 of 3 while 1 is on the lanes. The
-last samples of 1 leave the IFFT only as words of 3 enter, so every FIFO runs
-dry near the end of 1, and from there the lanes must send zeros. The four
-channels get the same words in the same cycles and each has taken all of them
-long before its FIFO runs dry, so every lane must run dry on the same sample.
-The checker allows the cut anywhere from sample 4,032 to the end of the body, and
-requires ``EARLY_COUNT``, ``STATUS`` and ``POSITION`` afterwards.
+input buffer, the prefix replay or a discard, and its lane transmitter requires
+an accepted symbol to leave whole whatever the stream does. ``drain`` checks
+both where a channel's input would stop with the FIFO full. Symbol 0 starts on
+the first accepted strobe and symbol 1 one length later. An early strobe 100
+edges into symbol 1 drops symbol 2, and the stream stops at the first beat of
+symbol 3. The last samples of 1 leave the IFFT only as words of 3 enter, and the
+lanes stay locked until no lane is busy, so the readers send 3 as a late symbol
+and 1 must leave whole on every lane. The checker compares every sample of 1
+with the model and requires ``LATE_COUNT`` 1, ``EARLY_COUNT``, ``STATUS`` and
+``POSITION`` afterwards.
 
 Whether a channel's last word is alone in its input buffer when the FIFO's room
 returns depends on the phase of ``core_clk`` against ``smp_clk``. Before each
@@ -154,29 +153,12 @@ follows one of the two clocks, so a trial depends on its phase alone. Trial k
 takes the phase k times 941/8 ps, rounded down (0, 117, 235, 352, 470, 588, 705
 and 823 ps).
 
-The phase was swept from 0 to 940 ps in steps of 10 ps, one trial per
-simulation, with a scratch copy of the bench that takes the phase from the
-command line. It was built on the sign-off command's flattened copy of the top,
-with no mutant and with top mutant 3 selected (runs/top_drain_5.rst).
-
-.. list-table::
-   :header-rows: 1
-
-   * - design
-     - phases that fail
-     - cut
-   * - no mutant
-     - none of 95
-     - sample 4,064 on every lane at every phase
-   * - top mutant 3 (``u_chan0``)
-     - 200 to 340 ps, 15 of 95
-     - inside the window lane 0 runs dry at sample 4,063 while the other lanes
-       do not, and outside it every lane runs dry at 4,064
-
-The window is 150 ps wide and the trials are 117.6 ps apart, so a window of that
-width holds at least one trial wherever it lies in the period. ``drain``
-catches the mutant at trial 2 (235 ps). The run takes 253 us of simulated time
-and 4.2 s in ``bash scripts/run_bench.sh drain``.
+The phase sweep in runs/top_drain_5.rst, which caught top mutant 3 at trial 2
+(235 ps), was made while an early strobe unlocked the lanes at once and every
+FIFO ran dry near the end of symbol 1. It does not apply to the present rule,
+under which no FIFO runs dry in ``drain``. The sweep and the mutant have not been
+run again, so whether ``drain`` still catches top mutant 3 is open. The run
+takes 253 us of simulated time and 7.5 s in ``bash scripts/run_bench.sh drain``.
 
 Resets and STATUS.smp_reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

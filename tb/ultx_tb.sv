@@ -1277,10 +1277,9 @@ module ultx_tb;
     final_checks(symbol_count - 1, 1'b0);
   endtask
 
-  // An early strobe in symbol 1 unlocks the lanes, and the stream stops at the first beat of 3, so
-  // the readers wait at position 0 of 3 while 1 is still on the lanes. The channels take every word
-  // that the readers have sent, the last samples of 1 need words of 3, and so 1 runs dry near its end.
-  // The four channels have the same input, so every lane must run dry on the same sample.
+  // An early strobe in symbol 1 drops 2, and the stream stops at the first beat of 3. The last
+  // samples of 1 leave the IFFT only as words of 3 enter, so the lanes stay locked until no lane is
+  // busy, and the readers send 3 as a late symbol meanwhile. 1 must leave whole on every lane.
   task automatic drain_trial(input int trial);
     int edge_number;
     gap_beat = beats_before(3);
@@ -1289,19 +1288,18 @@ module ultx_tb;
     probe(-1, 40.0, edge_number);
     edge_number = edge_number + length_of(0);
     strobe_accepted(edge_number);
-    starve_symbol = 1;
-    starve_earliest = 4032;
-    starve_latest = 4095;
-    starve_cut = -1;
+    starve_symbol = -1;
 
-    // the early strobe drops 2, and 3 waits for its writer
+    // the early strobe drops 2, and 3 is late
     strobe_early(edge_number + 100);
+    late_model = late_model + 1;
+    sticky_model[1] = 1'b1;
     wait_lanes_idle();
     if (beat_index != gap_beat) begin
       fail($sformatf("the writer took %0d beats, not the %0d before the gap", beat_index, gap_beat));
     end
     final_checks(1, 1'b0);
-    $display("trial %0d: symbol 1 ran dry at sample %0d on every lane", trial, starve_cut);
+    $display("trial %0d: symbol 1 left whole on every lane", trial);
   endtask
 
   // A pause moves the next core_clk rise to phase_ps after an smp_clk rise. The pause is set

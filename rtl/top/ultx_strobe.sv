@@ -22,6 +22,7 @@ module ultx_strobe (
   logic skip;
   logic accepted_late;
   logic starting;
+  logic unlock_pending;
 
   // edge E samples the pin, and a halt after an smp_clk reset alone drops the strobe
   always_ff @(posedge clk) begin
@@ -50,6 +51,7 @@ module ultx_strobe (
       accepted_late <= 1'b0;
       channel_skip <= 4'd0;
       locked <= 1'b0;
+      unlock_pending <= 1'b0;
       accepted_once <= 1'b0;
       early_toggle <= 1'b0;
       underrun_toggle <= 1'b0;
@@ -57,15 +59,21 @@ module ultx_strobe (
       channel_strobe <= {4{accept}};
       accepted_late <= channel_strobe[0];
       channel_skip <= {4{skip}};
-      // an empty strobe after the first acceptance locks the lanes, so the
-      // readers never wait for the writer through a stream pause
-      if (accept) begin
+      // An empty strobe after the first acceptance locks the lanes, so the
+      // readers never wait for the writer through a stream pause. An early
+      // strobe unlocks them only once no lane is busy, because the IFFT lets
+      // the tail of the symbol on the lanes out only as later symbols enter.
+      if (accept || underrun) begin
         locked <= 1'b1;
-        accepted_once <= 1'b1;
-      end else if (underrun) begin
-        locked <= 1'b1;
+        unlock_pending <= 1'b0;
       end else if (early) begin
+        unlock_pending <= 1'b1;
+      end else if (unlock_pending && !(|lane_busy) && !starting) begin
         locked <= 1'b0;
+        unlock_pending <= 1'b0;
+      end
+      if (accept) begin
+        accepted_once <= 1'b1;
       end
       early_toggle <= early_toggle ^ early;
       underrun_toggle <= underrun_toggle ^ underrun;
