@@ -177,8 +177,17 @@ of the request at the pin, with ``reg_rdata`` valid at least one ``core_clk`` cy
 before. The host then lowers ``reg_req``, and the block lowers ``reg_ack`` within
 four cycles. Address and data must stay stable until ``reg_ack`` rises. The host
 must see ``reg_ack`` low before the next request. ``reg_rdata`` keeps its value
-until the next read. A request that is still high when a core reset ends is served
-as a new request.
+until the next read.
+
+A request that is still high when a core reset ends is acknowledged without an
+access, and ``reg_ack`` rises at the pin at most 5.4 ns after ``core_rst_n``
+rises there. That is 800 ps to the reset synchronizer, up to one ``core_clk``
+cycle to its first edge and one more when the release resolves late, two edges
+to the acknowledge flop and 800 ps to the pin. A request that rises at the pin
+more than 2.7 ns before ``core_rst_n`` rises (800 ps and two cycles) counts as
+still high. One that rises more than 1.8 ns after it (800 ps and one cycle) is
+served as usual. A request that rises in between may be taken either way, and if
+it is served, the usual bound counts from its rise.
 
 Lanes
 ~~~~~
@@ -208,24 +217,24 @@ the block takes at edge ``E`` is one of three kinds.
      - outcome
    * - accepted
      - the current symbol's last sample leaves on or before ``E + 5``, and every lane
-       holds a whole next symbol
-     - that symbol leaves on ``E + 6`` on every lane
+       holds the first sample of the next symbol
+     - that symbol leaves whole from ``E + 6`` on every lane, whatever the stream
+       does
    * - early
      - a symbol's last sample leaves after ``E + 5``
      - ignored, ``EARLY_COUNT`` and ``STATUS.early``, the next symbol is dropped
    * - empty
-     - not early, and a lane holds no whole symbol
+     - not early, and a lane holds no next symbol
      - idle on every lane. After the first accepted strobe since a reset:
        ``UNDERRUN_COUNT``, ``STATUS.underrun`` and the next symbol is dropped
 
 So strobes exactly one symbol length apart give back-to-back symbols. The host
-writes ``CTRL.enable`` once both resets are released. The first accepted strobe
+writes ``CTRL.enable`` once ``core_rst_n`` is released. The first accepted strobe
 after that write carries slot 0, symbol 0, and from there strobe ``n`` carries
-symbol ``n`` or is idle. If ``CTRL`` is written while ``smp_rst_n`` is still low,
-the sequencer runs ahead and the first accepted strobe carries the symbol that
-the restart mark chose after the release (symbol 3 in the ``restart`` run,
-verification document, section Restart across the channels), so
-the long prefixes no longer fall on the strobes that expect them.
+symbol ``n`` or is idle. This holds also for a write made while ``smp_rst_n`` is
+still low, which is any write whose ``reg_req`` rises before ``smp_rst_n`` rises
+at the pin, because the readers start no symbol until both resets have been
+released for four ``core_clk`` cycles.
 
 While ``STATUS.smp_reset`` is set, every strobe is ignored. None is accepted or
 counted, no symbol is dropped, every lane stays idle and ``STATUS.locked`` reads 0.

@@ -208,8 +208,12 @@ in the next cycle. ``reg_rdata`` is registered one cycle after the access and
 synchronized request is seen low. Every access is acknowledged in bounded time,
 at most seven ``core_clk`` cycles after ``reg_req`` rises at the pin.
 
-A request that is high when the core reset ends is served as a new request.
-The synchronizer's previous-value flop resets to 0 for that reason.
+The synchronizer's previous-value flop has no reset and follows the synchronized
+request through a core reset, so a request that is already high when the reset
+ends is not taken as rising. The capture registers keep their values, no access
+takes place, and ``reg_ack`` rises on the first edge after the core domain's
+reset is released, so that the host can end the handshake. A request seen rising
+on the release edge or later is served as usual.
 
 The per-slot settings (modulation, layers, identities, allocation, DMRS map and
 the 16 precoder coefficients) are written to a shadow copy. Writing 1 to
@@ -363,13 +367,19 @@ When the first reader reaches position 0 of symbol ``w``:
 - if it has not and the lanes are unlocked, every reader waits for the writer.
 
 A symbol that the writer has not yet taken is unfinished, even an idle one, so
-with the lanes locked the readers can run up to 255 symbols ahead of the writer,
-which drops each of them when it takes it. With 255 such symbols outstanding the
-readers wait for the writer.
+with the lanes locked the readers run ahead of the writer, which drops each of
+them when it takes it. The read control counts these symbols, and when the count
+would pass 1,148 it falls by 1,120, one frame of 80 slots. At most 28 of them can
+carry stream data (the rest of the writer's armed slot and one slot armed by
+``COMMIT``), every other one is idle and is taken in one cycle, and a frame leaves
+the symbol count mod 4, the slot, the symbol index and the long-prefix phase as
+they are. So the readers never wait while the lanes are locked, and the writer
+still ends on the symbol that the readers are on.
 
-The lanes are unlocked after a reset, after the start and after every skip,
-until a strobe is accepted. Waiting keeps the second symbol after a start, when
-nothing yet slows the readers, and the symbols around a skip.
+The lanes are unlocked after a reset until a strobe is accepted, and after an
+early strobe from the first cycle in which no lane is busy until the next strobe
+that is accepted or empty. Waiting keeps the second symbol after a start, when
+nothing yet slows the readers, and the symbols around an early strobe.
 
 Restart
 ~~~~~~~
@@ -383,20 +393,21 @@ channels restart and marks it on every read bus. A restart mark is one
 
 A restart becomes pending in the read control whenever one of the top's two
 synchronized resets in the ``core_clk`` domain (``core_rst_n``, and
-``smp_rst_n`` seen through its own synchronizer) is asserted. Once both have
-been released for at least 4 ``core_clk`` cycles, the next symbol that the read
-control issues to the readers is the restart symbol. Each reader that starts it
-holds at position 0 and sends nothing. When all four readers hold there, each
-with at least one credit, every reader sends one mark on its bus, and in the next
-cycle it sends the symbol's first word. So the four marks are on the four buses
-in the same cycle, for the same symbol, each in the cycle before that symbol's
-first word. The restart is then complete. If ``smp_rst_n`` is asserted again
-while the readers hold, they go on holding, and the marks leave only when both
-resets have again been released for 4 cycles. A core reset clears the readers,
-and the restart begins again. A mark reaches a channel's pins at least 7
-``core_clk`` cycles after those 4 cycles, while a channel's own reset
-synchronizers release within one cycle of the top's, so every channel is out of
-reset when its mark arrives.
+``smp_rst_n`` seen through its own synchronizer) is asserted. The read control
+takes no decision until both have been released for at least 4 ``core_clk``
+cycles, and the next symbol that it then issues to the readers is the restart
+symbol, so after a core reset it is symbol 0 however early ``CTRL`` is written.
+Each reader that starts the restart symbol holds at position 0 and sends
+nothing. When all four readers hold there, each with at least one credit, every
+reader sends one mark on its bus, and in the next cycle it sends the symbol's
+first word. So the four marks are on the four buses in the same cycle, for the
+same symbol, each in the cycle before that symbol's first word. The restart is
+then complete. If ``smp_rst_n`` is asserted again while the readers hold, they
+go on holding, and the marks leave only when both resets have again been
+released for 4 cycles. A core reset clears the readers, and the restart begins
+again. A mark reaches a channel's pins at least 7 ``core_clk`` cycles after
+those 4 cycles, while a channel's own reset synchronizers release within one
+cycle of the top's, so every channel is out of reset when its mark arrives.
 
 Strobe control
 ~~~~~~~~~~~~~~
@@ -411,13 +422,15 @@ cycle the decision uses each channel's ``lane_busy`` and ``lane_ready``:
   ``sym_strobe`` to every channel and the lanes are locked;
 - otherwise the strobe finds no symbol and the lanes stay idle. After the first
   accepted strobe since a reset, it is counted in ``UNDERRUN_COUNT``, sets
-  ``STATUS.underrun`` and skips one symbol. Before it, nothing is counted.
+  ``STATUS.underrun``, skips one symbol and locks the lanes. Before it, nothing
+  is counted.
 
-A skip sends ``sym_skip`` to every channel on edge ``E + 1`` and unlocks the lanes.
-Each channel then drops the next symbol whose first word reaches the head of its
-FIFO after the current symbol. The first accepted strobe after the start carries
-slot 0, symbol 0. From there, strobe ``n`` sends symbol ``n`` or is idle, because
-every early or empty strobe drops exactly one symbol.
+A skip sends ``sym_skip`` to every channel on edge ``E + 1``, and an early
+strobe unlocks the lanes once no lane is busy. Each channel then drops the next
+symbol whose first word reaches the head of its FIFO after the current symbol.
+The first accepted strobe after the start carries slot 0, symbol 0. From there,
+strobe ``n`` sends symbol ``n`` or is idle, because every early or empty strobe
+drops exactly one symbol.
 
 While ``STATUS.smp_reset`` is set, a strobe sampled at edge ``E`` is ignored
 entirely. It is neither accepted nor counted, sends neither ``sym_strobe`` nor
@@ -560,12 +573,25 @@ edge ``E + 6``. So strobes one symbol length ``L`` apart give back-to-back
 symbols, a strobe ``L + 1`` after the last one leaves one idle sample between
 them, and one ``L - 1`` after it is early.
 
-While no symbol is being sent, a word at the head of the FIFO that is not a first
-word is discarded. A ``sym_skip`` input adds one to a count of symbols to drop.
-When the first word of a symbol reaches the head after the current symbol and the
-count is not zero, the count falls by one, the symbol is discarded and the core
-side is told to discard its rest. If the FIFO runs empty during a symbol, the
-missing samples are sent as zero, and later words of that symbol are discarded.
+While no symbol is being sent, a word at the head of the FIFO that is not a
+first word is discarded. A ``sym_skip`` input adds one to a count of symbols to
+drop. When the first word of a symbol reaches the head after the current symbol
+and the count is not zero, the count falls by one, the symbol is discarded and
+the core side is told to discard its rest. The count holds up to 65,535 skips,
+and a skip beyond that is lost, so at no time may more than 65,535 early and
+empty strobes wait for their symbols to be dropped. A stream pause of any length
+adds at most one skip, that of the empty strobe that locks the lanes, because
+the readers never wait while the lanes are locked. Only strobes that come faster
+than symbols leave the channels can approach the limit.
+
+A strobe is accepted once every lane can send the next symbol's first word on
+edge ``E + 6`` (``lane_ready``), and the rest of that symbol then leaves whole
+at the rated clocks, whatever the stream does. The IFFT lets the last samples of
+a symbol out only as the symbol after next enters, so this holds because the
+lanes stay locked until no lane is busy and the readers keep the IFFT fed, with
+late symbols if need be. If the FIFO runs empty during a symbol all the same, at
+a clock ratio below those given in Stall control, the missing samples are sent
+as zero, and later words of that symbol are discarded.
 
 Stall control
 ~~~~~~~~~~~~~
