@@ -100,6 +100,11 @@ def resets(rng):
     return [block], [block]
 
 
+def flush(rng):
+    block = settings(rng, QAM256, 4, 0, 264, (8,), random_precoder(rng))
+    return [block], [block]
+
+
 CASES = [
     ("workload", 101, 8, workload),
     ("qpsk", 102, 4, qpsk),
@@ -110,6 +115,7 @@ CASES = [
     ("registers", 107, 3, registers),
     ("resets", 108, 6, resets),
     ("restart", 109, 12, restart),
+    ("flush", 110, 4, flush),
 ]
 
 
