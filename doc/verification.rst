@@ -14,7 +14,8 @@ at its first differing sample.
 The bench is built three ways. The design's own bench runs twelve runs, which is
 the sign-off command's limit. A second bench of the same source, named in both
 sign-off configurations, adds ``smp_reset`` and ``ratio``, and counts for
-coverage and mutants but not at a release. The ``restart`` run forces signals
+coverage and mutants but not at a release. The top's configuration also names
+``ctrl_restart``, ``skip_count``, ``held_request`` and ``early_flush`` in it. The ``restart`` run forces signals
 inside the channels and is compiled only with the define ``ULTX_BENCH_FORCE``.
 The mutant draw simulates a flattened copy of the design that keeps no inner
 names, so ``restart`` stays out of every sign-off check and runs by
@@ -108,12 +109,41 @@ Runs
      - the readers stopped while a symbol is on the lanes, so that its FIFO runs
        dry, in eight trials at phases of ``core_clk`` spread over one period
        (see below)
+   * - ``ctrl_restart``
+     - second
+     - ``CTRL`` written with every slot idle, its request rising from 0.6 ns
+       before to 3 ns after ``core_rst_n`` rises, and 0.5 to 2.5 ns before
+       ``smp_rst_n`` rises 200 ns after ``core_rst_n`` at two ``core_clk``
+       phases. The first accepted strobe must carry the 4,640-sample symbol 0,
+       so a strobe 4,400 edges later must be early. A request acknowledged
+       without an access is followed by a second ``CTRL`` write
+   * - ``skip_count``
+     - second
+     - the ``burst`` case with symbols 0 to 3 and then 12 strobes two edges
+       apart, one accepted and 11 early. Once ``POSITION`` has stood still for
+       24,000 ``core_clk`` cycles the strobes resume, and strobes 16 to 18 must
+       carry symbols 16 to 18
+   * - ``held_request``
+     - second
+     - a ``CTRL`` write put on the bus after the acknowledge of a ``LAYERS``
+       write, with ``reg_req`` still high, and a core reset 2 ns later, at four
+       ``core_clk`` phases. ``reg_req`` falls 20 ns after the release.
+       ``reg_ack`` must rise within 20 cycles of the release and fall after
+       ``reg_req``, and ``CTRL`` must read 0
+   * - ``early_flush``
+     - second
+     - the ``flush`` case (256QAM, 4 layers, 264 resource blocks, DMRS on
+       symbol 8 only) with a beat offered in one ``core_clk`` cycle of 16. An
+       early strobe 96 edges after symbol 0's strobe is followed by a stream
+       pause of 18 us, and symbol 0 must leave whole on every lane
 
 The design's bench passes, on the RTL and on the netlists, in the fifth pass's
 sign-off runs of both levels (runs/chan_signoff_5.rst, runs/top_signoff_5.rst).
 That bench still had ``reset_both`` as a run of its own and no ``drain``. The
 present list passes on the RTL in the sign-off command's bench check of the top
-(runs/top_drain_5.rst), and has not yet run on the netlists.
+(runs/top_drain_5.rst), and has not yet run on the netlists. ``ctrl_restart``,
+``skip_count``, ``held_request`` and ``early_flush`` have run only in
+``bash scripts/run_bench.sh``, not yet in the sign-off command.
 
 Strobes
 ~~~~~~~

@@ -123,4 +123,5 @@ reason = "the four channels are identical and see the same inputs, so in simulat
 [[extra_bench]]
 top = "ultx_tb"
 files = ["tb/ultx_tb.sv"]
-plusargs = ["+test=smp_reset", "+test=ratio"]
+plusargs = ["+test=smp_reset", "+test=ratio", "+test=ctrl_restart", "+test=skip_count", "+test=held_request",
+            "+test=early_flush"]

@@ -1894,6 +1894,306 @@ module ultx_tb;
     final_checks(-1, 1'b1);
   endtask
 
+  function automatic string symbol_name(input int symbol);
+    return $sformatf("symbol %0d (slot %0d, l %0d)", symbol, symbol / 14, symbol % 14);
+  endfunction
+
+  // the lowest symbol of the case whose first sample is on every lane now, or -1
+  function automatic int symbol_on_lanes();
+    bit match;
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      match = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_data[lane] !== expected_sample(lane, symbol_offset[symbol])) match = 1'b0;
+      end
+      if (match) return symbol;
+    end
+    return -1;
+  endfunction
+
+  // The lane checker samples 0.3 ns after each edge. These watchers sample 0.2 ns after it, so
+  // that a run's own failure is reported ahead of the checker's sample mismatch.
+
+  task automatic watch_first_sample(input int strobe_edge, input int symbol, input int number);
+    int seen;
+    wait_smp(strobe_edge + 6);
+    #(0.2);
+    seen = symbol_on_lanes();
+    if (seen != symbol) begin
+      fail($sformatf("strobe %0d carries %s, not %s", number, seen < 0 ? "no symbol of the case" : symbol_name(seen),
+                     symbol_name(symbol)));
+    end
+  endtask
+
+  task automatic watch_no_frame(input int strobe_edge, input int length, input string what);
+    wait_smp(strobe_edge + 7);
+    while (smp_edge < strobe_edge + 6 + length) begin
+      #(0.2);
+      if (lane_frame !== '0) begin
+        fail($sformatf("%s: the strobe %0d edges after the first accepted one started a symbol, so the first carried a symbol shorter than symbol 0 (%0d samples)",
+                       what, smp_edge - strobe_edge - 6, length));
+      end
+      @(posedge smp_clk);
+    end
+  endtask
+
+  task automatic watch_no_dry(input int strobe_edge, input int symbol);
+    int position;
+    wait_smp(strobe_edge + 6);
+    while (smp_edge < strobe_edge + 6 + length_of(symbol)) begin
+      #(0.2);
+      position = smp_edge - strobe_edge - 6;
+      if (lane_data === '0 && !starve_expected_zero(symbol, position)) begin
+        fail($sformatf("%s, whose strobe was accepted, is zero on every lane from sample %0d of %0d",
+                       symbol_name(symbol), position, length_of(symbol)));
+      end
+      @(posedge smp_clk);
+    end
+  endtask
+
+  // CTRL near a reset's end
+
+  // The slots are idle, so symbols are known by length alone. A strobe 4,400 edges after the
+  // first accepted one is early against symbol 0 and starts a symbol after any other.
+  task automatic first_strobe_long(input string what);
+    int edge_number;
+    probe(-1, 60.0, edge_number);
+    fork
+      watch_no_frame(edge_number, length_of(0), what);
+    join_none
+    strobe_early(edge_number + 4400);
+    wait_lanes_idle();
+    reg_check(ADDR_EARLY, {what, ": EARLY_COUNT"});
+    reg_check(ADDR_UNDERRUN, {what, ": UNDERRUN_COUNT"});
+    $display("- %s: the first accepted strobe carried symbol 0", what);
+  endtask
+
+  // A request that rises from 0.8 ns before core_rst_n's release to 2.7 ns after it may be
+  // acknowledged without an access. CTRL is then written again, so that the strobes judge only a
+  // write that took place.
+  task automatic ctrl_near_core_release(input real offset);
+    logic [31:0] result;
+    logic [31:0] expected;
+    string what;
+    @(posedge core_clk);
+    #(0.2);
+    core_reset_falls();
+    reg_setup(1'b1, ADDR_CTRL, 32'h1);
+    if (offset < 0.0) begin
+      #(41.0 + offset);
+      fork
+        reg_handshake(result, expected);
+        begin
+          #(-offset);
+          core_reset_rises();
+        end
+      join
+    end else begin
+      #(41.0);
+      core_reset_rises();
+      #(offset);
+      reg_handshake(result, expected);
+    end
+    what = $sformatf("CTRL requested %0.1f ns %s core_rst_n rose", offset < 0.0 ? -offset : offset, offset < 0.0 ? "before" : "after");
+    reg_read(ADDR_CTRL, result);
+    if (result === 32'h0 && offset <= 2.7) begin
+      $display("- %s: acknowledged without an access, so CTRL is written again", what);
+      reg_write(ADDR_CTRL, 32'h1);
+    end else if (result !== 32'h1) begin
+      fail($sformatf("%s: CTRL reads 0x%08h after the write", what, result));
+    end
+    enabled_model = 1'b1;
+    first_strobe_long(what);
+  endtask
+
+  // both resets together, and smp_rst_n held 200 ns longer
+  task automatic ctrl_before_smp_release(input int phase_ps, input real lead);
+    logic [31:0] result;
+    logic [31:0] expected;
+    set_core_phase(phase_ps);
+    @(posedge smp_clk);
+    #(0.3);
+    core_reset_falls();
+    smp_reset_falls();
+    #(41.0);
+    core_reset_rises();
+    #(200.0);
+    reg_setup(1'b1, ADDR_CTRL, 32'h1);
+    #(1.0);
+    fork
+      reg_handshake(result, expected);
+      begin
+        #(lead);
+        smp_rst_n = 1'b1;
+      end
+    join
+    enabled_model = 1'b1;
+    first_strobe_long($sformatf("CTRL requested %0.1f ns before smp_rst_n rose, core_clk phase %0d ps", lead, phase_ps));
+  endtask
+
+  task automatic test_ctrl_restart();
+    int period_ps;
+    pause_sixteenths = 0;
+    for (int symbol = 0; symbol < symbol_count; symbol++) begin
+      symbol_zero[symbol] = 1'b1;
+    end
+    for (int step = 0; step < 5; step++) begin
+      ctrl_near_core_release(-0.6 + 0.3 * step);
+    end
+    ctrl_near_core_release(3.0);
+    period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int step = 0; step < 3; step++) begin
+        ctrl_before_smp_release(phase * period_ps / 2, 0.5 + step);
+      end
+    end
+  endtask
+
+  // Symbols 0 to 3 back to back, and then, with the lanes idle, 12 strobes two edges apart. The
+  // first is accepted and the other 11 are early, so the channels owe 11 skips. The writer takes
+  // 6,336 core_clk cycles for each armed symbol, and the strobes resume once POSITION has stood
+  // still for 24,000 cycles, when every channel holds its next symbol.
+  task automatic test_skip_count();
+    logic [31:0] result;
+    logic [31:0] previous;
+    int edge_number;
+    int first_edge;
+    int still;
+    int polls;
+    pause_sixteenths = 0;
+    start_traffic();
+    write_block(1);
+    reg_write(ADDR_COMMIT, 32'h1);
+    probe(-1, 40.0, edge_number);
+    for (int symbol = 1; symbol < 4; symbol++) begin
+      edge_number = edge_number + length_of(symbol - 1);
+      strobe_accepted(edge_number);
+    end
+
+    // the burst, after symbol 3 has left
+    edge_number = edge_number + length_of(3) + 40;
+    strobe_accepted(edge_number);
+    for (int count = 1; count < 12; count++) begin
+      expect_early();
+      strobe_at(edge_number + 2 * count);
+    end
+
+    // wait for the writer to stop
+    still = 0;
+    polls = 0;
+    previous = '1;
+    while (still < 12) begin
+      wait_core(2000);
+      reg_read(ADDR_POSITION, result);
+      still = (result == previous) ? still + 1 : 0;
+      previous = result;
+      polls = polls + 1;
+      if (polls > 100) fail("bench: POSITION still moving 200,000 core_clk cycles after the burst");
+    end
+    $display("- strobes resume with POSITION at slot %0d symbol %0d", result[6:0], result[11:8]);
+
+    // strobes 16 to 18 one symbol length apart
+    edge_number = smp_edge + 40;
+    first_edge = edge_number;
+    fork
+      watch_first_sample(first_edge, 16, 16);
+    join_none
+    for (int symbol = 16; symbol < 19; symbol++) begin
+      strobe_accepted(edge_number);
+      edge_number = edge_number + length_of(symbol);
+    end
+    wait_lanes_idle();
+    reg_check(ADDR_EARLY, "EARLY_COUNT");
+    reg_check(ADDR_UNDERRUN, "UNDERRUN_COUNT");
+  endtask
+
+  // After the acknowledge of a LAYERS write the host puts a CTRL write on the bus with reg_req
+  // still high, and a core reset comes 2 ns later. reg_req falls 20 ns after the release. The CTRL
+  // write was never requested, so CTRL reads 0, and reg_ack rises and falls for the held request.
+  task automatic held_request_trial(input real offset);
+    logic [31:0] result;
+    int cycles;
+    real release_time;
+    @(posedge core_clk);
+    #(offset);
+    reg_setup(1'b1, ADDR_LAYERS, 32'h3);
+    #(1.5);
+    request_read = 1'b0;
+    request_time = $realtime;
+    ack_rises = 0;
+    request_open = 1'b1;
+    reg_req = 1'b1;
+    wait (reg_ack === 1'b1);
+    request_open = 1'b0;
+    shadow_model[ADDR_LAYERS - 12'h010] = 32'h3;
+
+    // next access on the bus, then the reset
+    reg_wr = 1'b1;
+    reg_addr = ADDR_CTRL;
+    reg_wdata = 32'h1;
+    #(2.0);
+    core_reset_falls();
+    #(41.0);
+    core_reset_rises();
+    release_time = $realtime;
+
+    // the held request is acknowledged and released
+    cycles = 0;
+    while (reg_ack !== 1'b1 && cycles < 20) begin
+      @(posedge core_clk);
+      cycles = cycles + 1;
+    end
+    if (reg_ack !== 1'b1) begin
+      fail("no reg_ack within 20 core_clk cycles of the core reset's end for a request held high across it");
+    end
+    #(release_time + 20.0 - $realtime);
+    reg_req = 1'b0;
+    request_fall_time = $realtime;
+    wait (reg_ack === 1'b0);
+    reg_addr = ~reg_addr;
+    reg_wdata = ~reg_wdata;
+
+    reg_read(ADDR_CTRL, result);
+    if (result !== 32'h0) begin
+      fail($sformatf("CTRL reads 0x%08h after a core reset across a held request with a CTRL write on the bus, so a write took place that no request asked for",
+                     result));
+    end
+    reg_check(ADDR_STATUS, "STATUS after the held request");
+    reg_check(ADDR_LAYERS, "LAYERS after the held request");
+    $display("- reset %0.3f ns after a core_clk edge: reg_ack %0d cycles after the release, CTRL 0", offset, cycles);
+  endtask
+
+  task automatic test_held_request();
+    for (int step = 0; step < 4; step++) begin
+      held_request_trial(0.1 + step * 0.25 * core_period);
+    end
+  endtask
+
+  // Slot 0 carries 256QAM on four layers over 264 resource blocks with DMRS on symbol 8 only, and
+  // the stream offers a beat in one cycle of 16, so symbol 2 is far from written while symbol 0
+  // leaves. An early strobe 96 edges after symbol 0's drops symbol 1, and the stream then pauses
+  // for 18 us. Symbol 0 must still leave whole.
+  task automatic test_early_flush();
+    int edge_number;
+    pause_sixteenths = 15;
+    start_traffic();
+    probe(-1, 150.0, edge_number);
+    fork
+      watch_no_dry(edge_number, 0);
+    join_none
+    strobe_early(edge_number + 96);
+    @(posedge core_clk);
+    #(0.5);
+    gap_beat = beat_index + (s_axis_tvalid === 1'b1 ? 1 : 0);
+    gap_released = 1'b0;
+    #(18000.0);
+    gap_released = 1'b1;
+    wait_lanes_idle();
+    reg_check(ADDR_EARLY, "EARLY_COUNT");
+    reg_check(ADDR_UNDERRUN, "UNDERRUN_COUNT");
+    $display("- symbol 0 left whole on every lane, the stream paused at beat %0d", gap_beat);
+  endtask
+
 `ifdef ULTX_BENCH_FORCE
   // The restart run forces signals inside the channels, which neither the netlists nor the
   // flattened mutant designs keep, so it is built only with ULTX_BENCH_FORCE and stays out of the
@@ -2255,6 +2555,10 @@ module ultx_tb;
       "ratio": load_case("restart");
       "stalls": load_case("burst");
       "drain": load_case("strobes");
+      "ctrl_restart": load_case("restart");
+      "skip_count": load_case("burst");
+      "held_request": load_case("resets");
+      "early_flush": load_case("flush");
       default: load_case(test_name);
     endcase
     watchdog_us = (test_name == "restart") ? 1000.0 : 400.0;
@@ -2284,6 +2588,10 @@ module ultx_tb;
       "smp_reset": test_smp_reset();
       "ratio": test_ratio();
       "drain": test_drain();
+      "ctrl_restart": test_ctrl_restart();
+      "skip_count": test_skip_count();
+      "held_request": test_held_request();
+      "early_flush": test_early_flush();
 `ifdef ULTX_BENCH_FORCE
       "restart": test_restart();
 `endif
