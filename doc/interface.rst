@@ -172,10 +172,11 @@ Register port
 ~~~~~~~~~~~~~
 
 The host sets ``reg_addr``, ``reg_wr`` and ``reg_wdata``, waits at least 1 ns and
-raises ``reg_req``. The block raises ``reg_ack`` within seven ``core_clk`` cycles
+raises ``reg_req``. The block raises ``reg_ack`` within eight ``core_clk`` cycles
 of the request at the pin, with ``reg_rdata`` valid at least one ``core_clk`` cycle
 before. The host then lowers ``reg_req``, and the block lowers ``reg_ack`` within
-four cycles. Address and data must stay stable until ``reg_ack`` rises. The host
+six cycles. Both bounds hold at the pins, with the synchronizer's phase and the
+800 ps budgets of input and output. Address and data must stay stable until ``reg_ack`` rises. The host
 must see ``reg_ack`` low before the next request. ``reg_rdata`` keeps its value
 until the next read.
 

@@ -205,8 +205,9 @@ has held stable for at least 1 ns before ``reg_req`` rose. The access takes plac
 in the next cycle. ``reg_rdata`` is registered one cycle after the access and
 ``reg_ack`` rises one cycle after that, so read data is stable at least one
 ``core_clk`` cycle before the acknowledge. ``reg_ack`` falls one cycle after the
-synchronized request is seen low. Every access is acknowledged in bounded time,
-at most seven ``core_clk`` cycles after ``reg_req`` rises at the pin.
+synchronized request is seen low. With the synchronizer's phase and both 800 ps
+pin budgets, ``reg_ack`` rises at the pin at most eight ``core_clk`` cycles after
+``reg_req`` rises there, and falls at most six cycles after ``reg_req`` falls.
 
 The synchronizer's previous-value flop has no reset and follows the synchronized
 request through a core reset, so a request that is already high when the reset
@@ -430,7 +431,9 @@ strobe unlocks the lanes once no lane is busy. Each channel then drops the next
 symbol whose first word reaches the head of its FIFO after the current symbol.
 The first accepted strobe after the start carries slot 0, symbol 0. From there,
 strobe ``n`` sends symbol ``n`` or is idle, because every early or empty strobe
-drops exactly one symbol.
+drops exactly one symbol. After a skip, strobes can find no symbol until every
+channel has dropped its symbols and holds the next one, and each such strobe
+drops one more symbol.
 
 While ``STATUS.smp_reset`` is set, a strobe sampled at edge ``E`` is ignored
 entirely. It is neither accepted nor counted, sends neither ``sym_strobe`` nor
