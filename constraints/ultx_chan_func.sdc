@@ -100,9 +100,37 @@ set_false_path -hold -to $first_stages
 # The floorplan adds them, so a synthesized netlist has none.
 set spares [get_cells -quiet spare_*]
 if { [llength $spares] } {
-  # tied inputs, no clock gate or data in use: every input of a spare is tied
-  # low, but for a spare flop's clock, which is on the tree so that a
-  # metal-only change finds it at its branch's arrival, and every output is
-  # open until such a change puts the spare to use
-  set_disable_timing $spares
+  # Only the free spares and their tie cells are left untimed. A free spare
+  # has every input on a spare tie-low net, but for a spare flop's clock,
+  # which is on the tree so that a metal-only change finds it at its branch's
+  # arrival, and no output that drives a load. A metal-only change keeps the
+  # name of a spare that it puts to use, so the test is on the connections.
+  set spare_ties [get_cells -quiet -filter "ref_name =~ TIELO*" spare_*]
+  set spare_tie_nets {}
+  foreach spare $spare_ties {
+    foreach spare_pin [get_pins -of_objects $spare -filter "direction == output"] {
+      lappend spare_tie_nets [get_full_name [get_nets -of_objects $spare_pin]]
+    }
+  }
+
+  set free_spares $spare_ties
+  foreach spare $spares {
+    set spare_free [expr {![string match TIELO* [get_property $spare ref_name]]}]
+    foreach spare_pin [get_pins -of_objects $spare] {
+      set spare_net [get_nets -quiet -of_objects $spare_pin]
+      set spare_direction [get_property $spare_pin direction]
+      if { $spare_direction eq "output" && $spare_net ne "NULL" &&
+           [llength [get_pins -of_objects $spare_net]] + [llength [get_ports -quiet -of_objects $spare_net]] > 1 } {
+        set spare_free 0
+      }
+      if { $spare_direction eq "input" && ![get_property $spare_pin is_register_clock] &&
+           ($spare_net eq "NULL" || [get_full_name $spare_net] ni $spare_tie_nets) } {
+        set spare_free 0
+      }
+    }
+    if { $spare_free } {
+      lappend free_spares $spare
+    }
+  }
+  set_disable_timing $free_spares
 }

@@ -296,8 +296,8 @@ scripts, and rows R2B-1 to R2B-5 are its findings.
        unclocked endpoints for ``signoff run --early``.
      - blocking
      - Every spare is named ``spare_*``. Scan swap, stitching and the chain
-       check skip the prefix, and both modes' constraints disable the spares'
-       arcs by name. A spare flop with its clock tied low is still a register
+       check skip the prefix, and both modes' constraints disable the arcs of
+       the spares that are still free. A spare flop with its clock tied low is still a register
        that no mode clocks, which sign-off's constrained check fails, so each
        spare flop's clock joins the nearest ungated ``core_clk`` leaf once the
        tree is balanced (flow/common/cts_spares.tcl).

@@ -301,7 +301,9 @@ them and their tie nets dont-touch once their supply pins are connected,
 because ``global_connect`` skips a dont-touch cell. Repair, buffer removal,
 tie repair and sizing then leave them alone, and the scan swap, the stitching,
 the chain check, the clock gate step and the ECO stage's sizing skip
-``spare_*`` by name. Both modes' constraints disable the spares' arcs.
+``spare_*`` by name. Both modes' constraints disable the arcs of every spare
+that is still free, since a metal-only change keeps the name of a spare that
+it puts to use (Bioko-ULTX metal-only ECO, Timing of ECO logic).
 
 A grid group takes LVT or RVT in the proportion of the level's logic cells
 (55% LVT in the channel), dealt out in turn along the grid, so that every part

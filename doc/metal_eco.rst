@@ -15,11 +15,14 @@ Spare cells
 
 Every spare instance is named ``spare_*``. The spares stand in groups, and
 each group has a tie-low cell of its own (``TIELO*``, also named ``spare_*``).
-Every input of a spare is tied to its group's tie net, the clock pins of the
-spare flops included, and every output is left open. The stage counts a spare
-as free while all its signal inputs are on a net driven by a spare tie-low
-cell and none of its outputs drives a load. A spare that an edit has already
-taken is not free for a later edit of the same change.
+Every input of a spare is tied to its group's tie net, and every output is
+left open. A spare flop's clock is the exception, since the tree step joins it
+to a ``core_clk`` leaf. The stage counts a spare as free while all its signal
+inputs but a spare flop's clock are on a net driven by a spare tie-low cell
+and none of its outputs drives a load. A spare that an edit has already taken
+is not free for a later edit of the same change. Spares and their tie nets are
+dont-touch, which the database enforces on every connection, so the stage
+lifts the mark for each edit and puts it back.
 
 Writing a change
 ----------------
@@ -144,7 +147,9 @@ The stage runs these steps, each in an openroad session of its own:
 #. ``metal_eco.tcl`` reads the released database, starts incremental global
    routing, applies the edits, removes the wires of every net that an edit
    touched and ends the incremental global route, which gives only those nets
-   new guides. It stops if a cell was added, moved or resized.
+   new guides. It stops if a cell was added, moved or resized. It then times
+   every spare that is no longer free and writes the ECO's SDC (see Timing of
+   ECO logic).
 #. ``metal_eco_route.tcl`` runs the detailed router on that database. The
    released database keeps the global route's guides of every net, and the
    router routes every net that has guides, so each net that still has its
@@ -228,6 +233,27 @@ by one site, a cell swapped for one of another function and the same width
 (``NAND2xp5`` for ``NOR2xp33``, both 0.216 um in the LEF), an RVT cell swapped
 for its LVT twin, a shape on a layer that no map names, a base layer missing
 from the map and a file that is not a layout.
+
+Timing of ECO logic
+-------------------
+
+A spare in use is timed as any other cell of its level. Both modes'
+constraints of each level disable the arcs of the spare tie cells and of the
+spares that are still free by the stage's test (see Spare cells), and of no
+other cell. The test is made on the connections each time the constraints are
+read, because the stage keeps a spare's name when an edit takes it. On a level
+that no change has touched every spare is free, so the constraints disable
+every ``spare_*`` cell there (704 in the channel). A spare flop that a change
+clocks from a leaf launches and captures at that leaf's arrival.
+
+The SDC that the flow writes for a released level names each spare that was
+free when the tree step read the constraints. The edit session takes every
+spare that is in use out of that list and writes the result as
+``results/6_0_eco.sdc``, which becomes the ECO's ``6_final.sdc``, so the
+stage's own final report times the ECO's logic as well. The ECO's sign-off
+reads the level's constraints themselves. runs/spare_timing_1.rst shows a
+path from a spare flop through a spare NAND2 into a register, untimed under
+the earlier constraints and reported with these.
 
 Sign-off of an ECO
 ------------------

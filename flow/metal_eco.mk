@@ -16,8 +16,8 @@ do-ultx-metal-eco:
 	  tee $(LOG_DIR)/6_0_metal_eco.log
 	timeout $(ULTX_METAL_ECO_ROUTE_TIMEOUT) $(OPENROAD_CMD) $(ULTX_FLOW)/common/metal_eco_route.tcl 2>&1 | \
 	  tee $(LOG_DIR)/6_0_metal_eco_route.log
-	cp $(RESULTS_DIR)/6_0_release.sdc $(RESULTS_DIR)/6_1_fill.sdc
-	cp $(RESULTS_DIR)/6_0_release.sdc $(RESULTS_DIR)/6_final.sdc
+	cp $(RESULTS_DIR)/6_0_eco.sdc $(RESULTS_DIR)/6_1_fill.sdc
+	cp $(RESULTS_DIR)/6_0_eco.sdc $(RESULTS_DIR)/6_final.sdc
 
 else
 

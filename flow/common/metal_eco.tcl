@@ -38,14 +38,16 @@ proc is_spare_tie { net } {
                 [string match TIELO* [[$driver getMaster] getName]]}]
 }
 
-# a spare is free while its inputs sit on a group's tie net and its outputs
-# drive nothing
+# A spare is free while its inputs sit on a group's tie net and its outputs
+# drive nothing. A spare flop's clock is on the tree from the start, so it
+# does not count. The constraints leave untimed exactly the spares that pass
+# this test.
 proc is_free_spare { inst } {
   if { [string match TIE* [[$inst getMaster] getName]] } {
     return 0
   }
   foreach iterm [$inst getITerms] {
-    if { [is_supply $iterm] } {
+    if { [is_supply $iterm] || ([is_register $inst] && [[$iterm getMTerm] getSigType] eq "CLOCK") } {
       continue
     }
     set net [$iterm getNet]
@@ -109,12 +111,32 @@ proc touch { net } {
   }
 }
 
-proc move_pin { iterm net } {
-  touch [$iterm getNet]
-  if { [$iterm getNet] != "NULL" } {
-    $iterm disconnect
+# Spares and their nets are dont_touch, to keep them from repair, and the
+# database refuses to connect their pins. The mark is lifted for the edit and
+# put back.
+proc unmarked { objects body } {
+  set marked {}
+  foreach object $objects {
+    if { $object != "NULL" && [$object isDoNotTouch] } {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
   }
-  $iterm connect $net
+  uplevel 1 $body
+  foreach object $marked {
+    $object setDoNotTouch 1
+  }
+}
+
+proc move_pin { iterm net } {
+  set old [$iterm getNet]
+  touch $old
+  unmarked [list [$iterm getInst] $old $net] {
+    if { $old != "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
   touch $net
 }
 
@@ -288,7 +310,9 @@ while { [gets $changes text] >= 0 } {
         stop $number "[pin_name $iterm] is on no net"
       }
       touch $before
-      $iterm disconnect
+      unmarked [list [$iterm getInst] $before] {
+        $iterm disconnect
+      }
       note "line $number: [pin_name $iterm] off [$before getName]"
     }
     move {
@@ -350,6 +374,17 @@ foreach inst [$block getInsts] {
   }
 }
 note "[dict size $touched] nets touched, no cell added, moved or resized"
+
+# The released SDC lists every spare that was free when the tree step read
+# the constraints. A spare that is in use now is timed from here on.
+foreach name $spares {
+  set inst [$block findInst $name]
+  if { ![string match TIE* [[$inst getMaster] getName]] && ![is_free_spare $inst] } {
+    unset_disable_timing [get_cells $name]
+    note "$name is in use and timed"
+  }
+}
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco.sdc
 close $report
 
 set touched_file [open $::env(OBJECTS_DIR)/6_0_touched_nets.txt w]

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_grt.odb 6_0_release.sdc
+load_design 6_0_eco_grt.odb 6_0_eco.sdc
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/6_0_metal_eco.txt a]
