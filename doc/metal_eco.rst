@@ -137,7 +137,8 @@ the change has no patch.
      - limits of the final report with the GDS, and of each view's session
    * - ``ULTX_METAL_ECO_ROUTE_TRIES``
      - 3
-     - detailed routes, each after a DRT-1231 stop
+     - detailed routes, each after a DRT-1231 stop or violations against held
+       wires
    * - ``FLOW_CORES``
      - 6
      - threads of each session
@@ -153,15 +154,18 @@ The stage runs these steps, each in an openroad session of its own:
 #. ``metal_eco_route.tcl`` runs the detailed router on that database. The
    released database keeps the global route's guides of every net, and the
    router routes every net that has guides, so each net that still has its
-   wire loses its guides first and only the touched nets are routed. Where the
-   router stops with DRT-1231 (a pin that it finds no access to), the wires of
-   the nets that the message names go too, their released guides are put
-   back, and the route runs again. The router still visits the whole die in
-   each pass (15 minutes a pass on the channel at four threads, and 19 GB),
-   and a held net has no guides, so a spacing violation between a new route
-   and a held wire is not mended (runs/metal_eco_1.rst). Such violations stand
-   in the router's report and fail the routing check of the ECO's sign-off.
-   The session then compares every net's wire and every cell with the released
+   wire loses its guides first and only the touched nets are routed. A held
+   net has no guides, so the router can't move its wire, and a spacing
+   violation between a new route and a held wire stays (runs/metal_eco_1.rst).
+   After each route the session reads the router's report, and every held
+   net that a violation names loses its wire and gets its released guides
+   back. Where the router stops with DRT-1231 (a pin that it finds no access
+   to), the nets that the message names are freed the same way. The route
+   then runs again, up to ``ULTX_METAL_ECO_ROUTE_TRIES`` routes in all. The
+   router still visits the whole die in each pass (15 minutes a pass on the
+   channel at four threads, and 19 GB). Violations that are left stand in the
+   router's report and fail the routing check of the ECO's sign-off. The
+   session then compares every net's wire and every cell with the released
    database and writes ``6_1_fill.odb``. It stops on a net with pins but no
    wire and on any cell whose master, place or orientation differs.
 #. ORFS's ``do-6_report`` and ``do-gds`` write ``6_final.odb``, ``.def``,
@@ -173,9 +177,9 @@ The stage runs these steps, each in an openroad session of its own:
 ``reports/6_0_metal_eco.txt`` records every edit with its line, the spare
 chosen for each ``use`` with its place and distance, each pin's old and new
 net, every net touched, every net rerouted (marked where no edit touched it),
-the DRT-1231 tries, and the count of cells checked against the release. The
-router's own report is ``reports/6_0_metal_eco_drc.rpt``, and the check's is
-``reports/base_layers.txt``.
+the nets freed after each route, and the count of cells checked against the
+release. The router's own report is ``reports/6_0_metal_eco_drc.rpt``, and
+the check's is ``reports/base_layers.txt``.
 
 Base and metal layers
 ---------------------

@@ -42,31 +42,83 @@ set route_args {}
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# The router can stop with DRT-1231 on a pin that it finds no access to, on a
-# net that no edit touched. That net's wire goes too, and the route runs again.
+# a net by its name, or by the name of one of its pins (INSTANCE/PIN)
+proc named_net { word } {
+  set net [$::block findNet $word]
+  if { $net == "NULL" && [set inst [$::block findInst [file dirname $word]]] != "NULL" &&
+       [set iterm [$inst findITerm [file tail $word]]] != "NULL" } {
+    set net [$iterm getNet]
+  }
+  if { $net == "NULL" || [$net isSpecial] } {
+    return "NULL"
+  }
+  return $net
+}
+
+# Nets that keep their released wires have no guides, so the router can't
+# move them, and a violation between such a wire and a new route stays. The
+# held nets that the router's report names beside each violation lose their
+# wires and get their released guides back, and the route runs again, as it
+# does for the net of a pin that it finds no access to (DRT-1231).
+set drc_report $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt
 set tries $::env(ULTX_METAL_ECO_ROUTE_TRIES)
 set freed {}
 for { set try 1 } { 1 } { incr try } {
-  if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt -verbose 1 {*}$route_args } \
-           message] } {
-    break
-  }
-  if { ![string match *DRT-1231* $message] || $try >= $tries } {
+  file delete $drc_report
+  set stopped [catch { detailed_route -output_drc $drc_report -verbose 1 {*}$route_args } message]
+  if { $stopped && ![string match *DRT-1231* $message] } {
     error $message
   }
+
   set nets {}
-  foreach word [regexp -all -inline {[^\s'"`,;()]+} $message] {
-    set net [$block findNet $word]
-    if { $net == "NULL" && [set inst [$block findInst [file dirname $word]]] != "NULL" &&
-         [set iterm [$inst findITerm [file tail $word]]] != "NULL" } {
-      set net [$iterm getNet]
+  if { $stopped } {
+    set cause DRT-1231
+    foreach word [regexp -all -inline {[^\s'"`,;()]+} $message] {
+      set net [named_net $word]
+      if { $net != "NULL" } {
+        dict set nets [$net getName] $net
+      }
     }
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set nets [$net getName] $net
+    if { ![dict size $nets] } {
+      error "no net named in: $message"
+    }
+  } else {
+    set violations 0
+    if { [file exists $drc_report] } {
+      set file [open $drc_report]
+      foreach line [split [read $file] "\n"] {
+        if { [string match "*violation type:*" $line] } {
+          incr violations
+        }
+        if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+          continue
+        }
+        foreach source [regexp -all -inline {\S+} $sources] {
+          if { ![regexp {^(net|iterm):(.+)$} $source -> kind name] } {
+            continue
+          }
+          set net [named_net $name]
+          if { $net != "NULL" && [lsearch -exact $touched [$net getName]] < 0 &&
+               [lsearch -exact $freed [$net getName]] < 0 } {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+      close $file
+    }
+    set cause "$violations violations"
+    puts $report "route try $try: $violations violations, [dict size $nets] held nets beside them"
+    if { ![dict size $nets] } {
+      break
     }
   }
-  if { ![dict size $nets] } {
-    error "no net named in: $message"
+
+  if { $try >= $tries } {
+    if { $stopped } {
+      error $message
+    }
+    puts $report "route tries used up, the violations stand"
+    break
   }
   dict for {name net} $nets {
     if { [$net getWire] != "NULL" } {
@@ -74,8 +126,9 @@ for { set try 1 } { 1 } { incr try } {
     }
     restore_guides $net
     lappend freed $name
-    puts $report "route try $try: DRT-1231, wire of $name removed"
+    puts $report "route try $try: $cause, wire of $name removed"
   }
+  flush $report
 }
 
 # every wire against the released database
@@ -125,7 +178,7 @@ foreach net [$block getNets] {
 foreach name [lsort $rerouted] {
   puts $report "rerouted net $name[expr {[lsearch -exact $touched $name] < 0 ? " (no edit touched it)" : ""}]"
 }
-puts $report "[llength $rerouted] nets rerouted, [llength $touched] touched by the edits, [llength $freed] freed after DRT-1231"
+puts $report "[llength $rerouted] nets rerouted, [llength $touched] touched by the edits, [llength $freed] freed after DRT-1231 or a violation"
 if { [llength $open] } {
   puts $report "unrouted: [join $open {, }]"
   close $report
