@@ -97,14 +97,13 @@ set_max_delay 800 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
 # spare cells
-# The floorplan adds them, so a synthesized netlist has none.
+# The floorplan adds them, so a synthesized netlist has none. A metal-only
+# change keeps the name of a spare that it puts to use, so a spare counts as
+# free by its connections: every input on a spare tie-low net, but for a
+# spare flop's clock, which is on the tree so that a change finds it at its
+# branch's arrival, and no output that drives a load.
 set spares [get_cells -quiet spare_*]
 if { [llength $spares] } {
-  # Only the free spares and their tie cells are left untimed. A free spare
-  # has every input on a spare tie-low net, but for a spare flop's clock,
-  # which is on the tree so that a metal-only change finds it at its branch's
-  # arrival, and no output that drives a load. A metal-only change keeps the
-  # name of a spare that it puts to use, so the test is on the connections.
   set spare_ties [get_cells -quiet -filter "ref_name =~ TIELO*" spare_*]
   set spare_tie_nets {}
   foreach spare $spare_ties {
@@ -132,5 +131,7 @@ if { [llength $spares] } {
       lappend free_spares $spare
     }
   }
+  # free spares and the tie cells only: tied inputs and open outputs carry
+  # no path, and a spare in use is timed as any other cell
   set_disable_timing $free_spares
 }

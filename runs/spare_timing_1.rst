@@ -89,6 +89,17 @@ for the whole SDC, and ``write_sdc`` wrote 704 ``set_disable_timing`` lines,
 as many as before. Removing one of them with ``unset_disable_timing``, as the
 stage does, left 703.
 
+``signoff run signoff/ultx_chan.toml --early`` on the trial's placed channel
+(``3_place.odb``) with the mended constraints ended SIGNOFF PARTIAL with lock,
+placement, constrained, sdc and exceptions passed. Its exceptions item needs
+a comment right above or after ``set_disable_timing``, which the constraints
+now give:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 72 s
+           note: paths through the arcs disabled at constraints/ultx_chan_func.sdc:136, constraints/ultx_chan_shift.sdc:101 are not timed
+
 Not run
 -------
 
