@@ -6,7 +6,7 @@ eco = "chan_spare_flop_1"
 release = "build/flow/ultx_chan/results"
 
 [files]
-synth = "build/flow/ultx_chan/results/1_synth.v"
+synth = "$release/1_synth.v"
 odb = "build/flow/eco/$eco/ultx_chan/results/6_final.odb"
 gds = "build/flow/eco/$eco/ultx_chan/results/6_final.gds"
 
