@@ -87,7 +87,10 @@ The mended functional constraints also ran in ``openroad`` on the floorplan
 database, as the tree step reads them: 704 of 704 spares left untimed, 2.6 s
 for the whole SDC, and ``write_sdc`` wrote 704 ``set_disable_timing`` lines,
 as many as before. Removing one of them with ``unset_disable_timing``, as the
-stage does, left 703.
+stage does, left 703. On the trial's tree-stage database (``4_cts.odb``),
+where the 36 spare flops are clocked from ``core_clk`` leaf nets
+(``branch_3_leaf_0_net`` and others), the constraints read with the tree
+built left 704 of 704 spares untimed, in 13.3 s for the whole SDC.
 
 ``signoff run signoff/ultx_chan.toml --early`` on the trial's placed channel
 (``3_place.odb``) with the mended constraints ended SIGNOFF PARTIAL with lock,
