@@ -494,8 +494,12 @@ Start-up
 7. For each later slot, wait until ``COMMIT`` reads 0, write its settings and
    ``COMMIT`` again, and send its codeword.
 
-``CTRL`` must not be written while ``smp_rst_n`` is low, for the reason that the
-interface description gives (section Strobe rules). A slot whose boundary finds ``COMMIT`` at 0 is idle and sends zeros.
+``CTRL`` may be written before ``smp_rst_n`` is released. The readers start no
+symbol until both resets have been released for four ``core_clk`` cycles, so the
+first accepted strobe still carries slot 0, symbol 0 (interface description,
+section Strobe rules). A request that is still high when ``core_rst_n`` is
+released is acknowledged without an access, so the host lowers it and makes the
+access again. A slot whose boundary finds ``COMMIT`` at 0 is idle and sends zeros.
 ``STATUS.locked`` reads 1 once the lanes are locked to the strobes. Check
 ``STATUS`` and the counters after each slot.
 
