@@ -44,10 +44,15 @@ Each level's subfolder holds the files below, named after the level (here
      - the channel's views from ``make chan-views``. The top's are written by
        ``make handoff``.
 
+The databases, GDS and netlists of both levels hold the spare cells
+(``spare_*``), and the top's also the tie cells of ``REVISION``.
+
 The SDC files are the constraints as sign-off read them, written back after
-reading, with times in ns and loads in fF. Each corner has its own file, because a port budget
-counts from the mean arrival of the registers' clocks, and the reference pin
-chosen for that mean differs between corners. The committed constraints in
+reading, with times in ns and loads in fF. They disable, by name, the spare tie
+cells and every spare that was free when sign-off read the constraints, so a
+spare put to use by a metal-only change is timed. Each corner has its own
+file, because a port budget counts from the mean arrival of the registers'
+clocks, and the reference pin chosen for that mean differs between corners. The committed constraints in
 ``constraints/`` source the Tcl procedures that the sign-off command installs
 (``/opt/signoff/sdc.tcl``) and can't be read without them.
 
@@ -173,7 +178,8 @@ whose figures are in the second table.
 
 ``make handoff`` on the fifth pass gave HANDOFF PASS with 32 views
 (runs/make_signoff_3.rst), and again in the whole runs of e83a004
-(runs/make_signoff_8.rst) and b5188d7 (runs/make_signoff_9.rst).
+(runs/make_signoff_8.rst) and b5188d7 (runs/make_signoff_9.rst, release 1.1).
+Release 1.2's model check and hand-off are in runs/make_signoff_11.rst.
 
 Building the folder
 -------------------
@@ -210,4 +216,12 @@ and a copy whose size and date match its source is kept. Logs and the stripped
 constraints go to ``build/handoff.work``.
 
 ``make handoff-selftest`` shows that the hand-off fails on an empty view, on a
-missing one and on a layout other than the one that sign-off judged.
+missing one, on a layout other than the one that sign-off judged and on
+constraints of a view written here other than those that sign-off judged.
+
+A metal-only ECO builds each level that it changes under
+``build/flow/eco/NAME/LEVEL/`` and signs it off with its own configuration
+(metal-only ECO document). ``make handoff`` reads one flow build and one
+sign-off folder for both levels, so an ECO of the top alone can't be gathered
+without the released channel beside it in that build. The hand-off has not
+been run on an ECO.

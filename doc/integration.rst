@@ -9,12 +9,20 @@ clock face the block's west edge and the radio front end faces its east edge.
 The ports and registers are given in the interface description and the function
 in the specification.
 
-The measured figures are those of the fifth routed pass of both levels, built
-from a clean clone (runs/make_signoff_3.rst), unless they name another run.
-Release 1.0 (runs/make_signoff_5.rst) rebuilt the same channel, and the same top
-up to its detailed route, to the digit, and differs from the fifth pass in the
-top's ECO stage. The memories have typical-only views, so every figure that
-passes through a memory is an estimate.
+This manual describes release 1.2. Against release 1.1 (tag ``release-1.1``)
+it has a new top outline, spare cells at both levels for metal-only changes,
+the ``REVISION`` register at 0x007 and the metal-only ECO stage. Outlines,
+macro places, pins and supply pins are those that the flow's floorplan and pin
+scripts draw, as read from the floorplan of the present sources.
+
+Figures measured on a routed layout are those of the fifth routed pass of both
+levels, built from a clean clone (runs/make_signoff_3.rst), unless they name
+another run. Release 1.0 (runs/make_signoff_5.rst) rebuilt the same channel,
+and the same top up to its detailed route, to the digit, and differs from the
+fifth pass in the top's ECO stage. Release 1.1 kept the fifth pass's outlines.
+Release 1.2's routed figures are in runs/make_signoff_11.rst. The memories have
+typical-only views, so every figure that passes through a memory is an
+estimate.
 
 Outline
 -------
@@ -26,19 +34,19 @@ Outline
      - ``ultx_top``
      - ``ultx_chan``
    * - die (um)
-     - 499.176 x 359.370
+     - 490.698 x 365.580
      - 193.752 x 150.120
    * - die area (um2)
-     - 179,390
+     - 179,389
      - 29,086
    * - core (um)
-     - (1.080, 1.080) to (498.096, 358.290)
+     - (1.080, 1.080) to (489.618, 364.500)
      - (1.080, 1.080) to (192.672, 149.040)
-   * - utilization
-     - 54.4%, over the core less the channels
-     - 54.2%
+   * - utilization, target
+     - 52%, over the core less the channels
+     - 52%
    * - aspect ratio
-     - 1.389:1
+     - 1.342:1
      - 1.291:1
    * - routing layers
      - M1 to M7
@@ -50,21 +58,23 @@ Outline
      - ``VDD`` and ``VSS`` straps on M7 over the whole die
      - ``VDD`` and ``VSS`` straps on M6 over the whole core
 
-The die areas come from the sign-off runs (runs/chan_signoff_5.rst,
-runs/top_signoff_5.rst), and the utilization and aspect ratios from the flat
-checks (runs/checks_5.rst). The outlines are derived in the floorplan document.
+The outlines are derived in the floorplan document. On the release 1.1 outline
+the fifth pass's routed top filled 54.4% of its core outside the channels and
+the channel 54.2% of its core (runs/checks_5.rst). The spare cells add about
+0.3% in the channel and 0.1% in the top at placement (runs/spares_1.rst).
 
 Top level
 ~~~~~~~~~
 
 The four channels form a 2 x 2 array at the east, 2.0 um apart, and the eight
-grid SRAMs stand in two rows of four at the west. Every channel's pins face the
-corridor that runs the width of the die between the north and south rows. The
-corridor is 56.9 um tall beside the channels and 23.9 um beside the grid SRAMs.
-The top logic is placed in it and in the 6.5 um routing gap east of each grid
-SRAM. The four lane ports stand in a region of 20 x 40 um at the corridor's east
-end, from (478.096, 159.685) to (498.096, 199.685), flush with the core's east
-edge and beside the lane pins.
+grid SRAMs stand in two rows of four at the west. In each row the two SRAMs of
+an antenna face one shared routing gap of 8 um, and the two antennas' pairs
+stand back to back. Every channel's pins face the corridor that runs the width
+of the die between the north and south rows. The corridor is 63.1 um tall
+beside the channels and 30.1 um beside the grid SRAMs. The top logic is placed
+in it and in the shared gaps. The four lane ports stand in a region of
+20 x 40 um at the corridor's east end, from (469.618, 162.790) to
+(489.618, 202.790), flush with the core's east edge and beside the lane pins.
 
 .. list-table::
    :header-rows: 1
@@ -73,28 +83,34 @@ edge and beside the lane pins.
      - lower left corner (um)
      - orientation
    * - ``u_chan0``, ``u_chan1``
-     - (108.528, 208.120), (304.272, 208.120)
+     - (100.032, 214.330), (295.776, 214.330)
      - R0
    * - ``u_chan2``, ``u_chan3``
-     - (108.528, 1.130), (304.272, 1.130)
+     - (100.032, 1.130), (295.776, 1.130)
      - MX
-   * - grid SRAMs of antennas 0 and 1, banks 0 and 1 from west to east
-     - x = 1.080, 27.918, 54.756 and 81.594, y = 191.648
+   * - grid SRAMs of antennas 0 and 1, bank 0
+     - x = 1.080 and 49.788, y = 197.888
      - R180
-   * - grid SRAMs of antennas 2 and 3, banks 0 and 1 from west to east
-     - x = 1.080, 27.918, 54.756 and 81.594, y = 1.152
+   * - grid SRAMs of antennas 0 and 1, bank 1
+     - x = 29.430 and 78.138, y = 197.888
+     - MX
+   * - grid SRAMs of antennas 2 and 3, bank 0
+     - x = 1.080 and 49.788, y = 1.152
      - MY
+   * - grid SRAMs of antennas 2 and 3, bank 1
+     - x = 29.430 and 78.138, y = 1.152
+     - R0
 
 Placement rows stop 1 um short of every grid SRAM and channel. The top's power
 grid keeps a halo of 1 um around each grid SRAM and of 0.5 um around each
-channel. The top routes signals on M2 to M7, with 3.627e5 um of wire in all
-(runs/top_signoff_5.rst). M7 also carries the supply straps every 10.8 um over
-the whole die, so the chip may route over the block on M8 and M9 only.
+channel. The top routes signals on M2 to M7. M7 also carries the supply straps
+every 10.8 um over the whole die, so the chip may route over the block on M8
+and M9 only.
 
 Every top-level pin is an M4 shape of 0.48 x 0.024 um at the die edge, at a
-pitch of 0.096 um. Each edge's group is centred on the corridor (y = 179.685 um)
-and stays inside it. The table gives the positions of the fourth pass, north to
-south on each edge, as y in um from the die's south edge.
+pitch of 0.096 um. Each edge's group is centred on the corridor (y = 182.79 um)
+and stays inside it. The table gives the centre of each pin, north to south on
+each edge, as y in um from the die's south edge.
 
 .. list-table::
    :header-rows: 1
@@ -105,39 +121,47 @@ south on each edge, as y in um from the die's south edge.
    * - west
      - register port (``reg_ack``, ``reg_addr``, ``reg_rdata``, ``reg_req``,
        ``reg_wdata``, ``reg_wr``)
-     - 181.308 to 188.796
+     - 184.428 to 191.916
    * - west
      - ``core_clk``, ``core_rst_n``
-     - 181.212, 181.116
+     - 184.332, 184.236
    * - west
      - stream (``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tready``,
        ``s_axis_tvalid``)
-     - 174.684 to 181.020
+     - 177.804 to 184.140
    * - west
      - ``scan_clk``, ``test_mode``, ``scan_en``
-     - 174.588, 174.492, 174.396
+     - 177.708, 177.612, 177.516
    * - west
      - ``scan_in``, ``scan_out``
-     - 172.476 to 174.300, 170.556 to 172.380
+     - 175.596 to 177.420, 173.676 to 175.500
    * - east
-     - lane 1, ``fwd_clk1`` at 184.668
-     - 183.132 to 186.300
+     - lane 1, ``fwd_clk1`` at 187.788
+     - 186.252 to 189.420
    * - east
-     - lane 0, ``fwd_clk0`` at 181.404
-     - 179.868 to 183.036
+     - lane 0, ``fwd_clk0`` at 184.524
+     - 182.988 to 186.156
    * - east
      - ``smp_clk``, ``smp_rst_n``, ``sym_strobe``
-     - 179.772, 179.676, 179.580
+     - 182.892, 182.796, 182.700
    * - east
-     - lane 2, ``fwd_clk2`` at 177.852
-     - 176.316 to 179.484
+     - lane 2, ``fwd_clk2`` at 180.972
+     - 179.436 to 182.604
    * - east
-     - lane 3, ``fwd_clk3`` at 174.588
-     - 173.052 to 176.220
+     - lane 3, ``fwd_clk3`` at 177.708
+     - 176.172 to 179.340
 
 Each lane takes 35 adjacent pins, from north to south its frame bit, data bits 0
 to 15, its ``fwd_clk`` and data bits 16 to 31. The lanes of the north channels
 come first, so no lane bundle crosses another on its way from the channels.
+
+Spare cells (``spare_*``) stand in groups of 21 along the corridor, 30 um
+apart, with one more group beside the west edge's pins and one just west of the
+lane ports' region. A spare clock gate stands beside the root of the top's
+``core_clk`` tree, at (294.7, 182.8) um between the channel rows. The floorplan
+of the present sources holds 33 groups and the gate, 695 cells, fixed from the
+floorplan on. The floorplan document gives the rules that place them (section
+Spare cells at the top).
 
 Channel
 ~~~~~~~
@@ -145,8 +169,14 @@ Channel
 The channel is placed in R0 or MX by the top and has every pin on its south edge
 in R0. Its ten SRAMs stand in one row along the north edge, each with a 6.0 um
 routing gap on its west side, where its pins are. Placement rows stop 1 um short
-of every SRAM. The fifth pass's abstract obstructs M1 to M6 from (1.080, 0) to
-(192.672, 149.171), so the top may route over a channel on M7 only.
+of every SRAM. The abstract obstructs M1 to M6 across the core's width from the
+south edge to just above the core, so the top may route over a channel on M7
+only. Its north edge follows the routed wires, at y = 149.171 um in the fifth
+pass and 149.369 um in the routed channel of the present sources.
+
+The channel holds 18 groups of 39 spare cells on a grid of 30 um squares and a
+spare clock gate beside the ``core_clk`` pin at (96.2, 1.1) um, 704 cells in
+all (floorplan document, section Spare cells).
 
 Every channel pin is an M5 shape of 0.024 x 0.48 um at the die edge, at a pitch
 of 0.576 um. The table gives x in um from the channel's west edge in R0.
@@ -220,13 +250,13 @@ each 6 um gap beside an SRAM meet one pair. The vias from M6 to M7 are placed at
 a cut pitch of 0.078 um, because the default arrays break the V6 spacing rule.
 
 The block's supply pins are 46 straps of each net on M7, 0.544 um wide, from
-y = 1.071 to 358.299 um. The ``VSS`` straps begin at x = 1.808 um (west edge) and
+y = 1.071 to 364.509 um. The ``VSS`` straps begin at x = 1.808 um (west edge) and
 repeat every 10.8 um, and each ``VDD`` strap lies 0.672 um east of a ``VSS``
-strap. One more ``VDD`` strap stands at x = 302.928 um (centre), in the gap
-between the channel columns, in two pieces broken across the corridor. The chip
-grid must strap these pins from M8 or above. A channel's
-supply pins are 28 straps of each net on M6, 0.288 um wide, across its core,
-which the top's M7 straps meet.
+strap. The chip grid must strap these pins from M8 or above. A channel's supply
+pins are 28 straps of each net on M6, 0.288 um wide, across its core, which the
+top's M7 straps meet. The last ``VDD`` strap (x = 488.480 um) overlaps the ends
+of the M6 straps of ``u_chan1`` and ``u_chan3`` too little for a via, so those
+two channels take ``VDD`` through the other M7 straps.
 
 Static drop
 ~~~~~~~~~~~
@@ -253,10 +283,11 @@ below.
      - 2.62%
      -
 
-The sum of the two worst rails is an upper bound on the block's drop. The
-levels' shares leave nothing of the 3% to the chip's own grid, and with both
-levels of the fifth pass the chip has at least 0.38% left for the drop from its
-bumps to the block's M7 pins.
+Release 1.1 gave the same figures (runs/make_signoff_9.rst). The sum of the two
+worst rails is an upper bound on the block's drop. The levels' shares leave
+nothing of the 3% to the chip's own grid, and with both levels of release 1.1
+the chip has at least 0.38% left for the drop from its bumps to the block's M7
+pins.
 
 Power and SRAM power
 ~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +488,8 @@ The block has 20 chains. Channel ``i`` has chains ``4i`` to ``4i + 2`` on its
 the top's ``core_clk`` registers and chain 19 its ``smp_clk`` registers, ending at
 the lane ports beside the lane pins. A lockup latch stands at each channel
 chain's input and output and wherever a chain passes from one tree to another.
-Reset synchronizers and the first stage of every synchronizer are not in a chain.
+Reset synchronizers, the first stage of every synchronizer and the spare flops
+are not in a chain. Every input of a spare flop but its clock is tied low.
 ASAP7 scan flops have only an inverted output, so a chain inverts between stages
 and the expected ``scan_out`` of a pattern depends on the chain's length. The
 flow writes the chain order.
@@ -468,8 +500,10 @@ Resets
 ``core_rst_n`` and ``smp_rst_n`` are asynchronous and active low. What each
 clears, its minimum length and the release are given in the specification,
 section Resets. Both clocks must run while a reset is held. While a domain is in
-reset, ``s_axis_tready``, ``reg_ack`` and the lane data and frame pins are low,
-and no port accepts a transfer. ``fwd_clk`` keeps running. After a core reset
+reset no port accepts a transfer. ``s_axis_tready`` and ``reg_ack`` are low
+during a core reset, and the lane data and frame pins are low from the first
+``smp_clk`` edge after either reset pin falls until that reset ends.
+``fwd_clk`` keeps running. After a core reset
 the host writes the settings, ``COMMIT`` and ``CTRL`` again.
 
 An ``smp_clk`` reset alone sets ``STATUS.smp_reset`` and stops the lanes until
@@ -658,6 +692,14 @@ each of those has the project's own proof or bench assertion in the table.
      - the chains carry nothing while ``scan_en`` is low, and shift mode times
        them
      - the mode table above
+   * - disabled timing (both levels, both modes)
+     - the spare tie cells and every spare that is still free
+     - a free spare has its inputs tied and its outputs open, so it carries no
+       path. A metal-only change keeps the name of a spare that it puts to use,
+       so the constraints tell a free spare by its connections each time they
+       are read, and a spare in use is timed
+     - a path through two spares put to use, untimed under the earlier
+       constraints and reported under these (runs/spare_timing_1.rst)
 
 Lanes at the radio front end
 ----------------------------
@@ -688,8 +730,7 @@ A symbol's first prefix sample leaves on the edge that the specification fixes
 (section Lane transmitter), on every lane in the same cycle. The bench's
 ``workload`` run measured 6 edges on every symbol and 491.64 Msps on every lane
 (runs/chan_signoff_5.rst). The strobe rules of the interface description give
-which strobes are accepted. Between symbols, and while either reset is asserted,
-data and frame are 0.
+which strobes are accepted. Between symbols data and frame are 0.
 
 Hand-off views
 --------------
@@ -697,8 +738,8 @@ Hand-off views
 ``make handoff`` gathers both levels into one folder, ``build/handoff``, with a
 folder for each level and a manifest. It takes every view from the routed levels
 and their sign-off runs as they stand and starts no flow step. It fails on a
-missing or empty view and on a layout other than the one that sign-off judged.
-The hand-off description lists the files.
+missing or empty view and on a layout or constraints other than those that
+sign-off judged. The hand-off description lists the files.
 
 .. list-table::
    :header-rows: 1
@@ -739,6 +780,13 @@ it missed in shift mode at ``scan_in[3]``. With the arcs through the latch it
 passes again (runs/make_signoff_9.rst). The hand-off description gives its method and
 tolerances. The per-lane skew table is written by ``make check-lanes``.
 
+The databases, GDS and netlists of both levels hold the spare cells, and the
+top's also the 16 tie cells of ``REVISION`` (``u_regs/u_revision_bit0`` to
+``u_revision_bit15``). Every SDC in the folder disables, by name, the spare tie
+cells and the spares that were free when sign-off read it, so a chip-level
+timing run with these files times a spare only once a metal-only change has
+put it to use.
+
 What sign-off reads
 ~~~~~~~~~~~~~~~~~~~
 
@@ -761,7 +809,8 @@ channel's run and 29 in the top's, ``lock`` among them. On the layouts of
 release 1.1 (runs/make_signoff_9.rst) they give SIGNOFF PASS with
 ``--release``, with 29 checks passed in the channel's run and 30 in the top's,
 ``record`` among them. The top's DRC ran on
-360 of the die's 1,800 windows as the tool draws them. The top there has passed
+360 of the die's 1,800 windows as the tool draws them. Release 1.2 is not yet
+signed off (see Open items). The top there has passed
 through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
 once after the top's detailed route and before its final stage. The stage steps
 up by one size the driver of each net over its slew or load limit, and repairs
@@ -772,6 +821,27 @@ short (runs/top_eco_2.rst). It legalizes only the changed cells and routes
 every signal wire again from its guide in a session of its own
 (runs/top_eco_1.rst).
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fault found after tape-out can be mended in M1, V1 and the layers above them,
+on spare cells that the base layers already hold. The metal-only ECO stage
+makes such a change on a level's released routed database, and the ECO's own
+sign-off configuration holds the result to the release: the same die and core,
+ports, pin shapes and pin order, the same cells in the same places and the same
+clock tree, but for a spare flop that the change clocks. The base-layer check
+compares the two layouts on every layer below M1, and the channel's LEF must
+equal the released one. For the chip, a metal-only change brings new metal
+masks and a new netlist, SPEF, SDC and Liberty for each level that it changes,
+while the outline, the signal pins and the supply pins stay as given above. The
+metal-only ECO document describes the stage.
+
+``REVISION`` (0x007) tells which masks a die carries. Release 1.2 reads
+0x0000_0200, base revision 2 in bits 15:8 and metal revision 0 in bits 7:0.
+Each metal-only change raises the metal revision by connecting a bit of the
+register to a driver of the other value, and the base revision changes only
+with the base layers.
+
 Open items
 ----------
 
@@ -781,7 +851,8 @@ sign-off's pending list held that miss. Release 1.1 (tag ``release-1.1``) is
 signed off: the whole run of commit b5188d7 (runs/make_signoff_9.rst) gives
 SIGNOFF PASS at both levels, with ``--release`` too, and passes every project
 check, the clock and model checks among them; sign-off's pending list is
-empty. The two items below are closed from that run on.
+empty. The two items below are closed from that run on. Release 1.2 is not
+signed off, and release 1.1 remains the signed-off design until it is.
 
 .. list-table::
    :header-rows: 1
@@ -822,6 +893,21 @@ The table below gives the other open points.
    * - item
      - figure
      - run
+   * - release 1.2 sign-off
+     - the first whole run of release 1.2's sources, at 9c4c7ad, failed. The
+       channel missed hold by 0.8 ps on one scan path at the fast corner, and
+       the top's ``core_clk`` tree spread its registers from 516.0 to 682.0 ps,
+       because spare flops up to 194.8 um from any register had been hung on
+       that register's leaf. The tree step keeps such flops as sinks of their
+       own branches since 754cb4f, which has not had a whole run.
+     - runs/make_signoff_10.rst
+   * - metal-only ECO stage
+     - not yet run end to end. On a copy of a release 1.1 channel a two-net
+       change left 10 spacing violations against wires that the router held.
+       The route session now frees such wires and routes again, which has not
+       yet run on a route, and neither trial change has run on release 1.2's
+       spare cells.
+     - runs/metal_eco_1.rst
    * - plan's ``core_clk`` budgets
      - the trunk reaches the channel pins at 234.3 to 239.0 ps against 200 ps,
        and the whole hierarchy's insertion is 532.0 ps against 500 ps and its
@@ -832,9 +918,10 @@ The table below gives the other open points.
        both levels of the fifth pass
      - runs/top_signoff_5.rst, runs/chan_signoff_5.rst
    * - top outline
-     - 1.389:1 against the specification's 1.3:1, since the two rows of grid
-       SRAMs and the 2 x 2 channels fix the width
-     - runs/checks_5.rst
+     - 1.342:1 against the specification's 1.3:1, since the grid SRAMs four to
+       a row and the channels two abreast fix the width (floorplan document,
+       section Top)
+     - runs/top_outline_1.rst
    * - sizes
      - 36,043 synthesized cells in the top against a plan of 16,000 and a
        ceiling of 32,000, and 51,742 in the channel against 26,000
