@@ -403,56 +403,65 @@ balances its tree to the mean arrival at the top's own registers in the top
 that is handed off.
 
 Inside the block the trees are measured flat across both levels at the slow and
-fast corners, here in the run of release 1.0 (runs/make_signoff_5.rst). The
-table gives the slow corner against the specification's limits and the plan's
-budgets.
+fast corners. The table gives the slow corner of release 1.0
+(runs/make_signoff_5.rst) and of release 1.1, whose layout is that of the run
+of e83a004 (runs/make_signoff_8.rst), against the specification's limits and
+the plan's budgets.
 
 .. list-table::
    :header-rows: 1
 
    * - segment, slow corner
      - release 1.0 (ps)
+     - release 1.1 (ps)
      - specification (ps)
      - plan (ps)
    * - ``core_clk``, top pin to each channel's pin
-     - 232.0 to 234.7, 2.7 apart
+     - 232.0 to 234.7
+     - 234.3 to 239.0
      - no limit
      - 200, the four within 15
    * - ``core_clk``, channel pin to its registers, late mean
      - 265.3 to 265.5
+     - not recorded
      - no limit
      - 280
    * - ``core_clk``, skew inside each channel with OCV
      - 107.7 to 107.8
+     - 73.9
      - no limit
      - 50
    * - ``core_clk``, insertion
      - 541.9
+     - 532.0
      - 600
      - 500
    * - ``core_clk``, skew
      - 142.3
+     - 96.9
      - 100
      - 90
    * - ``smp_clk``, insertion
      - 366.2
+     - not recorded
      - 600
      - 600
    * - ``smp_clk``, skew inside each channel
      - 66.4 to 66.6
+     - 65.6 to 65.7
      - 80
      - 80
 
-At the fast corner ``core_clk`` reaches its latest register at 358.1 ps with
-102.6 ps of skew, and ``smp_clk`` spreads 39.6 to 39.8 ps inside each channel.
-The latest ``core_clk`` register is a channel chain's input lockup latch
-(``u_chan0/scan_lockup_in_1``), timed on its closing, falling edge, and the
-earliest is in the top's precoder. Skew takes the tree that two pins share once,
-by pin whatever the edge, as timing does (runs/clock_check_1.rst). The
-``smp_clk`` spread lies between the input lockup latch of each channel's
-``smp_clk`` chain and the crossing FIFO's head register. In its sign-off run the channel alone has 126.5 ps of ``core_clk``
-skew at the slow corner (runs/chan_signoff_5.rst). These misses are the block's
-own and stay in the open items. The SoC tree needs only the means above.
+At the fast corner release 1.1 has 75.4 ps of ``core_clk`` skew, and
+``smp_clk`` spreads 39.0 to 39.2 ps inside each channel. Its latest ``core_clk``
+register at the slow corner is a channel chain's input lockup latch
+(``u_chan2/scan_lockup_in_0``, 532.0 ps late), timed on its closing, falling
+edge, and the earliest is in the top's precoder (419.3 ps early). Skew takes
+the tree that two pins share once, by pin whatever the edge, as timing does
+(runs/clock_check_1.rst). The ``smp_clk`` spread lies between the input lockup
+latch of each channel's ``smp_clk`` chain and the crossing FIFO's head register.
+Release 1.1 meets the specification's limits and misses the plan's budgets,
+which stay in the open items. The SoC tree needs only the means above.
 
 Modes
 -----
@@ -708,9 +717,10 @@ Each lane is source synchronous. Data and frame change at the falling edge of
 ``fwd_clkN`` and the front end captures them on its rising edge. At the block's
 pins every data and frame bit changes inside the window around its ``fwd_clk``
 falling edge that the specification derives (section Clock trees and power).
-The fifth pass's routed top places every bit of the four lanes between -48.1 and
--1.9 ps at the slow corner and between -23.2 and -0.6 ps at the fast corner
-(runs/checks_5.rst). The per-lane skew document gives every bit.
+Release 1.1's routed top, the layout of the run of e83a004, places every bit of
+the four lanes between -47.9 and -1.7 ps at the slow corner and between -23.1
+and -0.5 ps at the fast corner (runs/make_signoff_8.rst). The per-lane skew
+document gives every bit.
 
 With an even duty cycle of ``smp_clk`` the rising edge comes 1,017 ps after the
 fall, so at the block's pins the front end has at least 1,007 ps of setup and
@@ -719,9 +729,9 @@ only at its own pins, so the chip must route each lane's 34 signals and its
 ``fwd_clk`` as one matched bundle to the front end.
 
 Each ``fwd_clk`` falls a fixed time after the ``smp_clk`` rising edge at its pin.
-The four lie within 28.0 ps of each other at the slow corner and 14.6 ps at the
-fast corner with OCV, against the specification's 150 ps, so the front end
-removes only fixed offsets (runs/checks_5.rst). The latency of each edge is
+In release 1.1 the four lie within 27.8 ps of each other at the slow corner and
+14.4 ps at the fast corner with OCV, against the specification's 150 ps, so the
+front end removes only fixed offsets (runs/make_signoff_8.rst). The latency of each edge is
 given in the per-lane skew document, section Forwarded clocks. It moves from one
 layout to the next, so the front end's fixed offsets must be taken from the top
 that is handed off.
