@@ -533,7 +533,7 @@ Start-up
 4. Write 1 to ``COMMIT``, then 1 to ``CTRL``.
 5. Send the slot's codeword on the stream.
 6. Start the radio front end's strobes. The first accepted strobe carries slot 0,
-   symbol 0, and strobe ``n`` carries symbol ``n`` from then on.
+   symbol 0, and strobe ``n`` carries symbol ``n`` or is idle from then on.
 7. For each later slot, wait until ``COMMIT`` reads 0, write its settings and
    ``COMMIT`` again, and send its codeword.
 
