@@ -907,9 +907,10 @@ The table below gives the other open points.
      - the first whole run of release 1.2's sources, at 9c4c7ad, failed. The
        channel missed hold by 0.8 ps on one scan path at the fast corner, and
        the top's ``core_clk`` tree spread its registers from 516.0 to 682.0 ps,
-       because spare flops up to 194.8 um from any register had been hung on
-       that register's leaf. The tree step keeps such flops as sinks of their
-       own branches since 754cb4f, which has not had a whole run.
+       because spare flops had joined the leaf of a register up to 194.8 um
+       away. Since 754cb4f the tree step keeps a spare flop with no register
+       within 30 um among the sinks that it builds and balances, which has not
+       had a whole run.
      - runs/make_signoff_10.rst
    * - metal-only ECO stage
      - not yet run end to end. On a copy of a release 1.1 channel a two-net
