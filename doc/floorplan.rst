@@ -121,7 +121,7 @@ stands alone in the middle of the edge, at x = 96.8 um. Of the channel's
 5,688 registers, 4,537 are placed west of it, and the farthest lies 236 um
 from it along the axes, in the north-west corner (runs/chan_place_5.rst).
 
-The supply grid has M1 and M2 rails, M5 straps of 0.12 um at a pitch of 5.4 um
+The supply grid has M1 and M2 rails, M5 straps of 0.12 um at a pitch of 2.7 um
 over the rows and the macros (whose supply pins are on M4) and M6 straps of
 0.288 um at 5.4 um, which are the channel's supply pins.
 
@@ -367,7 +367,7 @@ The width of the die is set by the macros. The grid strip is four macros of
 20.33 um and two gaps of 8 um (97.4 um from the core's west edge to
 x = 98.47 um), and the channel array is two channels of 193.752 um and a 2 um
 gap (389.5 um) whose east edge is 0.1 um inside the core. Between the last
-pair's back and the channels are 1.54 um, which hold no row once the 1 um
+pair's back and the channels are 1.56 um, which hold no row once the 1 um
 keep-outs are taken. The core is then 9,047 sites (488.538 um) wide.
 
 The height is set by the utilization. The top's second synthesis, from which
@@ -511,10 +511,12 @@ about 19 um of the region's 20 um.
 
 The top's ``core_clk`` tree starts where its trunk ends, midway between the
 four channels' clock pins, so its spare clock gate stands at the nearest free
-sites to that point, at (303.2, 179.7) um in the corridor between the channel
+sites to that point, at (294.7, 182.8) um in the corridor between the channel
 rows. The spare flops are clocked from the output of the ``core_clk`` mux.
 
-The top has 27 grid groups, the two groups above and its spare clock gate,
-611 cells, which is 1.71% of its 35,704 logic cells at the floorplan
-(runs/spares_1.rst). The spare check also fails any spare on the lane ports'
+In the top outline of release 1.2 the top has 31 grid groups, the two groups
+above, one more beside the lane ports and its spare clock gate, 34 groups and
+695 cells in all, which is 1.94% of its 35,840 logic cells at the floorplan
+(the spare step's log of runs/make_signoff_11.rst; runs/spares_1.rst gives the
+figures of the first arrangement). The spare check also fails any spare on the lane ports'
 region or on the box of any lane's placed cells.

@@ -69,14 +69,15 @@ aspect ratio near 1.3:1.
      - 52%, 54.2%
      - 1.291:1
    * - ``ultx_top``
-     - 499.176 x 359.370
-     - 497.016 x 357.210, from (1.080, 1.080)
+     - 490.698 x 365.580
+     - 488.538 x 363.420, from (1.080, 1.080)
      - 52%, 54.4%
-     - 1.389:1
+     - 1.342:1
 
-The fifth pass's figures are those of the flat checks on the routed levels
-(runs/checks_5.rst). The top is wider than 1.3:1 because the two rows of grid
-macros and the 2 x 2 array of channels fix its width.
+The fifth pass's utilizations are those of the flat checks on the routed levels
+(runs/checks_5.rst), the top's on release 1.1's outline of 499.176 x 359.370 um.
+The top is wider than 1.3:1 because the two rows of grid macros and the 2 x 2
+array of channels fix its width (floorplan document, section Top).
 
 Rates
 -----
