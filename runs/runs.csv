@@ -215,3 +215,4 @@ metal_eco_dev_2,ultx_chan,metal ECO route (2 nets) ended with 10 violations afte
 make_signoff_10,both,make signoff at 9c4c7ad (spares REVISION outline A): chan SIGNOFF FAIL slack hold -0.8 ps; top SIGNOFF FAIL clocks levels,,,-0.000755,,,,,,make_signoff_10.rst
 spare_timing_1,ultx_chan,floorplan netlist with a scratch edit timed in sta: a path from a spare flop through a spare NAND2 into a register is untimed under the previous constraints and reported under the mended ones (817.1 ps setup),,,,,,,,,spare_timing_1.rst
 metal_eco_2,ultx_chan,metal ECO chan_spare_flop_1 on the trial routed channel: edits and ECO SDC done (2 spares timed); stopped in the first route pass,,,,,,,,,metal_eco_2.rst
+rtl_mend_1,ultx_top,RTL bench: four new runs fail on 9a0fe2d and pass on 3eee7b6; all 19 runs pass,,,,,,,,,rtl_mend_1.rst
