@@ -85,9 +85,12 @@ Runs
      - each reset alone and both together in mid-traffic at the minimum length,
        with an access in the first cycle after release. ``reset_core`` takes
        the core reset alone and then, after both pins have restarted the
-       block, both resets together. After ``smp_rst_n`` alone the lanes stay
-       idle through two strobes until a core reset and ``CTRL``, after which
-       symbols 0 and 1 follow.
+       block, both resets together. Last, both resets fall again, the host
+       starts traffic in the first cycle after ``core_rst_n`` rises, and
+       ``smp_rst_n`` rises 8 us after the ``CTRL`` write, long after the
+       writer has finished symbol 0. Symbols 0 and 1 must follow. After
+       ``smp_rst_n`` alone the lanes stay idle through two strobes until a
+       core reset and ``CTRL``, after which symbols 0 and 1 follow.
    * - ``reset_sweep``
      - design
      - minimum-length resets stepped across a register handshake and across a
@@ -345,6 +348,11 @@ failed there.
    * - read control with ``restart_armed`` stuck at 1 (top mutant 109)
      - ``restart``
      - fails at the second ten-edge trial: no strobe is accepted within 60 us
+   * - the same mutant
+     - ``reset_core``
+     - fails at the ``CTRL`` write made while ``smp_rst_n`` is low: ``lane 0
+       sample 0 of symbol 0 is 0x0062002c, expected 0xffefffbc``, which is
+       the first sample of symbol 1
    * - ``ultx_stall`` with the single-word term of ``word_ready`` stuck at 0
        (channel mutant 95)
      - ``ratio``
@@ -553,12 +561,14 @@ included (runs/top_drain_5.rst). The table gives each survivor and its fate.
        which is all the mutant does. Coverage agrees: the second branch's
        condition is never evaluated.
    * - top 109, ``ultx_read_control``: ``restart_armed`` stuck at 1
-     - Caught by ``restart``'s ten-edge trial, which the draw cannot run. In RTL
-       a channel's write side leaves reset on the edge at which the top's copy of
-       the reset does, and a mark passes six registers from the read control to
-       the channel's input buffer, so a mark issued after the top's release
-       always finds the channel out of reset. No port-level run sees the
-       mutant.
+     - Caught by ``reset_core`` on a copy written by hand, and by
+       ``restart``'s ten-edge trial, which the draw cannot run. With the
+       mutant the read control decides symbol 0 and sends its marks while
+       ``smp_rst_n`` is still low, once the writer has finished it, so the
+       channels drop them and the restart moves to symbol 1. ``ctrl_restart``
+       raised ``smp_rst_n`` within 2.5 ns of the ``CTRL`` write, before the
+       writer could finish symbol 0, and a mark issued after the top's release
+       always finds the channel out of reset.
    * - channel 23, ``ultx_sync`` of the drop request: first stage inverted
      - Equivalent. The request is the difference of two successive values of the
        synchronized toggle, and the inversion turns both, so the request is

@@ -9,6 +9,7 @@ module ultx_tb;
   localparam int MAX_ENTRIES = 256;
   localparam int PROBE_GAP = 16;
   localparam int DRAIN_TRIALS = 8;
+  localparam real SMP_HOLD_NS = 8000.0;
   // 2,034 / 1,808 = 1.125, just above the lowest ratio at which the channels sustain the lanes
   localparam int RATIO_CORE_PS = 1808;
 
@@ -1798,13 +1799,39 @@ module ultx_tb;
     final_checks(1, 1'b1);
   endtask
 
-  // The core reset alone and both resets together share one run, so that the bench stays within
-  // twelve runs. Both pins restart the block in between, as at power-up.
+  // Both resets, with smp_rst_n held until the writer has had time to finish symbol 0 of the
+  // armed slot. The host starts in the first cycle after core_rst_n rises, so CTRL is written
+  // while smp_rst_n is low, and strobe n must still carry symbol n.
+  task automatic ctrl_in_smp_reset();
+    fork
+      begin
+        core_reset_falls();
+        smp_reset_falls();
+        #(41.0);
+        core_reset_rises();
+        wait (enabled_model === 1'b1);
+        #(SMP_HOLD_NS);
+        smp_rst_n = 1'b1;
+      end
+      begin
+        #(41.0 + core_period);
+        start_traffic();
+        if (smp_rst_n !== 1'b0) fail("bench: smp_rst_n rose before the traffic was started");
+      end
+    join
+    run_back_to_back(2);
+    final_checks(1, 1'b1);
+    $display("- CTRL written while smp_rst_n was low: symbols 0 and 1 on every lane");
+  endtask
+
+  // The core reset alone, both resets together, and CTRL within both share one run, so that the
+  // bench stays within twelve runs. Both pins restart the block in between, as at power-up.
   task automatic test_reset_core();
     core_reset_trial(1'b0);
     reset_pulse(1'b1, 1'b1);
     wait_core(1);
     core_reset_trial(1'b1);
+    ctrl_in_smp_reset();
   endtask
 
   // after an smp reset alone the lanes restart on a whole symbol and then follow in order
