@@ -145,8 +145,10 @@ sign-off runs of both levels (runs/chan_signoff_5.rst, runs/top_signoff_5.rst).
 That bench still had ``reset_both`` as a run of its own and no ``drain``. The
 present list passes on the RTL in the sign-off command's bench check of the top
 (runs/top_drain_5.rst), and has not yet run on the netlists. ``ctrl_restart``,
-``skip_count``, ``held_request`` and ``early_flush`` have run only in
-``bash scripts/run_bench.sh``, not yet in the sign-off command.
+``skip_count``, ``held_request`` and ``early_flush``, and the ``CTRL`` step at
+the end of ``reset_core``, have run only in ``bash scripts/run_bench.sh``, not
+yet in the sign-off command. There the twelve runs of the design's bench take
+32 s together.
 
 Strobes
 ~~~~~~~
@@ -189,8 +191,8 @@ and 823 ps).
 The phase sweep in runs/top_drain_5.rst, which caught top mutant 3 at trial 2
 (235 ps), was made while an early strobe unlocked the lanes at once and every
 FIFO ran dry near the end of symbol 1. It does not apply to the present rule,
-under which no FIFO runs dry in ``drain``. The sweep and the mutant have not been
-run again, so whether ``drain`` still catches top mutant 3 is open. The run
+under which no FIFO runs dry in ``drain``, and ``drain`` no longer catches top
+mutant 3 (see the mutants below). The run
 takes 253 us of simulated time and 7.5 s in ``bash scripts/run_bench.sh drain``.
 
 Resets and STATUS.smp_reset
@@ -518,7 +520,10 @@ one, which ``strobes`` now sends. ``ultx_stall`` with the single-word term of
 ``word_ready`` stuck at 0 (channel 95) slows a channel whenever its input buffer
 holds a single word, which ``ratio`` shows. With ``drain`` among the design's
 runs, the top's draw at this revision catches 28 of 30 and 19 of 20, top 3
-included (runs/top_drain_5.rst). The table gives each survivor and its fate.
+included (runs/top_drain_5.rst). On the present RTL the command's draw leaves
+top 3, 4, 27 and 109. ``reset_core`` now catches 109 on a copy written by hand,
+and the draw has not been run again since. The table gives each survivor and its
+fate.
 
 .. list-table::
    :header-rows: 1
@@ -527,22 +532,22 @@ included (runs/top_drain_5.rst). The table gives each survivor and its fate.
      - fate
    * - top 3, ``ultx_stall`` of ``u_chan0``: ``words_one`` stuck at 0 in
        ``words_one | word_incoming``
-     - Caught by ``drain`` in the command's draw (runs/top_drain_5.rst). The
-       channel then leaves a single buffered word until the next one arrives,
-       when it did not advance in the cycle before, which happens only after
-       the FIFO's room or the replay held it. That costs at most one cycle at
-       the end of each pause of the readers, and ``drain`` shows it as one
-       sample lost on lane 0 at the end of a dry symbol. ``ratio`` passes and
-       fails at the same periods with and without it (1,808 ps and 1,812 ps),
-       because the readers never pause there while the FIFO is full. The
-       earlier finding that the draw's copy passed every trial of ``drain`` is
-       reproduced exactly by the channel configuration's draw, whose mutant 3
-       is a different one (``position[10]`` of a twiddle in
-       ``ultx_ifft_twiddle`` stuck at 0), which the command proves to change no
-       output. With ``+signoff_mutant=3`` that draw's bench passes all
-       twelve trials of the earlier ``drain`` at sample 4,064, while the top's
-       draw fails at trial 2 like the copy written by hand. The mutant survived
-       the top's draw only because ``drain`` was not among its runs.
+     - Judged equivalent at the specification's clock ratios. The channel then
+       leaves a single buffered word until the next one arrives, when the FIFO's
+       room or the replay held it in the cycle before. That happens only at a
+       pause of the readers, which stop at a symbol boundary, and leaves the
+       channel one advance behind until its next hold for FIFO room. The
+       symbol that the lanes take next has by then left the IFFT, so the lag
+       reaches a lane only if a FIFO runs dry, which the specification allows
+       only below those ratios, and then it moves the sample at which the lane
+       turns to zero, which the specification leaves open. It caught the earlier
+       ``drain``, whose FIFOs ran dry (runs/top_drain_5.rst). A copy with the
+       term removed in all four channels gave the same lane data and frame bits
+       as the RTL on every ``smp_clk`` edge of ``drain``, ``early_flush`` and
+       ``strobes`` at 941 and 1,150 ps, of ``stalls``, ``burst``,
+       ``skip_count``, ``ctrl_restart``, ``reset_core`` and ``reset_smp`` at
+       941 ps, and of ``ratio`` at 1,700, 1,790, 1,808 and 1,812 ps (the last
+       fails on both alike). This is a check by simulation, not a proof.
    * - top 4, ``ultx_input_buffer`` of ``u_chan3``: ``entry_restart[7]``
        inverted
      - Equivalent for every input that the top can send. A restart flag is read
