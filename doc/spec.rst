@@ -673,6 +673,10 @@ whose ``core_clk`` insertion was 814 ps and flat skew 268 ps at the slow corner
 ``smp_clk`` keeps its limits from its east pin. Its mux stands at the pin, and
 the top's tree reaches the lane ports' leaf group at one point near the
 corridor's east end and each channel's clock pin by a branch of its own.
+In the channel the stock tree builder makes ``smp_clk`` down to the registers
+and to the crossing FIFO's two clock gates. Each gate drives the 34 registers
+of its word through leaf buffers grouped by place, so that they sit one buffer
+below the gate wherever the placer spreads them.
 
 The four lane ports stand together within about 20 um of the lane pins at the
 corridor's east end, on one ``smp_clk`` leaf group reached at one point of the

@@ -186,13 +186,61 @@ foreach net $::ultx_branch_nets {
 # their own.
 set gate_master [[ord::get_db] findMaster $::env(ULTX_GATE_CELL)]
 set stock_master [[ord::get_db] findMaster $::env(ULTX_GATE_STOCK_CELL)]
+set stock_gates {}
 # spare gates keep the size they were fixed with
 foreach inst [$block getInsts] {
   if { [is_clock_gate $inst] && ![string match spare_* [$inst getName]] } {
-    $inst swapMaster [expr {[lsearch -exact $hand_gates $inst] >= 0 ? $gate_master : $stock_master}]
+    if { [lsearch -exact $hand_gates $inst] >= 0 } {
+      $inst swapMaster $gate_master
+    } else {
+      $inst swapMaster $stock_master
+      lappend stock_gates $inst
+    }
   }
 }
 utl::info FLW 971 "$branch_index branches, each two levels deep"
+
+# leaves below the other clocks' gates
+# Even at ICGx8DC, the gate alone left one FIFO word's registers, placed over
+# 20 um, at 69.8 ps of clock slew routed at the typical corner (tree_chan_42).
+# Every such gate that clocks only registers now drives them through leaf
+# buffers grouped as the branches' leaves are, so that each of its registers
+# sits one buffer below it. A gate with any other load is left alone.
+set stock_leaves 0
+set stock_index 0
+foreach inst $stock_gates {
+  set net [[output_iterm $inst] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set sinks {}
+  set other 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [is_register [$iterm getInst]] } {
+      lappend sinks $iterm
+    } else {
+      incr other
+    }
+  }
+  if { $other || [llength $sinks] < 2 } {
+    continue
+  }
+  set points [lmap iterm $sinks {iterm_center $iterm}]
+  set index 0
+  foreach group [bounded_groups $points $::env(ULTX_GATE_LEAF_SINKS) \
+                   [expr {$::env(ULTX_GATE_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]] {
+    lassign $group centre members
+    set leaf [clock_buffer $leaf_cell stock_gate_${stock_index}_leaf_$index {*}$centre $net]
+    move_loads [lmap i $members {lindex $sinks $i}] [[output_iterm $leaf] getNet]
+    incr index
+  }
+  incr stock_leaves $index
+  incr stock_index
+}
+utl::info FLW 969 "$stock_leaves leaf buffers below $stock_index gates of the builder's clocks"
 
 # the builder makes every other clock
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$::env(ULTX_STOCK_CLOCKS)}"
