@@ -217,3 +217,4 @@ spare_timing_1,ultx_chan,floorplan netlist with a scratch edit timed in sta: a p
 metal_eco_2,ultx_chan,metal ECO chan_spare_flop_1 on the trial routed channel: edits and ECO SDC done (2 spares timed); stopped in the first route pass,,,,,,,,,metal_eco_2.rst
 rtl_mend_1,ultx_top,RTL bench: four new runs fail on 9a0fe2d and pass on 3eee7b6; all 19 runs pass,,,,,,,,,rtl_mend_1.rst
 tree_chan_42,ultx_chan,clock tree step: leaf buffers below the builder's clock gates (smp_clk mean 166.9 ps; skew with the derates 38.0 ps; FIFO registers at 13.5 ps of slew typical on global route),0.0472,0,0.0078,,,,,,tree_chan_42.rst
+make_signoff_11,both,make signoff at 3eee7b6 (mended RTL): chan SIGNOFF FAIL clocks (slew 69.8 ps at TT on the FIFO gate's registers); top tree core_clk 495.8 to 533.8 ps; top unfinished at the record,0.0425,,0.0052,,0,7953.6,,51859,make_signoff_11.rst
