@@ -83,19 +83,46 @@ pass on the revised RTL.
 
 ## Status
 
-Release 1.2 is in work and not signed off; release 1.1 (tag `release-1.1`)
-remains the signed-off design, and `git checkout release-1.1` followed by
-`make signoff` on an empty `build/` rebuilds it. Release 1.2 adds spare cell
-groups at both levels (doc/floorplan.rst), the `REVISION` register at 0x007
-(doc/interface.rst), a metal-only ECO stage with its base-layer check
-(doc/metal_eco.rst, not yet run end to end) and the top outline of
-490.698 x 365.58 um, 1.342:1 (runs/top_outline_1.rst). Its first whole run,
-runs/make_signoff_10.rst at 9c4c7ad, failed: the channel's hold by 0.8 ps on
-one scan path, and the top's `core_clk` tree (516 to 682 ps), because spare
-flops far from any register were hung on leaves. The fix (754cb4f) and the
-channel tree step's changes (runs/tree_chan_37.rst) have not had a whole run.
-The figures in the table above are release 1.1's.
+Release 1.2 is in work and not signed off. Release 1.1 (tag `release-1.1`,
+commit 9c40939) remains the signed-off design, and checking out that commit
+and running `make signoff` on an empty `build/` rebuilds it. The figures in the
+table above are release 1.1's.
 
+Release 1.2 adds spare cell groups at both levels (doc/floorplan.rst), the
+`REVISION` register at 0x007 (doc/interface.rst), a metal-only ECO stage with
+its base-layer check (doc/metal_eco.rst; it has never completed an ECO) and
+the top outline of 490.698 x 365.58 um, 1.342:1 (runs/top_outline_1.rst). At
+3eee7b6 it also mends four faults of the RTL, each with a run of the second
+bench that fails on the earlier RTL (runs/rtl_mend_1.rst):
+
+- a `CTRL` write in the first cycles after a reset no longer loses symbol 0
+  (`ctrl_restart`);
+- no skip is lost: the lanes stay locked after an empty strobe, the count of
+  late symbols falls by a frame in place of making the readers wait, and the
+  lane transmitter counts up to 65,535 symbols to drop (`skip_count`);
+- a request held across a core reset is acknowledged without an access
+  (`held_request`);
+- an accepted symbol leaves whole after an early strobe, since the early
+  strobe unlocks the lanes only once no lane is busy (`early_flush`).
+
+The constraints of both levels now leave untimed only the spares that are
+still free, so a spare that a metal-only change puts to use is timed
+(runs/spare_timing_1.rst). The top's `reset_core` run now catches the read
+control's `restart_armed` stuck at 1.
+
+The whole run of 3eee7b6 (runs/make_signoff_11.rst) is a candidate. Its
+channel fails one sign-off check, the clock slew limit at the typical corner
+(69.8 ps against 60 ps on the 34 registers behind one `smp_clk` gate of the
+crossing FIFO), and passes the other 27, setup +42.5 ps and hold +5.2 ps among
+them. The tree step now buffers those registers (runs/tree_chan_42.rst, 13.5 ps
+after global route), which has not had a whole run. The top's `core_clk` tree
+is 495.8 to 533.8 ps there, against 516.0 to 682.0 ps in the run of 9c4c7ad
+(runs/make_signoff_10.rst); its route and sign-off had not ended at this
+commit.
+
+Open for release 1.2: a whole run that passes at both levels, the two
+metal-only ECO trials on its routed databases with their sign-off runs, the
+`--release` runs and the side-by-side table of releases 1.1 and 1.2.
 
 Release 1.1 (tag `release-1.1`) is signed off. Both levels give SIGNOFF PASS
 with `--release` on the layouts of the clean run of b5188d7
