@@ -217,3 +217,4 @@ spare_timing_1,ultx_chan,floorplan netlist with a scratch edit timed in sta: a p
 metal_eco_2,ultx_chan,metal ECO chan_spare_flop_1 on the trial routed channel: edits and ECO SDC done (2 spares timed); stopped in the first route pass,,,,,,,,,metal_eco_2.rst
 rtl_mend_1,ultx_top,RTL bench: four new runs fail on 9a0fe2d and pass on 3eee7b6; all 19 runs pass,,,,,,,,,rtl_mend_1.rst
 tree_chan_42,ultx_chan,clock tree step: leaf buffers below the builder's clock gates (smp_clk mean 166.9 ps; skew with the derates 38.0 ps; FIFO registers at 13.5 ps of slew typical on global route),0.0472,0,0.0078,,,,,,tree_chan_42.rst
+tree_chan_43,ultx_chan,clock tree step: and registers far from the builder's leaves moved to a nearer leaf (smp_clk mean 166.2 ps; skew with the derates 26.1 ps; smp_clk clock pins at most 32.0 ps typical on global route),0.0472,0,0.0078,,,,,,tree_chan_42.rst

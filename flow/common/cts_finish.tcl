@@ -1,6 +1,68 @@
 source [file join [file dirname [info script]] cts_procs.tcl]
 set block [ord::get_db_block]
 
+# far registers of the builder's trees
+# The builder's sink clustering hung four lane transmitter registers on
+# leaves 60 to 78 um from them, two of which read 66.8 ps of clock slew routed
+# at the typical corner (tree_chan_43). A register further from its leaf than
+# a hand-built leaf group may be across moves to the nearest leaf of the same
+# depth.
+proc builder_leaves { net depth } {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || ![is_clock_buffer $inst] || [is_clock_gate $inst] } {
+      continue
+    }
+    set output [[output_iterm $inst] getNet]
+    if { $output == "NULL" } {
+      continue
+    }
+    foreach load [$output getITerms] {
+      if { [$load isInputSignal] && [is_register [$load getInst]] } {
+        lappend leaves [list $inst $depth]
+        break
+      }
+    }
+    lappend leaves {*}[builder_leaves $output [expr {$depth + 1}]]
+  }
+  return $leaves
+}
+set reach [expr {$::env(ULTX_GATE_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach name $::env(ULTX_STOCK_CLOCKS) {
+  set leaves [builder_leaves [$block findNet $name] 0]
+  foreach record $leaves {
+    lassign $record leaf depth
+    lassign [inst_center $leaf] leaf_x leaf_y
+    foreach iterm [[[output_iterm $leaf] getNet] getITerms] {
+      if { ![$iterm isInputSignal] || ![is_register [$iterm getInst]] } {
+        continue
+      }
+      lassign [iterm_center $iterm] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if { $distance <= $reach } {
+        continue
+      }
+      set nearest $leaf
+      foreach candidate $leaves {
+        lassign $candidate other other_depth
+        lassign [inst_center $other] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if { $other_depth == $depth && $other_distance < $distance } {
+          set nearest $other
+          set distance $other_distance
+        }
+      }
+      if { $nearest != $leaf } {
+        move_loads [list $iterm] [[output_iterm $nearest] getNet]
+        incr moved
+      }
+    }
+  }
+}
+utl::info FLW 968 "$moved registers moved to a nearer leaf of the builder's trees"
+
 # timing with the tree built
 # the SDC is read again so that port budgets count from the tree's mean latency
 set ::clock_tree_built 1

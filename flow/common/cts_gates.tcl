@@ -202,7 +202,7 @@ utl::info FLW 971 "$branch_index branches, each two levels deep"
 
 # leaves below the other clocks' gates
 # Even at ICGx8DC, the gate alone left one FIFO word's registers, placed over
-# 20 um, at 69.8 ps of clock slew routed at the typical corner (tree_chan_42).
+# 19 um, at 69.8 ps of clock slew routed at the typical corner (tree_chan_42).
 # Every such gate that clocks only registers now drives them through leaf
 # buffers grouped as the branches' leaves are, so that each of its registers
 # sits one buffer below it. A gate with any other load is left alone.
