@@ -22,10 +22,13 @@ The channel was routed and signed off in the run. Sign-off failed one check:
 
 The 34 ``head_word`` registers of the crossing FIFO hang straight from one
 ``smp_clk`` clock gate (ICGx8DC), and were placed over 6 x 20 um, where the
-earlier run of 9a0fe2d below had them within 6.4 x 6.2 um. The tree step now
-puts leaf buffers below every such gate (runs/tree_chan_42.rst: 13.5 ps of
-clock slew on those registers at the typical corner after global route, against
-72.2 ps), which has not had a whole run.
+earlier run of 9a0fe2d below had them within 6.4 x 6.2 um. Two more of the 26
+pins, ``u_lane_tx/drop_count[2]`` and ``[4]``, hung on a builder's leaf 77 um
+away. The tree step now puts leaf buffers below every such gate and moves a
+register more than 40 um from its leaf to the nearest leaf at the same depth
+(runs/tree_chan_42.rst: 13.5 ps of clock slew on the gate's registers at the
+typical corner after global route, against 72.2 ps, and no ``smp_clk`` pin over
+60 ps). These changes have not had a whole run.
 
 Every other check passed, timing among them:
 

@@ -114,8 +114,11 @@ The whole run of 3eee7b6 (runs/make_signoff_11.rst) is a candidate. Its
 channel fails one sign-off check, the clock slew limit at the typical corner
 (69.8 ps against 60 ps on the 34 registers behind one `smp_clk` gate of the
 crossing FIFO), and passes the other 27, setup +42.5 ps and hold +5.2 ps among
-them. The tree step now buffers those registers (runs/tree_chan_42.rst, 13.5 ps
-after global route), which has not had a whole run. The top's `core_clk` tree
+them. Two of the 26 pins over the limit were lane transmitter registers that the
+builder hung on a leaf 77 um away. The tree step now buffers the gate's registers
+and moves a register more than 40 um from its leaf to the nearest leaf at the
+same depth. With both changes no `smp_clk` clock pin is over 60 ps after global
+route (runs/tree_chan_42.rst); they have not had a whole run. The top's `core_clk` tree
 is 495.8 to 533.8 ps there, against 516.0 to 682.0 ps in the run of 9c4c7ad
 (runs/make_signoff_10.rst); its route and sign-off had not ended at this
 commit.
