@@ -73,9 +73,10 @@ kept among the tree's sinks (754cb4f), brought ``core_clk`` from 516.0 to
    [INFO FLW-0973] core_clk: 4134 pins, mean 512.9 ps, 495.8 to 533.8 ps, skew with the derates 85.2 ps
    [INFO FLW-0973] smp_clk: 145 pins, mean 208.5 ps, 206.8 to 217.1 ps, skew with the derates 30.0 ps
 
-The top's detailed route began 2 h 50 min into the run. The top's route, ECO
-stage and sign-off, the project checks, the hand-off and the images had not
-ended when this record was written, so none of their figures is given here.
+The top's detailed route ended with no violation after 2,840 s
+(``[INFO DRT-0199]   Number of violations = 0.``). The top's ECO stage and
+sign-off, the project checks, the hand-off and the images had not ended when
+this record was written, so none of their figures is given here.
 
 Run of 9a0fe2d
 --------------

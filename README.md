@@ -120,8 +120,8 @@ and moves a register more than 40 um from its leaf to the nearest leaf at the
 same depth. With both changes no `smp_clk` clock pin is over 60 ps after global
 route (runs/tree_chan_42.rst); they have not had a whole run. The top's `core_clk` tree
 is 495.8 to 533.8 ps there, against 516.0 to 682.0 ps in the run of 9c4c7ad
-(runs/make_signoff_10.rst); its route and sign-off had not ended at this
-commit.
+(runs/make_signoff_10.rst), and its detailed route ended with no violation.
+Its ECO stage and sign-off had not ended at this commit.
 
 Open for release 1.2: a whole run that passes at both levels, the two
 metal-only ECO trials on its routed databases with their sign-off runs, the
