@@ -257,8 +257,8 @@ spares_level = ULTX_LEVEL=$(1) ULTX_CONFIG=flow/$(1)/config.mk \
   $(CHECKS_OPENROAD) scripts/check_spares.tcl 2>&1 | grep "^PASS \|^FAIL \|^N/A \|SPARES \|rror" || true
 check-spares:
 	mkdir -p $(CHECKS_OUT)
-	$(call spares_level,ultx_chan,$(CHECKS_CHAN_RESULTS),$(CHECKS_CHAN_ODB)) > $(CHECKS_OUT)/spares.part
-	$(call spares_level,ultx_top,$(CHECKS_TOP_RESULTS),$(CHECKS_TOP_ODB)) >> $(CHECKS_OUT)/spares.part
+	{ $(call spares_level,ultx_chan,$(CHECKS_CHAN_RESULTS),$(CHECKS_CHAN_ODB)); } > $(CHECKS_OUT)/spares.part
+	{ $(call spares_level,ultx_top,$(CHECKS_TOP_RESULTS),$(CHECKS_TOP_ODB)); } >> $(CHECKS_OUT)/spares.part
 	if [ $$(grep -c "^ultx_[a-z]* SPARES PASS$$" $(CHECKS_OUT)/spares.part) -eq 2 ]; \
 	  then echo "SPARES PASS"; else echo "SPARES FAIL"; fi >> $(CHECKS_OUT)/spares.part
 	mv $(CHECKS_OUT)/spares.part $(CHECKS_OUT)/spares.rpt
