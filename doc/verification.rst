@@ -139,6 +139,13 @@ Runs
        symbol 8 only) with a beat offered in one ``core_clk`` cycle of 16. An
        early strobe 96 edges after symbol 0's strobe is followed by a stream
        pause of 18 us, and symbol 0 must leave whole on every lane
+   * - ``skip_then_ready``
+     - run by name only
+     - symbols 0 and 1, an early strobe 100 edges into symbol 1, then strobe 3
+       one edge before every lane first shows symbol 3 ready and strobe 4 two
+       edges after it, and strobes 5 and 6 one length apart. A strobe that
+       starts a symbol must carry its own. The run fails on the RTL (see the
+       mutants below)
 
 The design's bench passes, on the RTL and on the netlists, in the fifth pass's
 sign-off runs of both levels (runs/chan_signoff_5.rst, runs/top_signoff_5.rst).
@@ -595,6 +602,24 @@ fate.
        A stale head word in an empty buffer gives the same bits, since its first
        flag can be set only at position 7, where ``c`` is 3,584 and its low seven
        bits are 0.
+   * - channel 6, ``ultx_lane_tx``: ``head_first`` stuck at 0 in the
+       ``sending`` branch of ``pop``, so a first word at the FIFO head is
+       popped while a symbol is on the lane
+     - Not equivalent, and not caught, because the input that reaches it
+       also breaks the strobe rules on the RTL. An empty strobe's skip reaches
+       a channel's ``lane_ready`` flop three edges after the strobe, while
+       nothing like ``accepted_late`` covers it in ``ultx_strobe``. A strobe
+       two edges later that finds every lane ready is therefore accepted, the
+       skip then drops the symbol at the head in the cycle before the start,
+       and the accepted strobe sends 4,384 zeros with the frame bit. The next
+       symbol's first word reaches the head 2,259 edges into that symbol,
+       which is where the mutant pops it. ``skip_then_ready`` fails on the RTL
+       at strobe 4 (``strobe 4 starts no symbol of the case, not symbol 4``),
+       before the mutant acts. In a trace of the same strobes with the lane
+       checks off, the drops show strobe 6 starting symbol 5 on the RTL, and
+       strobe 6 empty on a copy with the mutant. The run is
+       kept as a listed miss and is in neither the default list of
+       ``run_bench.sh`` nor the sign-off configurations.
 
 Four-state reset check
 ----------------------
@@ -678,3 +703,10 @@ Not covered
 - Gate-level runs of the bench belong to the sign-off command and are reported
   with its runs in ``runs/``. The second bench's runs are not among them.
 - ``drain`` and the present ``reset_core`` have not yet run on the netlists.
+- A strobe one or two edges after an empty one, at the edge on which every
+  lane first shows ready, is accepted although the empty strobe's skip has not
+  yet reached the channels. Two edges after, the accepted symbol is sent as
+  zeros, and in the trace the next symbol started (strobe 6) is symbol 5. One
+  edge after, the strobe would carry the symbol that the skip was to drop,
+  which follows from the RTL's timing and has not been simulated. Both break
+  the strobe rules, and ``skip_then_ready`` fails on the RTL.

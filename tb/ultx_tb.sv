@@ -2229,6 +2229,69 @@ module ultx_tb;
     $display("- symbol 0 left whole on every lane, the stream paused at beat %0d", gap_beat);
   endtask
 
+
+  // A strobe two edges after an empty one meets every lane ready at the edge on which the
+  // channels' first words of symbol 3 reach their FIFO heads, 7,689 edges after symbol 1's strobe
+  // in this case. The empty strobe's skip reaches the channels only after that decision.
+  localparam int SKIP_READY_EDGE = 7689;
+
+  // a strobe that starts a symbol must carry its own
+  task automatic watch_own_symbol(input int strobe_edge, input int number);
+    int seen;
+    wait_smp(strobe_edge + 6);
+    #(0.2);
+    if (lane_frame !== '0) begin
+      seen = symbol_on_lanes();
+      if (seen != number) begin
+        fail($sformatf("strobe %0d starts %s, not %s", number, seen < 0 ? "no symbol of the case" : symbol_name(seen),
+                       symbol_name(number)));
+      end
+    end
+  endtask
+
+  task automatic test_skip_then_ready();
+    int edge_number;
+    int strobe_edge;
+    pause_sixteenths = 0;
+    start_traffic();
+    probe(-1, 40.0, edge_number);
+    edge_number = edge_number + length_of(0);
+    strobe_accepted(edge_number);
+    strobe_early(edge_number + 100);
+    wait_lanes_idle();
+
+    // strobes 3 and 4, then 5 and 6 a length apart, each idle or carrying its own symbol
+    lanes_judged = 1'b0;
+    strobe_edge = edge_number + SKIP_READY_EDGE - 2;
+    for (int number = 3; number < 7; number++) begin
+      fork
+        watch_own_symbol(strobe_edge, number);
+      join_none
+      strobe_at(strobe_edge);
+      strobe_edge = strobe_edge + (number == 3 ? 2 : length_of(number));
+    end
+    wait_smp(strobe_edge + 6);
+    $display("- strobes 3 to 6 were idle or carried their own symbols");
+  endtask
+
+`ifdef ULTX_BENCH_PROBES
+  // lane transmitter events of channel 0 in skip_then_ready
+  logic skip_ready_previous;
+  bit head_first_reported = 1'b0;
+  always @(negedge smp_clk) begin
+    if (test_name == "skip_then_ready" && smp_rst_n === 1'b1) begin
+      if (dut.u_chan0.u_lane_tx.start === 1'b1) $display("- edge %0d: channel 0 starts a symbol, first word at the head %b", smp_edge, dut.u_chan0.u_lane_tx.first_ready);
+      if (dut.u_chan0.u_lane_tx.drop_symbol === 1'b1) $display("- edge %0d: channel 0 drops a symbol", smp_edge);
+      if (dut.u_chan0.u_lane_tx.sending === 1'b1 && dut.u_chan0.u_lane_tx.first_ready === 1'b1 && !head_first_reported) begin
+        $display("- edge %0d: channel 0 holds a first word at its FIFO head while sending", smp_edge);
+        head_first_reported = 1'b1;
+      end
+      if (dut.u_chan0.u_lane_tx.lane_ready === 1'b1 && skip_ready_previous !== 1'b1) $display("- edge %0d: channel 0 shows ready", smp_edge);
+      skip_ready_previous = dut.u_chan0.u_lane_tx.lane_ready;
+    end
+  end
+`endif
+
 `ifdef ULTX_BENCH_FORCE
   // The restart run forces signals inside the channels, which neither the netlists nor the
   // flattened mutant designs keep, so it is built only with ULTX_BENCH_FORCE and stays out of the
@@ -2504,6 +2567,7 @@ module ultx_tb;
       "skip_count": load_case("burst");
       "held_request": load_case("resets");
       "early_flush": load_case("flush");
+      "skip_then_ready": load_case("strobes");
       default: load_case(test_name);
     endcase
     watchdog_us = (test_name == "restart") ? 1000.0 : 400.0;
@@ -2537,6 +2601,7 @@ module ultx_tb;
       "skip_count": test_skip_count();
       "held_request": test_held_request();
       "early_flush": test_early_flush();
+      "skip_then_ready": test_skip_then_ready();
 `ifdef ULTX_BENCH_FORCE
       "restart": test_restart();
 `endif
