@@ -130,7 +130,7 @@ the change has no patch.
      - each level's ``build/flow/LEVEL/results``
      - the released database, constraints and GDS
    * - ``ULTX_METAL_ECO_EDIT_TIMEOUT``, ``ULTX_METAL_ECO_ROUTE_TIMEOUT``
-     - 30 min, 90 min
+     - 30 min, 5 h
      - limits of the edit and the routing sessions
    * - ``METAL_ECO_FINISH_TIMEOUT``, ``METAL_ECO_VIEW_TIMEOUT``
      - 2 h, 1 h

@@ -5,7 +5,9 @@ ifeq ($(ULTX_METAL_ECO_STAGE),1)
 
 # inside the ORFS run of one level
 ULTX_METAL_ECO_EDIT_TIMEOUT ?= 30m
-ULTX_METAL_ECO_ROUTE_TIMEOUT ?= 90m
+# One route try on the channel takes about 90 minutes at four threads, with
+# pin access and two passes over the whole die, and the loop makes up to three.
+ULTX_METAL_ECO_ROUTE_TIMEOUT ?= 5h
 ULTX_METAL_ECO_ROUTE_TRIES ?= 3
 export ULTX_ECO_CHANGES ULTX_METAL_ECO_ROUTE_TRIES
 
