@@ -110,22 +110,44 @@ still free, so a spare that a metal-only change puts to use is timed
 (runs/spare_timing_1.rst). The top's `reset_core` run now catches the read
 control's `restart_armed` stuck at 1.
 
-The whole run of 3eee7b6 (runs/make_signoff_11.rst) is a candidate. Its
-channel fails one sign-off check, the clock slew limit at the typical corner
-(69.8 ps against 60 ps on the 34 registers behind one `smp_clk` gate of the
-crossing FIFO), and passes the other 27, setup +42.5 ps and hold +5.2 ps among
-them. Two of the 26 pins over the limit were lane transmitter registers that the
-builder hung on a leaf 77 um away. The tree step now buffers the gate's registers
-and moves a register more than 40 um from its leaf to the nearest leaf at the
-same depth. With both changes no `smp_clk` clock pin is over 60 ps after global
-route (runs/tree_chan_42.rst); they have not had a whole run. The top's `core_clk` tree
-is 495.8 to 533.8 ps there, against 516.0 to 682.0 ps in the run of 9c4c7ad
-(runs/make_signoff_10.rst), and its detailed route ended with no violation.
-Its ECO stage and sign-off had not ended at this commit.
+The whole run of 3eee7b6 (runs/make_signoff_11.rst) failed the channel's
+clock slew limit. The tree step now buffers the registers behind every gate of
+a builder-made clock and moves a register more than 40 um from its leaf to the
+nearest leaf at the same depth (runs/tree_chan_42.rst).
 
-Open for release 1.2: a whole run that passes at both levels, the two
-metal-only ECO trials on its routed databases with their sign-off runs, the
-`--release` runs and the side-by-side table of releases 1.1 and 1.2.
+The whole run of 411645a (runs/make_signoff_12.rst), with those changes, gives
+SIGNOFF PASS at both levels: the channel with 28 checks, setup +44.4 ps slow and
+hold +4.1 ps fast, and clock slew at most 30.9 ps; the top with 29 checks,
+setup +6.6 ps slow and hold +0.5 ps fast, on the 1.342:1 outline. It is not
+signed off, because the project's clock check fails: `core_clk` skew through the
+hierarchy is 132.1 ps at the slow corner against the specification's 100 ps
+(93.8 ps at the fast corner). The top's own leaves reach 556.0 ps, and the
+channel's skew with OCV is 87.1 ps against 73.9 ps in release 1.1. The project's
+spare check also failed in that run, on a fault of its own recipe, mended at
+2adfa64; it passes on that run's databases. Flat timing, lanes, shift
+exceptions, the model check, SLVT, floorplan targets, scan shift and xcheck
+passed.
+
+Open:
+
+- the `core_clk` skew above, at both levels' tree steps, and then a whole run
+  that passes every check, with its `--release` runs;
+- the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
+  spare buffer and a spare flop into timed `core_clk` paths with the function
+  kept, and the edit session times both, but no `signoff run` on an ECO
+  database has ended, so it is not shown that sign-off reports such a path.
+  This stays a miss of the ECO sign-off;
+- a strobe one or two edges after an empty strobe, at the edge on which every
+  lane first shows ready, is accepted before the empty strobe's skip reaches
+  the channels, and the accepted symbol is sent as zeros. The second bench's
+  run `skip_then_ready` fails on the RTL and is kept as a listed miss
+  (doc/verification.rst, survivor channel 6). It is outside the default list,
+  so CI does not run it;
+- the metal-only ECO trials, the side-by-side table of releases 1.1 and 1.2,
+  and the `--release` runs.
+
+The scripts and cases of metal-only ECOs (eco/, flow/metal_eco.mk) run on a
+routed build of commit 411645a or later and are outside the make chain and CI.
 
 Release 1.1 (tag `release-1.1`) is signed off. Both levels give SIGNOFF PASS
 with `--release` on the layouts of the clean run of b5188d7
