@@ -134,8 +134,9 @@ Open:
   that passes every check, with its `--release` runs;
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
-  kept, and the edit session times both, but no `signoff run` on an ECO
-  database has ended, so it is not shown that sign-off reports such a path.
+  kept, and the edit session times both. Its route on the routed channel of
+  3eee7b6 stopped at the stage's 90-minute limit with 38 violations (the limit
+  is now 5 h), and no `signoff run` on an ECO database has run, so it is not shown that sign-off reports such a path.
   This stays a miss of the ECO sign-off;
 - a strobe one or two edges after an empty strobe, at the edge on which every
   lane first shows ready, is accepted before the empty strobe's skip reaches
