@@ -690,13 +690,10 @@ Not covered
 - The ratio sweeps start every run with the same phase of the two clocks. The
   passes at 1,814 and 1,815 ps show that the phase moves the limit by a few
   picoseconds.
-- A FIFO runs empty in mid-symbol when the readers stop at position 0 of the
-  symbol after next while a symbol is on the lanes, because the IFFT releases
-  the last samples of a symbol only as the symbol after next enters. ``drain``
-  reaches the case with a stream gap, but the specification does not fix the
-  sample at which the FIFO runs dry, so the run compares the lanes with each
-  other. A fault in all four channels alike that moves the cut within the last
-  64 samples of the body goes unseen.
+- A FIFO can run dry in mid-symbol only at a clock ratio below those of the
+  section Core clock ratio. The specification then sends the missing samples as
+  zero and discards the later words of that symbol. No run checks that rule,
+  because the sweeps only report such a symbol as a failure.
 - A shadow write in the exact cycle of the swap is reached only by stepping the
   write across the slot-1 swap in ``burst``. The run records which writes were
   dropped and which were kept, but does not force a write into that one cycle.
