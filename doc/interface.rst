@@ -225,7 +225,8 @@ the block takes at edge ``E`` is one of three kinds.
      - a symbol's last sample leaves after ``E + 5``
      - ignored, ``EARLY_COUNT`` and ``STATUS.early``, the next symbol is dropped
    * - empty
-     - not early, and a lane holds no next symbol
+     - not early, and a lane holds no next symbol or a strobe at ``E - 1`` or
+       ``E - 2`` dropped one
      - idle on every lane. After the first accepted strobe since a reset:
        ``UNDERRUN_COUNT``, ``STATUS.underrun`` and the next symbol is dropped
 

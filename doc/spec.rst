@@ -420,15 +420,18 @@ cycle the decision uses each channel's ``lane_busy`` and ``lane_ready``:
 
 - if any lane is busy the strobe is early. It is ignored, counted in
   ``EARLY_COUNT``, sets ``STATUS.early`` and skips one symbol;
-- otherwise, if every lane is ready, the strobe is accepted. Edge ``E + 1`` sends
-  ``sym_strobe`` to every channel and the lanes are locked;
+- otherwise, if every lane is ready and no skip from edge ``E - 1`` or
+  ``E - 2`` is still on its way to the channels, the strobe is accepted. Edge
+  ``E + 1`` sends ``sym_strobe`` to every channel and the lanes are locked;
 - otherwise the strobe finds no symbol and the lanes stay idle. After the first
   accepted strobe since a reset, it is counted in ``UNDERRUN_COUNT``, sets
   ``STATUS.underrun``, skips one symbol and locks the lanes. Before it, nothing
   is counted.
 
 A skip sends ``sym_skip`` to every channel on edge ``E + 1``, and an early
-strobe unlocks the lanes once no lane is busy. Each channel then drops the next
+strobe unlocks the lanes once no lane is busy. A channel's ``lane_ready`` and
+``lane_busy`` show a skip, like an accepted strobe, only from edge ``E + 3``, so
+the two strobes after either are decided without the lane flops. Each channel then drops the next
 symbol whose first word reaches the head of its FIFO after the current symbol.
 The first accepted strobe after the start carries slot 0, symbol 0. From there,
 strobe ``n`` sends symbol ``n`` or is idle, because every early or empty strobe

@@ -22,6 +22,8 @@ module ultx_strobe (
   logic skip;
   logic accepted_late;
   logic starting;
+  logic skip_late;
+  logic skipping;
   logic unlock_pending;
 
   // edge E samples the pin, and a halt after an smp_clk reset alone drops the strobe
@@ -37,10 +39,14 @@ module ultx_strobe (
   // the two strobes after an accepted one count as early here
   assign starting = channel_strobe[0] | accepted_late;
 
+  // a skip reaches the lane flops only from edge E + 3 as well, so a strobe on
+  // either edge in flight is empty, whatever lane_ready shows
+  assign skipping = channel_skip[0] | skip_late;
+
   // decision in the cycle after E, from the lane flops
   assign early = strobe_sampled & ((|lane_busy) | starting);
-  assign accept = strobe_sampled & ~(|lane_busy) & ~starting & (&lane_ready);
-  assign empty = strobe_sampled & ~(|lane_busy) & ~starting & ~(&lane_ready);
+  assign accept = strobe_sampled & ~(|lane_busy) & ~starting & ~skipping & (&lane_ready);
+  assign empty = strobe_sampled & ~(|lane_busy) & ~starting & (skipping | ~(&lane_ready));
   assign underrun = empty & accepted_once;
   assign skip = early | underrun;
 
@@ -50,6 +56,7 @@ module ultx_strobe (
       channel_strobe <= 4'd0;
       accepted_late <= 1'b0;
       channel_skip <= 4'd0;
+      skip_late <= 1'b0;
       locked <= 1'b0;
       unlock_pending <= 1'b0;
       accepted_once <= 1'b0;
@@ -59,6 +66,7 @@ module ultx_strobe (
       channel_strobe <= {4{accept}};
       accepted_late <= channel_strobe[0];
       channel_skip <= {4{skip}};
+      skip_late <= channel_skip[0];
       // An empty strobe after the first acceptance locks the lanes, so the
       // readers never wait for the writer through a stream pause. An early
       // strobe unlocks them only once no lane is busy, because the IFFT lets
