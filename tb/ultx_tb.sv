@@ -615,11 +615,15 @@ module ultx_tb;
     strobe_at(edge_number);
   endtask
 
-  task automatic strobe_empty(input int edge_number);
+  task automatic expect_empty();
     strobe_number = strobe_number + 1;
     underrun_model = underrun_model + 1;
     sticky_model[3] = 1'b1;
     locked_model = 1'b1;
+  endtask
+
+  task automatic strobe_empty(input int edge_number);
+    expect_empty();
     strobe_at(edge_number);
   endtask
 
@@ -2274,7 +2278,100 @@ module ultx_tb;
     $display("- strobes 3 to 6 were idle or carried their own symbols");
   endtask
 
+  // Every lane first shows symbol 3 ready this many edges after strobe 1 in empty_then_ready. The
+  // bench may not read the lane flops in the sign-off builds, so the edge is fixed here, and the
+  // probe build checks it against them.
+  localparam int EMPTY_READY_EDGE = 7689;
+  int ready_seen_edge = -1;
+
+  // Strobe n carries symbol n or is idle. A strobe that starts a symbol is handed to the lane
+  // checker, and an idle one is counted as empty.
+  task automatic expect_own_or_idle(input int edge_number);
+    int number;
+    int seen;
+    number = strobe_number;
+    wait_smp(edge_number + 6);
+    #(0.2);
+    if (lane_frame === '0) begin
+      expect_empty();
+      $display("- strobe %0d at edge %0d was empty", number, edge_number);
+      return;
+    end
+    seen = symbol_on_lanes();
+    if (seen != symbol_base + number) begin
+      fail($sformatf("strobe %0d carries %s, not %s", number,
+                     lane_data === '0 ? "zeros with the frame bit" : seen < 0 ? "no symbol of the case" : symbol_name(seen),
+                     symbol_name(symbol_base + number)));
+      return;
+    end
+    expect_accepted(edge_number);
+    $display("- strobe %0d at edge %0d carried %s", number, edge_number, symbol_name(seen));
+  endtask
+
+  // Symbols 0 to 3 one length apart, then a strobe two edges before the front end's own one. It
+  // is early against symbol 3 and drops symbol 4, so the own strobe must carry symbol 5 or be idle.
+  // Two symbols may be dropped, so the next strobe allows three lengths.
+  task automatic test_early_before_own();
+    int edge_number;
+    pause_sixteenths = 0;
+    start_traffic();
+    probe(-1, 40.0, edge_number);
+    for (int symbol = 1; symbol < 4; symbol++) begin
+      edge_number = edge_number + length_of(symbol - 1);
+      strobe_accepted(edge_number);
+    end
+    edge_number = edge_number + length_of(3);
+    strobe_early(edge_number - 2);
+    strobe_at(edge_number);
+    expect_own_or_idle(edge_number);
+    edge_number = edge_number + 3 * length_of(5);
+    strobe_accepted(edge_number);
+    edge_number = edge_number + length_of(6);
+    strobe_accepted(edge_number);
+    final_checks(7, 1'b1);
+  endtask
+
+  // Symbols 0 and 1, then an early strobe 100 edges into symbol 1, which drops symbol 2. With the
+  // lanes idle, strobe 3 comes on the last edge before every lane shows symbol 3 ready, so it is
+  // empty and drops symbol 3, and strobe 4 comes on the next edge. Strobe 4 must carry symbol 4
+  // or be idle, and the next strobe allows three lengths.
+  task automatic test_empty_then_ready();
+    int edge_number;
+    int ready_edge;
+    pause_sixteenths = 0;
+    start_traffic();
+    probe(-1, 40.0, edge_number);
+    edge_number = edge_number + length_of(0);
+    strobe_accepted(edge_number);
+    strobe_early(edge_number + 100);
+    wait_lanes_idle();
+    ready_seen_edge = -1;
+
+    ready_edge = edge_number + EMPTY_READY_EDGE;
+    expect_empty();
+    strobe_run(ready_edge - 1, 2);
+    expect_own_or_idle(ready_edge);
 `ifdef ULTX_BENCH_PROBES
+    if (ready_seen_edge != ready_edge) begin
+      fail($sformatf("bench: every lane first showed ready %0d edges after strobe 1, not %0d",
+                     ready_seen_edge - edge_number, EMPTY_READY_EDGE));
+    end
+`endif
+    edge_number = ready_edge + 3 * length_of(4);
+    strobe_accepted(edge_number);
+    edge_number = edge_number + length_of(5);
+    strobe_accepted(edge_number);
+    final_checks(6, 1'b1);
+  endtask
+
+`ifdef ULTX_BENCH_PROBES
+  // first edge after which every lane shows ready
+  logic ready_seen_previous;
+  always @(negedge smp_clk) begin
+    if ((&dut.lane_ready) === 1'b1 && ready_seen_previous !== 1'b1 && ready_seen_edge < 0) ready_seen_edge = smp_edge;
+    ready_seen_previous = &dut.lane_ready;
+  end
+
   // lane transmitter events of channel 0 in skip_then_ready
   logic skip_ready_previous;
   bit head_first_reported = 1'b0;
@@ -2568,6 +2665,8 @@ module ultx_tb;
       "held_request": load_case("resets");
       "early_flush": load_case("flush");
       "skip_then_ready": load_case("strobes");
+      "early_before_own": load_case("strobes");
+      "empty_then_ready": load_case("strobes");
       default: load_case(test_name);
     endcase
     watchdog_us = (test_name == "restart") ? 1000.0 : 400.0;
@@ -2602,6 +2701,8 @@ module ultx_tb;
       "held_request": test_held_request();
       "early_flush": test_early_flush();
       "skip_then_ready": test_skip_then_ready();
+      "early_before_own": test_early_before_own();
+      "empty_then_ready": test_empty_then_ready();
 `ifdef ULTX_BENCH_FORCE
       "restart": test_restart();
 `endif
