@@ -2239,14 +2239,19 @@ module ultx_tb;
   // in this case. The empty strobe's skip reaches the channels only after that decision.
   localparam int SKIP_READY_EDGE = 7689;
 
-  // a strobe that starts a symbol must carry its own
+  // symbols that a run saw sent as zeros
+  int late_seen = 0;
+
+  // a strobe that starts a symbol must carry its own, or zeros if it is late
   task automatic watch_own_symbol(input int strobe_edge, input int number);
     int seen;
     wait_smp(strobe_edge + 6);
     #(0.2);
     if (lane_frame !== '0) begin
       seen = symbol_on_lanes();
-      if (seen != number) begin
+      if (seen != number && lane_data === '0) begin
+        late_seen = late_seen + 1;
+      end else if (seen != number) begin
         fail($sformatf("strobe %0d starts %s, not %s", number, seen < 0 ? "no symbol of the case" : symbol_name(seen),
                        symbol_name(number)));
       end
@@ -2275,7 +2280,8 @@ module ultx_tb;
       strobe_edge = strobe_edge + (number == 3 ? 2 : length_of(number));
     end
     wait_smp(strobe_edge + 6);
-    $display("- strobes 3 to 6 were idle or carried their own symbols");
+    check_late_seen("strobes 3 to 6");
+    $display("- strobes 3 to 6 were idle or carried their own symbols, %0d of them as zeros", late_seen);
   endtask
 
   // Every lane first shows symbol 3 ready this many edges after strobe 1 in empty_then_ready. The
@@ -2284,8 +2290,10 @@ module ultx_tb;
   localparam int EMPTY_READY_EDGE = 7689;
   int ready_seen_edge = -1;
 
-  // Strobe n carries symbol n or is idle. A strobe that starts a symbol is handed to the lane
-  // checker, and an idle one is counted as empty.
+  // Strobe n carries symbol n or is idle. With the lanes locked the readers can run ahead of the
+  // writer, so symbol n may also be late and sent as zeros. A strobe that starts a symbol is handed
+  // to the lane checker, and an idle one is counted as empty.
+
   task automatic expect_own_or_idle(input int edge_number);
     int number;
     int seen;
@@ -2298,14 +2306,37 @@ module ultx_tb;
       return;
     end
     seen = symbol_on_lanes();
+    if (seen != symbol_base + number && lane_data === '0) begin
+      symbol_zero[symbol_base + number] = 1'b1;
+      late_seen = late_seen + 1;
+      expect_accepted(edge_number);
+      $display("- strobe %0d at edge %0d carried %s as zeros", number, edge_number, symbol_name(symbol_base + number));
+      return;
+    end
     if (seen != symbol_base + number) begin
-      fail($sformatf("strobe %0d carries %s, not %s", number,
-                     lane_data === '0 ? "zeros with the frame bit" : seen < 0 ? "no symbol of the case" : symbol_name(seen),
+      fail($sformatf("strobe %0d carries %s, not %s", number, seen < 0 ? "no symbol of the case" : symbol_name(seen),
                      symbol_name(symbol_base + number)));
       return;
     end
     expect_accepted(edge_number);
     $display("- strobe %0d at edge %0d carried %s", number, edge_number, symbol_name(seen));
+  endtask
+
+  // Every symbol seen as zeros must count as late. A late symbol that a skip drops also counts, so
+  // the register may read more.
+  task automatic check_late_seen(input string what);
+    logic [31:0] result;
+    wait_lanes_idle();
+    reg_read(ADDR_LATE, result);
+    if (result < late_seen) begin
+      fail($sformatf("%s: LATE_COUNT reads %0d, but %0d symbols were sent as zeros", what, result, late_seen));
+    end
+  endtask
+
+  task automatic finish_own_or_idle();
+    check_late_seen("end of run");
+    reg_check(ADDR_EARLY, "EARLY_COUNT");
+    reg_check(ADDR_UNDERRUN, "UNDERRUN_COUNT");
   endtask
 
   // Symbols 0 to 3 one length apart, then a strobe two edges before the front end's own one. It
@@ -2325,10 +2356,16 @@ module ultx_tb;
     strobe_at(edge_number);
     expect_own_or_idle(edge_number);
     edge_number = edge_number + 3 * length_of(5);
-    strobe_accepted(edge_number);
-    edge_number = edge_number + length_of(6);
-    strobe_accepted(edge_number);
-    final_checks(7, 1'b1);
+    for (int number = 6; number < 10; number++) begin
+      strobe_at(edge_number);
+      if (number < 8) begin
+        expect_own_or_idle(edge_number);
+      end else begin
+        expect_accepted(edge_number);
+      end
+      edge_number = edge_number + length_of(number);
+    end
+    finish_own_or_idle();
   endtask
 
   // Symbols 0 and 1, then an early strobe 100 edges into symbol 1, which drops symbol 2. With the
@@ -2358,10 +2395,16 @@ module ultx_tb;
     end
 `endif
     edge_number = ready_edge + 3 * length_of(4);
-    strobe_accepted(edge_number);
-    edge_number = edge_number + length_of(5);
-    strobe_accepted(edge_number);
-    final_checks(6, 1'b1);
+    for (int number = 5; number < 9; number++) begin
+      strobe_at(edge_number);
+      if (number < 7) begin
+        expect_own_or_idle(edge_number);
+      end else begin
+        expect_accepted(edge_number);
+      end
+      edge_number = edge_number + length_of(number);
+    end
+    finish_own_or_idle();
   endtask
 
 `ifdef ULTX_BENCH_PROBES
