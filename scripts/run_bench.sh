@@ -52,7 +52,8 @@ fi
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload qpsk qam16 qam64 strobes burst stalls registers reset_core reset_smp reset_sweep drain
-        restart smp_reset ratio ctrl_restart skip_count held_request early_flush)
+        restart smp_reset ratio ctrl_restart skip_count held_request early_flush skip_then_ready
+        early_before_own empty_then_ready)
 fi
 
 need_main=0

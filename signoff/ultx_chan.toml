@@ -176,4 +176,5 @@ files = [
   "rtl/top/ultx_top.sv",
   "tb/ultx_tb.sv"
 ]
-plusargs = ["+test=smp_reset", "+test=ratio"]
+plusargs = ["+test=smp_reset", "+test=ratio", "+test=skip_then_ready", "+test=early_before_own",
+            "+test=empty_then_ready"]

@@ -124,4 +124,4 @@ reason = "the four channels are identical and see the same inputs, so in simulat
 top = "ultx_tb"
 files = ["tb/ultx_tb.sv"]
 plusargs = ["+test=smp_reset", "+test=ratio", "+test=ctrl_restart", "+test=skip_count", "+test=held_request",
-            "+test=early_flush"]
+            "+test=early_flush", "+test=skip_then_ready", "+test=early_before_own", "+test=empty_then_ready"]
