@@ -2242,14 +2242,14 @@ module ultx_tb;
   // symbols that a run saw sent as zeros
   int late_seen = 0;
 
-  // a strobe that starts a symbol must carry its own, or zeros if it is late
+  // a strobe that starts a symbol must carry its own, or zeros if it is late and not right after the skip
   task automatic watch_own_symbol(input int strobe_edge, input int number);
     int seen;
     wait_smp(strobe_edge + 6);
     #(0.2);
     if (lane_frame !== '0) begin
       seen = symbol_on_lanes();
-      if (seen != number && lane_data === '0) begin
+      if (seen != number && lane_data === '0 && number > 4) begin
         late_seen = late_seen + 1;
       end else if (seen != number) begin
         fail($sformatf("strobe %0d starts %s, not %s", number, seen < 0 ? "no symbol of the case" : symbol_name(seen),
@@ -2291,10 +2291,10 @@ module ultx_tb;
   int ready_seen_edge = -1;
 
   // Strobe n carries symbol n or is idle. With the lanes locked the readers can run ahead of the
-  // writer, so symbol n may also be late and sent as zeros. A strobe that starts a symbol is handed
-  // to the lane checker, and an idle one is counted as empty.
-
-  task automatic expect_own_or_idle(input int edge_number);
+  // writer, so symbol n may also be late and sent as zeros, but not on the strobe right after a
+  // skip, where the lane heads hold only the symbol that the skip drops. A strobe that starts a
+  // symbol is handed to the lane checker, and an idle one is counted as empty.
+  task automatic expect_own_or_idle(input int edge_number, input bit late_allowed);
     int number;
     int seen;
     number = strobe_number;
@@ -2306,7 +2306,7 @@ module ultx_tb;
       return;
     end
     seen = symbol_on_lanes();
-    if (seen != symbol_base + number && lane_data === '0) begin
+    if (seen != symbol_base + number && lane_data === '0 && late_allowed) begin
       symbol_zero[symbol_base + number] = 1'b1;
       late_seen = late_seen + 1;
       expect_accepted(edge_number);
@@ -2314,7 +2314,8 @@ module ultx_tb;
       return;
     end
     if (seen != symbol_base + number) begin
-      fail($sformatf("strobe %0d carries %s, not %s", number, seen < 0 ? "no symbol of the case" : symbol_name(seen),
+      fail($sformatf("strobe %0d carries %s, not %s", number,
+                     lane_data === '0 ? "zeros with the frame bit" : seen < 0 ? "no symbol of the case" : symbol_name(seen),
                      symbol_name(symbol_base + number)));
       return;
     end
@@ -2354,12 +2355,12 @@ module ultx_tb;
     edge_number = edge_number + length_of(3);
     strobe_early(edge_number - 2);
     strobe_at(edge_number);
-    expect_own_or_idle(edge_number);
+    expect_own_or_idle(edge_number, 1'b0);
     edge_number = edge_number + 3 * length_of(5);
     for (int number = 6; number < 10; number++) begin
       strobe_at(edge_number);
       if (number < 8) begin
-        expect_own_or_idle(edge_number);
+        expect_own_or_idle(edge_number, 1'b1);
       end else begin
         expect_accepted(edge_number);
       end
@@ -2387,7 +2388,7 @@ module ultx_tb;
     ready_edge = edge_number + EMPTY_READY_EDGE;
     expect_empty();
     strobe_run(ready_edge - 1, 2);
-    expect_own_or_idle(ready_edge);
+    expect_own_or_idle(ready_edge, 1'b0);
 `ifdef ULTX_BENCH_PROBES
     if (ready_seen_edge != ready_edge) begin
       fail($sformatf("bench: every lane first showed ready %0d edges after strobe 1, not %0d",
@@ -2398,7 +2399,7 @@ module ultx_tb;
     for (int number = 5; number < 9; number++) begin
       strobe_at(edge_number);
       if (number < 7) begin
-        expect_own_or_idle(edge_number);
+        expect_own_or_idle(edge_number, 1'b1);
       end else begin
         expect_accepted(edge_number);
       end
