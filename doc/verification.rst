@@ -13,8 +13,9 @@ at its first differing sample.
 
 The bench is built three ways. The design's own bench runs twelve runs, which is
 the sign-off command's limit. A second bench of the same source, named in both
-sign-off configurations, adds ``smp_reset`` and ``ratio``, and counts for
-coverage and mutants but not at a release. The top's configuration also names
+sign-off configurations, adds ``smp_reset``, ``ratio``, ``skip_then_ready``,
+``early_before_own`` and ``empty_then_ready``, and counts for coverage and
+mutants but not at a release. The top's configuration also names
 ``ctrl_restart``, ``skip_count``, ``held_request`` and ``early_flush`` in it. The ``restart`` run forces signals
 inside the channels and is compiled only with the define ``ULTX_BENCH_FORCE``.
 The mutant draw simulates a flattened copy of the design that keeps no inner
@@ -140,12 +141,29 @@ Runs
        early strobe 96 edges after symbol 0's strobe is followed by a stream
        pause of 18 us, and symbol 0 must leave whole on every lane
    * - ``skip_then_ready``
-     - run by name only
+     - second
      - symbols 0 and 1, an early strobe 100 edges into symbol 1, then strobe 3
-       one edge before every lane first shows symbol 3 ready and strobe 4 two
-       edges after it, and strobes 5 and 6 one length apart. A strobe that
-       starts a symbol must carry its own. The run fails on the RTL (see the
-       mutants below)
+       two edges before every lane first shows symbol 3 ready and strobe 4 on
+       that edge, and strobes 5 and 6 one length apart. A strobe that starts a
+       symbol must carry its own, or zeros if the symbol is late, and
+       ``LATE_COUNT`` must count every symbol sent as zeros
+   * - ``early_before_own``
+     - second
+     - symbols 0 to 3 one length apart, then an early strobe two edges before
+       the next strobe of that spacing, which must be idle or carry symbol 5
+       whole. Three lengths later strobes 6 and 7 may carry their symbols as
+       late zeros, and strobes 8 and 9 must carry symbols 8 and 9 whole. The
+       counts are checked as in ``skip_then_ready``, with ``EARLY_COUNT`` and
+       ``UNDERRUN_COUNT`` exact
+   * - ``empty_then_ready``
+     - second
+     - symbols 0 and 1 and an early strobe 100 edges into symbol 1, then, with
+       the lanes idle, an empty strobe 3 one edge before every lane first shows
+       symbol 3 ready and strobe 4 on that edge, which must be idle or carry
+       symbol 4 whole. Strobes 5 to 8 and the counts follow as in
+       ``early_before_own``. The edge is fixed at 7,689 edges after strobe 1,
+       and the build with ``ULTX_BENCH_PROBES`` fails the run if the lane flops
+       first show ready on another edge
 
 The design's bench passes, on the RTL and on the netlists, in the fifth pass's
 sign-off runs of both levels (runs/chan_signoff_5.rst, runs/top_signoff_5.rst).
@@ -156,6 +174,9 @@ present list passes on the RTL in the sign-off command's bench check of the top
 the end of ``reset_core``, have run only in ``bash scripts/run_bench.sh``, not
 yet in the sign-off command. There the twelve runs of the design's bench take
 32 s together.
+``skip_then_ready``, ``early_before_own`` and ``empty_then_ready`` pass on the
+RTL whose strobe control takes a strobe on either edge after a skip as empty
+(runs/bench_strobe_skip_1.rst).
 
 Strobes
 ~~~~~~~
@@ -605,21 +626,11 @@ fate.
    * - channel 6, ``ultx_lane_tx``: ``head_first`` stuck at 0 in the
        ``sending`` branch of ``pop``, so a first word at the FIFO head is
        popped while a symbol is on the lane
-     - Not equivalent, and not caught, because the input that reaches it
-       also breaks the strobe rules on the RTL. An empty strobe's skip reaches
-       a channel's ``lane_ready`` flop three edges after the strobe, while
-       nothing like ``accepted_late`` covers it in ``ultx_strobe``. A strobe
-       two edges later that finds every lane ready is therefore accepted, the
-       skip then drops the symbol at the head in the cycle before the start,
-       and the accepted strobe sends 4,384 zeros with the frame bit. The next
-       symbol's first word reaches the head 2,259 edges into that symbol,
-       which is where the mutant pops it. ``skip_then_ready`` fails on the RTL
-       at strobe 4 (``strobe 4 starts no symbol of the case, not symbol 4``),
-       before the mutant acts. In a trace of the same strobes with the lane
-       checks off, the drops show strobe 6 starting symbol 5 on the RTL, and
-       strobe 6 empty on a copy with the mutant. The run is
-       kept as a listed miss and is in neither the default list of
-       ``run_bench.sh`` nor the sign-off configurations.
+     - Not equivalent, and not caught in the last draw. It acts only when a
+       first word reaches the FIFO head while a symbol is on the lane. The one
+       input known to do that, a strobe accepted two edges after an empty one
+       whose symbol is then sent as zeros, is taken as empty by the strobe
+       control. No run has been tried on a copy with this mutant
 
 Four-state reset check
 ----------------------
@@ -703,10 +714,8 @@ Not covered
 - Gate-level runs of the bench belong to the sign-off command and are reported
   with its runs in ``runs/``. The second bench's runs are not among them.
 - ``drain`` and the present ``reset_core`` have not yet run on the netlists.
-- A strobe one or two edges after an empty one, at the edge on which every
-  lane first shows ready, is accepted although the empty strobe's skip has not
-  yet reached the channels. Two edges after, the accepted symbol is sent as
-  zeros, and in the trace the next symbol started (strobe 6) is symbol 5. One
-  edge after, the strobe would carry the symbol that the skip was to drop,
-  which follows from the RTL's timing and has not been simulated. Both break
-  the strobe rules, and ``skip_then_ready`` fails on the RTL.
+- ``empty_then_ready`` places its strobes on a fixed edge. The sign-off builds
+  cannot read the lane flops, so there a change of the channels' timing would
+  move the strobes off the edge on which every lane first shows ready, and the
+  run would pass without reaching the case. Only the build with
+  ``ULTX_BENCH_PROBES`` (``run_bench.sh``) checks the edge.

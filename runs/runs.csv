@@ -220,3 +220,4 @@ tree_chan_42,ultx_chan,clock tree step: leaf buffers below the builder's clock g
 make_signoff_11,both,make signoff at 3eee7b6 (mended RTL): chan SIGNOFF FAIL clocks (slew 69.8 ps at TT on the FIFO gate's registers); top tree core_clk 495.8 to 533.8 ps; top unfinished at the record,0.0425,,0.0052,,0,7953.6,,51859,make_signoff_11.rst
 tree_chan_43,ultx_chan,clock tree step: and registers far from the builder's leaves moved to a nearer leaf (smp_clk mean 166.2 ps; skew with the derates 26.1 ps; smp_clk clock pins at most 32.0 ps typical on global route),0.0472,0,0.0078,,,,,,tree_chan_42.rst
 make_signoff_12,both,make signoff at 411645a: chan SIGNOFF PASS (28); top SIGNOFF PASS (29); project checks fail core_clk skew 132.1 ps slow (limit 100) and spares (recipe fault; passes mended),0.0444,0,0.0041,,0,7954.1,54.6,51859,make_signoff_12.rst
+bench_strobe_skip_1,ultx_top,RTL bench: early_before_own and empty_then_ready (and skip_then_ready) fail on 279115d and pass with the strobe control that takes a strobe on either edge after a skip as empty,,,,,,,,,bench_strobe_skip_1.rst
