@@ -78,6 +78,10 @@ symbol that the skip drops. With zeros allowed there as well,
 ``skip_then_ready`` passed on 279115d, where that strobe's symbol is dropped
 in the cycle before its start.
 
-Not run: the sign-off command's bench check with the three runs in the second
-bench, the netlists, and a copy with channel mutant 6. The ready edge of
-``empty_then_ready`` is checked against the lane flops only in the probe build.
+With the mended strobe control in place, ``signoff run signoff/ultx_top.toml
+--only bench -j 3`` passed (16 of 16 items, the runs 57 s in all). Its bench
+check runs only the design's twelve runs, and the second bench, which now holds
+the three runs, is simulated only by the coverage and mutant checks. Those were
+not run, nor were the netlists or a copy with channel mutant 6. The ready edge
+of ``empty_then_ready`` is checked against the lane flops only in the probe
+build, and that check has not yet been seen to fail.
