@@ -396,7 +396,10 @@ commit e83a004 the tree step then chooses the size of the cell at the root of
 the top's own tree, which moves all of the top's registers as one, so that at
 the tree stage they stand 7 ps after the channels' registers (late, slow
 corner): routing moved the top's registers about 7.7 ps earlier than the
-channels' in the run of dca7e92 (runs/tree_top_47.rst). In the run of e83a004
+channels' in the run of dca7e92 (runs/tree_top_47.rst). The root's delay
+stage is sized with it, and left out where that comes nearer
+(runs/tree_chan_50.rst). The ECO stage sizes the top's tree again on the
+routed wires (see Sign-off). In the run of e83a004
 the routed top's registers have a late mean of 501.8 ps against the channels'
 504.1 ps (runs/make_signoff_8.rst). The SoC
 balances its tree to the mean arrival at the top's own registers in the top
@@ -822,7 +825,13 @@ release 1.1 (runs/make_signoff_9.rst) they give SIGNOFF PASS with
 360 of the die's 1,800 windows as the tool draws them. Release 1.2 is not yet
 signed off (see Open items). The top there has passed
 through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
-once after the top's detailed route and before its final stage. The stage steps
+once after the top's detailed route and before its final stage. The stage
+first sizes the cells of the top's own ``core_clk`` tree on the extracted
+wires: the root and its delay stage bring the mean of the top's registers to
+the channels' pins plus the latency of their view plus 9 ps, and each cell
+below, from the root down, is stepped where that centres the registers behind
+it on the same aim, with no clock pin over the tree step's 45 ps of slew
+(``flow/common/eco_clock.tcl``, runs/top_eco_3.rst). It then steps
 up by one size the driver of each net over its slew or load limit, and repairs
 setup only by sizing, pin swaps and threshold-voltage changes. It repairs no
 hold at the top, but puts one delay cell (``BUFx2_ASAP7_75t_R``) ahead of

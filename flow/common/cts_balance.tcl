@@ -304,41 +304,4 @@ for { set round $rounds } { $round < $::env(ULTX_BALANCE_ROUNDS) } { incr round 
     $round $moved $back $raised [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 }
 
-# open-high latches
-# A lockup latch at a chain's input closes on the falling edge, which reaches
-# it about 16 ps after the rising edge that the rounds balance
-# (u_chan0/scan_lockup_in_1 at 540.8 ps against the channel's latest flop at
-# 525.1 ps, make_signoff_6). Such a latch later than the common arrival moves
-# to the net above its leaf, and goes back where its falling edge ends no
-# nearer.
-set latches {}
-foreach record $leaves {
-  lassign $record leaf sinks
-  foreach sink $sinks {
-    set iterm [[$block findInst [file dirname $sink]] findITerm [file tail $sink]]
-    if { ![string match DHL* [[[$iterm getInst] getMaster] getName]] } {
-      continue
-    }
-    set error [expr {[late_arrival $sink] - $target}]
-    if { $error > $tolerance } {
-      lappend latches [list $iterm $sink [$iterm getNet] $error]
-      $iterm disconnect
-      $iterm connect [[clock_input $leaf] getNet]
-    }
-  }
-}
-if { [llength $latches] } {
-  estimate_parasitics -placement
-  set kept 0
-  foreach record $latches {
-    lassign $record iterm sink net error
-    if { abs([late_arrival $sink] - $target) < abs($error) } {
-      incr kept
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $net
-  }
-  estimate_parasitics -placement
-  utl::info FLW 988 "$kept of [llength $latches] late open-high latches on the net above their leaf"
-}
+set balance_leaves $leaves

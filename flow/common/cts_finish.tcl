@@ -152,4 +152,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# Lockup latches are placed last, once repair and legalization have moved
+# the registers around them.
+if { [info exists balance_leaves] } {
+  source [file join [file dirname [info script]] cts_latches.tcl]
+}
 source [file join [file dirname [info script]] cts_report.tcl]

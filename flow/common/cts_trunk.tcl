@@ -56,6 +56,19 @@ foreach net [lsort -unique $::ultx_trunk_nets] {
 # mean arrival meets the partitions' pins plus that latency, plus
 # ULTX_LEVEL_ALLOWANCE, the routed layout's lag behind this step's estimate
 # (flow/ultx_top/config.mk).
+proc trim_root { tree registers target } {
+  set best {}
+  foreach name $::env(ULTX_ROOT_CELLS) {
+    $tree swapMaster [[ord::get_db] findMaster $name]
+    estimate_parasitics -placement
+    set mean [mean [timed_arrivals $registers]]
+    if { $best == {} || abs($mean - $target) < abs([lindex $best 1] - $target) } {
+      set best [list $name $mean]
+    }
+  }
+  return $best
+}
+
 source $::env(ULTX_PARTITION_LATENCY)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -91,14 +104,34 @@ foreach clock $::env(ULTX_LEVEL_CLOCKS) {
   # cell takes the size, of ULTX_ROOT_CELLS, that brings their mean nearest
   # the aim. Every one of them hangs behind it, so the tree moves as one and
   # the balance below it is kept (each size moved all 4,057 registers by the
-  # same amount on the placed top of make_signoff_7).
-  set best {}
-  foreach name $::env(ULTX_ROOT_CELLS) {
-    $tree swapMaster [[ord::get_db] findMaster $name]
-    estimate_parasitics -placement
-    set mean [mean [timed_arrivals $registers]]
-    if { $best == {} || abs($mean - $target) < abs([lindex $best 1] - $target) } {
-      set best [list $name $mean]
+  # same amount on the placed top of make_signoff_7). The loop above judges a
+  # stage with the root's present size, and the trim spans less than a stage,
+  # so the last stage is also sized, of ULTX_LEVEL_CELLS, and left out if
+  # that comes nearer: in make_signoff_12 the loop's last stage left the
+  # registers 11.6 ps after their aim with the fastest root.
+  set best [concat [trim_root $tree $registers $target] [list $::env(ULTX_DELAY_CELL)]]
+  if { $stages > 0 } {
+    set last [$block findInst ${clock}_level_[expr {$stages - 1}]]
+    foreach name $::env(ULTX_LEVEL_CELLS) {
+      $last swapMaster [[ord::get_db] findMaster $name]
+      set trial [trim_root $tree $registers $target]
+      if { abs([lindex $trial 1] - $target) < abs([lindex $best 1] - $target) } {
+        set best [concat $trial [list $name]]
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+    set below [[output_iterm $last] getNet]
+    [input_iterm $tree] disconnect
+    [input_iterm $tree] connect [[input_iterm $last] getNet]
+    set trial [trim_root $tree $registers $target]
+    if { abs([lindex $trial 1] - $target) < abs([lindex $best 1] - $target) } {
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $below
+      incr stages -1
+      set best [concat $trial [list {}]]
+    } else {
+      [input_iterm $tree] disconnect
+      [input_iterm $tree] connect $below
     }
   }
   $tree swapMaster [[ord::get_db] findMaster [lindex $best 0]]

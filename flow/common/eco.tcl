@@ -62,6 +62,12 @@ foreach inst [$block getInsts] {
 # on, and only those get new guides.
 global_route -start_incremental
 
+# the top's own clock tree first, since it moves every path that the
+# repairs below judge
+if { [info exists ::env(ULTX_ECO_CLOCK)] } {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+}
+
 # Slew and capacitance: the driver of each net over its limit is stepped up
 # one size of its own family and threshold voltage at a time, since a net
 # over the limit here is a long routed wire behind a weak cell.

@@ -123,6 +123,8 @@ export ULTX_BALANCE_QUANTILE  = 0.9
 export ULTX_BALANCE_SLEW      = 45
 export ULTX_BALANCE_DELAY_CELL  = BUFx4$(L)
 export ULTX_BALANCE_DELAY_LIMIT = 4
+export ULTX_BALANCE_LATCH_LEVELS = 4
+export ULTX_BALANCE_LATCH_REACH  = 40
 export ULTX_BUFFERED_TEST_PORTS =
 # At 25 ps the repair put 469 hold buffers into the gaps beside the register
 # files at the west end, and global routing overflowed there (chan_route_3).

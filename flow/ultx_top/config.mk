@@ -132,6 +132,8 @@ export ULTX_BALANCE_ROUNDS    = 12
 export ULTX_BALANCE_SLEW      = 45
 export ULTX_BALANCE_DELAY_CELL  = BUFx4$(L)
 export ULTX_BALANCE_DELAY_LIMIT = 4
+export ULTX_BALANCE_LATCH_LEVELS = 4
+export ULTX_BALANCE_LATCH_REACH  = 40
 export ULTX_BUFFERED_TEST_PORTS = test_mode
 # the routed top missed hold by up to 7 ps at the fast corner after a repair at
 # 10 ps on placement parasitics (top_signoff_2)
@@ -158,6 +160,15 @@ export ULTX_ECO_HOLD_MARGIN   = 0
 # where push clocks 60 ps after it. The ECO puts one delay cell ahead of it.
 export ULTX_ECO_DELAY_PINS    = u_frontend/u_gearbox/push*_SDFF_PP0_/D
 export ULTX_ECO_DELAY_CELL    = BUFx2_ASAP7_75t_R
+# The ECO sizes the top's own core_clk tree again on the routed wires
+# (eco_clock.tcl) and centres its registers this much after the partitions'
+# pins plus their view's latency. In make_signoff_12 the channels' registers
+# came out 13.3 ps after that sum on average, and the flat skew pairs were
+# lowest with the top's registers centred 3 to 6 ps before the channels'
+# mean, given a range of 40 ps or less (read on that run's dump).
+export ULTX_ECO_CLOCK            = core_clk
+export ULTX_ECO_CLOCK_ALLOWANCE  = 9
+export ULTX_ECO_CLOCK_PASSES     = 3
 
 # trunks to the channels' clock pins and the shift clock's branch
 export ULTX_PARTITION_MASTER  = ultx_chan
@@ -194,6 +205,8 @@ export ULTX_LEVEL_ALLOWANCE   = 7
 export ULTX_ROOT_CELLS        = BUFx12f$(L) BUFx16f$(L) BUFx6f$(L) BUFx10$(L) BUFx24$(L) BUFx8$(L)
 export ULTX_DELAY_CELL        = BUFx4$(L)
 export ULTX_DELAY_STEP        = 25
+# sizes of the last delay stage, which the trim tries with every root cell
+export ULTX_LEVEL_CELLS       = BUFx4$(L) BUFx6f$(L) BUFx8$(L) BUFx12f$(L) BUFx16f$(L)
 export ULTX_SHIFT_BRANCH      = scan_clk u_smp_clock_mux/*
 
 # lane ports
