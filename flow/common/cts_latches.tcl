@@ -12,8 +12,10 @@
 # end, tree_chan_50), is tried on each net above it, up to
 # ULTX_BALANCE_LATCH_LEVELS and never above a clock gate, and, where no gate
 # is above it, on the leaves within ULTX_BALANCE_LATCH_REACH um that its
-# falling edge would reach nearest that mean. It stays where the estimate puts
-# that edge nearest.
+# falling edge would reach nearest that mean. On the nets above it, it is also
+# tried behind a leaf buffer of its own, of ULTX_BALANCE_LATCH_CELLS, since
+# the channel's latches found no ungated leaf near enough in time. It stays
+# where the estimate puts its falling edge nearest.
 proc gated_net { net } {
   while { $net != "NULL" && [set driver [net_driver $net]] != "NULL" && [is_clock_buffer $driver] } {
     if { [is_clock_gate $driver] } {
@@ -33,26 +35,36 @@ foreach record $balance_leaves {
 }
 set aim [mean [timed_arrivals $registers]]
 set latches {}
-foreach record $balance_leaves {
-  lassign $record leaf sinks
-  foreach sink $sinks {
-    set iterm [[$block findInst [file dirname $sink]] findITerm [file tail $sink]]
-    if { ![string match DHL* [[[$iterm getInst] getMaster] getName]] } {
-      continue
-    }
-    if { [late_arrival $sink] - $aim > $tolerance } {
-      lappend latches [list $iterm $sink]
-    }
+foreach inst [$block getInsts] {
+  if { ![string match DHL* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [clock_input $inst]
+  set net [$iterm getNet]
+  if { $net == "NULL" || [set driver [net_driver $net]] == "NULL" || ![is_clock_buffer $driver] } {
+    continue
+  }
+  set sink [pin_name $iterm]
+  set clocks [lmap clock [get_property [get_pins $sink] clocks] {get_property $clock name}]
+  if { [lsearch -exact $clocks [lindex $::env(ULTX_GATE_CLOCKS) 0]] < 0 } {
+    continue
+  }
+  set arrival [late_arrival $sink]
+  if { $arrival != "" && $arrival - $aim > $tolerance } {
+    lappend latches [list $iterm $sink]
   }
 }
 set reach [expr {$::env(ULTX_BALANCE_LATCH_REACH) * [$block getDbUnitsPerMicron]}]
 set moved 0
+set buffered 0
 foreach record $latches {
   lassign $record iterm sink
   set home [$iterm getNet]
-  set best_net $home
-  set best [expr {abs([late_arrival $sink] - $aim)}]
+  set best [list [expr {abs([late_arrival $sink] - $aim)}] $home {}]
   set offset [expr {[late_arrival $sink] - [get_property [get_pins $sink] arrival_max_rise]}]
+  lassign [iterm_center $iterm] x y
+
+  # the nets above it, straight or through a leaf of its own
   set candidates {}
   set net $home
   for { set level 0 } { $level < $::env(ULTX_BALANCE_LATCH_LEVELS) } { incr level } {
@@ -64,10 +76,14 @@ foreach record $latches {
     if { $net == "NULL" || [lsearch -exact $::ultx_trunk_nets $net] >= 0 } {
       break
     }
-    lappend candidates $net
+    lappend candidates [list $net {}]
+    foreach cell $::env(ULTX_BALANCE_LATCH_CELLS) {
+      lappend candidates [list $net $cell]
+    }
   }
+
+  # nearby ungated leaves
   if { ![gated_net $home] } {
-    lassign [iterm_center $iterm] x y
     set ranked {}
     foreach other $balance_leaves {
       lassign $other leaf leaf_sinks
@@ -80,28 +96,57 @@ foreach record $latches {
       lappend ranked [list [expr {abs($predicted - $aim)}] $net]
     }
     foreach pick [lrange [lsort -real -index 0 $ranked] 0 2] {
-      lappend candidates [lindex $pick 1]
+      lappend candidates [list [lindex $pick 1] {}]
     }
   }
-  foreach net $candidates {
+
+  set name [file dirname $sink]_leaf
+  foreach candidate $candidates {
+    lassign $candidate net cell
     $iterm disconnect
-    $iterm connect $net
+    if { $cell == {} } {
+      $iterm connect $net
+    } else {
+      set buffer [clock_buffer $cell $name $x $y $net]
+      $iterm connect [[output_iterm $buffer] getNet]
+    }
     estimate_parasitics -placement
     set error [expr {abs([late_arrival $sink] - $aim)}]
-    if { $error < $best } {
-      set best $error
-      set best_net $net
+    if { $error < [lindex $best 0] } {
+      set best [list $error $net $cell]
+    }
+    if { $cell != {} } {
+      set output [[output_iterm $buffer] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
     }
   }
+  lassign $best error net cell
   $iterm disconnect
-  $iterm connect $best_net
+  if { $cell == {} } {
+    $iterm connect $net
+  } else {
+    set buffer [clock_buffer $cell $name $x $y $net]
+    $iterm connect [[output_iterm $buffer] getNet]
+    incr buffered
+  }
   estimate_parasitics -placement
-  if { $best_net != $home } {
+  if { $net != $home || $cell != {} } {
     incr moved
   }
-  utl::info FLW 963 [format "%s: %.1f ps from the registers' mean on %s" $sink [expr {[late_arrival $sink] - $aim}] \
-    [$best_net getName]]
+  utl::info FLW 963 [format "%s: %.1f ps from the registers' mean on %s%s" $sink [expr {[late_arrival $sink] - $aim}] \
+    [$net getName] [expr {$cell == {} ? "" : " through a $cell"}]]
+}
+if { $buffered } {
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if { [string match *_leaf [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  estimate_parasitics -placement
 }
 if { [llength $latches] } {
-  utl::info FLW 964 "$moved of [llength $latches] late open-high latches moved"
+  utl::info FLW 964 "$moved of [llength $latches] late open-high latches moved, $buffered behind a leaf of their own"
 }

@@ -125,6 +125,7 @@ export ULTX_BALANCE_DELAY_CELL  = BUFx4$(L)
 export ULTX_BALANCE_DELAY_LIMIT = 4
 export ULTX_BALANCE_LATCH_LEVELS = 4
 export ULTX_BALANCE_LATCH_REACH  = 40
+export ULTX_BALANCE_LATCH_CELLS  = BUFx2$(L) BUFx3$(L) BUFx4$(L)
 export ULTX_BUFFERED_TEST_PORTS =
 # At 25 ps the repair put 469 hold buffers into the gaps beside the register
 # files at the west end, and global routing overflowed there (chan_route_3).

@@ -134,6 +134,7 @@ export ULTX_BALANCE_DELAY_CELL  = BUFx4$(L)
 export ULTX_BALANCE_DELAY_LIMIT = 4
 export ULTX_BALANCE_LATCH_LEVELS = 4
 export ULTX_BALANCE_LATCH_REACH  = 40
+export ULTX_BALANCE_LATCH_CELLS  = BUFx2$(L) BUFx3$(L) BUFx4$(L)
 export ULTX_BUFFERED_TEST_PORTS = test_mode
 # the routed top missed hold by up to 7 ps at the fast corner after a repair at
 # 10 ps on placement parasitics (top_signoff_2)
