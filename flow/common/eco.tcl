@@ -120,7 +120,11 @@ if { [info exists ::env(ULTX_ECO_DELAY_PINS)] } {
 }
 
 # only new and resized cells move
+# The tree step holds its cells FIRM, and a clock cell resized above kept
+# that status, so legalization left 29 of them overlapping their neighbours
+# (top_eco_3). Resized cells are released for the move and held again after.
 set changed {}
+set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] } {
@@ -129,6 +133,10 @@ foreach inst [$block getInsts] {
   } elseif { [dict get $before $name] != [[$inst getMaster] getName] } {
     lappend changed $inst
     puts $changes "resized $name [dict get $before $name] -> [[$inst getMaster] getName]"
+    if { [$inst getPlacementStatus] == "FIRM" } {
+      $inst setPlacementStatus PLACED
+      lappend held $inst
+    }
   } elseif { [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
   }
@@ -143,6 +151,9 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] == "LOCKED" && [dict exists $before [$inst getName]] } {
     $inst setPlacementStatus PLACED
   }
+}
+foreach inst $held {
+  $inst setPlacementStatus FIRM
 }
 utl::info FLW 950 "[llength $changed] cells added or resized"
 
