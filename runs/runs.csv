@@ -221,3 +221,5 @@ make_signoff_11,both,make signoff at 3eee7b6 (mended RTL): chan SIGNOFF FAIL clo
 tree_chan_43,ultx_chan,clock tree step: and registers far from the builder's leaves moved to a nearer leaf (smp_clk mean 166.2 ps; skew with the derates 26.1 ps; smp_clk clock pins at most 32.0 ps typical on global route),0.0472,0,0.0078,,,,,,tree_chan_42.rst
 make_signoff_12,both,make signoff at 411645a: chan SIGNOFF PASS (28); top SIGNOFF PASS (29); project checks fail core_clk skew 132.1 ps slow (limit 100) and spares (recipe fault; passes mended),0.0444,0,0.0041,,0,7954.1,54.6,51859,make_signoff_12.rst
 bench_strobe_skip_1,ultx_top,RTL bench: early_before_own and empty_then_ready (and skip_then_ready) fail on 279115d and pass with the strobe control that takes a strobe on either edge after a skip as empty,,,,,,,,,bench_strobe_skip_1.rst
+tree_chan_50,both,clock tree steps on the placed databases of 411645a: top trunk trim (top registers 496.7 ps against an aim of 502.2 ps; pins 479.1 to 513.8 ps) and latch placement by the falling edge (channel latches -0.8 and +1.6 ps from the registers' mean),,,,,,,,,tree_chan_50.rst
+top_eco_3,ultx_top,ECO stage with the core_clk tree sized on the routed top of 411645a (top clock pins 490.2 to 556.7 -> 481.0 to 515.4 ps in the session; reroute 0 violations; stopped at check_placement on 29 overlaps of resized FIRM cells),,,,,,,,,top_eco_3.rst

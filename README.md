@@ -128,22 +128,36 @@ spare check also failed in that run, on a fault of its own recipe, mended at
 exceptions, the model check, SLVT, floorplan targets, scan shift and xcheck
 passed.
 
+At 9d46298 the strobe control also takes a strobe on either of the two edges
+after an early or empty strobe as empty, since the skip reaches the channels'
+lane flops only from the third edge; before, such a strobe was accepted and
+sent the symbol that the skip was to drop, or zeros. The runs `early_before_own`,
+`empty_then_ready` and `skip_then_ready` fail on the earlier RTL and pass on
+it, and all three are in the default list and the second bench of both
+sign-off configurations (runs/bench_strobe_skip_1.rst).
+
+For the skew, a9018e8 to d315eb7 change three steps (runs/tree_chan_50.rst,
+runs/top_eco_3.rst): the top's trunk step sizes the delay stage ahead of the
+top's root with the root and drops it where that comes nearer, which on the
+placed top of 411645a moves the top's registers from 11.6 ps after their aim to
+5.5 ps before it; the tree step places each late lockup latch, by its falling
+edge, on a net above it, behind a leaf buffer of its own or on a nearby ungated
+leaf once repair is done; and the
+top's ECO stage sizes the top's own tree again on the routed wires, which on
+the routed top of 411645a narrows its registers from 490.2 to 556.7 ps to 481.0
+to 515.4 ps in the ECO session. None of this has yet been measured flat on a
+routed layout. A whole run of d315eb7 was started for it.
+
 Open:
 
-- the `core_clk` skew above, at both levels' tree steps, and then a whole run
-  that passes every check, with its `--release` runs;
+- the `core_clk` skew above: a whole run of d315eb7 or later that passes every
+  check, with its `--release` runs;
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
   kept, and the edit session times both. Its route on the routed channel of
   3eee7b6 stopped at the stage's 90-minute limit with 38 violations (the limit
   is now 5 h), and no `signoff run` on an ECO database has run, so it is not shown that sign-off reports such a path.
   This stays a miss of the ECO sign-off;
-- a strobe one or two edges after an empty strobe, at the edge on which every
-  lane first shows ready, is accepted before the empty strobe's skip reaches
-  the channels, and the accepted symbol is sent as zeros. The second bench's
-  run `skip_then_ready` fails on the RTL and is kept as a listed miss
-  (doc/verification.rst, survivor channel 6). It is outside the default list,
-  so CI does not run it;
 - the metal-only ECO trials, the side-by-side table of releases 1.1 and 1.2,
   and the `--release` runs.
 
