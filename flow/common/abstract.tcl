@@ -58,8 +58,12 @@ close $latency
 # The chains' input lockup latches, each with the scan input that feeds it and
 # the clock of its tree, read before the timing model moves the SDC aside.
 set lockups {}
+# The tree step's own leaf buffers of late latches take the latch's name
+# with _leaf added, so the names are matched whole.
 foreach latch [get_cells -quiet scan_lockup_in_*] {
-  set index [regsub {^scan_lockup_in_} [get_full_name $latch] {}]
+  if { ![regexp {^scan_lockup_in_([0-9]+)$} [get_full_name $latch] -> index] } {
+    continue
+  }
   set port [get_ports -quiet "scan_in\[$index\]"]
   set clocks [get_property [get_pins [get_full_name $latch]/CLK] clocks]
   if { [llength $port] != 1 || [llength $clocks] != 1 } {
