@@ -701,10 +701,11 @@ Not covered
 - The ratio sweeps start every run with the same phase of the two clocks. The
   passes at 1,814 and 1,815 ps show that the phase moves the limit by a few
   picoseconds.
-- A FIFO can run dry in mid-symbol only at a clock ratio below those of the
-  section Core clock ratio. The specification then sends the missing samples as
-  zero and discards the later words of that symbol. No run checks that rule,
-  because the sweeps only report such a symbol as a failure.
+- A FIFO can run dry in mid-symbol only when the core side falls behind the
+  lanes, at a clock ratio below those of the section Core clock ratio or while
+  ``core_clk`` stops. ``stalls`` checks the rule with a 150 ns stop of
+  ``core_clk`` (section Stalls); no run checks it at a steady low ratio, because
+  the sweeps report such a symbol as a failure.
 - A shadow write in the exact cycle of the swap is reached only by stepping the
   write across the slot-1 swap in ``burst``. The run records which writes were
   dropped and which were kept, but does not force a write into that one cycle.
