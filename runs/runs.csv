@@ -223,3 +223,4 @@ make_signoff_12,both,make signoff at 411645a: chan SIGNOFF PASS (28); top SIGNOF
 bench_strobe_skip_1,ultx_top,RTL bench: early_before_own and empty_then_ready (and skip_then_ready) fail on 279115d and pass with the strobe control that takes a strobe on either edge after a skip as empty,,,,,,,,,bench_strobe_skip_1.rst
 tree_chan_50,both,clock tree steps on the placed databases of 411645a: top trunk trim (top registers 496.7 ps against an aim of 502.2 ps; pins 479.1 to 513.8 ps) and latch placement by the falling edge (channel latches -0.8 and +1.6 ps from the registers' mean),,,,,,,,,tree_chan_50.rst
 top_eco_3,ultx_top,ECO stage with the core_clk tree sized on the routed top of 411645a (top clock pins 490.2 to 556.7 -> 481.0 to 515.4 ps in the session; reroute 0 violations; stopped at check_placement on 29 overlaps of resized FIRM cells),,,,,,,,,top_eco_3.rst
+make_signoff_13,both,make signoff at 9c6783a (strobe mend and three skew steps): chan SIGNOFF PASS (28); top stopped after 21 checks; flat timing passes; clocks fail core_clk skew 141.4 ps slow (limit 100),0.0195,0,0.0021,,,,,,make_signoff_13.rst

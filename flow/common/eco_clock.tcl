@@ -23,37 +23,42 @@ foreach inst [$block getInsts] {
 set aim [expr {[mean [timed_arrivals $pins]] + [dict get $partition_latency $clock] + \
                  $::env(ULTX_ECO_CLOCK_ALLOWANCE)}]
 
-# the top's registers and the tree cells above each, from the root down
-set below {}
-set depth {}
-set sinks {}
-set queue [list [list $root {}]]
-while { [llength $queue] } {
-  set queue [lassign $queue record]
-  lassign $record cell path
-  set path [concat $path [list $cell]]
-  foreach iterm [[[output_iterm $cell] getNet] getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set load [$iterm getInst]
-    if { [is_clock_buffer $load] && $iterm == [clock_input $load] } {
-      lappend queue [list $load $path]
-      continue
-    }
-    set name [pin_name $iterm]
-    if { [late_arrival $name] == "" } {
-      continue
-    }
-    lappend sinks $name
-    set level 0
-    foreach above [lrange $path 1 end] {
-      incr level
-      dict lappend below $above $name
-      dict set depth $above $level
+# the top's registers, and for each tree cell the registers below it and
+# its depth under the root
+proc tree_below { root } {
+  set below {}
+  set depth {}
+  set sinks {}
+  set queue [list [list $root {}]]
+  while { [llength $queue] } {
+    set queue [lassign $queue record]
+    lassign $record cell path
+    set path [concat $path [list $cell]]
+    foreach iterm [[[output_iterm $cell] getNet] getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [is_clock_buffer $load] && $iterm == [clock_input $load] } {
+        lappend queue [list $load $path]
+        continue
+      }
+      set name [pin_name $iterm]
+      if { [late_arrival $name] == "" } {
+        continue
+      }
+      lappend sinks $name
+      set level 0
+      foreach above [lrange $path 1 end] {
+        incr level
+        dict lappend below $above $name
+        dict set depth $above $level
+      }
     }
   }
+  return [list $sinks $below $depth]
 }
+lassign [tree_below $root] sinks below depth
 
 # distance of the registers' earliest and latest arrival from the aim
 proc spread_error { pins aim } {
@@ -67,6 +72,100 @@ proc size_report { label pins aim } {
     [mean $arrivals] $aim]
 }
 size_report "$clock before" $sinks $aim
+
+# gates one level up
+# A clock gate that stands far from its registers drives them through a long
+# wire, which no size of the cells above or below it shortens. Such a gate is
+# moved from its driver's output to the driver's input, where that is also a
+# tree net, which takes the driver's delay off its registers, or behind a new
+# delay cell on that input, which takes off part of it. Latest registers
+# first, each gate keeps the better of the two where it brings the registers
+# below the cell above its driver nearer the aim by more than 0.5 ps and
+# leaves no load on that cell's net over the tree step's slew limit, or over
+# the slew those loads had before. The wire from the upper net to the gate is
+# drawn by the reroute, so its delay is not in these figures.
+proc pin_loads { net } {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_name $iterm] : [continue]}}]
+}
+proc distance_um { a b } {
+  lassign [inst_center $a] ax ay
+  lassign [inst_center $b] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+set gate_latest {}
+foreach cell [dict keys $below] {
+  if { [is_clock_gate $cell] } {
+    dict set gate_latest $cell [tcl::mathfunc::max {*}[concat -inf [timed_arrivals [dict get $below $cell]]]]
+  }
+}
+set moved 0
+set delayed 0
+set tried 0
+foreach {gate latest} [lsort -real -decreasing -stride 2 -index 1 $gate_latest] {
+  set clk [clock_input $gate]
+  set lower [$clk getNet]
+  set driver [net_driver $lower]
+  # a buffer, not an inverter or a gate, so that the clock keeps its sense
+  if { $driver == "NULL" || $driver == $root || ![string match BUF* [[$driver getMaster] getName]] ||
+       [llength [pin_loads $lower]] < 2 || [distance_um $gate $driver] > 60 } {
+    continue
+  }
+  set upper [[clock_input $driver] getNet]
+  set top [net_driver $upper]
+  if { $top == "NULL" || ![is_clock_buffer $top] } {
+    continue
+  }
+  incr tried
+  set pins [expr {[dict exists $below $top] ? [dict get $below $top] : $sinks}]
+  set loads [concat [pin_loads $upper] [list [pin_name $clk]]]
+  set slew_limit [expr {max($::env(ULTX_BALANCE_SLEW), [worst_slew $loads]) + 1}]
+  set before_error [spread_error $pins $aim]
+  set best [list $before_error none]
+  # (a) on the driver's input net
+  $clk disconnect
+  $clk connect $upper
+  set error [spread_error $pins $aim]
+  if { $error < [lindex $best 0] - 0.5 && [worst_slew $loads] <= $slew_limit } {
+    set best [list $error up]
+  }
+  # (b) behind a delay cell on that net, at the gate
+  lassign [inst_center $gate] x y
+  set delay [clock_buffer $::env(ULTX_BALANCE_DELAY_CELL) ${clock}_eco_delay_$delayed $x $y $upper]
+  set delay_net [[output_iterm $delay] getNet]
+  $clk disconnect
+  $clk connect $delay_net
+  set error [spread_error $pins $aim]
+  if { $error < [lindex $best 0] - 0.5 &&
+       [worst_slew [concat [pin_loads $upper] [pin_name $clk]]] <= $slew_limit } {
+    set best [list $error delay]
+  }
+  $clk disconnect
+  switch [lindex $best 1] {
+    none {
+      $clk connect $lower
+    }
+    up {
+      $clk connect $upper
+    }
+    delay {
+      $clk connect $delay_net
+    }
+  }
+  if { [lindex $best 1] != "delay" } {
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  } else {
+    incr delayed
+  }
+  if { [lindex $best 1] != "none" } {
+    incr moved
+    utl::info FLW 957 [format "%s: gate %s one level up%s, %d registers below %s from %.1f to %.1f ps off the aim" \
+      $clock [$gate getName] [expr {[lindex $best 1] == "delay" ? " behind a delay cell" : ""}] \
+      [llength $pins] [$top getName] $before_error [lindex $best 0]]
+  }
+}
+lassign [tree_below $root] sinks below depth
+size_report "$clock with $moved of $tried gates one level up, $delayed behind a delay cell" $sinks $aim
 
 # root and delay stage
 set stage [net_driver [[clock_input $root] getNet]]
