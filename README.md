@@ -83,159 +83,97 @@ pass on the revised RTL.
 
 ## Status
 
-Release 1.2 is in work and not signed off. Release 1.1 (tag `release-1.1`,
-commit 9c40939) remains the signed-off design, and checking out that commit
-and running `make signoff` on an empty `build/` rebuilds it. The figures in the
-table above are release 1.1's.
+Release 1.1 (tag `release-1.1`, commit 9c40939) is the signed-off design: its
+layouts are those of the whole run of b5188d7 (runs/make_signoff_9.rst), both
+levels give SIGNOFF PASS with `--release`, every project check passes, and the
+table above gives its figures. It carries none of the RTL mends below.
 
-Release 1.2 adds spare cell groups at both levels (doc/floorplan.rst), the
+Release 1.2 is in work on this branch and is not signed off. Against release
+1.1 it adds spare cell groups at both levels (doc/floorplan.rst), the
 `REVISION` register at 0x007 (doc/interface.rst), a metal-only ECO stage with
-its base-layer check (doc/metal_eco.rst; it has never completed an ECO) and
-the top outline of 490.698 x 365.58 um, 1.342:1 (runs/top_outline_1.rst). At
-3eee7b6 it also mends four faults of the RTL, each with a run of the second
-bench that fails on the earlier RTL (runs/rtl_mend_1.rst):
+its base-layer check (doc/metal_eco.rst), the top outline of 490.698 x
+365.58 um, 1.342:1 (runs/top_outline_1.rst), timing of spares once used
+(runs/spare_timing_1.rst), and five mends of the RTL, each with runs of the
+second bench that fail on the earlier RTL:
 
-- a `CTRL` write in the first cycles after a reset no longer loses symbol 0
-  (`ctrl_restart`);
-- no skip is lost: the lanes stay locked after an empty strobe, the count of
-  late symbols falls by a frame in place of making the readers wait, and the
-  lane transmitter counts up to 65,535 symbols to drop (`skip_count`);
-- a request held across a core reset is acknowledged without an access
-  (`held_request`);
-- an accepted symbol leaves whole after an early strobe, since the early
-  strobe unlocks the lanes only once no lane is busy (`early_flush`).
+| mend | commit | runs |
+|---|---|---|
+| a `CTRL` write in the first cycles after a reset keeps symbol 0 | 3eee7b6 | `ctrl_restart` |
+| no skip is lost beyond seven outstanding | 3eee7b6 | `skip_count` |
+| a request held across a core reset performs no access | 3eee7b6 | `held_request` |
+| an accepted symbol leaves whole after an early strobe | 3eee7b6 | `early_flush` |
+| a strobe on either of the two edges after an early or empty strobe is empty | 9d46298 | `early_before_own`, `empty_then_ready`, `skip_then_ready` |
 
-The constraints of both levels now leave untimed only the spares that are
-still free, so a spare that a metal-only change puts to use is timed
-(runs/spare_timing_1.rst). The top's `reset_core` run now catches the read
-control's `restart_armed` stuck at 1.
+The records are runs/rtl_mend_1.rst and runs/bench_strobe_skip_1.rst. All
+seven runs are in the second bench of both sign-off configurations.
 
-The whole run of 3eee7b6 (runs/make_signoff_11.rst) failed the channel's
-clock slew limit. The tree step now buffers the registers behind every gate of
-a builder-made clock and moves a register more than 40 um from its leaf to the
-nearest leaf at the same depth (runs/tree_chan_42.rst).
+Layouts of release 1.2, each from a whole run on a clean clone:
 
-The whole run of 411645a (runs/make_signoff_12.rst), with those changes, gives
-SIGNOFF PASS at both levels: the channel with 28 checks, setup +44.4 ps slow and
-hold +4.1 ps fast, and clock slew at most 30.9 ps; the top with 29 checks,
-setup +6.6 ps slow and hold +0.5 ps fast, on the 1.342:1 outline. It is not
-signed off, because the project's clock check fails: `core_clk` skew through the
-hierarchy is 132.1 ps at the slow corner against the specification's 100 ps
-(93.8 ps at the fast corner). The top's own leaves reach 556.0 ps, and the
-channel's skew with OCV is 87.1 ps against 73.9 ps in release 1.1. The project's
-spare check also failed in that run, on a fault of its own recipe, mended at
-2adfa64; it passes on that run's databases. Flat timing, lanes, shift
-exceptions, the model check, SLVT, floorplan targets, scan shift and xcheck
-passed.
+| commit | mends carried | result | record |
+|---|---|---|---|
+| 411645a | the four of 3eee7b6 | SIGNOFF PASS at both levels (`--release` not run); the clock check fails, `core_clk` skew 132.1 ps slow against 100 ps | runs/make_signoff_12.rst |
+| 9c6783a | all five | channel SIGNOFF PASS; the top's flow reached GDS and its sign-off ended at 21 checks passed, with no verdict; flat timing passes; the clock check fails, `core_clk` skew 141.4 ps slow | runs/make_signoff_13.rst |
 
-At 9d46298 the strobe control also takes a strobe on either of the two edges
-after an early or empty strobe as empty, since the skip reaches the channels'
-lane flops only from the third edge; before, such a strobe was accepted and
-sent the symbol that the skip was to drop, or zeros. The runs `early_before_own`,
-`empty_then_ready` and `skip_then_ready` fail on the earlier RTL and pass on
-it, and all three are in the default list and the second bench of both
-sign-off configurations (runs/bench_strobe_skip_1.rst).
-
-For the skew, a9018e8 to d315eb7 change three steps (runs/tree_chan_50.rst,
-runs/top_eco_3.rst): the top's trunk step sizes the delay stage ahead of the
-top's root with the root and drops it where that comes nearer, which on the
-placed top of 411645a moves the top's registers from 11.6 ps after their aim to
-5.5 ps before it; the tree step places each late lockup latch, by its falling
-edge, on a net above it, behind a leaf buffer of its own or on a nearby ungated
-leaf once repair is done; and the
-top's ECO stage sizes the top's own tree again on the routed wires, which on
-the routed top of 411645a narrows its registers from 490.2 to 556.7 ps to 481.0
-to 515.4 ps in the ECO session. None of this has yet been measured flat on a
-routed layout. A whole run of d315eb7 was started for it.
+The run of 411645a is the last whole run that finished; none of the release 1.2
+layouts is signed off. At 4a090ea the top's ECO stage also moves clock gates
+that stand far from their registers one level up the `core_clk` tree, since
+every top register of the run of 9c6783a after 515 ps was behind such a gate;
+no whole run of 4a090ea has a record yet.
 
 Open:
 
-- the `core_clk` skew above: a whole run of d315eb7 or later that passes every
-  check, with its `--release` runs;
+- release 1.2: a whole run that carries all five mends, gives SIGNOFF PASS at
+  both levels, also with `--release`, and passes every project check,
+  `core_clk` skew through the hierarchy above all;
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
   kept, and the edit session times both. Its route on the routed channel of
   3eee7b6 stopped at the stage's 90-minute limit with 38 violations (the limit
-  is now 5 h), and no `signoff run` on an ECO database has run, so it is not shown that sign-off reports such a path.
-  This stays a miss of the ECO sign-off;
-- the metal-only ECO trials, the side-by-side table of releases 1.1 and 1.2,
-  and the `--release` runs.
+  is now 5 h), and no `signoff run` on an ECO database has run, so it is not
+  shown that sign-off reports such a path. This stays a miss of the ECO
+  sign-off;
+- the metal-only ECO trials and the side-by-side table of releases 1.1 and 1.2.
 
 The scripts and cases of metal-only ECOs (eco/, flow/metal_eco.mk) run on a
 routed build of commit 411645a or later and are outside the make chain and CI.
 
-Release 1.1 (tag `release-1.1`) is signed off. Both levels give SIGNOFF PASS
-with `--release` on the layouts of the clean run of b5188d7
-(runs/make_signoff_9.rst), in one run each, and every project check passes:
-flat timing, clocks (`core_clk` skew 96.9 ps slow, 75.4 ps fast), lanes, shift
-exceptions, the model check, SLVT and floorplan targets, scan shift and xcheck.
-`signoff/pending` is empty. Release 1.0 (a5c22f9) gave SIGNOFF PASS at both
-levels, but the project's clock check missed the specification's `core_clk`
-skew there, so neither level was run with `--release`.
-
-Closed:
+Closed, as release 1.1 shows them (runs/make_signoff_9.rst):
 
 - the specification, interface and integration manual (`doc/`), the design
-  review table with revision 1's rows, and the bit-exact reference model
-  (`model/`);
-- the RTL of both levels at full size (`rtl/`), revised, and the top-level bench
-  with its runs, the restart run in CI and the gearbox probe (`tb/`,
+  review table, and the bit-exact reference model (`model/`);
+- the RTL of both levels at full size (`rtl/`) and the top-level bench with its
+  runs, the restart run in CI and the gearbox probe (`tb/`,
   `scripts/run_bench.sh`), with coverage above 90% at both levels;
-- the top's mutant in `ultx_stall` (`words_one` stuck at 0) is caught by the
-  draw: `drain` is in the bench's list, with `reset_core` now taking both reset
-  cases, and both pass on the netlists of both levels (runs/top_drain_5.rst,
-  runs/make_signoff_6.rst);
 - the four-state reset check, both modes' constraints of both levels with the
   shift-mode exceptions and their proof (`make check-shift-exceptions`), and the
   scan chains with lockup latches wherever a chain changes tree;
 - the lane port, whose bits meet the window at both corners with the four
   `fwd_clk` within 27.8 ps;
 - both levels routed from an empty `build/`, the top repaired by the ECO stage
-  of the make chain (`make top-eco`, runs/top_eco_1.rst, runs/top_eco_2.rst);
+  of the make chain (`make top-eco`);
 - flat timing of the whole chip in both modes at both corners;
-- `smp_clk` skew in every channel: 65.7 ps at the slow corner against 80 ps
-  (runs/clock_check_1.rst);
-- the channel's timing views, written one corner a session with the scan arcs;
-- the top's DRC: the two M6.W.3 markers of the run of 9946e11 lay on
-  `smp_clk_split_net`, a trunk net whose rule widened M6; with the trunk's M6 at
-  its minimum width (db65f1b) the top's sign-off DRC finds no marker beyond the
-  stock blocks' rules (runs/make_signoff_7.rst);
-- the hand-off target (`make handoff`, doc/handoff.rst), release 1.0 and release 1.1;
-- `core_clk` skew across the hierarchy: 96.9 ps at the slow corner and 75.4 ps
-  at the fast corner against 100 ps in the run of e83a004 (103.6 ps in the run
-  of dca7e92, 142.3 ps in release 1.0). The top's tree step now chooses the
-  size of the top tree's root cell so that its registers stand 7 ps after the
-  channels' at the tree stage, which routing takes back (runs/tree_top_47.rst).
-  The plan's tighter budgets are still over (trunk 234.3 to 239.0 ps against
-  200 ps, 73.9 ps in each channel against 50 ps, 532.0 ps insertion against
-  500 ps, 96.9 ps skew against 90 ps); the trunk's branch to `u_chan0` and
-  `u_chan2` is 4.7 ps later than the other, since its run from its buffer is
-  routed on M3 (runs/make_signoff_8.rst).
-- the channel's timing views against flat timing in shift mode: each scan
-  input's setup arc now runs through the chain's input lockup latch to the
-  register behind it, where `write_timing_model` had ended it at the latch's
-  D (b5188d7, runs/model_view_1.rst). At `u_chan1/scan_in[3]` the difference
-  went from +118.9 to +47.0 ps at the slow corner, against 109.4 ps, and from
-  +64.5 to +33.6 ps at the fast corner, against 65.4 ps. The model check
-  passes in both modes at both corners (runs/make_signoff_9.rst).
+- `core_clk` skew through the hierarchy, 96.9 ps slow and 75.4 ps fast, and
+  `smp_clk` skew in every channel, 65.7 ps slow, against 100 and 80 ps;
+- the channel's timing views, written one corner a session with the scan arcs,
+  which the model check finds within tolerance in both modes at both corners;
+- the hand-off target (`make handoff`, doc/handoff.rst).
 
-Open (listed misses and limits; `signoff/pending` holds no row):
+Open in release 1.1 and release 1.2 alike (listed misses and limits;
+`signoff/pending` holds no row):
 
 - Both levels are over their planned sizes (channel 51,742 cells against 26,000,
   top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
-  ratio is 1.39:1 (doc/floorplan.rst).
-- The plan's tighter `core_clk` budgets (trunk, skew inside each channel,
-  whole-hierarchy insertion and skew) are over, as listed under Closed; the
-  specification's limits are met.
+  ratio is 1.39:1 in release 1.1 (doc/floorplan.rst).
+- The plan's tighter `core_clk` budgets are over in release 1.1: trunk 234.3 to
+  239.0 ps against 200 ps, 73.9 ps skew in each channel against 50 ps, 532.0 ps
+  insertion against 500 ps and 96.9 ps skew against 90 ps. The specification's
+  limits are met.
 - The channel's views carry no check at an input lockup latch's closing
   edge, which flat timing makes as the latch's borrow limit (380 ps left at the
   slow corner at the shift period; runs/model_view_1.rst).
 - The model check counts the input budgets of its two sessions from
   different reference registers, about 15 ps apart at `scan_in[3]`
   (runs/model_check_3.rst). This is listed as a weakness of the check.
-
-Commits after b5188d7 change records, documents, the images, the lane table
-and the pending rows only.
 
 ## Use
 
