@@ -827,7 +827,10 @@ signed off (see Open items). The top there has passed
 through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
 once after the top's detailed route and before its final stage. The stage
 first sizes the cells of the top's own ``core_clk`` tree on the extracted
-wires: the root and its delay stage bring the mean of the top's registers to
+wires: a clock gate far from its registers, whose driver is a buffer with
+other loads within 60 um, is moved to that buffer's input net, bare or behind
+a delay cell, where that brings the registers below nearer the aim; the root
+and its delay stage bring the mean of the top's registers to
 the channels' pins plus the latency of their view plus 9 ps, and each cell
 below, from the root down, is stepped where that centres the registers behind
 it on the same aim, with no clock pin over the tree step's 45 ps of slew
