@@ -827,9 +827,11 @@ signed off (see Open items). The top there has passed
 through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
 once after the top's detailed route and before its final stage. The stage
 first sizes the cells of the top's own ``core_clk`` tree on the extracted
-wires: a clock gate far from its registers, whose driver is a buffer with
-other loads within 60 um, is moved to that buffer's input net, bare or behind
-a delay cell, where that brings the registers below nearer the aim; the root
+wires: a late clock gate whose registers stand far from it is fed by a new
+buffer, a tap, beside the driver of a net higher in the tree within 60 um of
+the gate, through buffers only, where that brings the registers below nearer
+the aim (the extraction is read again after each change of pins; the tap's
+own wire is not in the session's figures); the root
 and its delay stage bring the mean of the top's registers to
 the channels' pins plus the latency of their view plus 9 ps, and each cell
 below, from the root down, is stepped where that centres the registers behind

@@ -224,3 +224,5 @@ bench_strobe_skip_1,ultx_top,RTL bench: early_before_own and empty_then_ready (a
 tree_chan_50,both,clock tree steps on the placed databases of 411645a: top trunk trim (top registers 496.7 ps against an aim of 502.2 ps; pins 479.1 to 513.8 ps) and latch placement by the falling edge (channel latches -0.8 and +1.6 ps from the registers' mean),,,,,,,,,tree_chan_50.rst
 top_eco_3,ultx_top,ECO stage with the core_clk tree sized on the routed top of 411645a (top clock pins 490.2 to 556.7 -> 481.0 to 515.4 ps in the session; reroute 0 violations; stopped at check_placement on 29 overlaps of resized FIRM cells),,,,,,,,,top_eco_3.rst
 make_signoff_13,both,make signoff at 9c6783a (strobe mend and three skew steps): chan SIGNOFF PASS (28); top stopped after 21 checks; flat timing passes; clocks fail core_clk skew 141.4 ps slow (limit 100),0.0195,0,0.0021,,,,,,make_signoff_13.rst
+make_signoff_14,both,make signoff at 4a090ea (gates one level up in the ECO): chan SIGNOFF PASS (28; 29 with --release); top SIGNOFF FAIL slack (hold -24.1 ps fast); flat timing fails; core_clk skew 122.6 ps slow,-0.0193,-0.0756,-0.0241,,0,5940.1,,36391,make_signoff_14.rst
+top_eco_4,ultx_top,ECO stage trials with a tap for each late clock gate on the build of make_signoff_14 (trial 1: core_clk skew 103.2 ps slow; flat setup -6.8 ps at one endpoint),-0.0068,-0.0068,0.0033,,,,,,top_eco_4.rst

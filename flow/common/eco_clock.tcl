@@ -71,19 +71,33 @@ proc size_report { label pins aim } {
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [mean $arrivals] $aim]
 }
+# The session loses the extracted network of a net whose pins change, and
+# then times it without wire: four gates moved to another net made the
+# registers below their old net look 23 ps earlier than they were routed
+# (make_signoff_14). The extraction is read again after every change of
+# pins, which restores every net whose route stays; a new net stays without
+# wire until the reroute.
+proc reannotate { } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::spef
+  }
+}
 size_report "$clock before" $sinks $aim
 
-# gates one level up
-# A clock gate that stands far from its registers drives them through a long
-# wire, which no size of the cells above or below it shortens. Such a gate is
-# moved from its driver's output to the driver's input, where that is also a
-# tree net, which takes the driver's delay off its registers, or behind a new
-# delay cell on that input, which takes off part of it. Latest registers
-# first, each gate keeps the better of the two where it brings the registers
-# below the cell above its driver nearer the aim by more than 0.5 ps and
-# leaves no load on that cell's net over the tree step's slew limit, or over
-# the slew those loads had before. The wire from the upper net to the gate is
-# drawn by the reroute, so its delay is not in these figures.
+# late gates on a tap of their own
+# A clock gate that stands far from its registers drives them through long
+# wires, which no size of the cells above or below it shortens. Such a gate
+# is taken off its driver and fed by a new buffer, a tap, beside the driver
+# of a net higher in the tree that stands within 60 um of the gate, so that
+# its registers skip the tree stages between. Every cell skipped is a
+# buffer, so the gate keeps its clock's sense and no gate is bypassed. The
+# tap's input pin lies beside that net's driver and adds next to no wire to
+# the net, so the other registers stay where they are; the tap's own wire to
+# the gate is drawn by the reroute, so its delay is not in these figures.
+# Latest registers first, each late gate keeps the tap net and size that
+# bring the registers below that net's driver nearer the aim by more than
+# 0.5 ps and leave no load on the tapped net over the tree step's slew
+# limit, or over the slew those loads had before.
 proc pin_loads { net } {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_name $iterm] : [continue]}}]
 }
@@ -92,80 +106,97 @@ proc distance_um { a b } {
   lassign [inst_center $b] bx by
   return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+proc is_plain_buffer { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
 set gate_latest {}
 foreach cell [dict keys $below] {
   if { [is_clock_gate $cell] } {
     dict set gate_latest $cell [tcl::mathfunc::max {*}[concat -inf [timed_arrivals [dict get $below $cell]]]]
   }
 }
-set moved 0
-set delayed 0
+set tapped 0
 set tried 0
 foreach {gate latest} [lsort -real -decreasing -stride 2 -index 1 $gate_latest] {
+  if { $latest <= $aim } {
+    continue
+  }
   set clk [clock_input $gate]
   set lower [$clk getNet]
   set driver [net_driver $lower]
-  # a buffer, not an inverter or a gate, so that the clock keeps its sense
-  if { $driver == "NULL" || $driver == $root || ![string match BUF* [[$driver getMaster] getName]] ||
-       [llength [pin_loads $lower]] < 2 || [distance_um $gate $driver] > 60 } {
+  if { $driver == "NULL" || $driver == $root || ![is_plain_buffer $driver] || [llength [pin_loads $lower]] < 2 } {
     continue
   }
-  set upper [[clock_input $driver] getNet]
-  set top [net_driver $upper]
-  if { $top == "NULL" || ![is_clock_buffer $top] } {
+  # nets above the driver, through buffers only, whose driver is near the gate
+  set candidates {}
+  set cell $driver
+  while { 1 } {
+    set net [[clock_input $cell] getNet]
+    set up [net_driver $net]
+    if { $up == "NULL" || ![is_plain_buffer $up] } {
+      break
+    }
+    if { [distance_um $gate $up] <= 60 } {
+      lappend candidates [list $net $up]
+    }
+    if { $up == $root } {
+      break
+    }
+    set cell $up
+  }
+  if { ![llength $candidates] } {
     continue
   }
   incr tried
-  set pins [expr {[dict exists $below $top] ? [dict get $below $top] : $sinks}]
-  set loads [concat [pin_loads $upper] [list [pin_name $clk]]]
-  set slew_limit [expr {max($::env(ULTX_BALANCE_SLEW), [worst_slew $loads]) + 1}]
-  set before_error [spread_error $pins $aim]
-  set best [list $before_error none]
-  # (a) on the driver's input net
-  $clk disconnect
-  $clk connect $upper
-  set error [spread_error $pins $aim]
-  if { $error < [lindex $best 0] - 0.5 && [worst_slew $loads] <= $slew_limit } {
-    set best [list $error up]
-  }
-  # (b) behind a delay cell on that net, at the gate
-  lassign [inst_center $gate] x y
-  set delay [clock_buffer $::env(ULTX_BALANCE_DELAY_CELL) ${clock}_eco_delay_$delayed $x $y $upper]
-  set delay_net [[output_iterm $delay] getNet]
-  $clk disconnect
-  $clk connect $delay_net
-  set error [spread_error $pins $aim]
-  if { $error < [lindex $best 0] - 0.5 &&
-       [worst_slew [concat [pin_loads $upper] [pin_name $clk]]] <= $slew_limit } {
-    set best [list $error delay]
-  }
-  $clk disconnect
-  switch [lindex $best 1] {
-    none {
-      $clk connect $lower
-    }
-    up {
-      $clk connect $upper
-    }
-    delay {
-      $clk connect $delay_net
+  set best {}
+  set taps {}
+  foreach candidate $candidates {
+    lassign $candidate net up
+    set pins [expr {[dict exists $below $up] ? [dict get $below $up] : $sinks}]
+    $clk disconnect
+    $clk connect $lower
+    reannotate
+    set loads [concat [pin_loads $net] [list [pin_name $clk]]]
+    set slew_limit [expr {max($::env(ULTX_BALANCE_SLEW), [worst_slew $loads]) + 1}]
+    set before_error [spread_error $pins $aim]
+    lassign [inst_center $up] x y
+    set tap [clock_buffer [lindex $::env(ULTX_BALANCE_MIDDLE_CELLS) 0] ${clock}_eco_tap_${tapped}_[llength $taps] $x $y $net]
+    lappend taps $tap
+    set tap_net [[output_iterm $tap] getNet]
+    $clk disconnect
+    $clk connect $tap_net
+    reannotate
+    foreach size $::env(ULTX_BALANCE_MIDDLE_CELLS) {
+      $tap swapMaster [[ord::get_db] findMaster $size]
+      set error [spread_error $pins $aim]
+      if { $error < $before_error - 0.5 && ($best == {} || $error < [lindex $best 0]) &&
+           [worst_slew [concat [pin_loads $net] [list [pin_name $clk]]]] <= $slew_limit } {
+        set best [list $error $tap $size $up $before_error [llength $pins]]
+      }
     }
   }
-  if { [lindex $best 1] != "delay" } {
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
+  $clk disconnect
+  if { $best == {} } {
+    $clk connect $lower
   } else {
-    incr delayed
+    lassign $best error tap size up before_error count
+    $tap swapMaster [[ord::get_db] findMaster $size]
+    $clk connect [[output_iterm $tap] getNet]
+    incr tapped
+    utl::info FLW 957 [format "%s: gate %s on a %s tap beside %s, %d registers below it from %.1f to %.1f ps off the aim" \
+      $clock [$gate getName] $size [$up getName] $count $before_error $error]
   }
-  if { [lindex $best 1] != "none" } {
-    incr moved
-    utl::info FLW 957 [format "%s: gate %s one level up%s, %d registers below %s from %.1f to %.1f ps off the aim" \
-      $clock [$gate getName] [expr {[lindex $best 1] == "delay" ? " behind a delay cell" : ""}] \
-      [llength $pins] [$top getName] $before_error [lindex $best 0]]
+  foreach unused $taps {
+    if { $best == {} || $unused != [lindex $best 1] } {
+      set unused_net [[output_iterm $unused] getNet]
+      odb::dbInst_destroy $unused
+      odb::dbNet_destroy $unused_net
+    }
   }
+  reannotate
 }
 lassign [tree_below $root] sinks below depth
-size_report "$clock with $moved of $tried gates one level up, $delayed behind a delay cell" $sinks $aim
+size_report "$clock with $tapped of $tried late gates on a tap" $sinks $aim
 
 # root and delay stage
 set stage [net_driver [[clock_input $root] getNet]]
@@ -227,6 +258,7 @@ for { set pass 0 } { $pass < $::env(ULTX_ECO_CLOCK_PASSES) } { incr pass } {
       incr stepped
     }
   }
+  reannotate
   size_report "$clock pass $pass, $stepped cells stepped" $sinks $aim
   if { $stepped == 0 } {
     break

@@ -113,12 +113,16 @@ Layouts of release 1.2, each from a whole run on a clean clone:
 |---|---|---|---|
 | 411645a | the four of 3eee7b6 | SIGNOFF PASS at both levels (`--release` not run); the clock check fails, `core_clk` skew 132.1 ps slow against 100 ps | runs/make_signoff_12.rst |
 | 9c6783a | all five | channel SIGNOFF PASS; the top's flow reached GDS and its sign-off ended at 21 checks passed, with no verdict; flat timing passes; the clock check fails, `core_clk` skew 141.4 ps slow | runs/make_signoff_13.rst |
+| 4a090ea | all five | channel SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL on slack (hold -24.1 ps fast, setup -19.3 ps slow); the clock check fails, `core_clk` skew 122.6 ps slow | runs/make_signoff_14.rst |
 
-The run of 411645a is the last whole run that finished; none of the release 1.2
-layouts is signed off. At 4a090ea the top's ECO stage also moves clock gates
-that stand far from their registers one level up the `core_clk` tree, since
-every top register of the run of 9c6783a after 515 ps was behind such a gate;
-no whole run of 4a090ea has a record yet.
+The run of 4a090ea is the last whole run that finished; none of the release
+1.2 layouts is signed off. Its ECO stage moved clock gates onto a net
+higher up, which the router then carried to them, and the whole branch below
+that net came later. The ECO stage now feeds each late gate from a tap of its
+own beside the driver of a net higher up, and reads the extraction again
+after every change of pins, since the session drops the extracted network of
+a net whose pins change (runs/top_eco_4.rst). No whole run of that stage has
+a record yet.
 
 Open:
 
