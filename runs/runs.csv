@@ -226,3 +226,4 @@ top_eco_3,ultx_top,ECO stage with the core_clk tree sized on the routed top of 4
 make_signoff_13,both,make signoff at 9c6783a (strobe mend and three skew steps): chan SIGNOFF PASS (28); top stopped after 21 checks; flat timing passes; clocks fail core_clk skew 141.4 ps slow (limit 100),0.0195,0,0.0021,,,,,,make_signoff_13.rst
 make_signoff_14,both,make signoff at 4a090ea (gates one level up in the ECO): chan SIGNOFF PASS (28; 29 with --release); top SIGNOFF FAIL slack (hold -24.1 ps fast); flat timing fails; core_clk skew 122.6 ps slow,-0.0193,-0.0756,-0.0241,,0,5940.1,,36391,make_signoff_14.rst
 top_eco_4,ultx_top,ECO stage trials with a tap for each late clock gate on the build of make_signoff_14 (trial 1: core_clk skew 103.2 ps slow; flat setup -6.8 ps at one endpoint),-0.0068,-0.0068,0.0033,,,,,,top_eco_4.rst
+make_signoff_15,both,make signoff at da23b96 on a copy of the build of make_signoff_14 (ECO and final rebuilt): chan SIGNOFF PASS (28); top SIGNOFF FAIL drc M7.W.3 2 markers and levels (race; passes with --only); flat timing passes; core_clk skew 106.4 ps slow,0.0037,0,0.0033,,2,5940.1,,36391,make_signoff_15.rst

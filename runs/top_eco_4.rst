@@ -49,4 +49,32 @@ change of pins loses the network of the net it touches.
 Trial 2: taps, with the extraction read again after every change of pins
 -----------------------------------------------------------------------
 
-Not finished at the time of this record.
+``eco_clock.tcl`` as at da23b96, from 05:33. The session tapped the same gate
+and, on the extraction read again, saw the top's registers at 463.7 to
+547.3 ps after the tap and 455.2 to 536.6 ps after the sizing passes: the
+other late gates (``g_antenna[0].u_buffer/_592_``, ``g_antenna[1].u_grid_reader/_842_``)
+were tried and not tapped, since a tap beside ``core_clk_tree_1`` skips two
+stages and brings their registers too early. The routed result:
+
+.. code-block:: text
+
+   core_clk at the slow corner
+     level       leaves  earliest    latest
+     top           4140     402.6     526.3
+     u_chan1       5579     404.8     510.5
+   FAIL core_clk skew slow: 106.4 ps, u_grid_writer/g_antenna[0].u_buffer/entry_index[1][1]$_DFFE_PP_/CLK late against u_chan1/u_ifft/g_pair[3].u_first/g_line.u_line/cells[1][50]$_DFFE_PP_/CLK early, limit 100 ps
+   PASS core_clk skew fast: 79.6 ps, limit 100 ps
+   PASS setup func slow: WNS 3.7 ps;  PASS hold func slow: WNS 13.6 ps
+   PASS setup func fast: WNS 11.1 ps; PASS hold func fast: WNS 3.3 ps
+   PASS hold shift slow: WNS 33.0 ps; PASS hold shift fast: WNS 4.3 ps
+
+Flat timing passes. The session's latest register, 536.6 ps, came out at
+526.3 ps: a net that a gate leaves keeps the wire to the gate's old pin in
+the extraction read again, so the session now errs late. Only 39 of the
+top's registers are later than 512 ps: 13 behind ``branch_45_middle_0``
+(gate ``g_antenna[0].u_buffer/_592_``, 525.0 to 526.3 ps) and 26 behind
+``branch_68_middle_0`` (516.7 to 521.5 ps). From the channels' earliest
+leaf (404.8 ps) and the common path, the top's latest may be about 520 ps,
+so the 13 registers of ``_592_`` need about 6 ps more. A tap that skips one
+stage (beside ``core_clk_tree_1_1``, 80 um from the gate, out of the step's
+reach) or a tap with a delay cell would serve them; neither was tried.

@@ -107,28 +107,34 @@ second bench that fail on the earlier RTL:
 The records are runs/rtl_mend_1.rst and runs/bench_strobe_skip_1.rst. All
 seven runs are in the second bench of both sign-off configurations.
 
-Layouts of release 1.2, each from a whole run on a clean clone:
+Layouts of release 1.2, each from a whole run (the last on a copy of the one before):
 
 | commit | mends carried | result | record |
 |---|---|---|---|
 | 411645a | the four of 3eee7b6 | SIGNOFF PASS at both levels (`--release` not run); the clock check fails, `core_clk` skew 132.1 ps slow against 100 ps | runs/make_signoff_12.rst |
 | 9c6783a | all five | channel SIGNOFF PASS; the top's flow reached GDS and its sign-off ended at 21 checks passed, with no verdict; flat timing passes; the clock check fails, `core_clk` skew 141.4 ps slow | runs/make_signoff_13.rst |
 | 4a090ea | all five | channel SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL on slack (hold -24.1 ps fast, setup -19.3 ps slow); the clock check fails, `core_clk` skew 122.6 ps slow | runs/make_signoff_14.rst |
+| da23b96 | all five | `make signoff` on a copy of that build, the top's ECO and final stages rebuilt: channel SIGNOFF PASS; top SIGNOFF FAIL on drc (two M7.W.3 markers on the `smp_clk` trunk) and levels (the channel's run had not finished; `--only levels` passes after it); flat timing passes (setup +3.7 ps slow); the clock check fails, `core_clk` skew 106.4 ps slow, 79.6 ps fast | runs/make_signoff_15.rst |
 
-The run of 4a090ea is the last whole run that finished; none of the release
-1.2 layouts is signed off. Its ECO stage moved clock gates onto a net
-higher up, which the router then carried to them, and the whole branch below
-that net came later. The ECO stage now feeds each late gate from a tap of its
-own beside the driver of a net higher up, and reads the extraction again
-after every change of pins, since the session drops the extracted network of
-a net whose pins change (runs/top_eco_4.rst). No whole run of that stage has
-a record yet.
+None of the release 1.2 layouts is signed off. The layout of da23b96 is the
+nearest: flat timing, lanes, shift exceptions, the model check, SLVT,
+floorplan targets and spares pass, and its `core_clk` skew misses the
+specification's 100 ps by 6.4 ps at the slow corner, on 13 registers behind
+one clock gate of the first grid buffer. Its ECO stage feeds each late clock
+gate of the top from a tap of its own beside the driver of a net higher up,
+and reads the extraction again after every change of pins, since the session
+drops the extracted network of a net whose pins change
+(runs/top_eco_4.rst). Its top stages through detailed route come from the run
+of 4a090ea, with the same inputs; no run of da23b96 from an empty `build/`
+has a record.
 
 Open:
 
-- release 1.2: a whole run that carries all five mends, gives SIGNOFF PASS at
-  both levels, also with `--release`, and passes every project check,
-  `core_clk` skew through the hierarchy above all;
+- release 1.2: a whole run from an empty `build/` that carries all five
+  mends, gives SIGNOFF PASS at both levels, also with `--release`, and passes
+  every project check. In the layout of da23b96, `core_clk` skew through the
+  hierarchy is 106.4 ps at the slow corner against 100 ps, and the top's DRC
+  finds two M7.W.3 markers on the `smp_clk` trunk;
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
   kept, and the edit session times both. Its route on the routed channel of
