@@ -390,7 +390,7 @@ Where accesses meet
    * - strobe and ``smp_clk`` reset
      - not accepted while the top's or a channel's ``smp_clk`` logic is in reset,
        nor afterwards while ``STATUS.smp_reset`` is set. An early or empty strobe
-       whose edge ``E + 1`` comes less than two ``core_clk`` cycles before
+       whose edge ``E + 1`` comes less than three ``core_clk`` cycles before
        ``smp_rst_n`` falls may or may not be counted.
    * - ``STATUS`` write and ``smp_clk`` reset
      - the write clears bits 0 to 4 as written and never bit 5, which the reset
