@@ -201,15 +201,19 @@ top-orfs:
 
 # sign-off of both levels from the sources: the flow to GDS, the channel's
 # views, then the sign-off command and the project's own checks. The channel's
-# sign-off run goes on beside the top's flow, and the top's beside the checks.
-# Every step runs, and the target fails at the end if any of them failed.
+# sign-off run goes on beside the top's flow, and the top's beside the checks,
+# once the channel's has ended, since the top's check of levels reads the
+# channel's run of the same GDS. Every step runs, and the target fails at the
+# end if any of them failed. SIGNOFF_RUN_FLAGS=--release makes both runs
+# release runs.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_RUN_JOBS ?= $(FLOW_CORES)
+SIGNOFF_RUN_FLAGS ?=
 # the top's run, whose DRC takes most of it, has the machine to itself but for
 # the checks
 TOP_SIGNOFF_RUN_JOBS ?= $(SIGNOFF_RUN_JOBS)
-signoff_level = { $(SIGNOFF) run signoff/$(1).toml -j $(2) --record --out $(SIGNOFF_OUT)/$(1) \
-  > $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).status; }
+signoff_level = { $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_RUN_FLAGS) --record \
+  --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).status; }
 
 signoff:
 	mkdir -p $(SIGNOFF_OUT)
@@ -218,7 +222,8 @@ signoff:
 	status=0; \
 	$(call signoff_level,ultx_chan,$(SIGNOFF_RUN_JOBS)) & \
 	if $(MAKE) --no-print-directory top-final; then \
-	  $(call signoff_level,ultx_top,$(TOP_SIGNOFF_RUN_JOBS)) & \
+	  { until [ -f $(SIGNOFF_OUT)/ultx_chan.status ]; do sleep 10; done; \
+	    $(call signoff_level,ultx_top,$(TOP_SIGNOFF_RUN_JOBS)); } & \
 	  for check in checks scan-shift xcheck; do \
 	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
 	    echo "$$check: $$(tail -1 $(SIGNOFF_OUT)/$$check.log)"; \

@@ -180,12 +180,12 @@ export ULTX_PARTITION_LATENCY ?= $(ULTX_CHAN)/ultx_chan_slow_latency.tcl
 # tree_top_14's placement)
 export ULTX_TRUNK_CELL        = BUFx12f$(L)
 export ULTX_TRUNK_SPACING     = 150
-# twice the width and spacing of M7, and twice the spacing of M5 and M6. A
-# double-width M5 wire left rectangle-only violations at its vias that
-# detailed routing could not mend (top_route_4), and a double-width M6 jog
-# across the layer's direction broke M6.W.3, which allows no even multiple of
-# the minimum width there (make_signoff_6).
-export ULTX_TRUNK_NDR_WIDTH   = M5 0.024 M6 0.032 M7 0.064
+# minimum width and twice the spacing on M5 to M7. A double-width M5 wire
+# left rectangle-only violations at its vias that detailed routing could not
+# mend (top_route_4), and a double-width jog across the layer's direction
+# broke M6.W.3 and M7.W.3, which allow no even multiple of the minimum width
+# there (make_signoff_6 on M6, make_signoff_15 on M7).
+export ULTX_TRUNK_NDR_WIDTH   = M5 0.024 M6 0.032 M7 0.032
 export ULTX_TRUNK_NDR_SPACING = M5 0.048 M6 0.064 M7 0.064
 export ULTX_LEVEL_CLOCKS      = core_clk
 # The top's registers are aimed this much after the channels' registers, in
