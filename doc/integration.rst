@@ -828,10 +828,11 @@ through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
 once after the top's detailed route and before its final stage. The stage
 first sizes the cells of the top's own ``core_clk`` tree on the extracted
 wires: a late clock gate whose registers stand far from it is fed by a new
-buffer, a tap, beside the driver of a net higher in the tree within 60 um of
-the gate, through buffers only, where that brings the registers below nearer
-the aim (the extraction is read again after each change of pins; the tap's
-own wire is not in the session's figures); the root
+buffer, a tap, beside the driver of a net higher in the tree within 110 um
+of the gate, through buffers only, where that brings the registers below
+nearer the aim (the extraction is read again after each change of pins, with
+each tap's own wire added as a single resistor and capacitance over the pins'
+Manhattan distance at M5's figures, ``flow/common/eco_spef.tcl``); the root
 and its delay stage bring the mean of the top's registers to
 the channels' pins plus the latency of their view plus 9 ps, and each cell
 below, from the root down, is stepped where that centres the registers behind

@@ -71,29 +71,22 @@ proc size_report { label pins aim } {
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [mean $arrivals] $aim]
 }
-# The session loses the extracted network of a net whose pins change, and
-# then times it without wire: four gates moved to another net made the
-# registers below their old net look 23 ps earlier than they were routed
-# (make_signoff_14). The extraction is read again after every change of
-# pins, which restores every net whose route stays; a new net stays without
-# wire until the reroute.
-proc reannotate { } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::spef
-  }
-}
+source [file join [file dirname [info script]] eco_spef.tcl]
 size_report "$clock before" $sinks $aim
 
 # late gates on a tap of their own
 # A clock gate that stands far from its registers drives them through long
 # wires, which no size of the cells above or below it shortens. Such a gate
 # is taken off its driver and fed by a new buffer, a tap, beside the driver
-# of a net higher in the tree that stands within 60 um of the gate, so that
-# its registers skip the tree stages between. Every cell skipped is a
-# buffer, so the gate keeps its clock's sense and no gate is bypassed. The
+# of a net higher in the tree that stands within the reach below of the
+# gate, so that its registers skip the tree stages between. With a reach of
+# 60 um, the 13 latest registers of make_signoff_15 had only a tap that
+# skips two stages, and came too early on it; 110 um also reaches a tap that
+# skips one. Every cell skipped is a buffer, so the gate keeps its clock's
+# sense and no gate is bypassed. The
 # tap's input pin lies beside that net's driver and adds next to no wire to
 # the net, so the other registers stay where they are; the tap's own wire to
-# the gate is drawn by the reroute, so its delay is not in these figures.
+# the gate is drawn by the reroute, and is timed here on the estimate above.
 # Latest registers first, each late gate keeps the tap net and size that
 # bring the registers below that net's driver nearer the aim by more than
 # 0.5 ps and leave no load on the tapped net over the tree step's slew
@@ -109,6 +102,7 @@ proc distance_um { a b } {
 proc is_plain_buffer { inst } {
   return [string match BUF* [[$inst getMaster] getName]]
 }
+set tap_reach 110
 set gate_latest {}
 foreach cell [dict keys $below] {
   if { [is_clock_gate $cell] } {
@@ -136,7 +130,7 @@ foreach {gate latest} [lsort -real -decreasing -stride 2 -index 1 $gate_latest] 
     if { $up == "NULL" || ![is_plain_buffer $up] } {
       break
     }
-    if { [distance_um $gate $up] <= 60 } {
+    if { [distance_um $gate $up] <= $tap_reach } {
       lappend candidates [list $net $up]
     }
     if { $up == $root } {
@@ -150,18 +144,21 @@ foreach {gate latest} [lsort -real -decreasing -stride 2 -index 1 $gate_latest] 
   incr tried
   set best {}
   set taps {}
+  # each candidate judged against the tree as it stands
+  set judged {}
   foreach candidate $candidates {
     lassign $candidate net up
     set pins [expr {[dict exists $below $up] ? [dict get $below $up] : $sinks}]
-    $clk disconnect
-    $clk connect $lower
-    reannotate
     set loads [concat [pin_loads $net] [list [pin_name $clk]]]
-    set slew_limit [expr {max($::env(ULTX_BALANCE_SLEW), [worst_slew $loads]) + 1}]
-    set before_error [spread_error $pins $aim]
+    lappend judged [list $net $up $pins [expr {max($::env(ULTX_BALANCE_SLEW), [worst_slew $loads]) + 1}] \
+                      [spread_error $pins $aim]]
+  }
+  foreach candidate $judged {
+    lassign $candidate net up pins slew_limit before_error
     lassign [inst_center $up] x y
     set tap [clock_buffer [lindex $::env(ULTX_BALANCE_MIDDLE_CELLS) 0] ${clock}_eco_tap_${tapped}_[llength $taps] $x $y $net]
     lappend taps $tap
+    dict set ::eco_taps [$tap getName] 1
     set tap_net [[output_iterm $tap] getNet]
     $clk disconnect
     $clk connect $tap_net
@@ -189,6 +186,7 @@ foreach {gate latest} [lsort -real -decreasing -stride 2 -index 1 $gate_latest] 
   foreach unused $taps {
     if { $best == {} || $unused != [lindex $best 1] } {
       set unused_net [[output_iterm $unused] getNet]
+      dict unset ::eco_taps [$unused getName]
       odb::dbInst_destroy $unused
       odb::dbNet_destroy $unused_net
     }
