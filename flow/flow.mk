@@ -204,15 +204,14 @@ top-orfs:
 # sign-off run goes on beside the top's flow, and the top's beside the checks,
 # once the channel's has ended, since the top's check of levels reads the
 # channel's run of the same GDS. Every step runs, and the target fails at the
-# end if any of them failed. SIGNOFF_RUN_FLAGS=--release makes both runs
-# release runs.
+# end if any of them failed. The runs write the record, so release runs
+# (signoff run --release) come after, each in a run of its own.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_RUN_JOBS ?= $(FLOW_CORES)
-SIGNOFF_RUN_FLAGS ?=
 # the top's run, whose DRC takes most of it, has the machine to itself but for
 # the checks
 TOP_SIGNOFF_RUN_JOBS ?= $(SIGNOFF_RUN_JOBS)
-signoff_level = { $(SIGNOFF) run signoff/$(1).toml -j $(2) $(SIGNOFF_RUN_FLAGS) --record \
+signoff_level = { $(SIGNOFF) run signoff/$(1).toml -j $(2) --record \
   --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).status; }
 
 signoff:

@@ -44,8 +44,11 @@ if { ![regexp -line {^\*C_UNIT +([0-9.]+) +(PF|FF)$} $spef_text -> c_scale c_uni
 set tap_ohm_per_um 19.3
 set tap_ff_per_um 0.172
 set ::eco_taps {}
+# names are matched without their escapes, which the database's names
+# carry too (g_antenna\[0\])
 proc spef_name { name } {
   global spef_index
+  set name [string map {\\ {}} $name]
   if { ![dict exists $spef_index $name] } {
     utl::error FLW 960 "$name is not in the extraction's name map"
   }

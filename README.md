@@ -204,7 +204,7 @@ layers), and the spare cell check of the placed channel with its selftest. It to
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from the sources to GDS, with the top's ECO stage, and the channel's views, `signoff run` on the channel beside the top's flow and on the top, once the channel's run has ended, beside `make checks`, `make scan-shift` and `make xcheck`; fails at the end if any failed. `SIGNOFF_RUN_JOBS` and `TOP_SIGNOFF_RUN_JOBS` set each run's jobs, and `SIGNOFF_RUN_FLAGS=--release` makes both runs release runs |
+| `make signoff` | both levels from the sources to GDS, with the top's ECO stage, and the channel's views, `signoff run` on the channel beside the top's flow and on the top, once the channel's run has ended, beside `make checks`, `make scan-shift` and `make xcheck`; fails at the end if any failed. `SIGNOFF_RUN_JOBS` and `TOP_SIGNOFF_RUN_JOBS` set each run's jobs; release runs (`signoff run --release`) come after, since these write the record |
 | `make chan-cts`, `chan-grt`, `chan-route`, `chan-final` | the channel through clock tree, global route, detailed route, or to GDS |
 | `make top-eco` | the ECO stage on the routed top: sizing for slew and setup on the extracted wires, then every wire routed again in a session of its own (in `make signoff`) |
 | `make chan-orfs TARGET=do-ultx-eco` | the same stage on the routed channel, which needs none and does not run it |
