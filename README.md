@@ -107,7 +107,7 @@ second bench that fail on the earlier RTL:
 The records are runs/rtl_mend_1.rst and runs/bench_strobe_skip_1.rst. All
 seven runs are in the second bench of both sign-off configurations.
 
-Layouts of release 1.2, each from a whole run (the last on a copy of the one before):
+Layouts of release 1.2, each from a whole run (that of da23b96 on a copy of the one before):
 
 | commit | mends carried | result | record |
 |---|---|---|---|
@@ -115,26 +115,33 @@ Layouts of release 1.2, each from a whole run (the last on a copy of the one bef
 | 9c6783a | all five | channel SIGNOFF PASS; the top's flow reached GDS and its sign-off ended at 21 checks passed, with no verdict; flat timing passes; the clock check fails, `core_clk` skew 141.4 ps slow | runs/make_signoff_13.rst |
 | 4a090ea | all five | channel SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL on slack (hold -24.1 ps fast, setup -19.3 ps slow); the clock check fails, `core_clk` skew 122.6 ps slow | runs/make_signoff_14.rst |
 | da23b96 | all five | `make signoff` on a copy of that build, the top's ECO and final stages rebuilt: channel SIGNOFF PASS; top SIGNOFF FAIL on drc (two M7.W.3 markers on the `smp_clk` trunk) and levels (the channel's run had not finished; `--only levels` passes after it); flat timing passes (setup +3.7 ps slow); the clock check fails, `core_clk` skew 106.4 ps slow, 79.6 ps fast | runs/make_signoff_15.rst |
+| c9bc611 | all five | from an empty `build/` (stages through the top's route at e9f76db, with the same inputs): channel SIGNOFF PASS (28); the top's run fails slack (setup -9.3 ps slow, hold -1.3 ps fast) and had not reached its verdict or its DRC when recorded; flat timing fails the same; the clock check fails, `core_clk` skew 129.5 ps slow (92.9 ps fast), on the top's earliest registers at 371.4 ps | runs/make_signoff_16.rst |
 
 None of the release 1.2 layouts is signed off. The layout of da23b96 is the
 nearest: flat timing, lanes, shift exceptions, the model check, SLVT,
 floorplan targets and spares pass, and its `core_clk` skew misses the
 specification's 100 ps by 6.4 ps at the slow corner, on 13 registers behind
-one clock gate of the first grid buffer. Its ECO stage feeds each late clock
-gate of the top from a tap of its own beside the driver of a net higher up,
-and reads the extraction again after every change of pins, since the session
-drops the extracted network of a net whose pins change
-(runs/top_eco_4.rst). Its top stages through detailed route come from the run
-of 4a090ea, with the same inputs; no run of da23b96 from an empty `build/`
-has a record.
+one clock gate of the first grid buffer; its top stages through detailed
+route come from the run of 4a090ea, with the same inputs. The layout of
+c9bc611, from an empty `build/`, has the trunks' rule (`ultx_trunk`) at M7's
+minimum width, and its ECO stage feeds each late clock gate of the top from a
+tap of its own within 110 um, timing the tap's wire in the session
+(doc/integration.rst). Its late end is met (504.7 ps), but the session read
+the registers behind a tap that skips two stages at least 67 ps late, so they
+came out the earliest of the top and broke skew, setup and hold
+(runs/make_signoff_16.rst).
 
 Open:
 
 - release 1.2: a whole run from an empty `build/` that carries all five
   mends, gives SIGNOFF PASS at both levels, also with `--release`, and passes
-  every project check. In the layout of da23b96, `core_clk` skew through the
-  hierarchy is 106.4 ps at the slow corner against 100 ps, and the top's DRC
-  finds two M7.W.3 markers on the `smp_clk` trunk;
+  every project check. In the layout of c9bc611, `core_clk` skew through the
+  hierarchy is 129.5 ps at the slow corner against 100 ps and flat timing
+  misses setup by 9.3 ps and hold by 1.3 ps, all at the top's registers
+  behind the tapped gate `g_antenna[0].u_buffer/_592_`; the ECO session's
+  timing of a tap that skips two stages is to be found and mended first. The
+  top's DRC of that layout had not ended when it was recorded, so the M7.W.3
+  mend (e9f76db) is not yet shown;
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
   kept, and the edit session times both. Its route on the routed channel of
