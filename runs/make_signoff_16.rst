@@ -42,8 +42,8 @@ Sign-off
 --------
 
 The channel: ``SIGNOFF PASS ultx_chan: 28 passed`` (21:07). Its
-``--release`` run was still going when this record was written; it has no
-verdict here.
+``--release`` run (``-j 4``, from 21:07) was stopped at 21:36, before its
+end, to leave the machine to the top's run; it has no verdict.
 
 The top's run started at 21:07, once the channel's had ended. At 21:34 it
 had failed ``slack`` and passed every other check it had reached (lock,
@@ -100,4 +100,5 @@ Not run
 -------
 
 ``make handoff`` and ``make flow-images`` had not run when this record was
-written, nor had the top's ``--release`` run.
+written, nor had the top's ``--release`` run; the channel's ``--release`` run
+was stopped (above).
