@@ -844,7 +844,15 @@ hold at the top, but puts one delay cell (``BUFx2_ASAP7_75t_R``) ahead of
 ``u_frontend/u_gearbox/push``, where flat timing found shift-mode hold 0.8 ps
 short (runs/top_eco_2.rst). It legalizes only the changed cells and routes
 every signal wire again from its guide in a session of its own
-(runs/top_eco_1.rst).
+(runs/top_eco_1.rst). On the rerouted wires, extracted as the final stage
+extracts them, it then swaps cells between the LVT and RVT versions of one
+cell, which differ only in the threshold implant, so that no wire changes
+(``flow/common/eco_vt.tcl``): each cell of the top's ``core_clk`` tree from
+the root down, where that brings the registers behind it nearer the same
+aim with no clock pin over 45 ps of slew; then, worst first, RVT to LVT on
+the paths with less than 5 ps of setup slack and LVT to RVT on those with
+less than 2 ps of hold slack, where no path through the cell falls below the
+other check's margin, or further below it.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

@@ -12,65 +12,11 @@ source [file join [file dirname [info script]] cts_procs.tcl]
 set clock $::env(ULTX_ECO_CLOCK)
 set root [$block findInst ${clock}_tree]
 
-# the aim, from the partitions' pins and their views
-source $::env(ULTX_PARTITION_LATENCY)
-set pins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == $::env(ULTX_PARTITION_MASTER) } {
-    lappend pins [$inst getName]/$clock
-  }
-}
-set aim [expr {[mean [timed_arrivals $pins]] + [dict get $partition_latency $clock] + \
-                 $::env(ULTX_ECO_CLOCK_ALLOWANCE)}]
-
-# the top's registers, and for each tree cell the registers below it and
-# its depth under the root
-proc tree_below { root } {
-  set below {}
-  set depth {}
-  set sinks {}
-  set queue [list [list $root {}]]
-  while { [llength $queue] } {
-    set queue [lassign $queue record]
-    lassign $record cell path
-    set path [concat $path [list $cell]]
-    foreach iterm [[[output_iterm $cell] getNet] getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set load [$iterm getInst]
-      if { [is_clock_buffer $load] && $iterm == [clock_input $load] } {
-        lappend queue [list $load $path]
-        continue
-      }
-      set name [pin_name $iterm]
-      if { [late_arrival $name] == "" } {
-        continue
-      }
-      lappend sinks $name
-      set level 0
-      foreach above [lrange $path 1 end] {
-        incr level
-        dict lappend below $above $name
-        dict set depth $above $level
-      }
-    }
-  }
-  return [list $sinks $below $depth]
-}
+# the aim, the top's registers, and for each tree cell the registers below
+# it and its depth under the root (eco_tree.tcl)
+source [file join [file dirname [info script]] eco_tree.tcl]
+set aim [clock_aim $clock]
 lassign [tree_below $root] sinks below depth
-
-# distance of the registers' earliest and latest arrival from the aim
-proc spread_error { pins aim } {
-  set arrivals [timed_arrivals $pins]
-  return [expr {max(abs([tcl::mathfunc::max {*}$arrivals] - $aim), abs([tcl::mathfunc::min {*}$arrivals] - $aim))}]
-}
-proc size_report { label pins aim } {
-  set arrivals [timed_arrivals $pins]
-  utl::info FLW 956 [format "%s: %d registers at %.1f to %.1f ps, mean %.1f, against %.1f" $label \
-    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    [mean $arrivals] $aim]
-}
 source [file join [file dirname [info script]] eco_spef.tcl]
 size_report "$clock before" $sinks $aim
 
@@ -91,9 +37,6 @@ size_report "$clock before" $sinks $aim
 # bring the registers below that net's driver nearer the aim by more than
 # 0.5 ps and leave no load on the tapped net over the tree step's slew
 # limit, or over the slew those loads had before.
-proc pin_loads { net } {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [pin_name $iterm] : [continue]}}]
-}
 proc distance_um { a b } {
   lassign [inst_center $a] ax ay
   lassign [inst_center $b] bx by

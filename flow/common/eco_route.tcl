@@ -14,3 +14,6 @@ source [file join [file dirname [info script]] eco_timing.tcl]
 set changes [open $::env(REPORTS_DIR)/5_4_eco_changes.txt a]
 record_slack $changes after
 close $changes
+
+# threshold-voltage swaps on the rerouted wires, which keep every route
+source [file join [file dirname [info script]] eco_vt.tcl]

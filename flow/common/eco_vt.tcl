@@ -1,0 +1,186 @@
+# threshold-voltage swaps on the rerouted database (sourced at the end of
+# eco_route.tcl, with its wires extracted by eco_timing.tcl)
+# The ECO session times the wires routed before it, and the reroute that
+# follows it moves the clock: in make_signoff_16 the registers behind a
+# gate that the session had put on a tap came out 67 ps before what the
+# session read, and the sign-off's only setup and hold misses were theirs.
+# Here the rerouted wires are timed as the final stage times them, and cells
+# are swapped between the LVT and RVT versions of one cell, which share
+# outline, pins and obstructions but for the threshold implant, so that no
+# wire changes: first the top's core_clk tree, each cell from the root down,
+# where the swap brings the registers below it nearer the ECO session's aim;
+# then cells on the data paths short of setup (RVT to LVT) or of hold (LVT to
+# RVT), where the other check keeps its margin through the cell.
+source [file join [file dirname [info script]] cts_procs.tcl]
+source [file join [file dirname [info script]] eco_tree.tcl]
+set block [ord::get_db_block]
+set vt_log [open $::env(REPORTS_DIR)/5_4_eco_changes.txt a]
+# Margins on the final stage's own extraction, which the sign-off's agreed
+# with to 0.1 ps in make_signoff_16 (-9.3 and -1.3 ps in both).
+set vt_setup_margin 5
+set vt_hold_margin 2
+
+proc vt_flavour { inst } {
+  if { [regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour] } {
+    return $flavour
+  }
+  return ""
+}
+# the same cell in another flavour, where the session has its timing views
+proc vt_twin { inst flavour } {
+  set name [[$inst getMaster] getName]
+  if { [vt_flavour $inst] in {"" $flavour} } {
+    return ""
+  }
+  regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$flavour" twin
+  if { [[ord::get_db] findMaster $twin] == "NULL" || [llength [get_lib_cells -quiet */$twin]] == 0 } {
+    return ""
+  }
+  return $twin
+}
+proc vt_swap { inst master } {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}
+proc output_pins { inst } {
+  return [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [pin_name $iterm] : [continue]}}]
+}
+# worst slack through a cell's outputs, setup (max) or hold (min), in ps
+proc cell_slack { inst kind } {
+  set worst inf
+  foreach name [output_pins $inst] {
+    set slack [get_property [get_pins $name] slack_$kind]
+    if { $slack ne "" && abs($slack) < 1e6 } {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+# an endpoint's slack by name, a register's pin or a port
+proc point_slack { name kind } {
+  set object [get_pins -quiet $name]
+  if { [llength $object] == 0 } {
+    set object [get_ports $name]
+  }
+  return [get_property $object slack_$kind]
+}
+
+# core_clk tree
+set vt_clock_swaps 0
+if { [info exists ::env(ULTX_ECO_CLOCK)] } {
+  set clock $::env(ULTX_ECO_CLOCK)
+  set root [$block findInst ${clock}_tree]
+  set aim [clock_aim $clock]
+  lassign [tree_below $root] sinks below depth
+  size_report "$clock rerouted" $sinks $aim
+  set cells [lsort -command {apply {{a b} {expr {[dict get $::depth $a] - [dict get $::depth $b]}}}} \
+    [dict keys $below]]
+  for { set pass 0 } { $pass < $::env(ULTX_ECO_CLOCK_PASSES) } { incr pass } {
+    set stepped 0
+    foreach cell $cells {
+      if { [$cell isDoNotTouch] || [vt_flavour $cell] == "" } {
+        continue
+      }
+      set pins [dict get $below $cell]
+      set loads [pin_loads [[output_iterm $cell] getNet]]
+      set current [[$cell getMaster] getName]
+      set best [list [spread_error $pins $aim] $current]
+      foreach flavour {L R} {
+        set twin [vt_twin $cell $flavour]
+        if { $twin == "" } {
+          continue
+        }
+        vt_swap $cell $twin
+        set error [spread_error $pins $aim]
+        if { $error < [lindex $best 0] - 0.5 && [worst_slew $loads] <= $::env(ULTX_BALANCE_SLEW) } {
+          set best [list $error $twin]
+        }
+        vt_swap $cell $current
+      }
+      if { [lindex $best 1] != $current } {
+        vt_swap $cell [lindex $best 1]
+        puts $vt_log "vt      [$cell getName] $current -> [lindex $best 1]"
+        incr stepped
+      }
+    }
+    incr vt_clock_swaps $stepped
+    size_report "$clock threshold pass $pass, $stepped cells swapped" $sinks $aim
+    if { $stepped == 0 } {
+      break
+    }
+  }
+}
+
+# the cells of a path's data part, from its start to the cell before its
+# endpoint's
+proc path_cells { path_end } {
+  set cells {}
+  set pins [lmap point [get_property $path_end points] {get_property $point pin}]
+  foreach pin [lrange $pins 0 end-1] {
+    set name [get_full_name $pin]
+    set inst [[ord::get_db_block] findInst [file dirname $name]]
+    if { $inst != "NULL" && [lsearch -exact $cells $inst] < 0 } {
+      lappend cells $inst
+    }
+  }
+  set last [[ord::get_db_block] findInst [file dirname [get_full_name [lindex $pins end]]]]
+  return [lsearch -all -inline -not -exact $cells $last]
+}
+
+# setup: RVT to LVT on the paths short of the margin, worst first, while
+# no path through the cell falls short of hold (or further short)
+# hold: LVT to RVT likewise, against setup
+proc vt_repair { kind } {
+  global vt_setup_margin vt_hold_margin vt_log
+  if { $kind == "max" } {
+    lassign [list $vt_setup_margin L min $vt_hold_margin setup] margin flavour other other_margin label
+  } else {
+    lassign [list $vt_hold_margin R max $vt_setup_margin hold] margin flavour other other_margin label
+  }
+  set swaps 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    # the paths are read whole first, since a swap leaves them stale
+    set ends [lmap path_end [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 1000 \
+                               -endpoint_path_count 1 -sort_by_slack] {
+      list [get_full_name [get_property $path_end endpoint]] [path_cells $path_end]
+    }]
+    set stepped 0
+    foreach end $ends {
+      lassign $end endpoint cells
+      foreach inst $cells {
+        if { [$inst isDoNotTouch] } {
+          continue
+        }
+        set twin [vt_twin $inst $flavour]
+        if { $twin == "" } {
+          continue
+        }
+        set end_before [point_slack $endpoint $kind]
+        set other_before [cell_slack $inst $other]
+        set current [[$inst getMaster] getName]
+        vt_swap $inst $twin
+        set end_after [point_slack $endpoint $kind]
+        if { $end_after > $end_before && [cell_slack $inst $other] >= min($other_margin, $other_before) } {
+          puts $vt_log "vt      [$inst getName] $current -> $twin ($label, $endpoint)"
+          incr stepped
+          if { $end_after >= $margin } {
+            break
+          }
+        } else {
+          vt_swap $inst $current
+        }
+      }
+    }
+    utl::info FLW 962 "$label round $round: [llength $ends] endpoints below $margin ps, $stepped cells swapped"
+    incr swaps $stepped
+    if { $stepped == 0 } {
+      break
+    }
+  }
+  return $swaps
+}
+set vt_setup_swaps [vt_repair max]
+set vt_hold_swaps [vt_repair min]
+utl::info FLW 963 "$vt_clock_swaps clock cells, $vt_setup_swaps setup and $vt_hold_swaps hold cells swapped"
+record_slack $vt_log "after threshold swaps"
+close $vt_log
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
