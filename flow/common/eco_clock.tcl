@@ -205,3 +205,4 @@ for { set pass 0 } { $pass < $::env(ULTX_ECO_CLOCK_PASSES) } { incr pass } {
     break
   }
 }
+arrival_dump $::env(REPORTS_DIR)/5_4_eco_clock_session.txt $sinks

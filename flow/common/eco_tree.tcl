@@ -67,3 +67,13 @@ proc size_report { label pins aim } {
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
     [mean $arrivals] $aim]
 }
+
+# each register's late arrival at the slow corner, one line a register, so
+# that the session's reading can be set against the rerouted one
+proc arrival_dump { path pins } {
+  set out [open $path w]
+  foreach pin $pins {
+    puts $out "$pin [late_arrival $pin]"
+  }
+  close $out
+}

@@ -1,16 +1,15 @@
 # threshold-voltage swaps on the rerouted database (sourced at the end of
 # eco_route.tcl, with its wires extracted by eco_timing.tcl)
 # The ECO session times the wires routed before it, and the reroute that
-# follows it moves the clock: in make_signoff_16 the registers behind a
-# gate that the session had put on a tap came out 67 ps before what the
-# session read, and the sign-off's only setup and hold misses were theirs.
-# Here the rerouted wires are timed as the final stage times them, and cells
-# are swapped between the LVT and RVT versions of one cell, which share
-# outline, pins and obstructions but for the threshold implant, so that no
-# wire changes: first the top's core_clk tree, each cell from the root down,
-# where the swap brings the registers below it nearer the ECO session's aim;
-# then cells on the data paths short of setup (RVT to LVT) or of hold (LVT to
-# RVT), where the other check keeps its margin through the cell.
+# follows it moves the clock (the registers behind one tapped gate by 67 ps
+# in make_signoff_16). Here the rerouted wires are timed as the final stage
+# times them, and cells are swapped between the LVT and RVT versions of one
+# cell, which share outline, pins and obstructions but for the threshold
+# implant, so that no wire changes: first the top's core_clk tree, each cell
+# from the root down, where the swap brings the registers below it nearer
+# the ECO session's aim; then cells on the data paths short of setup (RVT to
+# LVT) or of hold (LVT to RVT), where the other check keeps its margin
+# through the cell.
 source [file join [file dirname [info script]] cts_procs.tcl]
 source [file join [file dirname [info script]] eco_tree.tcl]
 set block [ord::get_db_block]
@@ -72,6 +71,7 @@ if { [info exists ::env(ULTX_ECO_CLOCK)] } {
   set aim [clock_aim $clock]
   lassign [tree_below $root] sinks below depth
   size_report "$clock rerouted" $sinks $aim
+  arrival_dump $::env(REPORTS_DIR)/5_4_eco_clock_rerouted.txt $sinks
   set cells [lsort -command {apply {{a b} {expr {[dict get $::depth $a] - [dict get $::depth $b]}}}} \
     [dict keys $below]]
   for { set pass 0 } { $pass < $::env(ULTX_ECO_CLOCK_PASSES) } { incr pass } {
@@ -108,6 +108,7 @@ if { [info exists ::env(ULTX_ECO_CLOCK)] } {
       break
     }
   }
+  arrival_dump $::env(REPORTS_DIR)/5_4_eco_clock_swapped.txt $sinks
 }
 
 # the cells of a path's data part, from its start to the cell before its
