@@ -849,7 +849,8 @@ extracts them, it then swaps cells between the LVT and RVT versions of one
 cell, which differ only in the threshold implant, so that no wire changes
 (``flow/common/eco_vt.tcl``): each cell of the top's ``core_clk`` tree from
 the root down, where that brings the registers behind it nearer the same
-aim with no clock pin over 45 ps of slew; then, worst first, RVT to LVT on
+aim, within the span of the top's registers before the swaps and with no
+clock pin over 45 ps of slew; then, worst first, RVT to LVT on
 the paths with less than 5 ps of setup slack and LVT to RVT on those with
 less than 2 ps of hold slack, where no path through the cell falls below the
 other check's margin, or further below it.

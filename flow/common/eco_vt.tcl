@@ -7,9 +7,10 @@
 # cell, which share outline, pins and obstructions but for the threshold
 # implant, so that no wire changes: first the top's core_clk tree, each cell
 # from the root down, where the swap brings the registers below it nearer
-# the ECO session's aim; then cells on the data paths short of setup (RVT to
-# LVT) or of hold (LVT to RVT), where the other check keeps its margin
-# through the cell.
+# the ECO session's aim and leaves them within the span of the top's
+# registers before the swaps; then cells on the data paths short of setup
+# (RVT to LVT) or of hold (LVT to RVT), where the other check keeps its
+# margin through the cell.
 source [file join [file dirname [info script]] cts_procs.tcl]
 source [file join [file dirname [info script]] eco_tree.tcl]
 set block [ord::get_db_block]
@@ -72,6 +73,10 @@ if { [info exists ::env(ULTX_ECO_CLOCK)] } {
   lassign [tree_below $root] sinks below depth
   size_report "$clock rerouted" $sinks $aim
   arrival_dump $::env(REPORTS_DIR)/5_4_eco_clock_rerouted.txt $sinks
+  # no swap widens the range that the top's registers span now
+  set arrivals [timed_arrivals $sinks]
+  set floor [expr {min($aim, [tcl::mathfunc::min {*}$arrivals])}]
+  set cap [expr {max($aim, [tcl::mathfunc::max {*}$arrivals])}]
   set cells [lsort -command {apply {{a b} {expr {[dict get $::depth $a] - [dict get $::depth $b]}}}} \
     [dict keys $below]]
   for { set pass 0 } { $pass < $::env(ULTX_ECO_CLOCK_PASSES) } { incr pass } {
@@ -91,7 +96,9 @@ if { [info exists ::env(ULTX_ECO_CLOCK)] } {
         }
         vt_swap $cell $twin
         set error [spread_error $pins $aim]
-        if { $error < [lindex $best 0] - 0.5 && [worst_slew $loads] <= $::env(ULTX_BALANCE_SLEW) } {
+        set arrivals [timed_arrivals $pins]
+        if { $error < [lindex $best 0] - 0.5 && [worst_slew $loads] <= $::env(ULTX_BALANCE_SLEW) &&
+             [tcl::mathfunc::min {*}$arrivals] >= $floor && [tcl::mathfunc::max {*}$arrivals] <= $cap } {
           set best [list $error $twin]
         }
         vt_swap $cell $current
