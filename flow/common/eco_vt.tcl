@@ -178,7 +178,7 @@ proc vt_repair { kind } {
         }
       }
     }
-    utl::info FLW 962 "$label round $round: [llength $ends] endpoints below $margin ps, $stepped cells swapped"
+    utl::info FLW 965 "$label round $round: [llength $ends] endpoints below $margin ps, $stepped cells swapped"
     incr swaps $stepped
     if { $stepped == 0 } {
       break
@@ -188,7 +188,7 @@ proc vt_repair { kind } {
 }
 set vt_setup_swaps [vt_repair max]
 set vt_hold_swaps [vt_repair min]
-utl::info FLW 963 "$vt_clock_swaps clock cells, $vt_setup_swaps setup and $vt_hold_swaps hold cells swapped"
+utl::info FLW 966 "$vt_clock_swaps clock cells, $vt_setup_swaps setup and $vt_hold_swaps hold cells swapped"
 record_slack $vt_log "after threshold swaps"
 close $vt_log
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
