@@ -116,6 +116,7 @@ Layouts of release 1.2, each from a whole run (that of da23b96 on a copy of the 
 | 4a090ea | all five | channel SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL on slack (hold -24.1 ps fast, setup -19.3 ps slow); the clock check fails, `core_clk` skew 122.6 ps slow | runs/make_signoff_14.rst |
 | da23b96 | all five | `make signoff` on a copy of that build, the top's ECO and final stages rebuilt: channel SIGNOFF PASS; top SIGNOFF FAIL on drc (two M7.W.3 markers on the `smp_clk` trunk) and levels (the channel's run had not finished; `--only levels` passes after it); flat timing passes (setup +3.7 ps slow); the clock check fails, `core_clk` skew 106.4 ps slow, 79.6 ps fast | runs/make_signoff_15.rst |
 | c9bc611 | all five | from an empty `build/` (stages through the top's route at e9f76db, with the same inputs): channel SIGNOFF PASS (28); the top's run fails slack (setup -9.3 ps slow, hold -1.3 ps fast) and had not reached its verdict or its DRC when recorded; flat timing fails the same; the clock check fails, `core_clk` skew 129.5 ps slow (92.9 ps fast), on the top's earliest registers at 371.4 ps | runs/make_signoff_16.rst |
+| 767f6c2 | all five | from an empty `build/` (stages through the top's route at 406a236, with the same inputs): channel SIGNOFF PASS (28), also with `--release` (29); the top's run fails slack on hold alone (-1.05 ps fast, both modes, at `u_precoder/y[14]`) and had not reached its verdict or its DRC when recorded; flat setup passes (+9.8 ps slow, +11.1 ps fast), flat hold misses by 1.1 ps fast on two scan endpoints; the clock check fails, `core_clk` skew 121.0 ps slow, on `g_antenna[0].u_buffer/entry_data[1][6]` at 379.9 ps (fast corner not read) | runs/make_signoff_17.rst |
 
 None of the release 1.2 layouts is signed off. The layout of da23b96 is the
 nearest: flat timing, lanes, shift exceptions, the model check, SLVT,
@@ -129,19 +130,25 @@ tap of its own within 110 um, timing the tap's wire in the session
 (doc/integration.rst). Its late end is met (504.7 ps), but the session read
 the registers behind a tap that skips two stages at least 67 ps late, so they
 came out the earliest of the top and broke skew, setup and hold
-(runs/make_signoff_16.rst).
+(runs/make_signoff_16.rst). The layout of 767f6c2 has the same stages through
+the ECO's reroute, and then swaps 101 cells of the top's tree from LVT to
+RVT on the rerouted wires (doc/integration.rst): setup now passes everywhere,
+and one scan path from `g_antenna[0].u_buffer/entry_data[1][21]` misses hold
+by 1.05 ps at the fast corner (runs/make_signoff_17.rst).
 
 Open:
 
 - release 1.2: a whole run from an empty `build/` that carries all five
   mends, gives SIGNOFF PASS at both levels, also with `--release`, and passes
-  every project check. In the layout of c9bc611, `core_clk` skew through the
-  hierarchy is 129.5 ps at the slow corner against 100 ps and flat timing
-  misses setup by 9.3 ps and hold by 1.3 ps, all at the top's registers
-  behind the tapped gate `g_antenna[0].u_buffer/_592_`; the ECO session's
-  timing of a tap that skips two stages is to be found and mended first. The
-  top's DRC of that layout had not ended when it was recorded, so the M7.W.3
-  mend (e9f76db) is not yet shown;
+  every project check. In the layout of 767f6c2 the top's sign-off and flat
+  timing miss hold by 1.05 ps at the fast corner in both modes, on the scan
+  paths from `g_antenna[0].u_buffer/entry_data[1][21]` to
+  `u_precoder/y[14]` and `y[11]` (-0.65 ps), behind the tapped gate
+  `g_antenna[0].u_buffer/_592_`; the threshold step's hold repair swapped no
+  cell there, for a reason not yet examined, and its session's own slack
+  report after the swaps is stale (setup -657.94 ps read in the session
+  against +9.8 ps on the same database loaded afresh). `core_clk` skew through the hierarchy is 121.0 ps at the slow corner against 100 ps, on the same registers, which flat timing reads at 379.9 ps where the threshold step read 438.5 ps; that gap of 58.6 ps is not yet explained. The
+  top's DRC on the M7.W.3 mend (e9f76db) has not yet been seen to end;
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
   kept, and the edit session times both. Its route on the routed channel of
