@@ -19,6 +19,14 @@ set vt_log [open $::env(REPORTS_DIR)/5_4_eco_changes.txt a]
 # with to 0.1 ps in make_signoff_16 (-9.3 and -1.3 ps in both).
 set vt_setup_margin 5
 set vt_hold_margin 2
+# A clock swap keeps each load of the cell within this slew, or within the
+# slew it had where that was higher. The tree step aims at 45 ps
+# (ULTX_BALANCE_SLEW) on wires estimated from placement; the rerouted top has
+# clock loads above that behind long gate and branch wires, where a bar of
+# 45 ps stopped every swap (the registers behind g_antenna[0]'s _592_ gate
+# stayed 50 ps before the aim in make_signoff_17). 80 ps is a quarter of the
+# library's max_transition of 320 ps, which sign-off checks.
+set vt_clock_slew 80
 
 proc vt_flavour { inst } {
   if { [regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour] } {
@@ -89,6 +97,7 @@ if { [info exists ::env(ULTX_ECO_CLOCK)] } {
       set loads [pin_loads [[output_iterm $cell] getNet]]
       set current [[$cell getMaster] getName]
       set best [list [spread_error $pins $aim] $current]
+      set slew_bar [expr {max($vt_clock_slew, [worst_slew $loads])}]
       foreach flavour {L R} {
         set twin [vt_twin $cell $flavour]
         if { $twin == "" } {
@@ -97,7 +106,7 @@ if { [info exists ::env(ULTX_ECO_CLOCK)] } {
         vt_swap $cell $twin
         set error [spread_error $pins $aim]
         set arrivals [timed_arrivals $pins]
-        if { $error < [lindex $best 0] - 0.5 && [worst_slew $loads] <= $::env(ULTX_BALANCE_SLEW) &&
+        if { $error < [lindex $best 0] - 0.5 && [worst_slew $loads] <= $slew_bar &&
              [tcl::mathfunc::min {*}$arrivals] >= $floor && [tcl::mathfunc::max {*}$arrivals] <= $cap } {
           set best [list $error $twin]
         }
@@ -119,19 +128,37 @@ if { [info exists ::env(ULTX_ECO_CLOCK)] } {
 }
 
 # the cells of a path's data part, from its start to the cell before its
-# endpoint's
+# endpoint's, found through the timer's own objects: the database's names
+# escape the brackets of generated instances (g_antenna\[0\]), which the
+# timer's names leave plain, so a lookup by name found no cell there
 proc path_cells { path_end } {
   set cells {}
-  set pins [lmap point [get_property $path_end points] {get_property $point pin}]
-  foreach pin [lrange $pins 0 end-1] {
-    set name [get_full_name $pin]
-    set inst [[ord::get_db_block] findInst [file dirname $name]]
-    if { $inst != "NULL" && [lsearch -exact $cells $inst] < 0 } {
-      lappend cells $inst
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if { [catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst == "NULL" } {
+      set inst ""
+    }
+    lappend cells $inst
+  }
+  set last [lindex $cells end]
+  set kept {}
+  foreach inst [lrange $cells 0 end-1] {
+    if { $inst ne "" && $inst != $last && [lsearch -exact $kept $inst] < 0 } {
+      lappend kept $inst
     }
   }
-  set last [[ord::get_db_block] findInst [file dirname [get_full_name [lindex $pins end]]]]
-  return [lsearch -all -inline -not -exact $cells $last]
+  return $kept
+}
+
+# After the swaps above, the session's incremental timing read -658 ps of
+# setup where the same database, timed afresh, read +9.8 ps
+# (make_signoff_17); the cause inside the timer was not found. The
+# extraction is read again, which times every net afresh, before each round
+# of data swaps and before the last report.
+proc fresh_timing { } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::spef
+  }
 }
 
 # setup: RVT to LVT on the paths short of the margin, worst first, while
@@ -146,6 +173,7 @@ proc vt_repair { kind } {
   }
   set swaps 0
   for { set round 0 } { $round < 4 } { incr round } {
+    fresh_timing
     # the paths are read whole first, since a swap leaves them stale
     set ends [lmap path_end [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 1000 \
                                -endpoint_path_count 1 -sort_by_slack] {
@@ -189,6 +217,7 @@ proc vt_repair { kind } {
 set vt_setup_swaps [vt_repair max]
 set vt_hold_swaps [vt_repair min]
 utl::info FLW 966 "$vt_clock_swaps clock cells, $vt_setup_swaps setup and $vt_hold_swaps hold cells swapped"
+fresh_timing
 record_slack $vt_log "after threshold swaps"
 close $vt_log
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
