@@ -219,5 +219,33 @@ set vt_hold_swaps [vt_repair min]
 utl::info FLW 966 "$vt_clock_swaps clock cells, $vt_setup_swaps setup and $vt_hold_swaps hold cells swapped"
 fresh_timing
 record_slack $vt_log "after threshold swaps"
+
+# The swaps are written into the routed database as eco_route.tcl wrote it,
+# ahead of the extraction: extract_parasitics drops the router's patches
+# from the wires it extracts, and this session's database, written after it,
+# held 4 RECT patches where the channel's holds 88,691, and its GDS missed 5
+# wire ends of the database in sign-off's LVS (make_signoff_18). Only the
+# masters differ between the two databases.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/5_4_eco.odb
+set routed_block [[$routed getChip] getBlock]
+set written 0
+foreach inst [$block getInsts] {
+  set twin [$routed_block findInst [$inst getName]]
+  if { $twin == "NULL" } {
+    utl::error FLW 905 "[$inst getName] is not in the routed database"
+  }
+  set master [[$inst getMaster] getName]
+  if { [[$twin getMaster] getName] != $master } {
+    $twin swapMaster [$routed findMaster $master]
+    incr written
+  }
+}
+# a cell swapped twice may be back on its first master, so fewer may differ
+if { $written > $vt_clock_swaps + $vt_setup_swaps + $vt_hold_swaps } {
+  utl::error FLW 906 "$written masters differ from the routed database, against [expr {$vt_clock_swaps + $vt_setup_swaps + $vt_hold_swaps}] swaps"
+}
+odb::write_db $routed $::env(RESULTS_DIR)/5_4_eco.odb
+utl::info FLW 907 "$written swaps written into the routed database"
+puts $vt_log "$written swaps written into the routed database"
 close $vt_log
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
