@@ -850,10 +850,13 @@ cell, which differ only in the threshold implant, so that no wire changes
 (``flow/common/eco_vt.tcl``): each cell of the top's ``core_clk`` tree from
 the root down, where that brings the registers behind it nearer the same
 aim, within the span of the top's registers before the swaps and with no
-clock pin over 45 ps of slew; then, worst first, RVT to LVT on
-the paths with less than 5 ps of setup slack and LVT to RVT on those with
-less than 2 ps of hold slack, where no path through the cell falls below the
-other check's margin, or further below it.
+load of the cell over 80 ps of slew, or over the slew it had where that was
+higher (the library's limit, which sign-off checks, is 320 ps); then, worst
+first, RVT to LVT on the paths with less than 5 ps of setup slack and LVT to
+RVT on those with less than 2 ps of hold slack, where no path through the
+cell falls below the other check's margin, or further below it. Each round of
+data swaps, and the step's last report, reads the extraction again, so that
+every net is timed afresh.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

@@ -88,12 +88,13 @@ Project checks (``make checks``, flat timing)
    FAIL core_clk skew slow: 121.0 ps, u_chan2/scan_lockup_in_0/CLK late against u_grid_writer/g_antenna[0].u_buffer/entry_data[1][6]$_DFFE_PP_/CLK early, limit 100 ps
 
 The fast corner of the clock check and the checks after it had not ended
-when this record was written. Flat timing reads
-``g_antenna[0].u_buffer/entry_data[1][6]`` at 379.9 ps, where the threshold
-step, timing the top alone on its own extraction of the same wires, read it
-at 438.5 ps; that gap of 58.6 ps, on the registers behind one tapped gate, is
-not yet explained, and it is the same registers that the ECO session read
-67 ps late in make_signoff_16.
+when this record was written. The 379.9 ps of
+``g_antenna[0].u_buffer/entry_data[1][6]`` is its early arrival, with the
+derate; the clock check's dump (``build/checks/clocks/slow.txt``) gives its
+late arrival as 438.50 ps, the figure that the threshold step read, so flat
+timing and the step agree on that register. It stays about 50 ps before the
+aim because the swap step left the tap, the gate and the middle buffer above
+it in LVT (make_signoff_18 reads why).
 
 The setup miss of make_signoff_16 (-9.3 ps at ``u_precoder/pair_sum[116]``)
 is gone: that path now has +10.2 ps. The hold miss stays, on the same scan

@@ -229,3 +229,4 @@ top_eco_4,ultx_top,ECO stage trials with a tap for each late clock gate on the b
 make_signoff_15,both,make signoff at da23b96 on a copy of the build of make_signoff_14 (ECO and final rebuilt): chan SIGNOFF PASS (28); top SIGNOFF FAIL drc M7.W.3 2 markers and levels (race; passes with --only); flat timing passes; core_clk skew 106.4 ps slow,0.0037,0,0.0033,,2,5940.1,,36391,make_signoff_15.rst
 make_signoff_16,both,make signoff at c9bc611 from an empty build/ (stages through route at e9f76db; trunk rule at M7 minimum width; taps within 110 um): chan SIGNOFF PASS (28); top slack fails (setup -9.3 ps slow; hold -1.3 ps fast); top verdict and DRC not recorded; core_clk skew 129.5 ps slow,-0.0093,-0.0132,-0.0013,,0,,,,make_signoff_16.rst
 make_signoff_17,both,make signoff at 767f6c2 from an empty build/ (stages through route at 406a236; threshold swaps after the ECO reroute): chan SIGNOFF PASS (28; 29 with --release); top slack fails on hold alone (-1.05 ps fast); top verdict and DRC not recorded; flat setup +9.8 ps slow,0.0098,0,-0.00105,,0,,,,make_signoff_17.rst
+make_signoff_18,both,threshold step mended at f274804 and 97c7537 (clock swaps to 80 ps slew; data cells found through the timer; fresh timing; swaps written into the pre-extraction database) on the build of make_signoff_17: top record run fails levels alone (channel GDS merged again after its run); chan SIGNOFF PASS (28) and --release (29); every project check passes; core_clk skew 88.0 ps slow 76.6 ps fast,0.0065,0,0.0057,,0,5940.7,84.3,36391,make_signoff_18.rst

@@ -107,7 +107,7 @@ second bench that fail on the earlier RTL:
 The records are runs/rtl_mend_1.rst and runs/bench_strobe_skip_1.rst. All
 seven runs are in the second bench of both sign-off configurations.
 
-Layouts of release 1.2, each from a whole run (that of da23b96 on a copy of the one before):
+Layouts of release 1.2, each from a whole run (that of da23b96 on a copy of the one before, that of 97c7537 on the build of the one before, its ECO and final stages built again):
 
 | commit | mends carried | result | record |
 |---|---|---|---|
@@ -117,38 +117,33 @@ Layouts of release 1.2, each from a whole run (that of da23b96 on a copy of the 
 | da23b96 | all five | `make signoff` on a copy of that build, the top's ECO and final stages rebuilt: channel SIGNOFF PASS; top SIGNOFF FAIL on drc (two M7.W.3 markers on the `smp_clk` trunk) and levels (the channel's run had not finished; `--only levels` passes after it); flat timing passes (setup +3.7 ps slow); the clock check fails, `core_clk` skew 106.4 ps slow, 79.6 ps fast | runs/make_signoff_15.rst |
 | c9bc611 | all five | from an empty `build/` (stages through the top's route at e9f76db, with the same inputs): channel SIGNOFF PASS (28); the top's run fails slack (setup -9.3 ps slow, hold -1.3 ps fast) and had not reached its verdict or its DRC when recorded; flat timing fails the same; the clock check fails, `core_clk` skew 129.5 ps slow (92.9 ps fast), on the top's earliest registers at 371.4 ps | runs/make_signoff_16.rst |
 | 767f6c2 | all five | from an empty `build/` (stages through the top's route at 406a236, with the same inputs): channel SIGNOFF PASS (28), also with `--release` (29); the top's run fails slack on hold alone (-1.05 ps fast, both modes, at `u_precoder/y[14]`) and had not reached its verdict or its DRC when recorded; flat setup passes (+9.8 ps slow, +11.1 ps fast), flat hold misses by 1.1 ps fast on two scan endpoints; the clock check fails, `core_clk` skew 121.0 ps slow, on `g_antenna[0].u_buffer/entry_data[1][6]` at 379.9 ps (fast corner not read) | runs/make_signoff_17.rst |
+| 97c7537 | all five | on the build of make_signoff_17, the top's ECO reroute and final stages built again (the run at f274804 before it failed the top's LVS on five wire ends, its database written after the extraction): channel SIGNOFF PASS (28), also with `--release` (29); the top's record run and its `--release` run fail `levels` alone (28 and 29 passed, slack, LVS and DRC among them: setup +6.5 ps slow, hold +6.3 ps fast), since `make top-final` merged the channel's GDS again after the channel's first run and the `--release` run began as the channel's second run started; `--only levels` passes once that run ended; every project check passes, `core_clk` skew 88.0 ps slow and 76.6 ps fast; `make handoff` passes | runs/make_signoff_18.rst |
 
-None of the release 1.2 layouts is signed off. The layout of da23b96 is the
-nearest: flat timing, lanes, shift exceptions, the model check, SLVT,
-floorplan targets and spares pass, and its `core_clk` skew misses the
-specification's 100 ps by 6.4 ps at the slow corner, on 13 registers behind
-one clock gate of the first grid buffer; its top stages through detailed
-route come from the run of 4a090ea, with the same inputs. The layout of
-c9bc611, from an empty `build/`, has the trunks' rule (`ultx_trunk`) at M7's
-minimum width, and its ECO stage feeds each late clock gate of the top from a
-tap of its own within 110 um, timing the tap's wire in the session
-(doc/integration.rst). Its late end is met (504.7 ps), but the session read
-the registers behind a tap that skips two stages at least 67 ps late, so they
-came out the earliest of the top and broke skew, setup and hold
-(runs/make_signoff_16.rst). The layout of 767f6c2 has the same stages through
-the ECO's reroute, and then swaps 101 cells of the top's tree from LVT to
-RVT on the rerouted wires (doc/integration.rst): setup now passes everywhere,
-and one scan path from `g_antenna[0].u_buffer/entry_data[1][21]` misses hold
-by 1.05 ps at the fast corner (runs/make_signoff_17.rst).
+None of the release 1.2 layouts is signed off. The layout of 97c7537 is the
+nearest (runs/make_signoff_18.rst): its stages through the top's ECO session
+are those of make_signoff_17, from an empty `build/` (the top's stages
+through detailed route built at 406a236, with the same inputs). After the
+ECO's reroute, its threshold step (doc/integration.rst) swaps 66 cells of the
+top's `core_clk` tree and 7 cells on hold paths from LVT to RVT, and writes
+them into the routed database as it stood before the extraction. Flat timing
+passes in both modes at both corners, `core_clk` skew through the hierarchy
+is 88.0 ps slow and 76.6 ps fast, and every project check passes; the top's
+sign-off passes every check but `levels`, whose fault lies in the make chain
+(below).
 
 Open:
 
 - release 1.2: a whole run from an empty `build/` that carries all five
   mends, gives SIGNOFF PASS at both levels, also with `--release`, and passes
-  every project check. In the layout of 767f6c2 the top's sign-off and flat
-  timing miss hold by 1.05 ps at the fast corner in both modes, on the scan
-  paths from `g_antenna[0].u_buffer/entry_data[1][21]` to
-  `u_precoder/y[14]` and `y[11]` (-0.65 ps), behind the tapped gate
-  `g_antenna[0].u_buffer/_592_`; the threshold step's hold repair swapped no
-  cell there, for a reason not yet examined, and its session's own slack
-  report after the swaps is stale (setup -657.94 ps read in the session
-  against +9.8 ps on the same database loaded afresh). `core_clk` skew through the hierarchy is 121.0 ps at the slow corner against 100 ps, on the same registers, which flat timing reads at 379.9 ps where the threshold step read 438.5 ps; that gap of 58.6 ps is not yet explained. The
-  top's DRC on the M7.W.3 mend (e9f76db) has not yet been seen to end;
+  every project check. The layout of 97c7537 passes every project check and
+  every check of the top's sign-off but `levels`, and was not built from an
+  empty `build/` in one run (runs/make_signoff_18.rst);
+- the make chain merges the channel's GDS again whenever a top target runs
+  `chan-views`, which gives the file a new hash with the same database, so
+  that the channel's sign-off run no longer covers it and the top's `levels`
+  check fails (make_signoff_18: `make top-final` after the channel's run).
+  `make signoff` runs `chan-views` before the channel's run and again inside
+  `top-final` beside it;
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
   kept, and the edit session times both. Its route on the routed channel of
