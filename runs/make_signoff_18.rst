@@ -179,8 +179,22 @@ Its 29 passes include ``record``, which compares the top's figures with
 runs/signoff.csv. Once the channel's run had ended, ``signoff run
 signoff/ultx_top.toml --only levels`` (04:29) gave ``PASS levels 1 of 1``
 (SIGNOFF PARTIAL, as ``--only`` gives). A second ``--release`` run of the top
-(``-j 14``, ``build/signoff-release2``) started at 04:30 and had not ended
-when this record was written, so neither level's layout is signed off here.
+(``-j 14``, ``build/signoff-release2``, 04:29 to 05:13), with the channel's
+record run in place throughout:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2639 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 348.33, recorded as 68.588 (within 1.37)
+   SIGNOFF FAIL ultx_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` passes in it. ``record`` fails on power alone: the top's power
+counts each channel copy with its own run's power (68.588 + 4 x 69.937 =
+348.33 mW), and the record run, whose ``levels`` had found no channel run,
+wrote the top's power without them into runs/signoff.csv. A record run of the
+top with the channel's run in place, then a ``--release`` run, were not made
+in this session, so the top's layout is not signed off here.
 
 ``make handoff`` (04:18 to 04:20): HANDOFF PASS, 32 views in
 ``build/handoff``, from the databases above.
@@ -192,8 +206,10 @@ runs/make_signoff_18_top.png, and the channel, runs/make_signoff_18_chan.png;
 Open after this run
 -------------------
 
-- A signed-off run: the top's ``--release`` run with a channel run of the
-  same GDS present throughout; a whole run from an empty ``build/``.
+- A signed-off run: the top's record run and then its ``--release`` run,
+  each with a channel run of the same GDS present throughout (the record's
+  top power of 68.588 mW in runs/signoff.csv leaves out the four channels);
+  a whole run from an empty ``build/``.
 - The make chain merges the channel's GDS again whenever a target runs
   ``chan-views`` (``top-final`` does, also inside ``make signoff`` beside the
   channel's run), which gives the file a new hash with the same database.
