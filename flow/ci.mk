@@ -21,7 +21,7 @@ SPARES_CHECK = openroad -exit -no_init -threads 1 scripts/check_spares.tcl
 .PHONY: ci ci-lock ci-design ci-restart early check-floorplan check-floorplan-selftest
 .PHONY: ci-spares ci-spares-selftest
 
-ci: ci-lock ci-design ci-restart xcheck xcheck-selftest early check-floorplan check-floorplan-selftest \
+ci: ci-lock ci-design ci-stage-keep ci-restart xcheck xcheck-selftest early check-floorplan check-floorplan-selftest \
     ci-spares ci-spares-selftest
 
 ci-lock:
@@ -65,3 +65,25 @@ ci-spares-selftest: chan-place
 	! $(CHAN_SPARES) ULTX_ODB=$(CI_WORK)/spare_moved.odb $(SPARES_CHECK) > $(CI_WORK)/spare_moved.log 2>&1
 	grep -q "^FAIL places: 1 spare cells moved" $(CI_WORK)/spare_moved.log
 	grep -q "^FAIL masters: 1 spare cells with another master" $(CI_WORK)/spare_moved.log
+
+# A kept final stage keeps its GDS: with every stage of the channel kept, make
+# chan-final through a stand-in for ORFS whose finish merges the GDS again,
+# as ORFS's does, must leave the file as it was. That finish run directly must
+# change it, which shows that the comparison sees a merge.
+STAGE_KEEP = $(CI_WORK)/stage_keep
+STAGE_KEEP_RESULTS = $(STAGE_KEEP)/flow/ultx_chan/results
+STAGE_KEEP_ARGS = FLOW_BUILD=$(STAGE_KEEP)/flow \
+  CHAN_ORFS='$(MAKE) --no-print-directory -f tests/cases/stage_keep/orfs.mk R=$(STAGE_KEEP_RESULTS)'
+.PHONY: ci-stage-keep
+ci-stage-keep:
+	rm -rf $(STAGE_KEEP)
+	mkdir -p $(STAGE_KEEP_RESULTS)
+	cd $(STAGE_KEEP_RESULTS) && echo netlist > 1_2_yosys.v && cp 1_2_yosys.v 1_synth.v && \
+	  for stage in 2_floorplan 3_place 4_cts 5_1_grt 5_2_route 5_route 6_final; do \
+	    echo $$stage > $$stage.odb; done && echo layout > 6_final.gds
+	$(MAKE) --no-print-directory chan-stamp $(STAGE_KEEP_ARGS)
+	cp $(STAGE_KEEP_RESULTS)/6_final.gds $(STAGE_KEEP)/before.gds
+	$(MAKE) --no-print-directory chan-final $(STAGE_KEEP_ARGS)
+	cmp $(STAGE_KEEP)/before.gds $(STAGE_KEEP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory chan-orfs TARGET=finish $(STAGE_KEEP_ARGS)
+	! cmp -s $(STAGE_KEEP)/before.gds $(STAGE_KEEP_RESULTS)/6_final.gds

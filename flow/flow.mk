@@ -102,8 +102,12 @@ chan-route: chan-grt
 	$(CHAN_ORFS) route
 	$(CHAN_STAMP)
 
+# ORFS's finish merges the GDS again whenever it runs (the merge depends on a
+# phony target), which gives the file a new hash from the same database, so a
+# kept final stage, whose GDS is there after the stage keeper's prepare, is
+# left alone
 chan-final: chan-route
-	$(CHAN_ORFS) finish
+	test -f $(CHAN_RESULTS)/6_final.gds || $(CHAN_ORFS) finish
 	$(CHAN_STAMP)
 
 # LEF and one Liberty a corner, each corner in a session of its own, from the
@@ -166,7 +170,7 @@ top-eco: top-route
 	$(TOP_STAMP)
 
 top-final: top-eco
-	$(TOP_ORFS) finish
+	test -f $(TOP_RESULTS)/6_final.gds || $(TOP_ORFS) finish
 	$(TOP_STAMP)
 
 # layout pictures
