@@ -25,7 +25,7 @@ ultx_top,hold_slack_ns,0.005679
 ultx_top,max_delays_ns,0.8
 ultx_top,multicycles,2
 ultx_top,period_ns,0.941
-ultx_top,power_mw,68.5883
+ultx_top,power_mw,348.335
 ultx_top,setup_slack_ns,0
 ultx_top,synth_cells,36391
 ultx_top,timed_endpoints,18268

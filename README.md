@@ -117,34 +117,27 @@ Layouts of release 1.2, each from a whole run (that of da23b96 on a copy of the 
 | da23b96 | all five | `make signoff` on a copy of that build, the top's ECO and final stages rebuilt: channel SIGNOFF PASS; top SIGNOFF FAIL on drc (two M7.W.3 markers on the `smp_clk` trunk) and levels (the channel's run had not finished; `--only levels` passes after it); flat timing passes (setup +3.7 ps slow); the clock check fails, `core_clk` skew 106.4 ps slow, 79.6 ps fast | runs/make_signoff_15.rst |
 | c9bc611 | all five | from an empty `build/` (stages through the top's route at e9f76db, with the same inputs): channel SIGNOFF PASS (28); the top's run fails slack (setup -9.3 ps slow, hold -1.3 ps fast) and had not reached its verdict or its DRC when recorded; flat timing fails the same; the clock check fails, `core_clk` skew 129.5 ps slow (92.9 ps fast), on the top's earliest registers at 371.4 ps | runs/make_signoff_16.rst |
 | 767f6c2 | all five | from an empty `build/` (stages through the top's route at 406a236, with the same inputs): channel SIGNOFF PASS (28), also with `--release` (29); the top's run fails slack on hold alone (-1.05 ps fast, both modes, at `u_precoder/y[14]`) and had not reached its verdict or its DRC when recorded; flat setup passes (+9.8 ps slow, +11.1 ps fast), flat hold misses by 1.1 ps fast on two scan endpoints; the clock check fails, `core_clk` skew 121.0 ps slow, on `g_antenna[0].u_buffer/entry_data[1][6]` at 379.9 ps (fast corner not read) | runs/make_signoff_17.rst |
-| 97c7537 | all five | on the build of make_signoff_17, the top's ECO reroute and final stages built again (the run at f274804 before it failed the top's LVS on five wire ends, its database written after the extraction): channel SIGNOFF PASS (28), also with `--release` (29); the top's record run and its `--release` run fail `levels` alone (28 and 29 passed, slack, LVS and DRC among them: setup +6.5 ps slow, hold +6.3 ps fast), since `make top-final` merged the channel's GDS again after the channel's first run and the `--release` run began as the channel's second run started; a second top `--release` run passes `levels` and fails `record` alone, on power (348.33 mW with the channels, 68.588 mW recorded without them); every project check passes, `core_clk` skew 88.0 ps slow and 76.6 ps fast; `make handoff` passes | runs/make_signoff_18.rst |
+| 97c7537 | all five | on the build of make_signoff_17, the top's ECO reroute and final stages built again (the run at f274804 before it failed the top's LVS on five wire ends, its database written after the extraction): channel SIGNOFF PASS (28), also with `--release` (29); the top's record run and its `--release` run fail `levels` alone (28 and 29 passed, slack, LVS and DRC among them: setup +6.5 ps slow, hold +6.3 ps fast), since `make top-final` merged the channel's GDS again after the channel's first run and the `--release` run began as the channel's second run started; a second top `--release` run passes `levels` and fails `record` alone, on power (348.33 mW with the channels, 68.588 mW recorded without them); every project check passes, `core_clk` skew 88.0 ps slow and 76.6 ps fast; `make handoff` passes. On the same build, with the channel's run in place: top record run SIGNOFF PASS (29), then top `--release` run SIGNOFF PASS (30) | runs/make_signoff_18.rst, runs/make_signoff_19.rst |
 
-None of the release 1.2 layouts is signed off. The layout of 97c7537 is the
-nearest (runs/make_signoff_18.rst): its stages through the top's ECO session
-are those of make_signoff_17, from an empty `build/` (the top's stages
-through detailed route built at 406a236, with the same inputs). After the
-ECO's reroute, its threshold step (doc/integration.rst) swaps 66 cells of the
-top's `core_clk` tree and 7 cells on hold paths from LVT to RVT, and writes
-them into the routed database as it stood before the extraction. Flat timing
-passes in both modes at both corners, `core_clk` skew through the hierarchy
-is 88.0 ps slow and 76.6 ps fast, and every project check passes; the top's
-sign-off passes every check but `levels`, whose fault lies in the make chain
-(below), and `record`, whose top power the record run wrote without the
-channels because its `levels` had found no channel run.
+The layouts of 97c7537 give SIGNOFF PASS at both levels, also with
+`--release` (the channel in runs/make_signoff_18.rst, the top in
+runs/make_signoff_19.rst), and pass every project check. They carry all five
+mends. Their stages through the top's ECO session are those of
+make_signoff_17, from an empty `build/` (the top's stages through detailed
+route built at 406a236, with the same inputs). After the ECO's reroute, its
+threshold step (doc/integration.rst) swaps 66 cells of the top's `core_clk`
+tree and 7 cells on hold paths from LVT to RVT, and writes them into the
+routed database as it stood before the extraction. Flat timing passes in both
+modes at both corners, and `core_clk` skew through the hierarchy is 88.0 ps
+slow and 76.6 ps fast. They were not built in one run from an empty
+`build/`, so release 1.1 stays the released design until such a run passes.
 
 Open:
 
 - release 1.2: a whole run from an empty `build/` that carries all five
   mends, gives SIGNOFF PASS at both levels, also with `--release`, and passes
-  every project check. The layout of 97c7537 passes every project check and
-  every check of the top's sign-off but `levels` and `record` (above), and was
-  not built from an empty `build/` in one run (runs/make_signoff_18.rst);
-- the make chain merges the channel's GDS again whenever a top target runs
-  `chan-views`, which gives the file a new hash with the same database, so
-  that the channel's sign-off run no longer covers it and the top's `levels`
-  check fails (make_signoff_18: `make top-final` after the channel's run).
-  `make signoff` runs `chan-views` before the channel's run and again inside
-  `top-final` beside it;
+  every project check. The layouts of 97c7537 do all of that but were not
+  built in one run from an empty `build/` (runs/make_signoff_19.rst);
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
   kept, and the edit session times both. Its route on the routed channel of
@@ -204,7 +197,8 @@ level. The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff lock`, the design, bench and mutant checks of both levels, the
-bench's restart run (which forces nets inside the channels, so sign-off cannot
+stage keeper's test (`ci-stage-keep`: a kept final stage leaves its GDS
+alone), the bench's restart run (which forces nets inside the channels, so sign-off cannot
 run it), the four-state reset check in Icarus with its selftest, the channel's flow through
 global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
@@ -231,7 +225,9 @@ layers), and the spare cell check of the placed channel with its selftest. It to
 
 Each stage is rebuilt when the content of its inputs changes, not their dates
 (`scripts/stage_stamp.py`), so a fresh checkout over an existing `build/` keeps
-what is still valid. `FLOW_CORES` sets the thread count. Build output goes to
+what is still valid. A kept final stage does not run ORFS's `finish`, whose
+GDS merge runs whenever it is asked for and would give the file a new hash
+with the same database. `FLOW_CORES` sets the thread count. Build output goes to
 `build/`.
 
 ## Layout of the repository
