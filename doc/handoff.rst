@@ -179,7 +179,8 @@ whose figures are in the second table.
 ``make handoff`` on the fifth pass gave HANDOFF PASS with 32 views
 (runs/make_signoff_3.rst), and again in the whole runs of e83a004
 (runs/make_signoff_8.rst) and b5188d7 (runs/make_signoff_9.rst, release 1.1).
-Release 1.2's model check and hand-off are in runs/make_signoff_11.rst.
+Release 1.2's hand-off gave HANDOFF PASS with 32 views in its whole run of
+b5e06bc (runs/make_signoff_20.rst).
 
 Building the folder
 -------------------

@@ -822,8 +822,10 @@ channel's run and 29 in the top's, ``lock`` among them. On the layouts of
 release 1.1 (runs/make_signoff_9.rst) they give SIGNOFF PASS with
 ``--release``, with 29 checks passed in the channel's run and 30 in the top's,
 ``record`` among them. The top's DRC ran on
-360 of the die's 1,800 windows as the tool draws them. Release 1.2 is not yet
-signed off (see Open items). The top there has passed
+360 of the die's 1,800 windows as the tool draws them. On the layouts of
+release 1.2, from the whole run of b5e06bc (runs/make_signoff_20.rst), they
+give SIGNOFF PASS with ``--release`` likewise (29 and 30 checks passed); the
+top's DRC ran on 370 of 1,850 windows. The top there has passed
 through the ECO stage (``flow/common/eco.tcl``, ``make top-eco``), which runs
 once after the top's detailed route and before its final stage. The stage
 first sizes the cells of the top's own ``core_clk`` tree on the extracted
@@ -888,8 +890,10 @@ sign-off's pending list held that miss. Release 1.1 (tag ``release-1.1``) is
 signed off: the whole run of commit b5188d7 (runs/make_signoff_9.rst) gives
 SIGNOFF PASS at both levels, with ``--release`` too, and passes every project
 check, the clock and model checks among them; sign-off's pending list is
-empty. The two items below are closed from that run on. Release 1.2 is not
-signed off, and release 1.1 remains the signed-off design until it is.
+empty. The two items below are closed from that run on. Release 1.2 (tag
+``release-1.2``) is signed off in the same way by the whole run of commit
+b5e06bc (runs/make_signoff_20.rst), with ``core_clk`` skew through the
+hierarchy of 88.0 ps slow and 76.6 ps fast.
 
 .. list-table::
    :header-rows: 1

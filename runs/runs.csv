@@ -231,3 +231,4 @@ make_signoff_16,both,make signoff at c9bc611 from an empty build/ (stages throug
 make_signoff_17,both,make signoff at 767f6c2 from an empty build/ (stages through route at 406a236; threshold swaps after the ECO reroute): chan SIGNOFF PASS (28; 29 with --release); top slack fails on hold alone (-1.05 ps fast); top verdict and DRC not recorded; flat setup +9.8 ps slow,0.0098,0,-0.00105,,0,,,,make_signoff_17.rst
 make_signoff_18,both,threshold step mended at f274804 and 97c7537 (clock swaps to 80 ps slew; data cells found through the timer; fresh timing; swaps written into the pre-extraction database) on the build of make_signoff_17: top record run fails levels alone (channel GDS merged again after its run); chan SIGNOFF PASS (28) and --release (29); every project check passes; core_clk skew 88.0 ps slow 76.6 ps fast,0.0065,0,0.0057,,0,5940.7,84.3,36391,make_signoff_18.rst
 make_signoff_19,ultx_top,sign-off of the top of make_signoff_18 (layouts of 97c7537) with the channel run in place: top record SIGNOFF PASS (29) and --release SIGNOFF PASS (30); top power recorded with the four channels,0.0065,0,0.0057,,0,5940.7,84.3,36391,make_signoff_19.rst
+make_signoff_20,both,make signoff at b5e06bc from an empty build/ in one run (status 0): chan SIGNOFF PASS (28; 29 with --release); top SIGNOFF PASS (29; 30 with --release); every project check passes; core_clk skew 88.0 ps slow 76.6 ps fast; make handoff passes; layouts equal to make_signoff_18 byte for byte; release 1.2,0.0065,0,0.0057,,0,5940.7,84.3,36391,make_signoff_20.rst

@@ -13,55 +13,55 @@ copies of `ultx_chan` with ten SRAMs each.
 
 ## Targets and results
 
-Release 1.1 (tag `release-1.1`) is signed off: both levels give SIGNOFF PASS
-with `signoff run --release`, and every project check passes. The figures below
-come from its whole run, runs/make_signoff_9.rst: `make signoff`, `make handoff`
-and `make flow-images` once, on a clean clone of commit b5188d7 with an empty
-`build/`, which ended with status 0. The commits from b5188d7 to the tag change
-only records, documents, the images, the lane table and `signoff/pending`
-(emptied), so the tagged commit's flow has the same inputs. The `--release` runs of
-both levels were made on that run's build, at cda2676 and again at the tagged
-commit 9c40939 (runs/make_signoff_9.rst). Both layouts are the same, byte for byte, as
-those of the run of e83a004 (runs/make_signoff_8.rst), since b5188d7 changes only
-the channel's timing views. Release 1.0 (commit a5c22f9, tag `release-1.0`,
-runs/make_signoff_5.rst) missed the clock check.
-Figures of other runs name their
-record. The memories have typical-only timing views, so every path through a
-memory is an estimate.
+Release 1.2 (tag `release-1.2`) is signed off: both levels give SIGNOFF PASS
+with `signoff run --release`, and every project check passes. Its figures
+come from one whole run, runs/make_signoff_20.rst: `make signoff`, `make
+handoff` and `make flow-images`, with the `--release` runs of both levels, on
+a clean clone of commit b5e06bc with an empty `build/`; `make signoff` ended
+with status 0. The commits from b5e06bc to the tag change only records,
+documents, the images and the lane table, so the tagged commit's flow has the
+same inputs. Its layouts are the same, byte for byte, as those of
+runs/make_signoff_18.rst and runs/make_signoff_19.rst. Release 1.1 (commit
+9c40939, tag `release-1.1`) came from the whole run of b5188d7
+(runs/make_signoff_9.rst) and carries none of release 1.2's mends of the RTL
+(Status, below); release 1.0 (commit a5c22f9, tag `release-1.0`,
+runs/make_signoff_5.rst) missed the clock check. Figures of other runs name
+their record. The memories have typical-only timing views, so every path
+through a memory is an estimate.
 
-| target | specification | measured (commit b5188d7) | run |
-|---|---|---|---|
-| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | runs/make_signoff_9.rst |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | runs/make_signoff_9.rst |
-| channel setup and hold, both modes | slack >= 0, every corner | setup +15.6 ps (slow), hold +4.9 ps (fast) | runs/make_signoff_9.rst |
-| top functional setup | slack >= 0 | +8.7 ps (slow), +10.5 ps (fast) | runs/make_signoff_9.rst |
-| top functional hold | slack >= 0 | +14.1 ps (slow), +7.4 ps (fast) | runs/make_signoff_9.rst |
-| top shift-mode hold | slack >= 0 | +26.1 ps (slow), +7.4 ps (fast); lane pins excepted with their proof | runs/make_signoff_9.rst, runs/top_shift_5.rst |
-| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -47.9 and -1.7 ps (slow), -23.1 and -0.5 ps (fast); sign-off's lane budgets met | runs/make_signoff_9.rst, doc/lane_skew.rst |
-| fwd_clk spread | 150 ps (plan: about 20) | 27.8 ps slow, 14.4 ps fast | runs/make_signoff_9.rst, doc/lane_skew.rst |
-| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 234.3 to 239.0 ps, 4.7 ps apart | runs/make_signoff_9.rst |
-| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 267.2 to 268.4 ps mean, 73.9 ps skew with OCV | runs/make_signoff_9.rst |
-| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 532.0 ps and 96.9 ps (slow); 359.4 and 75.4 ps (fast) | runs/make_signoff_9.rst |
-| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 366.8 ps; 65.6 to 65.7 ps (slow), 39.0 to 39.2 ps (fast) | runs/make_signoff_9.rst |
-| flat timing of the whole chip | slack >= 0 | setup +8.7 ps slow, +10.5 ps fast; hold +14.1 and +4.9 ps; shift hold +32.3 and +8.7 ps | runs/make_signoff_9.rst |
-| clock pin slew | 60 ps at typical | top at most 26.6 ps; channel passes | runs/make_signoff_9.rst |
-| slew | 320 ps | both levels met | runs/make_signoff_9.rst |
-| static IR drop | 1.5% per level | channel 1.22%; top 1.40% | runs/make_signoff_9.rst |
-| routing | no violation | channel 0; top 0 after its ECO | runs/make_signoff_9.rst |
-| DRC, LVS | no error beyond a stock block's | both levels pass both (the top's DRC on 360 of 1,800 windows) | runs/make_signoff_9.rst |
-| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | runs/make_signoff_9.rst |
-| sustained lane rate | >= 491.5 Msps | 491.64 Msps | bench `workload` (runs/make_signoff_9.rst) |
-| strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | bench `workload`, `strobes` |
-| lowest core_clk to smp_clk ratio | (measured) | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
-| channel cells | planned 26,000, ceiling 52,000 | 51,742 synthesized | runs/make_signoff_9.rst |
-| top cells | planned 16,000, ceiling 32,000 | 36,043 synthesized | runs/make_signoff_9.rst |
-| utilization | 52% | channel 54.3%, top 54.4% | runs/make_signoff_9.rst |
-| aspect ratio | near 1.3:1 | channel 1.29, top 1.39 (the macro rows and the 2 x 2 channels fix the width) | doc/floorplan.rst |
-| SLVT share | <= 32% of cells | 0% | runs/make_signoff_9.rst |
-| coverage | 90% of lines and branches | channel passes; top 99.7% of lines, 99.6% of branches by its own bench | runs/make_signoff_9.rst |
-| mutants | 26 of 30, 14 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | runs/make_signoff_9.rst, doc/verification.rst |
-| scan shift | every chain | every chain of both routed levels passes, every fwd_clk held low | runs/make_signoff_9.rst |
-| channel timing view against flat timing | within each tree's tolerance | both modes pass at both corners; shift mode at most +47.0 ps against 109.4 ps (slow) and +33.6 ps against 65.4 ps (fast), at `scan_in[3]` | runs/make_signoff_9.rst, runs/model_view_1.rst |
+| target | specification | release 1.2 (b5e06bc, runs/make_signoff_20.rst) | release 1.1 (b5188d7, runs/make_signoff_9.rst) | also |
+|---|---|---|---|---|
+| channel sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (29 with `--release`) | SIGNOFF PASS, 28 checks passed |  |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (30 with `--release`) | SIGNOFF PASS, 29 checks passed |  |
+| channel setup and hold, both modes | slack >= 0, every corner | setup +19.5 ps (slow), hold +2.1 ps (fast) | setup +15.6 ps (slow), hold +4.9 ps (fast) |  |
+| top functional setup | slack >= 0 | +6.5 ps (slow), +249.6 ps (fast) | +8.7 ps (slow), +10.5 ps (fast) |  |
+| top functional hold | slack >= 0 | +18.7 ps (slow), +6.3 ps (fast) | +14.1 ps (slow), +7.4 ps (fast) |  |
+| top shift-mode hold | slack >= 0 | +18.7 ps (slow), +5.7 ps (fast) | +26.1 ps (slow), +7.4 ps (fast) | lane pins excepted with their proof, runs/top_shift_5.rst |
+| lane window at the top's pins | -62 to +10 ps after uncertainty, both corners | every bit within -48.4 and -3.0 ps (slow), -23.5 and -1.1 ps (fast) | every bit within -47.9 and -1.7 ps (slow), -23.1 and -0.5 ps (fast) | sign-off's lane budgets met; doc/lane_skew.rst |
+| fwd_clk spread | 150 ps (plan: about 20) | 29.8 ps slow, 14.4 ps fast | 27.8 ps slow, 14.4 ps fast | doc/lane_skew.rst |
+| core_clk, top pin to each channel pin | plan: 200 ps, the four within 15 ps | 215.2 to 219.6 ps, 4.4 ps apart | 234.3 to 239.0 ps, 4.7 ps apart |  |
+| core_clk, channel pin to registers | plan: 280 ps mean, 50 ps skew | 275.1 to 275.9 ps mean, 74.0 ps skew with OCV | 267.2 to 268.4 ps mean, 73.9 ps skew with OCV |  |
+| core_clk insertion and skew, whole hierarchy | 600 ps, 100 ps (plan 500 and 90) | 516.1 ps and 88.0 ps (slow); 343.2 and 76.6 ps (fast) | 532.0 ps and 96.9 ps (slow); 359.4 and 75.4 ps (fast) |  |
+| smp_clk insertion and skew | 600 ps, 80 ps in each channel | 369.3 ps; 48.3 to 48.4 ps (slow), 28.6 to 28.7 ps (fast) | 366.8 ps; 65.6 to 65.7 ps (slow), 39.0 to 39.2 ps (fast) |  |
+| flat timing of the whole chip | slack >= 0 | setup +6.5 ps slow, +11.1 ps fast; hold +13.6 and +3.3 ps; shift hold +33.0 and +4.3 ps | setup +8.7 ps slow, +10.5 ps fast; hold +14.1 and +4.9 ps; shift hold +32.3 and +8.7 ps |  |
+| clock pin slew | 60 ps at typical | top at most 30.2 ps; channel 30.9 ps | top at most 26.6 ps; channel passes |  |
+| slew | 320 ps | both levels met | both levels met |  |
+| static IR drop | 1.5% per level | channel 1.22%; top 1.10% | channel 1.22%; top 1.40% |  |
+| routing | no violation | channel 0; top 0 after its ECO | channel 0; top 0 after its ECO |  |
+| DRC, LVS | no error beyond a stock block's | both levels pass both (the top's DRC on 370 of 1,850 windows) | both levels pass both (the top's DRC on 360 of 1,800 windows) |  |
+| die area | channel 29,100 um2, top 180,400 um2 | 29,086 and 179,389 um2 | 29,086 and 179,389 um2 |  |
+| sustained lane rate | >= 491.5 Msps | 491.64 Msps | 491.64 Msps | bench `workload` |
+| strobe to first prefix sample | 6 smp_clk cycles | 6 on every symbol | 6 on every symbol | bench `workload`, `strobes` |
+| lowest core_clk to smp_clk ratio | (measured) | not read in this run | 1.123 for a channel, 1.75 with armed slots | bench `ratio`, doc/verification.rst |
+| channel cells | planned 26,000, ceiling 52,000 | 51,859 synthesized | 51,742 synthesized |  |
+| top cells | planned 16,000, ceiling 32,000 | 36,391 synthesized | 36,043 synthesized |  |
+| utilization | 52% | channel 54.6%, top 54.3% | channel 54.3%, top 54.4% |  |
+| aspect ratio | near 1.3:1 | channel 1.29, top 1.34 | channel 1.29, top 1.39 | the macro rows and the 2 x 2 channels fix the width; doc/floorplan.rst |
+| SLVT share | <= 32% of cells | 0% | 0% |  |
+| coverage | 90% of lines and branches | channel 100%; top 99.7% of lines, 99.5% of branches by its own bench | channel passes; top 99.7% of lines, 99.6% of branches by its own bench |  |
+| mutants | 26 of 30, 14 of 20 | channel 27 of 30 and 19 of 20; top 27 of 30 and 20 of 20 | channel 28 of 30 and 19 of 20; top 28 of 30 and 19 of 20 | doc/verification.rst |
+| scan shift | every chain | every chain of both routed levels passes | every chain of both routed levels passes, every fwd_clk held low |  |
+| channel timing view against flat timing | within each tree's tolerance | both modes pass at both corners; largest share of the tolerance 74% (func slow) | both modes pass at both corners; shift mode at most +47.0 ps against 109.4 ps (slow) and +33.6 ps against 65.4 ps (fast), at `scan_in[3]` | runs/model_view_1.rst |
 
 ## RTL freeze and revision 1
 
@@ -83,13 +83,13 @@ pass on the revised RTL.
 
 ## Status
 
-Release 1.1 (tag `release-1.1`, commit 9c40939) is the signed-off design: its
-layouts are those of the whole run of b5188d7 (runs/make_signoff_9.rst), both
-levels give SIGNOFF PASS with `--release`, every project check passes, and the
-table above gives its figures. It carries none of the RTL mends below.
+Release 1.2 (tag `release-1.2`) is the signed-off design: its layouts are
+those of the whole run of b5e06bc (runs/make_signoff_20.rst), both levels give
+SIGNOFF PASS with `--release`, every project check passes, and the table
+above gives its figures. Release 1.1 (tag `release-1.1`, commit 9c40939)
+was the signed-off design before it.
 
-Release 1.2 is in work on this branch and is not signed off. Against release
-1.1 it adds spare cell groups at both levels (doc/floorplan.rst), the
+Against release 1.1, release 1.2 adds spare cell groups at both levels (doc/floorplan.rst), the
 `REVISION` register at 0x007 (doc/interface.rst), a metal-only ECO stage with
 its base-layer check (doc/metal_eco.rst), the top outline of 490.698 x
 365.58 um, 1.342:1 (runs/top_outline_1.rst), timing of spares once used
@@ -107,7 +107,7 @@ second bench that fail on the earlier RTL:
 The records are runs/rtl_mend_1.rst and runs/bench_strobe_skip_1.rst. All
 seven runs are in the second bench of both sign-off configurations.
 
-Layouts of release 1.2, each from a whole run (that of da23b96 on a copy of the one before, that of 97c7537 on the build of the one before, its ECO and final stages built again):
+Layouts on the way to release 1.2, each from a whole run (that of da23b96 on a copy of the one before, that of 97c7537 on the build of the one before, its ECO and final stages built again):
 
 | commit | mends carried | result | record |
 |---|---|---|---|
@@ -118,26 +118,15 @@ Layouts of release 1.2, each from a whole run (that of da23b96 on a copy of the 
 | c9bc611 | all five | from an empty `build/` (stages through the top's route at e9f76db, with the same inputs): channel SIGNOFF PASS (28); the top's run fails slack (setup -9.3 ps slow, hold -1.3 ps fast) and had not reached its verdict or its DRC when recorded; flat timing fails the same; the clock check fails, `core_clk` skew 129.5 ps slow (92.9 ps fast), on the top's earliest registers at 371.4 ps | runs/make_signoff_16.rst |
 | 767f6c2 | all five | from an empty `build/` (stages through the top's route at 406a236, with the same inputs): channel SIGNOFF PASS (28), also with `--release` (29); the top's run fails slack on hold alone (-1.05 ps fast, both modes, at `u_precoder/y[14]`) and had not reached its verdict or its DRC when recorded; flat setup passes (+9.8 ps slow, +11.1 ps fast), flat hold misses by 1.1 ps fast on two scan endpoints; the clock check fails, `core_clk` skew 121.0 ps slow, on `g_antenna[0].u_buffer/entry_data[1][6]` at 379.9 ps (fast corner not read) | runs/make_signoff_17.rst |
 | 97c7537 | all five | on the build of make_signoff_17, the top's ECO reroute and final stages built again (the run at f274804 before it failed the top's LVS on five wire ends, its database written after the extraction): channel SIGNOFF PASS (28), also with `--release` (29); the top's record run and its `--release` run fail `levels` alone (28 and 29 passed, slack, LVS and DRC among them: setup +6.5 ps slow, hold +6.3 ps fast), since `make top-final` merged the channel's GDS again after the channel's first run and the `--release` run began as the channel's second run started; a second top `--release` run passes `levels` and fails `record` alone, on power (348.33 mW with the channels, 68.588 mW recorded without them); every project check passes, `core_clk` skew 88.0 ps slow and 76.6 ps fast; `make handoff` passes. On the same build, with the channel's run in place: top record run SIGNOFF PASS (29), then top `--release` run SIGNOFF PASS (30) | runs/make_signoff_18.rst, runs/make_signoff_19.rst |
+| b5e06bc | all five | from an empty `build/`, in one run: `make signoff` with status 0, channel SIGNOFF PASS (28; 29 with `--release`), top SIGNOFF PASS (29; 30 with `--release`); every project check passes, `core_clk` skew 88.0 ps slow and 76.6 ps fast; `make handoff` passes; the layouts equal those of 97c7537 byte for byte. Release 1.2 | runs/make_signoff_20.rst |
 
-The layouts of 97c7537 give SIGNOFF PASS at both levels, also with
-`--release` (the channel in runs/make_signoff_18.rst, the top in
-runs/make_signoff_19.rst), and pass every project check. They carry all five
-mends. Their stages through the top's ECO session are those of
-make_signoff_17, from an empty `build/` (the top's stages through detailed
-route built at 406a236, with the same inputs). After the ECO's reroute, its
-threshold step (doc/integration.rst) swaps 66 cells of the top's `core_clk`
-tree and 7 cells on hold paths from LVT to RVT, and writes them into the
-routed database as it stood before the extraction. Flat timing passes in both
-modes at both corners, and `core_clk` skew through the hierarchy is 88.0 ps
-slow and 76.6 ps fast. They were not built in one run from an empty
-`build/`, so release 1.1 stays the released design until such a run passes.
+The threshold step of the top's ECO stage (doc/integration.rst) swaps 66
+cells of the top's `core_clk` tree and 7 cells on hold paths from LVT to RVT
+after the reroute, and writes them into the routed database as it stood
+before the extraction.
 
 Open:
 
-- release 1.2: a whole run from an empty `build/` that carries all five
-  mends, gives SIGNOFF PASS at both levels, also with `--release`, and passes
-  every project check. The layouts of 97c7537 do all of that but were not
-  built in one run from an empty `build/` (runs/make_signoff_19.rst);
 - the ECO sign-off of a used spare: the case eco/chan_spare_path_1 puts a
   spare buffer and a spare flop into timed `core_clk` paths with the function
   kept, and the edit session times both. Its route on the routed channel of
@@ -145,12 +134,12 @@ Open:
   is now 5 h), and no `signoff run` on an ECO database has run, so it is not
   shown that sign-off reports such a path. This stays a miss of the ECO
   sign-off;
-- the metal-only ECO trials and the side-by-side table of releases 1.1 and 1.2.
+- the metal-only ECO trials.
 
 The scripts and cases of metal-only ECOs (eco/, flow/metal_eco.mk) run on a
 routed build of commit 411645a or later and are outside the make chain and CI.
 
-Closed, as release 1.1 shows them (runs/make_signoff_9.rst):
+Closed, as release 1.2 shows them (runs/make_signoff_20.rst; release 1.1 in runs/make_signoff_9.rst):
 
 - the specification, interface and integration manual (`doc/`), the design
   review table, and the bit-exact reference model (`model/`);
@@ -161,12 +150,13 @@ Closed, as release 1.1 shows them (runs/make_signoff_9.rst):
   shift-mode exceptions and their proof (`make check-shift-exceptions`), and the
   scan chains with lockup latches wherever a chain changes tree;
 - the lane port, whose bits meet the window at both corners with the four
-  `fwd_clk` within 27.8 ps;
-- both levels routed from an empty `build/`, the top repaired by the ECO stage
-  of the make chain (`make top-eco`);
+  `fwd_clk` within 29.8 ps (27.8 ps in release 1.1);
+- both levels routed from an empty `build/` in one run, the top repaired by
+  the ECO stage of the make chain (`make top-eco`), with a kept final stage
+  leaving its GDS alone (`make ci-stage-keep`);
 - flat timing of the whole chip in both modes at both corners;
-- `core_clk` skew through the hierarchy, 96.9 ps slow and 75.4 ps fast, and
-  `smp_clk` skew in every channel, 65.7 ps slow, against 100 and 80 ps;
+- `core_clk` skew through the hierarchy, 88.0 ps slow and 76.6 ps fast, and
+  `smp_clk` skew in every channel, 48.4 ps slow, against 100 and 80 ps;
 - the channel's timing views, written one corner a session with the scan arcs,
   which the model check finds within tolerance in both modes at both corners;
 - the hand-off target (`make handoff`, doc/handoff.rst).
@@ -174,13 +164,16 @@ Closed, as release 1.1 shows them (runs/make_signoff_9.rst):
 Open in release 1.1 and release 1.2 alike (listed misses and limits;
 `signoff/pending` holds no row):
 
-- Both levels are over their planned sizes (channel 51,742 cells against 26,000,
-  top 36,043 against 16,000 and above its 32,000 ceiling), and the top's aspect
-  ratio is 1.39:1 in release 1.1 (doc/floorplan.rst).
-- The plan's tighter `core_clk` budgets are over in release 1.1: trunk 234.3 to
-  239.0 ps against 200 ps, 73.9 ps skew in each channel against 50 ps, 532.0 ps
-  insertion against 500 ps and 96.9 ps skew against 90 ps. The specification's
-  limits are met.
+- Both levels are over their planned sizes (release 1.2: channel 51,859
+  synthesized cells against 26,000, top 36,391 against 16,000 and above its
+  32,000 ceiling; sign-off's size check counts 48,386 and 33,373 cells with
+  buffers and ties aside, within its limits). The top's aspect ratio is
+  1.342:1 in release 1.2 and 1.39:1 in release 1.1 (doc/floorplan.rst).
+- The plan's tighter `core_clk` budgets are over: in release 1.2 the trunk
+  reads 215.2 to 219.6 ps against 200 ps, each channel 74.0 ps skew against
+  50 ps, and insertion 516.1 ps against 500 ps (skew 88.0 ps, within the plan's
+  90 ps); in release 1.1 234.3 to 239.0 ps, 73.9 ps, 532.0 ps and 96.9 ps. The
+  specification's limits are met.
 - The channel's views carry no check at an input lockup latch's closing
   edge, which flat timing makes as the latch's borrow limit (380 ps left at the
   slow corner at the shift period; runs/model_view_1.rst).
