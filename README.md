@@ -197,7 +197,7 @@ global placement, the top's synthesis, `signoff run --early` on the placed
 channel and the synthesized top (unconstrained endpoints, constraints that match
 nothing, port budgets and exceptions), and the floorplan and scan check of both
 levels with its selftest (utilization, macros, pins, supplies, chains, routing
-layers), and the spare cell check of the placed channel with its selftest. It took 51 minutes on a clean clone of cda2676, at the lowest priority beside the release runs of both levels (26 minutes alone on ce3260d). Other targets:
+layers), and the spare cell check of the placed channel with its selftest. It took 84.5 minutes through `.ci/run` on a clean clone of dbf5e06 with an empty `HOME`, alone on the machine; the mutant runs take most of it. Other targets:
 
 | target | what it does |
 |---|---|
